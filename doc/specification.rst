@@ -1,0 +1,322 @@
+Specification
+=============
+
+RamonaSpool-FOG is the digital processor of a three-axis closed-loop fiber-optic gyroscope. One detector and one 12-bit ADC observe three coils in turn through an optical switch. The chip sums the detector samples into per-axis records of one modulation period, demodulates each finished record into four errors, runs the rate, ramp and DAC gain loops of each axis, and drives the three phase modulators over one time-shared DAC bus. Decimated rates leave on a two-bit host link, which also carries the configuration. The chip is built in IHP SG13G2 as one flat level, ``fog_chip``, with 72 pads. Ports, packets and registers are in the interface document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - clock
+     - function
+   * - capture
+     - ``adc_capture``
+     - adc_clk
+     - DDR input registers, two-sample words, eight-entry asynchronous FIFO into the core
+   * - slot sequencer
+     - ``slot_sequencer``
+     - core_clk
+     - per-axis phase counters, slot schedule, ``slot_select``, sample tags, DAC word requests
+   * - accumulator
+     - ``accumulator``, ``bank_pair`` (6)
+     - core_clk
+     - bin read-modify-write with forwarding, record swap, readout and clear, SRAM clearing, BIST entry and exit
+   * - demodulator
+     - ``demodulator``, ``correlator_lane`` (4)
+     - core_clk
+     - weighted sums of a finished record, scaling and saturation to errors
+   * - loop datapath
+     - ``loop_datapath``, ``loop_multiplier`` (``LOOP_MULTIPLIERS``)
+     - core_clk
+     - time-shared rate loop, ramp integrator, DAC gain loop, DAC words
+   * - DAC interface
+     - ``dac_interface``
+     - dac_clk_int
+     - DAC output registers
+   * - output unit
+     - ``output_unit``
+     - core_clk
+     - per-axis rate decimation, packet assembly for responses and rates
+   * - host link
+     - ``host_link``
+     - host_clk
+     - receive and transmit lanes, CRC, the two asynchronous FIFOs
+   * - configuration
+     - ``config_registers``
+     - core_clk
+     - register file, status, soft reset requests, axis restart
+   * - memory BIST
+     - ``mbist_controller`` (3)
+     - core_clk
+     - March C- on both ports of the four SRAMs of one band
+   * - test access
+     - ``jtag_tap``, ``boundary_register``
+     - jtag_tck
+     - IEEE 1149.1 TAP, boundary register, BIST instructions
+   * - clocks and resets
+     - ``clock_reset``
+     - all
+     - DAC clock divider, test clock muxes, reset synchronizers, soft reset pulses
+
+``fog_core`` holds the units and the test-mode muxes. ``fog_chip`` holds ``fog_core`` and the pads. Every kit cell that the RTL instantiates stands behind a wrapper: ``sram_512x32``, ``clock_gate``, ``clock_mux``, ``clock_inverter``, ``sync_cell``, ``test_mux`` and one pad wrapper for each pad type. ``async_fifo`` is the common FIFO.
+
+Sample path
+-----------
+
+Capture
+~~~~~~~
+
+The capture registers take each sample with its overrange flag at the pads, on the falling edge for a sample launched at a rising edge and on the rising edge for one launched at a falling edge. There is no falling-edge flip-flop in the library, so the falling-edge registers are clocked by an inverted ``adc_clk`` through ``clock_inverter``. Each rising edge writes one word of two samples, the earlier one first, into an eight-entry asynchronous FIFO with Gray-coded pointers. The core side pops one word and delivers its two samples on two consecutive core cycles. At 100 MSPS the core is busy 83% of the time and one cycle in six is idle. Idle cycles fall where the FIFO is empty, so their pattern follows the phase of the two clocks.
+
+The FIFO is flushed by a reset of either side and reports not ready until both sides are out of reset. When the FIFO comes back after a flush the capture unit pulses ``stream_break`` once in the core domain, so that records that straddle the gap can be marked invalid.
+
+Slot sequencer
+~~~~~~~~~~~~~~
+
+Each axis a has a phase counter ph that counts every delivered sample, modulo its period S = N * W. The tag phase of a sample is q = (ph - OFFSET) mod S, and its bin is q / W (integer division). The counters start at 0 when the core domain leaves reset and when the axis restarts. Counting is in samples, not cycles, so the schedule depends only on the sample index.
+
+The optical switch serves one axis for K whole periods of that axis (a slot) and then moves to the next enabled axis in the order 0, 1, 2, 0. The sequencer runs this for every delivered sample:
+
+1. In the slot of axis a, after the K-th period of the slot ends, it seeks the next enabled axis b.
+2. While seeking b, at the first sample whose tag phase for b equals (S_b - SETTLE) mod S_b, ``slot_select`` changes to b. With ``SETTLE`` at 0 that sample starts the slot of b at once.
+3. Samples are discarded until the sample whose tag phase for b is 0, which is the first sample of the slot of b.
+
+``SETTLE`` must be less than 64, so less than any period. With no axis enabled the sequencer waits, ``slot_select`` holds, and every sample is discarded. The first slot after reset goes to the lowest enabled axis. A sample inside a slot is accepted when the axis is ready and accepting: it is then tagged with axis, bin and a flag for the last sample of its period, and sent to the accumulator. Periods of a slot count towards the slot length whether their samples were accepted or not.
+
+Acceptance is suspended and restarts at a period boundary after these events:
+
+* After the axis becomes ready (its SRAMs are cleared), acceptance starts at the next period start of that axis inside a slot.
+* After ``stream_break``, every axis discards the rest of its current period and one further whole period, and accepts again from the period start after that. Records that were filling are marked invalid.
+
+Each axis requests DAC words from its untagged phase ph, in every sample whether or not the axis holds the switch. A bias change is requested when ph is 0 or S / 2, and a ramp step when ph is R or R + S / 2 (R is ``RAMP_OFFSET``). Where both fall on one sample they form one request with both flags.
+
+Accumulator
+~~~~~~~~~~~
+
+Each axis has two records, one filling and one being read. A record is split into an even bank (bins 0, 2, 4 and so on) and an odd bank, and bin b lives at address b / 2 of the bank of its parity. The twelve SRAMs are indexed s = 4 * axis + 2 * record + parity. The ``bank_pair`` unit of one axis and one parity holds the SRAMs of both records of that parity. Port B of every SRAM only reads and port A only writes.
+
+A bin update is a pipeline of five stages. Stage T registers the tag. Stage R drives the read address on port B. Stage D registers the SRAM read data at the macro's outputs. Stage A adds the sample to the registered read, or to the youngest sum for the same axis, record and bin that was computed but not yet written when the read was taken. Stage W writes the sum through port A. The forwarding window covers the sums of the three samples tagged one, two and three cycles earlier (the sum register and two delayed copies of it), youngest first, whatever idle cycles lie between them. Sample updates are never stalled.
+
+A record completes at the end of its P-th accepted period. If the other record of the axis has been read and cleared, the two swap roles: the finished record waits for the demodulator and the cleared one fills from the next accepted sample. Otherwise the filling record is extended by one period, ``OVERRUNS`` counts, and the test repeats at the end of each further period. The period count of a record (1 to 1,023, saturating) travels with it to the demodulator.
+
+A record becomes ready for readout four cycles after the last update into it was tagged, when the update pipeline has drained into it. Its readout reads both banks at one address per cycle, giving bins 2k and 2k + 1 together, for k from 0 to N / 2 - 1. Port A writes zero to each address two cycles behind the read. A record marked invalid is cleared in the same way without the demodulator and counts in ``INVALID_RECORDS``.
+
+The SRAMs have no reset. After every core-domain reset, after each memory BIST run and when an axis restarts, the ``bank_pair`` units write zero to all 512 words of both their SRAMs through port A, which takes 512 cycles. The axis is not ready during that time, and its records start cleared with record 0 filling.
+
+An axis restarts on a write of a new ``GEOMETRY``. A readout of that axis in progress is stopped and its record produces no loop update. Both records are cleared as above, the period counts restart, the phase counter restarts at 0, and samples are accepted from the first period start after the clear.
+
+Demodulator
+-----------
+
+The demodulator serves one finished record at a time, round-robin between the axes. Each of the four correlator lanes adds two weighted bins per cycle into a 48-bit signed sum. The weight of bin b for lane l comes from the axis's segment table: it is lane l's weight of the highest-numbered segment whose start bin is at most b, with segment 0 taken to start at bin 0. With the lane sum L (48 bits, wrapping) and the record's period count c, the error of lane l is
+
+   E = sat24( (L * R) >>> (16 + SHIFT_l) ),   R = floor(65,536 / c)
+
+where >>> is an arithmetic shift (rounding towards minus infinity) and sat24 clamps to -2^23 .. 2^23 - 1. The four errors of a record are registered together. In that cycle ``ERROR0`` to ``ERROR3``, ``ERROR_TIME`` and ``ERROR_COUNT`` of the axis are updated and an error request is raised to the loop datapath.
+
+Loop datapath
+-------------
+
+Per axis the loop keeps the integrator I (32 bits signed), the ramp step s (32 bits signed), the ramp phase p (32 bits unsigned, 2^32 is 2π), the bias state b (0 or 1) and the DAC gain G (24 bits, 0 to 2^23 - 1, 2^22 is 1.0). After reset I, s and p are 0, b is 0 and G is 0x400000.
+
+Products are of a 32-bit signed and a 24-bit signed operand. In the formulas, asr(x, n) is an arithmetic shift right by n bits and sat32 clamps to the 32-bit signed range. An error update with rate error e_r (lane ``LANE_SELECT[1:0]``) and gain error e_g (lane ``LANE_SELECT[3:2]``) computes:
+
+   I' = sat32( I + asr(KI * e_r, 24) )
+
+   s' = sat32( I' + asr(KP * e_r, 24) )
+
+   G' = min( max( G + asr(KG * e_g, 24), 0 ), 2^23 - 1 )
+
+and rewrites the axis's current DAC word with p and b unchanged. A word update with flags bias and ramp computes:
+
+   p' = (p + s) mod 2^32 if ramp, else p
+
+   b' = not b if bias, else b
+
+and forms a new word. The ramp phase wraps at 2π, which is the 2π reset of the serrodyne ramp. The DAC word of either update is
+
+   t = (p' + D) mod 2^32 if b' is 1, else (p' - D) mod 2^32
+
+   word = min( (t[31:1] * G' + 2^36) >> 37, 65,535 )
+
+with t[31:1] taken as a positive 31-bit number. Each update issues exactly one DAC word for its axis. The step s used by a ramp advance is sent to the output unit, which adds it to the axis's rate sum.
+
+Requests and schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+Each axis has one pending error request (with its two errors latched) and one pending word request (with its flags). Error requests are issued before word requests, round-robin among axes within each kind. An update is issued at most every two cycles with two multipliers and every four with one, always in the cycle phase that lines the DAC word register up with the rising edge of the 60 MHz DAC clock. Each state word is read in the stage that updates it, so updates of one axis issued two cycles apart see each other's results without a stall. The multiplier schedule and the pipeline for each value of ``LOOP_MULTIPLIERS`` are in the loop document.
+
+The latency from the cycle in which an axis's errors are registered to the DAC pads is at most 24 core cycles when no other axis's update contends. The largest shift of a DAC word from its requesting sample, for use in placing zero-weight bins after each bias change and ramp step, is derived in the loop document.
+
+Output unit
+-----------
+
+For each axis the output unit adds the step of every ramp advance to a 48-bit sum and counts the advances. It forms rate packets and responses as the interface document describes, and passes their bytes without CRC to the host link.
+
+Host link
+---------
+
+The receive lane is deserialized in the host domain, checked for CRC and length, and passed as one command word through a four-entry asynchronous FIFO to the core. A dropped packet passes an error marker instead, which ``RX_ERRORS`` counts. Packet bytes from the output unit cross in an eight-entry asynchronous FIFO to the transmit lane, which appends the CRC.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - registers
+   * - core_clk
+     - pad ``core_clk``
+     - 120 MHz, 25 MHz as test clock
+     - almost all
+   * - adc_clk
+     - pad ``adc_clk``
+     - 50 MHz, both edges
+     - capture registers, FIFO write side
+   * - host_clk
+     - pad ``host_clk``
+     - 50 MHz
+     - host lanes, FIFO host sides
+   * - dac_clk_int
+     - core_clk divided by 2
+     - 60 MHz
+     - DAC output registers
+   * - dac_clk
+     - port ``dac_clk``, generated from dac_clk_int
+     - 60 MHz
+     - forwarded to the DAC
+   * - jtag_tck
+     - pad ``jtag_tck``
+     - 25 MHz
+     - TAP and boundary register
+
+Each domain has its own reset synchronizer from ``reset_n``: the reset is asserted at once and released on the second rising edge of the domain's clock after ``reset_n`` rises. A soft reset from ``SOFT_RESET`` asserts the adc or host domain reset alone for 16 cycles of that domain's clock and then releases it, so the host link can never hold itself in reset. Every asynchronous FIFO is flushed by a reset of either side and reports not ready to the other side until both sides are out of reset. No port accepts a transfer while the logic behind it is in reset. ``jtag_trst_n`` resets only the TAP and the boundary register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``reset_n``
+     - every domain and the TAP's functional side; SRAMs are cleared afterwards
+   * - adc soft reset
+     - capture registers and FIFO write side; the FIFO is flushed, records that straddle it are invalid
+   * - host soft reset
+     - host lanes and both host FIFOs; queued responses and rate packets in the FIFO are lost, the decimation sums in the core are kept
+   * - ``jtag_trst_n``
+     - TAP and boundary register; a running memory BIST continues
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_enable``
+     - core_clk
+     - notes
+   * - func
+     - 0
+     - 0
+     - 120 MHz
+     - all clocks; BIST enables at the SRAMs held at 0
+   * - mbist
+     - 0
+     - 0
+     - 120 MHz
+     - all clocks; BIST enables at the SRAMs held at 1
+   * - shift
+     - 1
+     - 1
+     - 25 MHz
+     - one test clock for every scanned domain
+   * - capture
+     - 1
+     - 0
+     - 25 MHz
+     - one test clock for every scanned domain
+
+With ``test_mode`` at 1, clock muxes put adc_clk (both capture edges), host_clk and dac_clk_int on core_clk, and the reset synchronizers are bypassed.
+
+Memory BIST and test access
+---------------------------
+
+The TAP has a four-bit instruction register. IDCODE is selected after a TAP reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - EXTEST
+     - 0000
+     - boundary register, outputs driven from its update stage
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x1F06A001
+   * - SAMPLE/PRELOAD
+     - 0010
+     - boundary register
+   * - MBIST_START
+     - 1000
+     - bypass; entering Run-Test/Idle with this instruction starts a BIST run
+   * - MBIST_STATUS
+     - 1001
+     - 16 bits: bit 0 running, bits 3:1 band done, bits 15:4 fail per SRAM; bit 0 is shifted out first
+   * - BYPASS
+     - 1111
+     - 1 bit; every unlisted code also selects bypass
+
+The boundary register has 45 cells. Cell 0 is next to ``jtag_tdo`` and is shifted out first. Inputs have observe-only cells, which capture the pad value. Outputs have a capture and update stage, and in EXTEST the pad is driven from the update stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - pad
+   * - 0
+     - ``adc_clk``
+   * - 1
+     - ``adc_overrange``
+   * - 2 to 13
+     - ``adc_data[0]`` to ``adc_data[11]``
+   * - 14
+     - ``core_clk``
+   * - 15
+     - ``reset_n``
+   * - 16
+     - ``host_clk``
+   * - 17
+     - ``host_rx_valid``
+   * - 18, 19
+     - ``host_rx_data[0]``, ``host_rx_data[1]``
+   * - 20
+     - ``host_tx_valid``
+   * - 21, 22
+     - ``host_tx_data[0]``, ``host_tx_data[1]``
+   * - 23, 24
+     - ``slot_select[0]``, ``slot_select[1]``
+   * - 25
+     - ``dac_clk``
+   * - 26
+     - ``dac_load``
+   * - 27, 28
+     - ``dac_select[0]``, ``dac_select[1]``
+   * - 29 to 44
+     - ``dac_data[0]`` to ``dac_data[15]``
+
+A BIST run starts when MBIST_START is in the instruction register and the TAP enters Run-Test/Idle. In the core, sample acceptance stops for every axis, the update pipeline and any readout drain, and the functional memory enables are held low. The bands then run one after another. For each band the BIST enable of its four SRAMs rises with no access in the cycle before or after the edge, March C- runs on port A and then on port B of all four SRAMs in parallel, and the enable falls with one idle cycle on each side. After band 2 every SRAM is cleared, every record that held samples counts as invalid, and acceptance restarts as after a reset. Each macro's functional and BIST clock pins share one clock net. A run takes 3 bands times 2 ports times 10 * 512 accesses, 30,720 core cycles (0.26 ms) plus the clearing.
+
+March C- uses solid backgrounds: write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and write 0 down; read 0.
+
+Scan
+----
+
+Eight balanced chains hold every core, adc, host and DAC register. The scan inputs are the ``adc_data[7:0]`` pads and the scan outputs the ``dac_data[7:0]`` pads, behind test-mode muxes (``test_mux``) in the RTL. The scan input of each ``test_mux`` is tied low in the RTL and joined to the end of its chain when the chains are stitched. The TAP and the boundary register are not in the chains.
