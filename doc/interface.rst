@@ -268,7 +268,7 @@ Axis a (0, 1, 2) has its registers at 0x20 + 0x20 * a plus the offset below.
      - ``GEOMETRY``
      - RW
      - N = 64, W = 1
-     - bits 10:0 bins N, bits 20:16 bin width W in samples; N even, 2 <= N <= 1,024, 1 <= W <= 16, period S = N * W >= 64, and ``RAMP_OFFSET`` < S / 2
+     - bits 10:0 bins N, bits 20:16 bin width W in samples; N even, 2 <= N <= 1,024, 1 <= W <= 16, period S = N * W >= 64, ``OFFSET`` < S and ``RAMP_OFFSET`` < S / 2
    * - 0x01
      - ``PERIODS``
      - RW

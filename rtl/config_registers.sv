@@ -1,0 +1,487 @@
+module config_registers
+  import fog_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               command_valid,
+  output logic                               command_ready,
+  input  logic                               command_write,
+  input  logic                               command_error,
+  input  logic [7:0]                         command_address,
+  input  logic [31:0]                        command_data,
+  output logic                               response_valid,
+  input  logic                               response_ready,
+  output logic                               response_write,
+  output logic [7:0]                         response_address,
+  output logic [7:0]                         response_status,
+  output logic [31:0]                        response_data,
+  output logic [AXES-1:0]                    axis_enable,
+  output logic [5:0]                         settle,
+  output logic [AXES-1:0][10:0]              bin_count,
+  output logic [AXES-1:0][4:0]               bin_width,
+  output logic [AXES-1:0][9:0]               periods,
+  output logic [AXES-1:0][7:0]               slot_periods,
+  output logic [AXES-1:0][13:0]              offset,
+  output logic [AXES-1:0][13:0]              ramp_offset,
+  output logic [AXES-1:0][31:0]              depth,
+  output logic [AXES-1:0][31:0]              kp,
+  output logic [AXES-1:0][31:0]              ki,
+  output logic [AXES-1:0][31:0]              kg,
+  output logic [AXES-1:0][19:0]              shift,
+  output logic [AXES-1:0][3:0]               lane_select,
+  output logic [AXES-1:0][15:0]              decimation,
+  output logic [AXES-1:0][SEGMENTS-1:0][23:0] segments,
+  output logic [AXES-1:0]                    axis_restart,
+  output logic                               gain_write,
+  output logic [1:0]                         gain_write_axis,
+  output logic [23:0]                        gain_write_value,
+  output logic                               adc_soft_reset,
+  output logic                               host_soft_reset,
+  input  logic [AXES-1:0]                    axis_ready,
+  input  logic                               fifo_ready,
+  input  logic                               adc_in_reset,
+  input  logic                               host_in_reset,
+  input  logic [15:0]                        mbist_status,
+  input  logic                               sample_valid,
+  input  logic                               sample_overrange,
+  input  logic [AXES-1:0]                    overrun,
+  input  logic [AXES-1:0]                    invalid_record,
+  input  logic                               error_valid,
+  input  logic [1:0]                         error_axis,
+  input  logic [LANES-1:0][23:0]             error_value,
+  input  logic [AXES-1:0][31:0]              integrator,
+  input  logic [AXES-1:0][31:0]              step,
+  input  logic [AXES-1:0][31:0]              phase,
+  input  logic [AXES-1:0][23:0]              gain
+);
+
+  localparam logic [31:0] IDENTIFICATION = 32'h464F4731;
+
+  // global addresses
+  localparam logic [4:0] ADDRESS_ID = 5'h00;
+  localparam logic [4:0] ADDRESS_CONTROL = 5'h01;
+  localparam logic [4:0] ADDRESS_SOFT_RESET = 5'h02;
+  localparam logic [4:0] ADDRESS_STATUS = 5'h03;
+  localparam logic [4:0] ADDRESS_CYCLE_COUNT = 5'h04;
+  localparam logic [4:0] ADDRESS_SETTLE = 5'h05;
+  localparam logic [4:0] ADDRESS_RX_ERRORS = 5'h06;
+  localparam logic [4:0] ADDRESS_MBIST_STATUS = 5'h07;
+  localparam logic [4:0] ADDRESS_SAMPLE_COUNT = 5'h08;
+  localparam logic [4:0] ADDRESS_OVERRANGE_COUNT = 5'h09;
+
+  // axis offsets
+  localparam logic [4:0] OFFSET_GEOMETRY = 5'h00;
+  localparam logic [4:0] OFFSET_PERIODS = 5'h01;
+  localparam logic [4:0] OFFSET_SLOT_PERIODS = 5'h02;
+  localparam logic [4:0] OFFSET_OFFSET = 5'h03;
+  localparam logic [4:0] OFFSET_RAMP_OFFSET = 5'h04;
+  localparam logic [4:0] OFFSET_DEPTH = 5'h05;
+  localparam logic [4:0] OFFSET_KP = 5'h06;
+  localparam logic [4:0] OFFSET_KI = 5'h07;
+  localparam logic [4:0] OFFSET_KG = 5'h08;
+  localparam logic [4:0] OFFSET_GAIN = 5'h09;
+  localparam logic [4:0] OFFSET_SHIFT = 5'h0A;
+  localparam logic [4:0] OFFSET_LANE_SELECT = 5'h0B;
+  localparam logic [4:0] OFFSET_DECIMATION = 5'h0C;
+  localparam logic [4:0] OFFSET_OVERRUNS = 5'h0D;
+  localparam logic [4:0] OFFSET_SEGMENT_FIRST = 5'h0E;
+  localparam logic [4:0] OFFSET_SEGMENT_LAST = 5'h15;
+  localparam logic [4:0] OFFSET_ERROR_FIRST = 5'h16;
+  localparam logic [4:0] OFFSET_ERROR_TIME = 5'h1A;
+  localparam logic [4:0] OFFSET_ERROR_COUNT = 5'h1B;
+  localparam logic [4:0] OFFSET_INTEGRATOR = 5'h1C;
+  localparam logic [4:0] OFFSET_STEP = 5'h1D;
+  localparam logic [4:0] OFFSET_PHASE = 5'h1E;
+  localparam logic [4:0] OFFSET_INVALID_RECORDS = 5'h1F;
+
+  // command pipeline
+  logic        busy;
+  logic        command_accept;
+  logic        command_drop;
+  logic        execute;
+  logic        check;
+  logic        commit;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [31:0] request_data;
+  logic        request_global;
+  logic        request_axis_space;
+  logic [1:0]  request_axis;
+  logic [4:0]  request_offset;
+
+  // one command at a time, from acceptance until its response is taken
+  assign command_ready = !busy;
+  assign command_accept = command_valid && !busy && !command_error;
+  assign command_drop = command_valid && !busy && command_error;
+
+  assign request_global = request_address[7:5] == 3'd0;
+  assign request_axis_space = !request_address[7] && request_address[6:5] != 2'd0;
+  assign request_axis = request_address[6:5] - 2'd1;
+  assign request_offset = request_address[4:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      execute <= 1'b0;
+      check <= 1'b0;
+      commit <= 1'b0;
+      response_valid <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= 8'h00;
+      request_data <= 32'h0;
+    end else begin
+      execute <= command_accept;
+      check <= execute;
+      commit <= check;
+
+      if (command_accept) begin
+        busy <= 1'b1;
+        request_write <= command_write;
+        request_address <= command_address;
+        request_data <= command_data;
+      end else if (response_valid && response_ready) begin
+        busy <= 1'b0;
+      end
+
+      if (commit) begin
+        response_valid <= 1'b1;
+      end else if (response_ready) begin
+        response_valid <= 1'b0;
+      end
+    end
+  end
+
+  // status counters
+  logic        counting;
+  logic [31:0] cycle_count;
+  logic [31:0] sample_count;
+  logic [31:0] overrange_count;
+  logic [15:0] rx_errors;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counting <= 1'b0;
+      cycle_count <= 32'd0;
+      sample_count <= 32'd0;
+      overrange_count <= 32'd0;
+      rx_errors <= 16'd0;
+    end else begin
+      // the count holds 0 for the first functional cycle, which starts one edge after the release
+      counting <= 1'b1;
+      if (counting) begin
+        cycle_count <= cycle_count + 32'd1;
+      end
+      if (sample_valid) begin
+        sample_count <= sample_count + 32'd1;
+      end
+      if (sample_valid && sample_overrange && overrange_count != 32'hFFFFFFFF) begin
+        overrange_count <= overrange_count + 32'd1;
+      end
+      if (command_drop && rx_errors != 16'hFFFF) begin
+        rx_errors <= rx_errors + 16'd1;
+      end
+    end
+  end
+
+  // axis status
+  logic [AXES-1:0][15:0]            overruns;
+  logic [AXES-1:0][15:0]            invalid_records;
+  logic [AXES-1:0][LANES-1:0][23:0] error_last;
+  logic [AXES-1:0][31:0]            error_time;
+  logic [AXES-1:0][15:0]            error_count;
+
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_axis_status
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        overruns[axis] <= 16'd0;
+        invalid_records[axis] <= 16'd0;
+        error_last[axis] <= '0;
+        error_time[axis] <= 32'd0;
+        error_count[axis] <= 16'd0;
+      end else begin
+        if (overrun[axis] && overruns[axis] != 16'hFFFF) begin
+          overruns[axis] <= overruns[axis] + 16'd1;
+        end
+        if (invalid_record[axis]) begin
+          invalid_records[axis] <= invalid_records[axis] + 16'd1;
+        end
+        if (error_valid && error_axis == axis) begin
+          error_last[axis] <= error_value;
+          error_time[axis] <= cycle_count;
+          error_count[axis] <= error_count[axis] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // read words
+  logic [31:0]           global_word;
+  logic [AXES-1:0][31:0] axis_word;
+  logic                  mbist_pass;
+  logic [1:0]            error_lane;
+  logic [2:0]            segment_index;
+
+  assign error_lane = request_offset[1:0] - OFFSET_ERROR_FIRST[1:0];
+  assign segment_index = request_offset[2:0] - OFFSET_SEGMENT_FIRST[2:0];
+
+  assign mbist_pass = mbist_status[3:1] == 3'b111 && mbist_status[15:4] == 12'd0;
+
+  always_comb begin
+    case (request_offset)
+      ADDRESS_ID:              global_word = IDENTIFICATION;
+      ADDRESS_CONTROL:         global_word = {29'd0, axis_enable};
+      ADDRESS_STATUS:          global_word = {24'd0, !adc_in_reset, !host_in_reset, fifo_ready, mbist_status[0], 1'b0, axis_ready};
+      ADDRESS_CYCLE_COUNT:     global_word = cycle_count;
+      ADDRESS_SETTLE:          global_word = {26'd0, settle};
+      ADDRESS_RX_ERRORS:       global_word = {16'd0, rx_errors};
+      ADDRESS_MBIST_STATUS:    global_word = {15'd0, mbist_pass, mbist_status};
+      ADDRESS_SAMPLE_COUNT:    global_word = sample_count;
+      ADDRESS_OVERRANGE_COUNT: global_word = overrange_count;
+      default:                 global_word = 32'd0;
+    endcase
+  end
+
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_axis_word
+    always_comb begin
+      case (request_offset)
+        OFFSET_GEOMETRY:        axis_word[axis] = {11'd0, bin_width[axis], 5'd0, bin_count[axis]};
+        OFFSET_PERIODS:         axis_word[axis] = {22'd0, periods[axis]};
+        OFFSET_SLOT_PERIODS:    axis_word[axis] = {24'd0, slot_periods[axis]};
+        OFFSET_OFFSET:          axis_word[axis] = {18'd0, offset[axis]};
+        OFFSET_RAMP_OFFSET:     axis_word[axis] = {18'd0, ramp_offset[axis]};
+        OFFSET_DEPTH:           axis_word[axis] = depth[axis];
+        OFFSET_KP:              axis_word[axis] = kp[axis];
+        OFFSET_KI:              axis_word[axis] = ki[axis];
+        OFFSET_KG:              axis_word[axis] = kg[axis];
+        OFFSET_GAIN:            axis_word[axis] = {8'd0, gain[axis]};
+        OFFSET_SHIFT:           axis_word[axis] = {12'd0, shift[axis]};
+        OFFSET_LANE_SELECT:     axis_word[axis] = {28'd0, lane_select[axis]};
+        OFFSET_DECIMATION:      axis_word[axis] = {16'd0, decimation[axis]};
+        OFFSET_OVERRUNS:        axis_word[axis] = {16'd0, overruns[axis]};
+        OFFSET_ERROR_TIME:      axis_word[axis] = error_time[axis];
+        OFFSET_ERROR_COUNT:     axis_word[axis] = {16'd0, error_count[axis]};
+        OFFSET_INTEGRATOR:      axis_word[axis] = integrator[axis];
+        OFFSET_STEP:            axis_word[axis] = step[axis];
+        OFFSET_PHASE:           axis_word[axis] = phase[axis];
+        OFFSET_INVALID_RECORDS: axis_word[axis] = {16'd0, invalid_records[axis]};
+        default: begin
+          if (request_offset >= OFFSET_ERROR_FIRST) begin
+            axis_word[axis] = {{8{error_last[axis][error_lane][23]}}, error_last[axis][error_lane]};
+          end else begin
+            axis_word[axis] = {8'd0, segments[axis][segment_index]};
+          end
+        end
+      endcase
+    end
+  end
+
+  // fields of the addressed axis
+  logic [AXES-1:0][14:0] period;
+  logic [31:0]           selected_word;
+  logic [13:0]           selected_ramp_offset;
+  logic [13:0]           selected_offset;
+  logic [14:0]           selected_period;
+  logic [15:0]           selected_geometry;
+
+  always_comb begin
+    selected_word = 32'd0;
+    selected_ramp_offset = 14'd0;
+    selected_offset = 14'd0;
+    selected_period = 15'd0;
+    selected_geometry = 16'd0;
+    for (int axis = 0; axis < AXES; axis++) begin
+      if (request_axis == 2'(axis)) begin
+        selected_word = axis_word[axis];
+        selected_ramp_offset = ramp_offset[axis];
+        selected_offset = offset[axis];
+        selected_period = period[axis];
+        selected_geometry = {bin_width[axis], bin_count[axis]};
+      end
+    end
+  end
+
+  // execute stage, where the read is taken
+  logic [15:0] geometry_period;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= 32'd0;
+      geometry_period <= 16'd0;
+    end else if (execute) begin
+      if (!request_write && request_global) begin
+        response_data <= global_word;
+      end else if (!request_write && request_axis_space) begin
+        response_data <= selected_word;
+      end else begin
+        response_data <= 32'd0;
+      end
+      geometry_period <= request_data[10:0] * request_data[20:16];
+    end
+  end
+
+  // check stage
+  logic [10:0]           new_bin_count;
+  logic [4:0]            new_bin_width;
+  logic                  geometry_legal;
+  logic                  write_legal;
+  logic                  write_refused;
+  logic                  geometry_change;
+
+  assign new_bin_count = request_data[10:0];
+  assign new_bin_width = request_data[20:16];
+
+  assign geometry_legal = !new_bin_count[0]
+                       && new_bin_count >= 11'd2
+                       && new_bin_count <= 11'd1024
+                       && new_bin_width >= 5'd1
+                       && new_bin_width <= 5'd16
+                       && geometry_period >= 16'd64
+                       && {1'b0, selected_ramp_offset, 1'b0} < geometry_period
+                       && {2'b0, selected_offset} < geometry_period;
+
+  always_comb begin
+    write_legal = 1'b0;
+    if (request_global) begin
+      case (request_offset)
+        ADDRESS_CONTROL:    write_legal = 1'b1;
+        ADDRESS_SOFT_RESET: write_legal = 1'b1;
+        ADDRESS_SETTLE:     write_legal = 1'b1;
+        default:            write_legal = 1'b0;
+      endcase
+    end else if (request_axis_space) begin
+      case (request_offset)
+        OFFSET_GEOMETRY:     write_legal = geometry_legal;
+        OFFSET_PERIODS:      write_legal = request_data[9:0] != 10'd0;
+        OFFSET_SLOT_PERIODS: write_legal = request_data[7:0] != 8'd0;
+        OFFSET_OFFSET:       write_legal = {1'b0, request_data[13:0]} < selected_period;
+        OFFSET_RAMP_OFFSET:  write_legal = {request_data[13:0], 1'b0} < selected_period;
+        OFFSET_DEPTH:        write_legal = 1'b1;
+        OFFSET_KP:           write_legal = 1'b1;
+        OFFSET_KI:           write_legal = 1'b1;
+        OFFSET_KG:           write_legal = 1'b1;
+        OFFSET_GAIN:         write_legal = !request_data[23];
+        OFFSET_SHIFT:        write_legal = 1'b1;
+        OFFSET_LANE_SELECT:  write_legal = 1'b1;
+        OFFSET_DECIMATION:   write_legal = request_data[15:0] != 16'd0;
+        default:             write_legal = request_offset >= OFFSET_SEGMENT_FIRST && request_offset <= OFFSET_SEGMENT_LAST;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_refused <= 1'b0;
+      geometry_change <= 1'b0;
+    end else if (check) begin
+      write_refused <= !write_legal;
+      geometry_change <= {new_bin_width, new_bin_count} != selected_geometry;
+    end
+  end
+
+  assign response_write = request_write;
+  assign response_address = request_address;
+  assign response_status = {7'd0, request_write && write_refused};
+
+  // commit stage
+  logic global_commit;
+  logic write_done;
+
+  assign write_done = commit && request_write && !write_refused;
+  assign global_commit = write_done && request_global;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axis_enable <= '0;
+      settle <= 6'd8;
+      adc_soft_reset <= 1'b0;
+      host_soft_reset <= 1'b0;
+      gain_write <= 1'b0;
+      gain_write_axis <= 2'd0;
+      gain_write_value <= 24'd0;
+    end else begin
+      adc_soft_reset <= global_commit && request_offset == ADDRESS_SOFT_RESET && request_data[0];
+      host_soft_reset <= global_commit && request_offset == ADDRESS_SOFT_RESET && request_data[1];
+      if (global_commit && request_offset == ADDRESS_CONTROL) begin
+        axis_enable <= request_data[AXES-1:0];
+      end
+      if (global_commit && request_offset == ADDRESS_SETTLE) begin
+        settle <= request_data[5:0];
+      end
+
+      gain_write <= write_done && request_axis_space && request_offset == OFFSET_GAIN;
+      if (write_done && request_axis_space && request_offset == OFFSET_GAIN) begin
+        gain_write_axis <= request_axis;
+        gain_write_value <= request_data[23:0];
+      end
+    end
+  end
+
+  // axis registers
+  logic [AXES-1:0][SEGMENTS-1:0][9:0] segment_start;
+  logic [AXES-1:0][SEGMENTS-1:0][7:0] segment_weight;
+
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_axis_register
+    logic axis_commit;
+
+    assign axis_commit = write_done && request_axis_space && request_axis == axis;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bin_count[axis] <= 11'd64;
+        bin_width[axis] <= 5'd1;
+        period[axis] <= 15'd64;
+        axis_restart[axis] <= 1'b0;
+        periods[axis] <= 10'd1;
+        slot_periods[axis] <= 8'd1;
+        offset[axis] <= 14'd0;
+        ramp_offset[axis] <= 14'd0;
+        depth[axis] <= 32'h40000000;
+        kp[axis] <= 32'd0;
+        ki[axis] <= 32'd0;
+        kg[axis] <= 32'd0;
+        shift[axis] <= 20'd0;
+        lane_select[axis] <= 4'h4;
+        decimation[axis] <= 16'd1;
+      end else begin
+        axis_restart[axis] <= axis_commit && request_offset == OFFSET_GEOMETRY && geometry_change;
+        if (axis_commit) begin
+          case (request_offset)
+            OFFSET_GEOMETRY: begin
+              bin_count[axis] <= new_bin_count;
+              bin_width[axis] <= new_bin_width;
+              period[axis] <= geometry_period[14:0];
+            end
+            OFFSET_PERIODS:      periods[axis] <= request_data[9:0];
+            OFFSET_SLOT_PERIODS: slot_periods[axis] <= request_data[7:0];
+            OFFSET_OFFSET:       offset[axis] <= request_data[13:0];
+            OFFSET_RAMP_OFFSET:  ramp_offset[axis] <= request_data[13:0];
+            OFFSET_DEPTH:        depth[axis] <= request_data;
+            OFFSET_KP:           kp[axis] <= request_data;
+            OFFSET_KI:           ki[axis] <= request_data;
+            OFFSET_KG:           kg[axis] <= request_data;
+            OFFSET_SHIFT:        shift[axis] <= request_data[19:0];
+            OFFSET_LANE_SELECT:  lane_select[axis] <= request_data[3:0];
+            OFFSET_DECIMATION:   decimation[axis] <= request_data[15:0];
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+
+    for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          segment_start[axis][segment] <= 10'd0;
+          segment_weight[axis][segment] <= 8'd0;
+        end else if (axis_commit && request_offset == OFFSET_SEGMENT_FIRST + 5'(segment)) begin
+          segment_start[axis][segment] <= request_data[9:0];
+          segment_weight[axis][segment] <= request_data[23:16];
+        end
+      end
+
+      assign segments[axis][segment] = {segment_weight[axis][segment], 6'd0, segment_start[axis][segment]};
+    end
+  end
+
+endmodule
