@@ -1,0 +1,441 @@
+module loop_datapath
+  import fog_pkg::*;
+#(
+  parameter int LOOP_MULTIPLIERS = 2
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   dac_phase,
+  input  logic                   error_valid,
+  input  logic [1:0]             error_axis,
+  input  logic [LANES-1:0][23:0] error_value,
+  input  logic [AXES-1:0][3:0]   lane_select,
+  input  logic [AXES-1:0]        word_request,
+  input  logic [AXES-1:0]        word_bias,
+  input  logic [AXES-1:0]        word_ramp,
+  input  logic [AXES-1:0][31:0]  kp,
+  input  logic [AXES-1:0][31:0]  ki,
+  input  logic [AXES-1:0][31:0]  kg,
+  input  logic [AXES-1:0][31:0]  depth,
+  input  logic                   gain_write,
+  input  logic [1:0]             gain_write_axis,
+  input  logic [23:0]            gain_write_value,
+  output logic                   word_valid,
+  output logic [1:0]             word_axis,
+  output logic [15:0]            word_data,
+  output logic                   step_valid,
+  output logic [1:0]             step_axis,
+  output logic [31:0]            step_value,
+  output logic [AXES-1:0][31:0]  integrator,
+  output logic [AXES-1:0][31:0]  step,
+  output logic [AXES-1:0][31:0]  phase,
+  output logic [AXES-1:0][23:0]  gain
+);
+
+  // schedule, in cycles after the issue cycle
+  localparam int UNITS = LOOP_MULTIPLIERS;
+  localparam int KG_CYCLE = (LOOP_MULTIPLIERS == 2) ? 2 : 1;
+  localparam int KI_CYCLE = (LOOP_MULTIPLIERS == 1) ? 2 : 1;
+  localparam int KP_CYCLE = (LOOP_MULTIPLIERS == 1) ? 3 : 1;
+  localparam int KG_UNIT = (LOOP_MULTIPLIERS == 3) ? 2 : 0;
+  localparam int KI_UNIT = (LOOP_MULTIPLIERS == 1) ? 0 : 1;
+  localparam int KP_UNIT = 0;
+  localparam int PHASE_UNIT = LOOP_MULTIPLIERS - 1;
+  localparam int PRODUCT_DELAY = 3;
+  localparam int INTEGRATOR_CYCLE = KI_CYCLE + PRODUCT_DELAY;
+  localparam int STEP_CYCLE = INTEGRATOR_CYCLE + 1;
+  localparam int GAIN_CYCLE = KG_CYCLE + PRODUCT_DELAY;
+  localparam int RAMP_CYCLE = (LOOP_MULTIPLIERS == 2) ? GAIN_CYCLE + 1 : GAIN_CYCLE;
+  localparam int WORD_CYCLE = RAMP_CYCLE + PRODUCT_DELAY;
+  localparam int RATE_LAST = (KP_CYCLE > KI_CYCLE) ? KP_CYCLE : KI_CYCLE;
+  localparam int ERROR_LAST = (STEP_CYCLE > RAMP_CYCLE) ? STEP_CYCLE : RAMP_CYCLE;
+  localparam int ISSUE_SPACING = (LOOP_MULTIPLIERS == 1) ? 4 : 2;
+
+  localparam logic [23:0] GAIN_RESET = 24'h400000;
+  localparam logic [23:0] GAIN_MAX = 24'h7FFFFF;
+
+  // the request nearest after the last grant wins
+  function automatic logic [AXES-1:0] round_robin(input logic [AXES-1:0] request, input logic [1:0] last);
+    logic [AXES-1:0] grant;
+    grant = '0;
+    for (int offset = AXES; offset >= 1; offset--) begin
+      for (int axis = 0; axis < AXES; axis++) begin
+        if (request[axis] && axis == (int'(last) + offset) % AXES) begin
+          grant = AXES'(1) << axis;
+        end
+      end
+    end
+    return grant;
+  endfunction
+
+  function automatic logic [1:0] axis_number(input logic [AXES-1:0] grant);
+    logic [1:0] number;
+    number = '0;
+    for (int axis = 0; axis < AXES; axis++) begin
+      if (grant[axis]) begin
+        number = 2'(axis);
+      end
+    end
+    return number;
+  endfunction
+
+  // axis 3 never occurs and reads axis 2
+  function automatic logic [31:0] axis_word(input logic [AXES-1:0][31:0] words, input logic [1:0] axis);
+    return axis[1] ? words[2] : (axis[0] ? words[1] : words[0]);
+  endfunction
+
+  function automatic logic [31:0] saturate32(input logic [32:0] sum);
+    if (sum[32] != sum[31]) begin
+      return sum[32] ? 32'h80000000 : 32'h7FFFFFFF;
+    end
+    return sum[31:0];
+  endfunction
+
+  // pending requests
+  logic [AXES-1:0]       error_pending;
+  logic [AXES-1:0][23:0] rate_error;
+  logic [AXES-1:0][23:0] gain_error;
+  logic [AXES-1:0]       word_pending;
+  logic [AXES-1:0]       bias_pending;
+  logic [AXES-1:0]       ramp_pending;
+
+  // issue
+  logic            issue_slot;
+  logic            issue_error;
+  logic            issue_valid;
+  logic [AXES-1:0] issue_grant;
+  logic [1:0]      issue_axis;
+  logic [1:0]      error_last;
+  logic [1:0]      word_last;
+  logic [23:0]     issue_rate_error;
+  logic [23:0]     issue_gain_error;
+
+  // pipeline control, indexed by cycles after issue
+  logic [WORD_CYCLE:1]            stage_valid;
+  logic [ERROR_LAST:1]            stage_error;
+  logic [WORD_CYCLE:1][1:0]       stage_axis;
+  logic [RAMP_CYCLE:1]            stage_bias;
+  logic [RAMP_CYCLE:1]            stage_ramp;
+  logic [RATE_LAST:1][23:0]       stage_rate_error;
+  logic [KG_CYCLE:1][23:0]        stage_gain_error;
+
+  // axis state
+  logic [AXES-1:0] bias_state;
+
+  // an update is issued only in a cycle whose word will be registered just before a dac_clk_int edge
+  assign issue_slot = dac_phase && !(|stage_valid[ISSUE_SPACING-1:1]);
+  assign issue_error = |error_pending;
+  assign issue_valid = issue_slot && (issue_error || |word_pending);
+  assign issue_grant = issue_error ? round_robin(error_pending, error_last) : round_robin(word_pending, word_last);
+  assign issue_axis = axis_number(issue_grant);
+
+  always_comb begin
+    issue_rate_error = '0;
+    issue_gain_error = '0;
+    for (int axis = 0; axis < AXES; axis++) begin
+      if (issue_grant[axis]) begin
+        issue_rate_error = rate_error[axis];
+        issue_gain_error = gain_error[axis];
+      end
+    end
+  end
+
+  // error requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_pending <= '0;
+      rate_error <= '0;
+      gain_error <= '0;
+      error_last <= 2'(AXES - 1);
+    end else begin
+      for (int axis = 0; axis < AXES; axis++) begin
+        if (error_valid && error_axis == 2'(axis)) begin
+          error_pending[axis] <= 1'b1;
+          rate_error[axis] <= error_value[lane_select[axis][1:0]];
+          gain_error[axis] <= error_value[lane_select[axis][3:2]];
+        end else if (issue_valid && issue_error && issue_grant[axis]) begin
+          error_pending[axis] <= 1'b0;
+        end
+      end
+      if (issue_valid && issue_error) begin
+        error_last <= issue_axis;
+      end
+    end
+  end
+
+  // word requests, merged while pending
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_pending <= '0;
+      bias_pending <= '0;
+      ramp_pending <= '0;
+      word_last <= 2'(AXES - 1);
+    end else begin
+      for (int axis = 0; axis < AXES; axis++) begin
+        if (issue_valid && !issue_error && issue_grant[axis]) begin
+          word_pending[axis] <= word_request[axis];
+          bias_pending[axis] <= word_request[axis] && word_bias[axis];
+          ramp_pending[axis] <= word_request[axis] && word_ramp[axis];
+        end else if (word_request[axis]) begin
+          word_pending[axis] <= 1'b1;
+          bias_pending[axis] <= bias_pending[axis] || word_bias[axis];
+          ramp_pending[axis] <= ramp_pending[axis] || word_ramp[axis];
+        end
+      end
+      if (issue_valid && !issue_error) begin
+        word_last <= issue_axis;
+      end
+    end
+  end
+
+  // pipeline control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_error <= '0;
+      stage_axis <= '0;
+      stage_bias <= '0;
+      stage_ramp <= '0;
+    end else begin
+      stage_valid <= {stage_valid[WORD_CYCLE-1:1], issue_valid};
+      stage_error <= {stage_error[ERROR_LAST-1:1], issue_error};
+      stage_axis <= {stage_axis[WORD_CYCLE-1:1], issue_axis};
+      stage_bias <= {stage_bias[RAMP_CYCLE-1:1], issue_valid && !issue_error && |(bias_pending & issue_grant)};
+      stage_ramp <= {stage_ramp[RAMP_CYCLE-1:1], issue_valid && !issue_error && |(ramp_pending & issue_grant)};
+    end
+  end
+
+  // errors travel only as far as their products
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_rate_error <= '0;
+      stage_gain_error <= '0;
+    end else begin
+      stage_rate_error[1] <= issue_rate_error;
+      stage_gain_error[1] <= issue_gain_error;
+      for (int stage = 2; stage <= RATE_LAST; stage++) begin
+        stage_rate_error[stage] <= stage_rate_error[stage-1];
+      end
+      for (int stage = 2; stage <= KG_CYCLE; stage++) begin
+        stage_gain_error[stage] <= stage_gain_error[stage-1];
+      end
+    end
+  end
+
+  // multiplier claims, one bit per product kind: kp, ki, kg, phase
+  logic                       kp_claim;
+  logic                       ki_claim;
+  logic                       kg_claim;
+  logic                       phase_claim;
+  logic [UNITS-1:0][3:0]      claim;
+  logic [UNITS-1:0][31:0]     multiplicand;
+  logic [UNITS-1:0][23:0]     multiplier;
+  logic [UNITS-1:0][31:0]     product_high;
+  logic [31:0]                kp_operand;
+  logic [31:0]                ki_operand;
+  logic [31:0]                kg_operand;
+  logic [31:0]                phase_operand;
+  logic [23:0]                gain_operand;
+
+  assign kp_claim = stage_valid[KP_CYCLE] && stage_error[KP_CYCLE];
+  assign ki_claim = stage_valid[KI_CYCLE] && stage_error[KI_CYCLE];
+  assign kg_claim = stage_valid[KG_CYCLE] && stage_error[KG_CYCLE];
+  assign phase_claim = stage_valid[RAMP_CYCLE];
+
+  assign kp_operand = axis_word(kp, stage_axis[KP_CYCLE]);
+  assign ki_operand = axis_word(ki, stage_axis[KI_CYCLE]);
+  assign kg_operand = axis_word(kg, stage_axis[KG_CYCLE]);
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+    assign claim[unit] = {kp_claim && KP_UNIT == unit,
+                          ki_claim && KI_UNIT == unit,
+                          kg_claim && KG_UNIT == unit,
+                          phase_claim && PHASE_UNIT == unit};
+
+    assign multiplicand[unit] = ({32{claim[unit][3]}} & kp_operand)
+                              | ({32{claim[unit][2]}} & ki_operand)
+                              | ({32{claim[unit][1]}} & kg_operand)
+                              | ({32{claim[unit][0]}} & phase_operand);
+
+    assign multiplier[unit] = ({24{claim[unit][3]}} & stage_rate_error[KP_CYCLE])
+                            | ({24{claim[unit][2]}} & stage_rate_error[KI_CYCLE])
+                            | ({24{claim[unit][1]}} & stage_gain_error[KG_CYCLE])
+                            | ({24{claim[unit][0]}} & gain_operand);
+
+    loop_multiplier u_multiplier (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .multiplicand (multiplicand[unit]),
+      .multiplier   (multiplier[unit]),
+      .product_high (product_high[unit])
+    );
+
+    // a multiplier takes at most one operand pair per cycle
+    assert property (@(posedge clk) $onehot0(claim[unit]));
+  end
+
+  // integrator stage
+  logic [1:0]  integrator_axis;
+  logic        integrator_write;
+  logic [31:0] integrator_next;
+
+  assign integrator_axis = stage_axis[INTEGRATOR_CYCLE];
+  assign integrator_write = stage_valid[INTEGRATOR_CYCLE] && stage_error[INTEGRATOR_CYCLE];
+  assign integrator_next = saturate32(33'(signed'(axis_word(integrator, integrator_axis))) + 33'(signed'(product_high[KI_UNIT])));
+
+  // step stage, reading the integrator written one cycle earlier
+  logic [1:0]  step_axis_stage;
+  logic        step_write;
+  logic [31:0] kp_term;
+  logic [31:0] step_next;
+
+  if (STEP_CYCLE > KP_CYCLE + PRODUCT_DELAY) begin : g_kp_delay
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kp_term <= '0;
+      end else if (stage_valid[KP_CYCLE + PRODUCT_DELAY]) begin
+        kp_term <= product_high[KP_UNIT];
+      end
+    end
+  end else begin : g_kp_direct
+    assign kp_term = product_high[KP_UNIT];
+  end
+
+  assign step_axis_stage = stage_axis[STEP_CYCLE];
+  assign step_write = stage_valid[STEP_CYCLE] && stage_error[STEP_CYCLE];
+  assign step_next = saturate32(33'(signed'(axis_word(integrator, step_axis_stage))) + 33'(signed'(kp_term)));
+
+  // gain stage
+  logic [1:0]         gain_axis;
+  logic               gain_update;
+  logic signed [32:0] gain_sum;
+  logic [23:0]        gain_next;
+  logic [23:0]        gain_now;
+
+  assign gain_axis = stage_axis[GAIN_CYCLE];
+  assign gain_update = stage_valid[GAIN_CYCLE] && stage_error[GAIN_CYCLE];
+  assign gain_now = gain_axis[1] ? gain[2] : (gain_axis[0] ? gain[1] : gain[0]);
+  assign gain_sum = $signed({9'b0, gain_now}) + 33'(signed'(product_high[KG_UNIT]));
+
+  always_comb begin
+    if (!gain_update) begin
+      gain_next = gain_now;
+    end else if (gain_sum[32]) begin
+      gain_next = '0;
+    end else if (|gain_sum[31:23]) begin
+      gain_next = GAIN_MAX;
+    end else begin
+      gain_next = gain_sum[23:0];
+    end
+  end
+
+  if (RAMP_CYCLE > GAIN_CYCLE) begin : g_gain_register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_operand <= '0;
+      end else begin
+        gain_operand <= gain_next;
+      end
+    end
+  end else begin : g_gain_direct
+    assign gain_operand = gain_next;
+  end
+
+  // ramp stage
+  logic [1:0]  ramp_axis;
+  logic        ramp_write;
+  logic        ramp_advance;
+  logic [31:0] phase_now;
+  logic [31:0] step_now;
+  logic [31:0] depth_now;
+  logic [31:0] phase_next;
+  logic        bias_next;
+  logic [31:0] depth_term;
+  logic [31:0] drive_phase;
+
+  assign ramp_axis = stage_axis[RAMP_CYCLE];
+  assign ramp_write = stage_valid[RAMP_CYCLE] && !stage_error[RAMP_CYCLE];
+  assign ramp_advance = stage_valid[RAMP_CYCLE] && stage_ramp[RAMP_CYCLE];
+  assign phase_now = axis_word(phase, ramp_axis);
+  assign step_now = axis_word(step, ramp_axis);
+  assign depth_now = axis_word(depth, ramp_axis);
+  assign phase_next = ramp_advance ? phase_now + step_now : phase_now;
+  assign bias_next = (ramp_axis[1] ? bias_state[2] : (ramp_axis[0] ? bias_state[1] : bias_state[0])) ^ stage_bias[RAMP_CYCLE];
+
+  // t = p' + D or p' - D, added in one carry-save sum
+  assign depth_term = bias_next ? depth_now : ~depth_now;
+  assign drive_phase = phase_now + (ramp_advance ? step_now : 32'd0) + depth_term + {31'd0, !bias_next};
+  assign phase_operand = drive_phase >> 1;
+
+  // axis state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator <= '0;
+      step <= '0;
+      phase <= '0;
+      bias_state <= '0;
+      for (int axis = 0; axis < AXES; axis++) begin
+        gain[axis] <= GAIN_RESET;
+      end
+    end else begin
+      for (int axis = 0; axis < AXES; axis++) begin
+        if (integrator_write && integrator_axis == 2'(axis)) begin
+          integrator[axis] <= integrator_next;
+        end
+        if (step_write && step_axis_stage == 2'(axis)) begin
+          step[axis] <= step_next;
+        end
+        if (gain_write && gain_write_axis == 2'(axis)) begin
+          gain[axis] <= gain_write_value;
+        end else if (gain_update && gain_axis == 2'(axis)) begin
+          gain[axis] <= gain_next;
+        end
+        if (ramp_write && ramp_axis == 2'(axis)) begin
+          phase[axis] <= phase_next;
+          bias_state[axis] <= bias_next;
+        end
+      end
+    end
+  end
+
+  // ramp advances to the output unit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+      step_axis <= '0;
+      step_value <= '0;
+    end else begin
+      step_valid <= ramp_advance;
+      if (ramp_advance) begin
+        step_axis <= ramp_axis;
+        step_value <= step_now;
+      end
+    end
+  end
+
+  // round and saturate the drive word
+  logic [31:12] scaled;
+  logic [19:0] rounded;
+  logic        word_first;
+
+  assign scaled = product_high[PHASE_UNIT][31:12];
+  assign rounded = {1'b0, scaled[31:13]} + {19'd0, scaled[12]};
+
+  // each word stays for two cycles, across exactly one dac_clk_int edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_first <= 1'b0;
+      word_axis <= '0;
+      word_data <= '0;
+    end else begin
+      word_first <= stage_valid[WORD_CYCLE];
+      word_valid <= stage_valid[WORD_CYCLE] || word_first;
+      if (stage_valid[WORD_CYCLE]) begin
+        word_axis <= stage_axis[WORD_CYCLE];
+        word_data <= (|rounded[19:16]) ? 16'hFFFF : rounded[15:0];
+      end
+    end
+  end
+
+endmodule
