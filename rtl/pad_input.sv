@@ -1,0 +1,23 @@
+module pad_input (
+  input  wire  pad,
+  output logic core
+);
+
+  // supply pins are joined by the layout
+  // the kit model declares pad as inout, which lint takes for a write to this input
+  // kept while its output has no load, as scan_enable has until the scan flops are inserted
+  /* verilator lint_off PINCONNECTEMPTY */
+  /* verilator lint_off ASSIGNIN */
+  (* keep *)
+  sg13g2_IOPadIn u_cell (
+    .iovdd (),
+    .iovss (),
+    .vdd   (),
+    .vss   (),
+    .pad   (pad),
+    .p2c   (core)
+  );
+  /* verilator lint_on ASSIGNIN */
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule

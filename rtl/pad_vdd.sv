@@ -1,0 +1,13 @@
+module pad_vdd ();
+
+  // supply pins are joined by the layout
+  /* verilator lint_off PINCONNECTEMPTY */
+  sg13g2_IOPadVdd u_cell (
+    .iovdd (),
+    .iovss (),
+    .vdd   (),
+    .vss   ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
