@@ -85,7 +85,7 @@ The optical switch serves one axis for K whole periods of that axis (a slot) and
 2. While seeking b, at the first sample whose tag phase for b equals (S_b - SETTLE) mod S_b, ``slot_select`` changes to b. With ``SETTLE`` at 0 that sample starts the slot of b at once.
 3. Samples are discarded until the sample whose tag phase for b is 0, which is the first sample of the slot of b.
 
-``SETTLE`` must be less than 64, so less than any period. With no axis enabled the sequencer waits, ``slot_select`` holds, and every sample is discarded. The first slot after reset goes to the lowest enabled axis. A sample inside a slot is accepted when the axis is ready and accepting: it is then tagged with axis, bin and a flag for the last sample of its period, and sent to the accumulator. Periods of a slot count towards the slot length whether their samples were accepted or not.
+``SETTLE`` must be less than 64, so less than any period. With no axis enabled the sequencer waits, ``slot_select`` holds, and every sample is discarded. With a single axis enabled the sequencer still seeks that axis after each slot, so with ``SETTLE`` above 0 almost one period is discarded between slots. The first slot after reset goes to the lowest enabled axis. A sample inside a slot is accepted when the axis is ready and accepting: it is then tagged with axis, bin and a flag for the last sample of its period, and sent to the accumulator. Periods of a slot count towards the slot length whether their samples were accepted or not.
 
 Acceptance is suspended and restarts at a period boundary after these events:
 

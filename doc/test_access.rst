@@ -152,7 +152,7 @@ The instruction register captures 0001 in Capture-IR and is updated on the falli
 BIST start
 ~~~~~~~~~~
 
-The TAP starts a run through a request line to the core (``mbist_start_toggle`` of ``fog_core``). The request rises on the rising edge of ``jtag_tck`` that enters Run-Test/Idle (from Update-IR or Update-DR) while MBIST_START is the current instruction and the synchronized running bit reads 0. It falls on the first rising edge of ``jtag_tck`` at which the synchronized running bit reads 1. The core starts a run on the rising edge of the request and ignores its falling edge, which always comes after the run has started. A request is not raised while a run is active, so a second MBIST_START during a run has no effect. A run that has started continues whatever the TAP does, ``jtag_trst_n`` included.
+The TAP starts a run through a request line to the core (``mbist_start_request`` of ``fog_core``). The request rises on the rising edge of ``jtag_tck`` that enters Run-Test/Idle (from Update-IR or Update-DR) while MBIST_START is the current instruction and the synchronized running bit reads 0. It falls on the first rising edge of ``jtag_tck`` at which the synchronized running bit reads 1. The core starts a run on the rising edge of the request and ignores its falling edge, which always comes after the run has started. A request is not raised while a run is active, so a second MBIST_START during a run has no effect. A run that has started continues whatever the TAP does, ``jtag_trst_n`` included.
 
 The request is a level with this handshake and not a toggle, because ``jtag_trst_n`` returns every TAP register to 0 and would turn a toggle left at 1 into a second start. If ``jtag_tck`` stops in Run-Test/Idle before the running bit has reached the TAP, the request stays high until ``jtag_trst_n`` or the next MBIST_START, which is harmless as only the rising edge counts.
 

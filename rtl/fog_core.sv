@@ -95,7 +95,7 @@ module fog_core
   // configuration fields
   logic [AXES-1:0]                     axis_enable;
   logic [5:0]                          settle;
-  logic [AXES-1:0][10:0]               bins;
+  logic [AXES-1:0][10:0]               bin_count;
   logic [AXES-1:0][4:0]                bin_width;
   logic [AXES-1:0][9:0]                periods;
   logic [AXES-1:0][7:0]                slot_periods;
@@ -128,30 +128,30 @@ module fog_core
   logic [1:0]                          slot_select_seq;
 
   slot_sequencer u_slot_sequencer (
-    .clk              (core_clk),
-    .rst_n            (core_rst_n),
-    .sample_valid     (sample_valid),
-    .sample_data      (sample_data),
-    .stream_break     (stream_break),
-    .axis_enable      (axis_enable),
-    .settle           (settle),
-    .bins             (bins),
-    .bin_width        (bin_width),
-    .slot_periods     (slot_periods),
-    .offset           (offset),
-    .ramp_offset      (ramp_offset),
-    .axis_restart     (axis_restart),
-    .axis_ready       (axis_ready),
-    .accept_hold      (accept_hold),
-    .slot_select      (slot_select_seq),
-    .tag_valid        (tag_valid),
-    .tag_axis         (tag_axis),
-    .tag_bin          (tag_bin),
-    .tag_sample       (tag_sample),
-    .tag_period_end   (tag_period_end),
-    .word_request     (word_request),
-    .word_bias        (word_bias),
-    .word_ramp        (word_ramp)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .sample_valid   (sample_valid),
+    .sample_data    (sample_data),
+    .stream_break   (stream_break),
+    .axis_enable    (axis_enable),
+    .settle         (settle),
+    .bin_count      (bin_count),
+    .bin_width      (bin_width),
+    .slot_periods   (slot_periods),
+    .offset         (offset),
+    .ramp_offset    (ramp_offset),
+    .axis_restart   (axis_restart),
+    .axis_ready     (axis_ready),
+    .accept_hold    (accept_hold),
+    .slot_select    (slot_select_seq),
+    .tag_valid      (tag_valid),
+    .tag_axis       (tag_axis),
+    .tag_bin        (tag_bin),
+    .tag_sample     (tag_sample),
+    .tag_period_end (tag_period_end),
+    .word_request   (word_request),
+    .word_bias      (word_bias),
+    .word_ramp      (word_ramp)
   );
 
   // accumulator, readout and memory BIST
@@ -167,7 +167,7 @@ module fog_core
   logic [9:0]                   readout_periods;
   logic [AXES-1:0]              overrun;
   logic [AXES-1:0]              invalid_record;
-  logic                         mbist_start_toggle;
+  logic                         mbist_start_request;
   logic                         bist_active;
   logic                         bist_go;
   logic                         bist_done;
@@ -176,38 +176,38 @@ module fog_core
   logic [SRAMS-1:0][31:0]       sram_b_dout;
 
   accumulator u_accumulator (
-    .clk                (core_clk),
-    .rst_n              (core_rst_n),
-    .tag_valid          (tag_valid),
-    .tag_axis           (tag_axis),
-    .tag_bin            (tag_bin),
-    .tag_sample         (tag_sample),
-    .tag_period_end     (tag_period_end),
-    .stream_break       (stream_break),
-    .axis_restart       (axis_restart),
-    .periods            (periods),
-    .bins               (bins),
-    .axis_ready         (axis_ready),
-    .accept_hold        (accept_hold),
-    .record_ready       (record_ready),
-    .grant_valid        (grant_valid),
-    .grant_axis         (grant_axis),
-    .readout_valid      (readout_valid),
-    .readout_axis       (readout_axis),
-    .readout_index      (readout_index),
-    .readout_even       (readout_even),
-    .readout_odd        (readout_odd),
-    .readout_last       (readout_last),
-    .readout_periods    (readout_periods),
-    .overrun            (overrun),
-    .invalid_record     (invalid_record),
-    .mbist_start_toggle (mbist_start_toggle),
-    .bist_active        (bist_active),
-    .bist_go            (bist_go),
-    .bist_done          (bist_done),
-    .band_bist          (band_bist),
-    .sram_a_dout        (sram_a_dout),
-    .sram_b_dout        (sram_b_dout)
+    .clk                 (core_clk),
+    .rst_n               (core_rst_n),
+    .tag_valid           (tag_valid),
+    .tag_axis            (tag_axis),
+    .tag_bin             (tag_bin),
+    .tag_sample          (tag_sample),
+    .tag_period_end      (tag_period_end),
+    .stream_break        (stream_break),
+    .axis_restart        (axis_restart),
+    .periods             (periods),
+    .bin_count           (bin_count),
+    .axis_ready          (axis_ready),
+    .accept_hold         (accept_hold),
+    .record_ready        (record_ready),
+    .grant_valid         (grant_valid),
+    .grant_axis          (grant_axis),
+    .readout_valid       (readout_valid),
+    .readout_axis        (readout_axis),
+    .readout_index       (readout_index),
+    .readout_even        (readout_even),
+    .readout_odd         (readout_odd),
+    .readout_last        (readout_last),
+    .readout_periods     (readout_periods),
+    .overrun             (overrun),
+    .invalid_record      (invalid_record),
+    .mbist_start_request (mbist_start_request),
+    .bist_active         (bist_active),
+    .bist_go             (bist_go),
+    .bist_done           (bist_done),
+    .band_bist           (band_bist),
+    .sram_a_dout         (sram_a_dout),
+    .sram_b_dout         (sram_b_dout)
   );
 
   logic [AXES:0]           band_start;
@@ -220,16 +220,16 @@ module fog_core
 
   for (genvar band = 0; band < AXES; band++) begin : g_mbist
     mbist_controller u_mbist (
-      .clk       (core_clk),
-      .rst_n     (core_rst_n),
-      .start     (band_start[band]),
-      .finish    (band_start[band+1]),
-      .bist      (band_bist[band]),
-      .a_dout    (sram_a_dout[4*band +: 4]),
-      .b_dout    (sram_b_dout[4*band +: 4]),
-      .done      (band_done[band]),
-      .running   (band_running[band]),
-      .fail      (sram_fail[4*band +: 4])
+      .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .start   (band_start[band]),
+      .finish  (band_start[band+1]),
+      .bist    (band_bist[band]),
+      .a_dout  (sram_a_dout[4*band +: 4]),
+      .b_dout  (sram_b_dout[4*band +: 4]),
+      .done    (band_done[band]),
+      .running (band_running[band]),
+      .fail    (sram_fail[4*band +: 4])
     );
   end
 
@@ -399,7 +399,7 @@ module fog_core
     .response_data    (response_data),
     .axis_enable      (axis_enable),
     .settle           (settle),
-    .bins             (bins),
+    .bin_count        (bin_count),
     .bin_width        (bin_width),
     .periods          (periods),
     .slot_periods     (slot_periods),
@@ -463,21 +463,21 @@ module fog_core
   logic [44:0] bsr_pad_value;
 
   jtag_tap u_jtag_tap (
-    .tck                (jtag_tck),
-    .trst_n             (jtag_rst_n),
-    .tms                (jtag_tms),
-    .tdi                (jtag_tdi),
-    .tdo                (jtag_tdo),
-    .tdo_enable         (jtag_tdo_enable),
-    .mbist_start_toggle (mbist_start_toggle),
-    .mbist_status       (mbist_status),
-    .bsr_select         (bsr_select),
-    .bsr_capture        (bsr_capture),
-    .bsr_shift          (bsr_shift),
-    .bsr_update         (bsr_update),
-    .bsr_extest         (bsr_extest),
-    .bsr_tdi            (bsr_tdi),
-    .bsr_tdo            (bsr_tdo)
+    .tck                 (jtag_tck),
+    .trst_n              (jtag_rst_n),
+    .tms                 (jtag_tms),
+    .tdi                 (jtag_tdi),
+    .tdo                 (jtag_tdo),
+    .tdo_enable          (jtag_tdo_enable),
+    .mbist_start_request (mbist_start_request),
+    .mbist_status        (mbist_status),
+    .bsr_select          (bsr_select),
+    .bsr_capture         (bsr_capture),
+    .bsr_shift           (bsr_shift),
+    .bsr_update          (bsr_update),
+    .bsr_extest          (bsr_extest),
+    .bsr_tdi             (bsr_tdi),
+    .bsr_tdo             (bsr_tdo)
   );
 
   // cell order as in the specification, cell 0 next to TDO

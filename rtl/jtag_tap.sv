@@ -5,7 +5,7 @@ module jtag_tap (
   input  logic        tdi,
   output logic        tdo,
   output logic        tdo_enable,
-  output logic        mbist_start_toggle,
+  output logic        mbist_start_request,
   input  logic [15:0] mbist_status,
   output logic        bsr_select,
   output logic        bsr_capture,
@@ -180,7 +180,7 @@ module jtag_tap (
     end
   end
 
-  assign mbist_start_toggle = start_request_reg;
+  assign mbist_start_request = start_request_reg;
 
   // boundary register control
   assign bsr_select = select_boundary;

@@ -1,0 +1,69 @@
+module sram_512x32
+  import fog_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write_enable,
+  input  logic [8:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [8:0]  read_address,
+  input  sram_bist_t  bist,
+  output logic [31:0] a_dout,
+  output logic [31:0] b_dout
+);
+
+  // port A writes and port B reads, with the functional and BIST clock pins on one net
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (write_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist.enable),
+    .A_BIST_MEN  (bist.a_men),
+    .A_BIST_WEN  (bist.a_wen),
+    .A_BIST_REN  (bist.a_ren),
+    .A_BIST_ADDR (bist.addr),
+    .A_BIST_DIN  (bist.data),
+    .A_BIST_BM   ({32{1'b1}}),
+    .B_CLK       (clk),
+    .B_MEN       (read_enable),
+    .B_WEN       (1'b0),
+    .B_REN       (read_enable),
+    .B_ADDR      (read_address),
+    .B_DIN       ({32{1'b0}}),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist.enable),
+    .B_BIST_MEN  (bist.b_men),
+    .B_BIST_WEN  (bist.b_wen),
+    .B_BIST_REN  (bist.b_ren),
+    .B_BIST_ADDR (bist.addr),
+    .B_BIST_DIN  (bist.data),
+    .B_BIST_BM   ({32{1'b1}})
+  );
+
+  // the macro needs one idle cycle on each side of a BIST_EN edge, on both ports and both enables
+  logic access;
+
+  assign access = write_enable || read_enable || bist.a_men || bist.b_men;
+
+  bist_enable_edge_idle : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $changed(bist.enable) |-> !access && !$past(access)
+  );
+
+  bist_enable_edge_idle_after : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ($past(bist.enable) != $past(bist.enable, 2)) |-> !access
+  );
+
+endmodule
