@@ -1,0 +1,58 @@
+# layout stages, each a script of $(PNR) that reads the stage before it
+LAYOUT_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_RESULTS=$(PNR_DIR) FLOW_SDC=$(SYNTH_SDC)
+LAYOUT_COMMON = flow/setup.tcl flow/timing.tcl $(SDC_FILES)
+OPENROAD ?= openroad
+
+# $(call layout_stage,NAME) runs flow/NAME.tcl and keeps its log
+define layout_stage
+	mkdir -p $(PNR_DIR)
+	$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: floorplan place cts route finish layout-image check-floorplan check-floorplan-bad
+
+floorplan: $(PNR_DIR)/floorplan.odb
+place: $(PNR_DIR)/place.odb
+cts: $(PNR_DIR)/cts.odb
+route: $(PNR_DIR)/route.odb
+finish: $(PNR_DIR)/final.odb
+
+$(PNR_DIR)/floorplan.odb $(PNR_DIR)/floorplan.def &: $(SYNTH_NETLIST) $(LAYOUT_COMMON) \
+    flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl flow/pdn.tcl
+	$(call layout_stage,floorplan)
+
+$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/place.v &: $(PNR_DIR)/floorplan.odb $(LAYOUT_COMMON) \
+    flow/place.tcl flow/scan_stitch.tcl
+	$(call layout_stage,place)
+	grep -h "^scan:\|^worst slack\|^tns" $(PNR_DIR)/floorplan.log $(PNR_DIR)/place.log
+
+$(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def &: $(PNR_DIR)/place.odb $(LAYOUT_COMMON) flow/cts.tcl
+	$(call layout_stage,cts)
+
+$(PNR_DIR)/route.odb $(PNR_DIR)/route.def &: $(PNR_DIR)/cts.odb $(LAYOUT_COMMON) flow/route.tcl
+	$(call layout_stage,route)
+
+$(PNR_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/route.odb $(LAYOUT_COMMON) flow/finish.tcl
+	$(call layout_stage,finish)
+
+# picture of the latest layout
+LAYOUT_IMAGE_DEF = $(lastword $(wildcard $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def $(PNR_DIR)/cts.def $(PNR_DIR)/route.def $(FINAL_DEF)))
+
+layout-image: $(PLACED_DEF)
+	FLOW_IMAGE_DEF=$(LAYOUT_IMAGE_DEF) FLOW_IMAGE=$(PNR_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(PNR_DIR)/image.log 2>&1 || { tail -20 $(PNR_DIR)/image.log; exit 1; }
+	@echo "picture: $(PNR_DIR)/layout.png"
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl
+
+# the same check must reject a layout with a flipped SRAM, a moved pad and a short chain
+check-floorplan-bad: $(PLACED_DEF)
+	if CHECK_DEF=$(PLACED_DEF) CHECK_CASE=tests/cases/floorplan_bad.tcl \
+	    $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
+	fi
+	grep "^FAIL" $(PNR_DIR)/check_floorplan_bad.log
+
+PROJECT_CHECKS += check-floorplan check-floorplan-bad

@@ -1,0 +1,29 @@
+# a record-1 SRAM turned pins down, two west pads swapped, and one chain cut short
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {g_axis\[1\].*g_pair\[0\].*g_sram\[1\]} $name]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+  }
+  if {[regexp {^u_pad_adc_data_1[./]u_cell$} $name]} {
+    set first $inst
+  }
+  if {[regexp {^u_pad_adc_data_2[./]u_cell$} $name]} {
+    set second $inst
+  }
+}
+foreach pad [list $first $second] {
+  $pad setPlacementStatus PLACED
+}
+set first_location [$first getLocation]
+$first setLocation {*}[$second getLocation]
+$second setLocation {*}$first_location
+
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    [$inst findITerm SCD] disconnect
+    break
+  }
+}

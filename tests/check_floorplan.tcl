@@ -1,0 +1,369 @@
+source flow/settings.tcl
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+read_lef $kit/sg13g2_sram/lef/$sram_master.lef
+read_def $::env(CHECK_DEF)
+
+if {[info exists ::env(CHECK_CASE)]} {
+  source $::env(CHECK_CASE)
+}
+
+set failures 0
+proc check {condition message} {
+  global failures
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "PASS $message"
+  } else {
+    puts "FAIL $message"
+    incr failures
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+proc overlaps {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+proc box_of {box} {
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+# core and utilization
+set core [box_of [$block getCoreArea]]
+set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
+set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
+check {abs($core_width - $core_side) < 0.01 && abs($core_height - $core_side) < 0.01} \
+  "core is a square of $core_side um ($core_width x $core_height)"
+set cell_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {$type eq "BLOCK"} {
+    lappend macros $inst
+  } elseif {[string match CORE* $type] && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+    lappend cells $inst
+  } else {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+check {abs($utilization - 56.0) <= 2.0} [format "utilization %.1f%% within 2 points of 56%%" $utilization]
+
+# macros: three bands from the north, record 0 above its channel with pins down, record 1 below with pins up
+check {[llength $macros] == 12} "12 SRAMs placed ([llength $macros])"
+set macro_faults {}
+foreach inst $macros {
+  set name [plain_name $inst]
+  if {![regexp {g_axis\[(\d)\].*g_pair\[(\d)\].*g_sram\[(\d)\]} $name -> axis parity record]} {
+    lappend macro_faults "$name has no axis, pair and record"
+    continue
+  }
+  set box [box_of [$inst getBBox]]
+  set sram($axis,$parity,$record) $box
+  set wanted [expr {$record == 0 ? "R0" : "MX"}]
+  if {[$inst getOrient] ne $wanted} {
+    lappend macro_faults "$name is [$inst getOrient], not $wanted"
+  }
+  if {![string match FIRM [$inst getPlacementStatus]] && ![string match FIXED [$inst getPlacementStatus]] && ![string match LOCKED [$inst getPlacementStatus]]} {
+    lappend macro_faults "$name is not fixed"
+  }
+}
+if {[llength $macro_faults] == 0} {
+  foreach axis {0 1 2} {
+    foreach parity {0 1} {
+      set upper $sram($axis,$parity,0)
+      set lower $sram($axis,$parity,1)
+      set channel [expr {[lindex $upper 1] - [lindex $lower 3]}]
+      if {$channel < 140.0} {
+        lappend macro_faults "band $axis pair $parity channel $channel um"
+      }
+    }
+    set spine [expr {[lindex $sram($axis,1,0) 0] - [lindex $sram($axis,0,0) 2]}]
+    if {$spine < 50.0} {
+      lappend macro_faults "band $axis clock spine gap $spine um"
+    }
+    if {$axis > 0} {
+      set previous [expr {$axis - 1}]
+      set gap [expr {[lindex $sram($previous,0,1) 1] - [lindex $sram($axis,0,0) 3]}]
+      if {$gap < 20.0} {
+        lappend macro_faults "bands $previous and $axis stand $gap um apart"
+      }
+    }
+  }
+}
+check {[llength $macro_faults] == 0} "SRAM bands, orientations and channels [join $macro_faults {; }]"
+
+# keep-outs: macro halos and placement blockages
+set keepouts {}
+foreach inst $macros {
+  set box [box_of [$inst getBBox]]
+  lappend keepouts [list [expr {[lindex $box 0] - $macro_halo + 0.01}] [expr {[lindex $box 1] - $macro_halo + 0.01}] \
+    [expr {[lindex $box 2] + $macro_halo - 0.01}] [expr {[lindex $box 3] + $macro_halo - 0.01}]]
+}
+set blockage_count 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend keepouts [box_of [$blockage getBBox]]
+    incr blockage_count
+  }
+}
+set intruders {}
+foreach inst $cells {
+  set box [box_of [$inst getBBox]]
+  foreach keepout $keepouts {
+    if {[overlaps $box $keepout]} {
+      lappend intruders [plain_name $inst]
+      break
+    }
+  }
+}
+check {$blockage_count >= 8} "spine and band gaps blocked ($blockage_count blockages)"
+check {[llength $intruders] == 0} "no cell in a halo or blockage ([llength $intruders]: [lrange $intruders 0 4])"
+
+# pads: side and ring order of the pinout table
+set ring_index(south) 0
+set ring_index(east) 1
+set ring_index(north) 2
+set ring_index(west) 3
+set table {}
+set document [open doc/test_access.rst]
+while {[gets $document line] >= 0} {
+  if {[regexp {^(\d+)\s+(south|east|north|west)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> number side wrapper signal cell]} {
+    lappend table [list $number $side $wrapper]
+  }
+}
+close $document
+check {[llength $table] == 72} "pinout table lists 72 pads ([llength $table])"
+set die [box_of [$block getDieArea]]
+set half [expr {[lindex $die 2] / 2.0}]
+set pad_faults {}
+foreach inst [$block getInsts] {
+  regsub {[./]u_cell$} [plain_name $inst] {} wrapper
+  set pad_box($wrapper) [box_of [$inst getBBox]]
+}
+set placed_order {}
+foreach row $table {
+  lassign $row number side wrapper
+  if {![info exists pad_box($wrapper)]} {
+    lappend pad_faults "$wrapper missing"
+    continue
+  }
+  lassign $pad_box($wrapper) x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2.0}]
+  set y [expr {($y1 + $y2) / 2.0}]
+  set distance(south) $y
+  set distance(north) [expr {[lindex $die 3] - $y}]
+  set distance(west) $x
+  set distance(east) [expr {[lindex $die 2] - $x}]
+  set nearest [lindex [lsort -real -index 1 [lmap edge {south east north west} {list $edge $distance($edge)}]] 0 0]
+  if {$nearest ne $side} {
+    lappend pad_faults "$wrapper on the $nearest side, listed $side"
+  }
+  # position along the ring, counter-clockwise from the south-west corner
+  set along [switch $side {
+    south {expr {$x}}
+    east {expr {$y}}
+    north {expr {-$x}}
+    west {expr {-$y}}
+  }]
+  lappend placed_order [list $ring_index($nearest) $along $number]
+}
+set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $placed_order]] {lindex $entry 2}]
+set expected [lmap row $table {lindex $row 0}]
+if {$order ne $expected} {
+  lappend pad_faults "ring order differs from the table"
+}
+check {[llength $pad_faults] == 0} "pads on their sides in table order [join [lrange $pad_faults 0 5] {; }]"
+
+# scan chains: adc_data[i] pad to the scan input of g_scan_out[i], through scan flops and lockup latches
+proc pad_core_net {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set core_term [[$iterm getInst] findITerm p2c]
+    if {$core_term ne "NULL"} {
+      return [$core_term getNet]
+    }
+  }
+  return NULL
+}
+proc is_repeater {inst} {
+  string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]
+}
+
+# the net behind buffers and inverter pairs, or NULL where the inversions do not pair up
+proc through_repeaters {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  expr {$inversions % 2 ? "NULL" : $net}
+}
+
+# pins that a net reaches through buffers and inverters, each with its count of inversions
+proc loads_through_repeaters {net {inversions 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set output [[$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+      if {$output ne "NULL"} {
+        set step [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        lappend loads {*}[loads_through_repeaters $output [expr {$inversions + $step}]]
+      }
+    } else {
+      lappend loads [list $inst [[$iterm getMTerm] getName] $inversions]
+    }
+  }
+  return $loads
+}
+set scan_enable_net [pad_core_net scan_enable]
+set chained 0
+set lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [pad_core_net adc_data\[$chain\]]
+  set length 0
+  set last {}
+  set ended 0
+  while {$net ne "NULL" && $length < 100000} {
+    set next {}
+    foreach load [loads_through_repeaters $net] {
+      lassign $load inst pin inversions
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && $master eq "sg13g2_dllrq_1")} {
+        lappend next $inst
+        if {$inversions % 2} {
+          lappend chain_faults "chain $chain inverts ahead of [plain_name $inst]"
+        }
+      }
+      if {$pin eq "A1" && [regexp "g_scan_out\\\[$chain\\\]" [plain_name $inst]]} {
+        set ended 1
+      }
+    }
+    if {[llength $next] > 1} {
+      lappend chain_faults "chain $chain forks at [$net getName]"
+      break
+    }
+    if {[llength $next] == 0} {
+      break
+    }
+    set inst [lindex $next 0]
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+      incr length
+      set last $inst
+      set visited([$inst getName]) $chain
+      if {[through_repeaters [[$inst findITerm SCE] getNet]] ne $scan_enable_net} {
+        lappend chain_faults "[plain_name $inst] has no scan enable"
+      }
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {!$ended} {
+    lappend chain_faults "chain $chain does not reach g_scan_out\[$chain\]"
+  }
+  if {$last ne "" && [string match *stage1_reg* [plain_name $last]]} {
+    lappend chain_faults "chain $chain ends on a synchronizer's first stage"
+  }
+  lappend lengths $length
+  incr chained $length
+}
+set scan_flops 0
+set plain_flops {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdfrbp* $master]} {
+    incr scan_flops
+    if {![info exists visited([$inst getName])]} {
+      lappend chain_faults "[plain_name $inst] is in no chain"
+    }
+  } elseif {[string match sg13g2_dfrbp* $master]} {
+    lappend plain_flops [plain_name $inst]
+  }
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+check {$longest - $shortest <= 1 && $shortest > 0} "eight balanced chains (lengths $lengths)"
+check {[llength $chain_faults] == 0} "every scan flop chained from its pad to its mux ([llength $chain_faults] faults: [join [lrange $chain_faults 0 4] {; }])"
+puts "scan flops $scan_flops, chained $chained, flops left on the test clock [llength $plain_flops]"
+
+# routing layers: signals up to Metal5, and Metal5 supply stripes only over the SRAMs
+check {[lindex [split $signal_layers -] end] eq $top_signal_layer && $top_signal_layer eq "Metal5"} "signal layers $signal_layers"
+set stray_stripes 0
+set top_metal 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {[string match TopMetal* $layer]} {
+        incr top_metal
+      }
+      if {$layer eq "Metal5"} {
+        set box [box_of $shape]
+        set inside 0
+        foreach inst $macros {
+          set macro_box [box_of [$inst getBBox]]
+          if {[lindex $box 0] >= [lindex $macro_box 0] - $macro_halo && [lindex $box 2] <= [lindex $macro_box 2] + $macro_halo &&
+              [lindex $box 1] >= [lindex $macro_box 1] - $macro_halo && [lindex $box 3] <= [lindex $macro_box 3] + $macro_halo} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          incr stray_stripes
+        }
+      }
+    }
+  }
+}
+check {$top_metal > 0} "grid on TopMetal1 and TopMetal2 ($top_metal shapes)"
+check {$stray_stripes == 0} "Metal5 supply stripes only over SRAMs and their halos ($stray_stripes elsewhere)"
+set high_wires 0
+set definition [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $definition line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets && [regexp {TopMetal} $line]} {
+    incr high_wires
+  }
+}
+close $definition
+check {$high_wires == 0} "no signal wire above $top_signal_layer ($high_wires)"
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
