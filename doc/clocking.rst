@@ -62,7 +62,7 @@ Two core-domain registers toggle on every ``core_clk`` edge after the core reset
 Test mode
 ~~~~~~~~~
 
-``test_mode`` is static. At 1 it selects ``core_clk`` on every mux and opens the clock gate, so every scanned domain runs on the rising edge of the test clock. The falling-edge capture register gets ``core_clk`` without inversion. Every reset synchronizer is bypassed by a ``test_mux`` (``sg13g2_mux2_1``), so each domain reset follows ``reset_n`` directly and the soft reset pulses cannot reach a reset pin. The jtag reset follows ``jtag_trst_n``.
+``test_mode`` is static. At 1 it selects ``core_clk`` on every mux and opens the clock gate, so every scanned domain runs on the rising edge of the test clock. The falling-edge capture register gets ``core_clk`` without inversion. Every reset synchronizer is bypassed by a ``test_mux`` (``sg13g2_mux2_1``), so each domain reset follows ``reset_n`` directly and the soft reset pulses cannot reach a reset pin. The jtag reset follows ``jtag_trst_n`` and ``reset_n``.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +92,8 @@ Test mode
      - synchronized ``reset_n`` and the soft pulse
      - ``reset_n``
    * - ``jtag_rst_n``
-     - synchronized ``jtag_trst_n``
-     - ``jtag_trst_n``
+     - synchronized ``jtag_trst_n`` and ``reset_n``
+     - ``jtag_trst_n`` and ``reset_n``
 
 Resets
 ------
@@ -119,7 +119,7 @@ Each domain has a two-flop ``sync_cell`` whose flops are reset by the source and
      - ``reset_n``
      - ``dac_clk_int``
    * - ``jtag_rst_n``
-     - ``jtag_trst_n``
+     - ``jtag_trst_n`` and ``reset_n``
      - ``jtag_tck``
 
 Soft resets

@@ -409,7 +409,7 @@ Requests that meet
      - the second sees every state word written by the first
    * - a configuration write and an update that uses the register
      - coefficient registers
-     - an update issued in a later cycle than the write's execution uses the new value; which of the two comes first is free
+     - an update issued in a later cycle than the write's execution uses the new value (``LANE_SELECT`` is applied in the cycle the errors are registered); which of the two comes first is free
    * - write of ``GEOMETRY`` during a readout of that axis
      - axis records
      - the readout is stopped without a loop update, both records are cleared and counted in ``INVALID_RECORDS`` if they held samples, and the period count restarts

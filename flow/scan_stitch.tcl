@@ -145,8 +145,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set location [$previous getLocation]
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
       set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_$latches]
-      set tie_net [odb::dbNet_create $block scan_lockup_tie_$latches]
-      set latch_net [odb::dbNet_create $block scan_lockup_$latches]
+      set tie_net [odb::dbNet_create $block scan_lockup_tie_net_$latches]
+      set latch_net [odb::dbNet_create $block scan_lockup_q_$latches]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous_net

@@ -120,18 +120,22 @@ module clock_reset (
   );
 
   // jtag reset
+  // reset_n also resets the TAP, so that EXTEST can never be left selected after power-up with jtag_tck stopped
+  logic jtag_source_rst_n;
   logic jtag_sync_rst_n;
+
+  assign jtag_source_rst_n = jtag_trst_n & reset_n;
 
   sync_cell u_jtag_reset_sync (
     .clk   (jtag_tck),
-    .rst_n (jtag_trst_n),
+    .rst_n (jtag_source_rst_n),
     .d     (1'b1),
     .q     (jtag_sync_rst_n)
   );
 
   test_mux u_jtag_reset_mux (
     .functional (jtag_sync_rst_n),
-    .scan       (jtag_trst_n),
+    .scan       (jtag_source_rst_n),
     .select     (test_mode),
     .out        (jtag_rst_n)
   );

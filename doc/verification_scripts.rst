@@ -1,0 +1,188 @@
+Verification scripts
+====================
+
+Two simulations of the project stand beside the sign-off command. The four-state post-reset simulation shows that no control output of ``fog_chip`` is unknown once ``reset_n`` has acted, with every register and every SRAM word starting unknown. The scan shift simulation traces the eight scan chains of a scanned netlist and shifts a pattern through each of them. Both are make targets in ``tests/tests.mk`` and are part of ``make signoff``. The command line of the four-state simulator is in the tools folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - run time
+     - passes when
+   * - ``reset-x``
+     - RTL (``RESET_X_RTL=DIR`` takes another copy)
+     - about 1 s for 96 us of chip time
+     - the last line of the log is BENCH PASS and the simulator exits 0
+   * - ``scan-shift``
+     - ``NETLIST=path``, by default the final netlist
+     - about 45 s, mostly the Verilator build
+     - every chain traces from its scan input to its scan output and shifts the pattern without a mismatch
+   * - ``scan-shift-placed``
+     - the placed netlist of the flow
+     - as ``scan-shift``
+     - as ``scan-shift``
+
+Four-state post-reset simulation
+--------------------------------
+
+The testbench ``tb/reset_x_tb.sv`` holds ``fog_chip`` with the kit's models of the standard cells, pads and SRAM. The simulator starts every register at X. The kit's SRAM model has no initial block, so its array starts at X as well, and the bench reads word 0 of all twelve SRAMs at 0.1 ns and fails if any is known. It also fails if the outputs are known before reset is asserted, so that a simulator that starts from zeros cannot pass.
+
+Stimulus
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - stimulus
+   * - whole run
+     - ``core_clk`` at 120 MHz, ``adc_clk`` and ``host_clk`` at 50 MHz and ``jtag_tck`` at 25 MHz, each with its own phase. The ADC drives a new pseudo-random sample 5 ns after every edge of ``adc_clk``.
+   * - reset
+     - ``reset_n`` and ``jtag_trst_n`` are asserted together at 2 ns and released after 20 core cycles. The output checks start 1 ns after the assertion.
+   * - configuration
+     - ``ID`` is read. For each axis ``GEOMETRY`` is written (N = 64 and W = 1 on axes 0 and 2, N = 32 and W = 2 on axis 1, which restarts that axis and clears its SRAMs again), then ``SEGMENT7``, ``KP``, ``KI``, ``KG`` and ``DECIMATION`` = 4. ``CONTROL`` = 7 enables the axes. Every write must be answered with status 0x00.
+   * - test access
+     - IDCODE is read through the TAP, so that ``jtag_tdo`` is driven for 32 cycles.
+   * - records
+     - ``ERROR_COUNT`` of every axis is polled until each axis has demodulated two records, which puts every axis past its first record swap and its first loop update. ``STEP`` and ``GAIN`` are then read. P = 1 and K = 1 are the reset values.
+
+All segments reset to start bin 0 with zero weights, and the segment that applies to a bin is the highest-numbered one that starts at or below it. ``SEGMENT7`` therefore weights every bin, and the bench gives it non-zero weights on all four lanes. With zero weights an unknown bin sum would never reach the errors or the loop.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sample point
+     - fails on
+   * - ``dac_clk``, ``dac_load``, ``dac_select``, ``dac_data``, ``slot_select``, ``host_tx_valid``, ``host_tx_data``
+     - every falling edge of ``core_clk``, from 1 ns after reset is asserted
+     - any bit at X or Z
+   * - ``jtag_tdo``
+     - 1 ns after every falling edge of ``jtag_tck``
+     - X or Z in Shift-DR or Shift-IR, any value but Z in the other states
+   * - transmit lane
+     - end of every packet
+     - a broken packet or a bad CRC
+   * - responses
+     - each command
+     - a wrong response, a refused write, no response within 20 us, an ``ID`` other than 0x464F4731
+   * - IDCODE
+     - after the scan
+     - a value other than 0x1F06A001
+   * - progress
+     - end of the run
+     - fewer than two records on an axis, ``STEP`` at 0 on an axis (no loop update), no DAC word for an axis, or the 400 us watchdog
+
+The first failure prints the signal and the time with ``$error``, then BENCH FAIL, and ends the run.
+
+Reset of the test access port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TAP and the boundary register are reset by ``jtag_trst_n`` alone. The bench asserts ``jtag_trst_n`` together with ``reset_n``, and the board must do the same. With ``jtag_trst_n`` held high and ``jtag_tck`` stopped, the instruction register stays unknown, the boundary register's EXTEST selection is unknown, and every output pad follows it (the run with ``jtag_trst_n`` high failed on ``dac_clk`` at 9.6 ns). The outputs recover only after five ``jtag_tck`` cycles with ``jtag_tms`` high.
+
+Results
+~~~~~~~
+
+.. code-block:: text
+
+   axis 0: records 4, dac words 265, step 37394, gain 003fefe0
+   axis 1: records 5, dac words 287, step -44412, gain 0040118f
+   axis 2: records 5, dac words 307, step -47894, gain 00401560
+   11571 samples of the control outputs, 100 rate packets, all known
+   BENCH PASS
+
+Failing input
+~~~~~~~~~~~~~
+
+The check was seen to fail on a copy of the RTL in which the phase register of the loop datapath has no reset value. The copy is made outside the repository, and the line ``phase <= '0;`` is deleted from the reset branch of ``loop_datapath.sv``:
+
+.. code-block:: text
+
+   cp -r rtl /var/cache/fog/sims/rtl_bad
+   sed -i "/^      phase <= '0;$/d" /var/cache/fog/sims/rtl_bad/loop_datapath.sv
+   make reset-x RESET_X_RTL=/var/cache/fog/sims/rtl_bad
+
+The first bias change after reset issues a DAC word from the unknown phase:
+
+.. code-block:: text
+
+   ERROR: tb/reset_x_tb.sv:87: dac_data is xxxxxxxxxxxxxxxx at 376.330 ns
+   BENCH FAIL
+
+A run in which the simulator starts registers at 0 fails on the first SRAM check (``sram 0 does not start unknown at 0.100 ns``).
+
+Scan shift simulation
+---------------------
+
+``tests/scan_shift.py`` takes a scanned netlist of ``fog_chip`` as the layout writes it, flat, with the scan flops, lockup latches and the test-mode muxes in front of the scan output pads.
+
+Chain trace
+~~~~~~~~~~~
+
+Chain i starts at the core side of the ``adc_data[i]`` input pad. From each net the trace follows buffers and inverters, counting the inversions, to the loads that a chain can take: the SCD pin of a scan flop, the D pin of a lockup latch, or the A1 pin of a scan output mux. A scan flop adds one to the chain's length and the trace goes on from its Q. A lockup latch adds no cycle. The scan output mux of ``dac_data[i]`` is found backwards from the pad through at most eight gates, as the mux whose select is ``test_mode`` through buffers or inverter pairs. The trace fails when a net reaches no chain load, reaches more than one, loops, or ends at the mux of another pad. The chains and their flops are written to ``chains.txt`` in the output folder.
+
+Shift mode
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - value
+   * - ``test_mode``, ``scan_enable``, ``reset_n``
+     - 1
+   * - ``jtag_trst_n``
+     - 0, so that the boundary register passes the core outputs to the pads
+   * - ``core_clk``
+     - 25 MHz, the only clock
+   * - ``adc_clk``, ``host_clk``, ``jtag_tck`` and the other inputs
+     - 0
+   * - ``adc_data[i]``
+     - bit i of the pattern, driven at the falling edge of ``core_clk``
+
+Each chain gets its own xorshift sequence. The run lasts twice the longest chain plus 64 cycles, so every chain is filled and flushed at least once. At each falling edge ``dac_data[i]`` must equal the bit driven L cycles earlier (inverted if the chain inverts), where L is the chain's traced length. A chain passes when none of the compared bits differs, more bits than its length were compared, and its output took both values.
+
+Verilator runs the netlist with cell models written from the functions in the standard-cell Liberty. The script adds models for the cells that have none there: the pads, which pass their data through, the clock gate ``sg13g2_slgcp_1``, the filler and supply cells, and an SRAM whose outputs are 0, since shift mode reads no SRAM. The simulation has no delays. A copy of the placed netlist in which every other flop of chain 0 was put behind three clock buffers still passed, so flops behind a deeper clock tree do not take the new value of their predecessor in this simulator.
+
+The layout names each lockup latch and its output net alike (``scan_lockup_N``), which Verilator refuses. The simulated copy of the netlist renames such instances with the suffix ``_instance``, and the script reports how many it renamed.
+
+Results
+~~~~~~~
+
+The placed netlist of the flow, with 7,950 scan flops and 211 lockup latches:
+
+.. code-block:: text
+
+   chain    flops  lockups  compared mismatches  result
+   0          993        0      1059          0  PASS
+   1          994        2      1058          0  PASS
+   2          994       28      1058          0  PASS
+   3          994        0      1058          0  PASS
+   4          993       52      1059          0  PASS
+   5          994       43      1058          0  PASS
+   6          994       12      1058          0  PASS
+   7          994       74      1058          0  PASS
+   scan shift: 8 passed, 0 failed
+
+The final netlist has not been run yet, because the layout has not reached it.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Two copies of the placed netlist were changed at the 500th flop of chain 3 (``u_core.u_accumulator.g_axis[1].g_pair[1].u_bank_pair.w_sum[15]``). In the first, its SCD pin was tied to ``1'b0``, which cuts the chain. The trace fails and the other seven chains are still simulated:
+
+.. code-block:: text
+
+   3            -        -         -          -  FAIL (chain stops after u_core.u_accumulator.readout_last$_DFF_PN0_ (499 flops), net \u_core.u_accumulator.readout_last reaches no scan input)
+   scan shift: 7 passed, 1 failed
+
+In the second, its SCE pin was tied to ``1'b0``. The chain still traces, but the flop captures its functional input, so the simulation fails from the first compared cycle on:
+
+.. code-block:: text
+
+   3          994        0      1058        532  FAIL (first mismatch at cycle 994)
+   scan shift: 7 passed, 1 failed
