@@ -1,5 +1,5 @@
 module fog_chip #(
-  parameter int LOOP_MULTIPLIERS = 2
+  parameter int LOOP_MULTIPLIERS = 1
 ) (
   input  wire        adc_clk,
   input  wire [11:0] adc_data,
