@@ -149,8 +149,19 @@ module accumulator
     end
   end
 
-  assign bist_active = phase != BIST_IDLE;
-  assign accept_hold = bist_active;
+  logic bist_busy;
+
+  assign bist_busy = phase != BIST_IDLE;
+  assign accept_hold = bist_busy;
+
+  // the status bit crosses to the TCK domain, so it comes from a flop and not from the phase decode
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_busy;
+    end
+  end
 
   logic bist_clear_start;
 
@@ -443,8 +454,8 @@ module accumulator
 
     assign invalid_record[axis] = pending != 3'd0;
     assign overrun[axis] = overrun_reg;
-    assign axis_ready[axis] = fill_valid && !full_clear && !bist_active;
-    assign record_ready[axis] = (state[0] == READY || state[1] == READY) && !bist_active;
+    assign axis_ready[axis] = fill_valid && !full_clear && !bist_busy;
+    assign record_ready[axis] = (state[0] == READY || state[1] == READY) && !bist_busy;
     assign axis_quiet[axis] = !(|engine_active) && !(|clear1_valid) && !(|clear2_valid) && state[0] != DRAIN && state[1] != DRAIN;
     assign axis_cleared[axis] = fill_valid && !full_clear;
     assign period_count[axis] = count;

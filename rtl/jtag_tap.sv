@@ -108,6 +108,19 @@ module jtag_tap (
     end
   end
 
+  // the output select has a register of its own, so one pin carries the mode for case analysis
+  logic extest_reg;
+
+  always_ff @(posedge tck_n or negedge trst_n) begin
+    if (!trst_n) begin
+      extest_reg <= 1'b0;
+    end else if (state_reg == TEST_LOGIC_RESET) begin
+      extest_reg <= 1'b0;
+    end else if (state_reg == UPDATE_IR) begin
+      extest_reg <= instruction_shift_reg == EXTEST;
+    end
+  end
+
   // instruction decode
   logic select_idcode;
   logic select_status;
@@ -187,7 +200,7 @@ module jtag_tap (
   assign bsr_capture = state_reg == CAPTURE_DR;
   assign bsr_shift = state_reg == SHIFT_DR;
   assign bsr_update = state_reg == UPDATE_DR;
-  assign bsr_extest = instruction_reg == EXTEST;
+  assign bsr_extest = extest_reg;
   assign bsr_tdi = tdi;
 
   // test data out on the falling edge

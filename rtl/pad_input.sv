@@ -10,10 +10,6 @@ module pad_input (
   /* verilator lint_off ASSIGNIN */
   (* keep *)
   sg13g2_IOPadIn u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .p2c   (core)
   );

@@ -6,10 +6,6 @@ module pad_output (
   // supply pins are joined by the layout
   /* verilator lint_off PINCONNECTEMPTY */
   sg13g2_IOPadOut16mA u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .c2p   (core)
   );

@@ -7,10 +7,6 @@ module pad_tristate (
   // supply pins are joined by the layout
   /* verilator lint_off PINCONNECTEMPTY */
   sg13g2_IOPadTriOut16mA u_cell (
-    .iovdd  (),
-    .iovss  (),
-    .vdd    (),
-    .vss    (),
     .pad    (pad),
     .c2p    (core),
     .c2p_en (enable)
