@@ -1,0 +1,32 @@
+# clocks
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name jtag_tck -period 40.0 [get_ports jtag_tck]
+
+# test controls
+# Scan test puts every scanned domain on core_clk through the clock muxes and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+# The functional clock pads are unused in scan test, and the tester holds them low.
+set_case_analysis 0 [get_ports {adc_clk host_clk}]
+# The boundary register drives the pads only under EXTEST, a board test at TCK speed that none of these modes runs.
+# EXTEST drives the pads from the boundary register, which is a board test and not a timed mode, so its select is held off.
+set_case_analysis 0 [get_pins -hierarchical {*u_jtag_tap.extest_reg*/Q}]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# tester
+set tester_inputs [get_ports {adc_data[*] adc_overrange host_rx_valid host_rx_data[*]}]
+set tester_outputs [get_ports {dac_clk dac_data[*] dac_select[*] dac_load host_tx_valid host_tx_data[*] slot_select[*]}]
+set_input_delay -clock core_clk -max 10.0 $tester_inputs
+set_input_delay -clock core_clk -min 1.0 $tester_inputs
+set_output_delay -clock core_clk -max 10.0 $tester_outputs
+set_output_delay -clock core_clk -min 0.0 $tester_outputs
+
+# clock domain crossings
+# The TAP and the core exchange the BIST start and status through synchronizers, bounded to one functional core cycle.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
+# no hold check between unrelated clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_tck]
+# the same bound from the TAP into the core
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks core_clk]
+# no hold check between unrelated clocks
+set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks core_clk]

@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added the cases S1 to S4. Each row gives the failing case, its severity, the fix that the specification carries (or the reason for none) and the test or run that covers it. Bench runs are named as in the verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 100 MSPS an idle cycle falls about every 2.5 words. With W = 3 the samples of one bin arrive at cycles 3, 5 and 6, and sample 4's read is taken before sample 3's write, with a bubble between, so a sum is lost.
+     - high
+     - The add stage compares against every sum computed but not yet written when the read was taken: the sum register and two delayed copies, tagged by axis, record and bin, youngest first.
+     - bench run ``test=forwarding``; the bin-update Murphi model with bubbles
+   * - R2
+     - With N = 1,024 and W = 1 word requests come every 614 cycles, so errors that waited for the next word request missed the 24-cycle latency by far.
+     - high
+     - A separate error request, issued as soon as the errors are registered and ahead of word requests, rewrites the current word without advancing the ramp or bias.
+     - ``FIGURE loop_latency_cycles`` in ``test=workload``
+   * - R3
+     - A bias change and a ramp step two cycles apart read stale phase, integrator and gain, and one ramp step was lost every transit time.
+     - high
+     - Each state word is read in the stage that updates it. A bias change and a ramp step on one sample form one request.
+     - bench run ``test=loop_state``
+   * - R4
+     - Three error products started in one cycle on two multipliers.
+     - medium
+     - Kp·e and Ki·e in the first multiplier cycle, Kg·e in the next, phase·gain four cycles after Kg·e. One and three multipliers have schedules of their own.
+     - assertion in ``loop_datapath`` on every run; ``test=workload`` with all axes requesting
+   * - R5
+     - The SRAMs have no reset, so the first records summed unknown contents and the loop state never recovered.
+     - high
+     - Every SRAM is cleared through port A after each core reset, each BIST run and each axis restart, before samples are accepted.
+     - four-state post-reset simulation past the first swap; ``test=resets``
+   * - R6
+     - BIST started from the TAP at a random cycle broke the macro's idle-cycle rule around ``BIST_EN``, and ``jtag_trst_n`` could stop a run.
+     - medium
+     - BIST entry and exit sequence with drained pipelines, functional enables low and idle cycles around each ``BIST_EN`` edge; a started run completes; records are cleared and invalid afterwards.
+     - assertion in ``sram_512x32``; bench run ``test=mbist``
+   * - R7
+     - A host soft reset held by a register blocked the packet that would clear it, and an adc reset left a record that fed a false rate error.
+     - medium
+     - Soft resets are pulses of 16 cycles ended by the hardware. Records interrupted by a flush are invalid, and samples are discarded until one whole period after the stream resumes.
+     - bench run ``test=resets``
+   * - R8
+     - N = 2 with W = 1 gave S = 2, which asked the loop for five times its issue rate.
+     - low
+     - S of at least 64 samples, enforced by refusing the write.
+     - bench runs ``test=config`` and ``test=min_period``
+   * - R9
+     - SRAM input hold of about 0.9 ns at the slow corner needed about 3,400 delay cells with a balanced tree.
+     - medium
+     - SRAM clock pins on their own branches, clocked about 0.8 ns ahead of the channel registers.
+     - hold reports at both corners after the clock tree; hold cells counted per channel in the run record
+   * - R10
+     - Memory BIST on all twelve SRAMs at once drew 2 to 7 times the workload's SRAM power.
+     - medium
+     - The bands run one after another, one port at a time.
+     - IR-drop script on the BIST simulation's activity
+   * - R11
+     - A first synthesis below plan would pick a third multiplier that cannot raise the issue rate.
+     - low
+     - None to the rule, which is the requirements'. Each multiplier count has a schedule that uses every multiplier.
+     - multiplier assertion and latency figure for the chosen count
+   * - S1
+     - All three axes request a word on one sample just after an error request was issued. The last word leaves several cycles late, so bins just after a bias change read the wrong modulation and give a false rate error.
+     - medium
+     - The loop document bounds the displacement of a word from its requesting sample, and the segment tables must give zero weight to every bin within that bound after each bias change and ramp step.
+     - bench run ``test=coincident``
+   * - S2
+     - The electromigration limits were applied at workload power while the requirement sets them at 1.25 times peak power.
+     - medium
+     - Supply currents are sized and checked at 1.25 times peak power, the figures of the current check being scaled by 1.25 against the unchanged limits.
+     - the project's electromigration script
+   * - S3
+     - Changing N during a readout sent a truncated record to the loop as valid, and the filling record kept a wrong period count.
+     - high
+     - A new geometry restarts the axis: the readout is stopped without a loop update, both records are cleared and counted as invalid, the period count restarts, and samples are accepted from the next full period.
+     - bench run ``test=geometry``
+   * - S4
+     - ``BIST_EN`` held constant by case analysis in both 120 MHz modes is never timed, so a slow path to a far SRAM could violate the idle-cycle rule in silicon.
+     - medium
+     - The mbist mode has no case analysis on the ``BIST_EN`` pins, so the path from the BIST controller's register to every ``BIST_EN`` pin is timed at 120 MHz.
+     - setup and hold in mode mbist at both corners

@@ -1,0 +1,144 @@
+include = "signoff/fog_chip.limits.toml"
+design = "design.json"
+
+# CI points layout at the placed DEF: -D layout=build/pnr/place.def
+[vars]
+layout = "build/pnr/final.def"
+
+[files]
+synth = "build/synth/fog_chip.v"
+def = "$layout"
+gds = "build/pnr/final.gds"
+
+# the views that the layout reads, pads included
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fog_chip_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/fog_chip_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fog_chip_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fog_chip_capture.sdc"]
+
+# pad views of each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# budgets that the specification leaves to the implementation
+[[timing.port]]
+name = "jtag_tms"
+input_ns = [2.0, 10.0]
+
+[[timing.port]]
+name = "jtag_tdi"
+input_ns = [2.0, 10.0]
+
+[[timing.port]]
+name = "jtag_tdo"
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "adc_*"
+modes = ["shift", "capture"]
+input_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = "host_rx_*"
+modes = ["shift", "capture"]
+input_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "host_tx_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "slot_select*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+
+# output pads against the board
+[[timing.macro_pin]]
+name = ["u_pad_dac_*.u_cell/pad", "u_pad_host_tx_*.u_cell/pad", "u_pad_slot_select_*.u_cell/pad", "u_pad_jtag_tdo.u_cell/pad"]
+reason = "the 10 pF board load lies above the output pads' Liberty limit but inside their delay tables"
+
+# scan
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in layout; test_mode at 0 keeps the chain ends, which are joined to the DAC data muxes, off the pads"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_capture.u_fifo.write_gray", "u_core.u_adc_capture.u_fifo.read_gray", "u_core.u_host_link.u_command_fifo.write_gray", "u_core.u_host_link.u_command_fifo.read_gray", "u_core.u_host_link.u_transmit_fifo.write_gray", "u_core.u_host_link.u_transmit_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, of which one bit changes at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_capture.u_fifo.storage", "u_core.u_host_link.u_command_fifo.storage", "u_core.u_host_link.u_transmit_fifo.storage"]
+reason = "a FIFO word is read only after the synchronized write pointer has passed it, so it is held while it crosses"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.g_domain[*].request_toggle"]
+reason = "soft reset request, one toggle a request, widened to 16 cycles in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.g_domain[*].domain_alive"]
+reason = "reset state of the adc and host domains for the STATUS register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_jtag_tap.start_request_reg"]
+reason = "BIST start toggle from the TAP, whose edges the core detects"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_mbist[*].u_mbist.done_reg", "u_core.g_mbist[*].u_mbist.fail_reg"]
+reason = "sticky BIST status bits read through MBIST_STATUS"
+
+[[crossing]]
+scheme = "reset"
+from = ["reset_n", "jtag_trst_n"]
+modes = ["func", "mbist"]
+reason = "chip and TAP resets, asserted at once and released by each domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.u_core_reset_sync.stage2_reg", "u_core.u_clock_reset.g_domain[*].u_reset_sync.stage2_reg", "u_core.u_clock_reset.g_domain[*].pulse_active"]
+modes = ["func", "mbist"]
+reason = "a domain reset reaches the far side of each FIFO through that side's own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["reset_n", "jtag_trst_n"]
+modes = ["shift", "capture"]
+reason = "scan test bypasses the reset synchronizers, and the tester holds both resets inactive while it clocks"
