@@ -1,0 +1,34 @@
+lassign $argv out_dir sdc_file
+set rtl_files [lrange $argv 2 end]
+
+set_thread_count 8
+
+# libraries, macros last
+read_liberty $env(STDCELL_LIB)
+read_liberty $env(IO_LIB)
+read_liberty $env(SRAM_LIB)
+read_lef -tech $env(TECH_LEF)
+
+# pads only where the RTL places them
+set_dont_use {sg13g2_IOPad*}
+
+# registers keep their names and polarity for the equivalence checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# design
+read_rtl -top fog_chip {*}$rtl_files
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# kit cells placed by hand in the wrappers and pads stay as written, also the scan_enable pad that only the scan chains read
+set placed_cells [get_cells -hierarchical -filter {ref_name =~ sg13g2_*} *]
+puts "dont_touch on [llength $placed_cells] kit cells"
+set_dont_touch $placed_cells
+
+synthesize -stages $out_dir/stages
+report_results > $out_dir/results.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+report_estimate > $out_dir/estimate.txt
+write_netlist $out_dir/fresh.v
+
