@@ -59,8 +59,11 @@ $(STAMPS)/$(1).sha: FORCE
 endef
 
 include tools/tools.mk
--include model/model.mk
--include flow/flow.mk
+include tools/fourstate.mk
+include model/model.mk
+include flow/flow.mk
+include tests/tests.mk
+include tests/power_tests.mk
 
 .PHONY: synth sim ci ci-front ci-equiv ci-early ci-layout signoff handoff clean FORCE
 
@@ -98,7 +101,7 @@ sim:
 # continuous integration
 FLOORPLAN_CHECK ?= check-floorplan
 PROJECT_CHECKS += $(FLOORPLAN_CHECK)
-CI_STEPS = ci-front synth $(PLACED_DEF) ci-equiv ci-early ci-layout $(FLOORPLAN_CHECK)
+CI_STEPS = ci-front reset-x synth $(PLACED_DEF) ci-equiv ci-early ci-layout $(FLOORPLAN_CHECK) check-floorplan-bad scan-shift-placed
 
 ci:
 	passed=0; failed=0; \
