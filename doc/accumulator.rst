@@ -1,7 +1,7 @@
 Accumulator
 ===========
 
-The accumulator adds every tagged sample into its bin, keeps the two records of each axis, streams finished records to the demodulator, clears the SRAMs and hands them to the memory BIST. It is one ``accumulator`` module with six ``bank_pair`` units, one per axis and bank parity. Each bank pair holds the record-0 and record-1 SRAM of its parity (``sram_512x32`` around the kit macro) and runs the read-modify-write of the filling record on one of them and the readout and clear of the other. SRAM s = 4 * axis + 2 * record + parity, and bin b of a record is at address b / 2 of the SRAM of parity b mod 2. Port B only reads and port A only writes. ``sram_a_dout[s]`` and ``sram_b_dout[s]`` are the macro outputs, and ``band_bist[axis]`` drives the BIST pins of the four SRAMs of that axis.
+The accumulator adds every tagged sample into its bin, keeps the two records of each axis, streams finished records to the demodulator, clears the SRAMs and hands them to the memory BIST. It is one ``accumulator`` module with six ``bank_pair`` units, one per axis and bank parity. Each bank pair holds the record-0 and record-1 SRAM of its parity (``sram_512x32`` around the kit macro) and runs the read-modify-write of the filling record on one of them and the readout and clear of the other. SRAM s = 4 * axis + 2 * record + parity, and bin b of a record is at address b / 2 of the SRAM of parity b mod 2. Port B only reads and port A only writes. ``sram_a_dout[s]`` and ``sram_b_dout[s]`` are the macro outputs one cycle late, from a register in ``sram_512x32`` for port A and from the bank pair's read register for port B, and ``band_bist[axis]`` drives the BIST pins of the four SRAMs of that axis.
 
 Bin update pipeline
 -------------------
@@ -25,7 +25,7 @@ A sample tagged in cycle t passes five stages. Every stage moves on every cycle,
      - the macro drives B_DOUT and the read register at the macro pins loads it, while the tag is compared with the three updates ahead of it
    * - A
      - t + 3
-     - one-hot select of the operand, 32-bit add of the sample, sum register loaded
+     - one-hot select of the operand, add of the sample, sum register loaded
    * - W
      - t + 4
      - the sum register drives port A, and the word is written at the end of the cycle
@@ -35,7 +35,7 @@ The read of a sample takes place at the end of cycle t + 1 and the write of an u
 Forwarding rule
 ~~~~~~~~~~~~~~~
 
-Stage A adds the sample to the sum of the youngest update for the same record and bin that was tagged one, two or three cycles earlier, if there is one, and otherwise to the read register of the sample's record. The three candidates sit in stage W (sum register), copy 1 and copy 2 (the sum register delayed once and twice). The address and record comparisons are made in stage D against stages A, W and copy 1, and their one-hot result is registered, so stage A holds only a five-input AND-OR and one 32-bit adder. Idle cycles between the samples do not change the rule, because the copies move every cycle.
+Stage A adds the sample to the sum of the youngest update for the same record and bin that was tagged one, two or three cycles earlier, if there is one, and otherwise to the read register of the sample's record. The address and record comparisons are made in stage D against stages A, W and copy 1 (the sum register delayed once). The sum of an update one cycle ahead is still being formed in stage D, so it is taken from the sum register in stage A. The sum of an update two or three cycles ahead already stands in the sum register or in copy 1 during stage D, so the younger match of the two is loaded into a forward register there. Stage A then holds a four-input AND-OR (sum register, forward register, the two read registers) and the adder, which adds the 12-bit sample to the low 12 bits and selects between the upper 20 bits and their increment. The registered one-hot select is kept in four copies, one per byte of the operand. Idle cycles between the samples do not change the rule, because the sum register and its copy move every cycle.
 
 Records
 -------
@@ -76,7 +76,7 @@ After a core reset, a restart or a BIST run both records are cleared and record 
 Readout and clear
 ~~~~~~~~~~~~~~~~~
 
-A grant (``grant_valid`` with ``grant_axis``) moves the axis's READY record to READING, and ``record_ready`` falls in the next cycle. The readout engine then drives address k = 0 to N / 2 - 1 on port B of both bank pairs of the axis, one address per cycle from the cycle after the grant. Port A of the same SRAMs writes zero to address k two cycles after its read.
+A grant (``grant_valid`` with ``grant_axis``) moves the axis's READY record to READING, and ``record_ready`` falls in the next cycle. The readout engine then drives address k = 0 to N / 2 - 1 (the last address comes from a register of the axis, loaded from ``bin_count`` every cycle, which is safe because a change of N restarts the axis with clears of all 512 words) on port B of both bank pairs of the axis, one address per cycle from the cycle after the grant. Port A of the same SRAMs writes zero to address k two cycles after its read.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +166,8 @@ Model checks
      - 86,390
      - 0.3 s
    * - ``model/bin_pipeline.m``
-     - 860,306
-     - 16 s
+     - 486,212
+     - 9 s
 
 Record protocol
 ~~~~~~~~~~~~~~~
@@ -186,7 +186,7 @@ Findings and decisions:
 Bin pipeline
 ~~~~~~~~~~~~
 
-``bin_pipeline.m`` is one bank pair cycle by cycle: one rule is one clock edge with a free choice of an idle cycle or a sample (address, value, period end) and of a grant. It holds stages R, D, A and W, the registered forwarding select, the two copies of the sum register, the SRAM words of both records, the drain counter, the readout engine and its clear two cycles behind. A word read at the edge that writes it reads as undefined. Checks: an undefined word is never added, the SRAM words equal the sum of the samples tagged into each record whenever the pipeline is empty, every word read out equals those sums, port A and port B are never used twice in one cycle on one SRAM, no update reads or writes a record that is being read, the readout starts only when no update of the record is in flight, and the pipeline always drains and every finished record is read.
+``bin_pipeline.m`` is one bank pair cycle by cycle: one rule is one clock edge with a free choice of an idle cycle or a sample (address, value, period end) and of a grant. It holds stages R, D, A and W, the registered forwarding select, the forward register, copy 1 of the sum register, the SRAM words of both records, the drain counter, the readout engine and its clear two cycles behind. A word read at the edge that writes it reads as undefined. Checks: an undefined word is never added, the SRAM words equal the sum of the samples tagged into each record whenever the pipeline is empty, every word read out equals those sums, port A and port B are never used twice in one cycle on one SRAM, no update reads or writes a record that is being read, the readout starts only when no update of the record is in flight, and the pipeline always drains and every finished record is read.
 
 It leaves out the other bank pairs, stream break, restart and BIST (they squash or wait and never overlap updates), period counts and P (any sample may end a period, and a completion without an EMPTY other record is an overrun), and the readout data path after the read. Sizes: two addresses, two records, sample values 1 and 2, five samples.
 
@@ -278,4 +278,4 @@ A unit testbench with the kit's SRAM model, the three BIST controllers and stand
      - 24
      - 16
 
-Synthesis of the accumulator alone at the slow corner (1.08 V, 125 C) with the SRAMs as macros gives 6,407 cells, 1,822 of them registers, against 4,500 planned. Most of the excess is in the bank pairs: two 32-bit read registers at the macro pins, the sum register with its two copies, the readout pair stage and the per-SRAM port A data gating. The add and forward path met a 5.0 ns clock in a trial synthesis with the SRAM read excluded, so it has more than 3 ns of margin at 8.33 ns. These figures rest on the synthesis estimate of wires, not on a layout.
+Synthesis of the accumulator alone at the slow corner (1.08 V, 125 C) with the SRAMs as macros gives 6,407 cells, 1,822 of them registers, against 4,500 planned. Most of the excess is in the bank pairs: two 32-bit read registers at the macro pins, the sum register with its copy, the forward register, the readout pair stage and the per-SRAM port A data gating. The port A read registers of the twelve SRAM wrappers (384 flip-flops) serve the memory BIST and replace the controllers' own read registers. These figures rest on the synthesis estimate of wires. In the placed chip at the slow corner (ideal clocks, placement parasitics) the add and forward path from the read registers to the sum register had between -0.82 ns and +0.13 ns of slack in two placements of the same RTL, because synthesis maps the adder as a ripple chain that runs along the bit slices.

@@ -209,7 +209,7 @@ Events and configuration
 
 ``stream_break`` and ``axis_restart`` in cycle c apply before the sample delivered in cycle c, or before the next sample if none is delivered in c, and after every earlier sample. A restart sets the axis's phase ph to 0 for that sample.
 
-The targets are compared as values of ph. Tag phase 0 is where ph equals ``OFFSET``, the end of a period is where the next ph equals ``OFFSET``, and the switch point is ph = (``OFFSET`` - ``SETTLE``) mod S. ``OFFSET`` and ``RAMP_OFFSET`` are read in stage 1, so a change applies to every sample delivered from the cycle before the change on. The period S = N * W, S / 2 + ``RAMP_OFFSET`` and the switch point are computed by one shared multiplier and adder, one axis per cycle, and reach the comparisons up to seven cycles after a change of ``GEOMETRY``, ``SETTLE`` or ``RAMP_OFFSET``. Their reset values follow the register defaults, so the first samples after a reset see settled targets. ``SLOT_PERIODS`` and W are read in stage 2. Configuration is written through the host link, so none of these windows can be aimed at by a command.
+The targets are compared as values of ph. Tag phase 0 is where ph equals ``OFFSET``, the end of a period is where the next ph equals ``OFFSET``, and the switch point is ph = (``OFFSET`` - ``SETTLE``) mod S. ``OFFSET`` and ``RAMP_OFFSET`` are read in stage 1, so a change applies to every sample delivered from the cycle before the change on. The period S = N * W, S / 2 + ``RAMP_OFFSET`` and the switch point are computed by one shared multiplier and adder, one axis per cycle, from the configuration of that axis registered one cycle earlier. They reach the comparisons up to eight cycles after a change of ``GEOMETRY``, ``SETTLE`` or ``RAMP_OFFSET``. Their reset values follow the register defaults, so the first samples after a reset see settled targets. ``SLOT_PERIODS`` and W are read in stage 2. Configuration is written through the host link, so none of these windows can be aimed at by a command.
 
 Slot schedule
 ~~~~~~~~~~~~~

@@ -28,14 +28,14 @@ Command execution
 
 ``config_registers`` takes one command at a time. It accepts a word when it holds no command, and it holds the command until the output unit has taken its response, so responses leave in command order. An error word is taken in the same way, counts in ``RX_ERRORS`` and produces no response.
 
-=========  ==========================================================================
+=========  ============================================================================================================================================
 stage      work
-=========  ==========================================================================
-accept     the command is registered
-execute    the read value is selected and registered, and N * W of a GEOMETRY write is formed
-check      range checks, and whether a GEOMETRY write changes the current value
+=========  ============================================================================================================================================
+accept     the command is registered, and its offset is decoded to a one-hot select of its address space
+execute    the read value is selected in groups of eight fields and registered, and N * W of a GEOMETRY write is formed
+check      range checks, whether a GEOMETRY write changes the current value, and the groups of a read value are merged into ``response_data`` (0 for a write)
 commit     the write is done, the pulses are issued and the response is offered
-=========  ==========================================================================
+=========  ============================================================================================================================================
 
 A read returns the value of its execute cycle, which follows the accept cycle. Reads of unmapped addresses and of ``SOFT_RESET`` return 0. A write is refused with status 0x01 when its address is unmapped or read-only or a named field is out of range. Unnamed bits are ignored, so only the named fields are checked. ``OFFSET`` and ``RAMP_OFFSET`` are checked against the period S of the current geometry, which is kept as a register beside N and W. A ``GEOMETRY`` write checks the current ``RAMP_OFFSET`` against its new S. As the register map states, it does not check ``OFFSET``, so an accepted geometry can leave ``OFFSET`` at S or above.
 

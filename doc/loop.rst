@@ -10,7 +10,7 @@ An update is either an error update, which applies an axis's two selected errors
 
 Each multiplier (``loop_multiplier``) multiplies a 32-bit signed operand by a 24-bit signed one in three stages: the operand registers, the two partial products of the upper and lower 12 multiplier bits, and their sum. It returns bits 55:24 of the product, which is asr(product, 24) for the error products and holds every bit that the rounding of the DAC word needs. A product whose operands are selected in cycle n is used in cycle n + 3.
 
-Each state word is read in the stage that writes it. The integrator is read and written in the integrator stage, the step in the step stage, the gain in the gain stage and the phase and bias state in the ramp stage. Updates of one axis therefore see each other's results without a stall when they are issued as close as the issue rule allows. The step stage reads the integrator that the integrator stage of the same update wrote one cycle earlier, which keeps one 33-bit addition with saturation per cycle.
+The integrator is read and written in the integrator stage and the step in the step stage. The gain, the phase, the bias state and the step that the ramp adds are read one cycle ahead of the gain and ramp stages and registered, so that each of those stages starts from registers and not from a selection among the axes. No other update writes those words in the read cycle, except the step stage with two or three multipliers, whose new step is then taken in place of the register. A ``gain_write`` in the read cycle is taken in the same way. Updates of one axis therefore see each other's results without a stall when they are issued as close as the issue rule allows. The step stage reads the integrator that the integrator stage of the same update wrote one cycle earlier, which keeps one 33-bit addition with saturation per cycle.
 
 Issue
 ~~~~~
@@ -194,7 +194,7 @@ A word update with the ramp flag pulses ``step_valid`` one cycle after its ramp 
 Outputs and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``integrator``, ``step``, ``phase`` and ``gain`` are the state registers themselves. The coefficients are read in the cycle of their product's operands and ``DEPTH`` in the ramp stage, so an update issued after a write of either uses the new value. ``gain_write`` loads G at the end of its cycle. Where a gain stage writes the same axis in that cycle, ``gain_write`` wins and the word of that update still uses the G' that it computed.
+``integrator``, ``step``, ``phase`` and ``gain`` are the state registers themselves. The coefficients are read in the cycle of their product's operands and ``DEPTH`` in the cycle before the ramp stage, so an update issued after a write of either uses the new value. ``gain_write`` loads G at the end of its cycle. Where a gain stage writes the same axis in that cycle, ``gain_write`` wins and the word of that update still uses the G' that it computed.
 
 Displacement of a DAC word
 --------------------------
@@ -232,9 +232,9 @@ Demodulator
 
 The demodulator serves one record at a time. When idle it grants the next axis with ``record_ready`` after the axis it served last (axis 0 first after reset) and pulses ``grant_valid`` with ``grant_axis`` for one cycle. An axis with ``axis_restart`` in the current or the previous cycle is not granted, which covers a ``record_ready`` that falls one cycle after the restart.
 
-Readout words of the served axis are taken in any cycle with ``readout_valid``, from the cycle of ``grant_valid`` on, and gaps between words are allowed. The weights of both bins of a word are looked up from the index and registered with the bin sums, and the four lanes add them in the next cycle. Bin sums are taken as unsigned 32-bit values. The period count c is taken from the first word and starts the divider, which forms R = floor(65,536 / c) by restoring division in 17 cycles.
+Readout words of the served axis are taken in any cycle with ``readout_valid``, from the cycle of ``grant_valid`` on, and gaps between words are allowed. Each word is registered as it is taken. In the next cycle the weights of both bins are looked up from the index and registered with the bin sums. The lookup reads a copy of the served axis's segment table that is registered one cycle behind the configuration, like the words, so a word sees the table of the cycle in which it was taken. Each lane adds both weighted bins to its 48-bit sum in the cycle after the lookup. The sum is kept in three 16-bit segments, and the carry out of each segment is added to the next segment one cycle later, so a sum is exact in the third cycle after its last bins are added. Bin sums are taken as unsigned 32-bit values. The period count c is taken from the first word and starts the divider, which forms R = floor(65,536 / c) by restoring division in 17 cycles.
 
-Scaling starts two cycles after the last word, or when the divider is done if that is later. The product L·R of each lane is formed in four cycles from the top four bits of R downwards, one lane after another, with R = 65,536 (c = 1) taken as a shift of L by 16. In the cycle after a lane's product is complete it is shifted by 16 + SHIFT_l and saturated to 24 bits. The four errors are loaded into ``error_value`` together, and ``error_valid`` and ``error_axis`` are 1 for that one cycle.
+Scaling starts when the lane sums are complete, or when the divider is done if that is later. The product L·R of each lane is formed in four steps from the top four bits of R downwards, one lane after another, with R = 65,536 (c = 1) taken as a shift of L by 16. The lane sum and the four bits of each step are registered in the cycle before the step, and the partial product of the step is registered before it is added. In the cycle after a lane's product is complete it is shifted by 16 + SHIFT_l, and in the cycle after that it is saturated to 24 bits. The four errors are loaded into ``error_value`` together, and ``error_valid`` and ``error_axis`` are 1 for that one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -250,15 +250,17 @@ Scaling starts two cycles after the last word, or when the divider is done if th
    * - last word taken
      - L
    * - lane sums complete
-     - L + 2
+     - L + 5
    * - divider done
      - F + 18
-   * - scaling, 16 cycles
-     - from max(L + 2, F + 18)
+   * - scaling start S
+     - max(L + 5, F + 18)
+   * - product of lane l complete
+     - S + 4l + 6
    * - ``error_valid``
-     - max(L + 19, F + 35)
+     - S + 20, which is max(L + 25, F + 38)
 
-A record of 17 or more words read without gaps gives its errors 19 cycles after the last word, and a record of one word (N = 2) 35 cycles after it.
+A record of 14 or more words read without gaps gives its errors 25 cycles after the last word, and a record of one word (N = 2) 38 cycles after it.
 
 ``axis_restart`` of the served axis at any time from the grant to the cycle before ``error_valid`` drops the record. The demodulator returns to idle in the next cycle and gives no ``error_valid`` for it.
 

@@ -211,7 +211,7 @@ Memory BIST
 
 Each of the three ``mbist_controller`` instances tests the four SRAMs of one band (one axis) through their BIST pins. The four SRAMs share the address, data and control lines, and the read data of each SRAM is compared on its own. The bands run one after another, band 0 first. Band 0 starts on ``bist_go`` from the accumulator, which has stopped the sample updates, drained the update pipeline and any readout, and holds every functional memory enable low. Each further band starts on the finish pulse of the band before, and the finish pulse of band 2 (``bist_done``) tells the accumulator to clear the SRAMs and resume.
 
-A March C- runs on port A of the four SRAMs, then on port B. Every word access takes one cycle, so a read and a write of one element take two cycles at the same address. Reads and writes use solid backgrounds (all 0 or all 1). The read data appear at the DOUT pins in the cycle after the read, are registered at the end of that cycle and are compared in the next one, so a failing read sets its fail bit at the end of the second cycle after the read.
+A March C- runs on port A of the four SRAMs, then on port B. Every word access takes one cycle, so a read and a write of one element take two cycles at the same address. Reads and writes use solid backgrounds (all 0 or all 1). The read data appear at the DOUT pins in the cycle after the read and are registered beside the macro at the end of that cycle, port A in ``sram_512x32`` and port B in the read register of the bank pair. The controller compares them in the next cycle, so a failing read sets its fail bit at the end of the second cycle after the read. No DOUT pin drives a wire to the controller, because the controllers stand away from the SRAM bands.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,7 @@ type
   sum_value: 0..SUM_MAX;
   -- -1 is a word read in the cycle it was written
   sram_word: -1..SUM_MAX;
-  operand_select: enum { FROM_READ, FROM_W, FROM_COPY1, FROM_COPY2 };
+  operand_select: enum { FROM_READ, FROM_W, FROM_FORWARD };
   record_state: enum { EMPTY, FILLING, DRAIN, READY, READING };
 
   tag_entry: record
@@ -46,7 +46,7 @@ var
   select: operand_select;
   stage_w: sum_entry;
   copy1: sum_entry;
-  copy2: sum_entry;
+  forward: sum_value;
 
   mem: array [record_id] of array [address] of sram_word;
   expected: array [record_id] of array [address] of sum_value;
@@ -112,6 +112,7 @@ procedure clock(tag_valid: boolean; tag_addr: address; tag_sample: sample_value;
 var
   update_read: sram_word;
   next_select: operand_select;
+  next_forward: sum_value;
   operand: sram_word;
   sum: 0..2*SUM_MAX;
   other: record_id;
@@ -157,14 +158,17 @@ begin
     endif;
   endif;
 
-  -- forwarding compare in stage D, youngest first
+  -- forwarding compare in stage D, youngest first, with the older sums chosen here
   next_select := FROM_READ;
+  undefine next_forward;
   if stage_d.valid then
     if FORWARD_DEPTH >= 3 & matches_sum(stage_d, copy1) then
-      next_select := FROM_COPY2;
+      next_select := FROM_FORWARD;
+      next_forward := copy1.sum;
     endif;
     if FORWARD_DEPTH >= 2 & matches_sum(stage_d, stage_w) then
-      next_select := FROM_COPY1;
+      next_select := FROM_FORWARD;
+      next_forward := stage_w.sum;
     endif;
     if FORWARD_DEPTH >= 1 & matches(stage_d, stage_a) then
       next_select := FROM_W;
@@ -175,8 +179,7 @@ begin
   if stage_a.valid then
     switch select
       case FROM_W: operand := stage_w.sum;
-      case FROM_COPY1: operand := copy1.sum;
-      case FROM_COPY2: operand := copy2.sum;
+      case FROM_FORWARD: operand := forward;
       else operand := read_register;
     endswitch;
     if operand = -1 then
@@ -257,16 +260,21 @@ begin
   endif;
 
   -- pipeline registers
-  copy2 := copy1;
   copy1 := stage_w;
   stage_w := new_sum;
   stage_a := stage_d;
   if stage_d.valid then
     read_register := dout;
     select := next_select;
+    if next_select = FROM_FORWARD then
+      forward := next_forward;
+    else
+      undefine forward;
+    endif;
   else
     undefine read_register;
     undefine select;
+    undefine forward;
   endif;
   stage_d := stage_r;
   if stage_r.valid then
@@ -287,7 +295,7 @@ begin
   undefine select;
   clear_sum(stage_w);
   clear_sum(copy1);
-  clear_sum(copy2);
+  undefine forward;
   for r: record_id do
     for a: address do
       mem[r][a] := 0;

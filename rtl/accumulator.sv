@@ -93,16 +93,15 @@ module accumulator
   // BIST phase, shared by all axes
   bist_phase_t     phase;
   logic            memory_hold;
-  logic            hold_phase;
-  logic            restart_allowed;
+  logic            hold_next;
+  logic [AXES-1:0] hold_phase;
   logic [2:0]      quiet_count;
   logic            quiet;
   logic [AXES-1:0] axis_quiet;
   logic [AXES-1:0] axis_cleared;
   logic [5:0]      pair_busy;
 
-  assign hold_phase = phase == BIST_HOLD || phase == BIST_RUN;
-  assign restart_allowed = !hold_phase;
+  assign hold_next = (phase == BIST_DRAIN && quiet && quiet_count == 3'd3) || phase == BIST_HOLD || (phase == BIST_RUN && !bist_done);
   assign quiet = !tag_valid && !(|pair_busy) && (&axis_quiet);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,6 +145,15 @@ module accumulator
           end
         end
       endcase
+    end
+  end
+
+  // the SRAM hold is decoded a cycle ahead into one flop per axis, because the axes sit in three bands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_phase <= '0;
+    end else begin
+      hold_phase <= {AXES{hold_next}};
     end
   end
 
@@ -223,6 +231,7 @@ module accumulator
     logic                 overrun_next;
 
     logic                 accept;
+    logic                 fill_sample;
     logic                 restart;
     logic [8:0]           half_last;
     logic [1:0]           engine_last;
@@ -230,13 +239,22 @@ module accumulator
     logic [9:0]           target_now;
     logic                 reach;
 
-    assign restart = axis_restart[axis] && restart_allowed;
-    assign accept = tag_valid && (tag_axis == 2'(axis)) && fill_valid && !full_clear && !axis_restart[axis] && !hold_phase;
-    assign half_last = 9'((bin_count[axis] >> 1) - 11'd1);
+    assign restart = axis_restart[axis] && !hold_phase[axis];
+    assign fill_sample = tag_valid && (tag_axis == 2'(axis)) && fill_valid && !full_clear && !hold_phase[axis];
+    assign accept = fill_sample && !axis_restart[axis];
     assign target_now = held[fill] ? target : periods[axis];
     assign count_step = (count[fill] == 10'd1023) ? count[fill] : count[fill] + 10'd1;
 
     // the completion test is registered a cycle ahead; period ends of one record are at least two cycles apart since N >= 2
+
+    // the last word of a record is taken from a local register, because N comes from the far configuration strip and a change of N restarts the axis with full-size clears
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half_last <= 9'd31;
+      end else begin
+        half_last <= 9'((bin_count[axis] >> 1) - 11'd1);
+      end
+    end
 
     for (genvar r = 0; r < 2; r++) begin : g_last
       assign engine_last[r] = engine_address[r] >= (engine_full[r] ? LAST_WORD : half_last);
@@ -296,7 +314,7 @@ module accumulator
       end
 
       // readout grant
-      if (grant_valid && grant_axis == 2'(axis) && !axis_restart[axis] && !hold_phase) begin
+      if (grant_valid && grant_axis == 2'(axis) && !hold_phase[axis]) begin
         for (int r = 0; r < 2; r++) begin
           if (state[r] == READY) begin
             state_next[r] = READING;
@@ -309,7 +327,7 @@ module accumulator
       end
 
       // tagged sample into the filling record
-      if (accept) begin
+      if (fill_sample) begin
         held_next[fill] = 1'b1;
         if (!held[fill]) begin
           target_next = periods[axis];
@@ -333,7 +351,7 @@ module accumulator
       end
 
       // stream break: a filling record that holds samples is invalid
-      if (break_now && !hold_phase && fill_valid_next && !full_clear && held_next[fill_next]) begin
+      if (break_now && !hold_phase[axis] && fill_valid_next && !full_clear && held_next[fill_next]) begin
         state_next[fill_next] = DRAIN;
         invalid_next[fill_next] = 1'b1;
         drain_next[fill_next] = 2'd2;
@@ -350,7 +368,7 @@ module accumulator
       end
 
       // a cleared record fills when the axis has no filling record
-      if (!fill_valid_next && !hold_phase) begin
+      if (!fill_valid_next && !hold_phase[axis]) begin
         if (!full_clear || (state_next[0] == EMPTY && state_next[1] == EMPTY)) begin
           for (int r = 0; r < 2; r++) begin
             if (state_next[r] == EMPTY && !fill_valid_next) begin
@@ -365,7 +383,7 @@ module accumulator
         end
       end
 
-      // restart and the clear after BIST clear both SRAMs whole
+      // restart and the clear after BIST clear both SRAMs whole; the far restart input is left out of the sample and grant terms above and overrides their results here
       if (restart || bist_clear_start) begin
         invalid_count = 2'(held[0]) + 2'(held[1]);
         held_next = '0;
@@ -382,6 +400,7 @@ module accumulator
         engine_full_next = 2'b11;
         engine_address_next = '0;
         clear_flush = 2'b11;
+        overrun_next = 1'b0;
       end
     end
 

@@ -74,15 +74,19 @@ module bank_pair
   end
 
   // stage D: read registers at the macro outputs, forwarding compare one stage ahead of the add
+  logic [1:0][31:0] macro_b_dout;
   logic [1:0][31:0] read_reg;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_reg <= '0;
     end else begin
-      read_reg <= b_dout;
+      read_reg <= macro_b_dout;
     end
   end
+
+  // the BIST controller sees port B through the read registers
+  assign b_dout = read_reg;
 
   logic        a_valid;
   logic        a_record;
@@ -96,7 +100,7 @@ module bank_pair
   logic        copy1_record;
   logic [8:0]  copy1_address;
   logic [31:0] copy1_sum;
-  logic [31:0] copy2_sum;
+  logic [31:0] forward_sum;
 
   logic hit_a;
   logic hit_w;
@@ -106,15 +110,16 @@ module bank_pair
   assign hit_w = w_valid && (w_record == d_record) && (w_address == d_address);
   assign hit_copy1 = copy1_valid && (copy1_record == d_record) && (copy1_address == d_address);
 
-  // youngest first: the sum one, two or three samples back, else the read of this record
-  logic [4:0] select_next;
-  logic [4:0] select;
+  // youngest first: the sum one sample back, an older sum chosen here, else the read of this record
+  logic [3:0] select_next;
 
   assign select_next[0] = hit_a;
-  assign select_next[1] = !hit_a && hit_w;
-  assign select_next[2] = !hit_a && !hit_w && hit_copy1;
-  assign select_next[3] = !hit_a && !hit_w && !hit_copy1 && !d_record;
-  assign select_next[4] = !hit_a && !hit_w && !hit_copy1 && d_record;
+  assign select_next[1] = !hit_a && (hit_w || hit_copy1);
+  assign select_next[2] = !hit_a && !hit_w && !hit_copy1 && !d_record;
+  assign select_next[3] = !hit_a && !hit_w && !hit_copy1 && d_record;
+
+  // the select is kept once per byte of the sum, to keep each copy next to its slice of the adder
+  logic [3:0][3:0] select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,25 +128,59 @@ module bank_pair
       a_address <= '0;
       a_sample <= '0;
       select <= '0;
+      forward_sum <= '0;
     end else begin
       a_valid <= d_valid && !squash;
       a_record <= d_record;
       a_address <= d_address;
       a_sample <= d_sample;
-      select <= select_next;
+      for (int slice = 0; slice < 4; slice++) begin
+        select[slice] <= select_next;
+      end
+      forward_sum <= hit_w ? w_sum : copy1_sum;
     end
   end
 
-  // stage A: one-hot mux and add
+  // stage A: one-hot mux, then a 12-bit prefix add whose carry flips the upper 20 bits up to their lowest zero
   logic [31:0] operand;
+  logic [11:0] half_sum;
+  logic [12:0] carry;
+  logic [19:0] ones_below;
   logic [31:0] sum;
 
-  assign operand = ({32{select[0]}} & w_sum)
-                 | ({32{select[1]}} & copy1_sum)
-                 | ({32{select[2]}} & copy2_sum)
-                 | ({32{select[3]}} & read_reg[0])
-                 | ({32{select[4]}} & read_reg[1]);
-  assign sum = operand + {20'd0, a_sample};
+  for (genvar slice = 0; slice < 4; slice++) begin : g_operand
+    assign operand[8*slice +: 8] = ({8{select[slice][0]}} & w_sum[8*slice +: 8])
+                                 | ({8{select[slice][1]}} & forward_sum[8*slice +: 8])
+                                 | ({8{select[slice][2]}} & read_reg[0][8*slice +: 8])
+                                 | ({8{select[slice][3]}} & read_reg[1][8*slice +: 8]);
+  end
+
+  always_comb begin
+    logic [11:0] group_generate;
+    logic [11:0] group_propagate;
+    logic [19:0] group_ones;
+
+    group_generate = operand[11:0] & a_sample;
+    group_propagate = operand[11:0] ^ a_sample;
+    for (int span = 1; span < 12; span = 2 * span) begin
+      for (int i = 11; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      end
+    end
+    half_sum = operand[11:0] ^ a_sample;
+    carry = {group_generate, 1'b0};
+
+    group_ones = operand[31:12];
+    for (int span = 1; span < 20; span = 2 * span) begin
+      for (int i = 19; i >= span; i--) begin
+        group_ones[i] = group_ones[i] & group_ones[i-span];
+      end
+    end
+    ones_below = {group_ones[18:0], 1'b1};
+  end
+
+  assign sum = {operand[31:12] ^ ({20{carry[12]}} & ones_below), half_sum ^ carry[11:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,7 +192,6 @@ module bank_pair
       copy1_record <= 1'b0;
       copy1_address <= '0;
       copy1_sum <= '0;
-      copy2_sum <= '0;
     end else begin
       w_valid <= a_valid && !squash;
       w_record <= a_record;
@@ -163,7 +201,6 @@ module bank_pair
       copy1_record <= w_record;
       copy1_address <= w_address;
       copy1_sum <= w_sum;
-      copy2_sum <= copy1_sum;
     end
   end
 
@@ -218,7 +255,7 @@ module bank_pair
       .read_address  (b_address[r]),
       .bist          (bist),
       .a_dout        (a_dout[r]),
-      .b_dout        (b_dout[r])
+      .b_dout        (macro_b_dout[r])
     );
   end
 

@@ -151,7 +151,11 @@ module config_registers
     end
   end
 
-  // status counters
+  // status counters, incremented by halves because the sample strobes come from across the core
+  function automatic logic [31:0] increment(input logic [31:0] value);
+    return {(&value[15:0]) ? value[31:16] + 16'd1 : value[31:16], value[15:0] + 16'd1};
+  endfunction
+
   logic        counting;
   logic [31:0] cycle_count;
   logic [31:0] sample_count;
@@ -172,10 +176,10 @@ module config_registers
         cycle_count <= cycle_count + 32'd1;
       end
       if (sample_valid) begin
-        sample_count <= sample_count + 32'd1;
+        sample_count <= increment(sample_count);
       end
-      if (sample_valid && sample_overrange && overrange_count != 32'hFFFFFFFF) begin
-        overrange_count <= overrange_count + 32'd1;
+      if (sample_valid && sample_overrange && !(&overrange_count)) begin
+        overrange_count <= increment(overrange_count);
       end
       if (command_drop && rx_errors != 16'hFFFF) begin
         rx_errors <= rx_errors + 16'd1;
@@ -214,84 +218,116 @@ module config_registers
     end
   end
 
+  // read selects, decoded from the command, one copy for each address space because each drives a wide mux
+  logic [31:0]           global_select;
+  logic [AXES-1:0][31:0] axis_select;
+
+  // loaded in every idle cycle, which keeps the command handshake out of the decode path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      global_select <= '0;
+      axis_select <= '0;
+    end else if (!busy) begin
+      global_select <= (command_address[7:5] == 3'd0) ? 32'd1 << command_address[4:0] : 32'd0;
+      for (int axis = 0; axis < AXES; axis++) begin
+        axis_select[axis] <= (command_address[7:5] == 3'(axis + 1)) ? 32'd1 << command_address[4:0] : 32'd0;
+      end
+    end
+  end
+
   // read words
   logic [31:0]           global_word;
-  logic [AXES-1:0][31:0] axis_word;
-  logic                  mbist_pass;
-  logic [1:0]            error_lane;
-  logic [2:0]            segment_index;
-
-  assign error_lane = request_offset[1:0] - OFFSET_ERROR_FIRST[1:0];
-  assign segment_index = request_offset[2:0] - OFFSET_SEGMENT_FIRST[2:0];
+  logic [AXES-1:0][3:0][31:0] axis_word;
+  logic                        mbist_pass;
 
   assign mbist_pass = mbist_status[3:1] == 3'b111 && mbist_status[15:4] == 12'd0;
 
   always_comb begin
-    case (request_offset)
-      ADDRESS_ID:              global_word = IDENTIFICATION;
-      ADDRESS_CONTROL:         global_word = {29'd0, axis_enable};
-      ADDRESS_STATUS:          global_word = {24'd0, !adc_in_reset, !host_in_reset, fifo_ready, mbist_status[0], 1'b0, axis_ready};
-      ADDRESS_CYCLE_COUNT:     global_word = cycle_count;
-      ADDRESS_SETTLE:          global_word = {26'd0, settle};
-      ADDRESS_RX_ERRORS:       global_word = {16'd0, rx_errors};
-      ADDRESS_MBIST_STATUS:    global_word = {15'd0, mbist_pass, mbist_status};
-      ADDRESS_SAMPLE_COUNT:    global_word = sample_count;
-      ADDRESS_OVERRANGE_COUNT: global_word = overrange_count;
-      default:                 global_word = 32'd0;
-    endcase
+    global_word = 32'd0;
+    if (global_select[ADDRESS_ID]) begin
+      global_word = global_word | IDENTIFICATION;
+    end
+    if (global_select[ADDRESS_CONTROL]) begin
+      global_word = global_word | {29'd0, axis_enable};
+    end
+    if (global_select[ADDRESS_STATUS]) begin
+      global_word = global_word | {24'd0, !adc_in_reset, !host_in_reset, fifo_ready, mbist_status[0], 1'b0, axis_ready};
+    end
+    if (global_select[ADDRESS_CYCLE_COUNT]) begin
+      global_word = global_word | cycle_count;
+    end
+    if (global_select[ADDRESS_SETTLE]) begin
+      global_word = global_word | {26'd0, settle};
+    end
+    if (global_select[ADDRESS_RX_ERRORS]) begin
+      global_word = global_word | {16'd0, rx_errors};
+    end
+    if (global_select[ADDRESS_MBIST_STATUS]) begin
+      global_word = global_word | {15'd0, mbist_pass, mbist_status};
+    end
+    if (global_select[ADDRESS_SAMPLE_COUNT]) begin
+      global_word = global_word | sample_count;
+    end
+    if (global_select[ADDRESS_OVERRANGE_COUNT]) begin
+      global_word = global_word | overrange_count;
+    end
   end
 
   for (genvar axis = 0; axis < AXES; axis++) begin : g_axis_word
+    logic [31:0][31:0] field;
+
     always_comb begin
-      case (request_offset)
-        OFFSET_GEOMETRY:        axis_word[axis] = {11'd0, bin_width[axis], 5'd0, bin_count[axis]};
-        OFFSET_PERIODS:         axis_word[axis] = {22'd0, periods[axis]};
-        OFFSET_SLOT_PERIODS:    axis_word[axis] = {24'd0, slot_periods[axis]};
-        OFFSET_OFFSET:          axis_word[axis] = {18'd0, offset[axis]};
-        OFFSET_RAMP_OFFSET:     axis_word[axis] = {18'd0, ramp_offset[axis]};
-        OFFSET_DEPTH:           axis_word[axis] = depth[axis];
-        OFFSET_KP:              axis_word[axis] = kp[axis];
-        OFFSET_KI:              axis_word[axis] = ki[axis];
-        OFFSET_KG:              axis_word[axis] = kg[axis];
-        OFFSET_GAIN:            axis_word[axis] = {8'd0, gain[axis]};
-        OFFSET_SHIFT:           axis_word[axis] = {12'd0, shift[axis]};
-        OFFSET_LANE_SELECT:     axis_word[axis] = {28'd0, lane_select[axis]};
-        OFFSET_DECIMATION:      axis_word[axis] = {16'd0, decimation[axis]};
-        OFFSET_OVERRUNS:        axis_word[axis] = {16'd0, overruns[axis]};
-        OFFSET_ERROR_TIME:      axis_word[axis] = error_time[axis];
-        OFFSET_ERROR_COUNT:     axis_word[axis] = {16'd0, error_count[axis]};
-        OFFSET_INTEGRATOR:      axis_word[axis] = integrator[axis];
-        OFFSET_STEP:            axis_word[axis] = step[axis];
-        OFFSET_PHASE:           axis_word[axis] = phase[axis];
-        OFFSET_INVALID_RECORDS: axis_word[axis] = {16'd0, invalid_records[axis]};
-        default: begin
-          if (request_offset >= OFFSET_ERROR_FIRST) begin
-            axis_word[axis] = {{8{error_last[axis][error_lane][23]}}, error_last[axis][error_lane]};
-          end else begin
-            axis_word[axis] = {8'd0, segments[axis][segment_index]};
-          end
+      field = '0;
+      field[OFFSET_GEOMETRY] = {11'd0, bin_width[axis], 5'd0, bin_count[axis]};
+      field[OFFSET_PERIODS] = {22'd0, periods[axis]};
+      field[OFFSET_SLOT_PERIODS] = {24'd0, slot_periods[axis]};
+      field[OFFSET_OFFSET] = {18'd0, offset[axis]};
+      field[OFFSET_RAMP_OFFSET] = {18'd0, ramp_offset[axis]};
+      field[OFFSET_DEPTH] = depth[axis];
+      field[OFFSET_KP] = kp[axis];
+      field[OFFSET_KI] = ki[axis];
+      field[OFFSET_KG] = kg[axis];
+      field[OFFSET_GAIN] = {8'd0, gain[axis]};
+      field[OFFSET_SHIFT] = {12'd0, shift[axis]};
+      field[OFFSET_LANE_SELECT] = {28'd0, lane_select[axis]};
+      field[OFFSET_DECIMATION] = {16'd0, decimation[axis]};
+      field[OFFSET_OVERRUNS] = {16'd0, overruns[axis]};
+      for (int segment = 0; segment < SEGMENTS; segment++) begin
+        field[OFFSET_SEGMENT_FIRST + 5'(segment)] = {8'd0, segments[axis][segment]};
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        field[OFFSET_ERROR_FIRST + 5'(lane)] = {{8{error_last[axis][lane][23]}}, error_last[axis][lane]};
+      end
+      field[OFFSET_ERROR_TIME] = error_time[axis];
+      field[OFFSET_ERROR_COUNT] = {16'd0, error_count[axis]};
+      field[OFFSET_INTEGRATOR] = integrator[axis];
+      field[OFFSET_STEP] = step[axis];
+      field[OFFSET_PHASE] = phase[axis];
+      field[OFFSET_INVALID_RECORDS] = {16'd0, invalid_records[axis]};
+
+      axis_word[axis] = '0;
+      for (int index = 0; index < 32; index++) begin
+        if (axis_select[axis][index]) begin
+          axis_word[axis][index / 8] = axis_word[axis][index / 8] | field[index];
         end
-      endcase
+      end
     end
   end
 
   // fields of the addressed axis
   logic [AXES-1:0][14:0] period;
-  logic [31:0]           selected_word;
   logic [13:0]           selected_ramp_offset;
   logic [13:0]           selected_offset;
   logic [14:0]           selected_period;
   logic [15:0]           selected_geometry;
 
   always_comb begin
-    selected_word = 32'd0;
     selected_ramp_offset = 14'd0;
     selected_offset = 14'd0;
     selected_period = 15'd0;
     selected_geometry = 16'd0;
     for (int axis = 0; axis < AXES; axis++) begin
       if (request_axis == 2'(axis)) begin
-        selected_word = axis_word[axis];
         selected_ramp_offset = ramp_offset[axis];
         selected_offset = offset[axis];
         selected_period = period[axis];
@@ -300,22 +336,40 @@ module config_registers
     end
   end
 
-  // execute stage, where the read is taken
-  logic [15:0] geometry_period;
+  // execute stage, where the read value is taken in groups of eight fields
+  logic [31:0]                 global_read;
+  logic [AXES-1:0][3:0][31:0]  axis_read;
+  logic [15:0]           geometry_period;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      global_read <= 32'd0;
+      axis_read <= '0;
+      geometry_period <= 16'd0;
+    end else if (execute) begin
+      global_read <= global_word;
+      axis_read <= axis_word;
+      geometry_period <= request_data[10:0] * request_data[20:16];
+    end
+  end
+
+  // the read value reaches the response register in the check stage, one cycle before the response is offered
+  logic [31:0] read_word;
+
+  always_comb begin
+    read_word = global_read;
+    for (int axis = 0; axis < AXES; axis++) begin
+      for (int group = 0; group < 4; group++) begin
+        read_word = read_word | axis_read[axis][group];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_data <= 32'd0;
-      geometry_period <= 16'd0;
-    end else if (execute) begin
-      if (!request_write && request_global) begin
-        response_data <= global_word;
-      end else if (!request_write && request_axis_space) begin
-        response_data <= selected_word;
-      end else begin
-        response_data <= 32'd0;
-      end
-      geometry_period <= request_data[10:0] * request_data[20:16];
+    end else if (check) begin
+      response_data <= request_write ? 32'd0 : read_word;
     end
   end
 

@@ -28,18 +28,7 @@ module demodulator
   } state_t;
 
   localparam int DIVIDE_STEPS = 17;
-  localparam int SCALE_STEPS = 4 * LANES;
-
-  function automatic logic [2*LANES-1:0] bin_weights(input logic [SEGMENTS-1:0][23:0] table_words, input logic [9:0] bin);
-    logic [2*LANES-1:0] weights;
-    weights = table_words[0][23:16];
-    for (int segment = 1; segment < SEGMENTS; segment++) begin
-      if (table_words[segment][9:0] <= bin) begin
-        weights = table_words[segment][23:16];
-      end
-    end
-    return weights;
-  endfunction
+  localparam int FINISH_STEP = 4 * LANES + 3;
 
   function automatic logic [23:0] saturate24(input logic [48:0] value);
     if (value[48] && !(&value[47:23])) begin
@@ -53,19 +42,18 @@ module demodulator
 
   state_t state;
   logic [1:0]       serve_axis;
+  logic [AXES-1:0]  serve_select;
   logic [1:0]       last_served;
   logic [AXES-1:0]  restart_delayed;
-  logic             abort;
+  logic             restart_hit;
 
   // axis 3 never occurs and reads axis 2
   logic [SEGMENTS-1:0][23:0] serve_segments;
   logic [19:0]               serve_shift;
-  logic                      serve_restart;
 
   assign serve_segments = serve_axis[1] ? segments[2] : (serve_axis[0] ? segments[1] : segments[0]);
   assign serve_shift = serve_axis[1] ? shift[2] : (serve_axis[0] ? shift[1] : shift[0]);
-  assign serve_restart = serve_axis[1] ? axis_restart[2] : (serve_axis[0] ? axis_restart[1] : axis_restart[0]);
-  assign abort = serve_restart && state != IDLE;
+  assign restart_hit = |(axis_restart & serve_select);
 
   // round-robin grant
   logic [AXES-1:0] candidates;
@@ -89,31 +77,98 @@ module demodulator
   logic accept;
   logic first_word;
 
-  assign accept = state == READ && readout_valid && readout_axis == serve_axis && !abort;
+  assign accept = state == READ && readout_valid && readout_axis == serve_axis && !restart_hit;
 
-  // weight lookup
-  logic                      lookup_valid;
-  logic                      lookup_last;
-  logic [LANES-1:0][1:0]     weight_even;
-  logic [LANES-1:0][1:0]     weight_odd;
-  logic [31:0]               bin_even;
-  logic [31:0]               bin_odd;
+  // input registers
+  logic        word_valid;
+  logic        word_last;
+  logic [8:0]  word_index;
+  logic [31:0] word_even;
+  logic [31:0] word_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_valid <= 1'b0;
+      word_valid <= 1'b0;
+      word_last <= 1'b0;
+      word_index <= '0;
+      word_even <= '0;
+      word_odd <= '0;
+    end else begin
+      word_valid <= accept;
+      word_last <= accept && readout_last;
+      word_index <= readout_index;
+      word_even <= readout_even;
+      word_odd <= readout_odd;
+    end
+  end
+
+  // segment table of the served axis, one cycle behind like the words
+  logic [SEGMENTS-1:1][9:0] table_start;
+  logic [SEGMENTS-1:0][7:0] table_weights;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_start <= '0;
+      table_weights <= '0;
+    end else begin
+      for (int segment = 0; segment < SEGMENTS; segment++) begin
+        table_weights[segment] <= serve_segments[segment][23:16];
+      end
+      for (int segment = 1; segment < SEGMENTS; segment++) begin
+        table_start[segment] <= serve_segments[segment][9:0];
+      end
+    end
+  end
+
+  function automatic logic [2*LANES-1:0] bin_weights(input logic [SEGMENTS-1:1][9:0] starts, input logic [SEGMENTS-1:0][7:0] codes, input logic [9:0] bin);
+    logic [2*LANES-1:0] weights;
+    weights = codes[0];
+    for (int segment = 1; segment < SEGMENTS; segment++) begin
+      if (starts[segment] <= bin) begin
+        weights = codes[segment];
+      end
+    end
+    return weights;
+  endfunction
+
+  // weight lookup, one control copy per lane segment (select, negate), all 0 without a word
+  logic                       lookup_last;
+  logic                       lane_last;
+  logic                       sum_last;
+  logic [2*LANES-1:0]         code_even;
+  logic [2*LANES-1:0]         code_odd;
+  logic [LANES-1:0][2:0][1:0] weight_even;
+  logic [LANES-1:0][2:0][1:0] weight_odd;
+  logic [31:0]                bin_even;
+  logic [31:0]                bin_odd;
+
+  assign code_even = bin_weights(table_start, table_weights, {word_index, 1'b0});
+  assign code_odd = bin_weights(table_start, table_weights, {word_index, 1'b1});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       lookup_last <= 1'b0;
+      lane_last <= 1'b0;
+      sum_last <= 1'b0;
       weight_even <= '0;
       weight_odd <= '0;
       bin_even <= '0;
       bin_odd <= '0;
     end else begin
-      lookup_valid <= accept;
-      lookup_last <= accept && readout_last;
-      weight_even <= bin_weights(serve_segments, {readout_index, 1'b0});
-      weight_odd <= bin_weights(serve_segments, {readout_index, 1'b1});
-      bin_even <= readout_even;
-      bin_odd <= readout_odd;
+      lookup_last <= word_last;
+      // the idle cycle after a restart drops the flag, so it cannot end the next record
+      lane_last <= lookup_last && state == READ;
+      sum_last <= lane_last && state == READ;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int segment = 0; segment < 3; segment++) begin
+          weight_even[lane][segment][0] <= word_valid && code_even[2*lane];
+          weight_even[lane][segment][1] <= word_valid && code_even[2*lane] && code_even[2*lane+1];
+          weight_odd[lane][segment][0] <= word_valid && code_odd[2*lane];
+          weight_odd[lane][segment][1] <= word_valid && code_odd[2*lane] && code_odd[2*lane+1];
+        end
+      end
+      bin_even <= word_even;
+      bin_odd <= word_odd;
     end
   end
 
@@ -128,7 +183,6 @@ module demodulator
       .clk         (clk),
       .rst_n       (rst_n),
       .clear       (lane_clear),
-      .enable      (lookup_valid && !abort),
       .weight_even (weight_even[lane]),
       .weight_odd  (weight_odd[lane]),
       .bin_even    (bin_even),
@@ -175,71 +229,103 @@ module demodulator
 
   // scaling, one lane after another, four reciprocal bits per cycle from the top
   logic [4:0]         scale_count;
-  logic [1:0]         scale_lane;
-  logic [1:0]         scale_chunk;
-  logic [47:0]        scale_sum;
-  logic [3:0]         scale_bits;
-  logic signed [64:0] product_base;
-  logic signed [64:0] product;
-  logic signed [64:0] product_next;
   logic               scale_run;
+  logic [47:0]        operand_sum;
+  logic [3:0]         operand_bits;
+  logic               operand_first;
+  logic signed [52:0] partial_product;
+  logic               partial_first;
+  logic               partial_load;
+  logic               product_load;
+  logic               scale_last;
+  logic signed [64:0] product;
 
-  assign scale_lane = scale_count[3:2];
-  assign scale_chunk = scale_count[1:0];
-  assign scale_sum = lane_sum[scale_lane];
-  assign scale_run = state == SCALE && divide_done && !abort;
+  assign scale_run = state == SCALE && divide_done;
 
-  always_comb begin
-    case (scale_chunk)
-      2'd0:    scale_bits = reciprocal[15:12];
-      2'd1:    scale_bits = reciprocal[11:8];
-      2'd2:    scale_bits = reciprocal[7:4];
-      default: scale_bits = reciprocal[3:0];
-    endcase
-  end
-
-  // the reciprocal reaches 2^16 only for a period count of 1, and its low bits are then 0
-  always_comb begin
-    if (scale_chunk != 2'd0) begin
-      product_base = product;
-    end else if (reciprocal[16]) begin
-      product_base = 65'(signed'(scale_sum));
+  // operands of step scale_count are registered here and multiplied in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_sum <= '0;
+      operand_bits <= '0;
+      operand_first <= 1'b0;
+      partial_load <= 1'b0;
+      product_load <= 1'b0;
+      scale_last <= 1'b0;
     end else begin
-      product_base = '0;
+      partial_load <= scale_run;
+      product_load <= partial_load;
+      scale_last <= scale_run && scale_count == 5'(FINISH_STEP - 1);
+      if (scale_run) begin
+        operand_sum <= lane_sum[scale_count[3:2]];
+        operand_first <= scale_count[1:0] == 2'd0;
+        case (scale_count[1:0])
+          2'd0:    operand_bits <= reciprocal[15:12];
+          2'd1:    operand_bits <= reciprocal[11:8];
+          2'd2:    operand_bits <= reciprocal[7:4];
+          default: operand_bits <= reciprocal[3:0];
+        endcase
+      end
     end
   end
 
-  assign product_next = (product_base <<< 4) + 65'(signed'(scale_sum)) * $signed({1'b0, scale_bits});
+  // The partial product of a step is registered before it is added. The reciprocal reaches 2^16 only for a
+  // period count of 1, its low bits are then 0, and the first step adds L shifted by 4 in their place.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_product <= '0;
+      partial_first <= 1'b0;
+    end else if (partial_load) begin
+      partial_first <= operand_first;
+      if (operand_first && reciprocal[16]) begin
+        partial_product <= 53'(signed'(operand_sum)) <<< 4;
+      end else begin
+        partial_product <= 53'(signed'(operand_sum)) * $signed({1'b0, operand_bits});
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
-    end else begin
-      product <= product_next;
+    end else if (product_load) begin
+      product <= ((product <<< 4) & {65{!partial_first}}) + 65'(partial_product);
     end
   end
 
-  // shift and saturate the lane finished in the previous cycle
-  logic [1:0]  finish_lane;
+  // lane l's product is complete at count 4l + 6, shifted then and saturated at 4l + 7
   logic [4:0]  finish_shift;
   logic [48:0] shifted;
   logic [23:0] finish_error;
   logic [LANES-2:0][23:0] staged_error;
 
-  assign finish_lane = 2'(scale_count[4:2] - 3'd1);
-  assign finish_shift = serve_shift[5*finish_lane +: 5];
-  assign shifted = 49'($signed(product[64:16]) >>> finish_shift);
   assign finish_error = saturate24(shifted);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      finish_shift <= '0;
+      shifted <= '0;
       staged_error <= '0;
-    end else if (scale_run && scale_chunk == 2'd0 && scale_count != 5'd0 && scale_count != 5'(SCALE_STEPS)) begin
-      for (int lane = 0; lane < LANES - 1; lane++) begin
-        if (finish_lane == 2'(lane)) begin
-          staged_error[lane] <= finish_error;
+    end else begin
+      if (scale_run && scale_count[1:0] == 2'd3 && !scale_count[4]) begin
+        finish_shift <= serve_shift[5*scale_count[3:2] +: 5];
+      end
+      shifted <= 49'($signed(product[64:16]) >>> finish_shift);
+      if (scale_run && scale_count[1:0] == 2'd3) begin
+        for (int lane = 0; lane < LANES - 1; lane++) begin
+          if (scale_count[4:2] == 3'(lane + 1)) begin
+            staged_error[lane] <= finish_error;
+          end
         end
       end
+    end
+  end
+
+  // the final lane goes straight to the output, which only the error request qualifies
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_value <= '0;
+    end else if (scale_last) begin
+      error_value <= {finish_error, staged_error};
     end
   end
 
@@ -248,6 +334,7 @@ module demodulator
     if (!rst_n) begin
       state <= IDLE;
       serve_axis <= '0;
+      serve_select <= '0;
       last_served <= 2'(AXES - 1);
       restart_delayed <= '0;
       grant_valid <= 1'b0;
@@ -256,7 +343,6 @@ module demodulator
       scale_count <= '0;
       error_valid <= 1'b0;
       error_axis <= '0;
-      error_value <= '0;
     end else begin
       restart_delayed <= axis_restart;
       grant_valid <= 1'b0;
@@ -266,6 +352,7 @@ module demodulator
           if (|candidates) begin
             state <= READ;
             serve_axis <= grant_next;
+            serve_select <= AXES'(1) << grant_next;
             last_served <= grant_next;
             grant_valid <= 1'b1;
             grant_axis <= grant_next;
@@ -273,27 +360,26 @@ module demodulator
           end
         end
         READ: begin
-          if (abort) begin
+          if (restart_hit) begin
             state <= IDLE;
           end else begin
             if (accept) begin
               first_word <= 1'b0;
             end
-            if (lookup_valid && lookup_last) begin
+            if (sum_last) begin
               state <= SCALE;
               scale_count <= '0;
             end
           end
         end
         default: begin
-          if (abort) begin
+          if (restart_hit) begin
             state <= IDLE;
           end else if (scale_run) begin
-            if (scale_count == 5'(SCALE_STEPS)) begin
+            if (scale_last) begin
               state <= IDLE;
               error_valid <= 1'b1;
               error_axis <= serve_axis;
-              error_value <= {finish_error, staged_error};
             end else begin
               scale_count <= scale_count + 5'd1;
             end

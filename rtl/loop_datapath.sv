@@ -50,6 +50,10 @@ module loop_datapath
   localparam int RATE_LAST = (KP_CYCLE > KI_CYCLE) ? KP_CYCLE : KI_CYCLE;
   localparam int ERROR_LAST = (STEP_CYCLE > RAMP_CYCLE) ? STEP_CYCLE : RAMP_CYCLE;
   localparam int ISSUE_SPACING = (LOOP_MULTIPLIERS == 1) ? 4 : 2;
+  localparam int GAIN_READ_CYCLE = GAIN_CYCLE - 1;
+  localparam int RAMP_READ_CYCLE = RAMP_CYCLE - 1;
+  localparam int STEP_OFFSET = RAMP_READ_CYCLE - STEP_CYCLE;
+  localparam bit STEP_FORWARD = STEP_OFFSET == 0 || STEP_OFFSET >= ISSUE_SPACING || -STEP_OFFSET >= ISSUE_SPACING;
 
   localparam logic [23:0] GAIN_RESET = 24'h400000;
   localparam logic [23:0] GAIN_MAX = 24'h7FFFFF;
@@ -305,24 +309,42 @@ module loop_datapath
   assign step_write = stage_valid[STEP_CYCLE] && stage_error[STEP_CYCLE];
   assign step_next = saturate32(33'(signed'(axis_word(integrator, step_axis_stage))) + 33'(signed'(kp_term)));
 
-  // gain stage
+  // gain stage, with the gain read one cycle ahead
+  logic [1:0]         gain_read_axis;
   logic [1:0]         gain_axis;
   logic               gain_update;
-  logic signed [32:0] gain_sum;
+  logic               gain_product_large;
+  logic signed [25:0] gain_sum;
   logic [23:0]        gain_next;
   logic [23:0]        gain_now;
 
+  assign gain_read_axis = stage_axis[GAIN_READ_CYCLE];
+
+  // a gain_write in the read cycle is passed on, as the gain stage would have seen it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_now <= GAIN_RESET;
+    end else if (gain_write && gain_write_axis == gain_read_axis) begin
+      gain_now <= gain_write_value;
+    end else begin
+      gain_now <= gain_read_axis[1] ? gain[2] : (gain_read_axis[0] ? gain[1] : gain[0]);
+    end
+  end
+
   assign gain_axis = stage_axis[GAIN_CYCLE];
   assign gain_update = stage_valid[GAIN_CYCLE] && stage_error[GAIN_CYCLE];
-  assign gain_now = gain_axis[1] ? gain[2] : (gain_axis[0] ? gain[1] : gain[0]);
-  assign gain_sum = $signed({9'b0, gain_now}) + 33'(signed'(product_high[KG_UNIT]));
+  // a product beyond 25 bits saturates by its sign alone, so the sum needs only 26 bits
+  assign gain_product_large = product_high[KG_UNIT][31:24] != {8{product_high[KG_UNIT][31]}};
+  assign gain_sum = $signed({2'b0, gain_now}) + $signed({product_high[KG_UNIT][24], product_high[KG_UNIT][24:0]});
 
   always_comb begin
     if (!gain_update) begin
       gain_next = gain_now;
-    end else if (gain_sum[32]) begin
+    end else if (gain_product_large) begin
+      gain_next = product_high[KG_UNIT][31] ? 24'd0 : GAIN_MAX;
+    end else if (gain_sum[25]) begin
       gain_next = '0;
-    end else if (|gain_sum[31:23]) begin
+    end else if (|gain_sum[24:23]) begin
       gain_next = GAIN_MAX;
     end else begin
       gain_next = gain_sum[23:0];
@@ -341,30 +363,71 @@ module loop_datapath
     assign gain_operand = gain_next;
   end
 
+  // ramp operands, read one cycle ahead of the ramp stage
+  logic [1:0]  ramp_read_axis;
+  logic        ramp_read_advance;
+  logic        ramp_read_bias;
+  logic [31:0] ramp_read_step;
+  logic [31:0] ramp_read_depth;
+  logic [31:0] ramp_phase;
+  logic [31:0] ramp_increment;
+  logic [31:0] ramp_depth;
+  logic        ramp_bias;
+
+  assign ramp_read_axis = stage_axis[RAMP_READ_CYCLE];
+  assign ramp_read_advance = stage_valid[RAMP_READ_CYCLE] && stage_ramp[RAMP_READ_CYCLE];
+  assign ramp_read_bias = (ramp_read_axis[1] ? bias_state[2] : (ramp_read_axis[0] ? bias_state[1] : bias_state[0])) ^ stage_bias[RAMP_READ_CYCLE];
+  assign ramp_read_depth = axis_word(depth, ramp_read_axis);
+
+  // where a step stage can write in the read cycle, its value is passed on
+  if (STEP_FORWARD) begin : g_step_forward
+    assign ramp_read_step = (step_write && step_axis_stage == ramp_read_axis) ? step_next : axis_word(step, ramp_read_axis);
+  end else begin : g_step_read
+    assign ramp_read_step = axis_word(step, ramp_read_axis);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ramp_phase <= '0;
+      ramp_increment <= '0;
+      ramp_depth <= '0;
+      ramp_bias <= 1'b0;
+    end else begin
+      ramp_phase <= axis_word(phase, ramp_read_axis);
+      ramp_increment <= ramp_read_advance ? ramp_read_step : 32'd0;
+      ramp_depth <= ramp_read_bias ? ramp_read_depth : ~ramp_read_depth;
+      ramp_bias <= ramp_read_bias;
+    end
+  end
+
   // ramp stage
   logic [1:0]  ramp_axis;
   logic        ramp_write;
   logic        ramp_advance;
-  logic [31:0] phase_now;
-  logic [31:0] step_now;
-  logic [31:0] depth_now;
   logic [31:0] phase_next;
-  logic        bias_next;
-  logic [31:0] depth_term;
   logic [31:0] drive_phase;
 
   assign ramp_axis = stage_axis[RAMP_CYCLE];
   assign ramp_write = stage_valid[RAMP_CYCLE] && !stage_error[RAMP_CYCLE];
   assign ramp_advance = stage_valid[RAMP_CYCLE] && stage_ramp[RAMP_CYCLE];
-  assign phase_now = axis_word(phase, ramp_axis);
-  assign step_now = axis_word(step, ramp_axis);
-  assign depth_now = axis_word(depth, ramp_axis);
-  assign phase_next = ramp_advance ? phase_now + step_now : phase_now;
-  assign bias_next = (ramp_axis[1] ? bias_state[2] : (ramp_axis[0] ? bias_state[1] : bias_state[0])) ^ stage_bias[RAMP_CYCLE];
 
-  // t = p' + D or p' - D, added in one carry-save sum
-  assign depth_term = bias_next ? depth_now : ~depth_now;
-  assign drive_phase = phase_now + (ramp_advance ? step_now : 32'd0) + depth_term + {31'd0, !bias_next};
+  // upper half by carry select, to keep the carry chain short
+  logic [16:0] phase_low;
+  logic [15:0] phase_high;
+  logic [15:0] phase_high_carry;
+
+  assign phase_low = {1'b0, ramp_phase[15:0]} + {1'b0, ramp_increment[15:0]};
+  assign phase_high = ramp_phase[31:16] + ramp_increment[31:16];
+  assign phase_high_carry = ramp_phase[31:16] + ramp_increment[31:16] + 16'd1;
+  assign phase_next = {phase_low[16] ? phase_high_carry : phase_high, phase_low[15:0]};
+
+  // t = p' + D or p' - D, with the three terms reduced by hand so that one carry chain remains
+  logic [31:0] drive_sum;
+  logic [31:0] drive_carry;
+
+  assign drive_sum = ramp_phase ^ ramp_increment ^ ramp_depth;
+  assign drive_carry = {(ramp_phase[30:0] & ramp_increment[30:0]) | (ramp_phase[30:0] & ramp_depth[30:0]) | (ramp_increment[30:0] & ramp_depth[30:0]), !ramp_bias};
+  assign drive_phase = drive_sum + drive_carry;
   assign phase_operand = drive_phase >> 1;
 
   // axis state
@@ -392,7 +455,7 @@ module loop_datapath
         end
         if (ramp_write && ramp_axis == 2'(axis)) begin
           phase[axis] <= phase_next;
-          bias_state[axis] <= bias_next;
+          bias_state[axis] <= ramp_bias;
         end
       end
     end
@@ -408,7 +471,7 @@ module loop_datapath
       step_valid <= ramp_advance;
       if (ramp_advance) begin
         step_axis <= ramp_axis;
-        step_value <= step_now;
+        step_value <= ramp_increment;
       end
     end
   end

@@ -174,48 +174,41 @@ module mbist_controller
   assign bist.addr = address_reg;
   assign bist.data = {32{data_reg}};
 
-  // read data capture at the macro outputs
-  logic             capture_a_reg;
-  logic             capture_b_reg;
-  logic             capture_expect_reg;
-  logic [3:0][31:0] read_reg;
-  logic             check_reg;
-  logic             check_expect_reg;
+  // read data arrives a cycle after the macro output, from the read registers beside each macro
+  logic capture_a_reg;
+  logic capture_b_reg;
+  logic capture_expect_reg;
+  logic check_a_reg;
+  logic check_b_reg;
+  logic check_expect_reg;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_a_reg <= 1'b0;
       capture_b_reg <= 1'b0;
       capture_expect_reg <= 1'b0;
+      check_a_reg <= 1'b0;
+      check_b_reg <= 1'b0;
+      check_expect_reg <= 1'b0;
     end else begin
       capture_a_reg <= a_men_reg && a_ren_reg;
       capture_b_reg <= b_men_reg && b_ren_reg;
       capture_expect_reg <= expect_reg;
-    end
-  end
-
-  // unused cycles load zero, so these registers stay quiet in functional mode
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_reg <= '0;
-      check_reg <= 1'b0;
-      check_expect_reg <= 1'b0;
-    end else begin
-      for (int sram = 0; sram < 4; sram++) begin
-        read_reg[sram] <= (a_dout[sram] & {32{capture_a_reg}}) | (b_dout[sram] & {32{capture_b_reg}});
-      end
-      check_reg <= capture_a_reg || capture_b_reg;
+      check_a_reg <= capture_a_reg;
+      check_b_reg <= capture_b_reg;
       check_expect_reg <= capture_expect_reg;
     end
   end
 
   // compare and fail flags
-  logic [3:0] mismatch;
-  logic [3:0] fail_reg;
+  logic [3:0][31:0] read_data;
+  logic [3:0]       mismatch;
+  logic [3:0]       fail_reg;
 
   always_comb begin
     for (int sram = 0; sram < 4; sram++) begin
-      mismatch[sram] = check_reg && (check_expect_reg ? !(&read_reg[sram]) : |read_reg[sram]);
+      read_data[sram] = (a_dout[sram] & {32{check_a_reg}}) | (b_dout[sram] & {32{check_b_reg}});
+      mismatch[sram] = (check_a_reg || check_b_reg) && (check_expect_reg ? !(&read_data[sram]) : |read_data[sram]);
     end
   end
 

@@ -35,10 +35,30 @@ module output_unit
 
   // decimation per axis
   for (genvar axis = 0; axis < AXES; axis++) begin : g_axis
-    logic step_here;
-    logic move;
+    logic        step_here;
+    logic        move;
+    logic [32:0] low_sum;
+    logic [15:0] high_up;
+    logic [15:0] high_down;
+    logic [47:0] sum_next;
 
     assign step_here = step_valid && step_axis == axis;
+
+    // upper bits by carry select, so the carry chain is only 32 bits long
+    assign low_sum = {1'b0, sum[axis][31:0]} + {1'b0, step_value};
+    assign high_up = sum[axis][47:32] + 16'd1;
+    assign high_down = sum[axis][47:32] - 16'd1;
+
+    always_comb begin
+      sum_next[31:0] = low_sum[31:0];
+      if (low_sum[32] && !step_value[31]) begin
+        sum_next[47:32] = high_up;
+      end else if (!low_sum[32] && step_value[31]) begin
+        sum_next[47:32] = high_down;
+      end else begin
+        sum_next[47:32] = sum[axis][47:32];
+      end
+    end
 
     // a full count waits here while the buffer is busy and keeps taking steps
     assign move = !pending[axis] && count[axis] >= decimation[axis];
@@ -60,7 +80,7 @@ module output_unit
           if (count[axis] != 16'hFFFF) begin
             count[axis] <= count[axis] + 16'd1;
           end
-          sum[axis] <= sum[axis] + step_extended;
+          sum[axis] <= sum_next;
         end
 
         if (move) begin

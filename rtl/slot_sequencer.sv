@@ -40,10 +40,6 @@ module slot_sequencer
   logic [AXES-1:0][13:0] offset_seen;
   logic [AXES-1:0]       offset_moved;
   logic                  settle_zero;
-  logic [10:0]           target_bins;
-  logic [4:0]            target_width;
-  logic [13:0]           target_offset;
-  logic [14:0]           target_period;
 
   // index 3 never occurs, padded so that every index is defined
   logic [3:0][10:0]      bins_by_axis;
@@ -57,29 +53,54 @@ module slot_sequencer
   assign offset_by_axis = {14'd0, offset};
   assign ramp_by_axis = {14'd0, ramp_offset};
   assign period_by_axis = {15'd0, period};
-  assign target_bins = bins_by_axis[target_axis];
-  assign target_width = width_by_axis[target_axis];
-  assign target_offset = offset_by_axis[target_axis];
-  assign target_period = period_by_axis[target_axis];
+
+  // the configuration of one axis is registered here first, because it comes from the far side of the core
+  logic [1:0]  target_read_axis;
+  logic [10:0] target_bins;
+  logic [4:0]  target_width;
+  logic [13:0] target_offset;
+  logic [13:0] target_ramp;
+  logic [14:0] target_period;
+  logic [5:0]  target_settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_axis <= '0;
+      target_read_axis <= '0;
+      target_bins <= 11'd64;
+      target_width <= 5'd1;
+      target_offset <= '0;
+      target_ramp <= '0;
+      target_period <= 15'd64;
+      target_settle <= 6'd8;
+    end else begin
+      target_axis <= (target_axis == 2'd2) ? 2'd0 : target_axis + 1'b1;
+      target_read_axis <= target_axis;
+      target_bins <= bins_by_axis[target_axis];
+      target_width <= width_by_axis[target_axis];
+      target_offset <= offset_by_axis[target_axis];
+      target_ramp <= ramp_by_axis[target_axis];
+      target_period <= period_by_axis[target_axis];
+      target_settle <= settle;
+    end
+  end
 
   // reset values follow the register defaults (N = 64, W = 1, SETTLE = 8), so the first samples after reset see settled targets
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      target_axis <= '0;
       period <= {AXES{15'd64}};
       switch_target <= {AXES{14'd56}};
       ramp_half_target <= {AXES{14'd32}};
       offset_seen <= '0;
       settle_zero <= 1'b0;
     end else begin
-      target_axis <= (target_axis == 2'd2) ? 2'd0 : target_axis + 1'b1;
-      period[target_axis] <= 15'(target_bins * target_width);
-      if ({1'b0, target_offset} >= {9'd0, settle}) begin
-        switch_target[target_axis] <= target_offset - 14'(settle);
+      period[target_read_axis] <= 15'(target_bins * target_width);
+      if ({1'b0, target_offset} >= {9'd0, target_settle}) begin
+        switch_target[target_read_axis] <= target_offset - 14'(target_settle);
       end else begin
-        switch_target[target_axis] <= 14'({1'b0, target_offset} + target_period - {9'd0, settle});
+        switch_target[target_read_axis] <= 14'({1'b0, target_offset} + target_period - {9'd0, target_settle});
       end
-      ramp_half_target[target_axis] <= ramp_by_axis[target_axis] + target_period[14:1];
+      ramp_half_target[target_read_axis] <= target_ramp + target_period[14:1];
       offset_seen <= offset;
       settle_zero <= (settle == 6'd0);
     end
@@ -125,6 +146,9 @@ module slot_sequencer
   logic [AXES-1:0][14:0] phase_plus;
   logic [AXES-1:0]       phase_wrap;
   logic [AXES-1:0][13:0] phase_next;
+  logic [AXES-1:0][14:0] period_last;
+  logic [AXES-1:0][13:0] offset_last;
+  logic [AXES-1:0]       next_at_offset;
   logic [AXES-1:0]       moved_pending;
 
   logic                  mid_valid;
@@ -143,8 +167,13 @@ module slot_sequencer
   for (genvar a = 0; a < AXES; a++) begin : g_phase
     assign phase_now[a] = in_restart[a] ? 14'd0 : phase[a];
     assign phase_plus[a] = {1'b0, phase_now[a]} + 1'b1;
-    assign phase_wrap[a] = (phase_plus[a] == period[a]);
     assign phase_next[a] = phase_wrap[a] ? 14'd0 : phase_plus[a][13:0];
+
+    // compared against the target less one, so no increment lies before the compares
+    assign period_last[a] = period[a] - 15'd1;
+    assign offset_last[a] = offset[a] - 14'd1;
+    assign phase_wrap[a] = ({1'b0, phase_now[a]} == period_last[a]);
+    assign next_at_offset[a] = phase_wrap[a] ? (offset[a] == 14'd0) : (phase_now[a] == offset_last[a]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,7 +192,7 @@ module slot_sequencer
         word_bias[a] <= in_valid && (phase_now[a] == 14'd0 || phase_now[a] == period[a][14:1]);
         word_ramp[a] <= in_valid && (phase_now[a] == ramp_offset[a] || phase_now[a] == ramp_half_target[a]);
         mid_start[a] <= (phase_now[a] == offset[a]);
-        mid_end[a] <= (phase_next[a] == offset[a]);
+        mid_end[a] <= next_at_offset[a];
         mid_switch[a] <= (phase_now[a] == switch_target[a]);
       end
     end
@@ -240,7 +269,10 @@ module slot_sequencer
   logic [3:0]            start_by_axis;
   logic [3:0]            end_by_axis;
   logic [3:0]            accept_by_axis;
-  logic [3:0][7:0]       slots_by_axis;
+  logic [AXES-1:0]       single_period;
+  logic [AXES-1:0]       last_period;
+  logic [3:0]            single_by_axis;
+  logic [3:0]            last_by_axis;
   logic [3:0][9:0]       bin_by_axis;
 
   assign enable_by_axis = {1'b0, mid_enable};
@@ -249,10 +281,17 @@ module slot_sequencer
   assign start_by_axis = {1'b0, mid_start};
   assign end_by_axis = {1'b0, mid_end};
   assign accept_by_axis = {1'b0, accept_now};
-  assign slots_by_axis = {8'd0, slot_periods};
+  assign single_by_axis = {1'b0, single_period};
+  assign last_by_axis = {1'b0, last_period};
   assign bin_by_axis = {10'd0, bin_now};
   assign any_enabled = |mid_enable;
   assign lowest_enabled = next_enabled(2'd2, mid_enable);
+
+  // period counts compared per axis, outside the state loop
+  for (genvar a = 0; a < AXES; a++) begin : g_slot_compare
+    assign single_period[a] = (slot_periods[a] == 8'd1);
+    assign last_period[a] = (slot_count + 8'd1 == slot_periods[a]);
+  end
 
   // target disabled or restarted
   always_comb begin
@@ -315,7 +354,7 @@ module slot_sequencer
     count_base = slot_start ? 8'd0 : slot_count;
     period_done = in_slot && end_by_axis[adjusted_axis];
     count_plus = count_base + 1'b1;
-    slot_done = period_done && (count_plus == slots_by_axis[adjusted_axis]);
+    slot_done = period_done && (slot_start ? single_by_axis[adjusted_axis] : last_by_axis[adjusted_axis]);
     following_count = period_done ? count_plus : count_base;
     if (in_slot) begin
       following_state = slot_done ? SEEK : SLOT;

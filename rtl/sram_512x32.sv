@@ -13,6 +13,8 @@ module sram_512x32
   output logic [31:0] b_dout
 );
 
+  logic [31:0] macro_a_dout;
+
   // port A writes and port B reads, with the functional and BIST clock pins on one net
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -22,7 +24,7 @@ module sram_512x32
     .A_ADDR      (write_address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
-    .A_DOUT      (a_dout),
+    .A_DOUT      (macro_a_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist.enable),
@@ -50,6 +52,15 @@ module sram_512x32
     .B_BIST_DIN  (bist.data),
     .B_BIST_BM   ({32{1'b1}})
   );
+
+  // port A is read only by the BIST, and its data is registered here at the pins because the controller is far away
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_dout <= '0;
+    end else begin
+      a_dout <= macro_a_dout;
+    end
+  end
 
   // the macro needs one idle cycle on each side of a BIST_EN edge, on both ports and both enables
   logic access;
