@@ -470,14 +470,36 @@ module config_registers
     end
   end
 
+  // axis write enables and data, decided in the check stage and registered, so that the commit cycle only loads
+  logic [AXES-1:0][31:0] axis_write;
+  logic [AXES-1:0][31:0] axis_write_data;
+
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_axis_write
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        axis_write[axis] <= '0;
+        axis_write_data[axis] <= 32'h0;
+      end else begin
+        axis_write_data[axis] <= request_data;
+        if (check && request_write && write_legal && request_axis_space && request_axis == axis) begin
+          axis_write[axis] <= 32'h1 << request_offset;
+        end else begin
+          axis_write[axis] <= '0;
+        end
+      end
+    end
+  end
+
   // axis registers
   logic [AXES-1:0][SEGMENTS-1:0][9:0] segment_start;
   logic [AXES-1:0][SEGMENTS-1:0][7:0] segment_weight;
 
   for (genvar axis = 0; axis < AXES; axis++) begin : g_axis_register
-    logic axis_commit;
+    logic [31:0] write;
+    logic [31:0] data;
 
-    assign axis_commit = write_done && request_axis_space && request_axis == axis;
+    assign write = axis_write[axis];
+    assign data = axis_write_data[axis];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -497,28 +519,44 @@ module config_registers
         lane_select[axis] <= 4'h4;
         decimation[axis] <= 16'd1;
       end else begin
-        axis_restart[axis] <= axis_commit && request_offset == OFFSET_GEOMETRY && geometry_change;
-        if (axis_commit) begin
-          case (request_offset)
-            OFFSET_GEOMETRY: begin
-              bin_count[axis] <= new_bin_count;
-              bin_width[axis] <= new_bin_width;
-              period[axis] <= geometry_period[14:0];
-            end
-            OFFSET_PERIODS:      periods[axis] <= request_data[9:0];
-            OFFSET_SLOT_PERIODS: slot_periods[axis] <= request_data[7:0];
-            OFFSET_OFFSET:       offset[axis] <= request_data[13:0];
-            OFFSET_RAMP_OFFSET:  ramp_offset[axis] <= request_data[13:0];
-            OFFSET_DEPTH:        depth[axis] <= request_data;
-            OFFSET_KP:           kp[axis] <= request_data;
-            OFFSET_KI:           ki[axis] <= request_data;
-            OFFSET_KG:           kg[axis] <= request_data;
-            OFFSET_SHIFT:        shift[axis] <= request_data[19:0];
-            OFFSET_LANE_SELECT:  lane_select[axis] <= request_data[3:0];
-            OFFSET_DECIMATION:   decimation[axis] <= request_data[15:0];
-            default: begin
-            end
-          endcase
+        axis_restart[axis] <= write[OFFSET_GEOMETRY] && geometry_change;
+        if (write[OFFSET_GEOMETRY]) begin
+          bin_count[axis] <= data[10:0];
+          bin_width[axis] <= data[20:16];
+          period[axis] <= geometry_period[14:0];
+        end
+        if (write[OFFSET_PERIODS]) begin
+          periods[axis] <= data[9:0];
+        end
+        if (write[OFFSET_SLOT_PERIODS]) begin
+          slot_periods[axis] <= data[7:0];
+        end
+        if (write[OFFSET_OFFSET]) begin
+          offset[axis] <= data[13:0];
+        end
+        if (write[OFFSET_RAMP_OFFSET]) begin
+          ramp_offset[axis] <= data[13:0];
+        end
+        if (write[OFFSET_DEPTH]) begin
+          depth[axis] <= data;
+        end
+        if (write[OFFSET_KP]) begin
+          kp[axis] <= data;
+        end
+        if (write[OFFSET_KI]) begin
+          ki[axis] <= data;
+        end
+        if (write[OFFSET_KG]) begin
+          kg[axis] <= data;
+        end
+        if (write[OFFSET_SHIFT]) begin
+          shift[axis] <= data[19:0];
+        end
+        if (write[OFFSET_LANE_SELECT]) begin
+          lane_select[axis] <= data[3:0];
+        end
+        if (write[OFFSET_DECIMATION]) begin
+          decimation[axis] <= data[15:0];
         end
       end
     end
@@ -528,9 +566,9 @@ module config_registers
         if (!rst_n) begin
           segment_start[axis][segment] <= 10'd0;
           segment_weight[axis][segment] <= 8'd0;
-        end else if (axis_commit && request_offset == OFFSET_SEGMENT_FIRST + 5'(segment)) begin
-          segment_start[axis][segment] <= request_data[9:0];
-          segment_weight[axis][segment] <= request_data[23:16];
+        end else if (write[OFFSET_SEGMENT_FIRST + segment]) begin
+          segment_start[axis][segment] <= data[9:0];
+          segment_weight[axis][segment] <= data[23:16];
         end
       end
 
