@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The chip is one flat level in a square die of 2903.04 um. A ring of 72 I/O cells with their bond pads surrounds a square core of 2116.80 um, and a 60 um gap between the core and the I/O cells holds the core supply ring. The twelve SRAMs stand in three horizontal bands, one per axis, with axis 0 to the north. Samples enter from the ADC pads on the west side, are summed in the channels of the bands and leave the bands at their east ends towards the demodulator and the loop datapath, which sit with the DAC interface in an east column beside the DAC pads.
+The chip is one flat level in a square die of 3024.00 um. A ring of 72 I/O cells with their bond pads surrounds a square core of 2237.76 um, and a 60 um gap between the core and the I/O cells holds the core supply ring. The twelve SRAMs stand in three horizontal bands, one per axis, with axis 0 to the north. Samples enter from the ADC pads on the west side, are summed in the channels of the bands and leave the bands at their east ends towards the demodulator and the loop datapath, which sit with the DAC interface in an east column beside the DAC pads.
 
 Sizes
 -----
@@ -18,17 +18,17 @@ The core is sized once, at RTL freeze, so that standard cells and macros fill 56
      - 1.808 mm2
      - 12 x 685.49 um x 219.77 um (``RM_IHPSG13_2P_512x32_c2_bm_bist``)
    * - standard cells
-     - 0.70 mm2
-     - estimate after scan and repair
+     - 1.021 mm2
+     - routed at RTL freeze, with scan, clock and reset trees, repair and hold cells, without fillers
    * - core area at 56%
-     - 4.478 mm2
-     - (1.808 + 0.70) / 0.56, a side of 2116.2 um
+     - 5.051 mm2
+     - (1.808 + 1.021) / 0.56, a side of 2247.4 um
    * - core side
-     - 2116.80 um
-     - rounded up to 70 x 30.24 um, which is 560 rows of 3.78 um and 4410 sites of 0.48 um
+     - 2237.76 um
+     - the nearest multiple of 30.24 um (74), which is 592 rows of 3.78 um and 4662 sites of 0.48 um
    * - core area
-     - 4.481 mm2
-     - 55.97% filled at the estimate
+     - 5.008 mm2
+     - 56.5% filled at the routed area
    * - core margin
      - 393.12 um
      - 60 um ring gap, 180 um I/O cell, 70 um bond pad and at least 70 um to the seal ring, rounded up to 13 x 30.24 um
@@ -36,15 +36,15 @@ The core is sized once, at RTL freeze, so that standard cells and macros fill 56
      - 83.12 um
      - the remainder of the margin
    * - die side
-     - 2903.04 um
-     - 2116.80 + 2 x 393.12, 8.43 mm2
+     - 3024.00 um
+     - 2237.76 + 2 x 393.12, 9.145 mm2
 
 The margin is a whole multiple of 30.24 um, the least common multiple of the site width and the row height, so that the core's corner falls on the site grid and the rows need no snapping. The routing tracks of Metal1 to Metal5 are laid on the cell grid, 0.48 um in x and 0.42 um in y from the core's corner.
 
 Pad ring
 --------
 
-The pads stand in the order of the pinout table of the test access document, counter-clockwise from the south-west corner. The ring script finds each pad by its wrapper instance and places the kit cell ``u_cell`` inside it. Each side between the corner cells is 2236.80 um long and is cut into equal slots, with one pad centred in each slot.
+The pads stand in the order of the pinout table of the test access document, counter-clockwise from the south-west corner. The ring script finds each pad by its wrapper instance and places the kit cell ``u_cell`` inside it. Each side between the corner cells is 2357.76 um long and is cut into equal slots, with one pad centred in each slot.
 
 .. list-table::
    :header-rows: 1
@@ -55,22 +55,22 @@ The pads stand in the order of the pinout table of the test access document, cou
      - contents
    * - south
      - 19
-     - 117.7 um
+     - 124.1 um
      - host link, test access, ``test_mode``, ``scan_enable``
    * - east
      - 17
-     - 131.6 um
+     - 138.7 um
      - ``dac_clk``, ``dac_load``, ``dac_select``, ``dac_data[15:8]``
    * - north
      - 17 in 26 slots
-     - 86.0 um
+     - 90.7 um
      - ``dac_data[7:0]`` and ``slot_select`` in the east half, ``core_clk`` and ``reset_n`` in the middle, one IOVSS pad in the west half
    * - west
      - 19
-     - 117.7 um
+     - 124.1 um
      - ADC clock, data and overrange
 
-The north side has nine empty slots, so that pads 37 to 49 fill exactly its east half and ``core_clk`` lands about 30 um west of the centre of the clock spine. Every gap between two pads, at least 6 um, holds I/O fillers, so no supply pad abuts another pad. The four corners hold ``sg13g2_Corner``. Each pad cell carries a 70 um bond pad on its outer edge, whose pin is the port of the chip. The pad cells' supply rails are joined by abutment, and their core rails reach the core ring only at the five VDD and five VSS pads (see the power grid document).
+The north side has nine empty slots, so that pads 37 to 49 fill exactly its east half and ``core_clk`` lands about 22 um east of the centre of the clock spine. Every gap between two pads, at least 6 um, holds I/O fillers, so no supply pad abuts another pad. The four corners hold ``sg13g2_Corner``. Each pad cell carries a 70 um bond pad on its outer edge, whose pin is the port of the chip. The pad cells' supply rails are joined by abutment, and their core rails reach the core ring only at the five VDD and five VSS pads (see the power grid document).
 
 SRAM bands
 ----------
@@ -85,16 +85,16 @@ The SRAM pins all lie on one edge, the bottom edge in the LEF's own orientation.
      - lower row (record 1, MX)
      - channel
    * - axis 0
-     - y 2147.04 to 2366.81
-     - y 1784.16 to 2003.93
+     - y 2268.00 to 2487.77
+     - y 1905.12 to 2124.89
      - 143.1 um
    * - axis 1
-     - y 1542.24 to 1762.01
-     - y 1179.36 to 1399.13
+     - y 1663.20 to 1882.97
+     - y 1300.32 to 1520.09
      - 143.1 um
    * - axis 2
-     - y 937.44 to 1157.21
-     - y 574.56 to 794.33
+     - y 1058.40 to 1278.17
+     - y 695.52 to 915.29
      - 143.1 um
 
 Even-bank SRAMs start at x 643.20 and odd-bank SRAMs at x 1379.04, which leaves a 50.35 um clock spine between them. Every edge is snapped down to the rows from the nominal plan, so the channels are 143.1 um and the bands stand 22.2 um apart. The columns and strips outside the bands are:
@@ -109,19 +109,59 @@ Even-bank SRAMs start at x 643.20 and odd-bank SRAMs at x 1379.04, which leaves 
      - 250.1 um
      - capture registers, slot sequencer, the sample bus into the channels
    * - east column
-     - 445.4 um
+     - 566.4 um
      - demodulator, loop datapath, output unit, DAC interface at its north end
    * - north strip
      - 143.1 um
      - clock entry and reset synchronizers under the middle of the north side
    * - south strip
-     - 181.4 um
+     - 302.4 um
      - host link, configuration registers, test access port
 
 Keep-outs
 ---------
 
 The placement rows stop 4 um short of every SRAM, which keeps cells off the pin edges and leaves room for the pin access. Hard placement blockages cover the clock spine between the west and east SRAMs of every row and the gap between neighbouring bands, where the facing edges have no pins and cells would be reached only from the ends. The channels themselves are open, because the ``bank_pair`` logic is meant to sit there.
+
+Placement regions
+-----------------
+
+Global placement keeps every unit in a region along the data flow. The placement script derives the regions from the placed SRAMs and the core box, finds each unit's registers and hand-placed cells by their hierarchical names, and adds to the same group the logic of generic name that feeds them (nearest register first, nets of more than 32 pins not followed). The boundary register has no region, so that its cells stay beside their pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent
+     - units
+   * - channel, even and odd
+     - each band's channel west and east of the BIST box, rows above and below a 20 um lane in its middle
+     - the ``bank_pair`` of that band and parity
+   * - BIST
+     - 160 um of each channel centred on the clock spine
+     - the band's ``mbist_controller``
+   * - axis control
+     - 100 um east of the band's east SRAMs, the channel's height plus 60 um each way
+     - the accumulator's per-axis control, where the readout leaves the channel
+   * - east, north
+     - the east column above the loop region
+     - demodulator and the accumulator's shared readout registers
+   * - east, middle
+     - the east column from 450 um below to 200 um above the middle channel
+     - loop datapath, DAC interface, output unit
+   * - south strip
+     - below the lowest band, east of the west column, and the east column below the loop region
+     - configuration registers, host link, TAP
+   * - west column
+     - between the core's west edge and the west SRAMs, full height
+     - capture unit, slot sequencer
+   * - north strip
+     - 400 um centred on the spine, above the top band
+     - clocks and resets
+
+The configuration registers take about a third of the logic area, far more than the south strip holds, so their region takes the lower end of the east column too, where the demodulator tables, loop gains and decimation they feed stand. The output unit shares the loop datapath's region, because its rate sums are taken from the loop in the same cycle. Lanes of 20 um are left free between the regions.
+
+The global placer closes every region to all cells outside its group, whatever the region's type. The regions therefore hold for both global placement passes only and are removed before the design repair, so that repair buffers, the scan latches and the clock tree can stand anywhere. The share of each region's rows that its own group takes is printed before global placement, and the fill after detailed placement, by its own cells and by others, is written to ``place_regions.rpt`` in the placement reports. The south strip and the middle of the east column are the fullest, at about 65%.
 
 Scan
 ----
@@ -149,12 +189,49 @@ A lockup latch holds the previous bit for half a cycle where a chain crosses fro
 Clock tree
 ----------
 
-The tree builder builds every clock tree after placement, with at most eight sinks in a cluster because of the kit's fanout limit of 8. The net from the ``core_clk`` pad and the nets out of the first two buffer levels below it are routed at twice the minimum width and spacing on Metal2 to Metal5 by a non-default rule. The planned trunk down the clock spine, with second-level buffers placed by hand in each band channel and in the north and south strips, and the separate SRAM branches that clock the macros about 0.8 ns early, are not built yet: the tree builder places its own buffers, and the SRAM clock pins hang on the same tree as the registers.
+The ``core_clk`` tree has a trunk of fixed shape and leaves that the tree builder balances. The root buffer stands in the top row of the core beside the ``core_clk`` pad. From it the spine runs south down the clock spine between the west and east SRAMs to one second-level buffer on the spine in the middle of each band channel and of the north strip. The south strip gets a second-level buffer of its own only when it holds ``core_clk`` sinks. Every sink of ``core_clk`` hangs on the second-level buffer that is nearest to it in y, so the regions meet midway between the buffers.
 
-Routing layers
---------------
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - drives
+   * - root, beside the pad
+     - ``sg13g2_buf_16``
+     - the spine
+   * - second level, one per region
+     - ``sg13g2_buf_16``
+     - the region's tap, the ``dac_clk_int`` clock gate where it stands in the region, and in a channel the two SRAM branches
+   * - tap
+     - ``sg13g2_buf_16``
+     - the tree of the region's registers and latches, built by the tree builder with at most eight sinks a cluster because of the kit's fanout limit of 8
+   * - SRAM branch, one per bank of a channel
+     - ``sg13g2_buf_8``
+     - the eight clock pins (``A_CLK``, ``A_BIST_CLK``, ``B_CLK``, ``B_BIST_CLK``) of the bank's two SRAMs
+
+The pad net, the spine and the nets of the second-level buffers form the trunk. They are routed at twice the minimum width and twice the minimum spacing on Metal1 to Metal5 by the non-default rule ``clock_trunk``. The router ends such nets at their pins with short segments at the default width (tapers). The route stage redraws every taper of a trunk net at the rule's width and routes again around the wider metal until no taper is left, so the trunk is wide up to its pins.
+
+The regions differ in their count of registers and in their distance from the root, so their trees end at different times. After the trees are built, the mean late arrival of each branch's sinks is taken at the slow corner. The aim is the latest register branch, or 0.8 ns after the latest SRAM branch if that is later. Every other register branch and the clock gate get ``sg13g2_buf_2`` delay buffers ahead of their input until their sinks lie within half a buffer of the aim. The SRAM branches aim 0.8 ns earlier, so the SRAMs are clocked about 0.8 ns ahead of the registers of their channel. The SRAM inputs (``A_DIN``, ``A_ADDR`` and the BIST inputs) need 0.85 to 1.04 ns of hold at the slow corner, which this lead covers without delay cells, and the SRAM read path gains the same time. Repairs leave the trunk, the branches and their delay buffers as they are.
+
+The other clocks (``adc_clk``, ``host_clk``, ``jtag_tck`` and the gated ``dac_clk_int``) get ordinary trees from the tree builder. A clock net that the builder leaves without a buffer, as it may do for ten sinks or fewer, gets one buffer.
+
+Reset tree
+----------
+
+The core reset leaves ``u_core_reset_sync`` through the test mux ``u_core_reset_mux`` to about 7,100 reset pins. Placement repair strings it through chains of up to 30 buffers, which miss recovery. The clock tree stage removes those buffers and builds a tree by location in their place. The reset pins are cut into groups of at most eight by repeated halving across the wider side of each group, each group gets an ``sg13g2_buf_4`` at its centre, and the buffers are grouped again in the same way with ``sg13g2_buf_8`` until one ``sg13g2_buf_16`` beside the mux drives the top level. The tree is timed as data by the recovery and removal checks, and repairs leave it as it is.
+
+Hold
+----
+
+Hold is repaired at the fast corner after the tree and again after global and detailed routing, with a margin of 0.1 ns, which the SRAM inputs need. The clock tree stage counts the hold cells that stand in each band channel. Setup is repaired at the slow corner in the same steps.
+
+Routing
+-------
 
 Signals route on Metal2 to Metal5, with Metal1 used inside the cells and for pin access. The global router keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 free of its estimate, because the cell pins crowd the lower layers. TopMetal1 and TopMetal2 belong to the power grid, which takes Metal5 only over the SRAMs.
+
+The global route stops the run on any overflow. Setup and hold are repaired on the global routes, antennas are repaired with ``sg13g2_antennanp`` diodes at a ratio margin of 30%, and the changed nets are routed again. Detailed routing starts only when the worst setup and hold slack of the ``core_clk`` registers and of the reset recovery and removal checks, on the global routes, is at least -0.1 ns. After detailed routing the parasitics are extracted, and if any check fails, one round of setup and hold repair is made and the touched nets are routed again.
 
 Floorplan check
 ---------------

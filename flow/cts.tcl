@@ -5,47 +5,366 @@ source flow/timing.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# the kit's fanout limit of 8 binds the leaves of the tree
-clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -apply_ndr none
-set_propagated_clock [all_clocks]
-
-# trunk from the core_clk pad through the first two buffer levels at twice minimum width and spacing
-create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
 set block [ord::get_db_block]
-set trunk {}
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-  set core_term [[$iterm getInst] findITerm p2c]
-  if {$core_term ne "NULL"} {
-    lappend trunk [$core_term getNet]
+set dbu [$block getDbUnitsPerMicron]
+
+proc in_channel {x y axis} {
+  return [expr {$x > $::band_west && $x < $::band_east && $y > $::channel_bottom($axis) && $y < $::channel_top($axis)}]
+}
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+proc net_loads {net} {
+  return [get_pins -of_objects $net -filter "direction == input"]
+}
+
+proc output_net {inst} {
+  return [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+}
+
+# groups of at most size points {x y pin}, halved across the wider side
+proc cluster {points size} {
+  set count [llength $points]
+  if {$count <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set groups [expr {($count + $size - 1) / $size}]
+  set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  return [concat [cluster [lrange $sorted 0 [expr {$cut - 1}]] $size] [cluster [lrange $sorted $cut end] $size]]
+}
+
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# buffers before groups of loads, level by level, up to one root beside the driver
+proc build_tree {net name leaf_cell upper_cell root_cell fanout} {
+  set loads [lmap pin [net_loads $net] {concat [pin_location $pin] [list $pin]}]
+  set root_location [pin_location [get_pins -of_objects $net -filter "direction == output"]]
+  set cell $leaf_cell
+  set buffers {}
+  while {1} {
+    set groups [cluster $loads $fanout]
+    set next {}
+    foreach group $groups {
+      set location [centroid $group]
+      if {[llength $groups] == 1} {
+        set cell $root_cell
+        set location $root_location
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap point $group {lindex $point 2}] \
+        -location $location -buffer_name $name -net_name $name]
+      lappend buffers $buffer
+      lappend next [concat [centroid $group] [get_pins -of_objects $buffer -filter "direction == input"]]
+    }
+    if {[llength $groups] == 1} {
+      return $buffers
+    }
+    set loads $next
+    set cell $upper_cell
   }
 }
-set level_nets $trunk
-for {set level 0} {$level < 2} {incr level} {
-  set next_nets {}
-  foreach net $level_nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend next_nets [[$inst findITerm X] getNet]
+
+# core reset tree
+# Placement strings the core reset through chains of repair buffers 30 deep, which miss recovery.
+# Those buffers are taken out and the reset gets a tree by location, like a clock but timed as data.
+set reset_net [get_nets -of_objects [get_pins $reset_driver_pin]]
+set reset_buffers {}
+set pending [list $reset_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach pin [net_loads $net] {
+    set inst [get_cells -of_objects $pin]
+    if {[string match sg13g2_buf_* [get_property $inst ref_name]]} {
+      lappend reset_buffers [get_full_name $inst]
+      lappend pending [output_net $inst]
+    }
+  }
+}
+if {[llength $reset_buffers] > 0} {
+  remove_buffers {*}$reset_buffers
+}
+set reset_sinks [llength [net_loads $reset_net]]
+set reset_tree [build_tree $reset_net reset_tree {*}$reset_tree_cells $trunk_cell $tree_fanout]
+puts "reset: $reset_sinks sinks, [llength $reset_buffers] repair buffers removed, [llength $reset_tree] tree buffers"
+set_dont_touch $reset_tree
+set_dont_touch [lmap buffer $reset_tree {output_net $buffer}]
+
+# sram bands, found by the generate indices of the accumulator
+set srams [get_cells -hierarchical -filter "ref_name == $sram_master" *]
+foreach inst $srams {
+  regexp {g_axis\[(\d)\].*g_pair\[(\d)\].*g_sram\[(\d)\]} [string map {\\ {}} [get_full_name $inst]] -> axis parity record
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  set low_x [expr {[$box xMin] / double($dbu)}]
+  set high_x [expr {[$box xMax] / double($dbu)}]
+  if {$record == 0} {
+    set channel_top($axis) [expr {[$box yMin] / double($dbu)}]
+    set band_top($axis) [expr {[$box yMax] / double($dbu)}]
+  } else {
+    set channel_bottom($axis) [expr {[$box yMax] / double($dbu)}]
+    set band_bottom($axis) [expr {[$box yMin] / double($dbu)}]
+  }
+  if {$parity == 0} {
+    set spine_west $high_x
+    set band_west $low_x
+  } else {
+    set spine_east $low_x
+    set band_east $high_x
+  }
+  lappend sram_clock_pins($axis,$parity) {*}[get_pins -of_objects $inst -filter "is_clock"]
+}
+set spine_x [expr {($spine_west + $spine_east) / 2}]
+
+# second trunk level: one buffer in the middle of each band channel and each strip, on the spine
+set core_box [$block getCoreArea]
+set core_low [expr {[$core_box yMin] / double($dbu)}]
+set core_high [expr {[$core_box yMax] / double($dbu)}]
+set regions {north band0 band1 band2 south}
+set region_y(north) [expr {($core_high + $band_top(0)) / 2}]
+foreach axis {0 1 2} {
+  set region_y(band$axis) [expr {($channel_top($axis) + $channel_bottom($axis)) / 2}]
+}
+set region_y(south) [expr {($core_low + $band_bottom(2)) / 2}]
+
+# first trunk level: the root beside the core_clk pad
+set pad_pin [get_pins $clock_pad_pin]
+set pad_net [get_nets -of_objects $pad_pin]
+set root_x [lindex [pin_location $pad_pin] 0]
+set root [insert_buffer -buffer_cell $trunk_cell -load_pins [net_loads $pad_net] \
+  -location [list $root_x [expr {$core_high - 5.0}]] -buffer_name clock_root -net_name clock_spine]
+set spine_net [output_net $root]
+
+foreach region $regions {
+  set region_loads($region) {}
+}
+foreach pin [net_loads $spine_net] {
+  set y [lindex [pin_location $pin] 1]
+  set nearest north
+  foreach region $regions {
+    if {abs($y - $region_y($region)) < abs($y - $region_y($nearest))} {
+      set nearest $region
+    }
+  }
+  lappend region_loads($nearest) $pin
+}
+
+# Every region buffer drives a tap for the registers, the clock gates and, in a channel, one branch
+# for each bank's pair of SRAMs. After the trees are built each of these is delayed to its aim, so
+# that the registers of all regions are balanced and the SRAMs lead their registers by sram_lead.
+set trunk_buffers [list $root]
+set trunk_nets [list $pad_net $spine_net]
+set branches {}
+set sram_nets {}
+foreach region $regions {
+  if {[llength $region_loads($region)] == 0} {
+    puts "trunk: no core_clk sinks in the $region region"
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $region_loads($region) \
+    -location [list $spine_x $region_y($region)] -buffer_name clock_$region -net_name clock_$region]
+  lappend trunk_buffers $buffer
+  lappend trunk_nets [output_net $buffer]
+
+  set sram_names {}
+  if {[regexp {band(\d)} $region -> axis]} {
+    set sram_names [lmap pin [concat $sram_clock_pins($axis,0) $sram_clock_pins($axis,1)] {get_full_name $pin}]
+  }
+  set register_pins {}
+  foreach pin $region_loads($region) {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match *lgcp* $master]} {
+      lappend branches [list gate $pin 0.0]
+    } elseif {[lsearch -exact $sram_names [get_full_name $pin]] < 0} {
+      lappend register_pins $pin
+    }
+  }
+  set tap [insert_buffer -buffer_cell $trunk_cell -load_pins $register_pins \
+    -location [list $spine_x [expr {$region_y($region) - 4.0}]] -buffer_name clock_tap_$region -net_name clock_tap_$region]
+  lappend trunk_buffers $tap
+  lappend branches [list tap [get_pins -of_objects $tap -filter "direction == input"] 0.0]
+
+  if {[llength $sram_names] > 0} {
+    foreach parity {0 1} {
+      set pins $sram_clock_pins($axis,$parity)
+      lassign [centroid [lmap pin $pins {pin_location $pin}]] x
+      set branch [insert_buffer -buffer_cell $sram_branch_cell -load_pins $pins \
+        -location [list $x $region_y($region)] -buffer_name sram_clock_$axis$parity -net_name sram_clock_$axis$parity]
+      lappend trunk_buffers $branch
+      lappend sram_nets [output_net $branch]
+      lappend branches [list sram [get_pins -of_objects $branch -filter "direction == input"] $sram_lead]
+    }
+  }
+}
+
+# trunk at twice minimum width and spacing on every layer, pins included
+create_ndr -name clock_trunk -width [list Metal1:$top_signal_layer *2] -spacing [list Metal1:$top_signal_layer *2]
+foreach net $trunk_nets {
+  puts "trunk: [get_full_name $net], [llength [net_loads $net]] loads"
+  assign_ndr -ndr clock_trunk -net [get_full_name $net]
+}
+
+# trees below the taps and gates, and for the other clocks
+set tree_names {}
+foreach net [get_nets -of_objects [all_registers -clock_pins]] {
+  lappend tree_names [get_full_name $net]
+}
+set tree_names [lsort -unique $tree_names]
+foreach net $sram_nets {
+  set tree_names [lsearch -all -inline -not -exact $tree_names [get_full_name $net]]
+}
+puts "clock: trees on [join $tree_names]"
+clock_tree_synthesis -clk_nets $tree_names -sink_clustering_size $tree_fanout \
+  -buf_list $clock_buffers -root_buf $trunk_cell -apply_ndr none -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# registers and SRAMs behind a branch, through clock buffers and gates
+proc branch_sinks {pin} {
+  set sinks {}
+  set pending [list $pin]
+  while {[llength $pending] > 0} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {[string match sg13g2_buf_* $master] || [string match *lgcp* $master]} {
+      lappend pending {*}[net_loads [output_net $inst]]
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : 0.0}]
+}
+
+# delay each branch to its aim, one buffer at a time, and again while a delay moves the aim
+set delay_buffers {}
+for {set round 1} {$round <= 3} {incr round} {
+  set aim 0.0
+  foreach branch $branches {
+    lassign $branch kind pin lead
+    set aim [expr {max($aim, [mean_arrival [branch_sinks $pin]] + $lead)}]
+  }
+  set count [llength $delay_buffers]
+  foreach branch $branches {
+    lassign $branch kind pin lead
+    set sinks [branch_sinks $pin]
+    set step 0.05
+    while {$aim - $lead - [mean_arrival $sinks] > $step / 2} {
+      set start [mean_arrival $sinks]
+      set buffer [insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $pin] -location [pin_location $pin] \
+        -buffer_name clock_delay -net_name clock_delay]
+      lappend delay_buffers $buffer
+      [sta::sta_to_db_net [output_net $buffer]] setNonDefaultRule NULL
+      set pin [get_pins -of_objects $buffer -filter "direction == input"]
+      estimate_parasitics -placement
+      set step [expr {[mean_arrival $sinks] - $start}]
+      if {$step < 0.01} {
+        error "clock: a delay buffer before [get_full_name $pin] gained [format %.3f $step] ns"
       }
     }
   }
-  lappend trunk {*}$next_nets
-  set level_nets $next_nets
+  if {[llength $delay_buffers] == $count} {
+    break
+  }
 }
-foreach net $trunk {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+foreach branch $branches {
+  lassign $branch kind pin lead
+  set sinks [branch_sinks $pin]
+  puts [format "clock: %s branch %s, %d sinks at %.3f ns, aim %.3f ns" $kind [get_full_name $pin] [llength $sinks] \
+    [mean_arrival $sinks] [expr {$aim - $lead}]]
 }
-puts "clock: [llength $trunk] trunk nets on the wide rule"
+
+# repairs keep the trunk, its branches and their delays
+set_dont_touch [concat $trunk_buffers $delay_buffers]
+set_dont_touch [concat $trunk_nets $sram_nets]
+
+# free sites beside every cell on the trunk leave room for wide wires into its pins
+set trunk_cells {}
+foreach net $trunk_nets {
+  lappend trunk_cells {*}[get_cells -of_objects [net_loads $net]]
+}
+set_placement_padding -instances $trunk_cells -left $trunk_padding -right $trunk_padding
+
+# clocks of ten registers or fewer can be left without a tree, which sign-off refuses
+foreach name $tree_names {
+  set net [get_nets $name]
+  set masters [lmap pin [net_loads $net] {get_property [get_cells -of_objects $pin] ref_name}]
+  if {[lsearch -glob $masters sg13g2_buf_*] < 0} {
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net $name -buffer_name clock_small -net_name clock_small
+    puts "clock: one buffer for $name"
+  }
+}
 
 # timing behind the tree
-estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+set cells_setup [lmap inst [get_cells *] {get_full_name $inst}]
+repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement
 check_placement -verbose
+
+# hold cells by channel
+set known [dict create]
+foreach name $cells_setup {
+  dict set known $name 1
+}
+array set hold_cells {channel0 0 channel1 0 channel2 0 elsewhere 0}
+foreach inst [get_cells *] {
+  if {![dict exists $known [get_full_name $inst]]} {
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    set where elsewhere
+    foreach axis {0 1 2} {
+      if {[in_channel [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $axis]} {
+        set where channel$axis
+      }
+    }
+    incr hold_cells($where)
+  }
+}
+puts "hold: cells in channel 0 $hold_cells(channel0), channel 1 $hold_cells(channel1), channel 2 $hold_cells(channel2), elsewhere $hold_cells(elsewhere)"
+
+estimate_parasitics -placement
+# arrival of core_clk at the registers and SRAMs of each channel
+foreach axis {0 1 2} {
+  set channel_registers {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[in_channel {*}[pin_location $pin] $axis]} {
+      lappend channel_registers $pin
+    }
+  }
+  set register_arrival [mean_arrival $channel_registers]
+  set sram_arrival [mean_arrival [concat $sram_clock_pins($axis,0) $sram_clock_pins($axis,1)]]
+  puts [format "clock: channel %d, %d registers at %.3f ns, SRAMs at %.3f ns, lead %.3f ns" $axis \
+    [llength $channel_registers] $register_arrival $sram_arrival [expr {$register_arrival - $sram_arrival}]]
+}
 
 write_db $results/cts.odb
 write_def $results/cts.def
@@ -54,7 +373,10 @@ estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/cts_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/cts_hold.rpt
+report_checks -path_delay max -corner slow -path_group asynchronous -format end
+report_checks -path_delay min -corner fast -path_group asynchronous -format end
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_design_area

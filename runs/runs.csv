@@ -1,0 +1,7 @@
+run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,notes
+cts_1a,b08ffe4,cts,0.10,0.00,0.05,,,2716368,committed tree; core_clk skew 1.15 ns; SRAM lead 0.51 ns; reset recovery -0.22 ns at placement
+cts_1b,b08ffe4,cts,0.50,0.00,0.10,,,2725798,planned trunk and reset tree; SRAM lead 0.78/0.77/0.76 ns; hold cells in channels 1/0/2
+route_1,b08ffe4,route,-1.14,-4.91,0.11,0,0,2731759,misses on adc_data scan inputs and jtag_tdo only; trunk PASS
+route_2,543ee8c,route,-0.96,-3.61,0.11,0,0,2828335,core 2116.80 um at 63.1%; trunk FAIL on 4 tapers remade by the router
+route_3,543ee8c,route,-1.15,-4.68,0.11,0,0,2828904,core 2237.76 um at 56.5%; trunk PASS; hold cells in channels 7/54/34
+route_4,39754cc,route,-1.67,-5.13,0.11,0,0,2845356,newest RTL and placement regions; core 2237.76 um at 56.8%; trunk PASS with 7 nets; hold cells in channels 80/125/1
