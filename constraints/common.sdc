@@ -12,10 +12,12 @@ set_load 10.0 [all_outputs]
 
 # test access port
 # The tester drives TMS and TDI on the falling edge of TCK, half a cycle ahead of the rising edge that samples them.
-set_input_delay -clock jtag_tck -clock_fall -max 10.0 [get_ports {jtag_tms jtag_tdi}]
-set_input_delay -clock jtag_tck -clock_fall -min 2.0 [get_ports {jtag_tms jtag_tdi}]
-set_output_delay -clock jtag_tck -max 10.0 [get_ports jtag_tdo]
-set_output_delay -clock jtag_tck -min 0.0 [get_ports jtag_tdo]
+source /opt/signoff/sdc.tcl
+set tck_outside [at_mean_arrival jtag_tck]
+set_input_delay {*}$tck_outside -clock_fall -max 10.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay {*}$tck_outside -clock_fall -min 2.0 [get_ports {jtag_tms jtag_tdi}]
+set_output_delay {*}$tck_outside -max 10.0 [get_ports jtag_tdo]
+set_output_delay {*}$tck_outside -min 0.0 [get_ports jtag_tdo]
 
 # asynchronous resets
 # reset_n and jtag_trst_n have no clock outside, and each domain releases its reset through its own synchronizer.

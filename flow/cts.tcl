@@ -324,6 +324,11 @@ foreach name $tree_names {
 }
 
 # timing behind the tree
+# the constraints are read again with the tree built, so that port budgets count from the registers' mean clock arrival
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing -setup
 set cells_setup [lmap inst [get_cells *] {get_full_name $inst}]
 repair_timing -hold -hold_margin $hold_margin

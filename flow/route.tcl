@@ -1,6 +1,7 @@
 source flow/setup.tcl
 
 read_db $results/cts.odb
+set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
