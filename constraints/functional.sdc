@@ -63,6 +63,3 @@ set_max_delay 8.333 -ignore_clock_latency -from $core_clocks -to $other_clocks
 # no hold check between unrelated clocks
 set_false_path -hold -from $core_clocks -to $other_clocks
 
-# scan inputs
-# The adc_data pads also feed the first flop of each scan chain, whose scan data input is not selected while scan_enable is held at 0.
-set_false_path -from [get_ports {adc_data[*]}] -to [get_pins -hierarchical */SCD]

@@ -83,11 +83,59 @@ foreach name [array names unit_of] {
 }
 set units [lsort -integer -decreasing -index 1 $units]
 set total [llength $scan_cells]
+
+# the strips are handed out from north to south in the order of the scan input pads, so that each chain starts beside its pad
+set pad_rows {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set pad_place($chain) {0 0}
+  foreach iterm [[pad_core_net adc_data\[$chain\]] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pad_place($chain) [center [$iterm getInst]]
+    }
+  }
+  lappend pad_rows [list $chain [lindex $pad_place($chain) 1]]
+}
+set strip_chains [lmap row [lsort -integer -decreasing -index 1 $pad_rows] {lindex $row 0}]
+
+# each chain starts at the ADC capture register nearest its scan input pad, so that in the functional modes the pad's
+# path to that scan data input stays within the ADC clock rather than crossing into the core clock
+set adc_clock_net ""
+foreach inst [$block getInsts] {
+  if {[string match *u_adc_rise_mux.u_mux_cell [plain_name $inst]]} {
+    set adc_clock_net [[[$inst findITerm X] getNet] getName]
+  }
+}
+if {$adc_clock_net eq ""} {
+  error "scan: no ADC clock mux"
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign $pad_place($chain) pad_x pad_y
+  set nearest -1
+  set nearest_distance 0
+  for {set index 0} {$index < [llength $units]} {incr index} {
+    set cells [lindex $units $index 2]
+    if {[llength $cells] != 1 || [clock_branch [lindex $cells 0]] ne $adc_clock_net} {
+      continue
+    }
+    set distance [expr {abs([lindex $units $index 0] - $pad_x) + abs([lindex $units $index 1] - $pad_y)}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest < 0} {
+    error "scan: no ADC capture register left to start chain $chain"
+  }
+  set head($chain) [list 0 0 [lindex $units $nearest 2]]
+  set units [lreplace $units $nearest $nearest]
+}
+set total [expr {$total - $chain_count}]
 set column_width [expr {int(100.0 * $dbu)}]
 set position 0
 set stitched 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set target [expr {($total * ($chain + 1)) / $chain_count}]
+for {set strip_index 0} {$strip_index < $chain_count} {incr strip_index} {
+  set chain [lindex $strip_chains $strip_index]
+  set target [expr {($total * ($strip_index + 1)) / $chain_count}]
   set strip {}
   while {$position < [llength $units] && $stitched < $target} {
     set unit [lindex $units $position]
@@ -113,8 +161,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set y [expr {$column % 2 ? [lindex $unit 1] : -[lindex $unit 1]}]
     lappend keyed [list $column $y [lindex $unit 2]]
   }
+  set ordered [linsert [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] 0 $head($chain)]
+
   set chain_cells($chain) {}
-  foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  foreach unit $ordered {
     lappend chain_cells($chain) {*}[lindex $unit 2]
   }
 }
