@@ -6,3 +6,4 @@ route_2,543ee8c,route,-0.96,-3.61,0.11,0,0,2828335,core 2116.80 um at 63.1%; tru
 route_3,543ee8c,route,-1.15,-4.68,0.11,0,0,2828904,core 2237.76 um at 56.5%; trunk PASS; hold cells in channels 7/54/34
 route_4,39754cc,route,-1.67,-5.13,0.11,0,0,2845356,newest RTL and placement regions; core 2237.76 um at 56.8%; trunk PASS with 7 nets; hold cells in channels 80/125/1
 route_5,8f5623b,route,0.01,0.00,0.11,0,0,2843976,JTAG budgets from mean TCK arrival; constraints reread after the tree; scan data pins untimed from adc pads in func; utilization 57.4%
+route_6,97d533d,route,-0.00,-0.00,0.11,0,0,,chains start at ADC capture registers near their pads; scan-in paths no longer cross into core_clk
