@@ -1,7 +1,7 @@
 Power grid
 ==========
 
-The core supplies VDD and VSS reach the core only through the five VDD and five VSS pads. Each supply pad's core rails are joined to a core ring of TopMetal1 and TopMetal2 in the 60 um gap between the pads and the core. From the ring, TopMetal1 straps run north to south and TopMetal2 straps east to west over the whole core, SRAMs included. The standard-cell rails on Metal1 reach the TopMetal1 straps through via stacks outside the SRAMs. Over each SRAM, Metal5 stripes cross the SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and are tied to the TopMetal1 straps above. ``VDDARRAY!`` is joined to VDD. Signals keep Metal1 to Metal5, and the grid takes Metal5 nowhere but over the SRAMs.
+The core supplies VDD and VSS reach the core only through the five VDD and five VSS pads. Each supply pad is joined by two straps of its own net to a core ring of TopMetal1 and TopMetal2 in the 60 um gap between the pads and the core. From the ring, TopMetal1 straps run north to south and TopMetal2 straps east to west over the whole core, SRAMs included. The standard-cell rails on Metal1 reach the TopMetal1 straps through via stacks outside the SRAMs. Over each SRAM, Metal5 stripes cross the SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and are tied to the TopMetal1 straps above. ``VDDARRAY!`` is joined to VDD. Signals keep Metal1 to Metal5, and the grid takes Metal5 nowhere but over the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -17,9 +17,14 @@ The core supplies VDD and VSS reach the core only through the five VDD and five 
      - 25 um between the VDD and VSS rings
      - 5 um outside the core
    * - pad connection
-     - the pad's own core rails to the ring
-     - the pad's rails
+     - TopMetal2 (VDD, and VSS on the east and west sides), TopMetal1 (VSS on the north and south sides)
+     - 2 x 20 um
      - at the five pads of each net
+     - from the pad's core-side rail to its own ring, 10 um and 50 um along the pad
+   * - other pads
+     - TopMetal2, east and west sides only
+     - 3 to 20 um
+     - every signal and IO supply pad
      - drawn by the grid generator
    * - straps
      - TopMetal1, vertical
@@ -40,7 +45,7 @@ The core supplies VDD and VSS reach the core only through the five VDD and five 
      - Metal1
      - 0.44 um
      - every row
-     - via stacks to every TopMetal1 strap of the same net
+     - via stacks of three cuts to every TopMetal1 strap of the same net
 
 Current and limits
 ------------------
@@ -74,8 +79,8 @@ The current limits are 70% of half the DC limit of the technology LEF.
      - 37%
    * - Via1 to Via4 stack at a rail
      - 113 uA
-     - 0.14 mA a cut, several cuts for each 10 um strap
-     - under 81% with one cut
+     - 0.42 mA (three cuts of 0.14 mA)
+     - 27%
    * - TopVia1 at a rail
      - 113 uA
      - 0.49 mA a cut
@@ -94,6 +99,38 @@ The current limits are 70% of half the DC limit of the technology LEF.
      - under 20%
 
 The mean current density over the logic is 290 mA less the SRAMs' share over 2.67 mm2, about 1.0e-7 A/um2, and three times that is taken for dense logic.
+
+Pad connections
+---------------
+
+The pad cells' core rails (Metal3 to TopMetal1, 16 to 18 um wide) run around the whole ring by abutment and carry current wherever they are joined to the core ring. The grid generator joins them only on the east and west sides, with one TopMetal2 strap per pad, and at a supply pad the strap of the other net takes most of the cell's width. The current of the north and south supply pads therefore ran along the pad cells' rails to the nearest east or west pad, and the rails at the south-east corner, beside ``u_pad_vdd_south_1``, came to 0.90 of their limit on Metal3. Each supply pad now carries two straps of 20 um of its own net, 20 um apart, from its core-side rail to its ring, and the other net's straps over it are removed. A VDD strap lands on the pad's TopMetal2 rail, and a VSS strap on the pad's TopMetal1 rail, running on TopMetal1 under the VDD ring on the north and south sides. The straps are 20 um wide because wider TopMetal plates need slits.
+
+The effect was measured on one placed database at the slow corner with the default activity (240 mW), with the currents scaled by 1.25 and judged by the project's electromigration check. TopMetal2 straps of 20 um were tried as well and raised the drop on the same database to 1.42%, and with the generator's pad connections, VSS and VDD straps in pairs centred on the core raised it from 1.84% to 2.68% on VDD, so the straps stay as planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - generator's pad connections
+     - supply pad straps, three-cut rail stacks
+   * - worst drop, VDD / VSS
+     - 19.8 mV / 18.2 mV (1.84% / 1.69% of 1.08 V)
+     - 14.2 mV / 14.4 mV (1.31% / 1.34%)
+   * - pad cell rails at the south-east corner (Metal4 / Metal3)
+     - 0.70 / 0.37
+     - 0.22 / 0.10
+   * - supply pad connection
+     - 0.63
+     - 0.30
+   * - Metal1 rail end at the east core edge
+     - 0.20
+     - 0.13
+   * - Via1 to Via4 stack at a rail
+     - 0.84 (two cuts)
+     - 0.56 (three cuts)
+   * - core ring
+     - 0.24
+     - 0.26
 
 IR drop
 -------
@@ -136,7 +173,7 @@ The drop is measured at the end of placement by the grid tool at the slow corner
      - 14.1 mV (1.2% of 1.2 V) / 6.8 mV
      - 15.9 mV (1.3% of 1.2 V) / 5.9 mV
 
-If the workload's peak power comes out at the default activity's 171 mW, the drop at 1.25 times peak is about 1.7% on VSS against the limit of 2%. At the estimate of 250 mW it would reach 2.4%, and the TopMetal2 straps, which block no signal layer, would then be widened to 20 um. These figures are estimates until the workload's activity and the sign-off analysis at the typical corner are read.
+With the supply pad straps the drop at 240 mW is 1.34%, which scales to 1.4% at 250 mW against the limit of 1.6% at the workload's power. These figures are estimates until the workload's activity and the sign-off analysis at the typical corner are read.
 
 Scan shift
 ----------
