@@ -1,20 +1,35 @@
 include = "signoff/fog_chip.limits.toml"
 design = "design.json"
 
-# CI points layout at the placed DEF: -D layout=build/pnr/place.def
+# a run of every check takes about an hour on this die
+patience = 3
+
+# CI points layout at the placed DEF: -D layout=build/pnr/place.def; a layout built elsewhere takes
+# its own netlist and GDS with -D synth=... -D gds=...
 [vars]
 layout = "build/pnr/final.def"
+synth = "build/synth/fog_chip.v"
+gds = "build/pnr/final.gds"
 
 [files]
-synth = "build/synth/fog_chip.v"
+synth = "$synth"
 def = "$layout"
-gds = "build/pnr/final.gds"
+gds = "$gds"
 
 # the views that the layout reads, pads included
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+# the centres of the supply pads' bond pads, on TopMetal2, for the core ring of 2237.76 um
+[power.sources]
+VDD = [["TopMetal2", 118.12, 1512.12], ["TopMetal2", 1467.12, 2905.12], ["TopMetal2", 2905.12, 2344.12], ["TopMetal2", 2629.12, 118.12], ["TopMetal2", 767.12, 118.12]]
+VSS = [["TopMetal2", 118.12, 767.12], ["TopMetal2", 118.12, 2629.12], ["TopMetal2", 2373.12, 2905.12], ["TopMetal2", 2905.12, 1096.12], ["TopMetal2", 1512.12, 118.12]]
+
+# the extra rules take over an hour on this die and are left out, as at a release
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -94,7 +109,32 @@ hold = { scan_enable = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in layout; test_mode at 0 keeps the chain ends, which are joined to the DAC data muxes, off the pads"
 
+# lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, open while the test clock is low"
+
 # clock-domain crossings
+# boundary-register capture cells come first, so that the raw reset into cell 15 is not taken as a reset crossing
+[[crossing]]
+scheme = "other"
+from = ["adc_clk", "adc_data", "adc_overrange", "core_clk", "host_clk", "host_rx_data", "host_rx_valid", "reset_n", "u_core.u_clock_reset.dac_divider", "u_core.u_dac_interface.dac_data", "u_core.u_dac_interface.dac_load", "u_core.u_dac_interface.dac_select", "u_core.u_host_link.host_tx_data", "u_core.u_host_link.host_tx_valid", "u_core.u_slot_sequencer.slot_select"]
+to = ["u_core.u_boundary_register.shift_reg"]
+reason = "boundary-scan capture cells take a snapshot of each pin in Capture-DR, which the board test holds static under EXTEST and reads as asynchronous under SAMPLE/PRELOAD"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_config_registers.error_last", "u_core.u_config_registers.error_time", "u_core.u_config_registers.overrange_count", "u_core.u_demodulator.g_lane[*].u_lane.sum", "u_core.u_demodulator.table_weights", "u_core.u_output_unit.packet_shift", "u_core.u_output_unit.sum"]
+to = ["u_core.u_boundary_register.shift_reg"]
+modes = ["capture"]
+reason = "in test mode the DAC data pads carry the chain ends, which the boundary cells of those pads observe; the TAP is not clocked during scan test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_accumulator.bist_active"]
+reason = "BIST-active status into the TAP's status synchronizer, a level that changes once a run"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_adc_capture.u_fifo.write_gray", "u_core.u_adc_capture.u_fifo.read_gray", "u_core.u_host_link.u_command_fifo.write_gray", "u_core.u_host_link.u_command_fifo.read_gray", "u_core.u_host_link.u_transmit_fifo.write_gray", "u_core.u_host_link.u_transmit_fifo.read_gray"]
