@@ -178,10 +178,13 @@ module jtag_tap (
 
   // BIST start request
   // a level held until the core reports the run, because a toggle reset by jtag_trst_n would look like a second start
+  // a request left high by a TCK stopped in Run-Test/Idle falls in Update-IR or Update-DR, so the next start is a new rising edge
   logic start_request_reg;
   logic enter_idle;
+  logic enter_update;
 
   assign enter_idle = (state_reg != RUN_TEST_IDLE) && (state_next == RUN_TEST_IDLE);
+  assign enter_update = (state_next == UPDATE_IR) || (state_next == UPDATE_DR);
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -190,6 +193,8 @@ module jtag_tap (
       start_request_reg <= 1'b0;
     end else if (enter_idle && instruction_reg == MBIST_START) begin
       start_request_reg <= 1'b1;
+    end else if (enter_update) begin
+      start_request_reg <= 1'b0;
     end
   end
 
