@@ -15,6 +15,8 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $results/final.spef
+read_spef $results/final.spef
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/final_hold.rpt
 report_worst_slack -max

@@ -9,7 +9,7 @@ define layout_stage
 	$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan place cts route finish layout-image check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route finish layout-image check-floorplan check-floorplan-bad check-floorplan-routed
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
@@ -55,4 +55,10 @@ check-floorplan-bad: $(PLACED_DEF)
 	fi
 	grep "^FAIL" $(PNR_DIR)/check_floorplan_bad.log
 
-PROJECT_CHECKS += check-floorplan check-floorplan-bad
+# the same targets on the routed layout, where the routing layers are judged on real wires
+check-floorplan-routed: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl
+
+PROJECT_CHECKS += check-floorplan check-floorplan-bad check-floorplan-routed
+
+include flow/gds.mk

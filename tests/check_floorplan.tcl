@@ -203,7 +203,8 @@ proc pad_core_net {port_name} {
   return NULL
 }
 proc is_repeater {inst} {
-  string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  expr {[string match {sg13g2_[bi][un][fv]_*} $master] || [string match sg13g2_dlygate* $master]}
 }
 
 # the net behind buffers and inverter pairs, or NULL where the inversions do not pair up
@@ -348,18 +349,20 @@ foreach net_name {VDD VSS} {
 check {$top_metal > 0} "grid on TopMetal1 and TopMetal2 ($top_metal shapes)"
 check {$stray_stripes == 0} "Metal5 supply stripes only over SRAMs and their halos ($stray_stripes elsewhere)"
 set high_wires 0
-set definition [open $::env(CHECK_DEF)]
-set in_nets 0
-while {[gets $definition line] >= 0} {
-  if {[regexp {^NETS } $line]} {
-    set in_nets 1
-  } elseif {[regexp {^END NETS} $line]} {
-    set in_nets 0
-  } elseif {$in_nets && [regexp {TopMetal} $line]} {
-    incr high_wires
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [string match TopMetal* [$layer getName]]} {
+      incr high_wires
+    }
   }
 }
-close $definition
 check {$high_wires == 0} "no signal wire above $top_signal_layer ($high_wires)"
 
 if {$failures > 0} {

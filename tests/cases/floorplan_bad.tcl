@@ -1,4 +1,4 @@
-# a record-1 SRAM turned pins down, two west pads swapped, and one chain cut short
+# a record-1 SRAM turned pins down, two west pads swapped, one chain cut short and a signal wire on TopMetal1
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -27,3 +27,16 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+    break
+  }
+}
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[[ord::get_db] getTech] findLayer TopMetal1] ROUTED
+$encoder addPoint 1000000 1000000
+$encoder addPoint 1000000 1100000
+$encoder end
