@@ -12,15 +12,8 @@ set_load 10.0 [all_outputs]
 
 # test access port
 # The tester drives TMS and TDI on the falling edge of TCK, half a cycle ahead of the rising edge that samples them.
-source /opt/signoff/sdc.tcl
-set tck_outside [at_mean_arrival jtag_tck]
-set_input_delay {*}$tck_outside -clock_fall -max 10.0 [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}$tck_outside -clock_fall -min 2.0 [get_ports {jtag_tms jtag_tdi}]
-set_output_delay {*}$tck_outside -max 10.0 [get_ports jtag_tdo]
-set_output_delay {*}$tck_outside -min 0.0 [get_ports jtag_tdo]
-
-# asynchronous resets
-# reset_n and jtag_trst_n have no clock outside, and each domain releases its reset through its own synchronizer.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {reset_n jtag_trst_n}]
-# no hold check on an asynchronous input
-set_false_path -hold -from [get_ports {reset_n jtag_trst_n}]
+set_input_delay -clock jtag_tck -clock_fall -max 10.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay -clock jtag_tck -clock_fall -min 2.0 [get_ports {jtag_tms jtag_tdi}]
+# TDO gets 8 ns of tester setup, since TCK's pad and tree and the TDO pad at 10 pF take 12 of the half cycle after the falling edge.
+set_output_delay -clock jtag_tck -max 8.0 [get_ports jtag_tdo]
+set_output_delay -clock jtag_tck -min 0.0 [get_ports jtag_tdo]

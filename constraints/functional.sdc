@@ -25,6 +25,12 @@ set_case_analysis 0 [get_pins -hierarchical {*u_jtag_tap.extest_reg*/Q}]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# asynchronous resets
+# reset_n and jtag_trst_n have no clock outside, and each domain releases its reset through its own synchronizer.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports {reset_n jtag_trst_n}]
+# no hold check on an asynchronous input
+set_false_path -hold -from [get_ports {reset_n jtag_trst_n}]
+
 # ADC interface
 set adc_inputs [get_ports {adc_data[*] adc_overrange}]
 set_input_delay -clock adc_clk -max 4.0 $adc_inputs

@@ -120,8 +120,8 @@ Every port has a pad, so port delays count from the clock edge at its pad pin, w
    * - ``jtag_tdo``
      - ``jtag_tck``
      - 0.0
-     - 10.0
-     - TDO changes on the falling edge and the tester samples it on the next rising edge
+     - 8.0
+     - TDO changes on the falling edge and the tester samples it on the next rising edge with 8 ns of setup, because the TCK pad and tree and the TDO pad at 10 pF take about 12 ns of the half cycle
    * - every input, shift and capture
      - ``core_clk``
      - 1.0

@@ -52,9 +52,13 @@ proc centroid {points} {
 }
 
 # buffers before groups of loads, level by level, up to one root beside the driver
-proc build_tree {net name leaf_cell upper_cell root_cell fanout} {
+proc build_tree {net name leaf_cell upper_cell root_cell fanout {root_at driver}} {
   set loads [lmap pin [net_loads $net] {concat [pin_location $pin] [list $pin]}]
-  set root_location [pin_location [get_pins -of_objects $net -filter "direction == output"]]
+  if {$root_at eq "centroid"} {
+    set root_location [centroid $loads]
+  } else {
+    set root_location [pin_location [get_pins -of_objects $net -filter "direction == output"]]
+  }
   set cell $leaf_cell
   set buffers {}
   while {1} {
@@ -100,7 +104,9 @@ if {[llength $reset_buffers] > 0} {
   remove_buffers {*}$reset_buffers
 }
 set reset_sinks [llength [net_loads $reset_net]]
-set reset_tree [build_tree $reset_net reset_tree {*}$reset_tree_cells $trunk_cell $tree_fanout]
+# The root stands at the centre of the sinks, because from the driver beside the clock pad its longest
+# wire ran 1.8 mm and broke the slew limit. The net from the driver to the root is repaired as data.
+set reset_tree [build_tree $reset_net reset_tree {*}$reset_tree_cells $trunk_cell $tree_fanout centroid]
 puts "reset: $reset_sinks sinks, [llength $reset_buffers] repair buffers removed, [llength $reset_tree] tree buffers"
 set_dont_touch $reset_tree
 set_dont_touch [lmap buffer $reset_tree {output_net $buffer}]
@@ -140,6 +146,33 @@ foreach axis {0 1 2} {
   set region_y(band$axis) [expr {($channel_top($axis) + $channel_bottom($axis)) / 2}]
 }
 set region_y(south) [expr {($core_low + $band_bottom(2)) / 2}]
+
+# a cell moved to the core edge beside a pad, for detailed placement to legalize
+proc move_beside_pad {inst_name pad_name} {
+  set inst [$::block findInst $inst_name]
+  set pad [$::block findInst $pad_name]
+  set core [$::block getCoreArea]
+  set margin [expr {round(10.0 * $::dbu)}]
+  set pad_box [$pad getBBox]
+  set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts [format "clock: %s moved beside %s at (%.1f, %.1f)" $inst_name $pad_name [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# The test clock muxes of the ADC and host domains stand beside their domains' clock pads. Their core_clk
+# inputs are taken from the region buffers ahead of the balancing delays, so that in scan test those
+# domains, which add the mux and their own tree, come out near the core registers.
+set clock_muxes {}
+foreach {mux pad} {u_core.u_clock_reset.u_adc_rise_mux.u_mux_cell u_pad_adc_clk.u_cell
+                   u_core.u_clock_reset.u_adc_fall_mux.u_mux_cell u_pad_adc_clk.u_cell
+                   u_core.u_clock_reset.u_host_mux.u_mux_cell u_pad_host_clk.u_cell} {
+  move_beside_pad $mux $pad
+  lappend clock_muxes $mux
+}
 
 # first trunk level: the root beside the core_clk pad
 set pad_pin [get_pins $clock_pad_pin]
@@ -189,6 +222,8 @@ foreach region $regions {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match *lgcp* $master]} {
       lappend branches [list gate $pin 0.0]
+    } elseif {[lsearch -exact $clock_muxes [get_full_name [get_cells -of_objects $pin]]] >= 0} {
+      puts "clock: [get_full_name $pin] on the $region region buffer"
     } elseif {[lsearch -exact $sram_names [get_full_name $pin]] < 0} {
       lappend register_pins $pin
     }
@@ -323,13 +358,30 @@ foreach name $tree_names {
   }
 }
 
+# forwarded DAC clock
+# The clock path to the dac_clk pad is not repaired as data. Its boundary-register mux stands beside the
+# pad at double drive, and a trunk buffer drives the long wire from the forwarding mux.
+set dac_pad_pin [get_pins u_pad_dac_clk.u_cell/c2p]
+set dac_pad_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $dac_pad_pin] -filter "direction == output"]]
+set dac_pad_driver_name [get_full_name $dac_pad_driver]
+replace_cell $dac_pad_driver sg13g2_mux2_2
+move_beside_pad $dac_pad_driver_name u_pad_dac_clk.u_cell
+set forward_pin [get_pins u_core.u_clock_reset.u_dac_forward_mux.u_mux_cell/X]
+set forward_buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [net_loads [get_nets -of_objects $forward_pin]] \
+  -location [pin_location $forward_pin] -buffer_name dac_clock_forward -net_name dac_clock_forward]
+set_dont_touch [list $dac_pad_driver $forward_buffer]
+puts "clock: dac_clk pad driven by $dac_pad_driver_name, forwarding buffer [get_full_name $forward_buffer]"
+
 # timing behind the tree
 # the constraints are read again with the tree built, so that port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# delay cells are for hold repair, since as setup buffers they slow the slow corner most
+set_dont_use $delay_cells
 repair_timing -setup
+unset_dont_use $delay_cells
 set cells_setup [lmap inst [get_cells *] {get_full_name $inst}]
 repair_timing -hold -hold_margin $hold_margin
 global_connect

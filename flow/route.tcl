@@ -28,7 +28,10 @@ set_placement_padding -instances [get_cells $trunk_cells] -left $trunk_padding -
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+# delay cells are for hold repair, since as setup buffers they slow the slow corner most
+set_dont_use $delay_cells
 repair_timing -setup
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement
@@ -59,7 +62,10 @@ report_worst_slack -max
 report_worst_slack -min
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   global_route -start_incremental
+  # delay cells are for hold repair, since as setup buffers they slow the slow corner most
+  set_dont_use $delay_cells
   repair_timing -setup
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin
   global_connect
   detailed_placement

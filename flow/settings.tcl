@@ -43,6 +43,7 @@ set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8}
 set tree_fanout 8
 set clock_max_skew 0.2
 set hold_margin 0.1
+set delay_cells {sg13g2_dlygate*}
 set clock_delay_cell sg13g2_buf_2
 set sram_lead 0.8
 set trunk_padding 4

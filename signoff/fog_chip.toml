@@ -71,7 +71,7 @@ input_ns = [2.0, 10.0]
 
 [[timing.port]]
 name = "jtag_tdo"
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = "adc_*"
@@ -84,7 +84,17 @@ modes = ["shift", "capture"]
 input_ns = [1.0, 10.0]
 
 [[timing.port]]
-name = "dac_*"
+name = "dac_data*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "dac_select*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "dac_load"
 modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 
