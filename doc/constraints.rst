@@ -122,8 +122,18 @@ Every port has a pad, so port delays count from the clock edge at its pad pin, w
      - 0.0
      - 8.0
      - TDO changes on the falling edge and the tester samples it on the next rising edge with 8 ns of setup, because the TCK pad and tree and the TDO pad at 10 pF take about 12 ns of the half cycle
-   * - every input, shift and capture
+   * - every data input, shift and capture
      - ``core_clk``
+     - 1.0
+     - 5.0
+     - tester budget at 25 MHz, early enough that the boundary cells observing these pads stay within the one-cycle crossing bound to ``jtag_tck``
+   * - ``reset_n``, shift and capture
+     - ``core_clk``
+     - 4.0
+     - 5.0
+     - the tester releases reset after the clock has reached the reset synchronizers, whose first stages ``reset_n`` still resets directly
+   * - ``jtag_trst_n``, shift and capture
+     - ``jtag_tck``
      - 1.0
      - 10.0
      - tester budget at 25 MHz
@@ -196,8 +206,8 @@ Exceptions
      - all
      - the crossings above
    * - maximum delay and hold false path from ``reset_n`` and ``jtag_trst_n``
-     - all
-     - asynchronous inputs
+     - func, mbist
+     - asynchronous inputs, which the scan modes time as tester inputs instead
    * - maximum delay and hold false path to ``slot_select``
      - func, mbist
      - a slow select that changes once a slot

@@ -76,10 +76,20 @@ output_ns = [0.0, 8.0]
 [[timing.port]]
 name = "adc_*"
 modes = ["shift", "capture"]
-input_ns = [1.0, 10.0]
+input_ns = [1.0, 5.0]
 
 [[timing.port]]
 name = "host_rx_*"
+modes = ["shift", "capture"]
+input_ns = [1.0, 5.0]
+
+[[timing.port]]
+name = "reset_n"
+modes = ["shift", "capture"]
+input_ns = [4.0, 5.0]
+
+[[timing.port]]
+name = "jtag_trst_n"
 modes = ["shift", "capture"]
 input_ns = [1.0, 10.0]
 
@@ -135,10 +145,10 @@ reason = "boundary-scan capture cells take a snapshot of each pin in Capture-DR,
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_config_registers.error_last", "u_core.u_config_registers.error_time", "u_core.u_config_registers.overrange_count", "u_core.u_demodulator.g_lane[*].u_lane.sum", "u_core.u_demodulator.table_weights", "u_core.u_output_unit.packet_shift", "u_core.u_output_unit.sum"]
+from = ["u_core.*"]
 to = ["u_core.u_boundary_register.shift_reg"]
 modes = ["capture"]
-reason = "in test mode the DAC data pads carry the chain ends, which the boundary cells of those pads observe; the TAP is not clocked during scan test"
+reason = "in test mode the DAC data pads carry the chain ends, which the boundary cells of those pads observe; which registers end the chains follows the stitching by location, and the TAP is not clocked during scan test"
 
 [[crossing]]
 scheme = "synchroniser"
