@@ -305,24 +305,29 @@ class Netlist:
         return {current for current, inverted in found if not inverted}
 
     def scan_output_mux(self, port, test_mode_nets):
-        """The test-mode mux behind an output pad, searched backwards through a few gates."""
+        """The test-mode mux behind an output pad, searched backwards through a few gates.
+
+        Buffers, inverters and hold delay cells do not count as gates, since hold repair strings
+        ten or more of them before an output pad."""
         start = self.pad_driver_net(port)
         frontier = [start] if start else []
         seen = set(frontier)
         for _ in range(8):
             following = []
-            for net in frontier:
+            while frontier:
+                net = frontier.pop()
                 driver = self.driver.get(net)
                 if driver is None:
                     continue
                 cell, pins = self.instances[driver[0]]
-                if kind(cell) == "mux" and pins.get("S") in test_mode_nets:
+                role = kind(cell)
+                if role == "mux" and pins.get("S") in test_mode_nets:
                     return driver[0]
-                if kind(cell) in ("buffer", "inverter", "logic", "mux"):
+                if role in ("buffer", "inverter", "logic", "mux"):
                     for pin, input_net in pins.items():
                         if pin not in OUTPUT_PINS and input_net not in seen:
                             seen.add(input_net)
-                            following.append(input_net)
+                            (frontier if role in ("buffer", "inverter") else following).append(input_net)
             frontier = following
         return None
 
