@@ -1,7 +1,86 @@
 Power and clock checks
 ======================
 
-The sign-off command measures the workload's power and the static IR drop of each core rail, and writes the current of every segment of the supply grid without judging it. Three scripts of the project cover the rest of the power and clock targets: the supply current against the electromigration limits (``tests/em_check.py``), the width of the ``core_clk`` trunk (``tests/trunk_width.tcl``), and a report of the insertion delay and skew of ``core_clk`` at each corner (``tests/clock_skew.tcl``). Their make targets are in ``tests/power_tests.mk`` and write to ``build/power``.
+The sign-off command measures the workload's power and the static IR drop of each core rail, and writes the current of every segment of the supply grid without judging it. Scripts of the project cover the rest of the power and clock targets: the power of scan shift and of the memory BIST on the final netlist (``tests/shift_power.py`` and ``tests/bist_power.py``), the supply current against the electromigration limits (``tests/em_check.py``), the width of the ``core_clk`` trunk (``tests/trunk_width.tcl``), and a report of the insertion delay and skew of ``core_clk`` at each corner (``tests/clock_skew.tcl``). Their make targets are in ``tests/power_tests.mk`` and write to ``build/power``.
+
+Scan shift power
+----------------
+
+Scan shift power is measured on the final netlist from the activity of a gate-level shift simulation, at the typical corner and with extracted parasitics, as the sign-off run measures the workload's ``power_mw``. ``make shift-power`` runs ``tests/shift_power.py``, which prints the figure and writes it in mW to ``shift_power_mw.txt`` in ``POWER_DIR`` (``build/power`` unless given).
+
+The simulation holds the pads as scan test does ("Test access", section "Scan test"): ``test_mode``, ``scan_enable`` and ``reset_n`` at 1, ``jtag_trst_n`` at 0, the other clocks still, and ``core_clk`` at 25 MHz. The cells are modelled from the functions of the typical Liberty, and the SRAMs by the kit's behavioral model of the memory core. Scan data enter on ``adc_data[7:0]`` at the falling edge of the clock. The chains are first filled for the length of the longest chain in the stitching's chain list plus 16 cycles, and the activity of every pin is then recorded as SAIF over a window of 512 cycles. Two runs are made. In the first the scan data are random, so each scan input changes in half of the cycles. In the second each scan input alternates between 0 and 1, so every scan flop and lockup latch toggles in every cycle, which is the worst case of shift ("Scan chains" (扫描链), section "Limitations and alternatives"). The second run gives the figure that is kept.
+
+OpenSTA computes the power from the SAIF with the shift-mode constraints, the typical Liberty of the cells, pads and SRAM, and the sign-off run's typical-corner parasitics (``POWER_SPEF``), or the finish stage's ``final.spef`` where there is no sign-off run. The finish stage extracts with the kit's rules, which hold one model without corner or temperature terms. With ``final.spef`` the kept figures were 117.20 mW for scan shift and 100.25 mW for the memory BIST, mostly because the pads' loads differ.
+
+The SRAMs' access energy is the internal power of their clock pins in Liberty, with one value for each state of the port's ``MEN``, ``WEN`` and ``REN`` under a ``when`` condition. The power report weighs each state by the product of the three enables' duty cycles as if they were independent, which undercounts enables that move together (a read has ``MEN`` and ``REN`` high at once). The SRAM model of the simulation therefore counts the rising edges of each clock pin in each enable state, and the clock-pin power is taken from these counts and the Liberty energies. Where it is larger than the report's whole macro group, the difference is added to the total. The SRAMs' other pins carry well under 1% of their access energy.
+
+The script fails if an input cannot be read, if the build or a run fails, if ``core_clk`` does not toggle at the shift rate in the window, if the SRAM models count no clock edge, or if the activity covers less than 95% of the pins, clock pins included.
+
+.. list-table:: Scan shift power at the typical corner (mW), netlist of bbc5a27, 2026-12-22
+   :header-rows: 1
+
+   * - group
+     - random scan data
+     - every scan flop toggling
+   * - clock
+     - 4.75
+     - 4.75
+   * - register
+     - 22.69
+     - 34.20
+   * - combinational
+     - 7.70
+     - 12.28
+   * - macro (power report)
+     - 13.27
+     - 15.77
+   * - SRAM clock pins (counted accesses)
+     - 16.82
+     - 19.91
+   * - pad
+     - 21.83
+     - 40.25
+   * - total (power report)
+     - 70.24
+     - 107.25
+   * - total with counted SRAM accesses
+     - 73.78
+     - 111.38
+
+The pad group is the power of the output pads into their 10 pF board loads. It is drawn from IOVDD at 3.3 V rather than from the core rails, and is counted as in the workload's ``power_mw``. The SRAMs are accessed during shift because their enables come from logic that the scan data drive, and only ``test_mode`` and ``scan_enable`` are held.
+
+Memory BIST power
+-----------------
+
+``make bist-power`` runs ``tests/bist_power.py`` on the final netlist, in the same way, with the BIST-mode constraints, and writes the figure in mW to ``bist_power_mw.txt`` in ``POWER_DIR``.
+
+The simulation holds ``reset_n`` and ``jtag_trst_n`` low for 200 ns with ``core_clk`` at 120 MHz and ``adc_clk`` and ``host_clk`` at 50 MHz. The ADC data change at random a quarter period after every edge of their clock, and the host link is idle. The bench then loads MBIST_START into the instruction register with ``jtag_tck`` at 25 MHz and enters Run-Test/Idle, which starts the run, and keeps ``jtag_tck`` running there. The window opens 16 cycles after the first BIST access of any SRAM and lasts 4,096 cycles of ``core_clk``, so it lies inside the March C- on port A of band 0 ("Test access", section "Memory BIST"). In every cycle of a March one port of four SRAMs is accessed, and the script fails unless the SRAM models count at least 95% of the 16,384 accesses that the window must hold. The SRAM correction is the same as for scan shift.
+
+Port B's half of the March and bands 1 and 2 are not simulated. They access one port of four SRAMs in every cycle as well, with the same Liberty energies on both ports, and the rest of the chip runs as in the window.
+
+.. list-table:: Memory BIST power at the typical corner (mW), netlist of bbc5a27, 2026-12-22
+   :header-rows: 1
+
+   * - group
+     - band 0, port A
+   * - clock
+     - 20.07
+   * - register
+     - 46.84
+   * - combinational
+     - 2.02
+   * - macro (power report)
+     - 15.37
+   * - SRAM clock pins (counted accesses)
+     - 18.98
+   * - pad
+     - 10.58
+   * - total (power report)
+     - 94.88
+   * - total with counted SRAM accesses
+     - 98.48
+
+``make check-em`` takes the largest of the workload's power, ``shift_power_mw.txt`` and ``bist_power_mw.txt`` as the peak. It fails without the scan shift figure, and uses the memory BIST figure when it is present.
 
 IR drop
 -------
@@ -57,7 +136,7 @@ Ring segments are the wire segments that lie on the core ring's shapes, and they
 
 The script prints, for each routing and cut layer, for the ring on TopMetal1 and TopMetal2 and for the pad connections, the worst current as a fraction of its limit. It fails if any fraction is above 1.0, if a file is missing or cannot be read, if a line cannot be parsed, on an unknown layer, on a segment that lies on no shape or near no via of the layout, and on a supply net without a port.
 
-``make check-em`` runs it on the final DEF and the sign-off run's ``ir`` folder. It takes the workload's power from the sign-off figure ``power_mw`` (``WORKLOAD_MW``) and needs scan shift's power as ``SHIFT_MW``, so it fails until scan shift power has been measured. ``make check-em-bad`` runs the small layout in ``tests/cases/em`` with one current file that passes and four that must fail: a via over its limit, an unknown layer, a line that cannot be read and a missing file.
+``make check-em`` runs it on the final DEF and the sign-off run's ``ir`` folder. It takes the workload's power from the sign-off figure ``power_mw`` (``WORKLOAD_MW``) and scan shift's power from ``make shift-power`` (``SHIFT_MW``), and fails without either. The memory BIST's power from ``make bist-power`` joins the peak when it has been measured. ``make check-em-bad`` runs the small layout in ``tests/cases/em`` with one current file that passes and four that must fail: a via over its limit, an unknown layer, a line that cannot be read and a missing file.
 
 Clock trunk
 -----------

@@ -178,4 +178,4 @@ With the supply pad straps the drop at 240 mW is 1.34%, which scales to 1.4% at 
 Scan shift
 ----------
 
-In scan shift every scan flop toggles on every test clock edge, which can draw more than the function does ("Scan chains" (扫描链), section "Limitations and alternatives"). The test clock is 25 MHz against 120 MHz, so shift power at an activity of one half on the registers stays below the workload's register power, but it is measured on the final netlist and compared with the workload, and the larger of the two sets the peak. Disabling chains in groups to bound shift power, as in "A Low Power Deterministic Test Using Scan Chain Disable Technique Based on a TSP Approach", section 1.2, is not needed at this ratio of clocks and is not used.
+In scan shift every scan flop toggles on every test clock edge, which can draw more than the function does ("Scan chains" (扫描链), section "Limitations and alternatives"). Although the test clock is 25 MHz against 120 MHz, every flop toggles in shift, the pads toggle at the chain ends, and the SRAMs, whose enables come from scan flops, are accessed at random. Shift power is therefore measured on the final netlist and compared with the workload, and the larger of the two sets the peak. With every scan flop toggling it comes to 111 mW against the workload's 77 mW (see the power checks document), so scan shift sets the peak and the drop at the workload's power must stay under 1.1% rather than the 1.6% that the specification's limit gives. Disabling chains in groups to bound shift power, as in "A Low Power Deterministic Test Using Scan Chain Disable Technique Based on a TSP Approach", section 1.2, is not needed at this ratio of clocks and is not used.
