@@ -25,6 +25,14 @@ set_case_analysis 0 [get_pins -hierarchical {*u_jtag_tap.extest_reg*/Q}]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# test access port
+# The tester drives TMS and TDI on the falling edge of TCK, half a cycle ahead of the rising edge that samples them.
+set_input_delay -clock jtag_tck -clock_fall -max 10.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay -clock jtag_tck -clock_fall -min 2.0 [get_ports {jtag_tms jtag_tdi}]
+# TDO gets 8 ns of tester setup, since TCK's pad and tree and the TDO pad at 10 pF take 12 of the half cycle after the falling edge.
+set_output_delay -clock jtag_tck -max 8.0 [get_ports jtag_tdo]
+set_output_delay -clock jtag_tck -min 0.0 [get_ports jtag_tdo]
+
 # asynchronous resets
 # reset_n and jtag_trst_n have no clock outside, and each domain releases its reset through its own synchronizer.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {reset_n jtag_trst_n}]

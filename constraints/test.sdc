@@ -1,12 +1,13 @@
 # clocks
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
-create_clock -name jtag_tck -period 40.0 [get_ports jtag_tck]
 
 # test controls
 # Scan test puts every scanned domain on core_clk through the clock muxes and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 # The functional clock pads are unused in scan test, and the tester holds them low.
 set_case_analysis 0 [get_ports {adc_clk host_clk}]
+# The tester holds jtag_trst_n and jtag_tck low, so the TAP stays in Test-Logic-Reset and neither it nor the boundary register is clocked.
+set_case_analysis 0 [get_ports {jtag_tck jtag_trst_n}]
 # The boundary register drives the pads only under EXTEST, a board test at TCK speed that none of these modes runs.
 # EXTEST drives the pads from the boundary register, which is a board test and not a timed mode, so its select is held off.
 set_case_analysis 0 [get_pins -hierarchical {*u_jtag_tap.extest_reg*/Q}]
@@ -21,25 +22,16 @@ set_input_delay -clock core_clk -max 5.0 $tester_inputs
 set_input_delay -clock core_clk -min 1.0 $tester_inputs
 set_output_delay -clock core_clk -max 10.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
+# TDO stays in high impedance with the TAP in reset, and keeps the budget of the functional modes.
+set_output_delay -clock core_clk -max 8.0 [get_ports jtag_tdo]
+set_output_delay -clock core_clk -min 0.0 [get_ports jtag_tdo]
 
 # resets
-# Scan test bypasses the reset synchronizers, so the tester applies both resets as inputs in a cycle of their own test clock.
+# Scan test bypasses the reset synchronizers, so the tester applies reset_n as an input in a cycle of the test clock.
 # reset_n changes 4 ns after the edge, later than the clock reaches the synchronizers that it still resets directly.
 set_input_delay -clock core_clk -max 5.0 [get_ports reset_n]
 set_input_delay -clock core_clk -min 4.0 [get_ports reset_n]
-set_input_delay -clock jtag_tck -max 10.0 [get_ports jtag_trst_n]
-set_input_delay -clock jtag_tck -min 1.0 [get_ports jtag_trst_n]
 
 # forwarded test clock
 # In scan test the dac_clk pad carries core_clk through the forwarding mux, as a clock for the tester.
 create_generated_clock -name dac_clk -source [get_ports core_clk] -divide_by 1 [get_ports dac_clk]
-
-# clock domain crossings
-# The TAP and the core exchange the BIST start and status through synchronizers, and the boundary cells observe the tester's pads, all bounded to one functional core cycle.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
-# no hold check between unrelated clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_tck]
-# the same bound from the TAP into the core
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks core_clk]
-# no hold check between unrelated clocks
-set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks core_clk]

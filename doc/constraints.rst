@@ -1,7 +1,7 @@
 Constraints
 ===========
 
-The chip is timed in four modes, each with its own SDC file in ``constraints/``. The functional and memory BIST modes share ``functional.sdc``, the two scan modes share ``test.sdc``, and all four share ``common.sdc`` for margins, board conditions, the test access port and the asynchronous resets. Synthesis and layout use the functional mode. Sign-off times every mode at the slow and fast corners.
+The chip is timed in four modes, each with its own SDC file in ``constraints/``. The functional and memory BIST modes share ``functional.sdc``, the two scan modes share ``test.sdc``, and all four share ``common.sdc`` for margins and board conditions. The test access port's budgets are in ``functional.sdc``. Synthesis and layout use the functional mode. Sign-off times every mode at the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The DAC registers are clocked by a clock gate that passes every other pulse of `
 
 The capture registers of the falling-edge samples are clocked through ``clock_inverter``. They are timed on the falling edge of ``adc_clk`` as the timer propagates it through the inverter and the clock mux, and the half-cycle transfer to the rising-edge registers is timed at 10 ns.
 
-In the scan modes the clock muxes put every scanned domain on ``core_clk`` at 25 MHz. ``jtag_tck`` stays a clock of its own, because the TAP and the boundary register are not scanned. ``adc_clk`` and ``host_clk`` are held at 0 by case analysis, since their pads feed only the deselected mux inputs and the boundary register.
+In the scan modes the clock muxes put every scanned domain on ``core_clk`` at 25 MHz. The tester holds ``jtag_tck`` and ``jtag_trst_n`` low, so the TAP stays in Test-Logic-Reset, and ``jtag_tck`` is held at 0 by case analysis like the other unused clock pads. The TAP and the boundary register are not scanned and are not timed in these modes, and ``jtag_tdo``, in high impedance, keeps its 8 ns budget against ``core_clk``. ``adc_clk`` and ``host_clk`` are held at 0 by case analysis, since their pads feed only the deselected mux inputs and the boundary register.
 
 Every clock has 0.25 ns of setup uncertainty and 0.05 ns of hold uncertainty. Cell and net delays are derated by 5% early and late. No instance has only a typical view, so no 10% derate is needed. The SRAM's fast view is characterized at -55 C rather than -40 C, and it is taken as the macro's view at the fast corner.
 
@@ -126,17 +126,12 @@ Every port has a pad, so port delays count from the clock edge at its pad pin, w
      - ``core_clk``
      - 1.0
      - 5.0
-     - tester budget at 25 MHz, early enough that the boundary cells observing these pads stay within the one-cycle crossing bound to ``jtag_tck``
+     - tester budget at 25 MHz
    * - ``reset_n``, shift and capture
      - ``core_clk``
      - 4.0
      - 5.0
      - the tester releases reset after the clock has reached the reset synchronizers, whose first stages ``reset_n`` still resets directly
-   * - ``jtag_trst_n``, shift and capture
-     - ``jtag_tck``
-     - 1.0
-     - 10.0
-     - tester budget at 25 MHz
    * - every output, shift and capture
      - ``core_clk``
      - 0.0
@@ -176,7 +171,7 @@ Crossings
      - asynchronous assertion, release through each domain's synchronizer
      - maximum delay of one core period from the port
 
-Each bound is a ``set_max_delay`` of 8.333 ns with ``-ignore_clock_latency`` between the core clocks and each of ``adc_clk``, ``host_clk`` and ``jtag_tck``, in both directions, together with a ``set_false_path -hold``. In the scan modes only ``core_clk`` and ``jtag_tck`` remain, with the same bound between them. No crossing has a false path for setup or a clock group, so every crossing keeps its bound. Signals between ``adc_clk`` or ``host_clk`` and ``jtag_tck`` (the boundary register samples the pads and the host registers) are timed with the normal relationship between the clocks.
+Each bound is a ``set_max_delay`` of 8.333 ns with ``-ignore_clock_latency`` between the core clocks and each of ``adc_clk``, ``host_clk`` and ``jtag_tck``, in both directions, together with a ``set_false_path -hold``. In the scan modes only ``core_clk`` remains, so there is no crossing. No crossing has a false path for setup or a clock group, so every crossing keeps its bound. Signals between ``adc_clk`` or ``host_clk`` and ``jtag_tck`` (the boundary register samples the pads and the host registers) are timed with the normal relationship between the clocks.
 
 Exceptions
 ----------
@@ -190,9 +185,9 @@ Exceptions
    * - ``test_mode`` at 0 and ``scan_enable`` at 0
      - func, mbist
      - scan test is off, so the clock muxes pass the functional clocks
-   * - ``test_mode`` at 1, ``adc_clk`` and ``host_clk`` at 0
+   * - ``test_mode`` at 1, ``adc_clk``, ``host_clk``, ``jtag_tck`` and ``jtag_trst_n`` at 0
      - shift, capture
-     - scan test puts every scanned domain on ``core_clk`` and bypasses the reset synchronizers, and the tester holds the unused clock pads low
+     - scan test puts every scanned domain on ``core_clk`` and bypasses the reset synchronizers, and the tester holds the unused clock pads low and the TAP in reset
    * - ``scan_enable`` at 1 or 0
      - shift, capture
      - selects shift or capture

@@ -117,7 +117,7 @@ Synthesis would remove a pad that has no load, which is true of the supply pads 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with the instructions and data registers of the specification. It runs on ``jtag_tck`` and is reset by ``jtag_trst_n`` through the jtag reset synchronizer, which is asserted at once and released on the second rising edge of ``jtag_tck``. The TAP also enters Test-Logic-Reset after five rising edges of ``jtag_tck`` with ``jtag_tms`` at 1. ``reset_n`` resets neither the TAP nor the boundary register.
+The TAP follows IEEE 1149.1 with the instructions and data registers of the specification. It runs on ``jtag_tck`` and is reset by ``jtag_trst_n`` through the jtag reset synchronizer, which is asserted at once and released on the second rising edge of ``jtag_tck``. The TAP also enters Test-Logic-Reset after five rising edges of ``jtag_tck`` with ``jtag_tms`` at 1. ``reset_n`` resets both of them as well, so that EXTEST can never stay selected after power-up while ``jtag_tck`` is stopped.
 
 The instruction register captures 0001 in Capture-IR and is updated on the falling edge of ``jtag_tck`` in Update-IR. In Test-Logic-Reset it holds IDCODE. Every data register captures on the rising edge that leaves Capture-DR and shifts on each rising edge in Shift-DR, from ``jtag_tdi`` towards ``jtag_tdo``, bit 0 first. ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is driven only from the falling edge after entering Shift-IR or Shift-DR to the falling edge after leaving it.
 
@@ -283,7 +283,7 @@ The next band's cycle 0 is this band's cycle 10,245, so the three bands take 3 *
 Scan test
 ---------
 
-Scan test uses the pads below. The TAP and the boundary register are not in the chains. ``jtag_trst_n`` must be held low during scan test, so that the instruction stays at IDCODE and the boundary register passes the scan outputs to the DAC data pads.
+Scan test uses the pads below. The TAP and the boundary register are not in the chains. ``jtag_trst_n`` and ``jtag_tck`` must be held low during scan test, so that the TAP stays in Test-Logic-Reset with IDCODE as its instruction and the boundary register passes the scan outputs to the DAC data pads. The scan modes therefore time neither the TAP nor the boundary register.
 
 .. list-table::
    :header-rows: 1
@@ -310,5 +310,11 @@ Scan test uses the pads below. The TAP and the boundary register are not in the 
      - scan outputs of the eight chains
      - scan outputs
    * - ``jtag_trst_n``
+     - held at 0
+     - held at 0
+   * - ``jtag_tck``
+     - held at 0
+     - held at 0
+   * - ``adc_clk``, ``host_clk``
      - held at 0
      - held at 0

@@ -89,11 +89,6 @@ modes = ["shift", "capture"]
 input_ns = [4.0, 5.0]
 
 [[timing.port]]
-name = "jtag_trst_n"
-modes = ["shift", "capture"]
-input_ns = [1.0, 10.0]
-
-[[timing.port]]
 name = "dac_data*"
 modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
@@ -144,13 +139,6 @@ to = ["u_core.u_boundary_register.shift_reg"]
 reason = "boundary-scan capture cells take a snapshot of each pin in Capture-DR, which the board test holds static under EXTEST and reads as asynchronous under SAMPLE/PRELOAD"
 
 [[crossing]]
-scheme = "other"
-from = ["u_core.*"]
-to = ["u_core.u_boundary_register.shift_reg"]
-modes = ["capture"]
-reason = "in test mode the DAC data pads carry the chain ends, which the boundary cells of those pads observe; which registers end the chains follows the stitching by location, and the TAP is not clocked during scan test"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_accumulator.bist_active"]
 reason = "BIST-active status into the TAP's status synchronizer, a level that changes once a run"
@@ -199,6 +187,6 @@ reason = "a domain reset reaches the far side of each FIFO through that side's o
 
 [[crossing]]
 scheme = "other"
-from = ["reset_n", "jtag_trst_n"]
+from = ["reset_n"]
 modes = ["shift", "capture"]
-reason = "scan test bypasses the reset synchronizers, and the tester holds both resets inactive while it clocks"
+reason = "scan test bypasses the reset synchronizers, and the tester holds reset_n inactive while it clocks"
