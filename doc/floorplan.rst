@@ -216,6 +216,8 @@ The regions differ in their count of registers and in their distance from the ro
 
 The other clocks (``adc_clk``, ``host_clk``, ``jtag_tck`` and the gated ``dac_clk_int``) get ordinary trees from the tree builder. A clock net that the builder leaves without a buffer, as it may do for ten sinks or fewer, gets one buffer.
 
+The test clock muxes of the adc and host domains stand beside their clock pads, with their ``core_clk`` inputs on the region buffer nearest to them. The clock inverters of the falling-edge registers (the ADC's fall capture, the TAP's and the boundary register's update stages) stand beside their clock pads as ``sg13g2_inv_4``, ahead of every tree, and the TCK pad's registers hang on an ``sg13g2_buf_8`` beside the pad, so that the inverters are not sinks of the TCK tree. Registers of both edges at one port then start from the same point and their trees end within the port skew limit. Left among its registers, the ADC's inverter put the fall capture registers 1.4 ns behind the rise ones, and the boundary register's update stage was 1.3 ns behind its capture stage.
+
 Reset tree
 ----------
 
@@ -232,6 +234,13 @@ Routing
 Signals route on Metal2 to Metal5, with Metal1 used inside the cells and for pin access. The global router keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 free of its estimate, because the cell pins crowd the lower layers. TopMetal1 and TopMetal2 belong to the power grid, which takes Metal5 only over the SRAMs.
 
 The global route stops the run on any overflow. Setup and hold are repaired on the global routes, antennas are repaired with ``sg13g2_antennanp`` diodes at a ratio margin of 30%, and the changed nets are routed again. Detailed routing starts only when the worst setup and hold slack of the ``core_clk`` registers and of the reset recovery and removal checks, on the global routes, is at least -0.1 ns. After detailed routing the parasitics are extracted, and if any check fails, one round of setup and hold repair is made and the touched nets are routed again.
+
+ECO
+---
+
+A last stage changes the routed layout only where the checks after routing call for it, and reroutes only the nets whose pins it changed. Sign-off's own extraction of the routed layout is read first, since the flow's extraction put hold in the scan modes about 0.2 ns away from sign-off's.
+
+In scan test the adc and host domains run on ``core_clk`` through their test muxes, and the host tree ends about 0.5 ns after the core's. The crossings from the core into those domains are then paths of one clock, whose hold the functional constraints do not check. A timing session of each corner with the capture-mode constraints lists every data pin under 0.03 ns of hold slack (``build/pnr/scan_hold_fast.txt`` and ``scan_hold_slow.txt``), and the ECO puts ``sg13g2_dlygate4sd3_1`` cells before each of them, one for every 0.25 ns missed at the worse corner. These pins are synchronizer inputs and FIFO pointers, which the functional modes bound to one core period, so the cells cost no functional slack. Slew, capacitance and fanout are then repaired on the extracted wires. Every cell that was there before stays where it is, the new and resized cells are legalized into free sites, and the nets of every cell that changed are routed again.
 
 Floorplan check
 ---------------

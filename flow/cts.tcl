@@ -174,6 +174,32 @@ foreach {mux pad} {u_core.u_clock_reset.u_adc_rise_mux.u_mux_cell u_pad_adc_clk.
   lappend clock_muxes $mux
 }
 
+# The clock inverters of the falling-edge registers stand beside their clock pads as well, ahead of any
+# tree. Left among their registers, the ADC's inverter drove a long wire back to its mux, and the
+# boundary register's hung from a leaf of the TCK tree, which put those registers 0.9 to 1.4 ns behind
+# the rising-edge ones at the same ports.
+foreach {inverter pad} {u_core.u_clock_reset.u_adc_inverter.u_inv_cell u_pad_adc_clk.u_cell
+                        u_core.u_jtag_tap.u_tck_inverter.u_inv_cell u_pad_jtag_tck.u_cell
+                        u_core.u_boundary_register.u_tck_inverter.u_inv_cell u_pad_jtag_tck.u_cell} {
+  replace_cell [get_cells $inverter] sg13g2_inv_4
+  move_beside_pad $inverter $pad
+  set_dont_touch [get_cells $inverter]
+}
+
+# The TCK pad drives registers as well, so its inverters would become sinks of that tree. A buffer
+# beside the pad takes the registers, and the inverters stay on the pad's net ahead of every tree.
+set tck_pin [get_pins u_pad_jtag_tck.u_cell/p2c]
+set tck_registers {}
+foreach pin [net_loads [get_nets -of_objects $tck_pin]] {
+  if {![string match *u_tck_inverter* [get_full_name $pin]]} {
+    lappend tck_registers $pin
+  }
+}
+set tck_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $tck_registers -location [pin_location $tck_pin] \
+  -buffer_name jtag_clock -net_name jtag_clock]
+move_beside_pad [get_full_name $tck_buffer] u_pad_jtag_tck.u_cell
+set_dont_touch $tck_buffer
+
 # first trunk level: the root beside the core_clk pad
 set pad_pin [get_pins $clock_pad_pin]
 set pad_net [get_nets -of_objects $pad_pin]

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_db $results/route.odb
+read_db $results/eco.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]

@@ -9,12 +9,13 @@ define layout_stage
 	$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan place cts route finish layout-image check-floorplan check-floorplan-bad check-floorplan-routed
+.PHONY: floorplan place cts route eco finish layout-image check-floorplan check-floorplan-bad check-floorplan-routed
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
+eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/floorplan.odb $(PNR_DIR)/floorplan.def &: $(SYNTH_NETLIST) $(LAYOUT_COMMON) \
@@ -29,10 +30,26 @@ $(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/place.v &: $(PNR_DIR)/floor
 $(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def &: $(PNR_DIR)/place.odb $(LAYOUT_COMMON) flow/cts.tcl
 	$(call layout_stage,cts)
 
-$(PNR_DIR)/route.odb $(PNR_DIR)/route.def &: $(PNR_DIR)/cts.odb $(LAYOUT_COMMON) flow/route.tcl
+$(PNR_DIR)/route.odb $(PNR_DIR)/route.def &: $(PNR_DIR)/cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/wires.tcl
 	$(call layout_stage,route)
 
-$(PNR_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/route.odb $(LAYOUT_COMMON) flow/finish.tcl
+# sign-off's parasitics of the routed layout, for the ECO
+$(PNR_DIR)/route_signoff/parasitics/slow_1p08V_125C.spef: $(PNR_DIR)/route.def
+	signoff run $(CONFIG) --only parasitics -D layout=$(PNR_DIR)/route.def --out $(PNR_DIR)/route_signoff
+
+# data pins that miss hold in scan capture at each corner
+$(PNR_DIR)/scan_hold_%.txt: $(PNR_DIR)/route.def $(PNR_DIR)/route_signoff/parasitics/slow_1p08V_125C.spef $(SDC_FILES) \
+    flow/settings.tcl flow/scan_hold_ends.tcl
+	FLOW_CORNERS=$* FLOW_RESULTS=$(PNR_DIR) $(OPENROAD) -no_splash -exit flow/scan_hold_ends.tcl \
+	  > $(PNR_DIR)/scan_hold_$*.log 2>&1 || { tail -30 $(PNR_DIR)/scan_hold_$*.log; exit 1; }
+	grep "^scan hold:" $(PNR_DIR)/scan_hold_$*.log
+
+$(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def &: $(PNR_DIR)/route.odb $(PNR_DIR)/scan_hold_fast.txt $(PNR_DIR)/scan_hold_slow.txt \
+    $(LAYOUT_COMMON) flow/eco.tcl flow/wires.tcl
+	$(call layout_stage,eco)
+	grep "^eco: [0-9]\|^trunk:" $(PNR_DIR)/eco.log
+
+$(PNR_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/eco.odb $(LAYOUT_COMMON) flow/finish.tcl
 	$(call layout_stage,finish)
 
 # picture of the latest layout

@@ -6,4 +6,4 @@ read_lef $platform/lef/bondpad_70x70.lef
 read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 read_def $::env(FLOW_IMAGE_DEF)
 
-save_image -resolution 2.0 $::env(FLOW_IMAGE)
+save_image -resolution 4.0 $::env(FLOW_IMAGE)

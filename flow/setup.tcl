@@ -7,10 +7,16 @@ read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
 read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 
-define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner slow $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-read_liberty -corner fast $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib
+# a stage that judges hold against sign-off loads one corner at a time, since a session with both mixes their clock latencies
+set corners [flow_setting FLOW_CORNERS {slow fast}]
+define_corners {*}$corners
+if {"slow" in $corners} {
+  read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+}
+if {"fast" in $corners} {
+  read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib
+}
