@@ -7,3 +7,5 @@ route_3,543ee8c,route,-1.15,-4.68,0.11,0,0,2828904,core 2237.76 um at 56.5%; tru
 route_4,39754cc,route,-1.67,-5.13,0.11,0,0,2845356,newest RTL and placement regions; core 2237.76 um at 56.8%; trunk PASS with 7 nets; hold cells in channels 80/125/1
 route_5,8f5623b,route,0.01,0.00,0.11,0,0,2843976,JTAG budgets from mean TCK arrival; constraints reread after the tree; scan data pins untimed from adc pads in func; utilization 57.4%
 route_6,97d533d,route,-0.00,-0.00,0.11,0,0,,chains start at ADC capture registers near their pads; scan-in paths no longer cross into core_clk
+route_7,162023e,route,0.04,0.00,0.11,0,0,,test clock muxes beside their pads; sign-off so_full2: setup 0.097 ns all modes; scan hold -0.29 ns; adc_clk port skew 1.14 ns
+eco_1,b9158b4,eco,0.02,0.00,0.11,0,0,2848248,inverters beside clock pads; ECO of 31 scan-hold delay cells and design repair; sign-off so_t3 (scan modes with the TAP held in reset): setup 0.396 ns and hold 0.049 ns over all modes; port skew 0.560 ns
