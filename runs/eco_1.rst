@@ -1,7 +1,7 @@
 ECO run 1: scan-mode hold, port skew and pin loads
 ==================================================
 
-The whole sign-off run ``so_full2`` on the layout of commit 162023e had met setup in every mode but left four groups of misses after routing. The partial runs ``so_t1`` (that layout, with the scan-mode constraints of 90ac250) and ``so_t3`` (the layout of b9158b4, with the constraints of its successor) show each group before and after.
+The whole sign-off run ``so_full2`` on the layout of commit 162023e had met setup in every mode but left four groups of misses after routing. The partial runs ``so_t1`` (that layout, with the scan-mode constraints of 90ac250) and ``so_t3`` (the layout that the flow of b9158b4 builds, with the constraints of that commit) show each group before and after.
 
 Scan-mode hold. In scan test the host domain runs on ``core_clk`` through its test mux beside the ``host_clk`` pad, and its tree of 350 sinks ends 0.5 ns after the core's taps::
 
