@@ -3,6 +3,18 @@ LAYOUT_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_RESULTS=$(PNR_DIR) FLOW_SDC=$(SY
 LAYOUT_COMMON = flow/setup.tcl flow/timing.tcl $(SDC_FILES)
 OPENROAD ?= openroad
 
+# scripts and constraints by content, so that a stage is redone only when what it reads has changed
+$(eval $(call content_stamp,layout_common,$(LAYOUT_COMMON) flow/settings.tcl))
+$(eval $(call content_stamp,layout_floorplan,flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl flow/pdn.tcl))
+$(eval $(call content_stamp,layout_place,flow/place.tcl flow/scan_stitch.tcl))
+$(eval $(call content_stamp,layout_cts,flow/cts.tcl))
+$(eval $(call content_stamp,layout_route,flow/route.tcl flow/wires.tcl))
+$(eval $(call content_stamp,layout_scan_hold,flow/settings.tcl flow/scan_hold_ends.tcl $(SDC_FILES)))
+$(eval $(call content_stamp,layout_eco,flow/eco.tcl flow/wires.tcl))
+$(eval $(call content_stamp,layout_finish,flow/finish.tcl))
+$(eval $(call content_stamp,layout_views,flow/views.tcl))
+COMMON_STAMP = $(STAMPS)/layout_common.sha
+
 # $(call layout_stage,NAME) runs flow/NAME.tcl and keeps its log
 define layout_stage
 	mkdir -p $(PNR_DIR)
@@ -18,39 +30,45 @@ route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/final.odb
 
-$(PNR_DIR)/floorplan.odb $(PNR_DIR)/floorplan.def &: $(SYNTH_NETLIST) $(LAYOUT_COMMON) \
-    flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl flow/pdn.tcl
+$(PNR_DIR)/floorplan.odb $(PNR_DIR)/floorplan.def &: $(SYNTH_NETLIST) $(COMMON_STAMP) $(STAMPS)/layout_floorplan.sha
 	$(call layout_stage,floorplan)
 
-$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/place.v &: $(PNR_DIR)/floorplan.odb $(LAYOUT_COMMON) \
-    flow/place.tcl flow/scan_stitch.tcl
+$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/place.v &: $(PNR_DIR)/floorplan.odb $(COMMON_STAMP) \
+    $(STAMPS)/layout_place.sha
 	$(call layout_stage,place)
 	grep -h "^scan:\|^worst slack\|^tns" $(PNR_DIR)/floorplan.log $(PNR_DIR)/place.log
 
-$(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def &: $(PNR_DIR)/place.odb $(LAYOUT_COMMON) flow/cts.tcl
+$(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def &: $(PNR_DIR)/place.odb $(COMMON_STAMP) $(STAMPS)/layout_cts.sha
 	$(call layout_stage,cts)
 
-$(PNR_DIR)/route.odb $(PNR_DIR)/route.def &: $(PNR_DIR)/cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/wires.tcl
+$(PNR_DIR)/route.odb $(PNR_DIR)/route.def &: $(PNR_DIR)/cts.odb $(COMMON_STAMP) $(STAMPS)/layout_route.sha
 	$(call layout_stage,route)
 
 # sign-off's parasitics of the routed layout, for the ECO
 $(PNR_DIR)/route_signoff/parasitics/slow_1p08V_125C.spef: $(PNR_DIR)/route.def
+	rm -rf $(PNR_DIR)/route_signoff
 	signoff run $(CONFIG) --only parasitics -D layout=$(PNR_DIR)/route.def --out $(PNR_DIR)/route_signoff
 
 # data pins that miss hold in scan capture at each corner
-$(PNR_DIR)/scan_hold_%.txt: $(PNR_DIR)/route.def $(PNR_DIR)/route_signoff/parasitics/slow_1p08V_125C.spef $(SDC_FILES) \
-    flow/settings.tcl flow/scan_hold_ends.tcl
+$(PNR_DIR)/scan_hold_%.txt: $(PNR_DIR)/route.def $(PNR_DIR)/route_signoff/parasitics/slow_1p08V_125C.spef \
+    $(STAMPS)/layout_scan_hold.sha
 	FLOW_CORNERS=$* FLOW_RESULTS=$(PNR_DIR) $(OPENROAD) -no_splash -exit flow/scan_hold_ends.tcl \
 	  > $(PNR_DIR)/scan_hold_$*.log 2>&1 || { tail -30 $(PNR_DIR)/scan_hold_$*.log; exit 1; }
 	grep "^scan hold:" $(PNR_DIR)/scan_hold_$*.log
 
 $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def &: $(PNR_DIR)/route.odb $(PNR_DIR)/scan_hold_fast.txt $(PNR_DIR)/scan_hold_slow.txt \
-    $(LAYOUT_COMMON) flow/eco.tcl flow/wires.tcl
+    $(COMMON_STAMP) $(STAMPS)/layout_eco.sha
 	$(call layout_stage,eco)
 	grep "^eco: [0-9]\|^trunk:" $(PNR_DIR)/eco.log
 
-$(PNR_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/eco.odb $(LAYOUT_COMMON) flow/finish.tcl
+$(PNR_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/eco.odb $(COMMON_STAMP) $(STAMPS)/layout_finish.sha
 	$(call layout_stage,finish)
+
+# Liberty of each corner and the abstract LEF, for hand-off
+$(PNR_DIR)/fog_chip_%.lib: $(PNR_DIR)/final.odb $(COMMON_STAMP) $(STAMPS)/layout_views.sha
+	FLOW_CORNERS=$* $(LAYOUT_ENV) $(PNR) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 || { tail -30 $(PNR_DIR)/views_$*.log; exit 1; }
+
+$(FINAL_LEF): $(PNR_DIR)/fog_chip_slow.lib
 
 # picture of the latest layout
 LAYOUT_IMAGE_DEF = $(lastword $(wildcard $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def $(PNR_DIR)/cts.def $(PNR_DIR)/route.def $(FINAL_DEF)))

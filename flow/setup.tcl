@@ -15,6 +15,11 @@ if {"slow" in $corners} {
   read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
   read_liberty -corner slow $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 }
+if {"typ" in $corners} {
+  read_liberty -corner typ $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty -corner typ $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+  read_liberty -corner typ $kit/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib
+}
 if {"fast" in $corners} {
   read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
