@@ -83,8 +83,9 @@ def fill_devices():
 
 # Every pass keeps its raster at the origin, so that each fill shape lies on the kit's 5 nm drawing grid.
 # Metal squares sized so that each layer comes near 55%; the kit allows 35% to 60% over the chip and
-# 25% to 75% in every window of 800 um. Large squares go first, then 1 um squares and 0.4 um bars in
-# what they leave, which reach between the routes of the logic.
+# 25% to 75% in every window of 800 um. Large squares go first, then 1 um squares in what they leave.
+# Neither fits between signal wires a few microns apart, which left Metal5 under 25% over the logic
+# east of the SRAMs, so the last pass fills those gaps with the free area itself.
 def fill_metal(name, layer):
     drawn = (shapes(layer, 0) + shapes(layer, 2)).merged()
     keep_out = drawn.sized(um(0.45)) + shapes(layer, 23) + shapes(160, 0) + shapes(26, 0).sized(um(1.0))
@@ -99,8 +100,6 @@ def fill_metal(name, layer):
         (pattern(f"fill_{name}_large", [(layer, grid_box(margin, margin, margin + side, margin + side))]),
          grid_box(0, 0, pitch, pitch), db.Point(0, 0)),
         (pattern(f"fill_{name}_small", [(layer, grid_box(0.45, 0.45, 1.45, 1.45))]), grid_box(0, 0, 1.9, 1.9), db.Point(0, 0)),
-        (pattern(f"fill_{name}_upright", [(layer, grid_box(0.45, 0.45, 0.85, 2.45))]), grid_box(0, 0, 1.3, 2.9), db.Point(0, 0)),
-        (pattern(f"fill_{name}_flat", [(layer, grid_box(0.45, 0.45, 2.45, 0.85))]), grid_box(0, 0, 2.9, 1.3), db.Point(0, 0)),
     ]
     holder = layout.create_cell(f"fill_{name}")
     region = free
@@ -110,6 +109,26 @@ def fill_metal(name, layer):
         holder.fill_region(region, cell.cell_index(), box, origin, remaining, db.Vector(0, 0), None)
         added += count(holder, cell) * cell.bbox().area()
         region = remaining
+
+    # gap pieces at least 1 um wide (the kit's minimum fill width), cut into squares of 4.5 um at most
+    placed = db.Region(holder.begin_shapes_rec(layout.layer(layer, 22)))
+    gaps = free - placed.sized(um(0.45))
+    squares = db.Region()
+    extent = gaps.bbox()
+    for column in range(math.floor(extent.left * dbu / 5.0), math.ceil(extent.right * dbu / 5.0)):
+        for row in range(math.floor(extent.bottom * dbu / 5.0), math.ceil(extent.top * dbu / 5.0)):
+            squares.insert(grid_box(5.0 * column + 0.25, 5.0 * row + 0.25, 5.0 * column + 4.75, 5.0 * row + 4.75))
+    allowed = gaps & squares
+    pieces = allowed.sized(-um(0.5)).sized(um(0.5)) & allowed
+
+    # Drop a piece that comes too near the corner of another, or lies by the diagonal edges at the seal
+    # ring and pad ring corners, where the opening does not keep the minimum width.
+    faults = pieces.width_check(um(1.0)).edges() + pieces.space_check(um(0.45)).edges()
+    pieces = pieces.rectilinear().not_interacting(faults)
+    cell = layout.create_cell(f"fill_{name}_gaps")
+    cell.shapes(layout.layer(layer, 22)).insert(pieces)
+    holder.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+    added += pieces.area()
     added /= chip_area
     print(f"fill: {name} {present:.1%} drawn, squares of {side:.2f} um first, fill adds {added:.1%}, {present + added:.1%} in all")
     return holder
