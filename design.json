@@ -92,7 +92,8 @@
       "+test=overrun",
       "+test=min_period",
       "+test=loop_order",
-      "+test=geometry"
+      "+test=geometry",
+      "+test=coincident"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,7 +26,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A bias change and a ramp step two cycles apart read stale phase, integrator and gain, and one ramp step was lost every transit time.
      - high
      - Each state word is read in the stage that updates it. A bias change and a ramp step on one sample form one request.
-     - bench run ``test=loop_state``
+     - bench run ``test=loop_order``
    * - R4
      - Three error products started in one cycle on two multipliers.
      - medium
@@ -51,7 +51,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - N = 2 with W = 1 gave S = 2, which asked the loop for five times its issue rate.
      - low
      - S of at least 64 samples, enforced by refusing the write.
-     - bench runs ``test=config`` and ``test=min_period``
+     - bench runs ``test=registers`` and ``test=min_period``
    * - R9
      - SRAM input hold of about 0.9 ns at the slow corner needed about 3,400 delay cells with a balanced tree.
      - medium

@@ -155,7 +155,7 @@ Commands, host to chip
      - 3
      - 0x52, address, CRC
 
-A packet with a wrong CRC, an unknown first byte or a length that does not fit its command is dropped and counts in ``RX_ERRORS``. Commands are executed in the order received. The receive lane accepts a packet whose first symbol comes at the third rising edge of ``host_clk`` after the host domain leaves reset (after ``reset_n`` rises, or after a soft reset pulse ends), and at any later edge. Packets that start earlier, or while the domain is in reset, are ignored. The host must leave at least 48 ``host_clk`` cycles between the end of one command and the start of the next so that its response can be queued. The link can carry rate packets during that time.
+A packet with a wrong CRC, an unknown first byte or a length that does not fit its command is dropped and counts in ``RX_ERRORS``. Commands are executed in the order received. The receive lane accepts a packet whose first symbol comes at the fifth rising edge of ``host_clk`` after ``reset_n`` rises, or at the third after a soft reset pulse ends, and at any later edge. Packets that start earlier, or while the domain is in reset, are ignored. The host must leave at least 48 ``host_clk`` cycles between the end of one command and the start of the next so that its response can be queued. The link can carry rate packets during that time.
 
 Packets, chip to host
 ~~~~~~~~~~~~~~~~~~~~~

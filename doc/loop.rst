@@ -225,7 +225,7 @@ A word request waits for the issue phase, for any error request, and for the wor
      - 19
      - 16
 
-A bias change or ramp step requested at phase ph reaches the modulator up to that many samples late, in addition to the analog and optical delay that ``OFFSET`` removes. The segment tables must therefore give weight 0 in every lane to each bin that holds a tag phase from x to x + 17 after each change at tag phase x (ph of 0, S / 2, R and R + S / 2) with two multipliers. With one multiplier the window is 22 samples (x to x + 21), and with three it is 16 samples (x to x + 15).
+A bias change or ramp step requested at phase ph reaches the modulator up to that many samples late, in addition to the analog and optical delay that ``OFFSET`` removes. The segment tables must therefore give weight 0 in every lane to each bin that holds a tag phase from x to x + 21, where x is 0, S / 2, R or R + S / 2, the ph of the change, which is where the change lands in tag phase once ``OFFSET`` has removed the analog and optical delay. That is the window of one multiplier, the value that ``fog_chip`` is built with. With two multipliers the window is 18 samples (x to x + 17), and with three it is 16 samples (x to x + 15).
 
 Demodulator
 -----------

@@ -197,7 +197,7 @@ Clocks, resets and modes
      - 25 MHz
      - TAP and boundary register
 
-Each domain has its own reset synchronizer from ``reset_n``: the reset is asserted at once and released on the second rising edge of the domain's clock after ``reset_n`` rises. A soft reset from ``SOFT_RESET`` asserts the adc or host domain reset alone for 16 cycles of that domain's clock and then releases it, so the host link can never hold itself in reset. Every asynchronous FIFO is flushed by a reset of either side and reports not ready to the other side until both sides are out of reset. No port accepts a transfer while the logic behind it is in reset. ``jtag_trst_n`` resets only the TAP and the boundary register. ``reset_n`` resets them too, so that EXTEST can never stay selected after power-up while ``jtag_tck`` is stopped.
+Each domain has its own reset synchronizer from ``reset_n``: the reset is asserted at once and released on the second rising edge of the domain's clock after ``reset_n`` rises. A soft reset from ``SOFT_RESET`` asserts the adc or host domain reset alone for 16 cycles of that domain's clock and then releases it, and takes effect only while that clock runs, so the host link can never hold itself in reset. Every asynchronous FIFO is flushed by a reset of either side and reports not ready to the other side until both sides are out of reset. No port accepts a transfer while the logic behind it is in reset. ``jtag_trst_n`` resets only the TAP and the boundary register. ``reset_n`` resets them too, so that EXTEST can never stay selected after power-up while ``jtag_tck`` is stopped.
 
 .. list-table::
    :header-rows: 1

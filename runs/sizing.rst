@@ -23,4 +23,4 @@ The first full synthesis was made for each value of ``LOOP_MULTIPLIERS`` with th
      - 8,223
      - 3,639,579
 
-The rule is to take the count that comes nearest the planned 31,000 cells, so ``LOOP_MULTIPLIERS`` is 1. Every value is over the plan, by 41% at one multiplier. Most of the excess is in the configuration registers (about 9,300 cells against 2,400 planned, because the library has no enable flip-flop and every held register costs a multiplexer) and in the demodulator (about 6,300 against 3,500). With one multiplier the loop issues one update every four cycles, and the loop document gives its schedule and latency (10 to 13 cycles from errors registered to the DAC pads without contention). A contended word can leave up to 24 cycles after its requesting sample, which sets the zero-weight bins after each modulation edge.
+The rule is to take the count that comes nearest the planned 31,000 cells, so ``LOOP_MULTIPLIERS`` is 1. Every value is over the plan, by 41% at one multiplier. Most of the excess is in the configuration registers (about 9,300 cells against 2,400 planned, because the library has no enable flip-flop and every held register costs a multiplexer) and in the demodulator (about 6,300 against 3,500). With one multiplier the loop issues one update every four cycles, and the loop document gives its schedule and latency (10 to 13 cycles from errors registered to the DAC pads without contention). A contended word reaches the pads up to 24 cycles after its word request and 26 after its sample, which sets the zero-weight bins after each modulation edge.

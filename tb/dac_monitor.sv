@@ -30,6 +30,17 @@ module dac_monitor (
     held_data = 0;
   end
 
+  // the outputs change only at a rising edge of dac_clk, with which their launch clock is in phase
+  real rise_ns = -1.0;
+
+  always @(posedge dac_clk) rise_ns = $realtime;
+
+  always @(dac_load or dac_select or dac_data) begin
+    #0.01;
+    if (enable && $realtime - 0.01 - rise_ns > 0.001 && problem == "")
+      problem = $sformatf("DAC outputs changed at %0.2f ns, the last dac_clk rising edge was at %0.2f ns", $realtime - 0.01, rise_ns);
+  end
+
   // the DAC takes the word launched at one rising edge on the next; sampling at the falling edge between them gives the same word
   always @(negedge dac_clk) begin
     #0.1;

@@ -10,9 +10,17 @@ package fog_model_pkg;
   localparam real SAMPLE_LATENCY_NOMINAL = 40.0;
   localparam real SAMPLE_LATENCY_MAX = 250.0;
   localparam real COMMAND_LATENCY_MAX = 500.0;
+  localparam real ADC_PERIOD_NS = 20.0;
+  localparam real ADC_RESET_START_NS = 8 * ADC_PERIOD_NS;
+  localparam real ADC_RESET_END_NS = 40 * ADC_PERIOD_NS;
   localparam real MODEL_LAG = 800.0;
   localparam real OBSERVATION_LATENCY_MIN = 10.0;
   localparam int  SCHEDULE_TOLERANCE = 30;
+
+  // DAC word displacement with the one loop multiplier that the chip is built with
+  localparam int  DISPLACEMENT_CYCLES = 26;
+  localparam int  DISPLACEMENT_SAMPLES = 22;
+  localparam real MONITOR_DELAY_NS = 0.1;
   localparam int  WORLD_LIMIT = 4000;
 
   typedef enum int {
@@ -39,12 +47,14 @@ package fog_model_pkg;
     bit  overrange;
     real feed_ns;
     int  pause_tail;
+    bit  held;
   } sample_t;
 
   typedef struct {
     bit  bias;
     bit  ramp;
     real feed_ns;
+    real delivery_ns;
   } word_request_t;
 
   typedef struct {
@@ -106,6 +116,21 @@ package fog_model_pkg;
     word = (product + (64'd1 << 36)) >> 37;
     if (word > 65535) word = 65535;
     return int'(word);
+  endfunction
+
+  // bins that a displaced modulation edge can reach: tag phases x to x + DISPLACEMENT_SAMPLES - 1 after each change at x = 0, S / 2, R and R + S / 2
+  function automatic bit [MAX_BINS-1:0] reachable_bins(input int bin_count, input int width, input int ramp_offset);
+    bit [MAX_BINS-1:0] reach = '0;
+    int period = bin_count * width;
+    int change [4];
+    change[0] = 0;
+    change[1] = period / 2;
+    change[2] = ramp_offset;
+    change[3] = ramp_offset + period / 2;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < DISPLACEMENT_SAMPLES; k++) reach[((change[i] + k) % period) / width] = 1'b1;
+    end
+    return reach;
   endfunction
 
   // one consistent reading of everything the chip did; the scoreboard keeps every reading that the pads have not yet contradicted
@@ -198,6 +223,13 @@ package fog_model_pkg;
     bit  in_step_body;
     bit  resume_step;
     real word_delay_max_ns;
+    real displacement_max_ns;
+    string displacement_worst;
+    real pop_ns;
+    bit second_half;
+    // a rising edge of core_clk and the period as the simulator runs it, rounded to its time precision
+    static real core_edge_ns = 0;
+    static real core_edge_period_ns = 0;
     real now_ns;
     string why;
 
@@ -237,6 +269,10 @@ package fog_model_pkg;
       resume_step = 0;
       hold_depth = 0;
       word_delay_max_ns = 0;
+      displacement_max_ns = 0;
+      displacement_worst = "";
+      pop_ns = 0;
+      second_half = 0;
       now_ns = 0;
       selects.delete();
       events.delete();
@@ -485,6 +521,18 @@ package fog_model_pkg;
       return code == 1 ? 1 : (code == 3 ? -1 : 0);
     endfunction
 
+    // a lane weight other than 0 on a bin that a displaced edge can reach
+    function string weight_rule_breach(int a);
+      bit [MAX_BINS-1:0] reach = reachable_bins(bins_n[a], width[a], ramp_offset[a]);
+      for (int b = 0; b < bins_n[a]; b++) begin
+        if (!reach[b]) continue;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_weight(a, lane, b) != 0) return $sformatf("axis %0d bin %0d has weight %0d in lane %0d, within reach of a displaced edge", a, b, lane_weight(a, lane, b), lane);
+        end
+      end
+      return "";
+    endfunction
+
     function void complete_record(int a, int r, real arrival);
       error_request_t request;
       int count = record_periods[a][r] > 1023 ? 1023 : record_periods[a][r];
@@ -618,7 +666,11 @@ package fog_model_pkg;
         end
         8'h01: periods_per_record[a] = data[9:0];
         8'h02: slot_periods[a] = data[7:0];
-        8'h03: offset[a] = data[13:0];
+        8'h03: begin
+          // a moved tag phase 0 drops the period in progress
+          if (data[13:0] != offset[a]) accepting[a] = 0;
+          offset[a] = data[13:0];
+        end
         8'h04: ramp_offset[a] = data[13:0];
         8'h05: depth[a] = data;
         8'h06: kp[a] = data;
@@ -693,6 +745,7 @@ package fog_model_pkg;
 
     function void apply_event(int index, real t, ref fog_world spawn[$]);
       model_event_t e = events[index];
+      if (trace_loop && e.kind != EV_CONFIG) $display("  world %0d event %0d at %0.1f, delivered %0d", id, e.kind, t, delivered);
       case (e.kind)
         EV_CONFIG: config_write(e.address, e.data, t, spawn);
         EV_STREAM_START: streaming = 1;
@@ -756,7 +809,10 @@ package fog_model_pkg;
         end
         // held samples reach the core only once the ADC clock runs again, together with this one
         pending = held;
-        foreach (pending[i]) pending[i].feed_ns = s.feed_ns;
+        foreach (pending[i]) begin
+          pending[i].feed_ns = s.feed_ns;
+          pending[i].held = 1;
+        end
         pending.push_back(s);
         held.delete();
       end
@@ -767,11 +823,29 @@ package fog_model_pkg;
       end
     endfunction
 
+    // The capture timing of the clocking document: a word is written at the adc_clk rising edge after its second sample
+    // (a held word at the first edge after the clock restarts), its pointer passes two core edges, it is popped at the
+    // next edge unless the second sample of the word before is still being delivered, and its samples follow in two cycles.
+    function real delivery_time(sample_t s);
+      real written = s.held ? s.feed_ns : s.feed_ns + ADC_PERIOD_NS;
+      real pop;
+      if (second_half) begin
+        second_half = 0;
+        return pop_ns + core_edge_period_ns;
+      end
+      pop = core_edge_ns + ($floor((written - core_edge_ns) / core_edge_period_ns) + 3.0) * core_edge_period_ns;
+      if (pop < pop_ns + 1.5 * core_edge_period_ns) pop = pop_ns + 2.0 * core_edge_period_ns;
+      pop_ns = pop;
+      second_half = 1;
+      return pop;
+    endfunction
+
     function void deliver(sample_t s, ref fog_world spawn[$]);
       int q [AXES];
       int in_slot = -1;
       int decision = 0;
       real arrival = s.feed_ns + SAMPLE_LATENCY_NOMINAL;
+      real delivery_ns = delivery_time(s);
 
       settle_records(arrival);
       in_step_body = 1;
@@ -799,6 +873,7 @@ package fog_model_pkg;
           request.bias = bias;
           request.ramp = ramp;
           request.feed_ns = s.feed_ns;
+          request.delivery_ns = delivery_ns;
           word_push(a, request);
         end
       end
@@ -895,6 +970,18 @@ package fog_model_pkg;
       return dac_word(phase[a], bias_state[a], g_new, depth[a]);
     endfunction
 
+    // t is the DAC monitor's sample, one core cycle after the word reached the pads
+    function void note_word_time(int a, word_request_t request, real t);
+      real pads_ns = t - MONITOR_DELAY_NS - cycle_ns;
+      real displacement = pads_ns - request.delivery_ns;
+      if (t - request.feed_ns > word_delay_max_ns) word_delay_max_ns = t - request.feed_ns;
+      if (displacement > displacement_max_ns) begin
+        displacement_max_ns = displacement;
+        displacement_worst = $sformatf("axis %0d, requested by the sample fed at %0.1f ns and delivered at %0.1f ns, at the pads at %0.1f ns", a, request.feed_ns, request.delivery_ns, pads_ns);
+      end
+      if (trace_loop) $display("  world %0d axis %0d word fed %0.1f delivered %0.1f at the pads %0.1f", id, a, request.feed_ns, request.delivery_ns, pads_ns);
+    endfunction
+
     function void apply_word(int a, real t);
       word_request_t request = word_pop(a);
       if (request.ramp) begin
@@ -903,7 +990,7 @@ package fog_model_pkg;
       end
       if (trace_loop) $display("  world %0d axis %0d word update bias %0d ramp %0d fed %0.1f: phase 0x%08h step %0d gain 0x%06h", id, a, request.bias, request.ramp, request.feed_ns, phase[a], step[a], gain[a]);
       if (request.bias) bias_state[a] = !bias_state[a];
-      if (t - request.feed_ns > word_delay_max_ns) word_delay_max_ns = t - request.feed_ns;
+      note_word_time(a, request, t);
     endfunction
 
     function void apply_error(int a, longint cycle);
@@ -948,7 +1035,7 @@ package fog_model_pkg;
             step_push(a, step[a]);
           end
           if (request.bias) bias_state[a] = !bias_state[a];
-          if (t - request.feed_ns > word_delay_max_ns) word_delay_max_ns = t - request.feed_ns;
+          note_word_time(a, request, t);
         end
       endcase
     endfunction
@@ -1203,6 +1290,7 @@ package fog_model_pkg;
       s.overrange = overrange;
       s.feed_ns = feed_ns;
       s.pause_tail = 0;
+      s.held = 0;
       samples.push_back(s);
     endfunction
 

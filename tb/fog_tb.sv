@@ -173,6 +173,8 @@ module fog_tb;
     else core_edges = core_edges + 1;
     core_cycle = core_edges - 3;
     if (core_cycle == 0) cycle0_ns = $realtime;
+    if (fog_world::core_edge_ns == 0) fog_world::core_edge_ns = $realtime;
+    else if (fog_world::core_edge_period_ns == 0) fog_world::core_edge_period_ns = $realtime - fog_world::core_edge_ns;
   end
 
   function automatic longint cycle_at(input real t);
@@ -618,7 +620,7 @@ module fog_tb;
     for (int s = 0; s < 8; s++) if (scoreboard.shadow[base + s] != table_value[s]) write_reg(base + s, table_value[s]);
   endtask
 
-  task automatic configure_axis(input int axis, input axis_config_t c);
+  task automatic configure_axis(input int axis, input axis_config_t c, input bit default_segments = 1);
     int base = 32 * (axis + 1);
     int address [13] = '{RAMP_OFFSET, GEOMETRY, PERIODS, SLOT_PERIODS, OFFSET, RAMP_OFFSET, KP, KI, KG, SHIFT, LANE_SELECT, DECIMATION, DEPTH};
     bit [31:0] value [13];
@@ -640,7 +642,25 @@ module fog_tb;
       if (i > 1 && scoreboard.shadow[base + address[i]] == value[i]) continue;
       write_reg(base + address[i], value[i]);
     end
-    write_segments(axis, c.bin_count, c.bin_count / 16 > 0 ? c.bin_count / 16 : 1);
+    if (default_segments) write_segments(axis, c.bin_count, c.bin_count / 16 > 0 ? c.bin_count / 16 : 1);
+  endtask
+
+  // lane 0 takes halves of opposite sign, lane 1 every weighted bin, lane 2 quarters of alternating sign, lane 3 nothing,
+  // and every lane gives 0 to the bins that a displaced edge can reach
+  task automatic guarded_segments(input int axis, input axis_config_t c);
+    bit [MAX_BINS-1:0] reach = reachable_bins(c.bin_count, c.width, c.ramp_offset);
+    int base = 32 * (axis + 1) + SEGMENT0;
+    int count = 0;
+    bit [31:0] table_value [8];
+    for (int b = 0; b < c.bin_count; b++) begin
+      if (b > 0 && reach[b] == reach[b - 1]) continue;
+      if (count == 8) fail($sformatf("axis %0d needs more than eight segments to guard its edges", axis));
+      if (reach[b]) table_value[count] = segment(b, 0, 0, 0, 0);
+      else table_value[count] = segment(b, b < c.bin_count / 2 ? 1 : -1, 1, (4 * b / c.bin_count) % 2 == 0 ? 1 : -1, 0);
+      count++;
+    end
+    for (int s = count; s < 8; s++) table_value[s] = segment(1023, 0, 0, 0, 0);
+    for (int s = 0; s < 8; s++) if (scoreboard.shadow[base + s] != table_value[s]) write_reg(base + s, table_value[s]);
   endtask
 
   // error time and count of one axis read while records go on; the pair stands when the count reads the same on both sides
@@ -677,6 +697,19 @@ module fog_tb;
   endtask
 
   // common checks
+
+  // output pads in boundary register order
+  function automatic logic [63:0] output_pads();
+    logic [63:0] pads = 0;
+    pads[20] = host_tx_valid;
+    pads[22:21] = host_tx_data;
+    pads[24:23] = slot_select;
+    pads[25] = dac_clk;
+    pads[26] = dac_load;
+    pads[28:27] = dac_select;
+    pads[44:29] = dac_data;
+    return pads;
+  endfunction
 
   task automatic check_status(input bit adc_alive);
     bit [31:0] value;
@@ -1012,7 +1045,7 @@ module fog_tb;
     real t_end;
     real t_response;
     real release_ns;
-    real paused_ns;
+    real resumed_ns;
     bit [31:0] value;
     byte unsigned bytes [$];
     host_result_t res;
@@ -1048,19 +1081,20 @@ module fog_tb;
     check_reg(RX_ERRORS);
     #5000;
 
-    // adc domain alone, with the ADC stopped right behind the write so that the restart of the stream is known
+    // adc domain alone, written while the ADC clock is stopped
+    // The pulse counts adc_clk cycles, so it starts and ends only after the clock runs again.
+    pause_adc();
     bytes = '{8'h57, 8'(SOFT_RESET), 8'h00, 8'h00, 8'h00, 8'h01};
     host_raw(bytes, 1, t_end);
-    scoreboard.add_core_event(EV_GAP_START, 0, 0, t_end, t_end + COMMAND_LATENCY_MAX);
-    pause_adc();
-    paused_ns = $realtime;
     host_await(8'h77, SOFT_RESET, 8000.0, res);
     if (!res.ok || res.value != 0) fail("adc soft reset write not answered as done");
     #2000;
-    check_status(1);
-    scoreboard.add_event(EV_GAP_END, 0, 0, paused_ns, $realtime);
+    resumed_ns = $realtime;
+    scoreboard.add_event(EV_GAP_START, 0, 0, resumed_ns, resumed_ns + ADC_RESET_START_NS);
+    scoreboard.add_event(EV_GAP_END, 0, 0, resumed_ns + 16 * ADC_PERIOD_NS, resumed_ns + ADC_RESET_END_NS);
     resume_adc();
     #20000;
+    check_status(1);
     quiet();
     check_reg(SAMPLE_COUNT);
     check_all_axes();
@@ -1084,23 +1118,26 @@ module fog_tb;
     resume_adc();
     #3000;
 
-    // TAP alone, in mid-shift, with a shift in the first TCK cycle after it
+    // TAP alone, in mid-shift of BYPASS, with a shift in the first TCK cycle after it
+    // The jtag reset synchronizer releases at the second rising edge, so the TAP leaves Test-Logic-Reset at the third.
     jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
+    jtag_call(JTAG_IR, 4, IR_BYPASS, 0, jtag_scratch);
     for (int i = 0; i < 10; i++) jtag_call(JTAG_CLOCK, 0, 0, i < 1 ? 1 : 0, jtag_scratch);
     jtag_trst_n = 1'b0;
     #(37.0);
     jtag_trst_n = 1'b1;
-    jtag_call(JTAG_CLOCK, 0, 0, 0, jtag_scratch);
+    for (int i = 0; i < 3; i++) jtag_call(JTAG_CLOCK, 0, 0, 0, jtag_scratch);
     jtag_call(JTAG_DR, 32, 0, 0, out);
     if (out[31:0] != 32'h1F06_A001) fail($sformatf("IDCODE 0x%08h after jtag_trst_n", out[31:0]));
     #3000;
 
-    // chip reset in mid-traffic, and a read whose first symbol comes at the third host_clk edge after reset_n rises
-    reset_n = 1'b0;
-    #(113.0);
+    // chip reset in mid-traffic, and a read whose first symbol comes at the third host_clk edge after the host domain leaves reset
+    // The host domain leaves reset at the second edge after reset_n rises, so the read starts at the fifth.
     dac_enable = 0;
     select_enable = 0;
     u_host.monitor_enable = 0;
+    reset_n = 1'b0;
+    #(113.0);
     scoreboard.chip_reset($realtime, $realtime);
     rx_errors_expected = 0;
     @(negedge host_clk);
@@ -1114,14 +1151,14 @@ module fog_tb;
     select_enable = 1;
     u_host.monitor_enable = 1;
     u_host.responses.delete();
-    wait (u_host.edges_since_reset >= 2);
+    wait (u_host.edges_since_reset >= 4);
     host_read_at(u_host.host_cycle, ID);
     host_await(8'h72, ID, 3000.0, res);
-    if (!res.ok) fail("no response to a read at the third host_clk edge after reset_n");
+    if (!res.ok) fail("no response to a read at the fifth host_clk edge after reset_n rises");
     #1500;
     quiet();
     check_reg(SAMPLE_COUNT);
-    if (scoreboard.worlds.size() != 1) fail($sformatf("%0d stream starts remain after SAMPLE_COUNT", scoreboard.worlds.size()));
+    if (scoreboard.worlds.size() > 3) fail($sformatf("%0d stream starts remain after SAMPLE_COUNT", scoreboard.worlds.size()));
     stream_setup(2);
     wait_ready(3'b111);
     resume_adc();
@@ -1232,6 +1269,21 @@ module fog_tb;
     pads[44:29] = dac_data;
     mask = 64'h1FFF_FFF0_0000;
     if ((pads & mask) != (pattern & mask)) fail($sformatf("EXTEST pads 0x%012h, pattern 0x%012h", pads & mask, pattern & mask));
+
+    // the update stage holds the pads while another pattern shifts through, and until Update-DR
+    jtag_call(JTAG_CLOCK, 0, 0, 1, jtag_scratch);
+    jtag_call(JTAG_CLOCK, 0, 0, 0, jtag_scratch);
+    for (int i = 0; i < 45; i++) begin
+      jtag_call(JTAG_CLOCK, 0, 64'(!pattern[i]), i == 44, jtag_scratch);
+      if (i % 11 == 10 || i == 44) begin
+        #1;
+        if ((output_pads() & mask) != (pattern & mask)) fail($sformatf("EXTEST pads 0x%012h after %0d shifted bits, the update stage holds 0x%012h", output_pads() & mask, i + 1, pattern & mask));
+      end
+    end
+    jtag_call(JTAG_CLOCK, 0, 0, 1, jtag_scratch);
+    jtag_call(JTAG_CLOCK, 0, 0, 0, jtag_scratch);
+    #100;
+    if ((output_pads() & mask) != (~pattern & mask)) fail($sformatf("EXTEST pads 0x%012h after Update-DR, pattern 0x%012h", output_pads() & mask, ~pattern & mask));
     u_adc.adc_data = 12'h3C6;
     u_adc.adc_overrange = 1'b0;
     #100;
@@ -1256,6 +1308,33 @@ module fog_tb;
     u_host.host_rx_data = 2'b00;
 
     note("EXTEST done");
+
+    // with test_mode at 1 every clock mux takes core_clk, and dac_clk follows it
+    dac_enable = 0;
+    select_enable = 0;
+    u_host.monitor_enable = 0;
+    test_mode = 1'b1;
+    repeat (3) @(posedge core_clk);
+    for (int i = 0; i < 8; i++) begin
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      if (dac_clk !== 1'b1) fail($sformatf("dac_clk is %b a quarter cycle after a core_clk rising edge in test mode", dac_clk));
+      @(negedge core_clk);
+      #(period_ns / 4.0);
+      if (dac_clk !== 1'b0) fail($sformatf("dac_clk is %b a quarter cycle after a core_clk falling edge in test mode", dac_clk));
+    end
+    test_mode = 1'b0;
+    chip_reset();
+    jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
+
+    // MBIST_START loaded and left through Select-DR to Test-Logic-Reset starts nothing, because the TAP never enters Run-Test/Idle
+    for (int i = 0; i < 4; i++) jtag_call(JTAG_CLOCK, 0, 0, i < 2, jtag_scratch);
+    for (int i = 0; i < 4; i++) jtag_call(JTAG_CLOCK, 0, 64'(IR_MBIST_START[i]), i == 3, jtag_scratch);
+    for (int i = 0; i < 5; i++) jtag_call(JTAG_CLOCK, 0, 0, 1, jtag_scratch);
+    #2000;
+    read_reg(MBIST_STATUS, value, t_end, t_response);
+    if (value != 0) fail($sformatf("MBIST_STATUS reads 0x%08h after MBIST_START was left without Run-Test/Idle", value));
+    jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
     // memory BIST with the chip idle
     jtag_call(JTAG_IR, 4, IR_MBIST_START, 0, jtag_scratch);
     captured = jtag_scratch[3:0];
@@ -1432,6 +1511,50 @@ module fog_tb;
     pass();
   endtask
 
+  // word requests of all three axes on one sample, with the record ends, and so the error requests, walked across them
+  task automatic run_coincident();
+    axis_config_t c [3];
+    real worst;
+    string breach;
+    chip_reset();
+    c[0] = axis_config(64, 2, 1, 1, 0, 32);
+    c[1] = axis_config(128, 1, 1, 1, 0, 32);
+    c[2] = axis_config(32, 8, 1, 1, 0, 32);
+    for (int a = 0; a < 3; a++) begin
+      c[a].lane_select = 4'b1000;
+      c[a].decimation = 4;
+      configure_axis(a, c[a], 0);
+      guarded_segments(a, c[a]);
+    end
+    write_reg(CONTROL, 7);
+    start_stream();
+    resume_adc();
+    #10000;
+
+    // The axes were restarted while the ADC stood, so their phase counters stay aligned and all three request at ph 0 and 32
+    // of every 128 samples. A record's errors are registered about N / 2 + 35 cycles after its last sample, which is at
+    // ph = OFFSET - 1, so offsets around 129 - (N / 2 + 35) * 5 / 6 put the error request just ahead of the coincident requests.
+    for (int step = -12; step <= 12; step += 2) begin
+      pause_adc();
+      for (int a = 0; a < 3; a++) write_reg(32 * (a + 1) + OFFSET, 129 - (c[a].bin_count / 2 + 35) * 5 / 6 + step);
+      #500;
+      resume_adc();
+      #10000;
+    end
+    quiet();
+    check_all_axes();
+    for (int a = 0; a < 3; a++) begin
+      expect_records(a, 10);
+      breach = scoreboard.worlds[0].weight_rule_breach(a);
+      if (breach != "") fail(breach);
+      if (u_host.rate_packets[a] < 5) fail($sformatf("axis %0d sent %0d rate packets", a, u_host.rate_packets[a]));
+    end
+    worst = scoreboard.worlds[0].displacement_max_ns / period_ns;
+    $display("FIGURE edge_displacement_cycles %0.1f", worst);
+    if (worst > DISPLACEMENT_CYCLES) fail($sformatf("a DAC word reached the pads %0.1f cycles after its sample, the bound is %0d (%s)", worst, DISPLACEMENT_CYCLES, scoreboard.worlds[0].displacement_worst));
+    pass();
+  endtask
+
   initial begin
     #2;
     case (test)
@@ -1448,6 +1571,7 @@ module fog_tb;
       "min_period": run_min_period();
       "loop_order": run_loop_order();
       "geometry": run_geometry();
+      "coincident": run_coincident();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end

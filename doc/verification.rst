@@ -1,0 +1,157 @@
+Verification
+============
+
+The top-level testbench ``fog_tb`` drives ``fog_chip`` only through its pads and judges every result against a reference model written from the specification. It runs in Verilator, and the same runs are repeated by the sign-off command on the synthesized and final netlists and for coverage and mutants. No run overrides a parameter, reaches inside the design, writes a file or uses DPI, so the chip is verified as built, with one loop multiplier.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/fog_tb.sv``
+     - clocks, resets, the host and TAP command servers, the runs and their checks
+   * - ``tb/fog_model_pkg.sv``
+     - reference model and scoreboard
+   * - ``tb/adc_driver.sv``
+     - ADC at 100 MSPS, with a detector signal that follows the last DAC word of the axis that ``slot_select`` names, noise and an overrange spike every 997 samples
+   * - ``tb/dac_monitor.sv``
+     - DAC words as the DAC takes them, and the check that the outputs change only at a rising edge of ``dac_clk`` and only with ``dac_load``
+   * - ``tb/host_agent.sv``
+     - both host lanes, packet framing and CRC, rate packets to the scoreboard
+   * - ``tb/jtag_driver.sv``
+     - TAP cycles, IR and DR scans, and the check that ``jtag_tdo`` is driven in every shift
+
+``core_clk`` runs at the period that the run is given (``+period_ns``, 8.333 ns), ``adc_clk`` and ``host_clk`` at 50 MHz and ``jtag_tck`` at 25 MHz, each with its own phase. Host commands keep the 48-cycle gap that the interface asks for. Every run starts with a power-on reset and waits for the SRAM clear before it enables an axis.
+
+Runs
+----
+
+A run passes when its last line is BENCH PASS. Each run prints its figures as ``FIGURE name value`` lines. Review findings are those of the design review document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 10
+
+   * - run
+     - drives
+     - checks
+     - finding
+   * - ``workload``
+     - three axes at 100 MSPS for 300 us with record swaps on all of them (N, W, P, K of 1,024, 1, 1, 1 and 200, 3, 2, 2 and 64, 2, 3, 4), then one axis alone with its ramp steps moved across the error arrivals
+     - no sample lost, every DAC word, rate packet and state register against the model, latency from ``ERROR_TIME`` to the DAC pads at most 24 cycles
+     - R2, R4
+   * - ``registers``
+     - reset values, every writable field with the unused bits set, refused values and addresses, a ``GEOMETRY`` write of the same value, five malformed packets
+     - read-back, write status, ``RX_ERRORS``, ``CYCLE_COUNT`` against the cycle of execution, no answer to a dropped packet
+     - R8
+   * - ``resets``
+     - host soft reset, adc soft reset with the ADC clock stopped across the write and with samples running through it, ``jtag_trst_n`` in the middle of a BYPASS shift, ``reset_n`` in mid-traffic
+     - the first host packet taken after a host reset (at least 19 cycles after the write), stream restart and invalid records after each adc reset, IDCODE from a scan that starts in the first TCK cycle after the TAP reset ends, DAC outputs 0 after ``reset_n``, a read whose first symbol comes at the first edge that the interface allows
+     - R5, R7
+   * - ``mbist``
+     - two BIST runs from the TAP in mid-workload, the second with ``jtag_trst_n`` during the run
+     - BIST pass in both status views, records cleared and counted as invalid, loop state against the model afterwards
+     - R6
+   * - ``jtag``
+     - IDCODE, BYPASS, an unlisted code, SAMPLE/PRELOAD, EXTEST, ``test_mode`` at 1, MBIST_START left through Select-DR-Scan, BIST with the chip idle
+     - captured pads, driven pads held by the update stage during a shift and changed at Update-DR, ``dac_clk`` following ``core_clk`` in test mode, no BIST run without Run-Test/Idle, BIST pass
+     - R6
+   * - ``forwarding``
+     - bins of one axis updated in consecutive cycles and up to three cycles apart (W of 1 to 3, odd and even offsets), exact lane tables
+     - every record's errors, the loop state and the rate packets against the model, at least 20 records per axis
+     - R1
+   * - ``overrun``
+     - one 1,024-bin axis holding the demodulator while a 64-bin axis completes records, then records of three periods
+     - ``OVERRUNS`` and the period count that travels with an extended record
+     -
+   * - ``min_period``
+     - S = 64 on three axes with different N and W
+     - every DAC word against the model, the longest delay from a requesting sample to its word
+     - R8
+   * - ``loop_order``
+     - ramp steps walked across the error arrival of one axis, record ends walked across the word requests
+     - error and word updates of one axis issued close together see each other's state, loop latency at most 24 cycles
+     - R3
+   * - ``geometry``
+     - ``GEOMETRY`` written during a readout and while samples fill a record
+     - the readout is dropped without a loop update, ``INVALID_RECORDS``, restart of the phase counter and of the period count
+     - S3
+   * - ``coincident``
+     - word requests of all three axes on one sample, with error requests placed just ahead of them
+     - every word at the pads at most 26 cycles after its sample, zero weight on every bin a displaced edge can reach, rate packets against the model
+     - S1
+
+Reference model
+---------------
+
+The model keeps the chip's state as the specification defines it: configuration, phase counters and slot schedule, the bin sums of both records of each axis, the demodulator errors, the loop state and the ramp steps that each rate packet must sum. It is driven by the samples that the ADC driver feeds and by the configuration writes, and it is judged by what the pads show: DAC words, ``slot_select`` changes, rate packets and register reads.
+
+Where the specification leaves a latency free (a command's execution time, the moment a soft reset acts, the demodulator's order under contention), the model keeps every reading that the pads have not yet contradicted. An event that takes effect at some time inside a window forks the model at each sample inside it, and a DAC word that more than one pending update could have produced forks it once per match. A reading dies when the pads contradict it, and the run fails when none is left. Identical readings are merged. The window widths are constants at the head of the model (``COMMAND_LATENCY_MAX`` of 500 ns, for example), and the peak number of readings is printed as ``model_states_peak``. State registers are compared only while the ADC is stopped and every pending update has reached the DAC.
+
+Expected DAC words follow the update equations of the specification bit for bit. Errors follow the demodulator formula with the lane sums taken from the model's own bin sums, so a lost or double-counted sample shows as a wrong word or a wrong rate packet one record later.
+
+Displacement of a DAC word
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``coincident`` gives axis 0 N = 64 and W = 2, axis 1 N = 128 and W = 1, and axis 2 N = 32 and W = 8, all with ``RAMP_OFFSET`` 32. The axes are restarted while the ADC stands, so their phase counters stay equal, and all three request a word at ph 0 and 32 of every 128 samples. Errors are registered about N / 2 + 35 cycles after the last sample of a record, so ``OFFSET`` is swept in 13 steps of 2 samples around 129 - (N / 2 + 35) * 5 / 6. That puts error requests from 13 cycles before to 16 cycles after the coincident word requests.
+
+The displacement is measured from the cycle in which the requesting sample is delivered to the first cycle in which its word is on the DAC pads. The pads are read by the DAC monitor one core cycle after the launch edge. The delivery cycle is not visible at the pins, so the model derives it from the capture timing of the clocking document: the word is written at the ``adc_clk`` rising edge after its second sample is taken, its pointer passes two core edges, it is popped at the next edge unless the second sample of the previous word is still being delivered, and its two samples follow in consecutive cycles. Over one whole run this derivation matched the sequencer's word requests on every one of the 1,096 requests.
+
+The model derives the bins that a displaced edge can reach from the loop document's rule, tag phases x to x + 21 after each change at x = 0, S / 2, R and R + S / 2 (one multiplier). Note that x is taken as the change's ph, which is its tag phase when ``OFFSET`` equals the analog and optical delay. The run writes segment tables that give zero weight on exactly those bins, and the model checks every lane of the table in force at the end of the run.
+
+Watchdog and time limits
+------------------------
+
+A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs take 22 to 28 s of simulation together, depending on the load of the machine.
+
+Results
+-------
+
+Sign-off run ``so_final`` of 22 December 2026 (bench, coverage and mutants on the RTL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - limit
+   * - bench runs
+     - 11 of 11 pass
+     - all
+   * - ``sample_rate_msps`` (``workload``)
+     - 100
+     - 100
+   * - ``samples_lost``
+     - 0
+     - 0
+   * - ``loop_latency_cycles``
+     - 13
+     - 24
+   * - ``edge_displacement_cycles`` (``coincident``)
+     - 25
+     - 26
+   * - ``dac_word_delay_max_cycles`` (``min_period``, from the ADC edge)
+     - 27.4
+     -
+   * - ``model_states_peak``
+     - 648 (``resets``)
+     - 4,000
+   * - line coverage
+     - 98.9% (1,698 of 1,717)
+     - 90%
+   * - branch coverage
+     - 95.4% (703 of 737)
+     - 90%
+   * - mutants caught, all modules
+     - 26 of 30
+     - 26
+   * - mutants caught, control logic
+     - 16 of 20
+     - 14
+
+The mutants that survive are a missing reset on ``step_valid`` and on the readout engine address (both loaded before their first use), an inverted ``reset_n`` on the test-mode leg of the host reset mux (seen only with ``test_mode`` at 1 and the host link in use), a forwarding compare bit that legal geometries cannot reach (bins of one record four apart within three cycles), and four in control logic: the BIST hold and invalid-record counting at the end of a run, one March element step of band 1 and the demodulator's scale counter reset.
+
+Gate-level runs of the bench were not part of ``so_final`` and have not been run with these runs.
