@@ -121,7 +121,7 @@ ci:
 	test $$failed -eq 0
 
 ci-front:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call prove_equivalence,$(PLACED_NETLIST))

@@ -1,6 +1,7 @@
 # Tapers that the router leaves at the pins of the trunk nets are redrawn at the width of the
-# trunk's rule, because the trunk is held to twice minimum width up to its pins.
-proc widen_tapers {net} {
+# trunk's rule, because the trunk is held to twice minimum width up to its pins. A taper within a
+# micron of a box in keep stays as it is.
+proc widen_tapers {net {keep {}}} {
   set rule [$net getNonDefaultRule]
   set wire [$net getWire]
   if {$rule eq "NULL" || $wire eq "NULL"} {
@@ -46,14 +47,30 @@ proc widen_tapers {net} {
 
   # a path without the rule that runs between two points is a taper
   set previous {}
+  set narrow {}
+  set margin [expr {[[$net getBlock] getDbUnitsPerMicron] * 1}]
+  set index -1
   foreach step $steps {
+    incr index
     switch [lindex $step 0] {
-      path - junction { set previous {}; set open 1 }
+      path - junction { set previous {}; set open 1; set start $index }
       ruled_path - ruled_junction { set previous {}; set open 0 }
       point {
         set point [lrange [lindex $step 2] 0 1]
         if {$open && $previous ne {} && $point ne $previous} {
-          incr tapers
+          lassign $point x y
+          set kept 0
+          foreach box $keep {
+            lassign $box x1 y1 x2 y2
+            if {$x >= $x1 - $margin && $x <= $x2 + $margin && $y >= $y1 - $margin && $y <= $y2 + $margin} {
+              set kept 1
+            }
+          }
+          if {$kept} {
+            lappend narrow $start
+          } else {
+            incr tapers
+          }
         }
         set previous $point
       }
@@ -67,12 +84,14 @@ proc widen_tapers {net} {
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
+  set index -1
   foreach step $steps {
+    incr index
     switch [lindex $step 0] {
       path - ruled_path {
         lassign $step kind layer type
         set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule eq "NULL"} {
+        if {$layer_rule eq "NULL" || $index in $narrow} {
           $encoder newPath $layer $type
         } else {
           $encoder newPath $layer $type $layer_rule
@@ -81,7 +100,7 @@ proc widen_tapers {net} {
       junction - ruled_junction {
         lassign $step kind layer type junction
         set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule eq "NULL"} {
+        if {$layer_rule eq "NULL" || $index in $narrow} {
           $encoder newPath $new_id($junction) $type
         } else {
           $encoder newPath $new_id($junction) $type $layer_rule
@@ -123,18 +142,49 @@ proc drc_count {} {
   return $count
 }
 
-# widened tapers, then the router's mending, until no violation is left
+# boxes in database units of the markers that touch a net with a non-default rule
+proc trunk_markers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  set file [open $::reports/$::drc_report]
+  set trunk 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      set trunk 0
+      foreach source [regexp -all -inline {net:(\S+)} $sources] {
+        if {[string match net:* $source]} {
+          continue
+        }
+        set net [$block findNet $source]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+          set trunk 1
+        }
+      }
+    } elseif {$trunk && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+# Widened tapers, then the router's mending, until no violation is left. Where a widened taper
+# meets another net too closely, the router's taper stays in the next round.
 proc finish_wires {} {
+  set keep {}
   for {set round 1} {$round <= 4} {incr round} {
     set widened 0
     foreach net [[ord::get_db_block] getNets] {
-      incr widened [widen_tapers $net]
+      incr widened [widen_tapers $net $keep]
     }
     set violations [drc_count]
     puts "trunk: $widened tapers widened in round $round, $violations violations"
     if {$violations == 0} {
       break
     }
+    lappend keep {*}[trunk_markers]
     detailed_route -output_drc $::reports/$::drc_report
   }
+  puts "trunk: [llength $keep] tapers kept where widening breaks spacing"
 }
