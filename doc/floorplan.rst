@@ -6,7 +6,7 @@ The chip is one flat level in a square die of 3024.00 um. A ring of 72 I/O cells
 Sizes
 -----
 
-The core is sized once, at RTL freeze, so that standard cells and macros fill 56% of it. The side is set in one place, ``core_side`` in ``flow/settings.tcl``, and every script and the floorplan check take it from there.
+The core was sized at route run 2 so that standard cells and macros fill 56% of it, and is held at RTL freeze, which the README declares. The side is set in one place, ``core_side`` in ``flow/settings.tcl``, and every script and the floorplan check take it from there.
 
 .. list-table::
    :header-rows: 1
@@ -18,17 +18,17 @@ The core is sized once, at RTL freeze, so that standard cells and macros fill 56
      - 1.808 mm2
      - 12 x 685.49 um x 219.77 um (``RM_IHPSG13_2P_512x32_c2_bm_bist``)
    * - standard cells
-     - 1.021 mm2
-     - routed at RTL freeze, with scan, clock and reset trees, repair and hold cells, without fillers
+     - 1.040 mm2
+     - routed at RTL freeze (ECO layout of the frozen RTL), with scan, clock and reset trees, repair, hold and ECO cells, without fillers; 1.021 mm2 at route run 2
    * - core area at 56%
-     - 5.051 mm2
-     - (1.808 + 1.021) / 0.56, a side of 2247.4 um
+     - 5.086 mm2
+     - (1.808 + 1.040) / 0.56, a side of 2255.2 um; 5.051 mm2 and 2247.4 um at route run 2
    * - core side
      - 2237.76 um
-     - the nearest multiple of 30.24 um (74), which is 592 rows of 3.78 um and 4662 sites of 0.48 um
+     - the multiple of 30.24 um (74) nearest to the side of route run 2, which is 592 rows of 3.78 um and 4662 sites of 0.48 um
    * - core area
      - 5.008 mm2
-     - 56.5% filled at the routed area
+     - 56.9% filled at the routed area of RTL freeze
    * - core margin
      - 393.12 um
      - 60 um ring gap, 180 um I/O cell, 70 um bond pad and at least 70 um to the seal ring, rounded up to 13 x 30.24 um
@@ -38,6 +38,8 @@ The core is sized once, at RTL freeze, so that standard cells and macros fill 56
    * - die side
      - 3024.00 um
      - 2237.76 + 2 x 393.12, 9.145 mm2
+
+At RTL freeze the routed area asks for a side of 2255.2 um, which lies between the grid steps of 2237.76 um (56.9%) and 2268.00 um (55.4%). The core keeps 2237.76 um, the step of route run 2, because the layout, its power grid and its sign-off results are built on it and the fill differs from 56% by 0.9 points.
 
 The margin is a whole multiple of 30.24 um, the least common multiple of the site width and the row height, so that the core's corner falls on the site grid and the rows need no snapping. The routing tracks of Metal1 to Metal5 are laid on the cell grid, 0.48 um in x and 0.42 um in y from the core's corner.
 

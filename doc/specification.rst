@@ -320,3 +320,24 @@ Scan
 ----
 
 Eight balanced chains hold every core, adc, host and DAC register. The scan inputs are the ``adc_data[7:0]`` pads and the scan outputs the ``dac_data[7:0]`` pads, behind test-mode muxes (``test_mux``) in the RTL. The scan input of each ``test_mux`` is tied low in the RTL and joined to the end of its chain when the chains are stitched. The TAP and the boundary register are not in the chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3f11d8f, the last to change ``rtl/``. Later changes are to the testbench, the constraints, the layout scripts and the documents. The outline follows from the routed area of the frozen RTL, as the floorplan document derives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, routed, without fillers
+     - 1.040 mm2
+   * - SRAMs
+     - 1.808 mm2
+   * - core side at 56%
+     - 2255.2 um
+   * - core, on the 30.24 um grid
+     - 2237.76 um square, 5.008 mm2, 56.9% filled
+   * - die
+     - 3024.00 um square, 9.145 mm2

@@ -1,0 +1,22 @@
+name,figure,value
+fog_chip,bench_dac_word_delay_max_cycles,27.4
+fog_chip,bench_dac_word_delay_max_ns,228.4
+fog_chip,bench_edge_displacement_cycles,25
+fog_chip,bench_host_reset_first_edge,26
+fog_chip,bench_loop_latency_cycles,13
+fog_chip,bench_model_states_peak,81
+fog_chip,bench_sample_rate_msps,100
+fog_chip,bench_samples_lost,0
+fog_chip,cell_area_um2,1.04045e+06
+fog_chip,core_area_um2,5.00757e+06
+fog_chip,die_area_um2,9.14458e+06
+fog_chip,excepted_endpoints,1844
+fog_chip,exceptions,19
+fog_chip,hold_slack_ns,0.050794
+fog_chip,max_delays_ns,8.333
+fog_chip,period_ns,8.333
+fog_chip,power_mw,76.9929
+fog_chip,setup_slack_ns,0.396017
+fog_chip,synth_cells,46362
+fog_chip,timed_endpoints,117948
+fog_chip,wire_length_um,5.9626e+06
