@@ -24,7 +24,7 @@ Testbench
    * - ``tb/jtag_driver.sv``
      - TAP cycles, IR and DR scans, and the check that ``jtag_tdo`` is driven in every shift
 
-``core_clk`` runs at the period that the run is given (``+period_ns``, 8.333 ns), ``adc_clk`` and ``host_clk`` at 50 MHz and ``jtag_tck`` at 25 MHz, each with its own phase. Host commands keep the 48-cycle gap that the interface asks for. Every run starts with a power-on reset and waits for the SRAM clear before it enables an axis.
+``core_clk`` runs at the period that the run is given (``+period_ns``, 8.333 ns), ``adc_clk`` and ``host_clk`` at 50 MHz and ``jtag_tck`` at 25 MHz, each with its own phase. While ``test_mode`` is 1 the host agent runs on ``core_clk``, as the host link does. Host commands keep the 48-cycle gap that the interface asks for. Every run starts with a power-on reset and waits for the SRAM clear before it enables an axis.
 
 Runs
 ----
@@ -56,8 +56,8 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - BIST pass in both status views, records cleared and counted as invalid, loop state against the model afterwards
      - R6
    * - ``jtag``
-     - IDCODE, BYPASS, an unlisted code, SAMPLE/PRELOAD, EXTEST, ``test_mode`` at 1, MBIST_START left through Select-DR-Scan, BIST with the chip idle
-     - captured pads, driven pads held by the update stage during a shift and changed at Update-DR, ``dac_clk`` following ``core_clk`` in test mode, no BIST run without Run-Test/Idle, BIST pass
+     - IDCODE, BYPASS, an unlisted code, SAMPLE/PRELOAD, EXTEST, ``test_mode`` at 1 with an ``ID`` read, MBIST_START left through Select-DR-Scan, BIST with the chip idle
+     - captured pads, driven pads held by the update stage during a shift and changed at Update-DR, ``dac_clk`` following ``core_clk`` and the host link answering on ``core_clk`` in test mode, no BIST run without Run-Test/Idle, BIST pass
      - R6
    * - ``forwarding``
      - bins of one axis updated in consecutive cycles and up to three cycles apart (W of 1 to 3, odd and even offsets), exact lane tables
@@ -110,7 +110,7 @@ A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for
 Results
 -------
 
-Sign-off run ``so_final`` of 22 December 2026 (bench, coverage and mutants on the RTL):
+Sign-off run ``so_final`` of 22 December 2026 (bench, coverage and mutants on the RTL), with the mutant figures of the later run ``so_m1`` (bench and mutants), which added the host read in test mode:
 
 .. list-table::
    :header-rows: 1
@@ -146,12 +146,12 @@ Sign-off run ``so_final`` of 22 December 2026 (bench, coverage and mutants on th
      - 95.4% (703 of 737)
      - 90%
    * - mutants caught, all modules
-     - 26 of 30
+     - 27 of 30 (``so_m1``; 26 of 30 in ``so_final``)
      - 26
    * - mutants caught, control logic
      - 16 of 20
      - 14
 
-The mutants that survive are a missing reset on ``step_valid`` and on the readout engine address (both loaded before their first use), an inverted ``reset_n`` on the test-mode leg of the host reset mux (seen only with ``test_mode`` at 1 and the host link in use), a forwarding compare bit that legal geometries cannot reach (bins of one record four apart within three cycles), and four in control logic: the BIST hold and invalid-record counting at the end of a run, one March element step of band 1 and the demodulator's scale counter reset.
+The mutants that survive are a missing reset on ``step_valid`` and on the readout engine address (both loaded before their first use), a forwarding compare bit that legal geometries cannot reach (bins of one record four apart within three cycles), and four in control logic: the BIST hold and invalid-record counting at the end of a run, one March element step of band 1 and the demodulator's scale counter reset.
 
-Gate-level runs of the bench were not part of ``so_final`` and have not been run with these runs.
+A mutant counts as equivalent only when its proof finishes. In the whole run ``so_full4``, made while another sign-off run shared the machine, the proof for the overrun test of ``accumulator`` did not finish, and that mutant counted as a survivor (25 of 30 before the host read in test mode was added). The gate-level runs passed in the whole runs ``so_full3`` and ``so_full4``, before the host read in test mode was added.

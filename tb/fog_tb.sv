@@ -124,8 +124,11 @@ module fog_tb;
     .last_word  (last_word)
   );
 
+  // in test mode the host link runs on core_clk, and so does the host side of the bench
+  wire host_link_clk = test_mode ? core_clk : host_clk;
+
   host_agent u_host (
-    .host_clk      (host_clk),
+    .host_clk      (host_link_clk),
     .reset_n       (reset_n),
     .host_tx_valid (host_tx_valid),
     .host_tx_data  (host_tx_data),
@@ -1323,6 +1326,13 @@ module fog_tb;
       #(period_ns / 4.0);
       if (dac_clk !== 1'b0) fail($sformatf("dac_clk is %b a quarter cycle after a core_clk falling edge in test mode", dac_clk));
     end
+
+    // the host domain follows reset_n in test mode, so the link answers on core_clk
+    u_host.monitor_enable = 1;
+    read_reg(ID, value, t_end, t_response);
+    if (value != 32'h464F_4731) fail($sformatf("ID reads 0x%08h in test mode", value));
+    repeat (20) @(posedge core_clk);
+    u_host.monitor_enable = 0;
     test_mode = 1'b0;
     chip_reset();
     jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
