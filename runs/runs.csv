@@ -10,3 +10,4 @@ route_6,97d533d,route,-0.00,-0.00,0.11,0,0,,chains start at ADC capture register
 route_7,162023e,route,0.04,0.00,0.11,0,0,,test clock muxes beside their pads; sign-off so_full2: setup 0.097 ns all modes; scan hold -0.29 ns; adc_clk port skew 1.14 ns
 eco_1,b9158b4,eco,0.02,0.00,0.11,0,0,2848248,inverters beside clock pads; ECO of 31 scan-hold delay cells and design repair; sign-off so_t3 (scan modes with the TAP held in reset): setup 0.396 ns and hold 0.049 ns over all modes; port skew 0.560 ns
 so_full3,70dda73,signoff,0.396,0.00,0.051,0,0,2848247,whole sign-off with --record: open only on the TDO pad load and the bond-pad routing fault; drc clean with the new fill; coverage 98.9/95.4%, mutants 26/30 and 16/20
+so_full4,27e5347,signoff,0.396,0.00,0.051,0,0,2848247,whole run without the stale rows: drc and record pass; mutants 25 of 30 because one equivalence proof did not finish with another sign-off run on the machine; open on the TDO pad load and the bond-pad routing fault

@@ -51,3 +51,5 @@ The whole sign-off run ``so_full3`` (``signoff run signoff/fog_chip.toml --recor
 The project's own scripts on the same layout: ``make check-em`` passes with the currents scaled by 1.25 x 110.71 mW / 76.99 mW, where scan shift with every scan flop toggling sets the peak (worst 0.682 of the limit, on a Metal1 rail). ``make report-clock-skew`` gives 0.283 ns of register skew and an SRAM lead of 0.880 ns at the slow corner. ``make check-floorplan-routed`` passes every item. ``make check-trunk`` fails on five 0.2 um tapers on two second-level trunk nets, where a wide taper breaks spacing to a neighbouring net. The scan shift simulation passes all eight chains on the final netlist. Memory BIST power is 98.4 mW, below scan shift.
 
 The kit's extra DRC rules were not run (``[decks] extra_rules = false``), and the 904 recommended-rule markers where the bond pads meet their I/O cells lie inside the kit's cells.
+
+A second whole run, ``so_full4`` at commit 27e5347, without the two stale rows, passed drc and record and was open on the same two items. It failed mutants at 25 of 30: it shared the machine with a CI run, the equivalence proof of one mutant in the overrun test of ``accumulator`` did not finish, and that mutant counted as a survivor where ``so_full3`` had proved it equivalent. The jtag run then gained a host read in test mode, which catches one more mutant (27 of 30 in the run ``so_m1``), so that one undecided proof leaves the count at the limit. The rtl check notes that 70 of 31,652 compare points, partial products of the loop multiplier, rest on 20,000 random cycles rather than a proof.

@@ -24,12 +24,12 @@ Figures come from the whole sign-off run `so_full3` (`signoff run signoff/fog_ch
 | clock trunk | twice minimum width through two buffer levels | five 0.2 um tapers at pins of two second-level nets (`make check-trunk`) | open |
 | DRC, LVS | clean | clean; the kit's extra rules not run | met |
 | electrical | slew, capacitance, fanout within limits | only the TDO pad: 10.25 pF against its 10 pF tables | open |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.9% lines, 95.4% branches; 26 of 30 and 16 of 20 | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.9% lines, 95.4% branches; 26 of 30 and 16 of 20 (27 of 30 in run `so_m1` with the host read in test mode) | met |
 | memory BIST on the final netlist | passes on all twelve SRAMs | gate-level run test=mbist passes on the synthesized and final netlists | met |
 
 ## Status
 
-The design is **not signed off**. The whole run `so_full3` passed 26 checks, left open the two items that stand in `signoff/pending`, and failed only on two pending rows (the Metal5 density window and the record) that nothing failed under any more. Those rows are removed.
+The design is **not signed off**. The whole run `so_full3` passed 26 checks, left open the two items that stand in `signoff/pending`, and failed only on two pending rows (the Metal5 density window and the record) that nothing failed under any more. Those rows are removed. A second whole run, `so_full4`, passed drc and record as well, but failed mutants at 25 of 30 because one equivalence proof did not finish while another sign-off run shared the machine; a test added after it catches one more mutant (27 of 30 in the bench and mutant run `so_m1`).
 
 Closed: lock, design, bench (11 runs), coverage, mutants, gate-level simulation, size, structure, equivalence, RTL, crossings, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC with the metal fill, LVS, goals, and the record. The project's scripts pass: four-state reset check, scan shift through all eight chains of the final netlist, floorplan and scan targets on the placed and the routed layout, electromigration at 1.25 times peak power, scan shift and memory BIST power (110.7 mW and 98.4 mW), and the clock skew report (0.283 ns at the slow corner, SRAMs 0.880 ns ahead).
 
@@ -44,7 +44,7 @@ Known weaknesses, found by the power simulations and by reading the results:
 
 - The SRAM enables, BIST enables included, are not gated by `test_mode` or `scan_enable`, so the SRAMs are accessed at random during scan shift and a BIST enable can change next to an access. This costs about 17 mW of shift power and breaks the SRAM's rule around a BIST enable change in test only; the contents are not used in scan test.
 - Scan shift power is taken with every scan flop toggling (110.7 mW); random scan data gives 73.2 mW.
-- Four mutants survive: two registers without reset that are loaded before use, a reset inversion in test mode only, and a forwarding compare that no legal geometry reaches.
+- Three mutants survive in the draw over all modules: two registers without reset that are loaded before use, and a forwarding compare that no legal geometry reaches; four survive in control logic. One more counts as a survivor when its equivalence proof does not finish on a loaded machine.
 - The core side of 2237.76 um gives 56.9% at the routed area; 56% would ask for 2255.2 um, between two grid steps.
 
 ## RTL freeze
