@@ -154,4 +154,4 @@ Sign-off run ``so_final`` of 22 December 2026 (bench, coverage and mutants on th
 
 The mutants that survive are a missing reset on ``step_valid`` and on the readout engine address (both loaded before their first use), a forwarding compare bit that legal geometries cannot reach (bins of one record four apart within three cycles), and four in control logic: the BIST hold and invalid-record counting at the end of a run, one March element step of band 1 and the demodulator's scale counter reset.
 
-A mutant counts as equivalent only when its proof finishes. In the whole run ``so_full4``, made while another sign-off run shared the machine, the proof for the overrun test of ``accumulator`` did not finish, and that mutant counted as a survivor (25 of 30 before the host read in test mode was added). The gate-level runs passed in the whole runs ``so_full3`` and ``so_full4``, before the host read in test mode was added.
+A mutant counts as equivalent only when its proof finishes. In the whole run ``so_full4``, made while another sign-off run shared the machine, the proof for the overrun test of ``accumulator`` did not finish, and that mutant counted as a survivor (25 of 30 before the host read in test mode was added). The gate-level runs passed in the whole runs ``so_full3`` and ``so_full4``, and again with the host read in test mode in the run ``so_gs`` (gatesim alone, 22 of 22 items).
