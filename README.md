@@ -18,7 +18,7 @@ Figures come from the whole sign-off run `so_full3` (`signoff run signoff/fog_ch
 | sample rate | 100 MSPS, no sample lost | 100 MSPS, 0 lost (bench run test=workload) | met |
 | loop latency | at most 24 core cycles | 13 cycles (test=workload); worst DAC word 25 cycles after its sample under coincident requests, against the bound of 26 | met |
 | size | about 31,000 cells planned, at most twice | 46,362 cells after synthesis, 57,050 placed, with one loop multiplier | met (limit 62,000) |
-| utilization | 56% at RTL freeze | 56.9% routed, core 2237.76 um square, die 3024 um square (9.14 mm2) | met, 0.9 points over |
+| utilization | 56% at RTL freeze | 56.9% routed, core 2237.76 um square, die 3024 um square (9.14 mm2) | 0.9 points over, listed as a weakness |
 | IR drop | 2% at 1.25 times peak | 0.32% at the workload's 77.0 mW; scan shift sets the peak at 110.7 mW, which puts the bar at 1.11% | met |
 | electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.682 of the limit, on a Metal1 rail (`make check-em`) | met |
 | clock trunk | twice minimum width through two buffer levels | five 0.2 um tapers at pins of two second-level nets (`make check-trunk`) | open |
