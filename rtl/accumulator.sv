@@ -3,6 +3,7 @@ module accumulator
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   tag_valid,
   input  logic [1:0]             tag_axis,
   input  logic [9:0]             tag_bin,
@@ -493,6 +494,7 @@ module accumulator
       bank_pair u_bank_pair (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_mode      (test_mode),
         .update_valid   (update_valid),
         .update_record  (fill),
         .update_address (tag_bin[9:1]),

@@ -3,6 +3,7 @@ module bank_pair
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             update_valid,
   input  logic             update_record,
   input  logic [8:0]       update_address,
@@ -248,6 +249,7 @@ module bank_pair
     sram_512x32 u_sram (
       .clk           (clk),
       .rst_n         (rst_n),
+      .test_mode     (test_mode),
       .write_enable  (a_enable[r]),
       .write_address (a_address_pin[r]),
       .write_data    (a_data[r]),

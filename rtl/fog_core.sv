@@ -178,6 +178,7 @@ module fog_core
   accumulator u_accumulator (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
     .tag_valid           (tag_valid),
     .tag_axis            (tag_axis),
     .tag_bin             (tag_bin),
