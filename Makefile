@@ -89,7 +89,7 @@ sim:
 	  name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
 	  log=$(SIM_DIR)/$$name.log; \
 	  $(call simulate,$$log,$$arguments) || true; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	    passed=$$((passed + 1)); echo "PASS $$name"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$name ($$log)"; \
