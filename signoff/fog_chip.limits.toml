@@ -16,7 +16,7 @@ role = "fast"
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [limits]
-ir_drop_pct = 1.6  # 2% of the supply at 1.25 times peak power
+ir_drop_pct = 1.1  # 2% at 1.25 times peak power, scaled to the workload at which the check runs: 2 / (1.25 x 110.7 / 77.0), scan shift with every scan flop toggling against the workload, whole-chip figures
 
 [timing]
 max_delay_ns = 8.333
@@ -116,3 +116,8 @@ max = 0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 24
+
+# the outline fixed at RTL freeze: a square core at 56% utilization (about 2255 um) inside the pad ring's 393.12 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 9260000
