@@ -19,8 +19,7 @@ create_generated_clock -name dac_clk -source $dac_forward_pin -divide_by 1 [get_
 set_case_analysis 0 [get_ports test_mode]
 # scan shift is off outside scan test
 set_case_analysis 0 [get_ports scan_enable]
-# The boundary register drives the pads only under EXTEST, a board test at TCK speed that none of these modes runs.
-# EXTEST drives the pads from the boundary register, which is a board test and not a timed mode, so its select is held off.
+# EXTEST drives the pads from the boundary register, a board test at TCK speed that none of these modes runs, so its select is held off.
 set_case_analysis 0 [get_pins -hierarchical {*u_jtag_tap.extest_reg*/Q}]
 
 source [file join [file dirname [info script]] common.sdc]

@@ -8,8 +8,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports {adc_clk host_clk}]
 # The tester holds jtag_trst_n and jtag_tck low, so the TAP stays in Test-Logic-Reset and neither it nor the boundary register is clocked.
 set_case_analysis 0 [get_ports {jtag_tck jtag_trst_n}]
-# The boundary register drives the pads only under EXTEST, a board test at TCK speed that none of these modes runs.
-# EXTEST drives the pads from the boundary register, which is a board test and not a timed mode, so its select is held off.
+# EXTEST drives the pads from the boundary register, a board test at TCK speed that none of these modes runs, so its select is held off.
 set_case_analysis 0 [get_pins -hierarchical {*u_jtag_tap.extest_reg*/Q}]
 
 source [file join [file dirname [info script]] common.sdc]
