@@ -132,7 +132,8 @@ ci-early: $(PLACED_DEF)
 ci-layout: $(PLACED_DEF)
 	signoff run $(CONFIG) --only macros,grid -D layout=$(PLACED_DEF)
 
-# sign-off from a clean build
+# sign-off from a clean build: the layout to GDS, every check of the sign-off command, the project's own
+# scripts, and the hand-off from all of them
 signoff:
 	$(MAKE) clean
 	$(MAKE) $(FINAL_DEF) $(FINAL_GDS)
@@ -141,19 +142,61 @@ signoff:
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check || grep -q "^$$check[[:space:]]" signoff/pending || status=1; \
 	done; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# views for chip integration
-handoff: $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_NETLIST)
-	test -d $(SIGNOFF_DIR)/parasitics
+# views and reports for chip integration, from the layout and sign-off run in build/, which this target never rebuilds
+HANDOFF_SDC = $(foreach mode,func mbist shift capture,constraints/$(TOP)_$(mode).sdc) \
+  constraints/functional.sdc constraints/test.sdc constraints/common.sdc
+HANDOFF_INPUTS = $(PNR_DIR)/final.odb $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(SIGNOFF_DIR)/report.json \
+  $(foreach corner,$(SKEW_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef) \
+  $(POWER_DIR)/shift_power.rpt $(POWER_DIR)/bist_power.rpt
+
+handoff:
+	for file in $(HANDOFF_INPUTS); do test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
+	for file in $(FINAL_DEF) $(FINAL_GDS); do \
+	  jq -e --arg sum $$(sha256sum $$file | cut -d' ' -f1) '[.inputs[]] | index($$sum)' $(SIGNOFF_DIR)/report.json > /dev/null \
+	    || { echo "handoff: the sign-off run in $(SIGNOFF_DIR) did not judge $$file"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/lib
+	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/logs
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp $(FINAL_LEF) $(HANDOFF_DIR)/$(TOP).lef
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
-	cp $(FINAL_LIBS) $(HANDOFF_DIR)/lib/
 	cp $(SIGNOFF_DIR)/parasitics/*.spef $(HANDOFF_DIR)/spef/
-	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc/
+	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/
+
+# Liberty of each corner from its own session, and the abstract LEF
+	for corner in slow typ fast; do \
+	  FLOW_CORNERS=$$corner FLOW_VIEWS=$(HANDOFF_DIR)/lib FLOW_PARASITICS=$(SIGNOFF_DIR)/parasitics $(LAYOUT_ENV) \
+	    $(PNR) flow/views.tcl > $(HANDOFF_DIR)/logs/views_$$corner.log 2>&1 \
+	    || { tail -30 $(HANDOFF_DIR)/logs/views_$$corner.log; exit 1; }; \
+	  grep "^views:" $(HANDOFF_DIR)/logs/views_$$corner.log; \
+	done
+	mv $(HANDOFF_DIR)/lib/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
+
+# reports
+	python3 tests/pinout.py --def $(FINAL_DEF) --csv $(HANDOFF_DIR)/reports/pinout.csv > $(HANDOFF_DIR)/reports/pinout.rpt \
+	  || { cat $(HANDOFF_DIR)/reports/pinout.rpt; exit 1; }
+	python3 tests/power_report.py --signoff $(SIGNOFF_DIR) --shift $(POWER_DIR)/shift_power.rpt --bist $(POWER_DIR)/bist_power.rpt \
+	  --json $(HANDOFF_DIR)/reports/core_power.json > $(HANDOFF_DIR)/reports/power.rpt || { cat $(HANDOFF_DIR)/reports/power.rpt; exit 1; }
+	python3 tests/ir_report.py --ir $(SIGNOFF_DIR)/ir --core-power $(HANDOFF_DIR)/reports/core_power.json \
+	  --locked-pct $(IR_LOCKED_PCT) > $(HANDOFF_DIR)/reports/ir.rpt || { cat $(HANDOFF_DIR)/reports/ir.rpt; exit 1; }
+	python3 tests/em_check.py --ir $(SIGNOFF_DIR)/ir --def $(FINAL_DEF) \
+	  --workload-mw $$(jq -er .workload_core_mw $(HANDOFF_DIR)/reports/core_power.json) \
+	  --peak-mw $$(jq -er .peak_core_mw $(HANDOFF_DIR)/reports/core_power.json) > $(HANDOFF_DIR)/reports/em.rpt \
+	  || { tail -40 $(HANDOFF_DIR)/reports/em.rpt; exit 1; }
+	tail -qn 1 $(HANDOFF_DIR)/reports/*.rpt
+
+# the commit and run that every file comes from, and its checksum
+	{ \
+	  echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" && echo ', clean' || echo ', with uncommitted changes')"; \
+	  echo "sign-off run $(abspath $(SIGNOFF_DIR)), verdict $$(jq -r .verdict $(SIGNOFF_DIR)/report.json)"; \
+	  echo "layout $(abspath $(FINAL_DEF)), sha256 $$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)"; \
+	  echo "scan shift and memory BIST power $(abspath $(POWER_DIR))"; \
+	  echo; \
+	  cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sort | xargs sha256sum; \
+	} > $(HANDOFF_DIR)/MANIFEST
+	head -4 $(HANDOFF_DIR)/MANIFEST
 
 clean:
 	rm -rf build/*

@@ -1,7 +1,7 @@
 Power and clock checks
 ======================
 
-The sign-off command measures the workload's power and the static IR drop of each core rail, and writes the current of every segment of the supply grid without judging it. Scripts of the project cover the rest of the power and clock targets: the power of scan shift and of the memory BIST on the final netlist (``tests/shift_power.py`` and ``tests/bist_power.py``), the supply current against the electromigration limits (``tests/em_check.py``), the width of the ``core_clk`` trunk (``tests/trunk_width.tcl``), and a report of the insertion delay and skew of ``core_clk`` at each corner (``tests/clock_skew.tcl``). Their make targets are in ``tests/power_tests.mk`` and write to ``build/power``.
+The sign-off command measures the workload's power and the static IR drop of each core rail, and writes the current of every segment of the supply grid without judging it. Scripts of the project cover the rest of the power and clock targets: the power of scan shift and of the memory BIST on the final netlist (``tests/shift_power.py`` and ``tests/bist_power.py``), the power of each case by group and by supply (``tests/power_report.py``), the drop of each core rail at 1.25 times peak power (``tests/ir_report.py``), the supply current against the electromigration limits (``tests/em_check.py``), the width of the ``core_clk`` trunk (``tests/trunk_width.tcl``), and a report of the insertion delay and skew of ``core_clk`` at each corner (``tests/clock_skew.tcl``). Their make targets are in ``tests/power_tests.mk`` and write to ``build/power``.
 
 Scan shift power
 ----------------
@@ -80,18 +80,51 @@ Port B's half of the March and bands 1 and 2 are not simulated. They access one 
    * - total with counted SRAM accesses
      - 98.48
 
-``make check-em`` takes the largest of the workload's power, ``shift_power_mw.txt`` and ``bist_power_mw.txt`` as the peak. It fails without the scan shift figure, and uses the memory BIST figure when it is present.
+The pad group, which drives the board loads from IOVDD, is left out of the peak that the IR and supply-current targets are judged at (section "IR drop").
+
+Power report
+------------
+
+``make power-report`` runs ``tests/power_report.py``, which prints each case by group and by supply with its corner, parasitics and activity: the workload from the sign-off run's figures and its power script, and scan shift and the memory BIST from their reports in ``POWER_DIR``. The core rails (VDD and VSS) carry every group except the pads, and the I/O rails (IOVDD and IOVSS) carry the pad group. The kit's pad Liberty splits a pad cell's internal power between ``vdd`` and ``iovdd``, but the power analysis gives one figure per cell, so the pad group is counted whole on the I/O rails. The core-side part is the share of the pad cells' internal power that is related to ``vdd``, together with the switching of the input pads' short core-side nets. The report prints the pad cells' whole internal power as its bound (4.8 mW of the 40.2 mW pad group in scan shift), and the rest of the group drives the pad nets from IOVDD. The script also writes the core-rail power of each case, the peak, the supply-current factor and the IR bar as JSON (``core_power.json``), which ``make check-ir`` and ``make check-em`` read. It fails if a report, figure or table is missing or cannot be read, or if a table's groups do not add up.
 
 IR drop
 -------
 
-The static drop on each core rail must stay within 2% of the supply at 1.25 times peak power, with each rail fed only from its five supply pads. The sign-off IR check solves the grid at the workload's power, so its limit ``ir_drop_pct`` is 1.6%, which is 2% divided by 1.25. This holds while the workload sets the peak. The drop of a resistive grid grows in proportion to its current, so if scan shift draws more than the workload, the limit at the workload's power becomes
+The static drop on each core rail must stay within 2% of the supply at 1.25 times peak power, with each rail fed only from its five supply pads. The target concerns the core rails, the output pads draw from IOVDD, and the sign-off IR check solves the core grid at the workload's power with the pads' own current left out. The peak is therefore taken on core-rail power, each case's total less its pad group. The drop of a resistive grid grows in proportion to its current, so the bar at the workload's power is
 
 .. math::
 
-   \mathrm{limit} = \frac{2\,\%}{1.25} \cdot \frac{P_\mathrm{workload}}{P_\mathrm{peak}}
+   \mathrm{bar} = \frac{2\,\%}{1.25 \cdot P_\mathrm{core,peak} / P_\mathrm{core,workload}}
 
-and ``ir_drop_pct`` must be tightened to that figure. Scan shift at 10% above the workload's power, for example, gives 1.45%.
+and the supply currents that the grid was solved for are scaled by the factor 1.25 x P_core,peak / P_core,workload. The specification takes the peak from the workload and scan shift. The memory BIST is counted as well, which is stricter.
+
+.. list-table:: Core-rail power at the typical corner (mW): the workload of sign-off run so_full4, scan shift and memory BIST from ``make shift-power`` and ``make bist-power`` on the final netlist of the same layout
+   :header-rows: 1
+
+   * - case
+     - total
+     - pad group
+     - core rails
+   * - workload
+     - 76.99
+     - 11.44
+     - 65.55
+   * - scan shift, every scan flop toggling
+     - 110.72
+     - 40.25
+     - 70.47
+   * - scan shift, random scan data
+     - 73.23
+     - 21.83
+     - 51.41
+   * - memory BIST
+     - 98.38
+     - 10.57
+     - 87.81
+
+The memory BIST sets the core-rail peak at 87.81 mW, so the factor is 1.25 x 87.81 / 65.55 = 1.674 and the bar at the workload's power is 2% / 1.674 = 1.19%. Without the memory BIST, scan shift sets the peak at 70.47 mW, the factor is 1.344 and the bar 1.49%. The locked ``ir_drop_pct`` of 1.1% was set from whole-chip figures (scan shift at 110.7 mW against the workload's 77.0 mW). It is below both core-rail bars, so the lock is the stricter bar and the sign-off IR check judges the drop against it. The sign-off run so_full4 measured 0.32% on VDD and 0.27% on VSS.
+
+``make check-ir`` runs ``tests/ir_report.py`` on the sign-off run's ``ir`` folder. For each core rail it takes the worst pin voltage from ``NET.voltage.csv`` and the solved power, supply and worst drop from the solver's log, and prints the drop in mV and in percent at the workload's power and scaled to 1.25 times peak. It fails if a drop exceeds 2% at 1.25 times peak or the locked ``ir_drop_pct`` at the workload's power, if the grid was solved at another power than the workload's core-rail power, if the pins' worst drop differs from the solver's, and if a file is missing or cannot be read. ``make check-ir-bad`` runs it on the small case in ``tests/cases/ir``, which passes with a peak 17% above the workload and must fail with a peak 3.3 times the workload and with a missing solver log.
 
 Electromigration
 ----------------
@@ -126,7 +159,7 @@ Every core supply wire, via, ring segment and pad connection must carry at most 
      - 10 mA a cut
      - 3.5 mA a cut
 
-The sign-off IR check leaves ``NET.current.csv`` and ``NET.voltage.csv`` for each supply net in its ``ir`` folder. Each row of the current file is one connection of the solver's network, given by the layer and location (um) of its two nodes and its current in amperes, without a sign. The currents are multiplied by 1.25 times the peak power over the workload's power, where the peak is the larger of the workload's and scan shift's power. Both powers are arguments, so the powers of the same corner and activity must be given.
+The sign-off IR check leaves ``NET.current.csv`` and ``NET.voltage.csv`` for each supply net in its ``ir`` folder. Each row of the current file is one connection of the solver's network, given by the layer and location (um) of its two nodes and its current in amperes, without a sign. The currents are multiplied by the supply-current factor of section "IR drop", 1.25 times the peak core-rail power over the workload's core-rail power. Both powers are arguments, so the powers of the same corner and activity must be given. Where the solver's log ``NET.log`` lies beside the current file, its total power must equal the workload's core-rail power within 1%.
 
 A connection between two nodes of one layer is a wire segment. Its width is the cross-section, across the current, of the union of the net's drawn shapes that hold both nodes: the special wiring of the routed DEF and the supply pins of the placed cells, pads, bond pads and SRAMs. A segment that runs from one shape into an abutting one, as along the pad ring, takes the narrower of the two cross-sections. Segments that lie only in a standard cell's own supply pins are inside the cell, which is the library's concern, so they are counted but not judged. The Metal1 rails that run over those pins are judged.
 
@@ -134,9 +167,11 @@ A connection between two layers passes through a via. The solver splits a via ar
 
 Ring segments are the wire segments that lie on the core ring's shapes, and they are also listed apart. The current into a supply pad is the sum of the segments that leave its bond pad. Its connection is the pad cell's own core rails, which run through the whole width of the pad, together with the grid's straps that overlap the pad cell. The figure compares the pad's whole current with the capacity of all these wires in one direction, so it overstates the load where the current divides along the pad ring.
 
-The script prints, for each routing and cut layer, for the ring on TopMetal1 and TopMetal2 and for the pad connections, the worst current as a fraction of its limit. It fails if any fraction is above 1.0, if a file is missing or cannot be read, if a line cannot be parsed, on an unknown layer, on a segment that lies on no shape or near no via of the layout, and on a supply net without a port.
+The script prints the worst current as a fraction of its limit for every routing and cut layer of the technology LEF, and then apart for each side of the core ring on each rail, for each via definition of the grid and for each supply pad's connection. A layer without a judged figure is printed with its reason: no DC limit in the LEF (``Cont``, which the grid does not use), segments only inside standard-cell pins, only pins of cells, pads or SRAMs without current, or no supply wire or via on the layer. It fails if any fraction is above 1.0, if a file is missing or cannot be read, if a line cannot be parsed, on an unknown layer, on a segment that lies on no shape or near no via of the layout, on a supply net without a port, on grid shapes on a layer without a limit, and on currents solved at another power than the workload's.
 
-``make check-em`` runs it on the final DEF and the sign-off run's ``ir`` folder. It takes the workload's power from the sign-off figure ``power_mw`` (``WORKLOAD_MW``) and scan shift's power from ``make shift-power`` (``SHIFT_MW``), and fails without either. The memory BIST's power from ``make bist-power`` joins the peak when it has been measured. ``make check-em-bad`` runs the small layout in ``tests/cases/em`` with one current file that passes and four that must fail: a via over its limit, an unknown layer, a line that cannot be read and a missing file.
+``make check-em`` runs it on the final DEF and the sign-off run's ``ir`` folder, with the workload's and the peak core-rail power from ``make power-report``, which needs the sign-off run and both test-mode power reports. ``make check-em-bad`` runs the small layout in ``tests/cases/em`` with one current file that passes and four that must fail: a via over its limit, an unknown layer, a line that cannot be read and a missing file.
+
+With the figures of section "IR drop" the currents of so_full4 are scaled by 1.674, and the worst fraction is 0.635 on a Metal1 rail. The core ring reaches 0.131 (TopMetal2, south side of VDD) and the supply pad connections 0.028 to 0.071. The currents into the supply pads at 1.25 times peak are 10.1 to 21.6 mA for VDD and 14.7 to 25.3 mA for VSS.
 
 Clock trunk
 -----------

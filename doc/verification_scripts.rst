@@ -186,3 +186,21 @@ In the second, its SCE pin was tied to ``1'b0``. The chain still traces, but the
 
    3          994        0      1058        532  FAIL (first mismatch at cycle 994)
    scan shift: 7 passed, 1 failed
+
+Pinout check
+------------
+
+``make check-pinout`` runs ``tests/pinout.py`` on the final DEF and writes the pinout that the hand-off carries (``pinout.rpt`` and ``pinout.csv`` in ``build/pnr``). The script reads the die outline, the pad cells and bond pads, the ports and their nets from the DEF, and the classes and sizes of the cells from the kit's I/O LEF and the bond pad LEF, so it serves any outline. Each pad cell takes the side of the die edge nearest to its centre, and the pads are numbered counter-clockwise from the south-west corner: along the south side from west to east, the east side from south to north, the north side from east to west and the west side from north to south. A pad's signal or supply is the net on the pad pin of its nearest bond pad, and its direction is that of the port. The script fails if a pad of the pad table in the test access document is missing, stands on another side, or stands out of the table's order among the pads of its side, if a pad carries another signal or cell than the table gives, if the layout holds a pad that the table lacks, and if a pad cell's own pad pin is on another net than its bond pad.
+
+Failing input
+~~~~~~~~~~~~~
+
+``make check-pinout-bad`` applies the edits of ``tests/cases/pinout_bad.txt`` to the layout as read: two west pads swapped, the ``jtag_tdo`` pad removed and the ``test_mode`` pad moved to the east side. It must fail, and its log must name all three faults. On the layout of so_full4:
+
+.. code-block:: text
+
+   FAIL pad 6 u_pad_jtag_tdo is missing
+   FAIL pad 8 u_pad_test_mode is on the east side, not the south
+   FAIL west side, position 17: u_pad_adc_data_1 where the table has u_pad_adc_data_2
+   FAIL west side, position 18: u_pad_adc_data_2 where the table has u_pad_adc_data_1
+   pinout: FAIL, 10 faults

@@ -441,8 +441,8 @@ def main():
     parser = argparse.ArgumentParser(description="supply current of every wire, via, ring segment and pad connection against the derated DC limit")
     parser.add_argument("--ir", default="build/signoff/fog_chip/ir", help="folder with NET.current.csv and NET.voltage.csv")
     parser.add_argument("--def", dest="layout", default="build/pnr/final.def")
-    parser.add_argument("--workload-mw", type=float, required=True, help="power that the currents were solved at")
-    parser.add_argument("--peak-mw", type=float, required=True, help="larger of the workload's and scan shift's power")
+    parser.add_argument("--workload-mw", type=float, required=True, help="core-rail power that the currents were solved at")
+    parser.add_argument("--peak-mw", type=float, required=True, help="largest core-rail power of the workload, scan shift and memory BIST")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--tech-lef", default=str(kit / "sg13g2_stdcell/lef/sg13g2_tech.lef"))
     parser.add_argument("--macro-lef", nargs="*", default=[
@@ -465,7 +465,7 @@ def check(arguments):
     if arguments.workload_mw <= 0 or arguments.peak_mw < arguments.workload_mw:
         raise Unreadable(f"peak {arguments.peak_mw} mW must be at least the workload's {arguments.workload_mw} mW")
     scale = 1.25 * arguments.peak_mw / arguments.workload_mw
-    print(f"currents scaled by 1.25 x {arguments.peak_mw:g} mW / {arguments.workload_mw:g} mW = {scale:.3f}")
+    print(f"currents scaled by 1.25 x {arguments.peak_mw:g} mW / {arguments.workload_mw:g} mW of core-rail power = {scale:.3f}")
 
     layers, order, tech_vias = read_tech(arguments.tech_lef)
     table, below = limits(layers, order)
@@ -484,24 +484,41 @@ def check(arguments):
 
     worst = {}
     over = []
+    grid_layers = defaultdict(set)
+    inside_counts = defaultdict(int)
+    die = read_die(arguments.layout)
 
-    def judge(key, fraction, text):
+    # items listed apart repeat a judged item, so they are not counted again
+    def judge(key, fraction, text, apart=False):
         if key not in worst or fraction > worst[key][0]:
             worst[key] = (fraction, text)
-        if fraction > 1.0:
+        if fraction > 1.0 and not apart:
             over.append(f"{key}: {fraction:.3f} {text}")
 
     for net in arguments.nets:
         folder = Path(arguments.ir)
         rows = read_currents(folder / f"{net}.current.csv", routing)
         voltages = read_voltages(folder / f"{net}.voltage.csv")
+        solved = solved_power(folder / f"{net}.log")
+        if solved is None:
+            print(f"{net}: no solver log, the currents are taken as solved at {arguments.workload_mw:g} mW")
+        elif abs(solved - arguments.workload_mw) > 0.01 * arguments.workload_mw:
+            print(f"{net}: the currents were solved at {solved:g} mW, not at the workload's {arguments.workload_mw:g} mW of core-rail power")
+            failed = True
+        else:
+            print(f"{net}: currents solved at {solved:g} mW")
 
         wires = {layer: Index() for layer in routing}
+        rings = {layer: Index() for layer in routing}
         for layer, boxes in shapes[net].items():
             if layer not in wires:
                 raise Unreadable(f"{net}: a wire or pin on {layer}, which is no routing layer")
             for box in boxes:
                 wires[layer].add(box[:4], box[4])
+                if box[4] == "RING":
+                    rings[layer].add(box[:4], box[:4])
+            if boxes:
+                grid_layers[layer].update(box[4] for box in boxes)
         cuts = defaultdict(Index)
         for name, x, y in placed[net]:
             layer, count, (x1, y1, x2, y2) = vias[name]
@@ -521,12 +538,16 @@ def check(arguments):
                 # A standard cell's own pins are the library's, and only the rails and straps are judged.
                 if kinds == {"CELL"}:
                     inside_cells += 1
+                    inside_counts[layer0] += 1
                     continue
                 limit = table[layer0] * width / units
                 text = f"{net} {current * 1e3:.3f} mA in {width / units:g} um at {where}"
                 judge(layer0, current * 1e3 / limit, text)
                 if "RING" in kinds:
                     judge(f"ring {layer0}", current * 1e3 / limit, text)
+                    segment = [box for box, _ in rings[layer0].at(*a) if inside(b, box)]
+                    if segment:
+                        judge(f"ring {net} {layer0} {ring_side(segment[0], die)}", current * 1e3 / limit, text, apart=True)
                 continue
             pair = (layer0, layer1) if (layer0, layer1) in below else (layer1, layer0)
             if pair not in below:
@@ -540,7 +561,10 @@ def check(arguments):
             box, item = min(near, key=lambda entry: math.dist(middle, ((entry[0][0] + entry[0][2]) / 2, (entry[0][1] + entry[0][3]) / 2)))
             via_current[(cut, item)] += current
         for (cut, (name, x, y, count)), current in via_current.items():
-            judge(cut, current * 1e3 / (table[cut] * count), f"{net} {current * 1e3:.3f} mA in {count} cuts of {name} at ({x / units:g}, {y / units:g})")
+            text = f"{net} {current * 1e3:.3f} mA in {count} cuts of {name} at ({x / units:g}, {y / units:g})"
+            judge(cut, current * 1e3 / (table[cut] * count), text)
+            judge(f"via {name}", current * 1e3 / (table[cut] * count), text, apart=True)
+            grid_layers[cut].add("VIA")
         if unmatched:
             print(f"{net}: {len(unmatched)} segments lie on no wire, pin or via of the layout, first {unmatched[0]}")
             failed = True
@@ -576,20 +600,46 @@ def check(arguments):
                 continue
             text = ", ".join(f"{kind} {part_layer} {width / units:g}" for part_layer, width, kind in parts)
             judge("pad connection", entering * 1e3 / capacity, f"{net} {entering * 1e3:.2f} mA into {name} against {capacity:.1f} mA")
+            judge(f"pad {name}", entering * 1e3 / capacity, f"{net} {entering * 1e3:.2f} mA against {capacity:.1f} mA", apart=True)
             print(f"{net} pad {name}: {entering * 1e3:.2f} mA against {capacity:.1f} mA ({text} um), {entering * 1e3 / capacity:.3f}")
 
         low = min(voltages)
         high = max(voltages)
         print(f"{net}: {len(rows)} segments, pin voltages {low[0]:.4f} to {high[0]:.4f} V at workload power")
 
+    print()
     print(f"{'layer':<16} {'limit':>13} {'worst':>7}  place")
-    for name in [layer for layer in order if layer in BUDGET] + ["ring TopMetal1", "ring TopMetal2", "pad connection"]:
-        unit = "mA a cut" if layers.get(name, {}).get("type") == "CUT" else "mA/um"
-        limit = f"{table[name]:.3g} {unit}" if name in table else ""
+    for name in order:
+        unit = "mA a cut" if layers[name]["type"] == "CUT" else "mA/um"
+        limit = f"{table[name]:.3g} {unit}" if name in table else "none"
         if name in worst:
-            print(f"{name:<16} {limit:>13} {worst[name][0]:7.3f}  {worst[name][1]}")
+            note = f", {inside_counts[name]} segments inside standard-cell pins not judged" if inside_counts[name] else ""
+            print(f"{name:<16} {limit:>13} {worst[name][0]:7.3f}  {worst[name][1]}{note}")
+        elif name not in table:
+            print(f"{name:<16} {limit:>13} {'-':>7}  not judged: the technology LEF gives no DC limit"
+                  f"{', and the grid has shapes on it' if grid_layers[name] else ''}")
+            if grid_layers[name]:
+                failed = True
+        elif inside_counts[name]:
+            print(f"{name:<16} {limit:>13} {'-':>7}  not judged: its {inside_counts[name]} segments lie inside standard-cell pins, which the library sizes")
+        elif not grid_layers[name]:
+            print(f"{name:<16} {limit:>13} {'-':>7}  not judged: no supply wire or via on this layer")
+        elif grid_layers[name] <= {"PIN", "CELL"}:
+            print(f"{name:<16} {limit:>13} {'-':>7}  not judged: only pins of cells, pads or SRAMs, in which the solver gives no current")
         else:
-            print(f"{name:<16} {limit:>13} {'-':>7}  no current")
+            print(f"{name:<16} {limit:>13} {'-':>7}  not judged: the solver gives no current on the grid's wires")
+    print()
+    print(f"{'core ring':<36} {'worst':>7}  place")
+    for name in sorted(key for key in worst if key.startswith("ring ")):
+        print(f"{name[5:]:<36} {worst[name][0]:7.3f}  {worst[name][1]}")
+    print()
+    print(f"{'via':<36} {'worst':>7}  place")
+    for name in sorted((key for key in worst if key.startswith("via ")), key=lambda key: -worst[key][0]):
+        print(f"{name[4:]:<36} {worst[name][0]:7.3f}  {worst[name][1]}")
+    print()
+    print(f"{'pad connection':<36} {'worst':>7}  current")
+    for name in sorted(key for key in worst if key.startswith("pad ") and key != "pad connection"):
+        print(f"{name[4:]:<36} {worst[name][0]:7.3f}  {worst[name][1]}")
     for line in over[:20]:
         print(f"over {line}")
     if over:
@@ -601,6 +651,36 @@ def check(arguments):
         return True
     print(f"em: PASS, worst {top[1][0]:.3f} on {top[0]}")
     return False
+
+
+def solved_power(path):
+    try:
+        text = path.read_text()
+    except FileNotFoundError:
+        return None
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    match = re.search(r"^Total power\s*:\s*(\S+) W", text, re.M)
+    if not match:
+        raise Unreadable(f"{path}: no total power")
+    return float(match.group(1)) * 1e3
+
+
+def read_die(path):
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                return tuple(int(value) for value in match.groups())
+    raise Unreadable(f"{path}: no DIEAREA")
+
+
+def ring_side(box, die):
+    middle_x = (die[0] + die[2]) / 2
+    middle_y = (die[1] + die[3]) / 2
+    if box[2] - box[0] >= box[3] - box[1]:
+        return "south" if (box[1] + box[3]) / 2 < middle_y else "north"
+    return "west" if (box[0] + box[2]) / 2 < middle_x else "east"
 
 
 def inside(point, box):

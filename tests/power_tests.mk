@@ -2,12 +2,12 @@ POWER_DIR ?= build/power
 OPENROAD ?= openroad
 POWER_CASES = tests/cases/em
 
-# powers that the supply currents are scaled by, in mW
-WORKLOAD_MW ?= $(shell jq -r '.figures.power_mw // empty' $(SIGNOFF_DIR)/report.json 2>/dev/null)
-SHIFT_MW ?= $(shell cat $(POWER_DIR)/shift_power_mw.txt 2>/dev/null)
-BIST_MW ?= $(shell cat $(POWER_DIR)/bist_power_mw.txt 2>/dev/null)
+# core-rail power of the workload, scan shift and memory BIST, and the peak that supply currents and drop are scaled to
+CORE_POWER = $(POWER_DIR)/core_power.json
+IR_LOCKED_PCT = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/fog_chip.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
+IR_CASES = tests/cases/ir
 
-.PHONY: shift-power bist-power check-em check-em-bad check-trunk check-trunk-bad report-clock-skew
+.PHONY: shift-power bist-power power-report check-ir check-ir-bad check-em check-em-bad check-trunk check-trunk-bad report-clock-skew
 
 # test-mode power at the corner and with the parasitics of the workload's figure
 POWER_LIBS = $(STDCELL_LIB_TYP) $(IO_LIB_TYP) $(SRAM_LIB_TYP)
@@ -30,15 +30,34 @@ bist-power: $(FINAL_NETLIST)
 	python3 tests/bist_power.py $(POWER_SIM_ARGS) --sdc constraints/fog_chip_mbist.sdc \
 	  --out $(POWER_DIR)/bist --result $(POWER_DIR)/bist_power_mw.txt | tee $(POWER_DIR)/bist_power.rpt
 
-# supply current of every wire, via, ring segment and pad connection at 1.25 times peak power
-check-em: $(FINAL_DEF)
-	test -n "$(WORKLOAD_MW)" || { echo "check-em: the workload's power is not known (figure power_mw of the sign-off run)"; exit 1; }
-	test -n "$(SHIFT_MW)" || { echo "check-em: scan shift power is not known ($(POWER_DIR)/shift_power_mw.txt from make shift-power, or SHIFT_MW)"; exit 1; }
+# power by group and supply, from the sign-off run's figures and the two test-mode reports
+power-report:
 	mkdir -p $(POWER_DIR)
-	peak=$$(echo "$(WORKLOAD_MW) $(SHIFT_MW) $(BIST_MW)" | awk '{ peak = 0; for (i = 1; i <= NF; i++) if ($$i > peak) peak = $$i; print peak }'); \
-	echo "check-em: workload $(WORKLOAD_MW) mW, scan shift $(SHIFT_MW) mW, memory BIST $(if $(BIST_MW),$(BIST_MW) mW,not measured), peak $$peak mW"; \
-	python3 tests/em_check.py --ir $(SIGNOFF_DIR)/ir --def $(FINAL_DEF) \
-	  --workload-mw $(WORKLOAD_MW) --peak-mw $$peak | tee $(POWER_DIR)/em.rpt
+	python3 tests/power_report.py --signoff $(SIGNOFF_DIR) --shift $(POWER_DIR)/shift_power.rpt --bist $(POWER_DIR)/bist_power.rpt \
+	  --json $(CORE_POWER) | tee $(POWER_DIR)/power.rpt
+
+# static drop of each core rail at 1.25 times peak power
+check-ir: power-report
+	python3 tests/ir_report.py --ir $(SIGNOFF_DIR)/ir --core-power $(CORE_POWER) --locked-pct $(IR_LOCKED_PCT) | tee $(POWER_DIR)/ir.rpt
+
+# the same report must pass a small drop and fail one over 2% at the peak and a missing solver log
+check-ir-bad:
+	mkdir -p $(POWER_DIR)
+	python3 tests/ir_report.py --ir $(IR_CASES) --core-power $(IR_CASES)/power_pass.json > $(POWER_DIR)/ir_case_pass.log \
+	  || { cat $(POWER_DIR)/ir_case_pass.log; exit 1; }
+	for case in "$(IR_CASES) power_over" "$(IR_CASES)/missing power_pass"; do \
+	  set -- $$case; \
+	  if python3 tests/ir_report.py --ir $$1 --core-power $(IR_CASES)/$$2.json > $(POWER_DIR)/ir_case_$$2.log; then \
+	    echo "check-ir-bad: case $$case passed"; exit 1; \
+	  fi; \
+	  grep "ir: FAIL\|over 2%" $(POWER_DIR)/ir_case_$$2.log; \
+	done
+
+# supply current of every wire, via, ring segment and pad connection at 1.25 times peak core-rail power
+check-em: $(FINAL_DEF) power-report
+	workload=$$(jq -er .workload_core_mw $(CORE_POWER)); peak=$$(jq -er .peak_core_mw $(CORE_POWER)); \
+	echo "check-em: core-rail power of the workload $$workload mW, peak $$peak mW"; \
+	python3 tests/em_check.py --ir $(SIGNOFF_DIR)/ir --def $(FINAL_DEF) --workload-mw $$workload --peak-mw $$peak | tee $(POWER_DIR)/em.rpt
 
 # the same check on small inputs: one passes, and a current over its limit, an unknown layer,
 # a line that can't be read and a missing file each fail
@@ -81,4 +100,5 @@ report-clock-skew: $(SKEW_DEF)
 	  grep "^parasitics\|unannotated\|^$$corner core_clk" $(POWER_DIR)/clock_skew_$$corner.log; \
 	done | tee $(POWER_DIR)/clock_skew.rpt
 
-PROJECT_CHECKS += shift-power bist-power check-em check-em-bad check-trunk check-trunk-bad report-clock-skew
+PROJECT_CHECKS += shift-power bist-power power-report check-ir check-ir-bad check-em check-em-bad check-trunk check-trunk-bad \
+  report-clock-skew

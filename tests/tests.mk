@@ -1,9 +1,9 @@
 SIMS_DIR = build/sims
 RESET_X_RTL ?= rtl
 NETLIST ?= $(FINAL_NETLIST)
-PROJECT_CHECKS += reset-x scan-shift
+PROJECT_CHECKS += reset-x scan-shift check-pinout check-pinout-bad
 
-.PHONY: reset-x scan-shift scan-shift-placed
+.PHONY: reset-x scan-shift scan-shift-placed check-pinout check-pinout-bad
 
 # four-state run from reset through the first record swap of every axis
 reset-x:
@@ -21,3 +21,16 @@ scan-shift:
 
 scan-shift-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(PLACED_NETLIST)
+
+# pads of the routed layout against the pad table of the test access document
+check-pinout: $(FINAL_DEF)
+	python3 tests/pinout.py --def $(FINAL_DEF) --csv $(PNR_DIR)/pinout.csv | tee $(PNR_DIR)/pinout.rpt
+
+# the same check must reject two pads out of order, a missing pad and a pad on the wrong side
+check-pinout-bad: $(FINAL_DEF)
+	if python3 tests/pinout.py --def $(FINAL_DEF) --case tests/cases/pinout_bad.txt > $(PNR_DIR)/pinout_bad.log; then \
+	  echo "check-pinout-bad: the check passed a bad pad ring"; exit 1; \
+	fi
+	for fault in "is missing" "side, not the" "where the table has"; do \
+	  grep "^FAIL.*$$fault" $(PNR_DIR)/pinout_bad.log || { echo "check-pinout-bad: no fault '$$fault'"; exit 1; }; \
+	done

@@ -61,9 +61,10 @@ The chip is one flat level, so no flat timing across a hierarchy is needed.
 | `make sim` | every testbench run in the four-state simulator |
 | `make model` | the Murphi models of the record protocol and the bin-update pipeline (needs the Debian package `rumur`; not in CI) |
 | `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make gds` | the flow stage by stage into `build/`; a stage is redone when the content of its inputs changes |
-| `make signoff` | a clean rebuild to GDS, then `signoff run signoff/fog_chip.toml` and the project's own checks |
-| `make shift-power`, `make bist-power`, `make check-em`, `make check-trunk`, `make report-clock-skew`, `make check-floorplan-routed` | the project's own power, electromigration, trunk, skew and floorplan checks on the final layout |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff/` |
+| `make signoff` | a clean rebuild to GDS, then `signoff run signoff/fog_chip.toml`, the project's own checks and the hand-off |
+| `make shift-power`, `make bist-power`, `make power-report`, `make check-ir`, `make check-em`, `make check-trunk`, `make report-clock-skew`, `make check-floorplan-routed`, `make check-pinout` | the project's own power, IR drop, electromigration, trunk, skew, floorplan and pinout checks on the final layout |
+| `make handoff` | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC of each mode, and the pinout, power, IR drop and electromigration reports into `build/handoff/`, with a manifest of the commit and sign-off run (see `doc/integration.rst`) |
+| `make layout-image` | a picture of the latest layout with the supply grid left out and the units coloured by placement region |
 
 The project needs the installed `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the design off), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, Verilator, OpenROAD and KLayout. The synthesis, layout, simulation and equivalence tools and their versions are listed in `tools/README.rst`, which is the only place that names them. `build/` is created by the first run; CI starts from an empty one.
 
@@ -77,5 +78,6 @@ The project needs the installed `signoff` command (the project's sign-off: only 
 | `doc/accumulator.rst`, `doc/loop.rst`, `doc/host.rst`, `doc/clocking.rst`, `doc/test_access.rst` | unit detail: pipelines, schedules, latencies, the Murphi models, the pad table |
 | `doc/constraints.rst` | constraints by mode and interface, every exception with its reason |
 | `doc/floorplan.rst`, `doc/power_grid.rst` | sizes and their derivation, pad ring, SRAM bands, placement regions, clock tree, power grid sizing |
-| `doc/verification.rst`, `doc/verification_scripts.rst`, `doc/power_checks.rst` | the testbench and reference model, the four-state and scan shift simulations, the electromigration, trunk and skew checks |
+| `doc/verification.rst`, `doc/verification_scripts.rst`, `doc/power_checks.rst` | the testbench and reference model, the four-state and scan shift simulations, the power report, the IR drop, electromigration, trunk and skew checks |
+| `doc/integration.rst` | outline, pads, supplies, clocks, views and test access for chip integration and for the package and test teams |
 | `runs/` | the run table (`runs/runs.csv`), a record of each run that decided something, and the sign-off record |
