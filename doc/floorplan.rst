@@ -1,12 +1,12 @@
 Floorplan
 =========
 
-The chip is one flat level in a square die of 3024.00 um. A ring of 72 I/O cells with their bond pads surrounds a square core of 2237.76 um, and a 60 um gap between the core and the I/O cells holds the core supply ring. The twelve SRAMs stand in three horizontal bands, one per axis, with axis 0 to the north. Samples enter from the ADC pads on the west side, are summed in the channels of the bands and leave the bands at their east ends towards the demodulator and the loop datapath, which sit with the DAC interface in an east column beside the DAC pads.
+The chip is one flat level in a die of 3014 um by 3021 um. A ring of 72 I/O cells with their bond pads surrounds a square core of 2253.60 um by 2256.66 um, and a gap of at least 60 um between the core and the I/O cells holds the core supply ring. The twelve SRAMs stand in three horizontal bands, one per axis, with axis 0 to the north. Samples enter from the ADC pads on the west side, are summed in the channels of the bands and leave the bands at their east ends towards the demodulator and the loop datapath, which sit with the DAC interface in an east column beside the DAC pads.
 
 Sizes
 -----
 
-The core was sized at route run 2 so that standard cells and macros fill 56% of it, and is held at RTL freeze, which the README declares. The side is set in one place, ``core_side`` in ``flow/settings.tcl``, and every script and the floorplan check take it from there.
+The specification asks for a square core that standard cells and macros fill to 56%. The core is set in whole rows and whole sites, ``core_rows`` and ``core_sites`` in ``flow/settings.tcl``, and the margins and the die follow from them. Every script and the floorplan check take these values from there.
 
 .. list-table::
    :header-rows: 1
@@ -19,34 +19,36 @@ The core was sized at route run 2 so that standard cells and macros fill 56% of 
      - 12 x 685.49 um x 219.77 um (``RM_IHPSG13_2P_512x32_c2_bm_bist``)
    * - standard cells
      - 1.040 mm2
-     - routed at RTL freeze (ECO layout of the frozen RTL), with scan, clock and reset trees, repair, hold and ECO cells, without fillers; 1.021 mm2 at route run 2
+     - routed at RTL freeze (ECO layout of the frozen RTL), with scan, clock and reset trees, repair, hold and ECO cells, without fillers
    * - core area at 56%
      - 5.086 mm2
-     - (1.808 + 1.040) / 0.56, a side of 2255.2 um; 5.051 mm2 and 2247.4 um at route run 2
-   * - core side
-     - 2237.76 um
-     - the multiple of 30.24 um (74) nearest to the side of route run 2, which is 592 rows of 3.78 um and 4662 sites of 0.48 um
-   * - core area
-     - 5.008 mm2
-     - 56.9% filled at the routed area of RTL freeze
-   * - core margin
-     - 393.12 um
-     - 60 um ring gap, 180 um I/O cell, 70 um bond pad and at least 70 um to the seal ring, rounded up to 13 x 30.24 um
-   * - seal ring clearance
-     - 83.12 um
-     - the remainder of the margin
-   * - die side
-     - 3024.00 um
-     - 2237.76 + 2 x 393.12, 9.145 mm2
+     - (1.808 + 1.040) / 0.56, a side of 2255.2 um
+   * - core
+     - 597 rows x 4695 sites
+     - 2256.66 um high and 2253.60 um wide, 5.086 mm2, 56.00% filled
+   * - core margin, west and east
+     - 380.16 um
+     - 60 um ring gap, 180 um I/O cell, 70 um bond pad and 70 um to the seal ring, 380 um rounded up to 792 sites
+   * - core margin, south and north
+     - 381.78 um
+     - the same 380 um rounded up to 101 rows
+   * - die
+     - 3014 um x 3021 um
+     - 3013.92 um x 3020.22 um rounded up to whole microns, 9.105 mm2
+   * - ring gap
+     - 60.16 um west, 60.24 um east, 61.78 um south, 62.56 um north
+     - what the margin leaves between the I/O cells and the core
 
-At RTL freeze the routed area asks for a side of 2255.2 um, which lies between the grid steps of 2237.76 um (56.9%) and 2268.00 um (55.4%). The core keeps 2237.76 um, the step of route run 2, because the layout, its power grid and its sign-off results are built on it and the fill differs from 56% by 0.9 points.
+A row is 3.78 um high, so a core of whole rows and sites whose sides differ by less than one row is as square as the rows allow. Among such outlines, 597 rows by 4695 sites is the nearest to 56% at the routed area of RTL freeze. The next ones give 55.99% (4696 sites) and 56.01% (4694 sites). The floorplan check holds the routed layout to 56.0% within 0.2 points. The trees, repair, hold and ECO cells added 1.34% and 1.41% to the cell area after placement in the two routed runs of this outline and of the one before, so the placed layout is held to 55.1% to 55.4%, which grows into that band at either figure.
 
-The margin is a whole multiple of 30.24 um, the least common multiple of the site width and the row height, so that the core's corner falls on the site grid and the rows need no snapping. The routing tracks of Metal1 to Metal5 are laid on the cell grid, 0.48 um in x and 0.42 um in y from the core's corner.
+The margins are whole sites across and whole rows up, so the core's corner lies on the site and row grid from the die's origin. The I/O cells stand 140 um inside every die edge, which leaves the 70 um bond pads 70 um from the seal ring. The pad ring is laid in I/O sites of 1 um from the south-west corner, and on a die of a fraction of a micron more its east and north sides would move towards the core and cut the ring gap to 59.24 um. The die is therefore rounded up to whole microns, and the fraction goes to the east and north gaps.
+
+The routing tracks of Metal1 to Metal5 are laid on the cell grid, 0.48 um in x and 0.42 um in y, a ninth of a row, from the core's corner. With the corner at 792 sites and 909 tracks from the origin, the tracks also fall on whole pitches from the die's origin.
 
 Pad ring
 --------
 
-The pads stand in the order of the pinout table of the test access document, counter-clockwise from the south-west corner. The ring script finds each pad by its wrapper instance and places the kit cell ``u_cell`` inside it. Each side between the corner cells is 2357.76 um long and is cut into equal slots, with one pad centred in each slot.
+The pads stand in the order of the pinout table of the test access document, counter-clockwise from the south-west corner. The ring script finds each pad by its wrapper instance and places the kit cell ``u_cell`` inside it. The sides between the corner cells are 2374 um long on the south and north and 2381 um long on the east and west, and each is cut into equal slots, with one pad centred in each slot.
 
 .. list-table::
    :header-rows: 1
@@ -57,22 +59,22 @@ The pads stand in the order of the pinout table of the test access document, cou
      - contents
    * - south
      - 19
-     - 124.1 um
+     - 124.9 um
      - host link, test access, ``test_mode``, ``scan_enable``
    * - east
      - 17
-     - 138.7 um
+     - 140.1 um
      - ``dac_clk``, ``dac_load``, ``dac_select``, ``dac_data[15:8]``
    * - north
      - 17 in 26 slots
-     - 90.7 um
+     - 91.3 um
      - ``dac_data[7:0]`` and ``slot_select`` in the east half, ``core_clk`` and ``reset_n`` in the middle, one IOVSS pad in the west half
    * - west
      - 19
-     - 124.1 um
+     - 125.3 um
      - ADC clock, data and overrange
 
-The north side has nine empty slots, so that pads 37 to 49 fill exactly its east half and ``core_clk`` lands about 22 um east of the centre of the clock spine. Every gap between two pads, at least 6 um, holds I/O fillers, so no supply pad abuts another pad. The four corners hold ``sg13g2_Corner``. Each pad cell carries a 70 um bond pad on its outer edge, whose pin is the port of the chip. The pad cells' supply rails are joined by abutment, and their core rails reach the core ring only at the five VDD and five VSS pads (see the power grid document).
+The north side has nine empty slots, so that pads 37 to 49 fill exactly its east half and ``core_clk`` lands about 29 um east of the centre of the clock spine. Every gap between two pads, at least 6 um, holds I/O fillers, so no supply pad abuts another pad. The four corners hold ``sg13g2_Corner``. Each pad cell carries a 70 um bond pad on its outer edge, whose pin is the port of the chip. The pad cells' supply rails are joined by abutment, and their core rails reach the core ring only at the five VDD and five VSS pads (see the power grid document).
 
 SRAM bands
 ----------
@@ -87,19 +89,19 @@ The SRAM pins all lie on one edge, the bottom edge in the LEF's own orientation.
      - lower row (record 1, MX)
      - channel
    * - axis 0
-     - y 2268.00 to 2487.77
-     - y 1905.12 to 2124.89
+     - y 2275.56 to 2495.33
+     - y 1912.68 to 2132.45
      - 143.1 um
    * - axis 1
-     - y 1663.20 to 1882.97
-     - y 1300.32 to 1520.09
+     - y 1670.76 to 1890.53
+     - y 1307.88 to 1527.65
      - 143.1 um
    * - axis 2
-     - y 1058.40 to 1278.17
-     - y 695.52 to 915.29
+     - y 1065.96 to 1285.73
+     - y 703.08 to 922.85
      - 143.1 um
 
-Even-bank SRAMs start at x 643.20 and odd-bank SRAMs at x 1379.04, which leaves a 50.35 um clock spine between them. Every edge is snapped down to the rows from the nominal plan, so the channels are 143.1 um and the bands stand 22.2 um apart. The columns and strips outside the bands are:
+Even-bank SRAMs start at x 630.24 and odd-bank SRAMs at x 1366.08, which leaves a 50.35 um clock spine between them. Every edge is snapped down to the rows from the nominal plan, so the channels are 143.1 um and the bands stand 22.2 um apart. The columns and strips outside the bands are:
 
 .. list-table::
    :header-rows: 1
@@ -111,13 +113,13 @@ Even-bank SRAMs start at x 643.20 and odd-bank SRAMs at x 1379.04, which leaves 
      - 250.1 um
      - capture registers, slot sequencer, the sample bus into the channels
    * - east column
-     - 566.4 um
+     - 582.2 um
      - demodulator, loop datapath, output unit, DAC interface at its north end
    * - north strip
      - 143.1 um
      - clock entry and reset synchronizers under the middle of the north side
    * - south strip
-     - 302.4 um
+     - 321.3 um
      - host link, configuration registers, test access port
 
 Keep-outs
@@ -204,7 +206,7 @@ The ``core_clk`` tree has a trunk of fixed shape and leaves that the tree builde
      - the spine
    * - second level, one per region
      - ``sg13g2_buf_16``
-     - the region's tap, the ``dac_clk_int`` clock gate where it stands in the region, and in a channel the two SRAM branches
+     - the region's tap, the ``dac_clk_int`` clock gate where it stands in the region, the feed buffer of a test clock mux that takes its ``core_clk`` from the region, and in a channel the two SRAM branches
    * - tap
      - ``sg13g2_buf_16``
      - the tree of the region's registers and latches, built by the tree builder with at most eight sinks a cluster because of the kit's fanout limit of 8
@@ -212,13 +214,13 @@ The ``core_clk`` tree has a trunk of fixed shape and leaves that the tree builde
      - ``sg13g2_buf_8``
      - the eight clock pins (``A_CLK``, ``A_BIST_CLK``, ``B_CLK``, ``B_BIST_CLK``) of the bank's two SRAMs
 
-The pad net, the spine and the nets of the second-level buffers form the trunk. They are routed at twice the minimum width and twice the minimum spacing on Metal1 to Metal5 by the non-default rule ``clock_trunk``. The router ends such nets at their pins with short segments at the default width (tapers). The route stage redraws every taper of a trunk net at the rule's width and routes again around the wider metal until no taper is left, so the trunk is wide up to its pins.
+The pad net, the spine and the nets of the second-level buffers form the trunk. They are routed at twice the minimum width and twice the minimum spacing on Metal1 to Metal5 by the non-default rule ``clock_trunk``. The router ends such nets at their pins with short segments at the default width (tapers). The route stage redraws every taper of a trunk net at the rule's width and routes again around the wider metal until no violation is left, so the trunk is wide up to its pins. A signal net that then stands too close to a redrawn taper loses its wire and is routed again around it, because the router would otherwise narrow the taper again. A taper that meets a pin, fixed metal or a net that was routed again once already keeps the default width, and the trunk check reports it. Every cell on the trunk keeps four free sites on each side, which leaves room for the wide wires into its pins.
 
 The regions differ in their count of registers and in their distance from the root, so their trees end at different times. After the trees are built, the mean late arrival of each branch's sinks is taken at the slow corner. The aim is the latest register branch, or 0.8 ns after the latest SRAM branch if that is later. Every other register branch and the clock gate get ``sg13g2_buf_2`` delay buffers ahead of their input until their sinks lie within half a buffer of the aim. The SRAM branches aim 0.8 ns earlier, so the SRAMs are clocked about 0.8 ns ahead of the registers of their channel. The SRAM inputs (``A_DIN``, ``A_ADDR`` and the BIST inputs) need 0.85 to 1.04 ns of hold at the slow corner, which this lead covers without delay cells, and the SRAM read path gains the same time. Repairs leave the trunk, the branches and their delay buffers as they are.
 
 The other clocks (``adc_clk``, ``host_clk``, ``jtag_tck`` and the gated ``dac_clk_int``) get ordinary trees from the tree builder. A clock net that the builder leaves without a buffer, as it may do for ten sinks or fewer, gets one buffer.
 
-The test clock muxes of the adc and host domains stand beside their clock pads, with their ``core_clk`` inputs on the region buffer nearest to them. The clock inverters of the falling-edge registers (the ADC's fall capture, the TAP's and the boundary register's update stages) stand beside their clock pads as ``sg13g2_inv_4``, ahead of every tree, and the TCK pad's registers hang on an ``sg13g2_buf_8`` beside the pad, so that the inverters are not sinks of the TCK tree. Registers of both edges at one port then start from the same point and their trees end within the port skew limit. Left among its registers, the ADC's inverter put the fall capture registers 1.4 ns behind the rise ones, and the boundary register's update stage was 1.3 ns behind its capture stage.
+The test clock muxes of the adc and host domains stand beside their clock pads and take ``core_clk`` from the region buffer nearest to them through an ``sg13g2_buf_4`` beside them, one for each pad. The A1 pin of the mux cell wraps round its A0 pin, which carries the clock pad's net, so a wide trunk wire on A1 stood closer to the wire on A0 than the spacing rule allows, and the router kept tapers there. The clock inverters of the falling-edge registers (the ADC's fall capture, the TAP's and the boundary register's update stages) stand beside their clock pads as ``sg13g2_inv_4``, ahead of every tree, and the TCK pad's registers hang on an ``sg13g2_buf_8`` beside the pad, so that the inverters are not sinks of the TCK tree. Registers of both edges at one port then start from the same point and their trees end within the port skew limit. Left among its registers, the ADC's inverter put the fall capture registers 1.4 ns behind the rise ones, and the boundary register's update stage was 1.3 ns behind its capture stage.
 
 Reset tree
 ----------
@@ -247,7 +249,7 @@ In scan test the adc and host domains run on ``core_clk`` through their test mux
 Floorplan check
 ---------------
 
-``make check-floorplan`` holds the placed DEF to this document and fails on any miss. ``make check-floorplan-bad`` runs the same check on the placed design with one SRAM flipped, two pads swapped and one chain cut (``tests/cases/floorplan_bad.tcl``) and passes only if the check fails.
+``make check-floorplan`` holds the placed DEF to this document and fails on any miss, and ``make check-floorplan-routed`` does the same on the routed DEF. The stage is given to the check, which judges the utilization against that stage's band. ``make check-floorplan-bad`` runs the same check on the placed design with one SRAM flipped, two pads swapped, one chain cut, a signal wire on TopMetal1 and the core cut back to the earlier outline of 2237.76 um (``tests/cases/floorplan_bad.tcl``), and passes only if each of these fails its own item.
 
 .. list-table::
    :header-rows: 1
@@ -255,15 +257,17 @@ Floorplan check
    * - check
      - rule
    * - core
-     - square, of the side in the flow settings
+     - the rows and sites of the flow settings, sides within one row height, at the margins of the flow settings in a die of the settings' size
+   * - tracks
+     - Metal1 to Metal5 at 0.48 um in x and 0.42 um in y, on whole pitches from the core's corner
    * - utilization
-     - standard cells and macros fill 56% of the core, within 2 points
+     - standard cells and macros fill 55.8% to 56.2% of the core on the routed layout, and 55.1% to 55.4% on the placed layout
    * - macros
      - 12 SRAMs, record 0 in R0 above record 1 in MX, channels of at least 140 um, spines of at least 50 um, bands at least 20 um apart, axis 0 north, even bank west
    * - keep-outs
      - no standard cell within 4 um of an SRAM or in a hard blockage, and at least eight blockages
    * - pads
-     - every pad of the pinout table on its side, in ring order
+     - every pad of the pinout table on its side, in ring order, and every I/O cell at least 60 um from the core
    * - chains
      - eight chains from ``adc_data[i]`` to ``g_scan_out[i]``, lengths within one, every scan flop in exactly one chain, every scan enable from the ``scan_enable`` pad through buffers, no chain ending on a synchronizer's first stage
    * - layers

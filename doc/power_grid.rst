@@ -103,7 +103,7 @@ The mean current density over the logic is 290 mA less the SRAMs' share over 2.6
 Pad connections
 ---------------
 
-The pad cells' core rails (Metal3 to TopMetal1, 16 to 18 um wide) run around the whole ring by abutment and carry current wherever they are joined to the core ring. The grid generator joins them only on the east and west sides, with one TopMetal2 strap per pad, and at a supply pad the strap of the other net takes most of the cell's width. The current of the north and south supply pads therefore ran along the pad cells' rails to the nearest east or west pad, and the rails at the south-east corner, beside ``u_pad_vdd_south_1``, came to 0.90 of their limit on Metal3. Each supply pad now carries two straps of 20 um of its own net, 20 um apart, from its core-side rail to its ring, and the other net's straps over it are removed. A VDD strap lands on the pad's TopMetal2 rail, and a VSS strap on the pad's TopMetal1 rail, running on TopMetal1 under the VDD ring on the north and south sides. The straps are 20 um wide because wider TopMetal plates need slits.
+The pad cells' core rails (Metal3 to TopMetal1, 16 to 18 um wide) run around the whole ring by abutment and carry current wherever they are joined to the core ring. The grid generator joins them only on the east and west sides, with one TopMetal2 strap per pad, and at a supply pad the strap of the other net takes most of the cell's width. The current of the north and south supply pads therefore ran along the pad cells' rails to the nearest east or west pad, and the rails at the south-east corner, beside ``u_pad_vdd_south_1``, came to 0.90 of their limit on Metal3. Each supply pad now carries two straps of 20 um of its own net, 20 um apart, from its core-side rail to its ring, and the other net's straps over it are removed. A VDD strap lands on the pad's TopMetal2 rail, and a VSS strap on the pad's TopMetal1 rail, running on TopMetal1 under the VDD ring on the north and south sides. The straps are 20 um wide because wider TopMetal plates need slits. Where a pad strap would run beside a grid strap of its own net at less than the 5 um kept between wide TopMetal wires, it is widened to meet that strap, since the narrow gap between them breaks the spacing rule. On the core of 597 rows this joins the strap of ``u_pad_vss_west_0`` to the TopMetal2 strap 1.22 um beside it.
 
 The effect was measured on one placed database at the slow corner with the default activity (240 mW), with the currents scaled by 1.25 and judged by the project's electromigration check. TopMetal2 straps of 20 um were tried as well and raised the drop on the same database to 1.42%, and with the generator's pad connections, VSS and VDD straps in pairs centred on the core raised it from 1.84% to 2.68% on VDD, so the straps stay as planned.
 

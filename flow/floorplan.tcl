@@ -6,14 +6,16 @@ source flow/timing.tcl
 set_dont_use $dont_use_cells
 
 # die and core
-set core_low $core_margin
-set core_high [expr {$core_margin + $core_side}]
-initialize_floorplan -site CoreSite -die_area [list 0 0 $die_side $die_side] \
-  -core_area [list $core_low $core_low $core_high $core_high]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
 
 # tracks on the cell grid
-set x_offset [expr {fmod($core_low, 0.48)}]
-set y_offset [expr {fmod($core_low, 0.42)}]
+set x_offset [expr {(round($core_left * 1000) % 480) / 1000.0}]
+set y_offset [expr {(round($core_bottom * 1000) % 420) / 1000.0}]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset $x_offset -x_pitch 0.48 -y_offset $y_offset -y_pitch 0.42
 }
@@ -34,8 +36,6 @@ set spine_gap 50.0
 set band_gap 20.0
 set west_column 250.0
 set north_strip 140.0
-set row_height 3.78
-set site_width 0.48
 
 set srams {}
 foreach inst [$block getInsts] {
@@ -48,15 +48,15 @@ if {[llength $srams] != 12} {
 }
 
 # rows of every band from the north, each edge snapped down to the rows
-set top [expr {$core_high - $north_strip}]
+set top [expr {$core_top - $north_strip}]
 foreach axis {0 1 2} {
-  set band_upper($axis) [expr {$core_low + floor(($top - $sram_height - $core_low) / $row_height) * $row_height}]
-  set band_lower($axis) [expr {$core_low + floor(($band_upper($axis) - $channel - $sram_height - $core_low) / $row_height) * $row_height}]
+  set band_upper($axis) [expr {$core_bottom + floor(($top - $sram_height - $core_bottom) / $row_height) * $row_height}]
+  set band_lower($axis) [expr {$core_bottom + floor(($band_upper($axis) - $channel - $sram_height - $core_bottom) / $row_height) * $row_height}]
   set top [expr {$band_lower($axis) - $band_gap}]
 }
 foreach parity {0 1} {
   set x [expr {$west_column + $parity * ($sram_width + $spine_gap)}]
-  set bank_x($parity) [expr {$core_low + ceil($x / $site_width) * $site_width}]
+  set bank_x($parity) [expr {$core_left + ceil($x / $site_width) * $site_width}]
 }
 
 foreach inst $srams {

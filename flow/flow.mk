@@ -21,7 +21,7 @@ define layout_stage
 	$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan place cts route eco finish layout-image check-floorplan check-floorplan-bad check-floorplan-routed
+.PHONY: floorplan place cts route eco finish supply-sources layout-image check-floorplan check-floorplan-bad check-floorplan-routed
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
@@ -70,6 +70,12 @@ $(PNR_DIR)/fog_chip_%.lib: $(PNR_DIR)/final.odb $(COMMON_STAMP) $(STAMPS)/layout
 
 $(FINAL_LEF): $(PNR_DIR)/fog_chip_slow.lib
 
+# centres of the supply pads' bond pads, the grid's sources in the sign-off configuration
+supply-sources: $(PNR_DIR)/floorplan.def
+	SOURCES_DEF=$(PNR_DIR)/floorplan.def $(OPENROAD) -no_splash -exit flow/supply_sources.tcl > $(PNR_DIR)/supply_sources.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/supply_sources.log; exit 1; }
+	grep "^VDD = \|^VSS = " $(PNR_DIR)/supply_sources.log
+
 # picture of the latest layout
 LAYOUT_IMAGE_DEF = $(lastword $(wildcard $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def $(PNR_DIR)/cts.def $(PNR_DIR)/route.def $(FINAL_DEF)))
 
@@ -80,19 +86,25 @@ layout-image: $(PLACED_DEF)
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl
+	CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl
 
-# the same check must reject a layout with a flipped SRAM, a moved pad and a short chain
+# the same check must reject a layout with a flipped SRAM, a moved pad, a short chain, a wire on TopMetal1
+# and the earlier core outline, each under its own item
+FLOORPLAN_BAD_ITEMS = "core of" "utilization" "SRAM bands" "pads on their sides" "every scan flop" "no signal wire"
+
 check-floorplan-bad: $(PLACED_DEF)
-	if CHECK_DEF=$(PLACED_DEF) CHECK_CASE=tests/cases/floorplan_bad.tcl \
+	if CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed CHECK_CASE=tests/cases/floorplan_bad.tcl \
 	    $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
 	fi
 	grep "^FAIL" $(PNR_DIR)/check_floorplan_bad.log
+	for item in $(FLOORPLAN_BAD_ITEMS); do \
+	  grep -q "^FAIL $$item" $(PNR_DIR)/check_floorplan_bad.log || { echo "check-floorplan-bad: no failure of $$item"; exit 1; }; \
+	done
 
 # the same targets on the routed layout, where the routing layers are judged on real wires
 check-floorplan-routed: $(FINAL_DEF)
-	CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl
+	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=routed $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl
 
 PROJECT_CHECKS += check-floorplan check-floorplan-bad check-floorplan-routed
 

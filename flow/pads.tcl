@@ -46,14 +46,17 @@ make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corne
 
 # even slots along each side, counted from the side's first corner in ring order
 set side_start [expr {$bond_pad + $seal_clearance + $io_height}]
-set side_length [expr {$die_side - 2 * $side_start}]
+set side_length(south) [expr {$die_width - 2 * $side_start}]
+set side_length(north) $side_length(south)
+set side_length(east) [expr {$die_height - 2 * $side_start}]
+set side_length(west) $side_length(east)
 set row_name(south) IO_SOUTH
 set row_name(east) IO_EAST
 set row_name(north) IO_NORTH
 set row_name(west) IO_WEST
 set ring_pads {}
 foreach side {south east north west} {
-  set pitch [expr {$side_length / [llength $pad_order($side)]}]
+  set pitch [expr {$side_length($side) / [llength $pad_order($side)]}]
   set slot 0
   foreach wrapper $pad_order($side) {
     set offset [expr {($slot + 0.5) * $pitch}]
@@ -65,7 +68,7 @@ foreach side {south east north west} {
       error "no pad cell for $wrapper"
     }
     if {$side eq "north" || $side eq "west"} {
-      set location [expr {round($side_start + $side_length - $offset - 40.0)}]
+      set location [expr {round($side_start + $side_length($side) - $offset - 40.0)}]
     } else {
       set location [expr {round($side_start + $offset - 40.0)}]
     }

@@ -216,16 +216,37 @@ foreach inst [$block getInsts] {
       west { set rect [list [expr {$x1 + $depth}] [expr {$y1 + $low}] [lindex $ring 2] [expr {$y1 + $high}]] }
       east { set rect [list [lindex $ring 0] [expr {$y1 + $low}] [expr {$x2 - $depth}] [expr {$y1 + $high}]] }
     }
+
+    # metal of its own net that runs beside the strap closer than the spacing is joined to it
+    set metal $rect
+    foreach wire [net_wires $net $layer] {
+      lassign [lindex $wire 0] wx1 wy1 wx2 wy2
+      if {$vertical && $wy1 < [lindex $rect 3] && $wy2 > [lindex $rect 1]} {
+        if {$wx2 <= [lindex $metal 0] && [lindex $metal 0] - $wx2 < $space} {
+          lset metal 0 $wx2
+        }
+        if {$wx1 >= [lindex $metal 2] && $wx1 - [lindex $metal 2] < $space} {
+          lset metal 2 $wx1
+        }
+      } elseif {!$vertical && $wx1 < [lindex $rect 2] && $wx2 > [lindex $rect 0]} {
+        if {$wy2 <= [lindex $metal 1] && [lindex $metal 1] - $wy2 < $space} {
+          lset metal 1 $wy2
+        }
+        if {$wy1 >= [lindex $metal 3] && $wy1 - [lindex $metal 3] < $space} {
+          lset metal 3 $wy1
+        }
+      }
+    }
     set clear 1
     foreach other_rect $blocked {
-      if {[overlaps $rect $other_rect]} {
+      if {[overlaps $metal $other_rect]} {
         set clear 0
       }
     }
     if {!$clear} {
       continue
     }
-    odb::dbSBox_create $swire $layer {*}$rect STRIPE
+    odb::dbSBox_create $swire $layer {*}$metal STRIPE
     incr links
 
     # vias where the strap meets a rail or ring on the other layer

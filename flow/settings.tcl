@@ -15,17 +15,28 @@ set results [flow_setting FLOW_RESULTS build/pnr]
 set reports $results/reports
 file mkdir $results $reports
 
-# the one core size: 592 rows of 3.78 um and 4662 sites of 0.48 um
-set core_side 2237.76
+# core of whole rows and sites, square within one row height
+set row_height 3.78
+set site_width 0.48
+set core_rows 597
+set core_sites 4695
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 
-# the margin is a whole number of 30.24 um, the least common multiple of site width and row height,
-# so that the core's corner lies on the site grid; the seal ring clearance takes up the remainder
+# ring margin from its parts, rounded up to whole sites across and whole rows up; the seal ring keeps
+# its 70 um, and the ring gap takes the rest
 set core_gap 60.0
 set io_height 180.0
 set bond_pad 70.0
-set core_margin [expr {ceil(($core_gap + $io_height + $bond_pad + 70.0) / 30.24) * 30.24}]
-set seal_clearance [expr {$core_margin - $core_gap - $io_height - $bond_pad}]
-set die_side [expr {$core_side + 2 * $core_margin}]
+set seal_clearance 70.0
+set margin_parts [expr {$core_gap + $io_height + $bond_pad + $seal_clearance}]
+set margin_x [expr {ceil($margin_parts / $site_width - 1e-6) * $site_width}]
+set margin_y [expr {ceil($margin_parts / $row_height - 1e-6) * $row_height}]
+
+# The die is rounded up to whole microns. The pad ring is laid in I/O sites of 1 um from the south-west
+# corner, and on a die of a fraction more its east and north sides would move towards the core.
+set die_width [expr {ceil($core_width + 2 * $margin_x - 1e-6)}]
+set die_height [expr {ceil($core_height + 2 * $margin_y - 1e-6)}]
 
 # layers and cells
 set signal_layers Metal2-Metal5
@@ -38,6 +49,7 @@ set clock_pad_pin u_pad_core_clk.u_cell/p2c
 set reset_driver_pin u_core.u_clock_reset.u_core_reset_mux.u_mux_cell/X
 set trunk_cell sg13g2_buf_16
 set sram_branch_cell sg13g2_buf_8
+set mux_feed_cell sg13g2_buf_4
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8}
 set tree_fanout 8

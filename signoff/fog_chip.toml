@@ -22,10 +22,10 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
 
-# the centres of the supply pads' bond pads, on TopMetal2, for the core ring of 2237.76 um
+# the centres of the supply pads' bond pads, on TopMetal2, as make supply-sources reads them from the floorplan
 [power.sources]
-VDD = [["TopMetal2", 118.12, 1512.12], ["TopMetal2", 1467.12, 2905.12], ["TopMetal2", 2905.12, 2344.12], ["TopMetal2", 2629.12, 118.12], ["TopMetal2", 767.12, 118.12]]
-VSS = [["TopMetal2", 118.12, 767.12], ["TopMetal2", 118.12, 2629.12], ["TopMetal2", 2373.12, 2905.12], ["TopMetal2", 2905.12, 1096.12], ["TopMetal2", 1512.12, 118.12]]
+VDD = [["TopMetal2", 2909.00, 2351.00], ["TopMetal2", 1461.00, 2916.00], ["TopMetal2", 757.00, 105.00], ["TopMetal2", 2632.00, 105.00], ["TopMetal2", 105.00, 1511.00]]
+VSS = [["TopMetal2", 2909.00, 1090.00], ["TopMetal2", 2374.00, 2916.00], ["TopMetal2", 1507.00, 105.00], ["TopMetal2", 105.00, 2638.00], ["TopMetal2", 105.00, 759.00]]
 
 # the extra rules take over an hour on this die and are left out, as at a release
 [decks]

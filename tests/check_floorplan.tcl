@@ -38,12 +38,41 @@ proc box_of {box} {
   list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
-# core and utilization
+# core of whole rows and sites, square within one row, on the die of the settings
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
+if {$stage ni {placed routed}} {
+  puts "FAIL CHECK_STAGE is placed or routed, not '$stage'"
+  exit 1
+}
 set core [box_of [$block getCoreArea]]
-set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
-set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
-check {abs($core_width - $core_side) < 0.01 && abs($core_height - $core_side) < 0.01} \
-  "core is a square of $core_side um ($core_width x $core_height)"
+set core_left [lindex $core 0]
+set core_bottom [lindex $core 1]
+set width [expr {[lindex $core 2] - $core_left}]
+set height [expr {[lindex $core 3] - $core_bottom}]
+check {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 0.001 && abs($width - $height) < $row_height} \
+  [format "core of %d rows and %d sites, %.2f x %.2f um (%.2f x %.2f)" $core_rows $core_sites $core_width $core_height $width $height]
+set die [box_of [$block getDieArea]]
+set die_area [expr {[lindex $die 2] * [lindex $die 3]}]
+check {abs([lindex $die 2] - $die_width) < 0.001 && abs([lindex $die 3] - $die_height) < 0.001 && abs($core_left - $margin_x) < 0.001 && abs($core_bottom - $margin_y) < 0.001} \
+  [format "die %.2f x %.2f um (%.0f um2), core at (%.2f, %.2f)" [lindex $die 2] [lindex $die 3] $die_area $core_left $core_bottom]
+
+# routing tracks of the lower layers on the cell grid: sites across, rows (nine tracks each) up
+set track_faults {}
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  if {$grid eq "NULL"} {
+    lappend track_faults "$layer_name has no tracks"
+    continue
+  }
+  lassign [$grid getGridPatternX 0] x_origin x_count x_step
+  lassign [$grid getGridPatternY 0] y_origin y_count y_step
+  if {[$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1 || $x_step != 480 || $y_step != 420
+      || ($x_origin - round($core_left * $dbu)) % 480 != 0 || ($y_origin - round($core_bottom * $dbu)) % 420 != 0} {
+    lappend track_faults "$layer_name x from $x_origin by $x_step, y from $y_origin by $y_step"
+  }
+}
+check {[llength $track_faults] == 0} "tracks of Metal1 to Metal5 on the site and row grid [join $track_faults {; }]"
+
 set cell_area 0.0
 set macros {}
 set cells {}
@@ -59,8 +88,16 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-check {abs($utilization - 56.0) <= 2.0} [format "utilization %.1f%% within 2 points of 56%%" $utilization]
+
+# The routed layout must fill 56.0% of the core, within 0.2 points. The placed one is held to the band
+# that grows into it, since the trees, repair, hold and ECO cells added 1.34% to 1.41% to the area
+# after placement.
+set utilization [expr {100.0 * $cell_area / ($width * $height)}]
+set band(routed) {55.8 56.2}
+set band(placed) {55.1 55.4}
+lassign $band($stage) low high
+check {$utilization >= $low && $utilization <= $high} \
+  [format "utilization %.2f%% of the %s layout within %.1f%% to %.1f%%" $utilization $stage $low $high]
 
 # macros: three bands from the north, record 0 above its channel with pins down, record 1 below with pins up
 check {[llength $macros] == 12} "12 SRAMs placed ([llength $macros])"
@@ -187,6 +224,19 @@ if {$order ne $expected} {
   lappend pad_faults "ring order differs from the table"
 }
 check {[llength $pad_faults] == 0} "pads on their sides in table order [join [lrange $pad_faults 0 5] {; }]"
+
+# ring gap between the core and every I/O cell
+set ring_gap 1e9
+foreach inst [$block getInsts] {
+  if {![string match PAD* [[$inst getMaster] getType]]} {
+    continue
+  }
+  lassign [box_of [$inst getBBox]] x1 y1 x2 y2
+  set gap [tcl::mathfunc::max [expr {$core_left - $x2}] [expr {$x1 - [lindex $core 2]}] \
+    [expr {$core_bottom - $y2}] [expr {$y1 - [lindex $core 3]}]]
+  set ring_gap [expr {min($ring_gap, $gap)}]
+}
+check {$ring_gap >= $core_gap - 0.001} [format "I/O cells at least %.2f um from the core (%.2f)" $core_gap $ring_gap]
 
 # scan chains: adc_data[i] pad to the scan input of g_scan_out[i], through scan flops and lockup latches
 proc pad_core_net {port_name} {

@@ -1,4 +1,5 @@
-# a record-1 SRAM turned pins down, two west pads swapped, one chain cut short and a signal wire on TopMetal1
+# a record-1 SRAM turned pins down, two west pads swapped, one chain cut short, a signal wire on TopMetal1,
+# and the core cut back to the earlier outline of 592 rows by 4662 sites (2237.76 um square)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -40,3 +41,8 @@ $encoder newPath [[[ord::get_db] getTech] findLayer TopMetal1] ROUTED
 $encoder addPoint 1000000 1000000
 $encoder addPoint 1000000 1100000
 $encoder end
+
+set core [$block getCoreArea]
+set left [$core xMin]
+set bottom [$core yMin]
+$block setCoreArea [odb::new_Rect $left $bottom [expr {$left + 4662 * 480}] [expr {$bottom + 592 * 3780}]]
