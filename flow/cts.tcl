@@ -166,12 +166,11 @@ proc move_beside_pad {inst_name pad_name} {
 # The test clock muxes of the ADC and host domains stand beside their domains' clock pads. Their core_clk
 # inputs are taken from the region buffers ahead of the balancing delays, so that in scan test those
 # domains, which add the mux and their own tree, come out near the core registers.
-set clock_muxes {}
 foreach {mux pad} {u_core.u_clock_reset.u_adc_rise_mux.u_mux_cell u_pad_adc_clk.u_cell
                    u_core.u_clock_reset.u_adc_fall_mux.u_mux_cell u_pad_adc_clk.u_cell
                    u_core.u_clock_reset.u_host_mux.u_mux_cell u_pad_host_clk.u_cell} {
   move_beside_pad $mux $pad
-  lappend clock_muxes $mux
+  set mux_pad($mux) $pad
 }
 
 # The clock inverters of the falling-edge registers stand beside their clock pads as well, ahead of any
@@ -229,6 +228,7 @@ set trunk_buffers [list $root]
 set trunk_nets [list $pad_net $spine_net]
 set branches {}
 set sram_nets {}
+set mux_feed_nets {}
 foreach region $regions {
   if {[llength $region_loads($region)] == 0} {
     puts "trunk: no core_clk sinks in the $region region"
@@ -244,16 +244,30 @@ foreach region $regions {
     set sram_names [lmap pin [concat $sram_clock_pins($axis,0) $sram_clock_pins($axis,1)] {get_full_name $pin}]
   }
   set register_pins {}
+  array unset mux_pins
   foreach pin $region_loads($region) {
     set master [get_property [get_cells -of_objects $pin] ref_name]
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
     if {[string match *lgcp* $master]} {
       lappend branches [list gate $pin 0.0]
-    } elseif {[lsearch -exact $clock_muxes [get_full_name [get_cells -of_objects $pin]]] >= 0} {
-      puts "clock: [get_full_name $pin] on the $region region buffer"
+    } elseif {[info exists mux_pad($cell_name)]} {
+      lappend mux_pins($mux_pad($cell_name)) $pin
     } elseif {[lsearch -exact $sram_names [get_full_name $pin]] < 0} {
       lappend register_pins $pin
     }
   }
+
+  # The muxes of a pad take core_clk from a buffer beside them. The A1 pin of the mux cell wraps round
+  # its A0 pin, whose wire then stands closer to a wide trunk wire than the trunk's spacing allows.
+  foreach pad [array names mux_pins] {
+    set pins $mux_pins($pad)
+    set feed [insert_buffer -buffer_cell $mux_feed_cell -load_pins $pins -location [centroid [lmap pin $pins {pin_location $pin}]] \
+      -buffer_name clock_mux_feed -net_name clock_mux_feed]
+    lappend trunk_buffers $feed
+    lappend mux_feed_nets [output_net $feed]
+    puts "clock: [join [lmap pin $pins {get_full_name $pin}]] on [get_full_name $feed] from the $region region buffer"
+  }
+
   set tap [insert_buffer -buffer_cell $trunk_cell -load_pins $register_pins \
     -location [list $spine_x [expr {$region_y($region) - 4.0}]] -buffer_name clock_tap_$region -net_name clock_tap_$region]
   lappend trunk_buffers $tap
@@ -365,7 +379,7 @@ foreach branch $branches {
 
 # repairs keep the trunk, its branches and their delays
 set_dont_touch [concat $trunk_buffers $delay_buffers]
-set_dont_touch [concat $trunk_nets $sram_nets]
+set_dont_touch [concat $trunk_nets $sram_nets $mux_feed_nets]
 
 # free sites beside every cell on the trunk leave room for wide wires into its pins
 set trunk_cells {}

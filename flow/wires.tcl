@@ -142,40 +142,54 @@ proc drc_count {} {
   return $count
 }
 
-# boxes in database units of the markers that touch a net with a non-default rule
+# markers that touch a net with a non-default rule, each as its box in database units, its trunk nets
+# and the other signal nets in it
 proc trunk_markers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set boxes {}
+  set markers {}
   set file [open $::reports/$::drc_report]
-  set trunk 0
+  set trunk {}
   foreach line [split [read $file] \n] {
-    if {[regexp {srcs:(.*)} $line -> sources]} {
-      set trunk 0
-      foreach source [regexp -all -inline {net:(\S+)} $sources] {
-        if {[string match net:* $source]} {
+    if {[regexp {^violation type: *(.*)} $line -> type]} {
+      set trunk {}
+    } elseif {[regexp {srcs:(.*)} $line -> sources]} {
+      set trunk {}
+      set others {}
+      foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
           continue
         }
-        set net [$block findNet $source]
-        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-          set trunk 1
+        if {[$net getNonDefaultRule] ne "NULL"} {
+          lappend trunk $name
+        } else {
+          lappend others $name
         }
       }
-    } elseif {$trunk && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+      set trunk [lsort -unique $trunk]
+      set others [lsort -unique $others]
+    } elseif {[llength $trunk] > 0 && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)(.*)} $line -> x1 y1 x2 y2 layer]} {
+      puts "trunk: $type at ($x1, $y1) - ($x2, $y2)[string trimright $layer] between [join $trunk] and [expr {[llength $others] ? [join $others] : {fixed metal}}]"
+      lappend markers [list [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] $trunk $others]
+      set trunk {}
     }
   }
   close $file
-  return $boxes
+  return $markers
 }
 
-# Widened tapers, then the router's mending, until no violation is left. Where a widened taper
-# meets another net too closely, the router's taper stays in the next round.
+# Widened tapers, then the router's mending, until no violation touches a trunk net. A signal net that
+# comes too close to a widened taper loses its wire and is routed again around the wide metal, because
+# left to itself the router mends such a marker by narrowing the taper again. A taper that meets fixed
+# metal, another trunk net or a net that was routed again once already stays narrow in the next round.
 proc finish_wires {} {
+  set block [ord::get_db_block]
   set keep {}
+  set rerouted {}
   for {set round 1} {$round <= 4} {incr round} {
     set widened 0
-    foreach net [[ord::get_db_block] getNets] {
+    foreach net [$block getNets] {
       incr widened [widen_tapers $net $keep]
     }
     set violations [drc_count]
@@ -183,8 +197,34 @@ proc finish_wires {} {
     if {$violations == 0} {
       break
     }
-    lappend keep {*}[trunk_markers]
+    set markers [trunk_markers]
+    if {[llength $markers] == 0} {
+      break
+    }
+    set neighbours {}
+    foreach marker $markers {
+      lassign $marker box trunk others
+      set movable [expr {[llength $trunk] == 1 && [llength $others] > 0}]
+      foreach name $others {
+        if {$name in $rerouted} {
+          set movable 0
+        }
+      }
+      if {$movable} {
+        lappend neighbours {*}$others
+      } else {
+        lappend keep $box
+      }
+    }
+    foreach name [lsort -unique $neighbours] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend rerouted $name
+    }
     detailed_route -output_drc $::reports/$::drc_report
   }
+  puts "trunk: [llength [lsort -unique $rerouted]] neighbouring nets routed again around widened tapers"
   puts "trunk: [llength $keep] tapers kept where widening breaks spacing"
 }
