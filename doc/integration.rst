@@ -14,23 +14,17 @@ The core is a rectangle of whole placement rows (3.78 um) and whole sites (0.48 
    :header-rows: 1
 
    * - item
-     - new outline (pending the new layout)
-     - layout of so_full4
+     - value
    * - core
-     - 2253.60 x 2256.66 um, 4695 sites by 597 rows
-     - 2237.76 x 2237.76 um, 4662 sites by 592 rows
+     - 2253.60 x 2256.66 um, 4695 sites by 597 rows, lower-left corner at (380.16, 381.78) um
    * - core area, utilization
-     - 5.086 mm2, 56.0%
-     - 5.008 mm2, 56.9%
-   * - margin, x and y
-     - 380.16 um (792 sites), 381.78 um (101 rows)
-     - 393.12 um, both
-   * - bond pad edge to seal ring, x and y
-     - 70.16 um, 71.78 um
-     - 83.12 um, both
+     - 5.086 mm2, 55.97% routed
+   * - I/O cell to core, west, east, south, north
+     - 60.16, 60.24, 61.78, 62.56 um
+   * - bond pad edge to die edge
+     - 70 um on every side
    * - die
-     - 3013.92 x 3020.22 um, 9.103 mm2
-     - 3024.00 x 3024.00 um, 9.145 mm2
+     - 3014 x 3021 um, 9.105 mm2
 
 The origin is the die's lower-left corner, and every coordinate in the views and reports is in um from it.
 

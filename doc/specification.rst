@@ -324,7 +324,7 @@ Eight balanced chains hold every core, adc, host and DAC register. The scan inpu
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3f11d8f, the last to change ``rtl/``. Later changes are to the testbench, the constraints, the layout scripts and the documents. The outline follows from the routed area of the frozen RTL, as the floorplan document derives it.
+The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the constraints, the layout scripts and the documents, with one exception: commit 2a75559 holds every SRAM port idle while ``test_mode`` is 1 (section "Scan test" of the test access document), because the SRAMs were accessed at random in scan shift and a ``BIST_EN`` change could meet an access. It adds one gate to each enable and leaves the function and memory BIST unchanged. The outline follows from the routed area of the frozen RTL, as the floorplan document derives it.
 
 .. list-table::
    :header-rows: 1
@@ -335,9 +335,11 @@ The RTL is frozen at commit 3f11d8f, the last to change ``rtl/``. Later changes 
      - 1.040 mm2
    * - SRAMs
      - 1.808 mm2
-   * - core side at 56%
-     - 2255.2 um
-   * - core, on the 30.24 um grid
-     - 2237.76 um square, 5.008 mm2, 56.9% filled
-   * - die
-     - 3024.00 um square, 9.145 mm2
+   * - core at 56%
+     - 5.086 mm2
+   * - core, 597 rows by 4695 sites
+     - 2253.60 x 2256.66 um, 5.086 mm2
+   * - ring margin, across and up
+     - 380.16 um (792 sites), 381.78 um (101 rows)
+   * - die, rounded up to whole microns
+     - 3014 x 3021 um, 9.105 mm2
