@@ -88,8 +88,8 @@ sim:
 	while read -r arguments; do \
 	  name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
 	  log=$(SIM_DIR)/$$name.log; \
-	  $(call simulate,$$log,$$arguments) || true; \
-	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	  status=0; $(call simulate,$$log,$$arguments) || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	    passed=$$((passed + 1)); echo "PASS $$name"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$name ($$log)"; \

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added the cases S1 to S4. Each row gives the failing case, its severity, the fix that the specification carries (or the reason for none) and the test or run that covers it. Bench runs are named as in the verification document.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added the cases S1 to S4, and the review of the changes after RTL freeze added S5 to S9. Each row gives the failing case, its severity, the fix that the specification carries (or the reason for none) and the test or run that covers it. Bench runs are named as in the verification document.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,28 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - The mbist mode has no case analysis on the ``BIST_EN`` pins, so the path from the BIST controller's register to every ``BIST_EN`` pin is timed at 120 MHz.
      - setup and hold in mode mbist at both corners
+   * - S5
+     - In scan shift the SRAM enables come from scan flops and toggle at random, so every SRAM is read and written at the test clock (19.9 mW of the 111.4 mW of shift with every scan flop toggling), and a ``BIST_EN`` change can meet an access, against the macro's rule of one idle cycle on each side.
+     - medium
+     - The SRAM wrapper holds both ports' functional enables, both BIST memory enables and ``BIST_EN`` at 0 while ``test_mode`` is 1. Memory BIST runs with ``test_mode`` at 0 and is unchanged. This is the one RTL change after freeze.
+     - assertion ``scan_test_idle`` in the SRAM wrapper, driven by bench run ``test=jtag``, which raises ``test_mode`` during record updates and memory BIST; ``make shift-power``, which fails on any SRAM access while ``test_mode`` is 1
+   * - S6
+     - Peak power for the IR and supply-current targets was taken on the whole chip, but the output pads draw from IOVDD, so the core rails were judged against power that they do not carry.
+     - low
+     - Peak power is taken on core-rail power: the workload's and scan shift's power less their pad groups. The power checks document derives the IR bar at the workload's power and the factor for the supply currents from those figures.
+     - the project's electromigration script; the IR drop report of the hand-off
+   * - S7
+     - The floorplan check accepted utilization within 2 points of 56%, so a core at 54% or 58% would pass, and the core of 2237.76 um on the 30.24 um grid came to 56.9%.
+     - medium
+     - The core is whole rows and whole sites, square within one row height, at 56.0%. The check holds the routed layout to 56.0% within 0.2 points and the placed layout to a band derived from the growth between placement and routing.
+     - floorplan checks on the placed and routed layout, and their failing case on the 2237.76 um outline
+   * - S8
+     - Both ring margins were rounded up to 393.12 um, a multiple of 30.24 um, where the margin's parts need 380 um, which cost about 1.7% of die area.
+     - low
+     - Each margin is set from its parts in whole sites along x and whole rows along y.
+     - the goal ``die_area_um2`` of sign-off; the floorplan document's derivation
+   * - S9
+     - With the ports idle in scan test, a stuck-at fault on an SRAM's functional enable, address or data pin passes memory BIST, which drives only the BIST pins, and scan, which observes no SRAM input.
+     - medium
+     - None in hardware. The gap in silicon test is listed in the test access document, with the functional test that would close it.
+     - functional bench runs in simulation (``test=workload``, ``test=forwarding`` and the other record runs); no test on silicon

@@ -20,7 +20,7 @@ All signal pads are 3.3 V I/O cells of the kit. Inputs use ``sg13g2_IOPadIn``, o
      - in
      - west
      - (clock)
-     - ADC forwarded clock, 50 MHz, data on both edges
+     - ADC forwarded clock, 50 MHz at most, data on both edges
    * - ``adc_data[11:0]``
      - in
      - west

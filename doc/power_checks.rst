@@ -14,7 +14,7 @@ OpenSTA computes the power from the SAIF with the shift-mode constraints, the ty
 
 The SRAMs' access energy is the internal power of their clock pins in Liberty, with one value for each state of the port's ``MEN``, ``WEN`` and ``REN`` under a ``when`` condition. The power report weighs each state by the product of the three enables' duty cycles as if they were independent, which undercounts enables that move together (a read has ``MEN`` and ``REN`` high at once). The SRAM model of the simulation therefore counts the rising edges of each clock pin in each enable state, and the clock-pin power is taken from these counts and the Liberty energies. Where it is larger than the report's whole macro group, the difference is added to the total. The SRAMs' other pins carry well under 1% of their access energy.
 
-The script fails if an input cannot be read, if the build or a run fails, if ``core_clk`` does not toggle at the shift rate in the window, if the SRAM models count no clock edge, or if the activity covers less than 95% of the pins, clock pins included.
+The script fails if an input cannot be read, if the build or a run fails, if ``core_clk`` does not toggle at the shift rate in the window, if the SRAM models count no clock edge, or if the activity covers less than 95% of the pins, clock pins included. Because ``test_mode`` is 1 throughout and must keep both ports of every SRAM idle ("Test access", section "SRAMs in scan test"), it also fails if fewer than twelve SRAM models report, or if any of them sees a clock edge with ``MEN``, ``BIST_MEN`` or ``BIST_EN`` of a port at 1 or a change of one of these pins in either run.
 
 .. list-table:: Scan shift power at the typical corner (mW), netlist of bbc5a27, 2026-12-22
    :header-rows: 1

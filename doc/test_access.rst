@@ -318,3 +318,27 @@ Scan test uses the pads below. The TAP and the boundary register are not in the 
    * - ``adc_clk``, ``host_clk``
      - held at 0
      - held at 0
+
+SRAMs in scan test
+~~~~~~~~~~~~~~~~~~
+
+While ``test_mode`` is 1, ``sram_512x32`` holds every enable of its macro at 0: ``A_MEN`` and ``A_WEN`` of the write port, ``B_MEN`` and ``B_REN`` of the read port, ``A_BIST_MEN`` and ``B_BIST_MEN``, and ``BIST_EN`` of both ports. Neither shift nor capture reads or writes an SRAM, and ``BIST_EN`` cannot change beside an access. The memory BIST runs with ``test_mode`` at 0 and is not affected, but ``test_mode`` must not change during a BIST run, because the hold would then move ``BIST_EN`` in the middle of a March. The assertion ``scan_test_idle`` in ``sram_512x32`` checks the macro's enables whenever ``test_mode`` is 1. The bench run ``test=jtag`` raises ``test_mode`` while an axis updates its records and while a BIST run goes from port A into port B of band 0. ``make shift-power`` fails if any SRAM sees an access or an enable change in its shift simulation.
+
+With both ports idle, each macro's ``A_DOUT`` and ``B_DOUT`` keep the data of the last read on that port, which are unknown after power-up. Every capture loads them into the scan flops below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pins
+     - captured by
+     - flops
+   * - ``A_DOUT[31:0]``
+     - ``a_dout`` of ``sram_512x32``
+     - 32 for each SRAM, 384 in all
+   * - ``B_DOUT[31:0]``
+     - ``read_reg`` of ``bank_pair``, one word for each of its two SRAMs
+     - 32 for each SRAM, 384 in all
+
+A pattern generator must model the macros as black boxes whose outputs are unknown, and must mask these 768 flops when it compares the scan outputs after a capture. The values shifted into them still drive the logic that follows, so that logic is tested as usual. The macros' inputs are not observed by scan at all.
+
+The memory BIST drives the macros' BIST pins (``BIST_EN``, ``BIST_MEN``, ``BIST_WEN``, ``BIST_REN``, ``BIST_ADDR`` and ``BIST_DIN`` of each port) and reads both ``DOUT`` ports. It never uses the functional pins ``A_MEN``, ``A_WEN``, ``A_ADDR``, ``A_DIN``, ``B_MEN``, ``B_REN`` and ``B_ADDR``, nor the path inside the macro that takes them while ``BIST_EN`` is 0. A stuck-at fault on one of these pins, or in logic that drives nothing but these pins, therefore passes both the memory BIST and scan test. In simulation the functional bench runs catch such faults, because a lost or misplaced bin update changes the DAC words and rate packets that the reference model predicts. A fault that turns the hold off changes nothing while ``test_mode`` is 0, and only the assertion ``scan_test_idle`` in ``test=jtag`` catches it. On silicon no structural test covers any of these faults. A functional test that runs an axis from a known ADC input and compares its rate packets with the reference model would catch the faults on the functional pins, but the test access offers none, so these faults remain a gap in the coverage of silicon test.

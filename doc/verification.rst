@@ -48,20 +48,20 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - read-back, write status, ``RX_ERRORS``, ``CYCLE_COUNT`` against the cycle of execution, no answer to a dropped packet
      - R8
    * - ``resets``
-     - host soft reset, adc soft reset with the ADC clock stopped across the write and with samples running through it, ``jtag_trst_n`` in the middle of a BYPASS shift, ``reset_n`` in mid-traffic
-     - the first host packet taken after a host reset (at least 19 cycles after the write), stream restart and invalid records after each adc reset, IDCODE from a scan that starts in the first TCK cycle after the TAP reset ends, DAC outputs 0 after ``reset_n``, a read whose first symbol comes at the first edge that the interface allows
+     - host soft reset, adc soft reset with the ADC clock stopped across the write and with samples running through it, ``jtag_trst_n`` in the middle of a BYPASS shift, ``reset_n`` in mid-traffic, after which both axes keep the ``GEOMETRY`` of reset and so are not restarted, and ``reset_n`` again while both records of axis 1 hold sums because a 1,024-bin record of axis 0 holds the demodulator
+     - the first host packet taken after a host reset (at least 19 cycles after the write), stream restart and invalid records after each adc reset, IDCODE from a scan that starts in the first TCK cycle after the TAP reset ends, DAC outputs 0 after ``reset_n``, a read whose first symbol comes at the first edge that the interface allows, records emptied by the clear after ``reset_n`` alone
      - R5, R7
    * - ``mbist``
-     - two BIST runs from the TAP in mid-workload, the second with ``jtag_trst_n`` during the run
-     - BIST pass in both status views, records cleared and counted as invalid, loop state against the model afterwards
+     - two BIST runs from the TAP in mid-workload, the first early in the slot of axis 1 (K = 4), the second with ``jtag_trst_n`` during the run, axis 0 with a decimation of 3
+     - BIST pass in both status views over SRAMs that held sums, rate packets whose sums start on ramp steps of either sign, records cleared and counted as invalid, loop state against the model afterwards
      - R6
    * - ``jtag``
-     - IDCODE, BYPASS, an unlisted code, SAMPLE/PRELOAD, EXTEST, ``test_mode`` at 1 with an ``ID`` read, MBIST_START left through Select-DR-Scan, BIST with the chip idle
-     - captured pads, driven pads held by the update stage during a shift and changed at Update-DR, ``dac_clk`` following ``core_clk`` and the host link answering on ``core_clk`` in test mode, no BIST run without Run-Test/Idle, BIST pass
+     - IDCODE, BYPASS, an unlisted code, SAMPLE/PRELOAD, EXTEST, ``test_mode`` at 1 with an ``ID`` read, ``test_mode`` at 1 while an axis updates its records and while a BIST run goes from port A into port B of band 0, MBIST_START left through Select-DR-Scan, BIST with the chip idle
+     - captured pads, driven pads held by the update stage during a shift and changed at Update-DR, ``dac_clk`` following ``core_clk`` and the host link answering on ``core_clk`` in test mode, every SRAM enable held at 0 in test mode (assertion ``scan_test_idle``), no BIST run without Run-Test/Idle, BIST pass
      - R6
    * - ``forwarding``
-     - bins of one axis updated in consecutive cycles and up to three cycles apart (W of 1 to 3, odd and even offsets), exact lane tables
-     - every record's errors, the loop state and the rate packets against the model, at least 20 records per axis
+     - bins of one axis updated in consecutive cycles and up to three cycles apart (W of 1 to 3, odd and even offsets), exact lane tables, then the ADC at 66.7 MSPS, whose two idle cycles between some sample pairs make a bin's updates exactly three cycles apart
+     - every record's errors, the loop state and the rate packets against the model, at least 20 records per axis, 40 after the slow ADC
      - R1
    * - ``overrun``
      - one 1,024-bin axis holding the demodulator while a 64-bin axis completes records, then records of three periods
@@ -105,7 +105,7 @@ The model derives the bins that a displaced edge can reach from the loop documen
 Watchdog and time limits
 ------------------------
 
-A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs take 22 to 28 s of simulation together, depending on the load of the machine.
+A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs take 26 to 30 s of simulation together, depending on the load of the machine.
 
 Results
 -------
@@ -152,6 +152,14 @@ Sign-off run ``so_final`` of 22 December 2026 (bench, coverage and mutants on th
      - 16 of 20
      - 14
 
-The mutants that survive are a missing reset on ``step_valid`` and on the readout engine address (both loaded before their first use), a forwarding compare bit that legal geometries cannot reach (bins of one record four apart within three cycles), and four in control logic: the BIST hold and invalid-record counting at the end of a run, one March element step of band 1 and the demodulator's scale counter reset.
+Five drawn mutants survive the bench, and no legal input reaches any of them:
+
+- ``step_valid`` of the loop datapath without its reset. It is loaded from ``ramp_advance`` at every clock edge, and the core reset still holds at the first rising edge after ``reset_n`` rises, so its value from before the reset never reaches the output unit. Test mode bypasses the reset synchronizers, but scan test holds ``reset_n`` at 1.
+- ``scale_count`` of the demodulator without its reset. It is set to 0 on entering the scaling state and read only there.
+- ``memory_hold`` released in the first cycle of a BIST run instead of at ``bist_done``. The hold decoded from the same phase (``hold_phase``) also blocks sample acceptance, restarts, stream breaks and readout grants for the whole run, and the clear engines are idle after the drain, so no functional enable can rise.
+- ``!hold_phase`` stuck at 1 in the stream-break term of axis 0. A stream break during a BIST run then counts the filling record as invalid at once rather than at the clear after the run. The record is counted once either way, and only a read of ``INVALID_RECORDS`` during the run could tell when, which the specification leaves open.
+- Bit 0 of ``state[!fill]`` stuck at 0 in the overrun test of axis 1, which takes FILLING for EMPTY. The other record is never FILLING when a record completes, but the proof stops undecided, so the mutant counts as a survivor.
+
+Four parts of the runs catch mutants that the rest of the bench lets through: a reset that leaves a record of axis 1 full while no restart follows (``resets``), a BIST run over SRAMs that hold sums (``mbist``), an odd decimation, so that a rate sum can start on a negative ramp step (``mbist``), and bins updated exactly three cycles apart behind a slower ADC (``forwarding``).
 
 A mutant counts as equivalent only when its proof finishes. In the whole run ``so_full4``, made while another sign-off run shared the machine, the proof for the overrun test of ``accumulator`` did not finish, and that mutant counted as a survivor (25 of 30 before the host read in test mode was added). The gate-level runs passed in the whole runs ``so_full3`` and ``so_full4``, and again with the host read in test mode in the run ``so_gs`` (gatesim alone, 22 of 22 items).

@@ -1034,9 +1034,9 @@ module fog_tb;
     pass();
   endtask
 
-  task automatic stream_setup(input int decimation);
+  task automatic stream_setup(input int decimation, input bit reset_geometry = 0);
     axis_config_t c0 = axis_config(64, 1, 1, 2, 3, 10);
-    axis_config_t c1 = axis_config(32, 3, 1, 2, 0, 7);
+    axis_config_t c1 = reset_geometry ? axis_config(64, 1, 1, 2, 0, 7) : axis_config(32, 3, 1, 2, 0, 7);
     c0.decimation = decimation;
     c1.decimation = decimation;
     configure_axis(0, c0);
@@ -1162,25 +1162,51 @@ module fog_tb;
     quiet();
     check_reg(SAMPLE_COUNT);
     if (scoreboard.worlds.size() > 3) fail($sformatf("%0d stream starts remain after SAMPLE_COUNT", scoreboard.worlds.size()));
-    stream_setup(2);
+    // both axes keep the GEOMETRY of reset, so their records are emptied by the clear after reset_n alone and not by a restart
+    stream_setup(2, 1);
     wait_ready(3'b111);
     resume_adc();
     #30000;
     quiet();
     check_all_axes();
     check_reg(RX_ERRORS);
+
+    // reset_n again while both records of axis 1 hold sums: the demodulator reads a 1,024-bin record of axis 0 for 4.3 us
+    // from the start of each slot of axis 1, so the first record of that slot waits while the second one fills
+    begin
+      axis_config_t c0 = axis_config(1024, 1, 1, 1, 3, 10);
+      axis_config_t c1 = axis_config(64, 1, 1, 4, 0, 7);
+      configure_axis(0, c0);
+      configure_axis(1, c1);
+    end
+    start_stream();
+    wait (slot_select != 2'd1);
+    wait (slot_select == 2'd1);
+    #1600;
+    chip_reset();
+    stream_setup(2, 1);
+    wait_ready(3'b111);
+    resume_adc();
+    #20000;
+    quiet();
+    check_all_axes();
     pass();
   endtask
 
   task automatic run_mbist();
+    axis_config_t c0 = axis_config(64, 1, 1, 1, 0, 8);
+    // with an odd decimation the rate sums of axis 0 start on ramp steps of either sign
+    c0.decimation = 3;
     chip_reset();
-    configure_axis(0, axis_config(64, 1, 1, 1, 0, 8));
-    configure_axis(1, axis_config(100, 1, 1, 1, 0, 8));
+    configure_axis(0, c0);
+    configure_axis(1, axis_config(100, 1, 1, 4, 0, 8));
     configure_axis(2, axis_config(32, 4, 2, 1, 0, 8));
     write_reg(CONTROL, 7);
     start_stream();
     resume_adc();
     #20000;
+    // the March must pass over SRAMs that hold sums, so the first run starts early in the slot of axis 1
+    wait (slot_select == 2'd1);
     mbist_run(0);
     resume_adc();
     #15000;
@@ -1337,6 +1363,31 @@ module fog_tb;
     chip_reset();
     jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
 
+    // test_mode at 1 while axis 0 updates its records, and again while a BIST run goes from port A into port B of band 0
+    // Scan test holds jtag_tck low, so the TAP starts the run with test_mode at 0. The run ends in a reset with test_mode
+    // still at 1, because a fall of test_mode in mid-run would raise BIST_EN beside an access.
+    configure_axis(0, axis_config(64, 1, 1, 1, 0, 8));
+    write_reg(CONTROL, 1);
+    start_stream();
+    #2000;
+    dac_enable = 0;
+    select_enable = 0;
+    u_host.monitor_enable = 0;
+    scoreboard.disabled = 1;
+    test_mode = 1'b1;
+    repeat (200) @(posedge core_clk);
+    test_mode = 1'b0;
+    jtag_call(JTAG_IR, 4, IR_MBIST_START, 0, jtag_scratch);
+    captured = jtag_scratch[3:0];
+    test_mode = 1'b1;
+    repeat (5500) @(posedge core_clk);
+    reset_n = 1'b0;
+    #20;
+    test_mode = 1'b0;
+    scoreboard.disabled = 0;
+    chip_reset();
+    jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
+
     // MBIST_START loaded and left through Select-DR to Test-Logic-Reset starts nothing, because the TAP never enters Run-Test/Idle
     for (int i = 0; i < 4; i++) jtag_call(JTAG_CLOCK, 0, 0, i < 2, jtag_scratch);
     for (int i = 0; i < 4; i++) jtag_call(JTAG_CLOCK, 0, 64'(IR_MBIST_START[i]), i == 3, jtag_scratch);
@@ -1390,6 +1441,18 @@ module fog_tb;
     quiet();
     check_all_axes();
     for (int a = 0; a < 3; a++) expect_records(a, 20);
+
+    // At 66.7 MSPS two idle cycles fall between some sample pairs, so a bin is also updated three cycles after its last update.
+    u_adc.half_period_ns = 15.0;
+    configure_axis(0, exact_config(32, 3, 1, 4'b0100));
+    configure_axis(1, exact_config(64, 2, 3, 4'b0100));
+    configure_axis(2, exact_config(22, 3, 2, 4'b0100));
+    for (int a = 0; a < 3; a++) exact_segments(a, a == 0 ? 32 : (a == 1 ? 64 : 22));
+    start_stream();
+    #40000;
+    quiet();
+    check_all_axes();
+    for (int a = 0; a < 3; a++) expect_records(a, 40);
     pass();
   endtask
 

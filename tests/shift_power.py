@@ -18,6 +18,7 @@ CLOCK_TOLERANCE = 0.01
 FILL_CELL = re.compile(r"^\s*(sg13g2_fill_\d+|sg13g2_decap_\d+)\s")
 SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SRAM_CORE = "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+SRAM_COUNT = 12
 
 # The kit's SRAM model without its stub: its clock pins are counted by the state of their enables
 # in the window, so that the macro's access energy can be taken from Liberty without guessing
@@ -25,6 +26,7 @@ SRAM_CORE = "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 SRAM_MODEL = """
 package power_window;
   bit counting;
+  bit test_mode;
 endpackage
 
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
@@ -55,7 +57,18 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   always @(posedge B_CLK) if (power_window::counting) b_clk_edges[{B_MEN, B_WEN, B_REN}]++;
   always @(posedge B_BIST_CLK) if (power_window::counting) b_bist_clk_edges[{B_BIST_MEN, B_BIST_WEN, B_BIST_REN}]++;
 
+  // With test_mode at 1 the wrapper must hold every enable of both ports at 0. An access is a clock edge with
+  // MEN, BIST_MEN or BIST_EN high on a port, and every change of those pins after time zero is counted as well.
+  int test_mode_accesses;
+  int test_mode_enable_changes;
+
+  always @(posedge A_CLK) if (power_window::test_mode && (A_MEN || A_BIST_MEN || A_BIST_EN)) test_mode_accesses++;
+  always @(posedge B_CLK) if (power_window::test_mode && (B_MEN || B_BIST_MEN || B_BIST_EN)) test_mode_accesses++;
+  always @(A_MEN or A_BIST_MEN or A_BIST_EN or B_MEN or B_BIST_MEN or B_BIST_EN)
+    if (power_window::test_mode && $time > 0) test_mode_enable_changes++;
+
   final begin
+    $display("TEST_MODE %m %0d %0d", test_mode_accesses, test_mode_enable_changes);
     for (int state = 0; state < 8; state++) begin
       $display("EDGES %m A_CLK %0d %0d", state, a_clk_edges[state]);
       $display("EDGES %m A_BIST_CLK %0d %0d", state, a_bist_clk_edges[state]);
@@ -107,9 +120,11 @@ module shift_power_tb;
     .jtag_tdi      (1'b0),
     .jtag_tdo      (jtag_tdo),
     .jtag_trst_n   (1'b0),
-    .test_mode     (1'b1),
+    .test_mode     (power_window::test_mode),
     .scan_enable   (1'b1)
   );
+
+  initial power_window::test_mode = 1'b1;
 
   always #({period} / 2.0) core_clk = !core_clk;
 
@@ -243,6 +258,23 @@ def simulate(binary, out, name, plusargs):
     if start is None or end is None or not os.path.isfile(saif):
         return None, "simulation %s wrote no window, see %s" % (name, log)
     return (saif, end - start, edges), None
+
+
+def test_mode_activity(out, name):
+    """SRAM accesses and enable changes that each macro's model counted with test_mode at 1.
+    Returns the macros that saw any, as {instance: (accesses, changes)}."""
+    log = os.path.join(out, name + ".log")
+    counts = {}
+    with open(log) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "TEST_MODE":
+                if len(fields) != 4 or not (fields[2].isdigit() and fields[3].isdigit()):
+                    return None, "cannot read the line '%s' in %s" % (line.strip(), log)
+                counts[fields[1]] = (int(fields[2]), int(fields[3]))
+    if len(counts) != SRAM_COUNT:
+        return None, "%d SRAM models reported their test-mode activity in %s, expected %d" % (len(counts), log, SRAM_COUNT)
+    return {instance: count for instance, count in counts.items() if any(count)}, None
 
 
 def window_saif(raw, clean, scope, window_ns, renamed, clock_pins, clock_period_ns):
@@ -491,6 +523,19 @@ def main():
         if problem:
             return fail("shift power: %s" % problem)
         raw, window_ns, edges = simulated
+
+        # scan test must leave every SRAM idle
+        active, problem = test_mode_activity(arguments.out, name)
+        if problem:
+            return fail("shift power: %s" % problem)
+        if active:
+            return fail("shift power: %d of %d SRAMs accessed or enabled with test_mode at 1, %s scan data: "
+                        "%d clock edges with an enable high and %d enable changes" % (
+                            len(active), SRAM_COUNT, "random" if name == "random" else "alternating",
+                            sum(count[0] for count in active.values()), sum(count[1] for count in active.values())))
+        print("shift power: no SRAM access or enable change with test_mode at 1, %s scan data" % (
+            "random" if name == "random" else "alternating"))
+
         clean = os.path.join(arguments.out, name + ".saif")
         kept, problem = window_saif(raw, clean, scope, window_ns, renamed, {"core_clk"}, SHIFT_PERIOD_NS)
         if problem:
