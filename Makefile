@@ -133,12 +133,12 @@ ci-layout: $(PLACED_DEF)
 	signoff run $(CONFIG) --only macros,grid -D layout=$(PLACED_DEF)
 
 # sign-off from a clean build: the layout to GDS, every check of the sign-off command, the project's own
-# scripts, and the hand-off from all of them
+# scripts, and the hand-off from all of them; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff:
 	$(MAKE) clean
 	$(MAKE) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check || grep -q "^$$check[[:space:]]" signoff/pending || status=1; \
 	done; \
