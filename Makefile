@@ -189,7 +189,7 @@ handoff:
 
 # the commit and run that every file comes from, and its checksum
 	{ \
-	  echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" && echo ', clean' || echo ', with uncommitted changes')"; \
+	  echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" && echo ', clean' || echo ", with uncommitted changes to $$(git status --porcelain | awk '{ print $$2 }' | paste -sd ' ')")"; \
 	  echo "sign-off run $(abspath $(SIGNOFF_DIR)), verdict $$(jq -r .verdict $(SIGNOFF_DIR)/report.json)"; \
 	  echo "layout $(abspath $(FINAL_DEF)), sha256 $$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)"; \
 	  echo "scan shift and memory BIST power $(abspath $(POWER_DIR))"; \

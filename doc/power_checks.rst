@@ -16,38 +16,32 @@ The SRAMs' access energy is the internal power of their clock pins in Liberty, w
 
 The script fails if an input cannot be read, if the build or a run fails, if ``core_clk`` does not toggle at the shift rate in the window, if the SRAM models count no clock edge, or if the activity covers less than 95% of the pins, clock pins included. Because ``test_mode`` is 1 throughout and must keep both ports of every SRAM idle ("Test access", section "SRAMs in scan test"), it also fails if fewer than twelve SRAM models report, or if any of them sees a clock edge with ``MEN``, ``BIST_MEN`` or ``BIST_EN`` of a port at 1 or a change of one of these pins in either run.
 
-.. list-table:: Scan shift power at the typical corner (mW), netlist of bbc5a27, 2026-12-22
+.. list-table:: Scan shift power at the typical corner (mW), final netlist of run so_closure1 (commit 575090a)
    :header-rows: 1
 
    * - group
      - random scan data
      - every scan flop toggling
    * - clock
-     - 4.75
-     - 4.75
+     - 4.38
+     - 4.38
    * - register
-     - 22.69
-     - 34.20
+     - 22.51
+     - 33.89
    * - combinational
-     - 7.70
-     - 12.28
-   * - macro (power report)
-     - 13.27
-     - 15.77
-   * - SRAM clock pins (counted accesses)
-     - 16.82
-     - 19.91
+     - 7.39
+     - 11.76
+   * - macro
+     - 1.33
+     - 2.19
    * - pad
-     - 21.83
-     - 40.25
-   * - total (power report)
-     - 70.24
-     - 107.25
-   * - total with counted SRAM accesses
-     - 73.78
-     - 111.38
+     - 21.86
+     - 40.24
+   * - total
+     - 57.46
+     - 92.45
 
-The pad group is the power of the output pads into their 10 pF board loads. It is drawn from IOVDD at 3.3 V rather than from the core rails, and is counted as in the workload's ``power_mw``. The SRAMs are accessed during shift because their enables come from logic that the scan data drive, and only ``test_mode`` and ``scan_enable`` are held.
+The pad group is the power of the output pads into their 10 pF board loads. It is drawn from IOVDD at 3.3 V rather than from the core rails, and is counted as in the workload's ``power_mw``. The SRAMs see no access and no clock edge with an enable high, so the macro group is the clock pins' idle power and no correction for counted accesses applies. On the layout of so_full4, before the SRAMs were held idle in scan test, the same script gave 73.78 and 111.38 mW, of which 16.82 and 19.91 mW were SRAM accesses.
 
 Memory BIST power
 -----------------
@@ -58,34 +52,32 @@ The simulation holds ``reset_n`` and ``jtag_trst_n`` low for 200 ns with ``core_
 
 Port B's half of the March and bands 1 and 2 are not simulated. They access one port of four SRAMs in every cycle as well, with the same Liberty energies on both ports, and the rest of the chip runs as in the window.
 
-.. list-table:: Memory BIST power at the typical corner (mW), netlist of bbc5a27, 2026-12-22
+.. list-table:: Memory BIST power at the typical corner (mW), final netlist of run so_closure1 (commit 575090a)
    :header-rows: 1
 
    * - group
      - band 0, port A
    * - clock
-     - 20.07
+     - 19.70
    * - register
-     - 46.84
+     - 46.87
    * - combinational
-     - 2.02
+     - 1.98
    * - macro (power report)
      - 15.37
-   * - SRAM clock pins (counted accesses)
-     - 18.98
+   * - SRAM clock pins (counted accesses, over the macro group)
+     - 3.61
    * - pad
-     - 10.58
-   * - total (power report)
-     - 94.88
+     - 10.60
    * - total with counted SRAM accesses
-     - 98.48
+     - 98.12
 
 The pad group, which drives the board loads from IOVDD, is left out of the peak that the IR and supply-current targets are judged at (section "IR drop").
 
 Power report
 ------------
 
-``make power-report`` runs ``tests/power_report.py``, which prints each case by group and by supply with its corner, parasitics and activity: the workload from the sign-off run's figures and its power script, and scan shift and the memory BIST from their reports in ``POWER_DIR``. The core rails (VDD and VSS) carry every group except the pads, and the I/O rails (IOVDD and IOVSS) carry the pad group. The kit's pad Liberty splits a pad cell's internal power between ``vdd`` and ``iovdd``, but the power analysis gives one figure per cell, so the pad group is counted whole on the I/O rails. The core-side part is the share of the pad cells' internal power that is related to ``vdd``, together with the switching of the input pads' short core-side nets. The report prints the pad cells' whole internal power as its bound (4.8 mW of the 40.2 mW pad group in scan shift), and the rest of the group drives the pad nets from IOVDD. The script also writes the core-rail power of each case, the peak, the supply-current factor and the IR bar as JSON (``core_power.json``), which ``make check-ir`` and ``make check-em`` read. It fails if a report, figure or table is missing or cannot be read, or if a table's groups do not add up.
+``make power-report`` runs ``tests/power_report.py``, which prints each case by group and by supply with its corner, parasitics and activity: the workload from the sign-off run's figures and its power script, and scan shift and the memory BIST from their reports in ``POWER_DIR``. The core rails (VDD and VSS) carry every group except the pads, and the I/O rails (IOVDD and IOVSS) carry the pad group. The kit's pad Liberty splits a pad cell's internal power between ``vdd`` and ``iovdd``, but the power analysis gives one figure per cell, so the pad group is counted whole on the I/O rails. The core-side part is the share of the pad cells' internal power that is related to ``vdd``, together with the switching of the input pads' short core-side nets. The report prints the pad cells' whole internal power as its bound (4.8 mW of the 40.2 mW pad group in scan shift, run so_closure1), and the rest of the group drives the pad nets from IOVDD. The script also writes the core-rail power of each case, the peak, the supply-current factor and the IR bar as JSON (``core_power.json``), which ``make check-ir`` and ``make check-em`` read. It fails if a report, figure or table is missing or cannot be read, or if a table's groups do not add up.
 
 IR drop
 -------
@@ -98,7 +90,7 @@ The static drop on each core rail must stay within 2% of the supply at 1.25 time
 
 and the supply currents that the grid was solved for are scaled by the factor 1.25 x P_core,peak / P_core,workload. The specification takes the peak from the workload and scan shift. The memory BIST is counted as well, which is stricter.
 
-.. list-table:: Core-rail power at the typical corner (mW): the workload of sign-off run so_full4, scan shift and memory BIST from ``make shift-power`` and ``make bist-power`` on the final netlist of the same layout
+.. list-table:: Core-rail power at the typical corner (mW), run so_closure1 (commit 575090a): the workload from sign-off, scan shift and memory BIST from ``make shift-power`` and ``make bist-power`` on the final netlist
    :header-rows: 1
 
    * - case
@@ -106,23 +98,25 @@ and the supply currents that the grid was solved for are scaled by the factor 1.
      - pad group
      - core rails
    * - workload
-     - 76.99
-     - 11.44
-     - 65.55
+     - 76.68
+     - 11.46
+     - 65.22
    * - scan shift, every scan flop toggling
-     - 110.72
-     - 40.25
-     - 70.47
+     - 92.45
+     - 40.24
+     - 52.21
    * - scan shift, random scan data
-     - 73.23
-     - 21.83
-     - 51.41
+     - 57.46
+     - 21.86
+     - 35.60
    * - memory BIST
-     - 98.38
-     - 10.57
-     - 87.81
+     - 98.12
+     - 10.60
+     - 87.52
 
-The memory BIST sets the core-rail peak at 87.81 mW, so the factor is 1.25 x 87.81 / 65.55 = 1.674 and the bar at the workload's power is 2% / 1.674 = 1.19%. Without the memory BIST, scan shift sets the peak at 70.47 mW, the factor is 1.344 and the bar 1.49%. The locked ``ir_drop_pct`` of 1.1% was set from whole-chip figures (scan shift at 110.7 mW against the workload's 77.0 mW). It is below both core-rail bars, so the lock is the stricter bar and the sign-off IR check judges the drop against it. The sign-off run so_full4 measured 0.32% on VDD and 0.27% on VSS.
+With the SRAMs idle in scan test, scan shift draws less from the core rails than the workload, so by the specification's definition the workload sets the peak, the factor is 1.25 and the bar at the workload's power is 1.6%. The memory BIST sets the core-rail peak once it is counted, at 87.52 mW, so the factor is 1.25 x 87.52 / 65.22 = 1.677 and the bar at the workload's power is 2% / 1.677 = 1.19%. The project's scripts use these stricter figures. The locked ``ir_drop_pct`` of 1.1% was set from whole-chip figures (scan shift at 110.7 mW against the workload's 77.0 mW, before the SRAMs were held idle). It is below both core-rail bars, so the lock is the stricter bar and the sign-off IR check judges the drop against it. Run so_closure1 measured 0.337% on VDD and 0.248% on VSS, which is 0.565% and 0.417% at 1.25 times the peak.
+
+The workload's macro group in the sign-off power figures is 0.94 mW, although the workload accesses SRAMs in most cycles. The sign-off power analysis weighs the SRAMs' access energies by the enables' duty cycles as if they were independent, the same undercount that the test-mode scripts correct by counting accesses. The workload's core-rail power is therefore low by an amount that was not measured. This makes the factor above larger, so the supply currents at 1.25 times peak are overstated rather than understated, but the IR drop solved at the workload's power is understated by the same share.
 
 ``make check-ir`` runs ``tests/ir_report.py`` on the sign-off run's ``ir`` folder. For each core rail it takes the worst pin voltage from ``NET.voltage.csv`` and the solved power, supply and worst drop from the solver's log, and prints the drop in mV and in percent at the workload's power and scaled to 1.25 times peak. It fails if a drop exceeds 2% at 1.25 times peak or the locked ``ir_drop_pct`` at the workload's power, if the grid was solved at another power than the workload's core-rail power, if the pins' worst drop differs from the solver's, and if a file is missing or cannot be read. ``make check-ir-bad`` runs it on the small case in ``tests/cases/ir``, which passes with a peak 17% above the workload and must fail with a peak 3.3 times the workload and with a missing solver log.
 
@@ -171,7 +165,7 @@ The script prints the worst current as a fraction of its limit for every routing
 
 ``make check-em`` runs it on the final DEF and the sign-off run's ``ir`` folder, with the workload's and the peak core-rail power from ``make power-report``, which needs the sign-off run and both test-mode power reports. ``make check-em-bad`` runs the small layout in ``tests/cases/em`` with one current file that passes and four that must fail: a via over its limit, an unknown layer, a line that cannot be read and a missing file.
 
-With the figures of section "IR drop" the currents of so_full4 are scaled by 1.674, and the worst fraction is 0.635 on a Metal1 rail. The core ring reaches 0.131 (TopMetal2, south side of VDD) and the supply pad connections 0.028 to 0.071. The currents into the supply pads at 1.25 times peak are 10.1 to 21.6 mA for VDD and 14.7 to 25.3 mA for VSS.
+With the figures of section "IR drop" the currents of run so_closure1 are scaled by 1.677, and the worst fraction is 0.625 on a Metal1 rail. The core ring reaches 0.136 (TopMetal2, south side of VDD) and the supply pad connections 0.028 to 0.075. The currents into the supply pads at 1.25 times peak are 9.9 to 25.7 mA for VDD and 14.2 to 26.5 mA for VSS.
 
 Clock trunk
 -----------

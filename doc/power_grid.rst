@@ -135,7 +135,7 @@ The effect was measured on one placed database at the slow corner with the defau
 IR drop
 -------
 
-The drop limit is 2% of the supply at 1.25 times peak power, or 1.6% at the workload's power, on each rail. The estimate below adds the drop of each part in series for the worst pad.
+The drop limit is 2% of the supply at 1.25 times peak power on each rail, which is 1.6% at the workload's power while the workload sets the peak. The sign-off limit is 1.1% (see the power checks document, section "IR drop"). The estimate below adds the drop of each part in series for the worst pad.
 
 .. list-table::
    :header-rows: 1
@@ -178,4 +178,4 @@ With the supply pad straps the drop at 240 mW is 1.34%, which scales to 1.4% at 
 Scan shift
 ----------
 
-In scan shift every scan flop toggles on every test clock edge, which can draw more than the function does ("Scan chains" (扫描链), section "Limitations and alternatives"). Although the test clock is 25 MHz against 120 MHz, every flop toggles in shift, the pads toggle at the chain ends, and the SRAMs, whose enables come from scan flops, are accessed at random. Shift power is therefore measured on the final netlist and compared with the workload, and the larger of the two sets the peak. With every scan flop toggling it comes to 111 mW against the workload's 77 mW (see the power checks document), so scan shift sets the peak and the drop at the workload's power must stay under 1.1% rather than the 1.6% that the specification's limit gives. Disabling chains in groups to bound shift power, as in "A Low Power Deterministic Test Using Scan Chain Disable Technique Based on a TSP Approach", section 1.2, is not needed at this ratio of clocks and is not used.
+In scan shift every scan flop toggles on every test clock edge, which can draw more than the function does ("Scan chains" (扫描链), section "Limitations and alternatives"). The test clock is 25 MHz against 120 MHz, but every flop toggles in shift and the pads toggle at the chain ends, while the SRAMs are held idle in scan test. Shift power is therefore measured on the final netlist, and the peak on the core rails is taken from the workload, scan shift and the memory BIST (see the power checks document, section "IR drop"). With every scan flop toggling, scan shift draws 52.2 mW from the core rails against the workload's 65.2 mW, and the memory BIST 87.5 mW, which sets the peak (run so_closure1). Disabling chains in groups to bound shift power, as in "A Low Power Deterministic Test Using Scan Chain Disable Technique Based on a TSP Approach", section 1.2, is not needed at this ratio of clocks and is not used.
