@@ -3,7 +3,7 @@ Chip integration
 
 ``fog_chip`` is the digital processor of a three-axis fiber-optic gyroscope in IHP SG13G2, one flat level with twelve 512x32 two-port SRAMs in a ring of 72 I/O cells. It runs at 120 MHz from one core supply of 1.2 V, and its pads run from a 3.3 V I/O supply.
 
-Figures are marked with the run they come from. Sign-off run so_full4 judged the layout of the previous outline, and the scripts of the project were run on the same layout. The chip is being laid out again on the outline below, so every figure that the layout decides is pending until the release run, and the outline table lists the new figures beside the old ones.
+Figures are marked with the run they come from. The whole run so_closure1 (``make signoff`` from a clean clone of commit 575090a) built the layout, judged it with the sign-off command and ran every project script and the hand-off on it.
 
 Outline
 -------
@@ -33,7 +33,7 @@ Bond pads and seal ring
 
 Each I/O cell (80 x 180 um) carries a 70 x 70 um bond pad (``bondpad_70x70``) on its outer edge, drawn on Metal2 to TopMetal2 with the chip's port on TopMetal2. The pads stand in the order of the pad table ("Test access", section "Pads"), numbered counter-clockwise from the south-west corner: 19 on the south side, 17 on the east, 17 on the north and 19 on the west. Every gap between two pads holds I/O fillers, and the four corners hold ``sg13g2_Corner``. The seal ring is drawn by the kit's generator at the die outline, and the GDS holds the device and metal fill inside it.
 
-The pinout report (``reports/pinout.rpt`` and ``pinout.csv`` of the hand-off) gives for each of the 72 pads its number, side, signal or supply, direction, pad cell and bond pad centre. It is written from the final layout by ``tests/pinout.py``, which fails if a pad of the pad table is missing, on the wrong side or out of order. In the layout of so_full4 the bond pad centres lie 118.12 um inside the die edge, and the pitch is 124 to 125 um on the south and west sides, 138 to 139 um on the east side and 90 to 91 um in the east half of the north side.
+The pinout report (``reports/pinout.rpt`` and ``pinout.csv`` of the hand-off) gives for each of the 72 pads its number, side, signal or supply, direction, pad cell and bond pad centre. It is written from the final layout by ``tests/pinout.py``, which fails if a pad of the pad table is missing, on the wrong side or out of order. The bond pad centres lie 105 um inside the die edge. The pitch is 125 to 126 um on the south and west sides, about 140 um on the east side and about 91 um in the east half of the north side (so_closure1).
 
 .. list-table:: Signal pads by group
    :header-rows: 1
@@ -82,7 +82,7 @@ The pinout report (``reports/pinout.rpt`` and ``pinout.csv`` of the hand-off) gi
 Supplies
 --------
 
-Every side has five supply pads. The core rails enter the core ring only at their five VDD and five VSS pads, and the I/O rails run round the ring through the abutted pad cells. The core current per pad is sign-off's static solution of the core grid at the workload's power, scaled to 1.25 times the peak core-rail power ("Power and clock checks", section "IR drop"), from ``make check-em`` on so_full4 with a factor of 1.674. The I/O rails are not solved. Their current is bounded by the pad group's power at 3.3 V, which also holds the pads' share on the core supply.
+Every side has five supply pads. The core rails enter the core ring only at their five VDD and five VSS pads, and the I/O rails run round the ring through the abutted pad cells. The core current per pad is sign-off's static solution of the core grid at the workload's power, scaled to 1.25 times the peak core-rail power ("Power and clock checks", section "IR drop"), from ``make check-em`` in so_closure1 with a factor of 1.677. The I/O rails are not solved. Their current is bounded by the pad group's power at 3.3 V, which also holds the pads' share on the core supply.
 
 .. list-table::
    :header-rows: 1
@@ -91,29 +91,29 @@ Every side has five supply pads. The core rails enter the core ring only at thei
      - voltage (slow, typical, fast)
      - pads
      - pad cell
-     - current per pad at 1.25 times peak (so_full4)
+     - current per pad at 1.25 times peak (so_closure1)
    * - VDD
      - 1.08, 1.20, 1.32 V
      - 4, 19, 34, 50, 63
      - ``sg13g2_IOPadVdd``
-     - 21.1, 19.9, 18.8, 21.6, 10.1 mA
+     - 22.7, 20.4, 12.6, 25.7, 9.9 mA
    * - VSS
      - 0 V
      - 10, 25, 40, 54, 69
      - ``sg13g2_IOPadVss``
-     - 20.8, 25.3, 15.8, 14.9, 14.7 mA
+     - 20.2, 26.5, 15.9, 14.2, 14.4 mA
    * - IOVDD
      - 3.0, 3.3, 3.6 V
      - 14, 22, 32, 43, 59
      - ``sg13g2_IOPadIOVdd``
-     - 15.2 mA for all five together in scan shift, 4.3 mA in the workload
+     - 12.2 mA for all five together in scan shift, 3.5 mA in the workload
    * - IOVSS
      - 0 V
      - 7, 28, 47, 53, 67
      - ``sg13g2_IOPadIOVss``
      - as IOVDD
 
-Every supply pad connection carries at most 0.071 of its electromigration limit, and the worst static drop at 1.25 times peak is 0.53% on VDD and 0.46% on VSS (so_full4).
+Every supply pad connection carries at most 0.075 of its electromigration limit, and the worst static drop at 1.25 times peak is 0.565% on VDD and 0.417% on VSS (so_closure1).
 
 Output pads and board loads
 ---------------------------
@@ -231,7 +231,7 @@ Scan test
 
 Eight chains hold every core, adc, host and DAC register. The TAP and the boundary register are not in the chains. Lockup latches join the chain where it passes from one clock branch to another and add no shift cycle.
 
-.. list-table:: Chains of the layout of so_full4 (pending the new layout)
+.. list-table:: Chains of the final layout (so_closure1)
    :header-rows: 1
 
    * - chain
@@ -243,12 +243,12 @@ Eight chains hold every core, adc, host and DAC register. The TAP and the bounda
      - ``adc_data[0]``
      - ``dac_data[0]``
      - 1,142
-     - 73
+     - 79
    * - 1
      - ``adc_data[1]``
      - ``dac_data[1]``
      - 1,142
-     - 11
+     - 7
    * - 2
      - ``adc_data[2]``
      - ``dac_data[2]``
@@ -263,24 +263,24 @@ Eight chains hold every core, adc, host and DAC register. The TAP and the bounda
      - ``adc_data[4]``
      - ``dac_data[4]``
      - 1,142
-     - 19
+     - 15
    * - 5
      - ``adc_data[5]``
      - ``dac_data[5]``
      - 1,141
-     - 3
+     - 21
    * - 6
      - ``adc_data[6]``
      - ``dac_data[6]``
      - 1,142
-     - 59
+     - 3
    * - 7
      - ``adc_data[7]``
      - ``dac_data[7]``
      - 1,141
-     - 33
+     - 98
 
-In scan test ``test_mode`` is 1 throughout, ``reset_n`` is held at 1, and ``jtag_trst_n`` and ``jtag_tck`` are held at 0, so that the TAP stays in Test-Logic-Reset and the boundary register passes the scan outputs to the DAC data pads. ``adc_clk`` and ``host_clk`` are held at 0, and ``core_clk`` is the one test clock at 25 MHz, which the clock muxes put on every scanned domain. ``scan_enable`` at 1 shifts and at 0 captures. The tester changes the scan inputs between 1.0 and 5.0 ns after the rising edge of ``core_clk`` at its pad, and the scan outputs settle at least 10.0 ns before the next rising edge. While ``test_mode`` is 1 both ports' enables and ``BIST_EN`` of every SRAM are held at 0, so the SRAMs are idle in shift and capture. "Test access", section "Scan test", gives what capture sees at their outputs.
+In scan test ``test_mode`` is 1 throughout, ``reset_n`` is held at 1, and ``jtag_trst_n`` and ``jtag_tck`` are held at 0, so that the TAP stays in Test-Logic-Reset and the boundary register passes the scan outputs to the DAC data pads. ``adc_clk`` and ``host_clk`` are held at 0, and ``core_clk`` is the one test clock at 25 MHz, which the clock muxes put on every scanned domain. ``scan_enable`` at 1 shifts and at 0 captures. The tester changes the scan inputs between 1.0 and 5.0 ns after the rising edge of ``core_clk`` at its pad, and the scan outputs settle at least 10.0 ns before the next rising edge. While ``test_mode`` is 1 both ports' enables and ``BIST_EN`` of every SRAM are held at 0, so the SRAMs are idle in shift and capture. "Test access", section "SRAMs in scan test", gives what capture sees at their outputs.
 
 Memory BIST
 -----------
@@ -293,7 +293,7 @@ The memory BIST runs March C- on both ports of all twelve SRAMs, band by band, a
 4. Shift MBIST_STATUS (1001) into the instruction register and read the 16 bits of the data register, bit 0 first, until bit 0 (running) reads 0.
 5. The run has passed when the register reads 0x000E: bits 3:1 (band done) all 1 and bits 15:4 (fail) all 0. Fail bit 4 + s belongs to SRAM s, with s = 4 x axis + 2 x record + parity.
 
-The run stops sample acceptance and clears every SRAM afterwards, so the records of the moment are lost. Its status is synchronized bit by bit into the TAP, so a read during a change can mix old and new bits, and only a read with bit 0 at 0 is final. The gate-level simulation of the final netlist passes this sequence in sign-off's gatesim check, item ``final/test=mbist``, from three random start states and from all ones (so_full4).
+The run stops sample acceptance and clears every SRAM afterwards, so the records of the moment are lost. Its status is synchronized bit by bit into the TAP, so a read during a change can mix old and new bits, and only a read with bit 0 at 0 is final. The gate-level simulation of the final netlist passes this sequence in sign-off's gatesim check, item ``final/test=mbist``, from three random start states and from all ones (so_closure1).
 
 JTAG
 ----
@@ -330,53 +330,45 @@ The boundary register covers the 45 signal pads other than the JTAG and scan con
 Test-mode power
 ---------------
 
-.. list-table:: Power at the typical corner (mW), scan shift and memory BIST from the final netlist of the so_full4 layout, before the SRAMs were made idle in scan test
+.. list-table:: Power at the typical corner (mW), run so_closure1
    :header-rows: 1
 
    * - case
      - total
      - core rails
      - I/O rails (pad group)
-   * - workload (so_full4)
-     - 76.99
-     - 65.55
-     - 11.44
+   * - workload
+     - 76.68
+     - 65.22
+     - 11.46
    * - scan shift at 25 MHz, every scan flop toggling
-     - 110.72
-     - 70.47
-     - 40.25
+     - 92.45
+     - 52.21
+     - 40.24
    * - scan shift at 25 MHz, random scan data
-     - 73.23
-     - 51.41
-     - 21.83
+     - 57.46
+     - 35.60
+     - 21.86
    * - memory BIST at 120 MHz
-     - 98.38
-     - 87.81
-     - 10.57
+     - 98.12
+     - 87.52
+     - 10.60
 
-Most of the scan shift figure is the output pads switching their 10 pF loads, which follows the scan data on ``dac_data[7:0]``. The figures with the SRAMs idle in scan test are pending.
+Most of the scan shift figure is the output pads switching their 10 pF loads, which follows the scan data on ``dac_data[7:0]``. The SRAMs are idle in scan test, so the memory BIST sets the peak on the core rails.
 
 Not signed off
 --------------
 
-The chip is not signed off until one whole sign-off run on the final layout gives SIGNOFF PASS, or SIGNOFF OPEN with only the rows that the specification lets stand. The last whole run, so_full4, on the previous outline, ended in SIGNOFF FAIL:
+The chip is signed off when one whole sign-off run on the final layout gives SIGNOFF PASS. The whole run so_closure1 gave SIGNOFF OPEN, with every other check passed and every project script passed, on two rows that stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state in so_full4
-   * - outline of 56.0%
-     - the layout is being redone on the new outline, so every layout figure here is pending
-   * - mutants
-     - 25 of 30 against the limit of 26, because one equivalence proof did not finish on a shared machine
+     - state
    * - TDO pad load
-     - open: the 10 pF board load with the pad's own capacitance lies beyond the 10 pF tables of every tristate pad of the kit
+     - open: the 10 pF board load plus the 0.25 pF of the pad cell's own output pin is 10.25 pF, beyond the 10 pF tables of every tristate pad of the kit. TDO meets its 8 ns budget with 5.09 ns to spare at that load.
    * - routing check
-     - open with a reason against the command, which counts the bond pads as signal wires above Metal5, while the project's floorplan check finds no signal wire there
-   * - clock trunk
-     - open: five 0.2 um tapers at pins of two second-level trunk nets, against twice minimum width
-   * - SRAMs idle in scan test
-     - changed after the run: scan shift power, the core-rail peak and the supply-current factor must be measured again
+     - open with a reason against the command, which counts the 52 signal bond pads as signal wires above Metal5, while the project's floorplan check finds no signal wire there
 
-The kit's extra DRC rules are not run at sign-off. No scan test patterns or fault coverage are part of the hand-off, since the project's scan check only shifts a pattern through each chain of the final netlist.
+The kit's extra DRC rules are not run at sign-off. No scan test patterns or fault coverage are part of the hand-off, since the project's scan check only shifts a pattern through each chain of the final netlist. Stuck-at faults on the SRAMs' functional pins are covered by no silicon test ("Test access", section "SRAMs in scan test").

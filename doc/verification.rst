@@ -110,7 +110,7 @@ A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for
 Results
 -------
 
-Sign-off run ``so_final`` of 22 December 2026 (bench, coverage and mutants on the RTL), with the mutant figures of the later run ``so_m1`` (bench and mutants), which added the host read in test mode:
+Whole run ``so_closure1`` (``make signoff`` from a clean clone of commit 575090a, alone on the machine):
 
 .. list-table::
    :header-rows: 1
@@ -146,10 +146,10 @@ Sign-off run ``so_final`` of 22 December 2026 (bench, coverage and mutants on th
      - 95.4% (703 of 737)
      - 90%
    * - mutants caught, all modules
-     - 27 of 30 (``so_m1``; 26 of 30 in ``so_final``)
+     - 28 of 30 (26 of 30 in ``so_full3``)
      - 26
    * - mutants caught, control logic
-     - 16 of 20
+     - 17 of 20 (16 of 20 in ``so_full3``)
      - 14
 
 Five drawn mutants survive the bench, and no legal input reaches any of them:
@@ -162,4 +162,4 @@ Five drawn mutants survive the bench, and no legal input reaches any of them:
 
 Four parts of the runs catch mutants that the rest of the bench lets through: a reset that leaves a record of axis 1 full while no restart follows (``resets``), a BIST run over SRAMs that hold sums (``mbist``), an odd decimation, so that a rate sum can start on a negative ramp step (``mbist``), and bins updated exactly three cycles apart behind a slower ADC (``forwarding``).
 
-A mutant counts as equivalent only when its proof finishes. In the whole run ``so_full4``, made while another sign-off run shared the machine, the proof for the overrun test of ``accumulator`` did not finish, and that mutant counted as a survivor (25 of 30 before the host read in test mode was added). The gate-level runs passed in the whole runs ``so_full3`` and ``so_full4``, and again with the host read in test mode in the run ``so_gs`` (gatesim alone, 22 of 22 items).
+A mutant counts as equivalent only when its proof finishes. In ``so_closure1`` the proofs of two mutants finished (a register of ``bank_pair`` without reset, and a condition of ``config_registers``), and the proof of the overrun test above stopped undecided, so two mutants of the whole draw and three of the control draw survive. In the whole run ``so_full4``, made while another sign-off run shared the machine, one more proof did not finish (25 of 30 with the bench of that time). With 28 of 30 caught, the count now stands two above the limit of 26. The gate-level runs, the memory BIST on the final netlist among them, passed in ``so_closure1`` (gatesim, 22 of 22 items).
