@@ -2,54 +2,57 @@
 
 RamonaSpool-FOG is the digital processor of a three-axis closed-loop fiber-optic gyroscope, taken from RTL to a filled GDS in IHP SG13G2 at 120 MHz. One 12-bit ADC at 100 MSPS observes three fiber coils in turn through an optical switch. The chip sums the samples into per-axis records of one modulation period in twelve 512x32 two-port SRAMs, demodulates each finished record into rate, 2π-reset, modulation-depth and intensity errors, runs each axis's rate loop, serrodyne ramp and DAC gain loop on a time-shared multiplier, drives the three phase modulators over one DAC bus, and sends decimated rates over a two-bit host link that also carries the configuration. Memory BIST, an IEEE 1149.1 TAP and eight scan chains are part of the design. The chip is one flat level, `fog_chip`, in a 72-pad ring.
 
-![Routed and filled layout of fog_chip](doc/layout.png)
+![Final layout of fog_chip, units coloured by placement region](doc/layout.png)
 
-The picture (`doc/layout.png`) is written by `make layout-image` (`flow/image.tcl`) from `build/pnr/final.def` at commit 70dda73: the pad ring, the core ring and straps on TopMetal1 and TopMetal2, and the twelve SRAMs in three bands with their channels.
+`doc/layout.png` is written by `make layout-image` (`flow/image.tcl`) from the final layout of run so_closure1 (commit 575090a), with the supply grid and signal wires left out. The twelve SRAMs (light green) stand in three bands, one per axis, with the accumulator's bank pairs (cyan) in the channel of each band and the BIST controllers (red) at the clock spine, which runs north to south between the banks (thin yellow line). The ADC capture and slot sequencer (blue) sit beside the ADC pads on the west side, the accumulator control and demodulator (green) and the loop, DAC and output units (magenta) in the east column beside the DAC pads, and the host link, configuration and TAP (purple) along the south side. The core ring and the pad ring surround the core.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `so_full3` (`signoff run signoff/fog_chip.toml --record`, recorded in `runs/signoff.csv`) on the routed, ECO'd and filled layout that the flow of commit 70dda73 builds, and from the project's own scripts on the same layout. The run record is `runs/signoff_1.rst`.
+Figures come from the whole run so_closure1: `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 575090a with an empty build folder, alone on the machine, which rebuilt the GDS with seal ring and fill, ran `signoff run signoff/fog_chip.toml` (signoff 1.6d), every project script and the hand-off. Its record is `runs/signoff_2.rst`, and its figures are in `runs/signoff.csv` and `runs/runs.csv`.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | setup slack +0.396 ns over all four modes and three corners | met |
-| hold, recovery and removal, every mode | 0 violations | hold slack +0.051 ns over all modes and corners | met |
-| port skew | within the specification's limits | 0.561 ns worst (adc_clk, limit 0.6 ns) | met |
+| clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | setup slack +0.668 ns over all four modes and three corners | met |
+| hold, recovery and removal, every mode | 0 violations | hold slack +0.050 ns over all modes and corners | met |
+| port skew | within the specification's limits | adc_clk 0.282 ns (limit 0.6), dac_clk 0.290 ns (0.5), jtag_tck 0.600 ns (1.2) | met |
 | sample rate | 100 MSPS, no sample lost | 100 MSPS, 0 lost (bench run test=workload) | met |
 | loop latency | at most 24 core cycles | 13 cycles (test=workload); worst DAC word 25 cycles after its sample under coincident requests, against the bound of 26 | met |
-| size | about 31,000 cells planned, at most twice | 46,362 cells after synthesis, 57,050 placed, with one loop multiplier | met (limit 62,000) |
-| utilization | 56% at RTL freeze | 56.9% routed, core 2237.76 um square, die 3024 um square (9.14 mm2) | 0.9 points over, listed as a weakness |
-| IR drop | 2% at 1.25 times peak | 0.32% at the workload's 77.0 mW; scan shift sets the peak at 110.7 mW, which puts the bar at 1.11% | met |
-| electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.682 of the limit, on a Metal1 rail (`make check-em`) | met |
-| clock trunk | twice minimum width through two buffer levels | five 0.2 um tapers at pins of two second-level nets (`make check-trunk`) | open |
-| DRC, LVS | clean | clean; the kit's extra rules not run | met |
-| electrical | slew, capacitance, fanout within limits | only the TDO pad: 10.25 pF against its 10 pF tables | open |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.9% lines, 95.4% branches; 26 of 30 and 16 of 20 (27 of 30 in run `so_m1` with the host read in test mode) | met |
-| memory BIST on the final netlist | passes on all twelve SRAMs | gate-level run test=mbist passes on the synthesized and final netlists | met |
+| size | about 31,000 cells planned, at most twice | 46,312 cells after synthesis, 56,493 placed, with one loop multiplier | met (limit 62,000) |
+| utilization | square core at 56% at RTL freeze | 55.97% routed; core 597 rows by 4695 sites (2253.60 x 2256.66 um); die 3014 x 3021 um (9.105 mm2, goal at most 9.26 mm2) | met |
+| IR drop | 2% at 1.25 times peak | 0.337% (VDD) at the workload's power against the locked 1.1%; 0.565% at 1.25 times the core-rail peak | met |
+| electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.625 of the limit (Metal1 rail); core ring 0.136; supply pads 0.028 to 0.075 (`make check-em`) | met |
+| clock trunk | twice minimum width through two buffer levels | every segment of the 7 trunk nets at 0.4 um (`make check-trunk`) | met |
+| DRC, LVS | clean | clean, with seal ring and fill; the kit's extra rules not run | met |
+| electrical | slew, capacitance, fanout within limits | only the TDO pad: 10 pF board load plus its own 0.25 pF pin, against 10 pF tables | open |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.9% lines, 95.4% branches; 28 of 30 and 17 of 20 | met |
+| memory BIST on the final netlist | passes on all twelve SRAMs | gatesim item `final/test=mbist` passes from three random start states and from all ones | met |
+| power | measured | workload 76.7 mW; scan shift 92.5 mW with every scan flop toggling; memory BIST 98.1 mW (typical corner) | reported |
 
 ## Status
 
-The design is **not signed off**. The whole run `so_full3` passed 26 checks, left open the two items that stand in `signoff/pending`, and failed only on two pending rows (the Metal5 density window and the record) that nothing failed under any more. Those rows are removed. A second whole run, `so_full4`, passed drc and record as well, but failed mutants at 25 of 30 because one equivalence proof did not finish while another sign-off run shared the machine; a test added after it catches one more mutant (27 of 30 in the bench and mutant run `so_m1`).
+The design is **not signed off**. The whole run so_closure1 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, except the two open items below, which stand in `signoff/pending`, and every project script passed. The lock check was not applicable in this run, because the clone lay outside the folder that holds the locked limits; the release run follows.
 
-Closed: lock, design, bench (11 runs), coverage, mutants, gate-level simulation, size, structure, equivalence, RTL, crossings, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC with the metal fill, LVS, goals, and the record. The project's scripts pass: four-state reset check, scan shift through all eight chains of the final netlist, floorplan and scan targets on the placed and the routed layout, electromigration at 1.25 times peak power, scan shift and memory BIST power (110.7 mW and 98.4 mW), and the clock skew report (0.283 ns at the slow corner, SRAMs 0.880 ns ahead).
+Closed: design, bench (11 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC with the seal ring and fill, LVS and goals. Project scripts: four-state reset check, scan shift through all eight chains of the final netlist, floorplan on the placed (55.23%) and routed (55.97%) layout and its failing case, pinout and its failing case, scan shift power (no SRAM access with `test_mode` at 1) and memory BIST power, the power report, IR drop and electromigration at 1.25 times the core-rail peak with their failing cases, the clock trunk and its failing case, and the clock skew report (0.333 ns at the slow corner, SRAMs 0.852 ns ahead).
 
 Open:
 
-- The TDO pad drives the specification's 10 pF board load plus its bond pad, 10.25 pF, which lies beyond the tables of every tristate pad in the kit.
-- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
-- Five 0.2 um tapers of the clock trunk stay narrow where a wide taper breaks spacing to a neighbouring net (`make check-trunk`).
-- The specification's IR limit of 1.6% at the workload's power assumes that the workload sets the peak. Scan shift sets it, so the requirement is 1.11% there. The configuration can't tighten an included limit, so the row stands in `signoff/pending` and the figure (0.32%) is compared by hand.
+- The TDO pad drives the specification's 10 pF board load plus the 0.25 pF of its own output pin, 10.25 pF, beyond the 10 pF tables of every tristate pad in the kit (`runs/tdo_load_1.rst`). TDO meets its budget at that load with 5.09 ns of setup slack.
+- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d in this run and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
 
-Known weaknesses, found by the power simulations and by reading the results:
+Known weaknesses, found by the power simulations, the tests and reading the results:
 
-- The SRAM enables, BIST enables included, are not gated by `test_mode` or `scan_enable`, so the SRAMs are accessed at random during scan shift and a BIST enable can change next to an access. This costs about 17 mW of shift power and breaks the SRAM's rule around a BIST enable change in test only; the contents are not used in scan test.
-- Scan shift power is taken with every scan flop toggling (110.7 mW); random scan data gives 73.2 mW.
-- Three mutants survive in the draw over all modules: two registers without reset that are loaded before use, and a forwarding compare that no legal geometry reaches; four survive in control logic. One more counts as a survivor when its equivalence proof does not finish on a loaded machine.
-- The core side of 2237.76 um gives 56.9% at the routed area; 56% would ask for 2255.2 um, between two grid steps.
+- The SRAMs' functional pins are covered by no silicon test: memory BIST drives only their BIST pins, and scan, with the SRAMs idle in test mode, observes none of their inputs ("Test access", section "SRAMs in scan test").
+- The scan capture loads 768 flops from SRAM outputs that hold the last read data; a pattern generator must mask them. No scan patterns or fault coverage are part of the hand-off.
+- The workload's SRAM power in the sign-off power figures is 0.94 mW, which undercounts the accesses. The supply currents are scaled from the memory BIST's counted peak and are overstated rather than understated, but the IR drop solved at the workload's power is understated by that share.
+- Scan shift power is taken with every scan flop toggling (92.5 mW); random scan data give 57.5 mW.
+- Two mutants of the whole draw and three of the control draw survive; no legal input reaches them, and one proof of equivalence stops undecided (`doc/verification.rst`).
+- The forwarding test runs the ADC clock at 33.3 MHz, inside the interface's 50 MHz maximum, to place bin updates exactly three cycles apart.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3f11d8f, the last to change `rtl/`. The routed standard cells (1.040 mm2) and SRAMs (1.808 mm2) give a core of 5.086 mm2 at 56%, a side of 2255.2 um. The core is 2237.76 um square (5.008 mm2, 56.9%), on the 30.24 um grid of rows and sites, and the die is 3024.00 um square (9.145 mm2), with a 393.12 um margin for the core ring, the I/O cells, the bond pads and the seal ring. The floorplan document gives the derivation.
+The RTL is frozen at commit 3f11d8f. One change followed it, commit 2a75559, which holds both ports of every SRAM idle while `test_mode` is 1, so that neither scan shift nor capture accesses an SRAM and no `BIST_EN` edge meets an access. Its reason is the scan shift power of the frozen RTL (SRAM accesses 19.9 mW of 111.4 mW with every scan flop toggling) and the SRAM's rule of one idle cycle around a `BIST_EN` change. Its review cases are S5 to S9 of the design review.
+
+The routed standard cells (1.040 mm2) and SRAMs (1.808 mm2) of RTL freeze give a core of 5.086 mm2 at 56%. The core is 597 rows of 3.78 um by 4695 sites of 0.48 um (2253.60 x 2256.66 um), square within one row height, and fills 55.97% in run so_closure1. Each ring margin is its parts (60 um ring gap, 180 um I/O cell, 70 um bond pad and 70 um to the seal ring) rounded up to whole sites across (380.16 um) and whole rows up (381.78 um), and the die is rounded up to whole microns, 3014 x 3021 um (9.105 mm2). The floorplan document gives the derivation.
 
 The chip is one flat level, so no flat timing across a hierarchy is needed.
 
