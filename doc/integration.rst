@@ -3,7 +3,7 @@ Chip integration
 
 ``fog_chip`` is the digital processor of a three-axis fiber-optic gyroscope in IHP SG13G2, one flat level with twelve 512x32 two-port SRAMs in a ring of 72 I/O cells. It runs at 120 MHz from one core supply of 1.2 V, and its pads run from a 3.3 V I/O supply.
 
-Figures are marked with the run they come from. The whole run so_closure1 (``make signoff`` from a clean clone of commit 575090a) built the layout, judged it with the sign-off command and ran every project script and the hand-off on it.
+Figures are marked with the run they come from. The release run so_rel1 (``make signoff`` from a clean clone of commit 12cbc67) built the layout, judged it with the sign-off command and ran every project script and the hand-off on it. The whole run so_closure1 before it built the same layout and gave the same figures.
 
 Outline
 -------
@@ -33,7 +33,7 @@ Bond pads and seal ring
 
 Each I/O cell (80 x 180 um) carries a 70 x 70 um bond pad (``bondpad_70x70``) on its outer edge, drawn on Metal2 to TopMetal2 with the chip's port on TopMetal2. The pads stand in the order of the pad table ("Test access", section "Pads"), numbered counter-clockwise from the south-west corner: 19 on the south side, 17 on the east, 17 on the north and 19 on the west. Every gap between two pads holds I/O fillers, and the four corners hold ``sg13g2_Corner``. The seal ring is drawn by the kit's generator at the die outline, and the GDS holds the device and metal fill inside it.
 
-The pinout report (``reports/pinout.rpt`` and ``pinout.csv`` of the hand-off) gives for each of the 72 pads its number, side, signal or supply, direction, pad cell and bond pad centre. It is written from the final layout by ``tests/pinout.py``, which fails if a pad of the pad table is missing, on the wrong side or out of order. The bond pad centres lie 105 um inside the die edge. The pitch is 125 to 126 um on the south and west sides, about 140 um on the east side and about 91 um in the east half of the north side (so_closure1).
+The pinout report (``reports/pinout.rpt`` and ``pinout.csv`` of the hand-off) gives for each of the 72 pads its number, side, signal or supply, direction, pad cell and bond pad centre. It is written from the final layout by ``tests/pinout.py``, which fails if a pad of the pad table is missing, on the wrong side or out of order. The bond pad centres lie 105 um inside the die edge. The pitch is 125 to 126 um on the south and west sides, about 140 um on the east side and about 91 um in the east half of the north side (so_rel1).
 
 .. list-table:: Signal pads by group
    :header-rows: 1
@@ -82,7 +82,7 @@ The pinout report (``reports/pinout.rpt`` and ``pinout.csv`` of the hand-off) gi
 Supplies
 --------
 
-Every side has five supply pads. The core rails enter the core ring only at their five VDD and five VSS pads, and the I/O rails run round the ring through the abutted pad cells. The core current per pad is sign-off's static solution of the core grid at the workload's power, scaled to 1.25 times the peak core-rail power ("Power and clock checks", section "IR drop"), from ``make check-em`` in so_closure1 with a factor of 1.677. The I/O rails are not solved. Their current is bounded by the pad group's power at 3.3 V, which also holds the pads' share on the core supply.
+Every side has five supply pads. The core rails enter the core ring only at their five VDD and five VSS pads, and the I/O rails run round the ring through the abutted pad cells. The core current per pad is sign-off's static solution of the core grid at the workload's power, scaled to 1.25 times the peak core-rail power ("Power and clock checks", section "IR drop"), from ``make check-em`` in so_rel1 with a factor of 1.677. The I/O rails are not solved. Their current is bounded by the pad group's power at 3.3 V, which also holds the pads' share on the core supply.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ Every side has five supply pads. The core rails enter the core ring only at thei
      - voltage (slow, typical, fast)
      - pads
      - pad cell
-     - current per pad at 1.25 times peak (so_closure1)
+     - current per pad at 1.25 times peak (so_rel1)
    * - VDD
      - 1.08, 1.20, 1.32 V
      - 4, 19, 34, 50, 63
@@ -113,7 +113,7 @@ Every side has five supply pads. The core rails enter the core ring only at thei
      - ``sg13g2_IOPadIOVss``
      - as IOVDD
 
-Every supply pad connection carries at most 0.075 of its electromigration limit, and the worst static drop at 1.25 times peak is 0.565% on VDD and 0.417% on VSS (so_closure1).
+Every supply pad connection carries at most 0.075 of its electromigration limit, and the worst static drop at 1.25 times peak is 0.565% on VDD and 0.417% on VSS (so_rel1).
 
 Output pads and board loads
 ---------------------------
@@ -231,7 +231,7 @@ Scan test
 
 Eight chains hold every core, adc, host and DAC register. The TAP and the boundary register are not in the chains. Lockup latches join the chain where it passes from one clock branch to another and add no shift cycle.
 
-.. list-table:: Chains of the final layout (so_closure1)
+.. list-table:: Chains of the final layout (so_rel1)
    :header-rows: 1
 
    * - chain
@@ -293,7 +293,7 @@ The memory BIST runs March C- on both ports of all twelve SRAMs, band by band, a
 4. Shift MBIST_STATUS (1001) into the instruction register and read the 16 bits of the data register, bit 0 first, until bit 0 (running) reads 0.
 5. The run has passed when the register reads 0x000E: bits 3:1 (band done) all 1 and bits 15:4 (fail) all 0. Fail bit 4 + s belongs to SRAM s, with s = 4 x axis + 2 x record + parity.
 
-The run stops sample acceptance and clears every SRAM afterwards, so the records of the moment are lost. Its status is synchronized bit by bit into the TAP, so a read during a change can mix old and new bits, and only a read with bit 0 at 0 is final. The gate-level simulation of the final netlist passes this sequence in sign-off's gatesim check, item ``final/test=mbist``, from three random start states and from all ones (so_closure1).
+The run stops sample acceptance and clears every SRAM afterwards, so the records of the moment are lost. Its status is synchronized bit by bit into the TAP, so a read during a change can mix old and new bits, and only a read with bit 0 at 0 is final. The gate-level simulation of the final netlist passes this sequence in sign-off's gatesim check, item ``final/test=mbist``, from three random start states and from all ones (so_rel1).
 
 JTAG
 ----
@@ -330,7 +330,7 @@ The boundary register covers the 45 signal pads other than the JTAG and scan con
 Test-mode power
 ---------------
 
-.. list-table:: Power at the typical corner (mW), run so_closure1
+.. list-table:: Power at the typical corner (mW), run so_rel1
    :header-rows: 1
 
    * - case
@@ -359,7 +359,7 @@ Most of the scan shift figure is the output pads switching their 10 pF loads, wh
 Not signed off
 --------------
 
-The chip is signed off when one whole sign-off run on the final layout gives SIGNOFF PASS. The whole run so_closure1 gave SIGNOFF OPEN, with every other check passed and every project script passed, on two rows that stand in ``signoff/pending``:
+The chip is signed off when one whole sign-off run on the final layout gives SIGNOFF PASS. The release run so_rel1 gave SIGNOFF OPEN, with every other check passed and every project script passed, on two rows that stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1

@@ -13,3 +13,4 @@ so_full3,70dda73,signoff,0.396,0.00,0.051,0,0,2848247,whole sign-off with --reco
 so_full4,27e5347,signoff,0.396,0.00,0.051,0,0,2848247,whole run without the stale rows: drc and record pass; mutants 25 of 30 because one equivalence proof did not finish with another sign-off run on the machine; open on the TDO pad load and the bond-pad routing fault
 route_3,6f4f5d7,finish,0.02,0.00,0.11,0,0,2846208,core 597 rows x 4695 sites at 55.97% routed (55.23% placed); die 3014 x 3021 um (9.105 mm2); test clock muxes on a buffer beside them; trunk PASS with 7 nets and no taper kept; sign-off slack setup 0.668 hold 0.050 ns; IR 0.337%
 so_closure1,575090a,signoff,0.668,0.00,0.050,0,0,2846208,whole make signoff from a clean clone: OPEN on the bond-pad routing row and the TDO pad load only; mutants 28/30 and 17/20; IR 0.337%; every project script passes; lock not compared (clone outside the project's parent)
+so_rel1,12cbc67,signoff,0.668,0.00,0.050,0,0,2846208,release run: whole make signoff from a clean clone beside the project; OPEN on the bond-pad routing row and the TDO pad load only; lock compared and passed; every project script passes; hand-off built

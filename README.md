@@ -4,11 +4,11 @@ RamonaSpool-FOG is the digital processor of a three-axis closed-loop fiber-optic
 
 ![Final layout of fog_chip, units coloured by placement region](doc/layout.png)
 
-`doc/layout.png` is written by `make layout-image` (`flow/image.tcl`) from the final layout of run so_closure1 (commit 575090a), with the supply grid and signal wires left out. The twelve SRAMs (light green) stand in three bands, one per axis, with the accumulator's bank pairs (cyan) in the channel of each band and the BIST controllers (red) at the clock spine, which runs north to south between the banks (thin yellow line). The ADC capture and slot sequencer (blue) sit beside the ADC pads on the west side, the accumulator control and demodulator (green) and the loop, DAC and output units (magenta) in the east column beside the DAC pads, and the host link, configuration and TAP (purple) along the south side. The core ring and the pad ring surround the core.
+`doc/layout.png` is written by `make layout-image` (`flow/image.tcl`) from the final layout of the release run so_rel1 (commit 12cbc67), with the supply grid and signal wires left out. The twelve SRAMs (light green) stand in three bands, one per axis, with the accumulator's bank pairs (cyan) in the channel of each band and the BIST controllers (red) at the clock spine, which runs north to south between the banks (thin yellow line). The ADC capture and slot sequencer (blue) sit beside the ADC pads on the west side, the accumulator control and demodulator (green) and the loop, DAC and output units (magenta) in the east column beside the DAC pads, and the host link, configuration and TAP (purple) along the south side. The core ring and the pad ring surround the core.
 
 ## Targets and results
 
-Figures come from the whole run so_closure1: `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 575090a with an empty build folder, alone on the machine, which rebuilt the GDS with seal ring and fill, ran `signoff run signoff/fog_chip.toml` (signoff 1.6d), every project script and the hand-off. Its record is `runs/signoff_2.rst`, and its figures are in `runs/signoff.csv` and `runs/runs.csv`.
+Figures come from the release run so_rel1: `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 12cbc67 with an empty build folder, alone on the machine, which rebuilt the GDS with seal ring and fill, ran `signoff run signoff/fog_chip.toml` (signoff 1.6d), every project script and the hand-off. Its record is `runs/signoff_3.rst`, and its figures are in `runs/signoff.csv` and `runs/runs.csv`. The whole run so_closure1 before it (`runs/signoff_2.rst`) built the same layout and gave the same figures.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -30,7 +30,7 @@ Figures come from the whole run so_closure1: `make signoff SIGNOFF_ARGS=--record
 
 ## Status
 
-The design is **not signed off**. The whole run so_closure1 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, except the two open items below, which stand in `signoff/pending`, and every project script passed. The lock check was not applicable in this run, because the clone lay outside the folder that holds the locked limits; the release run follows.
+The design is **not signed off**. The release run so_rel1 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed.
 
 Closed: design, bench (11 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC with the seal ring and fill, LVS and goals. Project scripts: four-state reset check, scan shift through all eight chains of the final netlist, floorplan on the placed (55.23%) and routed (55.97%) layout and its failing case, pinout and its failing case, scan shift power (no SRAM access with `test_mode` at 1) and memory BIST power, the power report, IR drop and electromigration at 1.25 times the core-rail peak with their failing cases, the clock trunk and its failing case, and the clock skew report (0.333 ns at the slow corner, SRAMs 0.852 ns ahead).
 
@@ -48,11 +48,24 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - Two mutants of the whole draw and three of the control draw survive; no legal input reaches them, and one proof of equivalence stops undecided (`doc/verification.rst`).
 - The forwarding test runs the ADC clock at 33.3 MHz, inside the interface's 50 MHz maximum, to place bin updates exactly three cycles apart.
 
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its run is so_rel1 on commit 12cbc67, and the commits after it up to the tag change only documents (`README.md`, `doc/integration.rst`) and run records (`runs/`).
+
+| item | result |
+|---|---|
+| verdict | SIGNOFF OPEN, 27 checks passed, none failed; not applicable: frozen, rebuilt, levels, faults, record |
+| open rows | `fog_chip:electrical:*` (TDO pad load 10.25 pF against 10 pF tables), `fog_chip:routing:top_layer` ('tool:', bond pads counted as signal wires) |
+| project scripts | all pass: four-state reset, scan shift on the final netlist, floorplan placed and routed, pinout, shift and BIST power, power report, IR drop, electromigration, clock trunk, clock skew, and every failing case |
+| hand-off (`build/handoff/`) | `fog_chip.gds` with seal ring and fill, `fog_chip.lef`, `fog_chip.v`, Liberty at slow, typical and fast, SPEF at the three corners, the SDC of func, mbist, shift and capture with the files they source, the pinout, power, IR drop and electromigration reports, and `MANIFEST` with the commit, the run and every file's checksum |
+
+The package and test teams' notes are in `doc/integration.rst`.
+
 ## RTL freeze
 
 The RTL is frozen at commit 3f11d8f. One change followed it, commit 2a75559, which holds both ports of every SRAM idle while `test_mode` is 1, so that neither scan shift nor capture accesses an SRAM and no `BIST_EN` edge meets an access. Its reason is the scan shift power of the frozen RTL (SRAM accesses 19.9 mW of 111.4 mW with every scan flop toggling) and the SRAM's rule of one idle cycle around a `BIST_EN` change. Its review cases are S5 to S9 of the design review.
 
-The routed standard cells (1.040 mm2) and SRAMs (1.808 mm2) of RTL freeze give a core of 5.086 mm2 at 56%. The core is 597 rows of 3.78 um by 4695 sites of 0.48 um (2253.60 x 2256.66 um), square within one row height, and fills 55.97% in run so_closure1. Each ring margin is its parts (60 um ring gap, 180 um I/O cell, 70 um bond pad and 70 um to the seal ring) rounded up to whole sites across (380.16 um) and whole rows up (381.78 um), and the die is rounded up to whole microns, 3014 x 3021 um (9.105 mm2). The floorplan document gives the derivation.
+The routed standard cells (1.040 mm2) and SRAMs (1.808 mm2) of RTL freeze give a core of 5.086 mm2 at 56%. The core is 597 rows of 3.78 um by 4695 sites of 0.48 um (2253.60 x 2256.66 um), square within one row height, and fills 55.97% in run so_rel1. Each ring margin is its parts (60 um ring gap, 180 um I/O cell, 70 um bond pad and 70 um to the seal ring) rounded up to whole sites across (380.16 um) and whole rows up (381.78 um), and the die is rounded up to whole microns, 3014 x 3021 um (9.105 mm2). The floorplan document gives the derivation.
 
 The chip is one flat level, so no flat timing across a hierarchy is needed.
 
