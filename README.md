@@ -54,7 +54,7 @@ Release 1.0 is tagged `v1.0`. Its run is so_rel1 on commit 12cbc67, and the comm
 
 | item | result |
 |---|---|
-| verdict | SIGNOFF OPEN, 27 checks passed, none failed; not applicable: frozen, rebuilt, levels, faults, record |
+| verdict | SIGNOFF OPEN: 27 checks passed, routing and electrical open on their pending rows, none failed; not applicable: frozen, rebuilt, levels, faults, record |
 | open rows | `fog_chip:electrical:*` (TDO pad load 10.25 pF against 10 pF tables), `fog_chip:routing:top_layer` ('tool:', bond pads counted as signal wires) |
 | project scripts | all pass: four-state reset, scan shift on the final netlist, floorplan placed and routed, pinout, shift and BIST power, power report, IR drop, electromigration, clock trunk, clock skew, and every failing case |
 | hand-off (`build/handoff/`) | `fog_chip.gds` with seal ring and fill, `fog_chip.lef`, `fog_chip.v`, Liberty at slow, typical and fast, SPEF at the three corners, the SDC of func, mbist, shift and capture with the files they source, the pinout, power, IR drop and electromigration reports, and `MANIFEST` with the commit, the run and every file's checksum |
