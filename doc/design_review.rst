@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added the cases S1 to S4, and the review of the changes after RTL freeze added S5 to S9. Each row gives the failing case, its severity, the fix that the specification carries (or the reason for none) and the test or run that covers it. Bench runs are named as in the verification document.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added the cases S1 to S4, and the review of the changes after RTL freeze added S5 to S9. The review of the clock gating of release 1.1 added G1 to G4, and B1 corrects the release 1.0 power baseline that the gating is measured against. Each row gives the failing case, its severity, the fix that the specification carries (or the reason for none) and the test or run that covers it. Bench runs are named as in the verification document.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,28 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - None in hardware. The gap in silicon test is listed in the test access document, with the functional test that would close it.
      - functional bench runs in simulation (``test=workload``, ``test=forwarding`` and the other record runs); no test on silicon
+   * - G1
+     - A clock gate closed while its unit still had work. With the output unit gated outside decimation steps, a host ``STATUS`` read raised ``response_valid`` and ``packet_idle`` accepted it, but ``packet_shift`` got no edge, so no packet left and the read timed out, and ramp steps between decimation steps never reached ``sum``. In the loop datapath a ``GAIN`` write while no axis update ran was lost, and the first ``word_request`` after reset met a closed gate, so no DAC word was ever issued.
+     - high
+     - A gate's enable is the OR of every load condition of the registers behind it. Request capture, pending flags, handshakes, state machines and counters stay on the ungated clock.
+     - bench runs ``test=registers``, ``test=workload`` and ``test=loop_order`` on the gated RTL and on the gated final netlist
+   * - G2
+     - A self-clearing pulse froze at 1 when its gate closed. After a ``SOFT_RESET`` write of 2, ``host_soft_reset`` was set at the commit edge and the group's gate then closed, so ``request_toggle`` in the reset block toggled every core cycle, ``pulse_count`` never reached 15 and the host link stayed in reset until ``reset_n``. ``adc_soft_reset``, ``gain_write``, ``axis_restart`` (the axis stopped accepting samples), the demodulator's ``error_valid`` (error updates starved the DAC words) and the loop's ``word_valid`` (``dac_load`` held high) failed the same way. Opening the gate one cycle late instead lost the loads of the commit cycle.
+     - high
+     - Registers that return to a rest value by themselves stay on the ungated clock, or their gate stays open for the cycle after their last load.
+     - the soft-reset, restart and gain cases of the bench (``test=resets``, ``test=geometry``, ``test=registers``) on the gated RTL; the four-state reset check
+   * - G3
+     - The clock tree script hung every clock gate's pin on its region's trunk net, which carries the double-width rule, the padding and the trunk check. Sixty write-strobe gates in the south strip and more in the channels would drag trunk wire into the channels and add tapers that fail the trunk check.
+     - low
+     - Each region buffer drives one gate-feed buffer beside the spine, and the region's gates hang on that buffer's net.
+     - ``make check-trunk`` and the trunk net count on the gated layout
+   * - G4
+     - The scan stitching compared clock branches through buffers only, so each gate output was a new branch and every chain neighbour on another branch got a lockup latch and a tie cell (36.3 um2, toggling in every shift cycle). Five branches gave 225 latches in release 1.0.
+     - low
+     - The clock branch looks through clock gates as through buffers. The area change is taken from the synthesized gated netlist, latches included, before the outline moves.
+     - the lockup latch count and cell area of the gated netlist in the run record; the scan shift simulation of all eight chains
+   * - B1
+     - The sign-off power of release 1.0 (run ``so_rel1``) puts 0.94 mW in the twelve SRAMs for the workload, which undercounts its SRAM accesses, so a saving claimed against that baseline would be too large.
+     - medium
+     - The workload's SRAM accesses are counted on the final netlist, and the access power above the sign-off macro group is given to the sign-off power analysis per SRAM instance (``power.macro_mw``). Release 1.0 is measured this way first, and that figure is the baseline.
+     - the SRAM access power script and its failing case

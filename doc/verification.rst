@@ -163,3 +163,10 @@ Five drawn mutants survive the bench, and no legal input reaches any of them:
 Four parts of the runs catch mutants that the rest of the bench lets through: a reset that leaves a record of axis 1 full while no restart follows (``resets``), a BIST run over SRAMs that hold sums (``mbist``), an odd decimation, so that a rate sum can start on a negative ramp step (``mbist``), and bins updated exactly three cycles apart behind a slower ADC (``forwarding``).
 
 A mutant counts as equivalent only when its proof finishes. In ``so_closure1`` the proofs of two mutants finished (a register of ``bank_pair`` without reset, and a condition of ``config_registers``), and the proof of the overrun test above stopped undecided, so two mutants of the whole draw and three of the control draw survive. In the whole run ``so_full4``, made while another sign-off run shared the machine, one more proof did not finish (25 of 30 with the bench of that time). With 28 of 30 caught, the count now stands two above the limit of 26. The gate-level runs, the memory BIST on the final netlist among them, passed in ``so_closure1`` (gatesim, 22 of 22 items).
+
+Equivalence
+-----------
+
+The sign-off RTL comparison of ``so_rel1`` proves 31,582 of its 31,652 compare points. The other 70 are the next states of the loop multiplier's partial-product registers (``u_core.u_loop_datapath.g_unit[0].u_multiplier``): bits 6 to 43 of ``high_partial`` and all 32 bits of ``low_partial``. The comparison leaves them undecided and checks them only in 64 random runs of 20,000 cycles, which found no difference, so that check alone is not a full proof for these registers.
+
+They are proved by the equivalence checker outside the sign-off command, among the project checks that ``make signoff`` runs. ``make prove-multiplier`` synthesizes ``loop_multiplier`` alone at the core clock period, with registers kept under their names and polarity as in the chip's synthesis, and proves that netlist equal to the RTL register by register. In run ``eq_multiplier_1`` all 164 registers were paired and every next state and output proved equal (exit status 0, under a second). Its failing case (``make prove-multiplier-bad``) takes the reference from a multiplier whose lower partial product reads its multiplier bits as signed, and the checker finds the 32 ``low_partial`` registers unequal. The final netlist of ``so_rel1`` was also proved equal to the RTL with the equivalence recipe of CI (exit status 0, 20 s). That proof leaves registers free and compares every output and SRAM pin, so it covers the multiplier's gates as they stand in the chip, as far as any port or SRAM can observe them. A register-by-register proof of the chip's synthesized netlist ended undecided (exit status 2), because some registers of the reference carry generated names that pair with no register of the netlist.

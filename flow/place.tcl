@@ -6,10 +6,9 @@ set_dont_use $dont_use_cells
 
 # routing layers, and room kept on the crowded lower layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # placement regions along the data flow, found from the placed SRAMs and the core
 set block [ord::get_db_block]

@@ -19,7 +19,7 @@ Widened in place, four tapers in run 2 broke the spacing to wires of neighbourin
 Fix
 ---
 
-Each taper of a trunk net is redrawn at the rule's width after the last detailed route, and the design rules are checked at once. Only if that check fails is the design routed again and the round repeated. Every cell with a pin on the trunk keeps four free sites on either side from the clock tree stage on, so the widened wires find room. Run 3 (in the record of route run 2, on the final core size) widened 22 tapers with no violation and passed the check on all six trunk nets.
+Each taper of a trunk net is redrawn at the rule's width after the last detailed route, and the design rules are checked at once. Only if that check fails is the design routed again and the round repeated. Every cell with a pin on the trunk keeps four free sites on either side from the clock tree stage on, so the widened wires find room. Route run 3 (in the record of route run 2, on the core side of 2237.76 um) widened 22 tapers with no violation and passed the check on all six trunk nets.
 
 Results
 -------

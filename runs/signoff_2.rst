@@ -1,7 +1,7 @@
 Whole run so_closure1
 =====================
 
-``make signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit 575090a with an empty build folder, alone on the machine, from 23:34 to 00:25 UTC: the rebuild to GDS with seal ring and fill (11 minutes), the whole sign-off run (signoff 1.6d, 29 minutes, drc the longest at 1753 s), every project script and the hand-off. The target exited 0. The layout is that of route run 3 (core of 597 rows by 4695 sites, SRAMs idle in scan test, trunk without tapers)::
+``make signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit 575090a with an empty build folder, alone on the machine, from 23:34 to 00:25 UTC: the rebuild to GDS with seal ring and fill (11 minutes), the whole sign-off run (signoff 1.6d, 29 minutes, drc the longest at 1753 s), every project script and the hand-off. The target exited 0. The layout is that of route run 8 (core of 597 rows by 4695 sites, SRAMs idle in scan test, trunk without tapers)::
 
     PASS  slack        84 of 84 items passed, 248 s
     PASS  gatesim      22 of 22 items passed, 342 s

@@ -1,4 +1,4 @@
-Route run 3: core outline at 56.0% and the last trunk tapers
+Route run 8: core outline at 56.0% and the last trunk tapers
 ============================================================
 
 The core is set in whole rows and sites, 597 rows by 4695 sites (2253.60 um across, 2256.66 um up). Of the outlines whose sides differ by less than one row, it is the nearest to 56% at the routed area of RTL freeze. The ring margin is 60 + 180 + 70 + 70 = 380 um, rounded up to 792 sites across (380.16 um) and 101 rows up (381.78 um). The pad ring is laid in I/O sites of 1 um from the south-west corner. On the earlier 3024 um die this cut the east and north ring gaps to 59.24 um, so the die is rounded up to whole microns, 3014 um by 3021 um (9.105 mm2), and every gap is now at least 60.16 um. The grid's sources were read again from the supply pads' bond pads (``make supply-sources``). A pad strap of ``u_pad_vss_west_0`` came 1.22 um beside a TopMetal2 strap of its own net and left one router violation, so such straps are now widened to meet that strap.
@@ -14,7 +14,7 @@ where ``_000895_`` is the ``adc_clk`` pad net on A0 of the same mux. In the mux 
 
    * - figure
      - core 2237.76 um (eco_1)
-     - core 597 x 4695 (route_3)
+     - core 597 x 4695 (route_8)
    * - die
      - 3024 x 3024 um, 9.145 mm2
      - 3014 x 3021 um, 9.105 mm2

@@ -50,7 +50,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its run is so_rel1 on commit 12cbc67, and the commits after it up to the tag change only documents (`README.md`, `doc/integration.rst`) and run records (`runs/`).
+Release 1.0 is the run so_rel1 on commit 12cbc67, with its documents as of commit 813b69f. The commits between the two change only documents (`README.md`, `doc/integration.rst`) and run records (`runs/`). It is rebuilt from its commit: `git checkout 12cbc67`, then `make signoff`.
 
 | item | result |
 |---|---|
