@@ -53,3 +53,34 @@ define prove_equivalence
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
 	tail -3 $(EQUIV_DIR)/eqcheck.out
 endef
+
+# loop multiplier alone against its own synthesis, register by register
+# The sign-off RTL comparison leaves the next states of its partial-product registers to random cycles, so they are proved here.
+MULTIPLIER_EQUIV_DIR = $(or $(realpath build),$(error the build folder is missing))/equiv_multiplier
+MULTIPLIER_REFERENCE_RTL = rtl/loop_multiplier.sv
+
+PROJECT_CHECKS += prove-multiplier-bad prove-multiplier
+
+.PHONY: prove-multiplier prove-multiplier-bad
+
+prove-multiplier:
+	rm -rf $(MULTIPLIER_EQUIV_DIR)
+	mkdir -p $(MULTIPLIER_EQUIV_DIR)/in
+	gatesyn --top loop_multiplier --lib $(STDCELL_LIB_SLOW) --lef $(TECH_LEF) \
+	  --period $$(awk 'BEGIN { printf "%d", $(CORE_PERIOD) * 1000 }') --threads 4 \
+	  --registers keep --same-polarity --stages $(MULTIPLIER_EQUIV_DIR)/in/stages \
+	  -o $(MULTIPLIER_EQUIV_DIR)/in/netlist.v rtl/loop_multiplier.sv \
+	  > $(MULTIPLIER_EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(MULTIPLIER_EQUIV_DIR)/synth.log; exit 1; }
+	gatesyn ref --top loop_multiplier --lib $(STDCELL_LIB_SLOW) -o $(MULTIPLIER_EQUIV_DIR)/in/reference.v \
+	  $(MULTIPLIER_REFERENCE_RTL) > $(MULTIPLIER_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(MULTIPLIER_EQUIV_DIR)/reference.log; exit 1; }
+	sed -e 's|@LIBS@|$(STDCELL_LIB_SLOW)|' tools/equiv_multiplier.yaml > $(MULTIPLIER_EQUIV_DIR)/job.yaml
+	cd $(MULTIPLIER_EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; exit 1; }
+	tail -3 $(MULTIPLIER_EQUIV_DIR)/eqcheck.out
+
+# the same proof against a reference whose lower partial product takes its multiplier bits as signed
+prove-multiplier-bad:
+	if $(MAKE) --no-print-directory prove-multiplier MULTIPLIER_REFERENCE_RTL=tests/cases/loop_multiplier_bad.sv > /dev/null 2>&1; then \
+	  echo "prove-multiplier-bad: a wrong multiplier was proved equal"; exit 1; \
+	fi
+	grep "Verdict" $(MULTIPLIER_EQUIV_DIR)/eqcheck.out
+	grep -q "exit 1)" $(MULTIPLIER_EQUIV_DIR)/eqcheck.out
