@@ -3,6 +3,7 @@ module config_registers
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_enable,
   input  logic                               command_valid,
   output logic                               command_ready,
   input  logic                               command_write,
@@ -222,12 +223,27 @@ module config_registers
   logic [31:0]           global_select;
   logic [AXES-1:0][31:0] axis_select;
 
-  // loaded in every idle cycle, which keeps the command handshake out of the decode path
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read and check stage clock, open while a command is offered and in its execute and check stages
+  logic decode_load;
+  logic read_enable;
+  logic read_clk;
+
+  assign decode_load = command_valid && !busy;
+  assign read_enable = decode_load || execute || check;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable || !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
+  // loaded whenever a command is offered, which keeps the command handshake out of the decode path
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       global_select <= '0;
       axis_select <= '0;
-    end else if (!busy) begin
+    end else if (decode_load) begin
       global_select <= (command_address[7:5] == 3'd0) ? 32'd1 << command_address[4:0] : 32'd0;
       for (int axis = 0; axis < AXES; axis++) begin
         axis_select[axis] <= (command_address[7:5] == 3'(axis + 1)) ? 32'd1 << command_address[4:0] : 32'd0;
@@ -341,7 +357,7 @@ module config_registers
   logic [AXES-1:0][3:0][31:0]  axis_read;
   logic [15:0]           geometry_period;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       global_read <= 32'd0;
       axis_read <= '0;
@@ -365,7 +381,7 @@ module config_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       response_data <= 32'd0;
     end else if (check) begin
@@ -422,7 +438,7 @@ module config_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_refused <= 1'b0;
       geometry_change <= 1'b0;
@@ -443,30 +459,68 @@ module config_registers
   assign write_done = commit && request_write && !write_refused;
   assign global_commit = write_done && request_global;
 
+  logic control_write;
+  logic settle_write;
+  logic gain_commit;
+
+  assign control_write = global_commit && request_offset == ADDRESS_CONTROL;
+  assign settle_write = global_commit && request_offset == ADDRESS_SETTLE;
+  assign gain_commit = write_done && request_axis_space && request_offset == OFFSET_GAIN;
+
+  // pulses, which return to 0 by themselves and so stay on the ungated clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      axis_enable <= '0;
-      settle <= 6'd8;
       adc_soft_reset <= 1'b0;
       host_soft_reset <= 1'b0;
       gain_write <= 1'b0;
-      gain_write_axis <= 2'd0;
-      gain_write_value <= 24'd0;
     end else begin
       adc_soft_reset <= global_commit && request_offset == ADDRESS_SOFT_RESET && request_data[0];
       host_soft_reset <= global_commit && request_offset == ADDRESS_SOFT_RESET && request_data[1];
-      if (global_commit && request_offset == ADDRESS_CONTROL) begin
+      gain_write <= gain_commit;
+    end
+  end
+
+  // global registers
+  logic global_clk;
+
+  clock_gate u_global_gate (
+    .clk         (clk),
+    .enable      (control_write || settle_write || !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (global_clk)
+  );
+
+  always_ff @(posedge global_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axis_enable <= '0;
+      settle <= 6'd8;
+    end else begin
+      if (control_write) begin
         axis_enable <= request_data[AXES-1:0];
       end
-      if (global_commit && request_offset == ADDRESS_SETTLE) begin
+      if (settle_write) begin
         settle <= request_data[5:0];
       end
+    end
+  end
 
-      gain_write <= write_done && request_axis_space && request_offset == OFFSET_GAIN;
-      if (write_done && request_axis_space && request_offset == OFFSET_GAIN) begin
-        gain_write_axis <= request_axis;
-        gain_write_value <= request_data[23:0];
-      end
+  // gain write value, held for the loop datapath
+  logic gain_clk;
+
+  clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (gain_commit || !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_write_axis <= 2'd0;
+      gain_write_value <= 24'd0;
+    end else if (gain_commit) begin
+      gain_write_axis <= request_axis;
+      gain_write_value <= request_data[23:0];
     end
   end
 
@@ -478,14 +532,19 @@ module config_registers
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         axis_write[axis] <= '0;
+      end else if (check && request_write && write_legal && request_axis_space && request_axis == axis) begin
+        axis_write[axis] <= 32'h1 << request_offset;
+      end else begin
+        axis_write[axis] <= '0;
+      end
+    end
+
+    // no command is offered before this one's response, so the data stand until the commit
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
         axis_write_data[axis] <= 32'h0;
       end else begin
         axis_write_data[axis] <= request_data;
-        if (check && request_write && write_legal && request_axis_space && request_axis == axis) begin
-          axis_write[axis] <= 32'h1 << request_offset;
-        end else begin
-          axis_write[axis] <= '0;
-        end
       end
     end
   end
@@ -497,29 +556,56 @@ module config_registers
   for (genvar axis = 0; axis < AXES; axis++) begin : g_axis_register
     logic [31:0] write;
     logic [31:0] data;
+    logic        sample_write;
+    logic        loop_write;
+    logic        sample_clk;
+    logic        loop_clk;
 
     assign write = axis_write[axis];
     assign data = axis_write_data[axis];
 
+    // one gate for the fields of the sample path and one for those of the demodulator, loop and output unit,
+    // because the two groups are placed apart
+    assign sample_write = write[OFFSET_GEOMETRY] || write[OFFSET_PERIODS] || write[OFFSET_SLOT_PERIODS]
+                       || write[OFFSET_OFFSET] || write[OFFSET_RAMP_OFFSET];
+    assign loop_write = write[OFFSET_DEPTH] || write[OFFSET_KP] || write[OFFSET_KI] || write[OFFSET_KG]
+                     || write[OFFSET_SHIFT] || write[OFFSET_LANE_SELECT] || write[OFFSET_DECIMATION]
+                     || (|write[OFFSET_SEGMENT_LAST:OFFSET_SEGMENT_FIRST]);
+
+    clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (sample_write || !rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (sample_clk)
+    );
+
+    clock_gate u_loop_gate (
+      .clk         (clk),
+      .enable      (loop_write || !rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (loop_clk)
+    );
+
+    // restart pulse
     always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        axis_restart[axis] <= 1'b0;
+      end else begin
+        axis_restart[axis] <= write[OFFSET_GEOMETRY] && geometry_change;
+      end
+    end
+
+    // sample path fields
+    always_ff @(posedge sample_clk or negedge rst_n) begin
       if (!rst_n) begin
         bin_count[axis] <= 11'd64;
         bin_width[axis] <= 5'd1;
         period[axis] <= 15'd64;
-        axis_restart[axis] <= 1'b0;
         periods[axis] <= 10'd1;
         slot_periods[axis] <= 8'd1;
         offset[axis] <= 14'd0;
         ramp_offset[axis] <= 14'd0;
-        depth[axis] <= 32'h40000000;
-        kp[axis] <= 32'd0;
-        ki[axis] <= 32'd0;
-        kg[axis] <= 32'd0;
-        shift[axis] <= 20'd0;
-        lane_select[axis] <= 4'h4;
-        decimation[axis] <= 16'd1;
       end else begin
-        axis_restart[axis] <= write[OFFSET_GEOMETRY] && geometry_change;
         if (write[OFFSET_GEOMETRY]) begin
           bin_count[axis] <= data[10:0];
           bin_width[axis] <= data[20:16];
@@ -537,6 +623,20 @@ module config_registers
         if (write[OFFSET_RAMP_OFFSET]) begin
           ramp_offset[axis] <= data[13:0];
         end
+      end
+    end
+
+    // loop and output fields
+    always_ff @(posedge loop_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        depth[axis] <= 32'h40000000;
+        kp[axis] <= 32'd0;
+        ki[axis] <= 32'd0;
+        kg[axis] <= 32'd0;
+        shift[axis] <= 20'd0;
+        lane_select[axis] <= 4'h4;
+        decimation[axis] <= 16'd1;
+      end else begin
         if (write[OFFSET_DEPTH]) begin
           depth[axis] <= data;
         end
@@ -562,7 +662,7 @@ module config_registers
     end
 
     for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge loop_clk or negedge rst_n) begin
         if (!rst_n) begin
           segment_start[axis][segment] <= 10'd0;
           segment_weight[axis][segment] <= 8'd0;

@@ -3,6 +3,7 @@ module demodulator
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_enable,
   input  logic [AXES-1:0]                     record_ready,
   output logic                                grant_valid,
   output logic [1:0]                          grant_axis,
@@ -55,6 +56,31 @@ module demodulator
   assign serve_shift = serve_axis[1] ? shift[2] : (serve_axis[0] ? shift[1] : shift[0]);
   assign restart_hit = |(axis_restart & serve_select);
 
+  // Datapath clocks, open from the grant to the end of scaling and for the two partial product loads that
+  // follow the last scaling step, so registers behind them that load in every cycle load only then. The
+  // lanes and their inputs take one gate and the scaling the other, because they are placed apart.
+  logic partial_load;
+  logic product_load;
+  logic active;
+  logic read_clk;
+  logic scale_clk;
+
+  assign active = state != IDLE || partial_load || product_load;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (active || !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (active || !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (scale_clk)
+  );
+
   // round-robin grant
   logic [AXES-1:0] candidates;
   logic [1:0]      grant_next;
@@ -90,15 +116,27 @@ module demodulator
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_last <= 1'b0;
-      word_index <= '0;
-      word_even <= '0;
-      word_odd <= '0;
     end else begin
       word_valid <= accept;
       word_last <= accept && readout_last;
-      word_index <= readout_index;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_even <= '0;
+      word_odd <= '0;
+    end else begin
       word_even <= readout_even;
       word_odd <= readout_odd;
+    end
+  end
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= '0;
+    end else begin
+      word_index <= readout_index;
     end
   end
 
@@ -106,7 +144,7 @@ module demodulator
   logic [SEGMENTS-1:1][9:0] table_start;
   logic [SEGMENTS-1:0][7:0] table_weights;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_start <= '0;
       table_weights <= '0;
@@ -152,8 +190,6 @@ module demodulator
       sum_last <= 1'b0;
       weight_even <= '0;
       weight_odd <= '0;
-      bin_even <= '0;
-      bin_odd <= '0;
     end else begin
       lookup_last <= word_last;
       // the idle cycle after a restart drops the flag, so it cannot end the next record
@@ -167,6 +203,14 @@ module demodulator
           weight_odd[lane][segment][1] <= word_valid && code_odd[2*lane] && code_odd[2*lane+1];
         end
       end
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_even <= '0;
+      bin_odd <= '0;
+    end else begin
       bin_even <= word_even;
       bin_odd <= word_odd;
     end
@@ -180,7 +224,7 @@ module demodulator
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     correlator_lane u_lane (
-      .clk         (clk),
+      .clk         (read_clk),
       .rst_n       (rst_n),
       .clear       (lane_clear),
       .weight_even (weight_even[lane]),
@@ -204,18 +248,32 @@ module demodulator
   assign partial = {remainder, divide_count == 5'd0};
   assign difference = partial[9:0] - divisor;
 
+  logic divide_start;
+  logic divide_step;
+
+  assign divide_start = accept && first_word;
+  assign divide_step = state != IDLE && !first_word && !divide_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_count <= '0;
+    end else if (divide_start) begin
+      divide_count <= '0;
+    end else if (divide_step) begin
+      divide_count <= divide_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       divisor <= '0;
       remainder <= '0;
       reciprocal <= '0;
-      divide_count <= '0;
-    end else if (accept && first_word) begin
+    end else if (divide_start) begin
       divisor <= readout_periods;
       remainder <= '0;
       reciprocal <= '0;
-      divide_count <= '0;
-    end else if (state != IDLE && !first_word && !divide_done) begin
+    end else if (divide_step) begin
       if (partial >= {1'b0, divisor}) begin
         remainder <= difference;
         reciprocal <= {reciprocal[15:0], 1'b1};
@@ -223,7 +281,6 @@ module demodulator
         remainder <= partial[9:0];
         reciprocal <= {reciprocal[15:0], 1'b0};
       end
-      divide_count <= divide_count + 5'd1;
     end
   end
 
@@ -235,8 +292,6 @@ module demodulator
   logic               operand_first;
   logic signed [52:0] partial_product;
   logic               partial_first;
-  logic               partial_load;
-  logic               product_load;
   logic               scale_last;
   logic signed [64:0] product;
 
@@ -245,9 +300,6 @@ module demodulator
   // operands of step scale_count are registered here and multiplied in the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_sum <= '0;
-      operand_bits <= '0;
-      operand_first <= 1'b0;
       partial_load <= 1'b0;
       product_load <= 1'b0;
       scale_last <= 1'b0;
@@ -255,6 +307,15 @@ module demodulator
       partial_load <= scale_run;
       product_load <= partial_load;
       scale_last <= scale_run && scale_count == 5'(FINISH_STEP - 1);
+    end
+  end
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_sum <= '0;
+      operand_bits <= '0;
+      operand_first <= 1'b0;
+    end else begin
       if (scale_run) begin
         operand_sum <= lane_sum[scale_count[3:2]];
         operand_first <= scale_count[1:0] == 2'd0;
@@ -270,7 +331,7 @@ module demodulator
 
   // The partial product of a step is registered before it is added. The reciprocal reaches 2^16 only for a
   // period count of 1, its low bits are then 0, and the first step adds L shifted by 4 in their place.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_product <= '0;
       partial_first <= 1'b0;
@@ -284,7 +345,7 @@ module demodulator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else if (product_load) begin
@@ -300,7 +361,7 @@ module demodulator
 
   assign finish_error = saturate24(shifted);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       finish_shift <= '0;
       shifted <= '0;
@@ -321,7 +382,7 @@ module demodulator
   end
 
   // the final lane goes straight to the output, which only the error request qualifies
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_value <= '0;
     end else if (scale_last) begin

@@ -221,16 +221,17 @@ module fog_core
 
   for (genvar band = 0; band < AXES; band++) begin : g_mbist
     mbist_controller u_mbist (
-      .clk     (core_clk),
-      .rst_n   (core_rst_n),
-      .start   (band_start[band]),
-      .finish  (band_start[band+1]),
-      .bist    (band_bist[band]),
-      .a_dout  (sram_a_dout[4*band +: 4]),
-      .b_dout  (sram_b_dout[4*band +: 4]),
-      .done    (band_done[band]),
-      .running (band_running[band]),
-      .fail    (sram_fail[4*band +: 4])
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .scan_enable (scan_enable),
+      .start       (band_start[band]),
+      .finish      (band_start[band+1]),
+      .bist        (band_bist[band]),
+      .a_dout      (sram_a_dout[4*band +: 4]),
+      .b_dout      (sram_b_dout[4*band +: 4]),
+      .done        (band_done[band]),
+      .running     (band_running[band]),
+      .fail        (sram_fail[4*band +: 4])
     );
   end
 
@@ -246,6 +247,7 @@ module fog_core
   demodulator u_demodulator (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable),
     .record_ready    (record_ready),
     .grant_valid     (grant_valid),
     .grant_axis      (grant_axis),
@@ -281,6 +283,7 @@ module fog_core
   ) u_loop_datapath (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_enable      (scan_enable),
     .dac_phase        (dac_phase),
     .error_valid      (error_valid),
     .error_axis       (error_axis),
@@ -367,6 +370,7 @@ module fog_core
   output_unit u_output_unit (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_enable      (scan_enable),
     .step_valid       (step_valid),
     .step_axis        (step_axis),
     .step_value       (step_value),
@@ -386,6 +390,7 @@ module fog_core
   config_registers u_config_registers (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_enable      (scan_enable),
     .command_valid    (command_valid),
     .command_ready    (command_ready),
     .command_write    (command_write),

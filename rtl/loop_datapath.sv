@@ -5,6 +5,7 @@ module loop_datapath
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_enable,
   input  logic                   dac_phase,
   input  logic                   error_valid,
   input  logic [1:0]             error_axis,
@@ -144,6 +145,28 @@ module loop_datapath
     end
   end
 
+  // Arithmetic clocks, open in the issue cycle and while an update is in the pipeline. The multipliers
+  // and the ramp stage have one gate each, because they are placed apart.
+  logic update_active;
+  logic multiply_clk;
+  logic ramp_clk;
+
+  assign update_active = issue_valid || (|stage_valid);
+
+  clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (update_active || !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (multiply_clk)
+  );
+
+  clock_gate u_ramp_gate (
+    .clk         (clk),
+    .enable      (update_active || !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (ramp_clk)
+  );
+
   // error requests
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,7 +233,7 @@ module loop_datapath
   end
 
   // errors travel only as far as their products
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_rate_error <= '0;
       stage_gain_error <= '0;
@@ -267,7 +290,7 @@ module loop_datapath
                             | ({24{claim[unit][0]}} & gain_operand);
 
     loop_multiplier u_multiplier (
-      .clk          (clk),
+      .clk          (multiply_clk),
       .rst_n        (rst_n),
       .multiplicand (multiplicand[unit]),
       .multiplier   (multiplier[unit]),
@@ -294,7 +317,7 @@ module loop_datapath
   logic [31:0] step_next;
 
   if (STEP_CYCLE > KP_CYCLE + PRODUCT_DELAY) begin : g_kp_delay
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge multiply_clk or negedge rst_n) begin
       if (!rst_n) begin
         kp_term <= '0;
       end else if (stage_valid[KP_CYCLE + PRODUCT_DELAY]) begin
@@ -321,7 +344,7 @@ module loop_datapath
   assign gain_read_axis = stage_axis[GAIN_READ_CYCLE];
 
   // a gain_write in the read cycle is passed on, as the gain stage would have seen it
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ramp_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_now <= GAIN_RESET;
     end else if (gain_write && gain_write_axis == gain_read_axis) begin
@@ -352,7 +375,7 @@ module loop_datapath
   end
 
   if (RAMP_CYCLE > GAIN_CYCLE) begin : g_gain_register
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge ramp_clk or negedge rst_n) begin
       if (!rst_n) begin
         gain_operand <= '0;
       end else begin
@@ -386,7 +409,7 @@ module loop_datapath
     assign ramp_read_step = axis_word(step, ramp_read_axis);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ramp_clk or negedge rst_n) begin
     if (!rst_n) begin
       ramp_phase <= '0;
       ramp_increment <= '0;
@@ -430,30 +453,48 @@ module loop_datapath
   assign drive_phase = drive_sum + drive_carry;
   assign phase_operand = drive_phase >> 1;
 
-  // axis state
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      integrator <= '0;
-      step <= '0;
-      phase <= '0;
-      bias_state <= '0;
-      for (int axis = 0; axis < AXES; axis++) begin
+  // axis state, one gate for each axis, open for that axis's updates and gain writes
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_axis_state
+    logic integrator_load;
+    logic step_load;
+    logic gain_load;
+    logic gain_update_load;
+    logic phase_load;
+    logic state_clk;
+
+    assign integrator_load = integrator_write && integrator_axis == 2'(axis);
+    assign step_load = step_write && step_axis_stage == 2'(axis);
+    assign gain_load = gain_write && gain_write_axis == 2'(axis);
+    assign gain_update_load = gain_update && gain_axis == 2'(axis);
+    assign phase_load = ramp_write && ramp_axis == 2'(axis);
+
+    clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (integrator_load || step_load || gain_load || gain_update_load || phase_load || !rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        integrator[axis] <= '0;
+        step[axis] <= '0;
+        phase[axis] <= '0;
+        bias_state[axis] <= 1'b0;
         gain[axis] <= GAIN_RESET;
-      end
-    end else begin
-      for (int axis = 0; axis < AXES; axis++) begin
-        if (integrator_write && integrator_axis == 2'(axis)) begin
+      end else begin
+        if (integrator_load) begin
           integrator[axis] <= integrator_next;
         end
-        if (step_write && step_axis_stage == 2'(axis)) begin
+        if (step_load) begin
           step[axis] <= step_next;
         end
-        if (gain_write && gain_write_axis == 2'(axis)) begin
+        if (gain_load) begin
           gain[axis] <= gain_write_value;
-        end else if (gain_update && gain_axis == 2'(axis)) begin
+        end else if (gain_update_load) begin
           gain[axis] <= gain_next;
         end
-        if (ramp_write && ramp_axis == 2'(axis)) begin
+        if (phase_load) begin
           phase[axis] <= phase_next;
           bias_state[axis] <= ramp_bias;
         end
@@ -465,14 +506,18 @@ module loop_datapath
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
-      step_axis <= '0;
-      step_value <= '0;
     end else begin
       step_valid <= ramp_advance;
-      if (ramp_advance) begin
-        step_axis <= ramp_axis;
-        step_value <= ramp_increment;
-      end
+    end
+  end
+
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_axis <= '0;
+      step_value <= '0;
+    end else if (ramp_advance) begin
+      step_axis <= ramp_axis;
+      step_value <= ramp_increment;
     end
   end
 
@@ -489,15 +534,19 @@ module loop_datapath
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_first <= 1'b0;
-      word_axis <= '0;
-      word_data <= '0;
     end else begin
       word_first <= stage_valid[WORD_CYCLE];
       word_valid <= stage_valid[WORD_CYCLE] || word_first;
-      if (stage_valid[WORD_CYCLE]) begin
-        word_axis <= stage_axis[WORD_CYCLE];
-        word_data <= (|rounded[19:16]) ? 16'hFFFF : rounded[15:0];
-      end
+    end
+  end
+
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_axis <= '0;
+      word_data <= '0;
+    end else if (stage_valid[WORD_CYCLE]) begin
+      word_axis <= stage_axis[WORD_CYCLE];
+      word_data <= (|rounded[19:16]) ? 16'hFFFF : rounded[15:0];
     end
   end
 

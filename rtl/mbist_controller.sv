@@ -3,6 +3,7 @@ module mbist_controller
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
   input  logic             start,
   output logic             finish,
   output sram_bist_t       bist,
@@ -37,6 +38,17 @@ module mbist_controller
   logic [2:0] element_next;
   logic       second_next;
   logic [8:0] address_next;
+
+  // The controller is clocked from its start to its return to idle. Every register is at its rest value
+  // once the idle stage is entered, and start opens the gate for the first edge of a run.
+  logic run_clk;
+
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (start || stage_reg != STAGE_IDLE || !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (run_clk)
+  );
 
   // march element properties
   logic two_operations;
@@ -108,7 +120,7 @@ module mbist_controller
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_reg <= STAGE_IDLE;
       port_reg <= 1'b0;
@@ -140,7 +152,7 @@ module mbist_controller
   assign access_next = stage_next == STAGE_MARCH;
   assign write_next = (element_next == 3'd0) || second_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_reg <= 1'b0;
       a_men_reg <= 1'b0;
@@ -182,7 +194,7 @@ module mbist_controller
   logic check_b_reg;
   logic check_expect_reg;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_a_reg <= 1'b0;
       capture_b_reg <= 1'b0;
@@ -212,7 +224,7 @@ module mbist_controller
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_reg <= 4'd0;
     end else if (start && stage_reg == STAGE_IDLE) begin
@@ -227,7 +239,7 @@ module mbist_controller
   logic running_reg;
   logic done_reg;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       finish_reg <= 1'b0;
       running_reg <= 1'b0;

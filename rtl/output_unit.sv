@@ -3,6 +3,7 @@ module output_unit
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_enable,
   input  logic                   step_valid,
   input  logic [1:0]             step_axis,
   input  logic [31:0]            step_value,
@@ -66,21 +67,12 @@ module output_unit
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count[axis] <= 16'd0;
-        sum[axis] <= 48'd0;
         pending[axis] <= 1'b0;
-        pending_count[axis] <= 16'd0;
-        pending_sum[axis] <= 48'd0;
       end else begin
         if (move) begin
-          pending_count[axis] <= count[axis];
-          pending_sum[axis] <= sum[axis];
           count[axis] <= {15'd0, step_here};
-          sum[axis] <= step_here ? step_extended : 48'd0;
-        end else if (step_here) begin
-          if (count[axis] != 16'hFFFF) begin
-            count[axis] <= count[axis] + 16'd1;
-          end
-          sum[axis] <= sum_next;
+        end else if (step_here && count[axis] != 16'hFFFF) begin
+          count[axis] <= count[axis] + 16'd1;
         end
 
         if (move) begin
@@ -88,6 +80,30 @@ module output_unit
         end else if (rate_take[axis]) begin
           pending[axis] <= 1'b0;
         end
+      end
+    end
+
+    // sums, clocked only for a step or a move to the packet buffer
+    logic sum_clk;
+
+    clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (move || step_here || !rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum[axis] <= 48'd0;
+        pending_count[axis] <= 16'd0;
+        pending_sum[axis] <= 48'd0;
+      end else if (move) begin
+        pending_count[axis] <= count[axis];
+        pending_sum[axis] <= sum[axis];
+        sum[axis] <= step_here ? step_extended : 48'd0;
+      end else if (step_here) begin
+        sum[axis] <= sum_next;
       end
     end
   end
@@ -161,24 +177,44 @@ module output_unit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      packet_shift <= 72'd0;
       packet_remaining <= 4'd0;
       last_rate_axis <= 2'd2;
     end else if (take_response) begin
-      if (response_write) begin
-        packet_shift <= {WRITE_RESPONSE, response_address, response_status, 48'd0};
-        packet_remaining <= 4'd3;
-      end else begin
-        packet_shift <= {READ_RESPONSE, response_address, response_data, 24'd0};
-        packet_remaining <= 4'd6;
-      end
+      packet_remaining <= response_write ? 4'd3 : 4'd6;
     end else if (take_rate) begin
-      packet_shift <= {RATE_PACKET, rate_axis, rate_word};
       packet_remaining <= 4'd9;
       last_rate_axis <= rate_axis;
     end else if (tx_valid && tx_ready) begin
-      packet_shift <= {packet_shift[63:0], 8'd0};
       packet_remaining <= packet_remaining - 4'd1;
+    end
+  end
+
+  // packet register, clocked only when a packet is taken or a byte leaves
+  logic packet_load;
+  logic packet_clk;
+
+  assign packet_load = take_response || take_rate || (tx_valid && tx_ready);
+
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_load || !rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_shift <= 72'd0;
+    end else if (take_response) begin
+      if (response_write) begin
+        packet_shift <= {WRITE_RESPONSE, response_address, response_status, 48'd0};
+      end else begin
+        packet_shift <= {READ_RESPONSE, response_address, response_data, 24'd0};
+      end
+    end else if (take_rate) begin
+      packet_shift <= {RATE_PACKET, rate_axis, rate_word};
+    end else if (tx_valid && tx_ready) begin
+      packet_shift <= {packet_shift[63:0], 8'd0};
     end
   end
 

@@ -5,7 +5,7 @@ module pad_input (
 
   // supply pins are joined by the layout
   // the kit model declares pad as inout, which lint takes for a write to this input
-  // kept while its output has no load, as scan_enable has until the scan flops are inserted
+  // kept even while its output has no load
   /* verilator lint_off PINCONNECTEMPTY */
   /* verilator lint_off ASSIGNIN */
   (* keep *)

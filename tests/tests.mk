@@ -1,9 +1,9 @@
 SIMS_DIR = build/sims
 RESET_X_RTL ?= rtl
 NETLIST ?= $(FINAL_NETLIST)
-PROJECT_CHECKS += reset-x scan-shift check-pinout check-pinout-bad
+PROJECT_CHECKS += reset-x scan-shift check-pinout check-pinout-bad gate-duty gate-duty-bad
 
-.PHONY: reset-x scan-shift scan-shift-placed check-pinout check-pinout-bad
+.PHONY: reset-x scan-shift scan-shift-placed check-pinout check-pinout-bad gate-duty gate-duty-bad
 
 # four-state run from reset through the first record swap of every axis
 reset-x:
@@ -33,4 +33,32 @@ check-pinout-bad: $(FINAL_DEF)
 	fi
 	for fault in "is missing" "side, not the" "where the table has"; do \
 	  grep "^FAIL.*$$fault" $(PNR_DIR)/pinout_bad.log || { echo "check-pinout-bad: no fault '$$fault'"; exit 1; }; \
+	done
+
+# fraction of core_clk cycles in which each clock gate is open in the workload run, with the flops behind
+# each gate once a synthesized netlist is there; the gates are found in a dump of the design's scopes
+GATE_DUTY_DIR = $(SIMS_DIR)/gate_duty
+
+gate-duty:
+	mkdir -p $(GATE_DUTY_DIR)
+	$(call simulate_four_state,$(GATE_DUTY_DIR)/hierarchy.log,gate_hierarchy_tb,tests/gate_hierarchy_tb.sv \
+	  $(BENCH_FILES) $(RTL_FILES) +vcd=$(GATE_DUTY_DIR)/hierarchy.vcd +period_ns=$(CORE_PERIOD)) \
+	  || { tail -20 $(GATE_DUTY_DIR)/hierarchy.log; exit 1; }
+	python3 tests/gate_duty.py wrapper --hierarchy $(GATE_DUTY_DIR)/hierarchy.vcd --out $(GATE_DUTY_DIR)/gate_duty_tb.sv
+	$(call simulate_four_state,$(GATE_DUTY_DIR)/workload.log,gate_duty_tb,$(GATE_DUTY_DIR)/gate_duty_tb.sv \
+	  $(BENCH_FILES) $(RTL_FILES) +test=workload +vcd=$(GATE_DUTY_DIR)/workload.vcd +period_ns=$(CORE_PERIOD)) \
+	  || { tail -20 $(GATE_DUTY_DIR)/workload.log; exit 1; }
+	grep -qx "BENCH PASS" $(GATE_DUTY_DIR)/workload.log || { echo "gate duty: the workload run did not pass"; exit 1; }
+	python3 tests/gate_duty.py report --vcd $(GATE_DUTY_DIR)/workload.vcd \
+	  $(if $(wildcard $(SYNTH_NETLIST)),--netlist $(SYNTH_NETLIST)) | tee $(GATE_DUTY_DIR)/gate_duty.rpt
+
+# the same report must refuse a dump without clock gates and one whose window never opens
+gate-duty-bad:
+	mkdir -p $(GATE_DUTY_DIR)
+	for case in no_gate:"no clock_gate instance" empty_window:"never rises"; do \
+	  name=$${case%%:*}; fault=$${case#*:}; \
+	  if python3 tests/gate_duty.py report --vcd tests/cases/gate_duty_$$name.vcd > $(GATE_DUTY_DIR)/bad_$$name.log; then \
+	    echo "gate-duty-bad: the report passed tests/cases/gate_duty_$$name.vcd"; exit 1; \
+	  fi; \
+	  grep "^FAIL gate duty: .*$$fault" $(GATE_DUTY_DIR)/bad_$$name.log || { echo "gate-duty-bad: no fault '$$fault'"; exit 1; }; \
 	done
