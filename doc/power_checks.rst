@@ -1,7 +1,7 @@
 Power and clock checks
 ======================
 
-The sign-off command measures the workload's power and the static IR drop of each core rail, and writes the current of every segment of the supply grid without judging it. Scripts of the project cover the rest of the power and clock targets: the power of scan shift and of the memory BIST on the final netlist (``tests/shift_power.py`` and ``tests/bist_power.py``), the power of each case by group and by supply (``tests/power_report.py``), the drop of each core rail at 1.25 times peak power (``tests/ir_report.py``), the supply current against the electromigration limits (``tests/em_check.py``), the width of the ``core_clk`` trunk (``tests/trunk_width.tcl``), and a report of the insertion delay and skew of ``core_clk`` at each corner (``tests/clock_skew.tcl``). Their make targets are in ``tests/power_tests.mk`` and write to ``build/power``.
+The sign-off command measures the workload's power and the static IR drop of each core rail, and writes the current of every segment of the supply grid without judging it. Scripts of the project cover the rest of the power and clock targets: the power of scan shift and of the memory BIST on the final netlist (``tests/shift_power.py`` and ``tests/bist_power.py``), the workload's SRAM access power that the sign-off figure leaves out (``tests/sram_power.py``), the power of each case by group and by supply (``tests/power_report.py``), the drop of each core rail at 1.25 times peak power (``tests/ir_report.py``), the supply current against the electromigration limits (``tests/em_check.py``), the width of the ``core_clk`` trunk (``tests/trunk_width.tcl``), and a report of the insertion delay and skew of ``core_clk`` at each corner (``tests/clock_skew.tcl``). Their make targets are in ``tests/power_tests.mk`` and write to ``build/power``.
 
 Scan shift power
 ----------------
@@ -74,6 +74,105 @@ Port B's half of the March and bands 1 and 2 are not simulated. They access one 
 
 The pad group, which drives the board loads from IOVDD, is left out of the peak that the IR and supply-current targets are judged at (section "IR drop").
 
+Workload SRAM access power
+--------------------------
+
+The sign-off power analysis weighs each enable state of an SRAM clock pin by the product of the enables' duty cycles, as for the test modes, and so gives the twelve SRAMs only 0.94 mW in the workload. ``make sram-power`` runs ``tests/sram_power.py``, which counts the workload's SRAM accesses on the final netlist and gives the access power above the sign-off macro group to the sign-off power analysis as ``power.macro_mw`` in ``signoff/fog_chip.toml``.
+
+The script builds the locked testbench with the final netlist, the cell models of the typical Liberty and the SRAM model of the scan shift script, which counts the rising edges of each clock pin by the state of that port's ``MEN``, ``WEN`` and ``REN``. It runs the workload as the sign-off power analysis does: the run ``test=workload`` of ``design.json`` with the period of ``core_clk`` and seed 1, over the window of ``power.from_ns`` and ``power.to_ns``. The configuration sets neither, so the window is the whole run, from time zero to the testbench's finish at 686,856.1 ns, which is the sign-off figure ``workload_ns``. An instance's access power is the sum of its counted edges times the Liberty energy of each pin and state, over the window. Its power in the sign-off table ``power/instances.tsv``, the whole macro group share, is then subtracted. The key ``power.macro_mw`` names a macro and adds its figure to every instance of it, so the figure is the mean of the twelve differences:
+
+.. math::
+
+   P_\mathrm{macro} = \frac{1}{12} \sum_{i=1}^{12} \left( \frac{1}{T} \sum_{\mathrm{pin},\,\mathrm{state}} N_{i,\mathrm{pin},\mathrm{state}} \, E_{\mathrm{pin},\mathrm{state}} - P_{\mathrm{signoff},i} \right)
+
+The total that is added is exact, but each instance gets the mean rather than its own share. The drop computed near the axis 2 SRAMs is therefore slightly low and near the axis 1 SRAMs slightly high. The table in the power analysis keeps the macros' leakage and output switching (under 0.001 mW an instance), which the subtraction removes.
+
+.. list-table:: Workload SRAM accesses and power at the typical corner, final netlist of release 1.0 (commit 12cbc67), sign-off run so_base; each row is one bank of one axis, and its two records are equal within two accesses
+   :header-rows: 1
+
+   * - SRAM
+     - writes (port A)
+     - reads (port B)
+     - counted (mW)
+     - sign-off (mW)
+     - difference (mW)
+   * - axis 0, bank 0
+     - 6,656
+     - 5,120
+     - 0.679
+     - 0.062
+     - 0.616
+   * - axis 0, bank 1
+     - 5,632
+     - 4,096
+     - 0.562
+     - 0.045
+     - 0.517
+   * - axis 1, bank 0
+     - 5,036
+     - 3,500
+     - 0.494
+     - 0.037
+     - 0.457
+   * - axis 1, bank 1
+     - 4,336
+     - 2,800
+     - 0.414
+     - 0.027
+     - 0.387
+   * - axis 2, bank 0
+     - 10,552
+     - 8,504
+     - 1.096
+     - 0.149
+     - 0.947
+   * - axis 2, bank 1
+     - 10,496
+     - 8,448
+     - 1.090
+     - 0.147
+     - 0.942
+   * - all twelve
+     - 85,414
+     - 64,934
+     - 8.667
+     - 0.936
+     - 7.731
+
+No SRAM sees a BIST access or a clock edge in any other enable state. A write (``MEN`` and ``WEN`` high) costs 42.32 pJ and a read (``MEN`` and ``REN`` high) 36.01 pJ at the typical corner. The figure is therefore (8.667 - 0.936) mW / 12 = 0.644 mW for ``RM_IHPSG13_2P_512x32_c2_bm_bist``.
+
+With this figure the sign-off run so_base on release 1.0's layout gives the corrected workload power below. Only the macro group changes, and the corrected core-rail figure of 72.95 mW is the baseline of release 1.1's power target.
+
+.. list-table:: Workload power at the typical corner (mW), release 1.0's layout, before and after the SRAM accesses are counted
+   :header-rows: 1
+
+   * - group
+     - so_rel1
+     - so_base
+   * - clock
+     - 18.88
+     - 18.88
+   * - register
+     - 43.58
+     - 43.58
+   * - combinational
+     - 1.83
+     - 1.83
+   * - macro
+     - 0.94
+     - 8.66
+   * - pad (I/O rails)
+     - 11.46
+     - 11.46
+   * - total
+     - 76.68
+     - 84.41
+   * - core rails
+     - 65.22
+     - 72.95
+
+The script writes the table and the figure to ``sram_power.rpt`` and ``sram_power.json`` in ``POWER_DIR``. It fails if the configuration's ``power.macro_mw`` differs from the count by more than 2% or 0.02 mW, whichever is larger, so a release run checks its own figure after the sign-off run. It also fails if the netlist or the simulation holds other than twelve SRAMs, if an SRAM sees no access in the window, if the window differs from the sign-off ``workload_ns`` by more than 1%, if the workload run does not pass, and if the Liberty, the configuration or the sign-off table cannot be read. ``make sram-power-bad`` runs the same analysis on kept logs in ``tests/cases/sram_power``. The workload's own counts pass, and a window of the first 100 ns (during reset), a log with eleven SRAMs, a missing Liberty and a ``power.macro_mw`` of 0.60 mW must each fail.
+
 Power report
 ------------
 
@@ -116,7 +215,7 @@ and the supply currents that the grid was solved for are scaled by the factor 1.
 
 With the SRAMs idle in scan test, scan shift draws less from the core rails than the workload, so by the specification's definition the workload sets the peak, the factor is 1.25 and the bar at the workload's power is 1.6%. The memory BIST sets the core-rail peak once it is counted, at 87.52 mW, so the factor is 1.25 x 87.52 / 65.22 = 1.677 and the bar at the workload's power is 2% / 1.677 = 1.19%. The project's scripts use these stricter figures. The locked ``ir_drop_pct`` of 1.1% was set from whole-chip figures (scan shift at 110.7 mW against the workload's 77.0 mW, before the SRAMs were held idle). It is below both core-rail bars, so the lock is the stricter bar and the sign-off IR check judges the drop against it. Run so_closure1 measured 0.337% on VDD and 0.248% on VSS, which is 0.565% and 0.417% at 1.25 times the peak.
 
-The workload's macro group in the sign-off power figures is 0.94 mW, although the workload accesses SRAMs in most cycles. The sign-off power analysis weighs the SRAMs' access energies by the enables' duty cycles as if they were independent, the same undercount that the test-mode scripts correct by counting accesses. The workload's core-rail power is therefore low by an amount that was not measured. This makes the factor above larger, so the supply currents at 1.25 times peak are overstated rather than understated, but the IR drop solved at the workload's power is understated by the same share.
+With the workload's SRAM accesses counted (section "Workload SRAM access power") the workload draws 72.95 mW from the core rails on release 1.0's layout (run so_base), so the factor is 1.25 x 87.52 / 72.95 = 1.500 and the bar at the workload's power is 2% / 1.500 = 1.33%, still above the locked 1.1%. Run so_base measured 0.365% (4.38 mV) on VDD and 0.269% (3.22 mV) on VSS, which is 0.548% and 0.403% at 1.25 times the peak. The total supply current at 1.25 times peak is unchanged, because the peak is the memory BIST's and the factor falls as the workload's power rises. Only its share near the SRAMs grows, and ``make check-em`` with these figures gives a worst fraction of 0.583 on a Metal1 rail, against 0.625 before.
 
 ``make check-ir`` runs ``tests/ir_report.py`` on the sign-off run's ``ir`` folder. For each core rail it takes the worst pin voltage from ``NET.voltage.csv`` and the solved power, supply and worst drop from the solver's log, and prints the drop in mV and in percent at the workload's power and scaled to 1.25 times peak. It fails if a drop exceeds 2% at 1.25 times peak or the locked ``ir_drop_pct`` at the workload's power, if the grid was solved at another power than the workload's core-rail power, if the pins' worst drop differs from the solver's, and if a file is missing or cannot be read. ``make check-ir-bad`` runs it on the small case in ``tests/cases/ir``, which passes with a peak 17% above the workload and must fail with a peak 3.3 times the workload and with a missing solver log.
 

@@ -14,4 +14,4 @@ so_full4,27e5347,signoff,0.396,0.00,0.051,0,0,2848247,whole run without the stal
 route_8,6f4f5d7,finish,0.02,0.00,0.11,0,0,2846208,core 597 rows x 4695 sites at 55.97% routed (55.23% placed); die 3014 x 3021 um (9.105 mm2); test clock muxes on a buffer beside them; trunk PASS with 7 nets and no taper kept; sign-off slack setup 0.668 hold 0.050 ns; IR 0.337%
 so_closure1,575090a,signoff,0.668,0.00,0.050,0,0,2846208,whole make signoff from a clean clone: OPEN on the bond-pad routing row and the TDO pad load only; mutants 28/30 and 17/20; IR 0.337%; every project script passes; lock not compared (clone outside the project's parent)
 so_rel1,12cbc67,signoff,0.668,0.00,0.050,0,0,2846208,release run: whole make signoff from a clean clone beside the project; OPEN on the bond-pad routing row and the TDO pad load only; lock compared and passed; every project script passes; hand-off built
-eq_multiplier_1,813b69f,equivalence,,,,,,,make prove-multiplier: loop_multiplier alone against its own synthesis at 8.333 ns (3146 cells; 164 registers paired): equivalent with exit 0 in 1 s; proves the 70 partial-product points that the so_rel1 RTL comparison left to random cycles; the so_rel1 final netlist against the RTL with free registers: equivalent with exit 0 in 20 s
+eq_multiplier_1,1f357a4,equivalence,,,,,,,make prove-multiplier: loop_multiplier alone against its own synthesis at 8.333 ns (3146 cells; 164 registers paired): equivalent with exit 0 in 1 s; proves the 70 partial-product points that the so_rel1 RTL comparison left to random cycles; the so_rel1 final netlist against the RTL with free registers: equivalent with exit 0 in 20 s

@@ -7,7 +7,7 @@ CORE_POWER = $(POWER_DIR)/core_power.json
 IR_LOCKED_PCT = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/fog_chip.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
 IR_CASES = tests/cases/ir
 
-.PHONY: shift-power bist-power power-report check-ir check-ir-bad check-em check-em-bad check-trunk check-trunk-bad report-clock-skew
+.PHONY: shift-power bist-power sram-power sram-power-bad power-report check-ir check-ir-bad check-em check-em-bad check-trunk check-trunk-bad report-clock-skew
 
 # test-mode power at the corner and with the parasitics of the workload's figure
 POWER_LIBS = $(STDCELL_LIB_TYP) $(IO_LIB_TYP) $(SRAM_LIB_TYP)
@@ -29,6 +29,34 @@ bist-power: $(FINAL_NETLIST)
 	rm -f $(POWER_DIR)/bist_power_mw.txt
 	python3 tests/bist_power.py $(POWER_SIM_ARGS) --sdc constraints/fog_chip_mbist.sdc \
 	  --out $(POWER_DIR)/bist --result $(POWER_DIR)/bist_power_mw.txt | tee $(POWER_DIR)/bist_power.rpt
+
+# the workload's SRAM accesses, counted on the final netlist against the sign-off run's macro group,
+# and the power.macro_mw of the configuration held to the count
+SRAM_CASES = tests/cases/sram_power
+SRAM_POWER_ARGS = --liberty $(SRAM_LIB_TYP) --design design.json --signoff $(SIGNOFF_DIR)
+
+sram-power: $(FINAL_NETLIST)
+	mkdir -p $(POWER_DIR)
+	python3 tests/sram_power.py $(SRAM_POWER_ARGS) --config $(CONFIG) --netlist $(FINAL_NETLIST) \
+	  --sim-liberty $(STDCELL_LIB_TYP) --sram-verilog $(KIT)/sg13g2_sram/verilog \
+	  --out $(POWER_DIR)/sram --json $(POWER_DIR)/sram_power.json | tee $(POWER_DIR)/sram_power.rpt
+
+# the same count from kept logs: one passes, and a window in reset, a missing SRAM, a missing Liberty
+# and a power.macro_mw far from the count each fail
+sram-power-bad:
+	mkdir -p $(POWER_DIR)
+	python3 tests/sram_power.py --liberty $(SRAM_LIB_TYP) --signoff $(SRAM_CASES) --config $(SRAM_CASES)/pass.toml \
+	  --counts $(SRAM_CASES)/workload.log --out $(POWER_DIR)/sram_cases > $(POWER_DIR)/sram_case_pass.log \
+	  || { cat $(POWER_DIR)/sram_case_pass.log; exit 1; }
+	for case in "reset_window.log reset_window.toml $(SRAM_LIB_TYP)" "eleven.log pass.toml $(SRAM_LIB_TYP)" \
+	    "workload.log pass.toml $(SRAM_CASES)/missing.lib" "workload.log far.toml $(SRAM_LIB_TYP)"; do \
+	  set -- $$case; \
+	  if python3 tests/sram_power.py --liberty $$3 --signoff $(SRAM_CASES) --config $(SRAM_CASES)/$$2 \
+	      --counts $(SRAM_CASES)/$$1 --out $(POWER_DIR)/sram_cases > $(POWER_DIR)/sram_case_$${1%.log}_$${2%.toml}.log; then \
+	    echo "sram-power-bad: case $$case passed"; exit 1; \
+	  fi; \
+	  grep "FAIL" $(POWER_DIR)/sram_case_$${1%.log}_$${2%.toml}.log; \
+	done
 
 # power by group and supply, from the sign-off run's figures and the two test-mode reports
 power-report:
@@ -100,5 +128,30 @@ report-clock-skew: $(SKEW_DEF)
 	  grep "^parasitics\|unannotated\|^$$corner core_clk" $(POWER_DIR)/clock_skew_$$corner.log; \
 	done | tee $(POWER_DIR)/clock_skew.rpt
 
-PROJECT_CHECKS += shift-power bist-power power-report check-ir check-ir-bad check-em check-em-bad check-trunk check-trunk-bad \
+PROJECT_CHECKS += shift-power bist-power sram-power sram-power-bad power-report check-ir check-ir-bad check-em check-em-bad check-trunk check-trunk-bad \
   report-clock-skew
+
+# workload power by group and unit against release 1.0's figure with SRAM accesses counted, at least 25% less on the core rails
+POWER_BASELINE = runs/power_baseline.json
+POWER_UNIT_CASES = tests/cases/power_units
+
+.PHONY: check-power-saving check-power-saving-bad
+
+check-power-saving:
+	mkdir -p $(POWER_DIR)
+	python3 tests/power_units.py --signoff $(SIGNOFF_DIR) --baseline $(POWER_BASELINE) | tee $(POWER_DIR)/units.rpt
+
+# one run passes, and a saving under 25%, a missing figure and a line that can't be read each fail
+check-power-saving-bad:
+	mkdir -p $(POWER_DIR)
+	python3 tests/power_units.py --signoff $(POWER_UNIT_CASES)/pass --baseline $(POWER_UNIT_CASES)/baseline.json \
+	  > $(POWER_DIR)/units_case_pass.log || { cat $(POWER_DIR)/units_case_pass.log; exit 1; }
+	for case in short missing line; do \
+	  if python3 tests/power_units.py --signoff $(POWER_UNIT_CASES)/$$case --baseline $(POWER_UNIT_CASES)/baseline.json \
+	      > $(POWER_DIR)/units_case_$$case.log; then \
+	    echo "check-power-saving-bad: case $$case passed"; exit 1; \
+	  fi; \
+	  grep "power units: FAIL" $(POWER_DIR)/units_case_$$case.log; \
+	done
+
+PROJECT_CHECKS += check-power-saving check-power-saving-bad
