@@ -95,6 +95,86 @@ Test mode
      - synchronized ``jtag_trst_n`` and ``reset_n``
      - ``jtag_trst_n`` and ``reset_n``
 
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load in few cycles of the workload take ``core_clk`` through a clock gate. Every gate is an instance of ``clock_gate`` around ``sg13g2_slgcp_1``, whose latch holds the enable while ``core_clk`` is high. A gate's enable is the OR of every condition under which a register behind it loads, and it is also high while the unit's reset is asserted, so that every register behind a gate sees a clock edge in reset whatever state the gate's latch powers up in. The registers keep their asynchronous resets. Request capture, pending flags, handshakes, state machines, counters and every pulse register that returns to its rest value by itself stay on ``core_clk``, since a closed gate would freeze them.
+
+The gates in the RTL are listed below, with the share of ``core_clk`` cycles in which each is open in the testbench's workload run (``make gate-duty``, RTL of commit ad66875). Register counts are taken from the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+     - open in the workload
+   * - ``u_config_registers.u_read_gate``
+     - a command is offered, or is in its execute or check stage
+     - 667: read selects, read words, response and write data
+     - 1.28%
+   * - ``u_config_registers.u_global_gate``
+     - commit of a ``CONTROL`` or ``SETTLE`` write
+     - 9: ``axis_enable``, ``settle``
+     - 0.03%
+   * - ``u_config_registers.u_gain_gate``
+     - commit of a ``GAIN`` write
+     - 26: gain write axis and value
+     - 0.03%
+   * - ``u_config_registers.g_axis_register[a].u_sample_gate``
+     - commit of a write to axis a's geometry, period, slot period, offset or ramp offset
+     - 77 for each axis
+     - 0.03% to 0.06%
+   * - ``u_config_registers.g_axis_register[a].u_loop_gate``
+     - commit of a write to axis a's depth, loop gains, shift, lane select, decimation or segments
+     - 312 for each axis
+     - 0.04% to 0.06%
+   * - ``u_demodulator.u_read_gate``
+     - the record read is not idle, or a partial or product load
+     - 336: words, bins and the four lanes
+     - 19.6%
+   * - ``u_demodulator.u_scale_gate``
+     - as the read gate
+     - 574: segment table, divider, scaling and errors
+     - 19.6%
+   * - ``u_loop_datapath.u_multiply_gate``
+     - an update is issued, or any stage holds a valid update
+     - 312: multiplier, stage errors, step and word outputs
+     - 25.4%
+   * - ``u_loop_datapath.u_ramp_gate``
+     - as the multiply gate
+     - 121: current gain and ramp operands
+     - 25.4%
+   * - ``u_loop_datapath.g_axis_state[a].u_state_gate``
+     - axis a's integrator, step, gain update, ``gain_write`` or phase write
+     - 121 for each axis
+     - 0.9% to 2.5%
+   * - ``u_output_unit.g_axis[a].u_sum_gate``
+     - a decimation move, or a loop step of axis a
+     - 112 for each axis
+     - 1.0% to 1.3%
+   * - ``u_output_unit.u_packet_gate``
+     - a response or rate packet is taken, or a byte is sent
+     - 72: packet register
+     - 8.5%
+   * - ``g_mbist[b].u_mbist.u_run_gate``
+     - the start pulse, or the controller is not idle
+     - 38 for each band
+     - 0.03%
+   * - ``u_clock_reset.u_dac_clock_gate``
+     - ``dac_phase`` (see the DAC clock)
+     - 21: DAC output registers, dac reset synchronizer
+     - 50.0%
+
+In the workload 7.6% of the 4,097 registers behind the 23 unit gates are clocked in an average cycle. A register that loads in every cycle of a busy phase, such as the demodulator's lanes, is gated whole for the phase, and a group of registers that always load together is gated by the condition that loads them.
+
+Synthesis adds fine gates of the same cell for banks of at least eight register bits that share one load enable (``tools/synth.tcl``). Their enable is the bank's load enable, and their test pin is joined to ``scan_enable`` after the floorplan (``flow/scan_swap.tcl``).
+
+Every gate but the DAC gate takes ``scan_enable`` on its test pin. In scan shift the gates are open, so every gated register shifts. In capture they follow their functional enables, so capture also tests the enable logic, and their reset term is 0 because ``reset_n`` is held high. The DAC gate keeps ``test_mode`` on its test pin, as in release 1.0. In memory BIST the running band's controller gate opens on its start pulse and closes when the controller returns to idle, and the idle functional units stay gated.
+
+The gates stand below the second level of the ``core_clk`` trunk. Each region buffer of the trunk drives one gate-feed buffer beside the spine, the region's gates hang on that buffer's net, and the tree builder balances the trees below the gates against the region's ungated tap (see the floorplan document).
+
 Resets
 ------
 

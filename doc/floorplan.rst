@@ -188,7 +188,7 @@ The chains are stitched after the first global placement, by location. The scan 
    * - lockup latch
      - ``sg13g2_dllrq_1`` clocked by the launching flop's clock, ``RESET_B`` tied high, wherever two neighbours in a chain sit on different clock nets
 
-A lockup latch holds the previous bit for half a cycle where a chain crosses from one clock branch to another, which covers the race between a short scan path and clock skew described in "Scan chains", section "Limitations and alternatives" (局限与替代方案). Clock branches are compared on the flip-flops' clock nets, looked through plain buffers, before the clock tree is built. The first stage of a synchronizer (``stage1_reg`` in ``sync_cell``) is always followed in its chain by its own second stage, so that no chain ends on it and its output feeds no other flip-flop. The order of every chain is written to ``build/pnr/scan_chains.txt``.
+A lockup latch holds the previous bit for half a cycle where a chain crosses from one clock branch to another, which covers the race between a short scan path and clock skew described in "Scan chains", section "Limitations and alternatives" (局限与替代方案). Clock branches are compared on the flip-flops' clock nets, looked through plain buffers and clock gates, before the clock tree is built. Every gate is open in scan shift, so a gate adds no latch. The first stage of a synchronizer (``stage1_reg`` in ``sync_cell``) is always followed in its chain by its own second stage, so that no chain ends on it and its output feeds no other flip-flop. The order of every chain is written to ``build/pnr/scan_chains.txt``.
 
 Clock tree
 ----------
@@ -206,7 +206,10 @@ The ``core_clk`` tree has a trunk of fixed shape and leaves that the tree builde
      - the spine
    * - second level, one per region
      - ``sg13g2_buf_16``
-     - the region's tap, the ``dac_clk_int`` clock gate where it stands in the region, the feed buffer of a test clock mux that takes its ``core_clk`` from the region, and in a channel the two SRAM branches
+     - the region's tap, the region's gate feed, the feed buffer of a test clock mux that takes its ``core_clk`` from the region, and in a channel the two SRAM branches
+   * - gate feed, one per region with clock gates
+     - ``sg13g2_buf_8``
+     - the tree of the region's clock gates (the ``dac_clk_int`` gate and the gates that synthesis infers), built by the tree builder
    * - tap
      - ``sg13g2_buf_16``
      - the tree of the region's registers and latches, built by the tree builder with at most eight sinks a cluster because of the kit's fanout limit of 8
@@ -216,9 +219,9 @@ The ``core_clk`` tree has a trunk of fixed shape and leaves that the tree builde
 
 The pad net, the spine and the nets of the second-level buffers form the trunk. They are routed at twice the minimum width and twice the minimum spacing on Metal1 to Metal5 by the non-default rule ``clock_trunk``. The router ends such nets at their pins with short segments at the default width (tapers). The route stage redraws every taper of a trunk net at the rule's width and routes again around the wider metal until no violation is left, so the trunk is wide up to its pins. A signal net that then stands too close to a redrawn taper loses its wire and is routed again around it, because the router would otherwise narrow the taper again. A taper that meets a pin, fixed metal or a net that was routed again once already keeps the default width, and the trunk check reports it. Every cell on the trunk keeps four free sites on each side, which leaves room for the wide wires into its pins.
 
-The regions differ in their count of registers and in their distance from the root, so their trees end at different times. After the trees are built, the mean late arrival of each branch's sinks is taken at the slow corner. The aim is the latest register branch, or 0.8 ns after the latest SRAM branch if that is later. Every other register branch and the clock gate get ``sg13g2_buf_2`` delay buffers ahead of their input until their sinks lie within half a buffer of the aim. The SRAM branches aim 0.8 ns earlier, so the SRAMs are clocked about 0.8 ns ahead of the registers of their channel. The SRAM inputs (``A_DIN``, ``A_ADDR`` and the BIST inputs) need 0.85 to 1.04 ns of hold at the slow corner, which this lead covers without delay cells, and the SRAM read path gains the same time. Repairs leave the trunk, the branches and their delay buffers as they are.
+The regions differ in their count of registers and in their distance from the root, so their trees end at different times. After the trees are built, the mean late arrival of each branch's sinks is taken at the slow corner. The gate feed of a region is one branch, whose sinks are all the registers behind its gates. The aim is the latest register branch, gated or not, or 0.8 ns after the latest SRAM branch if that is later. Every other register branch and gate feed gets ``sg13g2_buf_2`` delay buffers ahead of their input until their sinks lie within half a buffer of the aim. The SRAM branches aim 0.8 ns earlier, so the SRAMs are clocked about 0.8 ns ahead of the registers of their channel. The SRAM inputs (``A_DIN``, ``A_ADDR`` and the BIST inputs) need 0.85 to 1.04 ns of hold at the slow corner, which this lead covers without delay cells, and the SRAM read path gains the same time. Repairs leave the trunk, the branches and their delay buffers as they are.
 
-The other clocks (``adc_clk``, ``host_clk``, ``jtag_tck`` and the gated ``dac_clk_int``) get ordinary trees from the tree builder. A clock net that the builder leaves without a buffer, as it may do for ten sinks or fewer, gets one buffer.
+The other clocks (``adc_clk``, ``host_clk``, ``jtag_tck`` and the gated ``dac_clk_int``) get ordinary trees from the tree builder. A clock net that the builder leaves without a buffer, as it may do for ten sinks or fewer, gets one buffer after the branches are balanced. A clock gate's output is left out of that step, since the tree builder already puts one buffer behind every gate. No gate pin lies on a trunk net, so the trunk keeps its seven nets with clock gates added.
 
 The test clock muxes of the adc and host domains stand beside their clock pads and take ``core_clk`` from the region buffer nearest to them through an ``sg13g2_buf_4`` beside them, one for each pad. The A1 pin of the mux cell wraps round its A0 pin, which carries the clock pad's net, so a wide trunk wire on A1 stood closer to the wire on A0 than the spacing rule allows, and the router kept tapers there. The clock inverters of the falling-edge registers (the ADC's fall capture, the TAP's and the boundary register's update stages) stand beside their clock pads as ``sg13g2_inv_4``, ahead of every tree, and the TCK pad's registers hang on an ``sg13g2_buf_8`` beside the pad, so that the inverters are not sinks of the TCK tree. Registers of both edges at one port then start from the same point and their trees end within the port skew limit. Left among its registers, the ADC's inverter put the fall capture registers 1.4 ns behind the rise ones, and the boundary register's update stage was 1.3 ns behind its capture stage.
 

@@ -276,4 +276,4 @@ The clock trunk runs from the ``core_clk`` pad through the first two buffer leve
 Clock insertion delay and skew
 ------------------------------
 
-``make report-clock-skew`` reads the final DEF at each corner with the functional constraints and propagated clocks, and annotates the parasitics that the sign-off run extracted for that corner. It reports the arrival of ``core_clk`` at the flip-flops' clock pins and at the SRAMs' clock pins separately: the least, mean and greatest late arrival, the earliest early arrival, the skew as the spread of the late arrivals, and the mean lead of the SRAM clock over the registers, which the clock plan sets at about 0.8 ns at the slow corner. Lockup latches and clock gates are left out. The arrivals include the 5% derates of the constraints. With ``SKEW_PARASITICS`` empty the parasitics are estimated from placement instead, which serves only for a placed database.
+``make report-clock-skew`` reads the final DEF at each corner with the functional constraints and propagated clocks, and annotates the parasitics that the sign-off run extracted for that corner. It reports the arrival of ``core_clk`` at the flip-flops' clock pins, at those behind a clock gate and those without one, and at the SRAMs' clock pins separately: the least, mean and greatest late arrival, the earliest early arrival, the skew as the spread of the late arrivals, and the mean lead of the SRAM clock over the registers, which the clock plan sets at about 0.8 ns at the slow corner. The mean delay of the gated flip-flops behind the ungated ones is reported as well. Lockup latches and the clock gates' own pins are left out. The arrivals include the 5% derates of the constraints. With ``SKEW_PARASITICS`` empty the parasitics are estimated from placement instead, which serves only for a placed database.

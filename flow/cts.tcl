@@ -221,14 +221,15 @@ foreach pin [net_loads $spine_net] {
   lappend region_loads($nearest) $pin
 }
 
-# Every region buffer drives a tap for the registers, the clock gates and, in a channel, one branch
-# for each bank's pair of SRAMs. After the trees are built each of these is delayed to its aim, so
-# that the registers of all regions are balanced and the SRAMs lead their registers by sram_lead.
+# Every region buffer drives a tap for the registers, a feed for the clock gates and, in a channel, one
+# branch for each bank's pair of SRAMs. After the trees are built each of these is delayed to its aim, so
+# that the registers of all regions, gated or not, are balanced and the SRAMs lead their registers by sram_lead.
 set trunk_buffers [list $root]
 set trunk_nets [list $pad_net $spine_net]
 set branches {}
 set sram_nets {}
 set mux_feed_nets {}
+set gate_feed_nets {}
 foreach region $regions {
   if {[llength $region_loads($region)] == 0} {
     puts "trunk: no core_clk sinks in the $region region"
@@ -244,12 +245,13 @@ foreach region $regions {
     set sram_names [lmap pin [concat $sram_clock_pins($axis,0) $sram_clock_pins($axis,1)] {get_full_name $pin}]
   }
   set register_pins {}
+  set gate_pins {}
   array unset mux_pins
   foreach pin $region_loads($region) {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set cell_name [get_full_name [get_cells -of_objects $pin]]
     if {[string match *lgcp* $master]} {
-      lappend branches [list gate $pin 0.0]
+      lappend gate_pins $pin
     } elseif {[info exists mux_pad($cell_name)]} {
       lappend mux_pins($mux_pad($cell_name)) $pin
     } elseif {[lsearch -exact $sram_names [get_full_name $pin]] < 0} {
@@ -266,6 +268,17 @@ foreach region $regions {
     lappend trunk_buffers $feed
     lappend mux_feed_nets [output_net $feed]
     puts "clock: [join [lmap pin $pins {get_full_name $pin}]] on [get_full_name $feed] from the $region region buffer"
+  }
+
+  # The clock gates hang on a feed beside the spine, whose tree the tree builder makes, so that no gate pin
+  # lies on the wide trunk wire. The feed is one branch, and the gates below it are balanced by that tree.
+  if {[llength $gate_pins] > 0} {
+    set feed [insert_buffer -buffer_cell $gate_feed_cell -load_pins $gate_pins \
+      -location [list $spine_x [expr {$region_y($region) + 4.0}]] -buffer_name clock_gate_feed_$region -net_name clock_gate_feed_$region]
+    lappend trunk_buffers $feed
+    lappend gate_feed_nets [output_net $feed]
+    lappend branches [list gates [get_pins -of_objects $feed -filter "direction == input"] 0.0]
+    puts "clock: [llength $gate_pins] clock gates on [get_full_name $feed] from the $region region buffer"
   }
 
   set tap [insert_buffer -buffer_cell $trunk_cell -load_pins $register_pins \
@@ -301,6 +314,9 @@ foreach net [get_nets -of_objects [all_registers -clock_pins]] {
 set tree_names [lsort -unique $tree_names]
 foreach net $sram_nets {
   set tree_names [lsearch -all -inline -not -exact $tree_names [get_full_name $net]]
+}
+foreach net $gate_feed_nets {
+  lappend tree_names [get_full_name $net]
 }
 puts "clock: trees on [join $tree_names]"
 clock_tree_synthesis -clk_nets $tree_names -sink_clustering_size $tree_fanout \
@@ -377,6 +393,28 @@ foreach branch $branches {
     [mean_arrival $sinks] [expr {$aim - $lead}]]
 }
 
+# registers behind each clock gate against their feed's aim
+foreach branch $branches {
+  lassign $branch kind pin lead
+  if {$kind ne "gates"} {
+    continue
+  }
+  set means {}
+  set pending [net_loads [output_net [get_cells -of_objects $pin]]]
+  while {[llength $pending] > 0} {
+    set load [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set inst [get_cells -of_objects $load]
+    if {[string match sg13g2_buf_* [get_property $inst ref_name]]} {
+      lappend pending {*}[net_loads [output_net $inst]]
+    } else {
+      lappend means [mean_arrival [branch_sinks $load]]
+    }
+  }
+  puts [format "clock: gates below %s, %d gates, their registers' mean arrival from %.3f to %.3f ns" \
+    [get_full_name $pin] [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
 # repairs keep the trunk, its branches and their delays
 set_dont_touch [concat $trunk_buffers $delay_buffers]
 set_dont_touch [concat $trunk_nets $sram_nets $mux_feed_nets]
@@ -389,9 +427,14 @@ foreach net $trunk_nets {
 set_placement_padding -instances $trunk_cells -left $trunk_padding -right $trunk_padding
 
 # clocks of ten registers or fewer can be left without a tree, which sign-off refuses
+# The nets of clock gates and gate feeds are part of the balanced branches and keep the tree they have.
 foreach name $tree_names {
   set net [get_nets $name]
   set masters [lmap pin [net_loads $net] {get_property [get_cells -of_objects $pin] ref_name}]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {[llength $driver] == 1 && ([string match *lgcp* [get_property $driver ref_name]] || [string match clock_gate_feed* [get_full_name $driver]])} {
+    continue
+  }
   if {[lsearch -glob $masters sg13g2_buf_*] < 0} {
     insert_buffer -buffer_cell [lindex $clock_buffers 0] -net $name -buffer_name clock_small -net_name clock_small
     puts "clock: one buffer for $name"

@@ -32,15 +32,22 @@ proc pad_core_net {port_name} {
   error "scan: no input pad on $port_name"
 }
 
-# clock branch of a flop: its clock net, looked through plain buffers
+# clock branch of a flop: its clock net, looked through plain buffers and clock gates, which are open in shift
 proc clock_branch {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {1} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
       return [$net getName]
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } else {
+      return [$net getName]
+    }
   }
 }
 

@@ -71,3 +71,45 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops swapped to scan flops, $kept left on the test clock"
+
+# Synthesis ties the test pin of the clock gates that it adds low. Every gate's test pin is joined to
+# scan_enable instead, so that the flops behind it shift with the gate closed.
+set scan_enable_net NULL
+foreach iterm [[[$block findBTerm scan_enable] getNet] getITerms] {
+  set core_term [[$iterm getInst] findITerm p2c]
+  if {$core_term ne "NULL"} {
+    set scan_enable_net [$core_term getNet]
+  }
+}
+if {$scan_enable_net eq "NULL"} {
+  error "scan: no core net behind the scan_enable pad"
+}
+set joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set test_term [$inst findITerm SCE]
+  set tied_net [$test_term getNet]
+  if {$tied_net eq "NULL"} {
+    error "scan: clock gate [$inst getName] has an open test pin"
+  }
+  set driver [$tied_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  $test_term disconnect
+  $test_term connect $scan_enable_net
+  incr joined
+  if {[llength [$tied_net getITerms]] == 1 && [llength [$tied_net getBTerms]] == 0} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $tied_net
+  }
+}
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    incr gates
+  }
+}
+puts "scan: $joined clock gates joined to scan_enable, [expr {$gates - $joined}] left as written"

@@ -50,6 +50,7 @@ set reset_driver_pin u_core.u_clock_reset.u_core_reset_mux.u_mux_cell/X
 set trunk_cell sg13g2_buf_16
 set sram_branch_cell sg13g2_buf_8
 set mux_feed_cell sg13g2_buf_4
+set gate_feed_cell sg13g2_buf_8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8}
 set tree_fanout 8

@@ -27,8 +27,31 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   puts "parasitics: estimated from placement"
 }
 
+# whether a clock net lies behind a clock gate, looked up through buffers and inverters
+proc behind_gate {net} {
+  global gated_net
+  set name [get_full_name $net]
+  if {[info exists gated_net($name)]} {
+    return $gated_net($name)
+  }
+  set gated 0
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match *lgcp* $master]} {
+      set gated 1
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      set gated [behind_gate [get_nets -of_objects $input]]
+    }
+  }
+  set gated_net($name) $gated
+  return $gated
+}
+
 # core_clk sinks by kind, lockup latches and clock gates left out
-set registers {}
+set ungated {}
+set gated {}
 set macros {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
@@ -39,9 +62,14 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   if {$master eq $sram} {
     lappend macros $pin
   } elseif {[string match sg13g2_*df* $master]} {
-    lappend registers $pin
+    if {[behind_gate [get_nets -of_objects $pin]]} {
+      lappend gated $pin
+    } else {
+      lappend ungated $pin
+    }
   }
 }
+set registers [concat $ungated $gated]
 
 proc arrivals {pins} {
   set late {}
@@ -58,7 +86,7 @@ proc arrivals {pins} {
 }
 
 set failed 0
-foreach group {registers macros} label {register SRAM} {
+foreach group {registers ungated gated macros} label {register {ungated register} {gated register} SRAM} {
   lassign [arrivals [set $group]] late early
   if {[llength $late] == 0} {
     puts "FAIL no clocked $label pins on core_clk"
@@ -77,6 +105,7 @@ foreach group {registers macros} label {register SRAM} {
 }
 if {!$failed} {
   puts [format "%s core_clk SRAM clock lead over the registers: %.3f ns" $corner [expr {$mean(registers) - $mean(macros)}]]
+  puts [format "%s core_clk gated registers behind the ungated ones: %.3f ns" $corner [expr {$mean(gated) - $mean(ungated)}]]
 }
 report_clock_latency -clock core_clk
 if {$failed} {
