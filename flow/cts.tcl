@@ -245,13 +245,14 @@ foreach region $regions {
     set sram_names [lmap pin [concat $sram_clock_pins($axis,0) $sram_clock_pins($axis,1)] {get_full_name $pin}]
   }
   set register_pins {}
-  set gate_pins {}
+  set gate_pins(unit) {}
+  set gate_pins(bank) {}
   array unset mux_pins
   foreach pin $region_loads($region) {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set cell_name [get_full_name [get_cells -of_objects $pin]]
     if {[string match *lgcp* $master]} {
-      lappend gate_pins $pin
+      lappend gate_pins([expr {[string match *u_gate_cell* $cell_name] ? "unit" : "bank"}]) $pin
     } elseif {[info exists mux_pad($cell_name)]} {
       lappend mux_pins($mux_pad($cell_name)) $pin
     } elseif {[lsearch -exact $sram_names [get_full_name $pin]] < 0} {
@@ -270,15 +271,21 @@ foreach region $regions {
     puts "clock: [join [lmap pin $pins {get_full_name $pin}]] on [get_full_name $feed] from the $region region buffer"
   }
 
-  # The clock gates hang on a feed beside the spine, whose tree the tree builder makes, so that no gate pin
-  # lies on the wide trunk wire. The feed is one branch, and the gates below it are balanced by that tree.
-  if {[llength $gate_pins] > 0} {
-    set feed [insert_buffer -buffer_cell $gate_feed_cell -load_pins $gate_pins \
-      -location [list $spine_x [expr {$region_y($region) + 4.0}]] -buffer_name clock_gate_feed_$region -net_name clock_gate_feed_$region]
+  # The clock gates hang on feeds beside the spine, whose trees the tree builder makes, so that no gate pin
+  # lies on the wide trunk wire. The gates of the RTL, with trees of their own below them, and the gates
+  # that synthesis adds for banks of a few flops take separate feeds, since their registers lie at different
+  # depths. Each feed is one branch.
+  foreach kind {unit bank} offset {4.0 8.0} {
+    if {[llength $gate_pins($kind)] == 0} {
+      continue
+    }
+    set feed [insert_buffer -buffer_cell $gate_feed_cell -load_pins $gate_pins($kind) \
+      -location [list $spine_x [expr {$region_y($region) + $offset}]] \
+      -buffer_name clock_gate_feed_${kind}_$region -net_name clock_gate_feed_${kind}_$region]
     lappend trunk_buffers $feed
     lappend gate_feed_nets [output_net $feed]
     lappend branches [list gates [get_pins -of_objects $feed -filter "direction == input"] 0.0]
-    puts "clock: [llength $gate_pins] clock gates on [get_full_name $feed] from the $region region buffer"
+    puts "clock: [llength $gate_pins($kind)] $kind clock gates on [get_full_name $feed] from the $region region buffer"
   }
 
   set tap [insert_buffer -buffer_cell $trunk_cell -load_pins $register_pins \
@@ -355,6 +362,62 @@ proc mean_arrival {pins} {
   return [expr {$count > 0 ? $sum / $count : 0.0}]
 }
 
+# registers behind each gate of a feed, and their mean arrival
+proc feed_gates {pin} {
+  set gates {}
+  set pending [net_loads [output_net [get_cells -of_objects $pin]]]
+  while {[llength $pending] > 0} {
+    set load [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set inst [get_cells -of_objects $load]
+    if {[string match sg13g2_buf_* [get_property $inst ref_name]]} {
+      lappend pending {*}[net_loads [output_net $inst]]
+    } else {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc gate_arrival {gate} {
+  set sinks {}
+  foreach load [net_loads [output_net $gate]] {
+    lappend sinks {*}[branch_sinks $load]
+  }
+  return [mean_arrival $sinks]
+}
+
+# The registers behind a gate of a few flops arrive earlier than those behind a gate with a tree of its own.
+# Each gate's output is delayed towards the latest gate of its feed. These buffers switch only while their
+# gate is open, where a delay ahead of the gate would switch in every cycle.
+set gate_delays {}
+set gate_step 0.1
+foreach branch $branches {
+  lassign $branch kind pin lead
+  if {$kind ne "gates"} {
+    continue
+  }
+  set gates [feed_gates $pin]
+  array unset gate_mean
+  foreach gate $gates {
+    set gate_mean([get_full_name $gate]) [gate_arrival $gate]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap gate $gates {set gate_mean([get_full_name $gate])}]]
+  set delayed 0
+  foreach gate $gates {
+    set count [expr {min(8, int(($latest - $gate_mean([get_full_name $gate])) / $gate_step + 0.5))}]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend gate_delays [insert_buffer -buffer_cell $clock_delay_cell -net [get_full_name [output_net $gate]] \
+        -buffer_name clock_gate_delay -net_name clock_gate_delay]
+      incr delayed
+    }
+  }
+  estimate_parasitics -placement
+  set means [lmap gate $gates {gate_arrival $gate}]
+  puts [format "clock: %d delay buffers below the %d gates of %s, latest %.3f ns, their registers now from %.3f to %.3f ns" \
+    $delayed [llength $gates] [get_full_name $pin] $latest [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
 # delay each branch to its aim, one buffer at a time, and again while a delay moves the aim
 set delay_buffers {}
 for {set round 1} {$round <= 3} {incr round} {
@@ -416,7 +479,7 @@ foreach branch $branches {
 }
 
 # repairs keep the trunk, its branches and their delays
-set_dont_touch [concat $trunk_buffers $delay_buffers]
+set_dont_touch [concat $trunk_buffers $delay_buffers $gate_delays]
 set_dont_touch [concat $trunk_nets $sram_nets $mux_feed_nets]
 
 # free sites beside every cell on the trunk leave room for wide wires into its pins
