@@ -17,8 +17,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# fine clock gates for register banks of eight bits or more that share a load enable
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+# fine clock gates for register banks of eight bits or more that share a load enable, none behind a gate of
+# the RTL, whose registers would then sit a whole tree deeper than the rest
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -not_behind_gates
 
 # design
 read_rtl -top fog_chip {*}$rtl_files
