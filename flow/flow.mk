@@ -89,7 +89,7 @@ check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl
 
 # the same check must reject a layout with a flipped SRAM, a moved pad, a short chain, a wire on TopMetal1
-# and the earlier core outline, each under its own item
+# and an overfilled core, each under its own item, and the outline of release 1.0
 FLOORPLAN_BAD_ITEMS = "core of" "utilization" "SRAM bands" "pads on their sides" "every scan flop" "no signal wire"
 
 check-floorplan-bad: $(PLACED_DEF)
@@ -101,6 +101,11 @@ check-floorplan-bad: $(PLACED_DEF)
 	for item in $(FLOORPLAN_BAD_ITEMS); do \
 	  grep -q "^FAIL $$item" $(PNR_DIR)/check_floorplan_bad.log || { echo "check-floorplan-bad: no failure of $$item"; exit 1; }; \
 	done
+	if CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed CHECK_CASE=tests/cases/floorplan_release_1_0.tcl \
+	    $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_release_1_0.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed release 1.0's outline"; exit 1; \
+	fi
+	grep "^FAIL core of" $(PNR_DIR)/check_floorplan_release_1_0.log
 
 # the same targets on the routed layout, where the routing layers are judged on real wires
 check-floorplan-routed: $(FINAL_DEF)

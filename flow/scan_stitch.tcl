@@ -162,13 +162,22 @@ for {set strip_index 0} {$strip_index < $chain_count} {incr strip_index} {
     incr position
     incr stitched [llength [lindex $unit 2]]
   }
+  # Within a column the flops of one clock net follow each other, from where that net's first flop lies,
+  # so that few neighbours sit behind different clock gates, whose trees differ in delay.
   set keyed {}
+  array unset group_start
   foreach unit $strip {
     set column [expr {[lindex $unit 0] / $column_width}]
     set y [expr {$column % 2 ? [lindex $unit 1] : -[lindex $unit 1]}]
-    lappend keyed [list $column $y [lindex $unit 2]]
+    set clock_group "$column [[[[lindex $unit 2 0] findITerm CLK] getNet] getName]"
+    if {![info exists group_start($clock_group)] || $y < $group_start($clock_group)} {
+      set group_start($clock_group) $y
+    }
+    lappend keyed [list $column $y [lindex $unit 2] $clock_group]
   }
-  set ordered [linsert [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] 0 $head($chain)]
+  set keyed [lmap item $keyed {linsert $item 1 $group_start([lindex $item 3])}]
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+  set ordered [linsert [lmap item $ordered {list [lindex $item 0] [lindex $item 2] [lindex $item 3]}] 0 $head($chain)]
 
   set chain_cells($chain) {}
   foreach unit $ordered {

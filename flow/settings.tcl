@@ -19,7 +19,7 @@ file mkdir $results $reports
 set row_height 3.78
 set site_width 0.48
 set core_rows 597
-set core_sites 4695
+set core_sites 4707
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 

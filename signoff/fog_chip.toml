@@ -24,8 +24,8 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"
 
 # the centres of the supply pads' bond pads, on TopMetal2, as make supply-sources reads them from the floorplan
 [power.sources]
-VDD = [["TopMetal2", 2909.00, 2351.00], ["TopMetal2", 1461.00, 2916.00], ["TopMetal2", 757.00, 105.00], ["TopMetal2", 2632.00, 105.00], ["TopMetal2", 105.00, 1511.00]]
-VSS = [["TopMetal2", 2909.00, 1090.00], ["TopMetal2", 2374.00, 2916.00], ["TopMetal2", 1507.00, 105.00], ["TopMetal2", 105.00, 2638.00], ["TopMetal2", 105.00, 759.00]]
+VDD = [["TopMetal2", 2915.00, 2351.00], ["TopMetal2", 1464.00, 2916.00], ["TopMetal2", 758.00, 105.00], ["TopMetal2", 2637.00, 105.00], ["TopMetal2", 105.00, 1511.00]]
+VSS = [["TopMetal2", 2915.00, 1090.00], ["TopMetal2", 2380.00, 2916.00], ["TopMetal2", 1510.00, 105.00], ["TopMetal2", 105.00, 2638.00], ["TopMetal2", 105.00, 759.00]]
 
 # access power of each SRAM above the sign-off macro group, the mean of the twelve from the workload's counted
 # accesses on the final netlist (make sram-power, which fails when this figure is more than 2% from its count)

@@ -90,11 +90,11 @@ foreach inst [$block getInsts] {
 }
 
 # The routed layout must fill 56.0% of the core, within 0.2 points. The placed one is held to the band
-# that grows into it, since the trees, repair, hold and ECO cells added 1.34% to 1.41% to the area
-# after placement.
+# that grows into it, since the trees below the clock gates, repair, hold and ECO cells added 2.06% to
+# the area after placement.
 set utilization [expr {100.0 * $cell_area / ($width * $height)}]
 set band(routed) {55.8 56.2}
-set band(placed) {55.1 55.4}
+set band(placed) {54.7 55.1}
 lassign $band($stage) low high
 check {$utilization >= $low && $utilization <= $high} \
   [format "utilization %.2f%% of the %s layout within %.1f%% to %.1f%%" $utilization $stage $low $high]

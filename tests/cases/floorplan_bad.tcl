@@ -1,5 +1,6 @@
 # a record-1 SRAM turned pins down, two west pads swapped, one chain cut short, a signal wire on TopMetal1,
-# and the core cut back to the earlier outline of 592 rows by 4662 sites (2237.76 um square)
+# and the core cut back to the outline of 592 rows by 4662 sites (2237.76 um square), which the placed
+# design overfills
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
