@@ -136,4 +136,4 @@ The plan was reviewed before design work against the requirements alone, by work
      - The sign-off power of release 1.0 (run ``so_rel1``) puts 0.94 mW in the twelve SRAMs for the workload, which undercounts its SRAM accesses, so a saving claimed against that baseline would be too large.
      - medium
      - The workload's SRAM accesses are counted on the final netlist, and the access power above the sign-off macro group is given to the sign-off power analysis per SRAM instance (``power.macro_mw``). Release 1.0 is measured this way first, and that figure is the baseline.
-     - the SRAM access power script and its failing case
+     - ``make sram-power`` on the final netlist, whose count must agree with ``power.macro_mw`` within 2%, and ``make sram-power-bad``

@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The chip is one flat level in a die of 3014 um by 3021 um. A ring of 72 I/O cells with their bond pads surrounds a square core of 2253.60 um by 2256.66 um, and a gap of at least 60 um between the core and the I/O cells holds the core supply ring. The twelve SRAMs stand in three horizontal bands, one per axis, with axis 0 to the north. Samples enter from the ADC pads on the west side, are summed in the channels of the bands and leave the bands at their east ends towards the demodulator and the loop datapath, which sit with the DAC interface in an east column beside the DAC pads.
+The chip is one flat level in a die of 3020 um by 3021 um. A ring of 72 I/O cells with their bond pads surrounds a square core of 2259.36 um by 2256.66 um, and a gap of at least 60 um between the core and the I/O cells holds the core supply ring. The twelve SRAMs stand in three horizontal bands, one per axis, with axis 0 to the north. Samples enter from the ADC pads on the west side, are summed in the channels of the bands and leave the bands at their east ends towards the demodulator and the loop datapath, which sit with the DAC interface in an east column beside the DAC pads.
 
 Sizes
 -----
@@ -18,14 +18,14 @@ The specification asks for a square core that standard cells and macros fill to 
      - 1.808 mm2
      - 12 x 685.49 um x 219.77 um (``RM_IHPSG13_2P_512x32_c2_bm_bist``)
    * - standard cells
-     - 1.040 mm2
-     - routed at RTL freeze (ECO layout of the frozen RTL), with scan, clock and reset trees, repair, hold and ECO cells, without fillers
+     - 1.047 mm2
+     - the clock-gated design routed by the final flow scripts (run int_3), with scan, clock and reset trees, repair, hold and ECO cells, without fillers
    * - core area at 56%
-     - 5.086 mm2
-     - (1.808 + 1.040) / 0.56, a side of 2255.2 um
+     - 5.098 mm2
+     - (1.808 + 1.047) / 0.56, a side of 2257.9 um
    * - core
-     - 597 rows x 4695 sites
-     - 2256.66 um high and 2253.60 um wide, 5.086 mm2, 56.00% filled
+     - 597 rows x 4707 sites
+     - 2256.66 um high and 2259.36 um wide, 5.099 mm2, 56.00% filled
    * - core margin, west and east
      - 380.16 um
      - 60 um ring gap, 180 um I/O cell, 70 um bond pad and 70 um to the seal ring, 380 um rounded up to 792 sites
@@ -33,22 +33,60 @@ The specification asks for a square core that standard cells and macros fill to 
      - 381.78 um
      - the same 380 um rounded up to 101 rows
    * - die
-     - 3014 um x 3021 um
-     - 3013.92 um x 3020.22 um rounded up to whole microns, 9.105 mm2
+     - 3020 um x 3021 um
+     - 3019.68 um x 3020.22 um rounded up to whole microns, 9.123 mm2
    * - ring gap
-     - 60.16 um west, 60.24 um east, 61.78 um south, 62.56 um north
+     - 60.16 um west, 60.48 um east, 61.78 um south, 62.56 um north
      - what the margin leaves between the I/O cells and the core
 
-A row is 3.78 um high, so a core of whole rows and sites whose sides differ by less than one row is as square as the rows allow. Among such outlines, 597 rows by 4695 sites is the nearest to 56% at the routed area of RTL freeze. The next ones give 55.99% (4696 sites) and 56.01% (4694 sites). The floorplan check holds the routed layout to 56.0% within 0.2 points. The trees, repair, hold and ECO cells added 1.34% and 1.41% to the cell area after placement in the two routed runs of this outline and of the one before, so the placed layout is held to 55.1% to 55.4%, which grows into that band at either figure.
+A row is 3.78 um high, so a core of whole rows and sites whose sides differ by less than one row is as square as the rows allow. Among such outlines, 597 rows by 4707 sites is the nearest to 56% at the routed area of the clock-gated design (55.996%). The next ones give 56.01% (4706 sites) and 55.98% (4708 sites). The floorplan check holds the routed layout to 56.0% within 0.2 points. In int_3, which was routed on the earlier outline of 599 rows by 4723 sites, the design filled 54.50% of the core after placement and 55.62% after routing, because the trees below the clock gates, repair, hold and ECO cells added 2.06% to the area. The placed layout is therefore held to 54.7% to 55.1%, the routed band divided by that growth. The final layout of this outline (run route_10) filled 54.83% after placement and 56.13% after routing, each within its band.
 
-The margins are whole sites across and whole rows up, so the core's corner lies on the site and row grid from the die's origin. The I/O cells stand 140 um inside every die edge, which leaves the 70 um bond pads 70 um from the seal ring. The pad ring is laid in I/O sites of 1 um from the south-west corner, and on a die of a fraction of a micron more its east and north sides would move towards the core and cut the ring gap to 59.24 um. The die is therefore rounded up to whole microns, and the fraction goes to the east and north gaps.
+Release 1.0's outline of 597 rows by 4695 sites (2253.60 um by 2256.66 um in a die of 3014 um by 3021 um) was derived in the same way from 1.040 mm2 of standard cells, the routed area at RTL freeze. Clock gating removes the enable multiplexers of the gated registers, and the synthesized netlist is smaller by 10,444 um2 (44,708 cells and 3,629,792 um2 with macros and pads, against 46,344 cells and 3,640,236 um2). The routed standard cells still grow by 0.9%, because the trees below the gates, the delay buffers behind the gates and the hold cells take more than synthesis saved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - standard cells, routed (um2)
+     - release 1.0
+     - release 1.1 (int_3)
+   * - buffers
+     - 108,550
+     - 99,747
+   * - clock tree
+     - 30,714
+     - 49,007
+   * - flip-flops
+     - 589,468
+     - 589,027
+   * - clock gates
+     - 31
+     - 5,367
+   * - hold cells
+     - 9,384 (791 cells)
+     - 20,907 (2,349 cells)
+   * - lockup latches
+     - 6,532 (225)
+     - 929 (32)
+   * - logic
+     - 293,641
+     - 282,036
+   * - antenna diodes
+     - 87
+     - 87
+   * - total
+     - 1.038 mm2
+     - 1.047 mm2
+
+The first outline of the gated design, 599 rows by 4723 sites, was derived from its layout on release 1.0's outline (run int_2, 1.066 mm2 of standard cells with 3,791 hold cells). Its routed layout (run route_9) filled 56.22% of the core, outside the band. The scan chains then alternated between registers under different clock gates, and hold repair put cells on their scan data inputs (``SCD``), where a short scan path meets the skew between two trees. The stitching now keeps the flops of one clock net together (section "Scan"), and int_3 was routed on that outline with the final scripts to give the area above.
+
+The margins are whole sites across and whole rows up, so the core's corner lies on the site and row grid from the die's origin. The I/O cells stand 140 um inside every die edge, which leaves the 70 um bond pads 70 um from the seal ring. The pad ring is laid in I/O sites of 1 um from the south-west corner, and on a die of a fraction of a micron more its east and north sides would move towards the core and cut the ring gap to 59.48 um. The die is therefore rounded up to whole microns, and the fraction goes to the east and north gaps.
 
 The routing tracks of Metal1 to Metal5 are laid on the cell grid, 0.48 um in x and 0.42 um in y, a ninth of a row, from the core's corner. With the corner at 792 sites and 909 tracks from the origin, the tracks also fall on whole pitches from the die's origin.
 
 Pad ring
 --------
 
-The pads stand in the order of the pinout table of the test access document, counter-clockwise from the south-west corner. The ring script finds each pad by its wrapper instance and places the kit cell ``u_cell`` inside it. The sides between the corner cells are 2374 um long on the south and north and 2381 um long on the east and west, and each is cut into equal slots, with one pad centred in each slot.
+The pads stand in the order of the pinout table of the test access document, counter-clockwise from the south-west corner. The ring script finds each pad by its wrapper instance and places the kit cell ``u_cell`` inside it. The sides between the corner cells are 2380 um long on the south and north and 2381 um long on the east and west, and each is cut into equal slots, with one pad centred in each slot.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +97,7 @@ The pads stand in the order of the pinout table of the test access document, cou
      - contents
    * - south
      - 19
-     - 124.9 um
+     - 125.3 um
      - host link, test access, ``test_mode``, ``scan_enable``
    * - east
      - 17
@@ -67,14 +105,14 @@ The pads stand in the order of the pinout table of the test access document, cou
      - ``dac_clk``, ``dac_load``, ``dac_select``, ``dac_data[15:8]``
    * - north
      - 17 in 26 slots
-     - 91.3 um
+     - 91.5 um
      - ``dac_data[7:0]`` and ``slot_select`` in the east half, ``core_clk`` and ``reset_n`` in the middle, one IOVSS pad in the west half
    * - west
      - 19
      - 125.3 um
      - ADC clock, data and overrange
 
-The north side has nine empty slots, so that pads 37 to 49 fill exactly its east half and ``core_clk`` lands about 29 um east of the centre of the clock spine. Every gap between two pads, at least 6 um, holds I/O fillers, so no supply pad abuts another pad. The four corners hold ``sg13g2_Corner``. Each pad cell carries a 70 um bond pad on its outer edge, whose pin is the port of the chip. The pad cells' supply rails are joined by abutment, and their core rails reach the core ring only at the five VDD and five VSS pads (see the power grid document).
+The north side has nine empty slots, so that pads 37 to 49 fill exactly its east half and ``core_clk`` lands about 32 um east of the centre of the clock spine. Every gap between two pads, at least 6 um, holds I/O fillers, so no supply pad abuts another pad. The four corners hold ``sg13g2_Corner``. Each pad cell carries a 70 um bond pad on its outer edge, whose pin is the port of the chip. The pad cells' supply rails are joined by abutment, and their core rails reach the core ring only at the five VDD and five VSS pads (see the power grid document).
 
 SRAM bands
 ----------
@@ -113,7 +151,7 @@ Even-bank SRAMs start at x 630.24 and odd-bank SRAMs at x 1366.08, which leaves 
      - 250.1 um
      - capture registers, slot sequencer, the sample bus into the channels
    * - east column
-     - 582.2 um
+     - 588.0 um
      - demodulator, loop datapath, output unit, DAC interface at its north end
    * - north strip
      - 143.1 um
@@ -165,14 +203,14 @@ Global placement keeps every unit in a region along the data flow. The placement
 
 The configuration registers take about a third of the logic area, far more than the south strip holds, so their region takes the lower end of the east column too, where the demodulator tables, loop gains and decimation they feed stand. The output unit shares the loop datapath's region, because its rate sums are taken from the loop in the same cycle. Lanes of 20 um are left free between the regions.
 
-The global placer closes every region to all cells outside its group, whatever the region's type. The regions therefore hold for both global placement passes only and are removed before the design repair, so that repair buffers, the scan latches and the clock tree can stand anywhere. The share of each region's rows that its own group takes is printed before global placement, and the fill after detailed placement, by its own cells and by others, is written to ``place_regions.rpt`` in the placement reports. The south strip and the middle of the east column are the fullest, at about 65%.
+The global placer closes every region to all cells outside its group, whatever the region's type. The regions therefore hold for both global placement passes only and are removed before the design repair, so that repair buffers, the scan latches and the clock tree can stand anywhere. The share of each region's rows that its own group takes is printed before global placement, and the fill after detailed placement, by its own cells and by others, is written to ``place_regions.rpt`` in the placement reports. The axis control regions and the middle of the east column are the fullest after detailed placement, at 46% to 50%.
 
 Scan
 ----
 
 Scan is mux-D full scan, each flip-flop taking a multiplexer in front of its data input under a scan enable, as in "Scan chains" (扫描链), section "Principle of operation" (工作原理). The synthesized netlist has plain flip-flops. Right after the floorplan, before the power grid is built, every flip-flop whose clock does not come from ``jtag_tck`` alone is swapped for its scan twin (``sg13g2_dfrbp_1`` to ``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, and the same for the larger sizes). The clock is traced back through pads, buffers, inverters, clock muxes, clock gates and dividers, so the TAP and the boundary register, whose only clock is ``jtag_tck``, keep plain flip-flops.
 
-The chains are stitched after the first global placement, by location. The scan flops are sorted from north to south and cut into eight strips of equal count, so the chain lengths differ by at most one. Inside a strip the chain runs through 100 um columns from west to east, down one column and up the next. Several short chains with their own scan input and output keep the shift time short, as in "Scan chains", section "Variants" (变体).
+The chains are stitched after the first global placement, by location. The scan flops are sorted from north to south and cut into eight strips of equal count, so the chain lengths differ by at most one. Inside a strip the chain runs through 100 um columns from west to east, down one column and up the next. Within a column the flops of one clock net follow each other, in the order in which the first flop of each net is met along the column. Neighbours behind different clock gates sit on trees that end at different times, and their short scan paths would take hold cells. Several short chains with their own scan input and output keep the shift time short, as in "Scan chains", section "Variants" (变体).
 
 .. list-table::
    :header-rows: 1
@@ -206,10 +244,13 @@ The ``core_clk`` tree has a trunk of fixed shape and leaves that the tree builde
      - the spine
    * - second level, one per region
      - ``sg13g2_buf_16``
-     - the region's tap, the region's gate feed, the feed buffer of a test clock mux that takes its ``core_clk`` from the region, and in a channel the two SRAM branches
-   * - gate feed, one per region with clock gates
+     - the region's tap, the region's gate feeds, the feed buffer of a test clock mux that takes its ``core_clk`` from the region, and in a channel the two SRAM branches
+   * - unit gate feed, one per region with gates of the RTL
      - ``sg13g2_buf_8``
-     - the tree of the region's clock gates (the ``dac_clk_int`` gate and the gates that synthesis infers), built by the tree builder
+     - the tree of the region's ``clock_gate`` instances (the unit gates and the ``dac_clk_int`` gate), built by the tree builder
+   * - bank gate feed, one per region with gates from synthesis
+     - ``sg13g2_buf_8``
+     - the tree of the region's gates that synthesis adds for register banks, built by the tree builder
    * - tap
      - ``sg13g2_buf_16``
      - the tree of the region's registers and latches, built by the tree builder with at most eight sinks a cluster because of the kit's fanout limit of 8
@@ -219,9 +260,11 @@ The ``core_clk`` tree has a trunk of fixed shape and leaves that the tree builde
 
 The pad net, the spine and the nets of the second-level buffers form the trunk. They are routed at twice the minimum width and twice the minimum spacing on Metal1 to Metal5 by the non-default rule ``clock_trunk``. The router ends such nets at their pins with short segments at the default width (tapers). The route stage redraws every taper of a trunk net at the rule's width and routes again around the wider metal until no violation is left, so the trunk is wide up to its pins. A signal net that then stands too close to a redrawn taper loses its wire and is routed again around it, because the router would otherwise narrow the taper again. A taper that meets a pin, fixed metal or a net that was routed again once already keeps the default width, and the trunk check reports it. Every cell on the trunk keeps four free sites on each side, which leaves room for the wide wires into its pins.
 
-The regions differ in their count of registers and in their distance from the root, so their trees end at different times. After the trees are built, the mean late arrival of each branch's sinks is taken at the slow corner. The gate feed of a region is one branch, whose sinks are all the registers behind its gates. The aim is the latest register branch, gated or not, or 0.8 ns after the latest SRAM branch if that is later. Every other register branch and gate feed gets ``sg13g2_buf_2`` delay buffers ahead of their input until their sinks lie within half a buffer of the aim. The SRAM branches aim 0.8 ns earlier, so the SRAMs are clocked about 0.8 ns ahead of the registers of their channel. The SRAM inputs (``A_DIN``, ``A_ADDR`` and the BIST inputs) need 0.85 to 1.04 ns of hold at the slow corner, which this lead covers without delay cells, and the SRAM read path gains the same time. Repairs leave the trunk, the branches and their delay buffers as they are.
+The regions differ in their count of registers and in their distance from the root, so their trees end at different times. After the trees are built, the mean late arrival of each branch's sinks is taken at the slow corner. Each gate feed is one branch, whose sinks are all the registers behind its gates. The aim is the latest register branch, gated or not, or 0.8 ns after the latest SRAM branch if that is later. Every other register branch and gate feed gets ``sg13g2_buf_2`` delay buffers ahead of their input until their sinks lie within half a buffer of the aim. The SRAM branches aim 0.8 ns earlier, so the SRAMs are clocked about 0.8 ns ahead of the registers of their channel. The SRAM inputs (``A_DIN``, ``A_ADDR`` and the BIST inputs) need 0.85 to 1.04 ns of hold at the slow corner, which this lead covers without delay cells, and the SRAM read path gains the same time. Repairs leave the trunk, the branches and their delay buffers as they are.
 
-The other clocks (``adc_clk``, ``host_clk``, ``jtag_tck`` and the gated ``dac_clk_int``) get ordinary trees from the tree builder. A clock net that the builder leaves without a buffer, as it may do for ten sinks or fewer, gets one buffer after the branches are balanced. A clock gate's output is left out of that step, since the tree builder already puts one buffer behind every gate. No gate pin lies on a trunk net, so the trunk keeps its seven nets with clock gates added.
+A gate of the RTL drives a tree of its own, up to several hundred registers, while a gate from synthesis drives a bank of a few flip-flops, so the registers behind the two kinds lie at different depths and the two kinds take separate feeds. The gates of one feed still differ in depth. Before the branches are balanced, the registers behind each gate are taken at their mean late arrival, and each gate's output gets ``sg13g2_buf_2`` delay buffers towards the latest gate of its feed, one for every 0.1 ns and at most eight. These buffers stand behind the gate, so they switch only while it is open. On release 1.0's outline this put the registers behind the gates of each feed within 0.11 ns of each other, where they had spread over 2.6 to 4.8 ns, and cut the hold cells from 6,507 to 3,791 and the insertion delay from 3.34 to 2.92 ns.
+
+The other clocks (``adc_clk``, ``host_clk``, ``jtag_tck`` and the gated ``dac_clk_int``) get ordinary trees from the tree builder. A clock net that the builder leaves without a buffer, as it may do for ten sinks or fewer, gets one buffer after the branches are balanced. The nets of clock gates and gate feeds are left out of that step, because they belong to balanced branches. No gate pin lies on a trunk net, so the trunk keeps its seven nets with clock gates added.
 
 The test clock muxes of the adc and host domains stand beside their clock pads and take ``core_clk`` from the region buffer nearest to them through an ``sg13g2_buf_4`` beside them, one for each pad. The A1 pin of the mux cell wraps round its A0 pin, which carries the clock pad's net, so a wide trunk wire on A1 stood closer to the wire on A0 than the spacing rule allows, and the router kept tapers there. The clock inverters of the falling-edge registers (the ADC's fall capture, the TAP's and the boundary register's update stages) stand beside their clock pads as ``sg13g2_inv_4``, ahead of every tree, and the TCK pad's registers hang on an ``sg13g2_buf_8`` beside the pad, so that the inverters are not sinks of the TCK tree. Registers of both edges at one port then start from the same point and their trees end within the port skew limit. Left among its registers, the ADC's inverter put the fall capture registers 1.4 ns behind the rise ones, and the boundary register's update stage was 1.3 ns behind its capture stage.
 
@@ -252,7 +295,7 @@ In scan test the adc and host domains run on ``core_clk`` through their test mux
 Floorplan check
 ---------------
 
-``make check-floorplan`` holds the placed DEF to this document and fails on any miss, and ``make check-floorplan-routed`` does the same on the routed DEF. The stage is given to the check, which judges the utilization against that stage's band. ``make check-floorplan-bad`` runs the same check on the placed design with one SRAM flipped, two pads swapped, one chain cut, a signal wire on TopMetal1 and the core cut back to the earlier outline of 2237.76 um (``tests/cases/floorplan_bad.tcl``), and passes only if each of these fails its own item.
+``make check-floorplan`` holds the placed DEF to this document and fails on any miss, and ``make check-floorplan-routed`` does the same on the routed DEF. The stage is given to the check, which judges the utilization against that stage's band. ``make check-floorplan-bad`` runs the same check on the placed design with one SRAM flipped, two pads swapped, one chain cut, a signal wire on TopMetal1 and the core cut back to 592 rows by 4662 sites (2237.76 um square), which the placed design overfills (``tests/cases/floorplan_bad.tcl``). It passes only if each of these fails its own item. It also runs the check with release 1.0's outline of 597 rows by 4695 sites (``tests/cases/floorplan_release_1_0.tcl``) and passes only if the core item fails. The utilization item alone would pass that outline (54.97% on the placed layout of route_10), since the gated design needs only 12 sites more.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +307,7 @@ Floorplan check
    * - tracks
      - Metal1 to Metal5 at 0.48 um in x and 0.42 um in y, on whole pitches from the core's corner
    * - utilization
-     - standard cells and macros fill 55.8% to 56.2% of the core on the routed layout, and 55.1% to 55.4% on the placed layout
+     - standard cells and macros fill 55.8% to 56.2% of the core on the routed layout, and 54.7% to 55.1% on the placed layout
    * - macros
      - 12 SRAMs, record 0 in R0 above record 1 in MX, channels of at least 140 um, spines of at least 50 um, bands at least 20 um apart, axis 0 north, even bank west
    * - keep-outs

@@ -3,12 +3,12 @@ Chip integration
 
 ``fog_chip`` is the digital processor of a three-axis fiber-optic gyroscope in IHP SG13G2, one flat level with twelve 512x32 two-port SRAMs in a ring of 72 I/O cells. It runs at 120 MHz from one core supply of 1.2 V, and its pads run from a 3.3 V I/O supply.
 
-Figures are marked with the run they come from. The release run so_rel1 (``make signoff`` from a clean clone of commit 12cbc67) built the layout, judged it with the sign-off command and ran every project script and the hand-off on it. The whole run so_closure1 before it built the same layout and gave the same figures.
+Release 1.1 adds clock gating to release 1.0 and moves the outline to fit the clock-gated design. Figures are marked with the run they come from. The release 1.0 run so_rel1 (``make signoff`` from a clean clone of commit 12cbc67) built the layout of release 1.0, judged it with the sign-off command and ran every project script and the hand-off on it. The whole run so_closure1 before it built the same layout and gave the same figures. The final layout of release 1.1 was built in run route_10. Figures marked so_rel1 are of release 1.0 and have not been measured again on release 1.1.
 
 Outline
 -------
 
-The core is a rectangle of whole placement rows (3.78 um) and whole sites (0.48 um) that is square within one row height, at 56.0% utilization of the routed standard cells and SRAMs (1.040 + 1.808 mm2). Each margin around it holds the 60 um core ring gap, the 180 um I/O cell, the 70 um bond pad and at least 70 um to the seal ring, in whole sites across and whole rows up. The floorplan document derives the outline.
+The core is a rectangle of whole placement rows (3.78 um) and whole sites (0.48 um) that is square within one row height, at 56.0% utilization of the routed standard cells and SRAMs of the clock-gated design (1.047 + 1.808 mm2). Each margin around it holds the 60 um core ring gap, the 180 um I/O cell, the 70 um bond pad and at least 70 um to the seal ring, in whole sites across and whole rows up. The floorplan document derives the outline.
 
 .. list-table::
    :header-rows: 1
@@ -16,15 +16,15 @@ The core is a rectangle of whole placement rows (3.78 um) and whole sites (0.48 
    * - item
      - value
    * - core
-     - 2253.60 x 2256.66 um, 4695 sites by 597 rows, lower-left corner at (380.16, 381.78) um
+     - 2259.36 x 2256.66 um, 4707 sites by 597 rows, lower-left corner at (380.16, 381.78) um
    * - core area, utilization
-     - 5.086 mm2, 55.97% routed
+     - 5.099 mm2, 56.13% routed (route_10)
    * - I/O cell to core, west, east, south, north
-     - 60.16, 60.24, 61.78, 62.56 um
+     - 60.16, 60.48, 61.78, 62.56 um
    * - bond pad edge to die edge
      - 70 um on every side
    * - die
-     - 3014 x 3021 um, 9.105 mm2
+     - 3020 x 3021 um, 9.123 mm2
 
 The origin is the die's lower-left corner, and every coordinate in the views and reports is in um from it.
 
@@ -33,7 +33,7 @@ Bond pads and seal ring
 
 Each I/O cell (80 x 180 um) carries a 70 x 70 um bond pad (``bondpad_70x70``) on its outer edge, drawn on Metal2 to TopMetal2 with the chip's port on TopMetal2. The pads stand in the order of the pad table ("Test access", section "Pads"), numbered counter-clockwise from the south-west corner: 19 on the south side, 17 on the east, 17 on the north and 19 on the west. Every gap between two pads holds I/O fillers, and the four corners hold ``sg13g2_Corner``. The seal ring is drawn by the kit's generator at the die outline, and the GDS holds the device and metal fill inside it.
 
-The pinout report (``reports/pinout.rpt`` and ``pinout.csv`` of the hand-off) gives for each of the 72 pads its number, side, signal or supply, direction, pad cell and bond pad centre. It is written from the final layout by ``tests/pinout.py``, which fails if a pad of the pad table is missing, on the wrong side or out of order. The bond pad centres lie 105 um inside the die edge. The pitch is 125 to 126 um on the south and west sides, about 140 um on the east side and about 91 um in the east half of the north side (so_rel1).
+The pinout report (``reports/pinout.rpt`` and ``pinout.csv`` of the hand-off) gives for each of the 72 pads its number, side, signal or supply, direction, pad cell and bond pad centre. It is written from the final layout by ``tests/pinout.py``, which fails if a pad of the pad table is missing, on the wrong side or out of order. The bond pad centres lie 105 um inside the die edge. The pitch is 125 to 126 um on the south and west sides, 140 to 141 um on the east side and 91 to 92 um in the east half of the north side (route_10).
 
 .. list-table:: Signal pads by group
    :header-rows: 1
@@ -82,7 +82,7 @@ The pinout report (``reports/pinout.rpt`` and ``pinout.csv`` of the hand-off) gi
 Supplies
 --------
 
-Every side has five supply pads. The core rails enter the core ring only at their five VDD and five VSS pads, and the I/O rails run round the ring through the abutted pad cells. The core current per pad is sign-off's static solution of the core grid at the workload's power, scaled to 1.25 times the peak core-rail power ("Power and clock checks", section "IR drop"), from ``make check-em`` in so_rel1 with a factor of 1.677. The I/O rails are not solved. Their current is bounded by the pad group's power at 3.3 V, which also holds the pads' share on the core supply.
+Every side has five supply pads. The core rails enter the core ring only at their five VDD and five VSS pads, and the I/O rails run round the ring through the abutted pad cells. The core current per pad is sign-off's static solution of the core grid at the workload's power, scaled to 1.25 times the peak core-rail power ("Power and clock checks", section "IR drop"), from ``make check-em`` in release 1.0's run so_rel1 with a factor of 1.677. The I/O rails are not solved. Their current is bounded by the pad group's power at 3.3 V, which also holds the pads' share on the core supply.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ Every side has five supply pads. The core rails enter the core ring only at thei
      - voltage (slow, typical, fast)
      - pads
      - pad cell
-     - current per pad at 1.25 times peak (so_rel1)
+     - current per pad at 1.25 times peak (release 1.0, so_rel1)
    * - VDD
      - 1.08, 1.20, 1.32 V
      - 4, 19, 34, 50, 63
@@ -113,7 +113,7 @@ Every side has five supply pads. The core rails enter the core ring only at thei
      - ``sg13g2_IOPadIOVss``
      - as IOVDD
 
-Every supply pad connection carries at most 0.075 of its electromigration limit, and the worst static drop at 1.25 times peak is 0.565% on VDD and 0.417% on VSS (so_rel1).
+Every supply pad connection carries at most 0.075 of its electromigration limit, and the worst static drop at 1.25 times peak is 0.565% on VDD and 0.417% on VSS (release 1.0, so_rel1).
 
 Output pads and board loads
 ---------------------------
@@ -183,6 +183,8 @@ Clocks and resets
 
 ``core_clk`` and ``adc_clk`` each have a VDD pad beside them (pads 50 and 63). The four input clocks are asynchronous to each other.
 
+Registers that load in few cycles take ``core_clk`` through clock gates (``sg13g2_slgcp_1``): 23 gates of the RTL in the configuration registers, the demodulator, the loop datapath, the output unit and the memory BIST controllers, 150 gates that synthesis adds for register banks, and the gate of the DAC clock ("Clocks, resets and the sample stream", section "Clock gating"). In scan shift ``scan_enable`` opens every gate but the DAC's, which ``test_mode`` keeps open, and in capture the gates follow their functional enables. In memory BIST the running band's controller gate opens and the idle units stay gated. The gates add no port and no step to the test procedures below.
+
 ``reset_n`` (pad 52) resets every domain, the TAP and the boundary register. It is asserted at once and released in each domain by that domain's synchronizer, on the second rising edge of the domain's clock after ``reset_n`` rises, so every clock must run for a reset to complete. After a reset the SRAMs are cleared, which takes 512 core cycles before the axes accept samples. ``jtag_trst_n`` (pad 1) resets only the TAP and the boundary register, and a running memory BIST continues through it. The host can reset the adc and host domains alone through the ``SOFT_RESET`` register ("Interface", section "Register map").
 
 Views
@@ -231,7 +233,7 @@ Scan test
 
 Eight chains hold every core, adc, host and DAC register. The TAP and the boundary register are not in the chains. Lockup latches join the chain where it passes from one clock branch to another and add no shift cycle.
 
-.. list-table:: Chains of the final layout (so_rel1)
+.. list-table:: Chains of the final layout of release 1.1 (route_10)
    :header-rows: 1
 
    * - chain
@@ -243,12 +245,12 @@ Eight chains hold every core, adc, host and DAC register. The TAP and the bounda
      - ``adc_data[0]``
      - ``dac_data[0]``
      - 1,142
-     - 79
+     - 5
    * - 1
      - ``adc_data[1]``
      - ``dac_data[1]``
      - 1,142
-     - 7
+     - 5
    * - 2
      - ``adc_data[2]``
      - ``dac_data[2]``
@@ -263,24 +265,24 @@ Eight chains hold every core, adc, host and DAC register. The TAP and the bounda
      - ``adc_data[4]``
      - ``dac_data[4]``
      - 1,142
-     - 15
+     - 1
    * - 5
      - ``adc_data[5]``
      - ``dac_data[5]``
      - 1,141
-     - 21
+     - 1
    * - 6
      - ``adc_data[6]``
      - ``dac_data[6]``
      - 1,142
-     - 3
+     - 6
    * - 7
      - ``adc_data[7]``
      - ``dac_data[7]``
      - 1,141
-     - 98
+     - 11
 
-In scan test ``test_mode`` is 1 throughout, ``reset_n`` is held at 1, and ``jtag_trst_n`` and ``jtag_tck`` are held at 0, so that the TAP stays in Test-Logic-Reset and the boundary register passes the scan outputs to the DAC data pads. ``adc_clk`` and ``host_clk`` are held at 0, and ``core_clk`` is the one test clock at 25 MHz, which the clock muxes put on every scanned domain. ``scan_enable`` at 1 shifts and at 0 captures. The tester changes the scan inputs between 1.0 and 5.0 ns after the rising edge of ``core_clk`` at its pad, and the scan outputs settle at least 10.0 ns before the next rising edge. While ``test_mode`` is 1 both ports' enables and ``BIST_EN`` of every SRAM are held at 0, so the SRAMs are idle in shift and capture. "Test access", section "SRAMs in scan test", gives what capture sees at their outputs.
+In scan test ``test_mode`` is 1 throughout, ``reset_n`` is held at 1, and ``jtag_trst_n`` and ``jtag_tck`` are held at 0, so that the TAP stays in Test-Logic-Reset and the boundary register passes the scan outputs to the DAC data pads. ``adc_clk`` and ``host_clk`` are held at 0, and ``core_clk`` is the one test clock at 25 MHz, which the clock muxes put on every scanned domain. ``scan_enable`` at 1 shifts and at 0 captures, and it opens every clock gate but the DAC's in shift. The tester changes the scan inputs between 1.0 and 5.0 ns after the rising edge of ``core_clk`` at its pad, and the scan outputs settle at least 10.0 ns before the next rising edge. While ``test_mode`` is 1 both ports' enables and ``BIST_EN`` of every SRAM are held at 0, so the SRAMs are idle in shift and capture. "Test access", section "SRAMs in scan test", gives what capture sees at their outputs.
 
 Memory BIST
 -----------
@@ -293,7 +295,7 @@ The memory BIST runs March C- on both ports of all twelve SRAMs, band by band, a
 4. Shift MBIST_STATUS (1001) into the instruction register and read the 16 bits of the data register, bit 0 first, until bit 0 (running) reads 0.
 5. The run has passed when the register reads 0x000E: bits 3:1 (band done) all 1 and bits 15:4 (fail) all 0. Fail bit 4 + s belongs to SRAM s, with s = 4 x axis + 2 x record + parity.
 
-The run stops sample acceptance and clears every SRAM afterwards, so the records of the moment are lost. Its status is synchronized bit by bit into the TAP, so a read during a change can mix old and new bits, and only a read with bit 0 at 0 is final. The gate-level simulation of the final netlist passes this sequence in sign-off's gatesim check, item ``final/test=mbist``, from three random start states and from all ones (so_rel1).
+The run stops sample acceptance and clears every SRAM afterwards, so the records of the moment are lost. Its status is synchronized bit by bit into the TAP, so a read during a change can mix old and new bits, and only a read with bit 0 at 0 is final. The gate-level simulation of the final netlist passes this sequence in sign-off's gatesim check, item ``final/test=mbist``, from three random start states and from all ones (release 1.0, so_rel1).
 
 JTAG
 ----
@@ -330,7 +332,7 @@ The boundary register covers the 45 signal pads other than the JTAG and scan con
 Test-mode power
 ---------------
 
-.. list-table:: Power at the typical corner (mW), run so_rel1
+.. list-table:: Power at the typical corner (mW), release 1.0, run so_rel1
    :header-rows: 1
 
    * - case
@@ -359,7 +361,7 @@ Most of the scan shift figure is the output pads switching their 10 pF loads, wh
 Not signed off
 --------------
 
-The chip is signed off when one whole sign-off run on the final layout gives SIGNOFF PASS. The release run so_rel1 gave SIGNOFF OPEN, with every other check passed and every project script passed, on two rows that stand in ``signoff/pending``:
+The chip is signed off when one whole sign-off run on the final layout gives SIGNOFF PASS. The release 1.0 run so_rel1 gave SIGNOFF OPEN, with every other check passed and every project script passed, on two rows that stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1

@@ -324,22 +324,37 @@ Eight balanced chains hold every core, adc, host and DAC register. The scan inpu
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the constraints, the layout scripts and the documents, with one exception: commit 2a75559 holds every SRAM port idle while ``test_mode`` is 1 (section "Scan test" of the test access document), because the SRAMs were accessed at random in scan shift and a ``BIST_EN`` change could meet an access. It adds one gate to each enable and leaves the function and memory BIST unchanged. The outline follows from the routed area of the frozen RTL, as the floorplan document derives it.
+The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the constraints, the layout scripts and the documents, with two exceptions.
+
+* Commit 2a75559 holds every SRAM port idle while ``test_mode`` is 1 (section "Scan test" of the test access document), because the SRAMs were accessed at random in scan shift and a ``BIST_EN`` change could meet an access. It adds one gate to each enable and leaves the function and memory BIST unchanged.
+* Commit ad66875 adds the 23 clock gates of release 1.1 to the configuration registers, the demodulator, the loop datapath, the output unit and the memory BIST controllers (section "Clock gating" of the clocking document). In the sign-off power groups of release 1.0 (run so_rel1) the registers drew 43.58 mW of the workload's 76.68 mW, with one clock gate in the chip, although most of them load in few cycles. It changes no port of the chip and no register of the interface. Synthesis adds gates of its own for banks of at least eight register bits that share a load enable.
+
+The outline follows from the routed area of the design, as the floorplan document derives it. Release 1.1 takes it from the clock-gated design as the final layout scripts route it (run int_3).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
+     - release 1.1
+     - release 1.0
    * - standard cells, routed, without fillers
+     - 1.047 mm2
      - 1.040 mm2
    * - SRAMs
      - 1.808 mm2
+     - 1.808 mm2
    * - core at 56%
+     - 5.098 mm2
      - 5.086 mm2
-   * - core, 597 rows by 4695 sites
+   * - core, rows by sites
+     - 597 by 4707
+     - 597 by 4695
+   * - core size
+     - 2259.36 x 2256.66 um, 5.099 mm2
      - 2253.60 x 2256.66 um, 5.086 mm2
    * - ring margin, across and up
      - 380.16 um (792 sites), 381.78 um (101 rows)
+     - the same
    * - die, rounded up to whole microns
+     - 3020 x 3021 um, 9.123 mm2
      - 3014 x 3021 um, 9.105 mm2

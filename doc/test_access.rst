@@ -280,6 +280,8 @@ One band takes the cycles below, counted from the cycle in which its start pulse
 
 The next band's cycle 0 is this band's cycle 10,245, so the three bands take 3 * 10,245 = 30,735 cycles from ``bist_go`` to the end of band 2, or 256.1 us at 120 MHz. The clearing of all twelve SRAMs afterwards adds 512 cycles, and the drain before ``bist_go`` a few more. Only one port of four SRAMs is active in any cycle.
 
+Each controller takes ``core_clk`` through its own clock gate (``u_run_gate``), which opens on the band's start pulse and closes when the controller returns to idle. Only the running band's controller is therefore clocked. The gates of the functional units follow their own enables, so the idle units stay gated through the run.
+
 Scan test
 ---------
 
@@ -318,6 +320,13 @@ Scan test uses the pads below. The TAP and the boundary register are not in the 
    * - ``adc_clk``, ``host_clk``
      - held at 0
      - held at 0
+
+Clock gates in scan test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock gate but the DAC's takes ``scan_enable`` on its test pin. The 23 gates of the RTL are wired to it in the RTL, and the gates that synthesis adds for register banks (150 in the synthesized netlist) are joined to it after the floorplan. In shift ``scan_enable`` at 1 opens every such gate, so every gated register shifts on each edge of the test clock. In capture the gates follow their functional enables, so a register behind a closed gate keeps its shifted value and capture tests the enable logic as well. The enables of the gates of the RTL are also high while the core reset is asserted, a term that is 0 in scan test because ``reset_n`` is held at 1. The DAC gate keeps ``test_mode`` on its test pin and is open in shift and capture.
+
+The stitching compares clock branches through buffers and clock gates, since every gate is open in shift. A register behind a gate is therefore on the same branch as the ungated registers of ``core_clk`` and needs no lockup latch beside them. Within each column of a chain the flops of one clock net are kept together, so the chains change branch seldom. The final layout holds 31 lockup latches, against 225 in release 1.0.
 
 SRAMs in scan test
 ~~~~~~~~~~~~~~~~~~
