@@ -98,6 +98,20 @@ module bist_power_tb;
     jtag_tck = 1'b0;
   endtask
 
+  // TCK keeps running through the BIST. A forked loop of the task stops the simulator's compiler with an
+  // internal error once the netlist holds the clock gates, so the clock runs in a block of its own.
+  bit tck_free;
+
+  always begin
+    wait (tck_free);
+    jtag_tms = 1'b0;
+    jtag_tdi = 1'b0;
+    #20.0;
+    jtag_tck = 1'b1;
+    #20.0;
+    jtag_tck = 1'b0;
+  end
+
   string saif;
 
   initial begin
@@ -121,9 +135,7 @@ module bist_power_tb;
 
     // the SRAMs see random enables before the reset reaches their drivers, so only accesses from here on count
     bist_window::seen = 1'b0;
-    fork
-      forever tck(1'b0, 1'b0);
-    join_none
+    tck_free = 1'b1;
 
     for (int t = 0; t < TIMEOUT && !bist_window::seen; t++) @(negedge core_clk);
     if (!bist_window::seen) begin

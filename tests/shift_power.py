@@ -204,8 +204,9 @@ def simulation_copy(path, copy_path):
     return renamed
 
 
-def build(out, top, bench, netlist, liberty, sram_verilog, threads, sram_model=SRAM_MODEL):
-    """Cell models from Liberty, the SRAM's behavioral model with edge counters, and a Verilator build with SAIF."""
+def build(out, top, bench, netlist, liberty, sram_verilog, threads, sram_model=SRAM_MODEL, saif=True):
+    """Cell models from Liberty, the SRAM's behavioral model with edge counters, and a Verilator build, with SAIF
+    unless only the edges are wanted."""
     models = os.path.join(out, "cells.v")
     if run(["yosys", "-q", "-p", "read_liberty -ignore_miss_func %s; write_verilog -noattr %s" % (liberty, models)],
            os.path.join(out, "models.log")):
@@ -225,8 +226,8 @@ def build(out, top, bench, netlist, liberty, sram_verilog, threads, sram_model=S
 
     # the trace declarations are large and run once, so they are compiled without optimization
     build_dir = os.path.join(out, "obj")
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-SPECIFYIGN", "-DFUNCTIONAL", "--timescale", "1ns/1ps", "--top-module", top,
+    command = ["verilator", "--binary", "--timing"] + (["--trace-saif", "--trace-underscore"] if saif else []) + [
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-DFUNCTIONAL", "--timescale", "1ns/1ps", "--top-module", top,
                "-j", str(threads), "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_SLOW=-O0",
                "-MAKEFLAGS", "OPT_GLOBAL=-O1", "--Mdir", build_dir, "-o", top,
                sram_core, models, os.path.join(out, "netlist.v"), bench_path]

@@ -323,8 +323,10 @@ def measure(arguments):
         found = name_srams(arguments.netlist, named, cell)
         if found != arguments.count:
             raise Failure("the netlist %s holds %d %s, expected %d" % (arguments.netlist, found, cell, arguments.count))
+        # Only the SRAM edges are counted, so the build has no trace. With SAIF tracing, the simulator's
+        # compiler stops with an internal error on the locked testbench and the gated netlist.
         built, problem = shift_power.build(arguments.out, "sram_power_tb", bench, named, arguments.sim_liberty,
-                                           arguments.sram_verilog, arguments.threads, NAMED_MODEL)
+                                           arguments.sram_verilog, arguments.threads, NAMED_MODEL, saif=False)
         if problem:
             raise Failure(problem)
         binary, _ = built
