@@ -15,8 +15,11 @@ route_8,6f4f5d7,finish,0.02,0.00,0.11,0,0,2846208,core 597 rows x 4695 sites at 
 so_closure1,575090a,signoff,0.668,0.00,0.050,0,0,2846208,whole make signoff from a clean clone: OPEN on the bond-pad routing row and the TDO pad load only; mutants 28/30 and 17/20; IR 0.337%; every project script passes; lock not compared (clone outside the project's parent)
 so_rel1,12cbc67,signoff,0.668,0.00,0.050,0,0,2846208,release run: whole make signoff from a clean clone beside the project; OPEN on the bond-pad routing row and the TDO pad load only; lock compared and passed; every project script passes; hand-off built
 eq_multiplier_1,1f357a4,equivalence,,,,,,,make prove-multiplier: loop_multiplier alone against its own synthesis at 8.333 ns (3146 cells; 164 registers paired): equivalent with exit 0 in 1 s; proves the 70 partial-product points that the so_rel1 RTL comparison left to random cycles; the so_rel1 final netlist against the RTL with free registers: equivalent with exit 0 in 20 s
-so_base,12cbc67,signoff,,,,,,2846208,signoff run --only power,ir on so_rel1's layout with power.macro_mw 0.644 (SRAM accesses counted): workload 84.41 mW; core rails 72.95 mW (the baseline); IR 0.365% VDD; EM worst 0.583
+so_base,12cbc67,signoff,,,,,,2846208,signoff run --only power and ir on so_rel1's layout with power.macro_mw 0.644 (SRAM accesses counted): workload 84.41 mW; core rails 72.95 mW (the baseline); IR 0.365% VDD; EM worst 0.583
 int_1,8ee3eb4,finish,0.40,0.00,0.11,0,,2882523,gated RTL on release 1.0's outline; 24 unit and 545 bank gates; gated registers 2.6 to 4.8 ns against 3.35 at the taps; 6507 hold cells; 56.68% routed; so_p1: setup 0.771 hold 0.051 ns; core-rail power 43.70 mW (40.1% under so_base)
 int_2,0b6eb6f,finish,,,,0,,2874386,unit and bank gates on feeds of their own; gate outputs delayed to the latest of their feed (within 0.11 ns); no bank gate behind a unit gate (150); 3791 hold cells; 55.05% placed 56.52% routed; so_p2: setup 0.248 hold 0.066 ns; core-rail power 45.01 mW (38.3% under)
 route_9,0b6eb6f,finish,0.09,0.00,0.11,0,,2885842,outline 599 x 4723 from int_2 (not committed); 3934 hold cells of which 1366 on scan data pins; 54.58% placed 56.22% routed: over the band
 int_3,c178ff2,finish,0.37,0.00,0.09,0,0,2855043,scan chains grouped by clock net within a column on the 599 x 4723 outline; 2349 hold cells; 32 lockup latches; 54.50% placed 55.62% routed; trunk PASS; the final outline 597 x 4707 is derived from it
+route_10,c178ff2,finish,0.01,0.00,0.11,0,0,2861865,core 597 x 4707 from int_3; die 3020 x 3021 um (9.123 mm2); 54.83% placed 56.13% routed; 1942 hold buffers inserted by the repairs; 31 lockup latches; trunk PASS; final DEF sha256 a92ef3e6...
+so_pre1,c178ff2,signoff,0.492,0.00,0.066,0,0,2861865,whole make signoff from a clean clone beside the project: SIGNOFF OPEN with 27 passed on the TDO pad load and the bond-pad routing row only; layout identical to route_10; project scripts bist-power and sram-power stopped on an internal error of the simulator's compiler with tracing on the gated netlist (fixed in 0a36956) and power-report with its dependents failed behind them; every other script passed
+so_rel2,0a36956,signoff,0.492,0.00,0.066,0,0,2861865,release 1.1 run: whole make signoff SIGNOFF_ARGS=--record from a clean clone beside the project with an empty build folder; SIGNOFF OPEN with 27 passed on the TDO pad load and the bond-pad routing row only; lock compared and passed; layout identical to route_10 (final DEF sha256 a92ef3e6...); every project script passes; workload 55.84 mW and 44.39 mW on the core rails (39.2% under so_base); shift 93.22 mW; BIST 67.06 mW; IR 0.244%; EM worst 0.786; hand-off built; record runs/signoff_4.rst
