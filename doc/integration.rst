@@ -3,7 +3,7 @@ Chip integration
 
 ``fog_chip`` is the digital processor of a three-axis fiber-optic gyroscope in IHP SG13G2, one flat level with twelve 512x32 two-port SRAMs in a ring of 72 I/O cells. It runs at 120 MHz from one core supply of 1.2 V, and its pads run from a 3.3 V I/O supply.
 
-Release 1.1 adds clock gating to release 1.0 and moves the outline to fit the clock-gated design. Figures are marked with the run they come from. The release 1.0 run so_rel1 (``make signoff`` from a clean clone of commit 12cbc67) built the layout of release 1.0, judged it with the sign-off command and ran every project script and the hand-off on it. The whole run so_closure1 before it built the same layout and gave the same figures. The final layout of release 1.1 was built in run route_10. Figures marked so_rel1 are of release 1.0 and have not been measured again on release 1.1.
+Release 1.1 adds clock gating to release 1.0 and moves the outline to fit the clock-gated design. Figures are marked with the run they come from. The release 1.0 run so_rel1 (``make signoff`` from a clean clone of commit 12cbc67) built the layout of release 1.0, judged it with the sign-off command and ran every project script and the hand-off on it. The whole run so_closure1 before it built the same layout and gave the same figures. The final layout of release 1.1 was built in run route_10, and the release 1.1 run so_rel2 (``make signoff`` from a clean clone of commit 0a36956) rebuilt the same layout, judged it with the sign-off command and ran every project script and the hand-off on it. Figures marked so_rel1 are of release 1.0, and figures marked so_rel2 of release 1.1.
 
 Outline
 -------
@@ -82,7 +82,7 @@ The pinout report (``reports/pinout.rpt`` and ``pinout.csv`` of the hand-off) gi
 Supplies
 --------
 
-Every side has five supply pads. The core rails enter the core ring only at their five VDD and five VSS pads, and the I/O rails run round the ring through the abutted pad cells. The core current per pad is sign-off's static solution of the core grid at the workload's power, scaled to 1.25 times the peak core-rail power ("Power and clock checks", section "IR drop"), from ``make check-em`` in release 1.0's run so_rel1 with a factor of 1.677. The I/O rails are not solved. Their current is bounded by the pad group's power at 3.3 V, which also holds the pads' share on the core supply.
+Every side has five supply pads. The core rails enter the core ring only at their five VDD and five VSS pads, and the I/O rails run round the ring through the abutted pad cells. The core current per pad is sign-off's static solution of the core grid at the workload's power, scaled to 1.25 times the peak core-rail power ("Power and clock checks", section "IR drop"), from ``make check-em`` in release 1.1's run so_rel2 with a factor of 1.591. The I/O rails are not solved. Their current is bounded by the pad group's power at 3.3 V, which also holds the pads' share on the core supply.
 
 .. list-table::
    :header-rows: 1
@@ -91,17 +91,17 @@ Every side has five supply pads. The core rails enter the core ring only at thei
      - voltage (slow, typical, fast)
      - pads
      - pad cell
-     - current per pad at 1.25 times peak (release 1.0, so_rel1)
+     - current per pad at 1.25 times peak (release 1.1, so_rel2)
    * - VDD
      - 1.08, 1.20, 1.32 V
      - 4, 19, 34, 50, 63
      - ``sg13g2_IOPadVdd``
-     - 22.7, 20.4, 12.6, 25.7, 9.9 mA
+     - 15.3, 10.9, 7.6, 17.8, 7.2 mA
    * - VSS
      - 0 V
      - 10, 25, 40, 54, 69
      - ``sg13g2_IOPadVss``
-     - 20.2, 26.5, 15.9, 14.2, 14.4 mA
+     - 12.5, 14.2, 10.2, 10.8, 11.2 mA
    * - IOVDD
      - 3.0, 3.3, 3.6 V
      - 14, 22, 32, 43, 59
@@ -113,7 +113,7 @@ Every side has five supply pads. The core rails enter the core ring only at thei
      - ``sg13g2_IOPadIOVss``
      - as IOVDD
 
-Every supply pad connection carries at most 0.075 of its electromigration limit, and the worst static drop at 1.25 times peak is 0.565% on VDD and 0.417% on VSS (release 1.0, so_rel1).
+Every supply pad connection carries at most 0.050 of its electromigration limit, and the worst static drop at 1.25 times peak is 0.388% on VDD and 0.375% on VSS (release 1.1, so_rel2). Release 1.0 gave 0.075, 0.565% and 0.417% (so_rel1).
 
 Output pads and board loads
 ---------------------------
@@ -295,7 +295,7 @@ The memory BIST runs March C- on both ports of all twelve SRAMs, band by band, a
 4. Shift MBIST_STATUS (1001) into the instruction register and read the 16 bits of the data register, bit 0 first, until bit 0 (running) reads 0.
 5. The run has passed when the register reads 0x000E: bits 3:1 (band done) all 1 and bits 15:4 (fail) all 0. Fail bit 4 + s belongs to SRAM s, with s = 4 x axis + 2 x record + parity.
 
-The run stops sample acceptance and clears every SRAM afterwards, so the records of the moment are lost. Its status is synchronized bit by bit into the TAP, so a read during a change can mix old and new bits, and only a read with bit 0 at 0 is final. The gate-level simulation of the final netlist passes this sequence in sign-off's gatesim check, item ``final/test=mbist``, from three random start states and from all ones (release 1.0, so_rel1).
+The run stops sample acceptance and clears every SRAM afterwards, so the records of the moment are lost. Its status is synchronized bit by bit into the TAP, so a read during a change can mix old and new bits, and only a read with bit 0 at 0 is final. The gate-level simulation of the final netlist passes this sequence in sign-off's gatesim check, item ``final/test=mbist``, from three random start states and from all ones (release 1.0, so_rel1, and release 1.1, so_rel2).
 
 JTAG
 ----
@@ -332,36 +332,38 @@ The boundary register covers the 45 signal pads other than the JTAG and scan con
 Test-mode power
 ---------------
 
-.. list-table:: Power at the typical corner (mW), release 1.0, run so_rel1
+.. list-table:: Power at the typical corner (mW), release 1.1, run so_rel2
    :header-rows: 1
 
    * - case
      - total
      - core rails
      - I/O rails (pad group)
-   * - workload
-     - 76.68
-     - 65.22
-     - 11.46
+   * - workload, with the SRAM accesses counted
+     - 55.84
+     - 44.39
+     - 11.45
    * - scan shift at 25 MHz, every scan flop toggling
-     - 92.45
-     - 52.21
-     - 40.24
+     - 93.22
+     - 52.98
+     - 40.25
    * - scan shift at 25 MHz, random scan data
-     - 57.46
-     - 35.60
-     - 21.86
+     - 58.72
+     - 36.80
+     - 21.92
    * - memory BIST at 120 MHz
-     - 98.12
-     - 87.52
-     - 10.60
+     - 67.06
+     - 56.48
+     - 10.58
 
-Most of the scan shift figure is the output pads switching their 10 pF loads, which follows the scan data on ``dac_data[7:0]``. The SRAMs are idle in scan test, so the memory BIST sets the peak on the core rails.
+Release 1.0 (so_rel1) drew 76.68 mW in the workload (65.22 mW on the core rails) with the SRAM accesses undercounted, 84.41 mW (72.95 mW) with them counted (run so_base), and 98.12 mW (87.52 mW) in the memory BIST. Scan shift is nearly unchanged, since every clock gate is open in shift.
+
+Most of the scan shift figure is the output pads switching their 10 pF loads, which follows the scan data on ``dac_data[7:0]``. The SRAMs are idle in scan test, so the memory BIST sets the peak on the core rails, 56.48 mW in release 1.1.
 
 Not signed off
 --------------
 
-The chip is signed off when one whole sign-off run on the final layout gives SIGNOFF PASS. The release 1.0 run so_rel1 gave SIGNOFF OPEN, with every other check passed and every project script passed, on two rows that stand in ``signoff/pending``:
+The chip is signed off when one whole sign-off run on the final layout gives SIGNOFF PASS. The release 1.1 run so_rel2, like the release 1.0 run so_rel1, gave SIGNOFF OPEN, with every other check passed and every project script passed, on two rows that stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1

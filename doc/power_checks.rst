@@ -16,32 +16,48 @@ The SRAMs' access energy is the internal power of their clock pins in Liberty, w
 
 The script fails if an input cannot be read, if the build or a run fails, if ``core_clk`` does not toggle at the shift rate in the window, if the SRAM models count no clock edge, or if the activity covers less than 95% of the pins, clock pins included. Because ``test_mode`` is 1 throughout and must keep both ports of every SRAM idle ("Test access", section "SRAMs in scan test"), it also fails if fewer than twelve SRAM models report, or if any of them sees a clock edge with ``MEN``, ``BIST_MEN`` or ``BIST_EN`` of a port at 1 or a change of one of these pins in either run.
 
-.. list-table:: Scan shift power at the typical corner (mW), final netlist of run so_closure1 (commit 575090a)
+.. list-table:: Scan shift power at the typical corner (mW), final netlists of release 1.0 (run so_closure1, commit 575090a) and release 1.1 (run so_rel2, commit 0a36956)
    :header-rows: 1
 
    * - group
-     - random scan data
-     - every scan flop toggling
+     - release 1.0, random scan data
+     - release 1.0, every scan flop toggling
+     - release 1.1, random scan data
+     - release 1.1, every scan flop toggling
    * - clock
      - 4.38
      - 4.38
+     - 6.51
+     - 6.52
    * - register
      - 22.51
      - 33.89
+     - 21.67
+     - 32.49
    * - combinational
      - 7.39
      - 11.76
+     - 7.26
+     - 11.78
    * - macro
      - 1.33
+     - 2.19
+     - 1.36
      - 2.19
    * - pad
      - 21.86
      - 40.24
+     - 21.92
+     - 40.25
    * - total
      - 57.46
      - 92.45
+     - 58.72
+     - 93.22
 
 The pad group is the power of the output pads into their 10 pF board loads. It is drawn from IOVDD at 3.3 V rather than from the core rails, and is counted as in the workload's ``power_mw``. The SRAMs see no access and no clock edge with an enable high, so the macro group is the clock pins' idle power and no correction for counted accesses applies. On the layout of so_full4, before the SRAMs were held idle in scan test, the same script gave 73.78 and 111.38 mW, of which 16.82 and 19.91 mW were SRAM accesses.
+
+In release 1.1 every clock gate is open in scan shift, since its test pin is on ``scan_enable`` ("Test access", section "Clock gates in scan test"), so every scan flop is clocked in every shift cycle as before. The clock group, which now holds the gates, the gate-feed buffers and the trees below the gates, all switching at the shift rate, rises by 2.1 mW. Scan shift with every scan flop toggling draws 52.98 mW from the core rails, against 52.21 mW in release 1.0.
 
 Memory BIST power
 -----------------
@@ -52,25 +68,35 @@ The simulation holds ``reset_n`` and ``jtag_trst_n`` low for 200 ns with ``core_
 
 Port B's half of the March and bands 1 and 2 are not simulated. They access one port of four SRAMs in every cycle as well, with the same Liberty energies on both ports, and the rest of the chip runs as in the window.
 
-.. list-table:: Memory BIST power at the typical corner (mW), final netlist of run so_closure1 (commit 575090a)
+.. list-table:: Memory BIST power at the typical corner (mW), band 0, port A, final netlists of release 1.0 (run so_closure1, commit 575090a) and release 1.1 (run so_rel2, commit 0a36956)
    :header-rows: 1
 
    * - group
-     - band 0, port A
+     - release 1.0
+     - release 1.1
    * - clock
      - 19.70
+     - 14.00
    * - register
      - 46.87
+     - 21.72
    * - combinational
      - 1.98
+     - 1.79
    * - macro (power report)
+     - 15.37
      - 15.37
    * - SRAM clock pins (counted accesses, over the macro group)
      - 3.61
+     - 3.61
    * - pad
      - 10.60
+     - 10.58
    * - total with counted SRAM accesses
      - 98.12
+     - 67.06
+
+In release 1.1 the gates of the functional units follow their own enables through the run, and only the running band's BIST controller is clocked ("Test access", section "Memory BIST"), so the registers draw less than half of release 1.0's figure. The SRAM accesses are the same. The finish stage's ``final.spef`` gave 68.71 mW for the same netlist, run route_10.
 
 The pad group, which drives the board loads from IOVDD, is left out of the peak that the IR and supply-current targets are judged at (section "IR drop").
 
@@ -176,7 +202,7 @@ The script writes the table and the figure to ``sram_power.rpt`` and ``sram_powe
 Power report
 ------------
 
-``make power-report`` runs ``tests/power_report.py``, which prints each case by group and by supply with its corner, parasitics and activity: the workload from the sign-off run's figures and its power script, and scan shift and the memory BIST from their reports in ``POWER_DIR``. The core rails (VDD and VSS) carry every group except the pads, and the I/O rails (IOVDD and IOVSS) carry the pad group. The kit's pad Liberty splits a pad cell's internal power between ``vdd`` and ``iovdd``, but the power analysis gives one figure per cell, so the pad group is counted whole on the I/O rails. The core-side part is the share of the pad cells' internal power that is related to ``vdd``, together with the switching of the input pads' short core-side nets. The report prints the pad cells' whole internal power as its bound (4.8 mW of the 40.2 mW pad group in scan shift, run so_closure1), and the rest of the group drives the pad nets from IOVDD. The script also writes the core-rail power of each case, the peak, the supply-current factor and the IR bar as JSON (``core_power.json``), which ``make check-ir`` and ``make check-em`` read. It fails if a report, figure or table is missing or cannot be read, or if a table's groups do not add up.
+``make power-report`` runs ``tests/power_report.py``, which prints each case by group and by supply with its corner, parasitics and activity: the workload from the sign-off run's figures and its power script, and scan shift and the memory BIST from their reports in ``POWER_DIR``. The core rails (VDD and VSS) carry every group except the pads, and the I/O rails (IOVDD and IOVSS) carry the pad group. The kit's pad Liberty splits a pad cell's internal power between ``vdd`` and ``iovdd``, but the power analysis gives one figure per cell, so the pad group is counted whole on the I/O rails. The core-side part is the share of the pad cells' internal power that is related to ``vdd``, together with the switching of the input pads' short core-side nets. The report prints the pad cells' whole internal power as its bound (4.8 mW of the 40.2 mW pad group in scan shift, runs so_closure1 and so_rel2), and the rest of the group drives the pad nets from IOVDD. The script also writes the core-rail power of each case, the peak, the supply-current factor and the IR bar as JSON (``core_power.json``), which ``make check-ir`` and ``make check-em`` read. It fails if a report, figure or table is missing or cannot be read, or if a table's groups do not add up.
 
 IR drop
 -------
@@ -216,6 +242,34 @@ and the supply currents that the grid was solved for are scaled by the factor 1.
 With the SRAMs idle in scan test, scan shift draws less from the core rails than the workload, so by the specification's definition the workload sets the peak, the factor is 1.25 and the bar at the workload's power is 1.6%. The memory BIST sets the core-rail peak once it is counted, at 87.52 mW, so the factor is 1.25 x 87.52 / 65.22 = 1.677 and the bar at the workload's power is 2% / 1.677 = 1.19%. The project's scripts use these stricter figures. The locked ``ir_drop_pct`` of 1.1% was set from whole-chip figures (scan shift at 110.7 mW against the workload's 77.0 mW, before the SRAMs were held idle). It is below both core-rail bars, so the lock is the stricter bar and the sign-off IR check judges the drop against it. Run so_closure1 measured 0.337% on VDD and 0.248% on VSS, which is 0.565% and 0.417% at 1.25 times the peak.
 
 With the workload's SRAM accesses counted (section "Workload SRAM access power") the workload draws 72.95 mW from the core rails on release 1.0's layout (run so_base), so the factor is 1.25 x 87.52 / 72.95 = 1.500 and the bar at the workload's power is 2% / 1.500 = 1.33%, still above the locked 1.1%. Run so_base measured 0.365% (4.38 mV) on VDD and 0.269% (3.22 mV) on VSS, which is 0.548% and 0.403% at 1.25 times the peak. The total supply current at 1.25 times peak is unchanged, because the peak is the memory BIST's and the factor falls as the workload's power rises. Only its share near the SRAMs grows, and ``make check-em`` with these figures gives a worst fraction of 0.583 on a Metal1 rail, against 0.625 before.
+
+In release 1.1 the clock gates lower the workload's power much more than the test modes' power, so the peak, the factor and the bar follow from new figures:
+
+.. list-table:: Core-rail power at the typical corner (mW), release 1.1, run so_rel2 (commit 0a36956): the workload from sign-off with the SRAM accesses counted, scan shift and memory BIST from ``make shift-power`` and ``make bist-power`` on the final netlist with sign-off's typical parasitics
+   :header-rows: 1
+
+   * - case
+     - total
+     - pad group
+     - core rails
+   * - workload
+     - 55.84
+     - 11.45
+     - 44.39
+   * - scan shift, every scan flop toggling
+     - 93.22
+     - 40.25
+     - 52.98
+   * - scan shift, random scan data
+     - 58.72
+     - 21.92
+     - 36.80
+   * - memory BIST
+     - 67.06
+     - 10.58
+     - 56.48
+
+The memory BIST sets the core-rail peak at 56.48 mW, so the factor is 1.25 x 56.48 / 44.39 = 1.591 and the bar at the workload's power is 2% / 1.591 = 1.257%. By the specification's definition, the workload and scan shift alone, scan shift sets the peak at 52.98 mW, the factor is 1.492 and the bar 1.341%. Both bars lie above the locked ``ir_drop_pct`` of 1.1%, so the lock stays the stricter bar and no pending row is needed. Run so_rel2 measured 0.244% (2.93 mV) on VDD and 0.236% (2.83 mV) on VSS at the workload's power, which is 0.388% and 0.375% at 1.25 times the peak.
 
 ``make check-ir`` runs ``tests/ir_report.py`` on the sign-off run's ``ir`` folder. For each core rail it takes the worst pin voltage from ``NET.voltage.csv`` and the solved power, supply and worst drop from the solver's log, and prints the drop in mV and in percent at the workload's power and scaled to 1.25 times peak. It fails if a drop exceeds 2% at 1.25 times peak or the locked ``ir_drop_pct`` at the workload's power, if the grid was solved at another power than the workload's core-rail power, if the pins' worst drop differs from the solver's, and if a file is missing or cannot be read. ``make check-ir-bad`` runs it on the small case in ``tests/cases/ir``, which passes with a peak 17% above the workload and must fail with a peak 3.3 times the workload and with a missing solver log.
 
@@ -266,6 +320,8 @@ The script prints the worst current as a fraction of its limit for every routing
 
 With the figures of section "IR drop" the currents of run so_closure1 are scaled by 1.677, and the worst fraction is 0.625 on a Metal1 rail. The core ring reaches 0.136 (TopMetal2, south side of VDD) and the supply pad connections 0.028 to 0.075. The currents into the supply pads at 1.25 times peak are 9.9 to 25.7 mA for VDD and 14.2 to 26.5 mA for VSS.
 
+In release 1.1 (run so_rel2) the currents are scaled by 1.591, and the worst fraction is 0.786, on a Metal1 rail of VSS at (1500, 2506) beside the north clock tap, whose ``sg13g2_buf_16`` clock buffers and the DAC clock gate sit on that row. Via1 to Via4 reach 0.175, the core ring 0.072 (TopMetal2, south side of VDD) and the supply pad connections 0.020 to 0.050. The currents into the supply pads at 1.25 times peak are 7.2 to 17.8 mA for VDD and 10.2 to 14.2 mA for VSS. The figure of release 1.0 with the SRAM accesses counted was 0.583 (run so_base).
+
 Clock trunk
 -----------
 
@@ -277,3 +333,33 @@ Clock insertion delay and skew
 ------------------------------
 
 ``make report-clock-skew`` reads the final DEF at each corner with the functional constraints and propagated clocks, and annotates the parasitics that the sign-off run extracted for that corner. It reports the arrival of ``core_clk`` at the flip-flops' clock pins, at those behind a clock gate and those without one, and at the SRAMs' clock pins separately: the least, mean and greatest late arrival, the earliest early arrival, the skew as the spread of the late arrivals, and the mean lead of the SRAM clock over the registers, which the clock plan sets at about 0.8 ns at the slow corner. The mean delay of the gated flip-flops behind the ungated ones is reported as well. Lockup latches and the clock gates' own pins are left out. The arrivals include the 5% derates of the constraints. With ``SKEW_PARASITICS`` empty the parasitics are estimated from placement instead, which serves only for a placed database.
+
+.. list-table:: ``core_clk`` insertion delay and skew (ns) on the final layout of release 1.1, run so_rel2 (commit 0a36956), with sign-off's parasitics of each corner
+   :header-rows: 1
+
+   * - corner
+     - registers (8,529 pins): mean, skew
+     - ungated (3,380): mean, skew
+     - gated (5,149): mean, skew
+     - gated behind ungated
+     - SRAM clock lead
+   * - slow_1p08V_125C
+     - 2.972, 0.355
+     - 3.011, 0.300
+     - 2.946, 0.283
+     - -0.065
+     - 0.878
+   * - typ_1p20V_25C
+     - 1.929, 0.178
+     - 1.951, 0.147
+     - 1.915, 0.136
+     - -0.036
+     - 0.567
+   * - fast_1p32V_m40C
+     - 1.331, 0.101
+     - 1.349, 0.071
+     - 1.319, 0.080
+     - -0.031
+     - 0.387
+
+The gated registers arrive slightly earlier than the ungated ones at every corner, since each gate's output is delayed towards the latest gate of its feed rather than towards the ungated taps. The spread over all registers at the slow corner, 0.355 ns, is larger than in release 1.0 (0.333 ns, run so_rel1), and the sign-off ``slack`` check meets setup and hold in every mode and corner with it.

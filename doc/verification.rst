@@ -140,16 +140,16 @@ Whole run ``so_closure1`` (``make signoff`` from a clean clone of commit 575090a
      - 648 (``resets``)
      - 4,000
    * - line coverage
-     - 98.9% (1,698 of 1,717)
+     - 98.8% in release 1.1 (98.9%, 1,698 of 1,717, in release 1.0)
      - 90%
    * - branch coverage
-     - 95.4% (703 of 737)
+     - 95.2% in release 1.1 (95.4%, 703 of 737, in release 1.0)
      - 90%
    * - mutants caught, all modules
-     - 28 of 30 (26 of 30 in ``so_full3``)
+     - 27 of 30 in release 1.1 (28 of 30 in release 1.0)
      - 26
    * - mutants caught, control logic
-     - 17 of 20 (16 of 20 in ``so_full3``)
+     - 15 of 20 in release 1.1 (17 of 20 in release 1.0)
      - 14
 
 Five drawn mutants survive the bench, and no legal input reaches any of them:
@@ -161,6 +161,14 @@ Five drawn mutants survive the bench, and no legal input reaches any of them:
 - Bit 0 of ``state[!fill]`` stuck at 0 in the overrun test of axis 1, which takes FILLING for EMPTY. The other record is never FILLING when a record completes, but the proof stops undecided, so the mutant counts as a survivor.
 
 Four parts of the runs catch mutants that the rest of the bench lets through: a reset that leaves a record of axis 1 full while no restart follows (``resets``), a BIST run over SRAMs that hold sums (``mbist``), an odd decimation, so that a rate sum can start on a negative ramp step (``mbist``), and bins updated exactly three cycles apart behind a slower ADC (``forwarding``).
+
+The mutants of release 1.1 are drawn from the gated RTL, and the five above survive again. Three more survive (whole run so_rel2). None of them lies in a clock gate or in a gate's enable. ``segment_weight`` is behind its axis's loop gate, while ``last_rate_axis`` and the output unit's count are on the free clock:
+
+- Bit 3 of ``segment_weight[83]`` in the configuration registers stuck at 1.
+- ``take_response`` stuck at 1 as the condition that holds ``last_rate_axis`` in the output unit, so the round robin of rate packets no longer moves on.
+- Bit 10 of the output unit's decimation count stuck at 0. The runs that stream rates decimate by 1 to 4, so no count reaches 1,024.
+
+The runs do not tell the first two apart from the design, and they were not analysed further. The testbench is locked for release 1.1, so these survivors are listed rather than given new tests. The mutants drawn in the gates' own enables (the reset term of a sample gate, in both draws) were proved equivalent, since the gate only opens earlier in reset while the registers behind it are held by their asynchronous reset.
 
 A mutant counts as equivalent only when its proof finishes. In ``so_closure1`` the proofs of two mutants finished (a register of ``bank_pair`` without reset, and a condition of ``config_registers``), and the proof of the overrun test above stopped undecided, so two mutants of the whole draw and three of the control draw survive. In the whole run ``so_full4``, made while another sign-off run shared the machine, one more proof did not finish (25 of 30 with the bench of that time). With 28 of 30 caught, the count now stands two above the limit of 26. The gate-level runs, the memory BIST on the final netlist among them, passed in ``so_closure1`` (gatesim, 22 of 22 items).
 
