@@ -155,3 +155,20 @@ check-power-saving-bad:
 	done
 
 PROJECT_CHECKS += check-power-saving check-power-saving-bad
+
+# reset_n and jtag_trst_n paths, the host and JTAG reset nets, the domain clock trees and the synchronizers'
+# places, on the routed layout with the slow corner's sign-off parasitics
+RESET_DEF ?= $(FINAL_DEF)
+RESET_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+RESET_REPORT ?= $(PNR_DIR)/reports/reset_paths.rpt
+
+.PHONY: report-resets
+
+report-resets: $(RESET_DEF)
+	mkdir -p $(dir $(RESET_REPORT))
+	rm -f $(RESET_REPORT)
+	RESET_DEF=$(RESET_DEF) RESET_SPEF=$(RESET_SPEF) RESET_REPORT=$(RESET_REPORT) $(OPENROAD) -no_splash -exit tests/reset_report.tcl \
+	  > $(RESET_REPORT:.rpt=.log) 2>&1 || { grep -v INFO $(RESET_REPORT:.rpt=.log) | tail -20; exit 1; }
+	cat $(RESET_REPORT)
+
+PROJECT_CHECKS += report-resets
