@@ -147,6 +147,145 @@ foreach axis {0 1 2} {
 }
 set region_y(south) [expr {($core_low + $band_bottom(2)) / 2}]
 
+# planned routes of the asynchronous reset inputs
+# reset_n runs from its pad at mid-north to the core and DAC synchronizers beside it, down the spine to the
+# host and JTAG synchronizers in the south strip, and west along the north edge to the ADC synchronizer.
+# jtag_trst_n runs east along the south edge to the JTAG gate. Repair strings such wires through dozens of
+# small buffers, so strong buffers stand at a planned spacing instead and repair leaves them alone.
+set reset_spacing 400.0
+set reset_route_cell sg13g2_buf_8
+
+proc polyline_points {corners spacing} {
+  set points {}
+  set carried 0.0
+  foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set distance [expr {$spacing - $carried}]
+    while {$distance <= $length} {
+      set fraction [expr {$distance / $length}]
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+      set distance [expr {$distance + $spacing}]
+    }
+    set carried [expr {$length - ($distance - $spacing)}]
+  }
+  lappend points [lindex $corners end]
+  return $points
+}
+
+# buffers along each route from its far end, each driving the next one and the loads nearest to it
+proc plan_reset_route {pad_pin root_location routes name} {
+  set net [get_nets -of_objects [get_pins $pad_pin]]
+  set removed {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [net_loads $current] {
+      set inst [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $inst ref_name]]} {
+        lappend removed [get_full_name $inst]
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+
+  set stops [list [list root -1 $root_location]]
+  foreach {route corners} $routes {
+    set index 0
+    foreach point [polyline_points [concat [list $root_location] $corners] $::reset_spacing] {
+      lappend stops [list $route $index $point]
+      incr index
+    }
+  }
+  foreach stop $stops {
+    set attached([lrange $stop 0 1]) {}
+  }
+  foreach pin [net_loads $net] {
+    lassign [pin_location $pin] x y
+    set best ""
+    set best_distance 1e12
+    foreach stop $stops {
+      lassign [lindex $stop 2] stop_x stop_y
+      set distance [expr {abs($x - $stop_x) + abs($y - $stop_y)}]
+      if {$distance < $best_distance} {
+        set best [lrange $stop 0 1]
+        set best_distance $distance
+      }
+    }
+    lappend attached($best) $pin
+  }
+
+  set buffers {}
+  set heads {}
+  foreach {route corners} $routes {
+    set route_stops [lsearch -all -inline -index 0 $stops $route]
+    set downstream {}
+    foreach stop [lreverse $route_stops] {
+      set loads [concat $attached([lrange $stop 0 1]) $downstream]
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set buffer [insert_buffer -buffer_cell $::reset_route_cell -load_pins $loads -location [lindex $stop 2] \
+        -buffer_name ${name}_$route -net_name ${name}_$route]
+      lappend buffers $buffer
+      set downstream [get_pins -of_objects $buffer -filter "direction == input"]
+    }
+    lappend heads {*}$downstream
+  }
+  set root [insert_buffer -buffer_cell $::reset_route_cell -load_pins [concat $attached([list root -1]) $heads] \
+    -location $root_location -buffer_name ${name}_root -net_name ${name}_root]
+  lappend buffers $root
+  set_dont_touch $buffers
+  set_dont_touch [concat [list $net] [lmap buffer $buffers {output_net $buffer}]]
+  puts "reset route: $name, [llength $removed] repair buffers removed, [llength $buffers] route buffers, [llength [net_loads $net]] load on the pad net"
+  return $buffers
+}
+
+# far ends from the synchronizers as placed
+proc load_centroid {pad_pin pattern} {
+  set points {}
+  set pending [list [get_nets -of_objects [get_pins $pad_pin]]]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [net_loads $current] {
+      set inst [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $inst ref_name]]} {
+        lappend pending [output_net $inst]
+      } elseif {[string match $pattern [string map {\\ {}} [get_full_name $inst]]]} {
+        lappend points [pin_location $pin]
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    error "reset route: no load of $pad_pin matches $pattern"
+  }
+  return [centroid $points]
+}
+
+set reset_pad_pin u_pad_reset_n.u_cell/p2c
+set reset_root [list [lindex [pin_location [get_pins $reset_pad_pin]] 0] [expr {$core_high - 5.0}]]
+set adc_end [load_centroid $reset_pad_pin {u_core.u_clock_reset.g_domain\[0\].*}]
+set host_end [load_centroid $reset_pad_pin {u_core.u_clock_reset.g_domain\[1\].*}]
+set south_y $region_y(south)
+set reset_routes [list \
+  west [list [list [lindex $adc_end 0] [lindex $reset_root 1]] $adc_end] \
+  south [list [list [expr {$spine_x + 10.0}] [lindex $reset_root 1]] [list [expr {$spine_x + 10.0}] $south_y] $host_end]]
+set reset_route [plan_reset_route $reset_pad_pin $reset_root $reset_routes reset_route]
+
+set trst_pad_pin u_pad_jtag_trst_n.u_cell/p2c
+lassign [pin_location [get_pins $trst_pad_pin]] trst_x trst_y
+set core_west [expr {[$core_box xMin] / double($dbu)}]
+set trst_root [list [expr {max($trst_x, $core_west + 5.0)}] [expr {$core_low + 5.0}]]
+set trst_end [load_centroid $trst_pad_pin *]
+set trst_route [plan_reset_route $trst_pad_pin $trst_root \
+  [list east [list [list [lindex $trst_end 0] [lindex $trst_root 1]] $trst_end]] trst_route]
+
 # a cell moved to the core edge beside a pad, for detailed placement to legalize
 proc move_beside_pad {inst_name pad_name} {
   set inst [$::block findInst $inst_name]

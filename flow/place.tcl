@@ -98,10 +98,14 @@ lappend regions east_loop [clip_boxes $east_boxes $loop_low $loop_high] \
 # where most of their loads are
 set south_boxes [list [list [expr {$west_high + $lane}] [$core yMin] [$core xMax] $south_top]]
 lappend south_boxes {*}[clip_boxes $east_boxes $south_top [expr {$loop_low - $lane}]]
+# Each domain's reset logic stands beside the logic that it resets: the ADC domain's in the west column,
+# the host domain's and the JTAG synchronizer with its gate in the south strip. In the north strip, the
+# host and JTAG resets ran back south across the core and jtag_trst_n climbed to them through 30 buffers.
 lappend regions south_strip $south_boxes \
-  {u_core.u_host_link. u_core.u_config_registers. u_core.u_jtag_tap.}
+  {u_core.u_host_link. u_core.u_config_registers. u_core.u_jtag_tap. u_core.u_clock_reset.g_domain[1].
+   u_core.u_clock_reset.u_jtag_reset_sync. u_core.u_clock_reset.u_jtag_reset_mux.}
 lappend regions west_column [list [list [$core xMin] [$core yMin] $west_high [$core yMax]]] \
-  {u_core.u_adc_capture. u_core.u_slot_sequencer.}
+  {u_core.u_adc_capture. u_core.u_slot_sequencer. u_core.u_clock_reset.g_domain[0].}
 
 set clock_half [expr {round(200.0 * $dbu)}]
 lappend regions north_strip \
@@ -212,6 +216,37 @@ foreach name [array names group] {
   odb::dbGroup_destroy $group($name)
   odb::dbRegion_destroy $region
 }
+
+# The JTAG reset drives the boundary cells round the whole pad ring, which pulls its synchronizer out of the
+# south strip towards the middle of the core. It is moved to the TAP instead, with the gate ahead of it.
+set tap_x 0.0
+set tap_y 0.0
+set tap_count 0
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_jtag_tap.* [string map {\\ {}} [$inst getName]]]} {
+    lassign [$inst getLocation] x y
+    set tap_x [expr {$tap_x + $x}]
+    set tap_y [expr {$tap_y + $y}]
+    incr tap_count
+  }
+}
+set jtag_reset_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_clock_reset.u_jtag_reset_* [string map {\\ {}} [$inst getName]]]} {
+    lappend jtag_reset_cells $inst
+  }
+}
+foreach inst $jtag_reset_cells {
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin ne "NULL"} {
+    set jtag_gate [[[$reset_pin getNet] getFirstOutput] getInst]
+  }
+}
+lappend jtag_reset_cells $jtag_gate
+foreach inst $jtag_reset_cells {
+  $inst setLocation [expr {round($tap_x / $tap_count)}] [expr {round($tap_y / $tap_count)}]
+}
+puts "place: [llength $jtag_reset_cells] cells of the JTAG reset moved to the TAP's centre"
 
 # scan enable tree, slew and load
 estimate_parasitics -placement

@@ -23,8 +23,8 @@ set core_sites 4707
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
-# ring margin from its parts, rounded up to whole sites across and whole rows up; the seal ring keeps
-# its 70 um, and the ring gap takes the rest
+# ring margin from its parts, rounded up to whole sites across and whole rows up, with the rounding in
+# the ring gap; the 70 um outside the bond pads holds the seal ring and 33.6 um of space to the pads
 set core_gap 60.0
 set io_height 180.0
 set bond_pad 70.0
