@@ -137,3 +137,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - The workload's SRAM accesses are counted on the final netlist, and the access power above the sign-off macro group is given to the sign-off power analysis per SRAM instance (``power.macro_mw``). Release 1.0 is measured this way first, and that figure is the baseline.
      - ``make sram-power`` on the final netlist, whose count must agree with ``power.macro_mw`` within 2%, and ``make sram-power-bad``
+   * - D1
+     - With the JTAG gate and synchronizer moved beside the ``jtag_trst_n`` pad, ``reset_n`` from its pad at mid-north would run 3.11 mm to them, 98% of the old ``jtag_trst_n`` run, through the same kind of repair chain, leaving about +0.3 to +0.4 ns on its 8.333 ns bound. The host synchronizer beside the host link would be 2.52 mm from the pad.
+     - medium
+     - ``reset_n`` gets a planned route of ``sg13g2_buf_8`` every 400 um from its pad down the spine to the south strip and along the north edge to the west column, kept through repair as the core reset tree is. The JTAG gate and synchronizer stand at the spine end of the south strip beside the TAP, and ``jtag_trst_n`` gets the same kind of route.
+     - sign-off slack of the ``reset_n`` and ``jtag_trst_n`` bounds and the route buffer count in the release run; ``make report-resets`` before and after; the reset synchronizer rule of ``make check-floorplan``

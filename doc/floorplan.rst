@@ -28,7 +28,7 @@ The specification asks for a square core that standard cells and macros fill to 
      - 2256.66 um high and 2259.36 um wide, 5.099 mm2, 56.00% filled
    * - core margin, west and east
      - 380.16 um
-     - 60 um ring gap, 180 um I/O cell, 70 um bond pad and 70 um to the seal ring, 380 um rounded up to 792 sites
+     - 60 um ring gap, 180 um I/O cell, 70 um bond pad and 70 um from bond pad to die edge, 380 um rounded up to 792 sites
    * - core margin, south and north
      - 381.78 um
      - the same 380 um rounded up to 101 rows
@@ -79,7 +79,7 @@ Release 1.0's outline of 597 rows by 4695 sites (2253.60 um by 2256.66 um in a d
 
 The first outline of the gated design, 599 rows by 4723 sites, was derived from its layout on release 1.0's outline (run int_2, 1.066 mm2 of standard cells with 3,791 hold cells). Its routed layout (run route_9) filled 56.22% of the core, outside the band. The scan chains then alternated between registers under different clock gates, and hold repair put cells on their scan data inputs (``SCD``), where a short scan path meets the skew between two trees. The stitching now keeps the flops of one clock net together (section "Scan"), and int_3 was routed on that outline with the final scripts to give the area above.
 
-The margins are whole sites across and whole rows up, so the core's corner lies on the site and row grid from the die's origin. The I/O cells stand 140 um inside every die edge, which leaves the 70 um bond pads 70 um from the seal ring. The pad ring is laid in I/O sites of 1 um from the south-west corner, and on a die of a fraction of a micron more its east and north sides would move towards the core and cut the ring gap to 59.48 um. The die is therefore rounded up to whole microns, and the fraction goes to the east and north gaps.
+The margins are whole sites across and whole rows up, so the core's corner lies on the site and row grid from the die's origin. The I/O cells stand 140 um inside every die edge, so the 70 um bond pads end 70 um from it. The kit's seal ring generator draws the ring from 25.0 to 36.4 um inside the die edge, which leaves 33.6 um between the ring and the bond pad metal. The kit's rules ask for at least 7.5 um from pad to seal ring (Pad.d) and recommend 25 um for wedge-wedge wire bonding (Pad.dR), so the margin holds the recommended space with 8.6 um to spare. Cutting it to the recommendation would save 8.6 um on each side, about 0.10 mm2 or 1.1% of the die, and would move every pad and the whole outline after RTL freeze, so the 70 um is kept. The pad ring is laid in I/O sites of 1 um from the south-west corner, and on a die of a fraction of a micron more its east and north sides would move towards the core and cut the ring gap to 59.48 um. The die is therefore rounded up to whole microns, and the fraction goes to the east and north gaps.
 
 The routing tracks of Metal1 to Metal5 are laid on the cell grid, 0.48 um in x and 0.42 um in y, a ninth of a row, from the core's corner. With the corner at 792 sites and 909 tracks from the origin, the tracks also fall on whole pitches from the die's origin.
 
@@ -155,10 +155,10 @@ Even-bank SRAMs start at x 630.24 and odd-bank SRAMs at x 1366.08, which leaves 
      - demodulator, loop datapath, output unit, DAC interface at its north end
    * - north strip
      - 143.1 um
-     - clock entry and reset synchronizers under the middle of the north side
+     - clock entry, core and DAC reset synchronizers under the middle of the north side
    * - south strip
      - 321.3 um
-     - host link, configuration registers, test access port
+     - host link, configuration registers, test access port, host and JTAG reset synchronizers
 
 Keep-outs
 ---------
@@ -193,15 +193,17 @@ Global placement keeps every unit in a region along the data flow. The placement
      - loop datapath, DAC interface, output unit
    * - south strip
      - below the lowest band, east of the west column, and the east column below the loop region
-     - configuration registers, host link, TAP
+     - configuration registers, host link, TAP, the host domain's reset logic (``g_domain[1]``), the JTAG reset synchronizer and its mux
    * - west column
      - between the core's west edge and the west SRAMs, full height
-     - capture unit, slot sequencer
+     - capture unit, slot sequencer, the ADC domain's reset logic (``g_domain[0]``)
    * - north strip
      - 400 um centred on the spine, above the top band
-     - clocks and resets
+     - the rest of ``clock_reset``: core and DAC reset synchronizers, DAC clock divider, gate and forwarding mux
 
 The configuration registers take about a third of the logic area, far more than the south strip holds, so their region takes the lower end of the east column too, where the demodulator tables, loop gains and decimation they feed stand. The output unit shares the loop datapath's region, because its rate sums are taken from the loop in the same cycle. Lanes of 20 um are left free between the regions.
+
+Each domain's reset logic stands with the logic that it resets. The ADC domain's synchronizers, soft-reset pulse counter and reset muxes stand in the west column, and the host domain's in the south strip, each with the request toggle and alive synchronizer of its crossing, so that both ends of every crossing stay together. In release 1.1 they all stood in the north strip at the spine, so the host and JTAG resets ran back south across the core, the host_clk and jtag_tck trees reached the north strip only for these flops, and ``jtag_trst_n`` climbed from its pad at the south-west corner through 30 repair buffers (4.2 ns of its 8.333 ns bound, +0.23 ns of slack). The JTAG reset drives the boundary cells round the whole pad ring, which pulls its synchronizer towards the middle of the core even inside the south strip's region. After global placement the placement script therefore moves the JTAG synchronizer, its mux and the gate of ``jtag_trst_n`` and ``reset_n`` ahead of it to the centre of the TAP's cells, at the spine end of the south strip, and detailed placement legalizes them.
 
 The global placer closes every region to all cells outside its group, whatever the region's type. The regions therefore hold for both global placement passes only and are removed before the design repair, so that repair buffers, the scan latches and the clock tree can stand anywhere. The share of each region's rows that its own group takes is printed before global placement, and the fill after detailed placement, by its own cells and by others, is written to ``place_regions.rpt`` in the placement reports. The axis control regions and the middle of the east column are the fullest after detailed placement, at 46% to 50%.
 
@@ -272,6 +274,11 @@ Reset tree
 ----------
 
 The core reset leaves ``u_core_reset_sync`` through the test mux ``u_core_reset_mux`` to about 7,100 reset pins. Placement repair strings it through chains of up to 30 buffers, which miss recovery. The clock tree stage removes those buffers and builds a tree by location in their place. The reset pins are cut into groups of at most eight by repeated halving across the wider side of each group, each group gets an ``sg13g2_buf_4`` at its centre, and the buffers are grouped again in the same way with ``sg13g2_buf_8`` until one ``sg13g2_buf_16`` beside the mux drives the top level. The tree is timed as data by the recovery and removal checks, and repairs leave it as it is.
+
+Reset inputs
+------------
+
+``reset_n`` resets the core, DAC, ADC and host synchronizers directly and the JTAG synchronizer through its gate with ``jtag_trst_n``, and in scan test it drives every domain reset through the test muxes. Its pad stands at mid-north, so with the synchronizers beside their domains its wire reaches the west column and the south strip. Placement repair strings such a wire through dozens of small buffers, so the clock tree stage removes them and lays a planned route by location instead, as it does for the core reset. A root ``sg13g2_buf_8`` stands 5 um inside the core's north edge below the pad and drives the core and DAC synchronizers. From it one route runs down the clock spine, 10 um east of the trunk buffers, to the south strip and on to the host synchronizer, and another runs west along the north edge of the core and down to the ADC synchronizer. Each route has an ``sg13g2_buf_8`` every 400 um and one at its far end, and each reset pin hangs on the nearest of these buffers. ``jtag_trst_n`` gets the same treatment from its pad at the south-west corner, along the south edge of the core to the JTAG gate. The route buffers and their nets are marked so that later repairs leave them as they are. Both inputs are bounded at 8.333 ns by the constraints.
 
 Hold
 ----

@@ -8,7 +8,7 @@ Release 1.1 adds clock gating to release 1.0 and moves the outline to fit the cl
 Outline
 -------
 
-The core is a rectangle of whole placement rows (3.78 um) and whole sites (0.48 um) that is square within one row height, at 56.0% utilization of the routed standard cells and SRAMs of the clock-gated design (1.047 + 1.808 mm2). Each margin around it holds the 60 um core ring gap, the 180 um I/O cell, the 70 um bond pad and at least 70 um to the seal ring, in whole sites across and whole rows up. The floorplan document derives the outline.
+The core is a rectangle of whole placement rows (3.78 um) and whole sites (0.48 um) that is square within one row height, at 56.0% utilization of the routed standard cells and SRAMs of the clock-gated design (1.047 + 1.808 mm2). Each margin around it holds the 60 um core ring gap, the 180 um I/O cell, the 70 um bond pad and 70 um from bond pad to die edge, which holds the seal ring (25.0 to 36.4 um inside the edge) and 33.6 um of space to the pads, in whole sites across and whole rows up. The floorplan document derives the outline.
 
 .. list-table::
    :header-rows: 1
