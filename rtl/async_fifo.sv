@@ -81,12 +81,9 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        storage[i] <= '0;
-      end
-    end else if (write_push) begin
+  // the storage has no reset, because a reset of it would change words under a read of the other side; the pointers qualify every word
+  always_ff @(posedge write_clk) begin
+    if (write_push) begin
       storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
     end
   end
