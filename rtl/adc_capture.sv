@@ -6,6 +6,8 @@ module adc_capture (
   input  logic        adc_overrange,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        soft_reset_commit,
+  input  logic        adc_in_reset,
   output logic        sample_valid,
   output logic [11:0] sample_data,
   output logic        sample_overrange,
@@ -70,11 +72,35 @@ module adc_capture (
     .read_side_ready  (read_side_ready)
   );
 
+  // pop stop for an adc soft reset
+  // A write-side reset reaches the read side of the FIFO at once, so a pop in the core cycle where it asserts
+  // could take a torn word. Pops stop at the commit and resume once the adc domain has been seen in reset and out of it.
+  logic reset_entry_wait;
+  logic reset_exit_wait;
+  logic pop_stop;
+
+  assign pop_stop = soft_reset_commit || reset_entry_wait || reset_exit_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_entry_wait <= 1'b0;
+      reset_exit_wait <= 1'b0;
+    end else if (soft_reset_commit) begin
+      reset_entry_wait <= 1'b1;
+      reset_exit_wait <= 1'b0;
+    end else if (reset_entry_wait && adc_in_reset) begin
+      reset_entry_wait <= 1'b0;
+      reset_exit_wait <= 1'b1;
+    end else if (reset_exit_wait && !adc_in_reset) begin
+      reset_exit_wait <= 1'b0;
+    end
+  end
+
   // two samples per word
   logic        second_pending;
   logic [12:0] second_sample;
 
-  assign word_pop = word_valid && !second_pending;
+  assign word_pop = word_valid && !second_pending && !pop_stop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,23 +122,28 @@ module adc_capture (
     end
   end
 
-  // stream break after a flush, not after the first start
+  // stream break at the commit, and again when the FIFO comes back after the flush
+  // The second break comes before the first pop after the flush, so the filling records hold no sample
+  // and the sequencer still holds the first break for its next sample: it changes nothing.
   logic ready_last;
   logic ready_seen;
+  logic flush_break;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_last <= 1'b0;
       ready_seen <= 1'b0;
-      stream_break <= 1'b0;
+      flush_break <= 1'b0;
     end else begin
       ready_last <= read_side_ready;
       if (read_side_ready) begin
         ready_seen <= 1'b1;
       end
-      stream_break <= read_side_ready && !ready_last && ready_seen;
+      flush_break <= read_side_ready && !ready_last && ready_seen;
     end
   end
+
+  assign stream_break = soft_reset_commit || flush_break;
 
   assign fifo_ready = read_side_ready;
 

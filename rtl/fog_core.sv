@@ -78,18 +78,20 @@ module fog_core
   logic        fifo_ready;
 
   adc_capture u_adc_capture (
-    .adc_clk_rise     (adc_clk_rise),
-    .adc_clk_fall     (adc_clk_fall),
-    .adc_rst_n        (adc_rst_n),
-    .adc_data         (adc_data),
-    .adc_overrange    (adc_overrange),
-    .clk              (core_clk),
-    .rst_n            (core_rst_n),
-    .sample_valid     (sample_valid),
-    .sample_data      (sample_data),
-    .sample_overrange (sample_overrange),
-    .stream_break     (stream_break),
-    .fifo_ready       (fifo_ready)
+    .adc_clk_rise      (adc_clk_rise),
+    .adc_clk_fall      (adc_clk_fall),
+    .adc_rst_n         (adc_rst_n),
+    .adc_data          (adc_data),
+    .adc_overrange     (adc_overrange),
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .soft_reset_commit (adc_soft_reset),
+    .adc_in_reset      (adc_in_reset),
+    .sample_valid      (sample_valid),
+    .sample_data       (sample_data),
+    .sample_overrange  (sample_overrange),
+    .stream_break      (stream_break),
+    .fifo_ready        (fifo_ready)
   );
 
   // configuration fields
