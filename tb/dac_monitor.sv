@@ -41,6 +41,9 @@ module dac_monitor (
       problem = $sformatf("DAC outputs changed at %0.2f ns, the last dac_clk rising edge was at %0.2f ns", $realtime - 0.01, rise_ns);
   end
 
+  // a disabled window ends the comparison even when dac_clk has no falling edge inside it, as when reset_n stops the clock low
+  always @(negedge enable) checking = 0;
+
   // the DAC takes the word launched at one rising edge on the next; sampling at the falling edge between them gives the same word
   always @(negedge dac_clk) begin
     #0.1;
@@ -61,7 +64,10 @@ module dac_monitor (
         end
         held_select = dac_select;
         held_data = dac_data;
-      end else if (checking && (dac_select !== held_select || dac_data !== held_data)) begin
+      end else if (!checking) begin
+        held_select = dac_select;
+        held_data = dac_data;
+      end else if (dac_select !== held_select || dac_data !== held_data) begin
         if (problem == "") problem = $sformatf("DAC outputs changed without dac_load at %0.1f ns", $realtime);
       end
       checking = 1;
