@@ -220,7 +220,7 @@ What each reset does
    * - ``reset_n``
      - every functional domain. The core domain releases first, at its second clock edge. The DAC registers follow at the second ``dac_clk_int`` edge, and the adc and host domains at the second edge of their own clocks, so those two need their clocks running to leave reset. All FIFOs are empty afterwards, the sequencer starts with every phase counter at 0 and no slot, and the accumulator clears the SRAMs.
    * - adc soft reset
-     - the capture registers and the write side of the capture FIFO for 16 ``adc_clk`` cycles. The FIFO is flushed and the core side reads nothing until both sides are ready again. When the read side becomes ready again, ``stream_break`` pulses once and every axis discards the rest of its current period and one more. The phase counters keep counting delivered samples, so the sample index continues across the gap without the dropped samples.
+     - the capture registers and the write side of the capture FIFO for 16 ``adc_clk`` cycles. The core side pops nothing from the commit cycle until ``adc_in_reset`` has been seen at 1 and then at 0, and ``stream_break`` pulses in the commit cycle, so every axis discards the rest of its current period and one more and the filling records are invalid. The FIFO is flushed and reads nothing until both sides are ready again. The phase counters keep counting delivered samples, so the sample index continues across the gap without the dropped samples.
    * - host soft reset
      - the host lanes and the host sides of both host FIFOs for 16 ``host_clk`` cycles. Queued responses and rate packets are lost. The core side of the host link and the decimation sums are kept.
    * - ``jtag_trst_n``
@@ -229,7 +229,7 @@ What each reset does
 Asynchronous FIFO
 -----------------
 
-``async_fifo`` keeps its words in flops written by the write clock and Gray-coded pointers of ``DEPTH_LOG2 + 1`` bits, each crossing through one ``sync_cell`` per bit. The read data are a multiplexer of the storage at the read pointer, valid with ``read_valid`` (first-word fall-through). A word moves when valid and ready are both 1.
+``async_fifo`` keeps its words in flops written by the write clock, without reset, and Gray-coded pointers of ``DEPTH_LOG2 + 1`` bits, each crossing through one ``sync_cell`` per bit. The read data are a multiplexer of the storage at the read pointer, valid with ``read_valid`` (first-word fall-through). A word moves when valid and ready are both 1.
 
 Each side passes the other side's reset through a ``sync_cell`` clocked by its own clock, whose flops are reset by the other side's reset. While that synchronizer reads 0 the side reports not ready (``write_ready``, ``read_valid`` and its ``*_side_ready`` at 0), clears its own pointer on every clock edge and takes the other side's pointer as 0. A reset of either side therefore flushes the FIFO, and neither side moves a word until both are out of reset. The other side must see at least one edge of its own clock during the reset, so that its pointer is cleared before the reset side starts again. Every reset in the chip lasts at least two cycles of the slowest clock of its FIFOs (soft resets last 16 domain cycles, and ``reset_n`` resets both sides at once).
 
@@ -256,9 +256,11 @@ The ADC drives a sample after each ``adc_clk`` edge, valid from 4.0 ns after tha
 
 At the rising edge t + 20 ns ``early_sample`` also takes ``fall_capture``, which was launched at the falling edge half a cycle before. This transfer is timed at 10 ns, and ``early_sample`` is not loaded at any other edge, so the falling-edge register always has the full half cycle. ``early_sample`` and ``rise_capture`` then hold the two samples of one ``adc_clk`` period in launch order. At the next rising edge the word ``{early_sample, rise_capture}`` (26 bits) is written into an eight-entry ``async_fifo`` with ``DEPTH_LOG2`` = 3. The first word is written at the second rising edge after the adc reset is released. A word that finds the FIFO not ready is dropped.
 
-The core side pops a word when ``read_valid`` is 1 and no second sample is pending. It presents the earlier sample with ``sample_valid`` in the cycle after the pop and the later sample in the cycle after that, so a word takes two core cycles and the next pop can follow at once. The core can take 60 million words a second against the 50 million that arrive. ``fifo_ready`` is the read side's ``read_side_ready``.
+The core side pops a word when ``read_valid`` is 1, no second sample is pending and no adc soft reset is in progress. It presents the earlier sample with ``sample_valid`` in the cycle after the pop and the later sample in the cycle after that, so a word takes two core cycles and the next pop can follow at once. The core can take 60 million words a second against the 50 million that arrive. ``fifo_ready`` is the read side's ``read_side_ready``.
 
-``stream_break`` is a one-cycle pulse in the cycle after ``read_side_ready`` rises, but only if it had already been 1 since the last core reset. The first start after a core reset gives no pulse, because the records are cleared after every core reset anyway. Every adc soft reset during core operation gives exactly one pulse, which precedes the first sample after the flush.
+``adc_soft_reset`` stops the pops in its own cycle, the commit cycle, and sets a wait for ``adc_in_reset`` to be 1. The wait then passes to one for ``adc_in_reset`` to be 0, and the pops resume in the cycle after it ends. A new commit during the wait starts it again. The write-side reset drops ``write_alive_r`` and so ``read_valid`` at once, not at a core edge, and the wait keeps every pop away from that moment.
+
+``stream_break`` is 1 in the commit cycle, and once more in the cycle after ``read_side_ready`` rises, but only if it had already been 1 since the last core reset. The first start after a core reset gives no pulse, because the records are cleared after every core reset anyway. The second pulse of a soft reset comes before the first pop after the flush, when the filling records hold no sample and the sequencer still keeps the first break, so it changes nothing.
 
 FIFO depth
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added the cases S1 to S4, and the review of the changes after RTL freeze added S5 to S9. The review of the clock gating of release 1.1 added G1 to G4, and B1 corrects the release 1.0 power baseline that the gating is measured against. Each row gives the failing case, its severity, the fix that the specification carries (or the reason for none) and the test or run that covers it. Bench runs are named as in the verification document.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added the cases S1 to S4, and the review of the changes after RTL freeze added S5 to S9. The review of the clock gating of release 1.1 added G1 to G4, and B1 corrects the release 1.0 power baseline that the gating is measured against. The review of release 1.2's domain resets added D2. Each row gives the failing case, its severity, the fix that the specification carries (or the reason for none) and the test or run that covers it. Bench runs are named as in the verification document.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - The workload's SRAM accesses are counted on the final netlist, and the access power above the sign-off macro group is given to the sign-off power analysis per SRAM instance (``power.macro_mw``). Release 1.0 is measured this way first, and that figure is the baseline.
      - ``make sram-power`` on the final netlist, whose count must agree with ``power.macro_mw`` within 2%, and ``make sram-power-bad``
+   * - D2
+     - An adc soft reset during the 100 MSPS workload, where the core pops in about 40% of cycles. The write-side reset cleared the FIFO storage and dropped ``write_alive_r`` within the setup window of a core edge, so ``second_pending``, ``sample_valid``, ``sample_data`` and the read pointer could take a mix of old, zeroed and new bits. When that sample was the last of a record, the record swapped and fed a loop update about 40 core cycles before the stream break marked it. The command FIFO has the same structure, but no legal host sequence reaches it.
+     - low
+     - The capture unit stops popping at the ``SOFT_RESET`` commit until it has seen ``adc_in_reset`` rise and fall, and the stream break starts at the commit. The FIFO storage has no reset. The crossing reasons are corrected.
+     - bench run ``test=adc_soft_reset``

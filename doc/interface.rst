@@ -129,6 +129,8 @@ ADC interface
 
 The ADC drives a new sample after every edge of ``adc_clk``, valid from 4.0 ns after that edge until 1.0 ns after the next one. The chip takes the sample launched at a rising edge on the following falling edge and the one launched at a falling edge on the following rising edge. Samples keep the order in which they were launched. A sample is 12 bits of offset binary (0 to 4095) with its ``adc_overrange`` flag. The core accepts the stream at 100 MSPS without loss. Samples that arrive while the adc or core domain is in reset, or while the capture FIFO reports not ready, are dropped and not counted.
 
+A write that sets ``SOFT_RESET`` bit 0 stops the sample stream in the core cycle in which it takes effect (the commit cycle, given in the specification's section "Capture"). From that cycle no sample reaches the accumulator until the adc domain has been seen in reset and out of it (``STATUS`` bit 7 at 0 and then at 1). Samples already in the capture FIFO are dropped with the flush, and samples delivered from the commit cycle on are discarded. The record that each axis is filling at the commit cycle is invalid, gives no loop update and counts in ``INVALID_RECORDS``. Records completed before the commit cycle stay valid and are demodulated as usual. Each axis accepts samples again from its second period start after the stream resumes. With ``adc_clk`` stopped the stream stays stopped until the clock runs and the pulse has ended.
+
 DAC interface
 ~~~~~~~~~~~~~
 
@@ -156,6 +158,8 @@ Commands, host to chip
      - 0x52, address, CRC
 
 A packet with a wrong CRC, an unknown first byte or a length that does not fit its command is dropped and counts in ``RX_ERRORS``. Commands are executed in the order received. The receive lane accepts a packet whose first symbol comes at the fifth rising edge of ``host_clk`` after ``reset_n`` rises, or at the third after a soft reset pulse ends, and at any later edge. Packets that start earlier, or while the domain is in reset, are ignored. The host must leave at least 48 ``host_clk`` cycles between the end of one command and the start of the next so that its response can be queued. The link can carry rate packets during that time.
+
+The command FIFO is never read while a host soft reset asserts, so no command can be taken torn. The reset is requested only by a ``SOFT_RESET`` write, which is itself the last entry written to the command FIFO before the reset. The core takes one command at a time and pops that write before executing it, and the reset asserts about 7 ``host_clk`` cycles after the last symbol of the write (two ``host_clk`` edges in the receive lane, the FIFO pointer synchronizer, four core cycles of the command pipeline and the pulse register, and two or three ``host_clk`` edges in the request synchronizer). The next command may start only 48 cycles after that symbol and is written to the FIFO after its own last symbol, at least 60 cycles after it, when the 16-cycle reset is over. The FIFO is therefore empty, and the core is not popping it, from before the reset asserts until after it is released.
 
 Packets, chip to host
 ~~~~~~~~~~~~~~~~~~~~~

@@ -72,7 +72,16 @@ Capture
 
 The capture registers take each sample with its overrange flag at the pads, on the falling edge for a sample launched at a rising edge and on the rising edge for one launched at a falling edge. There is no falling-edge flip-flop in the library, so the falling-edge registers are clocked by an inverted ``adc_clk`` through ``clock_inverter``. Each rising edge writes one word of two samples, the earlier one first, into an eight-entry asynchronous FIFO with Gray-coded pointers. The core side pops one word and delivers its two samples on two consecutive core cycles. At 100 MSPS the core is busy 83% of the time and one cycle in six is idle. Idle cycles fall where the FIFO is empty, so their pattern follows the phase of the two clocks.
 
-The FIFO is flushed by a reset of either side and reports not ready until both sides are out of reset. When the FIFO comes back after a flush the capture unit pulses ``stream_break`` once in the core domain, so that records that straddle the gap can be marked invalid.
+The FIFO is flushed by a reset of either side and reports not ready until both sides are out of reset. Its storage has no reset, because the pointers qualify every word.
+
+An adc soft reset acts on samples in flight as follows. The commit cycle is the core cycle in which the configuration registers' ``adc_soft_reset`` pulse is 1, one cycle after the ``SOFT_RESET`` write leaves the commit stage of the command pipeline.
+
+* No word is popped from the FIFO in the commit cycle or later, so the last pop is in the cycle before it. The pops resume only after ``adc_in_reset`` has been seen at 1 and then at 0 in later cycles, and the first pop after the flush can come in the cycle after the first one in which ``adc_in_reset`` is 0 again.
+* ``stream_break`` is 1 in the commit cycle. Every sample delivered from the commit cycle on is discarded, including the two samples of the last word popped, until each axis has discarded the rest of its current period and one further whole period of delivered samples.
+* The accumulator applies the break three cycles after the commit cycle, when the tags of every sample delivered before it have arrived. Each axis's filling record that holds samples is then marked invalid and cleared without a loop update. Records completed by a sample delivered before the commit cycle stay valid.
+* ``stream_break`` pulses a second time in the cycle after the FIFO reports ready again. That comes before the first pop after the flush, when no filling record holds a sample and the sequencer still keeps the first break for its next sample, so it changes nothing. It was kept because it also marks a flush that no commit announced.
+
+No sample therefore reaches the accumulator from the commit cycle until the adc domain has been seen in reset and out of it. A pop is never made in a cycle where the write-side reset can reach the read side, which it does at once and not through a synchronizer.
 
 Slot sequencer
 ~~~~~~~~~~~~~~
@@ -207,7 +216,7 @@ Each domain has its own reset synchronizer from ``reset_n``: the reset is assert
    * - ``reset_n``
      - every domain, the TAP and the boundary register; SRAMs are cleared afterwards
    * - adc soft reset
-     - capture registers and FIFO write side; the FIFO is flushed, records that straddle it are invalid
+     - capture registers and FIFO write side; the core stops popping at the commit, the FIFO is flushed, the records filling at the commit are invalid (section "Capture")
    * - host soft reset
      - host lanes and both host FIFOs; queued responses and rate packets in the FIFO are lost, the decimation sums in the core are kept
    * - ``jtag_trst_n``
@@ -324,10 +333,11 @@ Eight balanced chains hold every core, adc, host and DAC register. The scan inpu
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the constraints, the layout scripts and the documents, with two exceptions.
+The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the constraints, the layout scripts and the documents, with three exceptions.
 
 * Commit 2a75559 holds every SRAM port idle while ``test_mode`` is 1 (section "Scan test" of the test access document), because the SRAMs were accessed at random in scan shift and a ``BIST_EN`` change could meet an access. It adds one gate to each enable and leaves the function and memory BIST unchanged.
 * Commit ad66875 adds the 23 clock gates of release 1.1 to the configuration registers, the demodulator, the loop datapath, the output unit and the memory BIST controllers (section "Clock gating" of the clocking document). In the sign-off power groups of release 1.0 (run so_rel1) the registers drew 43.58 mW of the workload's 76.68 mW, with one clock gate in the chip, although most of them load in few cycles. It changes no port of the chip and no register of the interface. Synthesis adds gates of its own for banks of at least eight register bits that share a load enable.
+* Commits fbcfbf0 and d21bdf0 fix design review finding D2. A reset of a FIFO's write side reached its read side at once, so a core pop in the cycle where an adc soft reset asserted could take a torn sample, and a torn last sample of a record was used by the loop before the stream break marked it. The FIFO storage now has no reset, and the capture unit stops popping at the ``SOFT_RESET`` commit and starts the stream break there (section "Capture"). No port of the chip and no register changes.
 
 The outline follows from the routed area of the design, as the floorplan document derives it. Release 1.1 takes it from the clock-gated design as the final layout scripts route it (run int_3).
 

@@ -156,12 +156,12 @@ reason = "Gray-coded FIFO pointers, of which one bit changes at a time"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_adc_capture.u_fifo.storage", "u_core.u_host_link.u_command_fifo.storage", "u_core.u_host_link.u_transmit_fifo.storage"]
-reason = "a FIFO word is read only after the synchronized write pointer has passed it, so it is held while it crosses"
+reason = "FIFO words have no reset and are written only at the write pointer, so a word that the synchronized write pointer has passed stays unchanged while the read side selects it; a flush moves only the pointers"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_clock_reset.g_domain[*].request_toggle"]
-reason = "soft reset request, one toggle a request, widened to 16 cycles in its own domain"
+reason = "soft reset request from the SOFT_RESET commit, one toggle a request, widened to 16 cycles in its own domain; the capture unit pops no ADC word from that commit until it has seen the adc domain in reset and out of it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -188,7 +188,7 @@ reason = "chip and TAP resets, asserted at once and released by each domain's sy
 scheme = "reset"
 from = ["u_core.u_clock_reset.u_core_reset_sync.stage2_reg", "u_core.u_clock_reset.g_domain[*].u_reset_sync.stage2_reg", "u_core.u_clock_reset.g_domain[*].pulse_active"]
 modes = ["func", "mbist"]
-reason = "a domain reset reaches the far side of each FIFO through that side's own reset synchronizer"
+reason = "a domain reset reaches the far side of each FIFO through the peer reset synchronizer there, whose output falls at once and rises after two far-side edges; no transfer is made as it falls: the ADC FIFO is not popped from the soft reset commit, the command FIFO is empty when a host reset asserts because that reset is requested by the last command in it and the next command is at least 48 host_clk cycles later, and the core side drops transmit bytes while the host side is in reset"
 
 [[crossing]]
 scheme = "other"

@@ -62,6 +62,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - Scan shift power is taken with every scan flop toggling (93.2 mW); random scan data give 58.7 mW.
 - Three mutants of the whole draw and five of the control draw survive. Two of the whole draw and three of the control draw are those of release 1.0, which no legal input reaches. The others fall in logic that the testbench does not observe (a segment weight bit, the condition of `last_rate_axis`, one bit of the output unit's count); the testbench is locked for release 1.1, so no test was added. None of them lies in a clock gate or a gate's enable (`doc/verification.rst`).
 - The sign-off RTL comparison leaves 70 of its 31,652 compare points (the loop multiplier's `high_partial` and `low_partial` registers) to 20,000 random cycles. The equivalence checker proves the multiplier alone against its own synthesis register by register (`make prove-multiplier`, run eq_multiplier_1), and the final netlist against the RTL with registers free, but no register-by-register proof of these points in the chip's netlist exists (`doc/verification.rst`, section "Equivalence").
+- The transmit FIFO has the mirror of finding D2: a host-domain reset reaches its core side at once. With the FIFO full at that moment, `tx_ready` rises within the cycle and the output unit's byte count can load inconsistently, which could end the cut packet without its last byte and drop the first packet after the reset. Zero-delay simulation cannot show it, and it is not fixed.
 - The forwarding test runs the ADC clock at 33.3 MHz, inside the interface's 50 MHz maximum, to place bin updates exactly three cycles apart.
 
 ## Release 1.1
@@ -83,10 +84,11 @@ Release 1.0 is the run so_rel1 on commit 12cbc67, with its documents as of commi
 
 ## RTL freeze
 
-The RTL is frozen at commit 3f11d8f. Two changes followed it.
+The RTL is frozen at commit 3f11d8f. Three changes followed it.
 
 - Commit 2a75559 holds both ports of every SRAM idle while `test_mode` is 1, so that neither scan shift nor capture accesses an SRAM and no `BIST_EN` edge meets an access. Its reason is the scan shift power of the frozen RTL (SRAM accesses 19.9 mW of 111.4 mW with every scan flop toggling) and the SRAM's rule of one idle cycle around a `BIST_EN` change. Its review cases are S5 to S9 of the design review.
 - Commit ad66875 adds 23 clock gates to the configuration registers, the demodulator, the loop datapath, the output unit and the memory BIST controllers, each enabled by every load condition of the registers behind it, with its test pin on `scan_enable`. Its reason is the power of release 1.0 (run so_rel1): registers drew 43.58 mW and the clock tree 18.88 mW of the workload's 76.68 mW, with one clock gate in the chip, although the configuration registers alone (2,622 flops, 12.8 mW) change only on a host write. Its review cases are G1 to G4 of the design review, and B1 for the corrected baseline.
+- Commits fbcfbf0 and d21bdf0 take the reset off the storage of the three asynchronous FIFOs and stop the capture unit's pops at the `SOFT_RESET` commit until the adc domain has been seen in reset and out of it, with the stream break starting at the commit. Its reason is design review finding D2: a write-side reset reached the read side of the ADC FIFO at once, so a pop in the cycle where an adc soft reset asserted could take a torn sample, and a torn last sample of a record reached the loop before the stream break marked the record.
 
 The core is derived at 56% from the routed area of the gated design (run int_3, standard cells 1.047 mm2 and SRAMs 1.808 mm2): 597 rows of 3.78 um by 4707 sites of 0.48 um (2259.36 x 2256.66 um), square within one row height, which fills 56.13% in run so_rel2. Each ring margin is its parts (60 um ring gap, 180 um I/O cell, 70 um bond pad and 70 um to the seal ring) rounded up to whole sites across (380.16 um) and whole rows up (381.78 um), and the die is rounded up to whole microns, 3020 x 3021 um (9.123 mm2). The floorplan document gives the derivation.
 
