@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added the cases S1 to S4, and the review of the changes after RTL freeze added S5 to S9. The review of the clock gating of release 1.1 added G1 to G4, and B1 corrects the release 1.0 power baseline that the gating is measured against. Each row gives the failing case, its severity, the fix that the specification carries (or the reason for none) and the test or run that covers it. Bench runs are named as in the verification document.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added the cases S1 to S4, and the review of the changes after RTL freeze added S5 to S9. The review of the clock gating of release 1.1 added G1 to G4, and B1 corrects the release 1.0 power baseline that the gating is measured against. The review of release 1.2's domain resets added D1 and D2. Each row gives the failing case, its severity, the fix that the specification carries (or the reason for none) and the test or run that covers it. Bench runs are named as in the verification document.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - ``reset_n`` gets a planned route of ``sg13g2_buf_8`` every 400 um from its pad down the spine to the south strip and along the north edge to the west column, kept through repair as the core reset tree is. The JTAG gate and synchronizer stand at the spine end of the south strip beside the TAP, and ``jtag_trst_n`` gets the same kind of route.
      - sign-off slack of the ``reset_n`` and ``jtag_trst_n`` bounds and the route buffer count in the release run; ``make report-resets`` before and after; the reset synchronizer rule of ``make check-floorplan``
+   * - D2
+     - An adc soft reset during the 100 MSPS workload, where the core pops in about 40% of cycles. The write-side reset cleared the FIFO storage and dropped ``write_alive_r`` within the setup window of a core edge, so ``second_pending``, ``sample_valid``, ``sample_data`` and the read pointer could take a mix of old, zeroed and new bits. When that sample was the last of a record, the record swapped and fed a loop update about 40 core cycles before the stream break marked it. The command FIFO has the same structure, but no legal host sequence reaches it.
+     - low
+     - The capture unit stops popping at the ``SOFT_RESET`` commit until it has seen ``adc_in_reset`` rise and fall, and the stream break starts at the commit. The FIFO storage has no reset. The crossing reasons are corrected.
+     - bench run ``test=adc_soft_reset``
