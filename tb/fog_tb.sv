@@ -829,6 +829,16 @@ module fog_tb;
     write_reg(base + 7, segment(1023, 0, 0, 0, 0));
   endtask
 
+  // the segment tables again with every weight and start bit of the first pattern inverted
+  task automatic segment_inverse();
+    for (int a = 0; a < 3; a++) begin
+      for (int s = 0; s < 8; s++) write_reg(32 * (a + 1) + SEGMENT0 + s, 32'h00A5_0000 | (32'(s * 100 + a) ^ 32'h3FF));
+    end
+    for (int a = 0; a < 3; a++) begin
+      for (int s = 0; s < 8; s++) check_reg(32 * (a + 1) + SEGMENT0 + s);
+    end
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -963,6 +973,7 @@ module fog_tb;
     end
     check_reg(CONTROL);
     check_reg(SETTLE);
+    segment_inverse();
 
     // refused writes change nothing
     write_reg(32 + GEOMETRY, 32'h0001_003E);
