@@ -839,6 +839,20 @@ module fog_tb;
     end
   endtask
 
+  // While every axis has a packet waiting, rate packets of axes 0, 1 and 2 take turns.
+  task automatic check_rate_turns(input real from_ns, input real to_ns);
+    int previous = -1;
+    int seen = 0;
+    for (int i = 0; i < u_host.rate_order.size(); i++) begin
+      if (u_host.rate_order_ns[i] < from_ns || u_host.rate_order_ns[i] > to_ns) continue;
+      if (previous >= 0 && u_host.rate_order[i] != (previous + 1) % 3)
+        fail($sformatf("rate packet of axis %0d at %0.1f ns follows one of axis %0d while every axis has a packet waiting", u_host.rate_order[i], u_host.rate_order_ns[i], previous));
+      previous = u_host.rate_order[i];
+      seen++;
+    end
+    if (seen < 6) fail($sformatf("only %0d rate packets between %0.1f and %0.1f ns", seen, from_ns, to_ns));
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1070,7 +1084,9 @@ module fog_tb;
     stream_setup(1);
     start_stream();
     resume_adc();
+    resumed_ns = $realtime;
     #10000;
+    check_rate_turns(resumed_ns + 3000.0, $realtime);
 
     // host domain alone: find the first edge that takes a packet after the pulse
     for (int k = 14; k < 48 && first_edge < 0; k++) begin

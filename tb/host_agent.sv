@@ -17,6 +17,8 @@ module host_agent (
   real          last_end_ns = 0;
   host_packet_t      responses [$];
   int           rate_packets [3];
+  int           rate_order [$];
+  real          rate_order_ns [$];
   int           broken_packets = 0;
   real          tolerate_until_ns = 0;
   string        problem = "";
@@ -99,6 +101,8 @@ module host_agent (
       o.start_ns = packet_start;
       o.t = $realtime;
       rate_packets[axis]++;
+      rate_order.push_back(axis);
+      rate_order_ns.push_back(packet_start);
       if (scoreboard != null) begin
         int decimation = int'(scoreboard.shadow[32 * (axis + 1) + 8'h0C][15:0]);
         if (o.count < decimation && problem == "") problem = $sformatf("rate packet of axis %0d counts %0d steps, DECIMATION is %0d", axis, o.count, decimation);
