@@ -853,6 +853,18 @@ module fog_tb;
     if (seen < 6) fail($sformatf("only %0d rate packets between %0.1f and %0.1f ns", seen, from_ns, to_ns));
   endtask
 
+  // with the ADC stopped: every axis whose steps reach DECIMATION has sent its packet
+  task automatic check_rates_sent();
+    #5000;
+    scoreboard.service($realtime);
+    if (scoreboard.failure != "") fail(scoreboard.failure);
+    for (int a = 0; a < 3; a++) begin
+      int decimation = int'(scoreboard.shadow[32 * (a + 1) + DECIMATION][15:0]);
+      if (scoreboard.worlds[0].steps[a].size() >= decimation)
+        fail($sformatf("axis %0d holds %0d ramp steps without a rate packet, DECIMATION is %0d", a, scoreboard.worlds[0].steps[a].size(), decimation));
+    end
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1485,32 +1497,37 @@ module fog_tb;
 
   task automatic run_overrun();
     axis_config_t c2 = exact_config(1024, 1, 11, 4'b0100);
-    axis_config_t c0 = exact_config(64, 1, 0, 4'b0100);
+    axis_config_t c1 = exact_config(64, 1, 0, 4'b0100);
     c2.shift = {5'd4, 5'd4, 5'd4, 5'd4};
-    c0.slot_periods = 8;
+    c1.slot_periods = 8;
     chip_reset();
     configure_axis(2, c2);
-    configure_axis(0, c0);
-    for (int a = 0; a < 3; a += 2) exact_segments(a, a == 0 ? 64 : 1024);
-    write_reg(CONTROL, 5);
+    configure_axis(1, c1);
+    for (int a = 1; a < 3; a++) exact_segments(a, a == 1 ? 64 : 1024);
+    // Axis 0 stays idle at 64 samples a period, two ramp steps each, and needs 328 us of samples for one packet. It is
+    // written last, so that the packets of the samples run at reset have left.
+    write_reg(32 + DECIMATION, 1024);
+    write_reg(CONTROL, 6);
     start_stream();
     resume_adc();
     #100000;
     quiet();
     check_all_axes();
-    if (scoreboard.worlds[0].overruns[0] == 0) fail("no overrun on axis 0");
+    if (scoreboard.worlds[0].overruns[1] == 0) fail("no overrun on axis 1");
 
     // records of several periods, set while the axis restarts
-    c0 = exact_config(32, 2, 0, 4'b0100);
-    c0.periods = 3;
-    c0.slot_periods = 5;
-    configure_axis(0, c0);
-    exact_segments(0, 32);
-    wait_ready(3'b001);
+    c1 = exact_config(32, 2, 0, 4'b0100);
+    c1.periods = 3;
+    c1.slot_periods = 5;
+    configure_axis(1, c1);
+    exact_segments(1, 32);
+    wait_ready(3'b010);
     resume_adc();
-    #100000;
+    #240000;
     quiet();
     check_all_axes();
+    check_rates_sent();
+    if (u_host.rate_packets[0] == 0) fail("axis 0 sent no rate packet");
     pass();
   endtask
 
