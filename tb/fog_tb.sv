@@ -865,6 +865,43 @@ module fog_tb;
     end
   endtask
 
+  // adc soft reset in a BIST run while axis 0 fills a record; that record counts as invalid only at the clear after band 2
+  // The run is ended by reset_n, so the model stands aside until the chip reset.
+  task automatic bist_break_count();
+    axis_config_t c = axis_config(64, 1, 1023, 1, 0, 8);
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] value;
+    real t_end;
+    real t_response;
+    byte unsigned bytes [$];
+    host_result_t res;
+    configure_axis(0, c);
+    write_reg(CONTROL, 1);
+    start_stream();
+    #3000;
+    scoreboard.disabled = 1;
+    jtag_call(JTAG_IR, 4, IR_MBIST_START, 0, jtag_scratch);
+    read_reg(32 + INVALID_RECORDS, first, t_end, t_response);
+    bytes = '{8'h57, 8'(SOFT_RESET), 8'h00, 8'h00, 8'h00, 8'h01};
+    host_raw(bytes, 1, t_end);
+    host_await(8'h77, SOFT_RESET, 8000.0, res);
+    if (!res.ok || res.value != 0) fail("adc soft reset write in a BIST run not answered as done");
+    #3000;
+    read_reg(32 + INVALID_RECORDS, second, t_end, t_response);
+    read_reg(MBIST_STATUS, value, t_end, t_response);
+    if (!value[0] || value[3]) fail($sformatf("BIST run not in its first bands after the adc soft reset, MBIST_STATUS 0x%08h", value));
+    if (second != first) fail($sformatf("INVALID_RECORDS of axis 0 went from %0d to %0d in a BIST run", first, second));
+    dac_enable = 0;
+    select_enable = 0;
+    u_host.monitor_enable = 0;
+    reset_n = 1'b0;
+    #20;
+    scoreboard.disabled = 0;
+    chip_reset();
+    jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1426,6 +1463,7 @@ module fog_tb;
     scoreboard.disabled = 0;
     chip_reset();
     jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
+    bist_break_count();
 
     // MBIST_START loaded and left through Select-DR to Test-Logic-Reset starts nothing, because the TAP never enters Run-Test/Idle
     for (int i = 0; i < 4; i++) jtag_call(JTAG_CLOCK, 0, 0, i < 2, jtag_scratch);
