@@ -902,6 +902,46 @@ module fog_tb;
     jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
   endtask
 
+  // reset_n between two core_clk edges in test mode, walked across the ramp steps of the three idle axes
+  // Test mode bypasses the reset synchronizers, so every flop sees the pulse. Each pulse must leave the same rate packet
+  // timing as a reset held over three edges, because the steps behind a packet come only from samples after the reset.
+  task automatic test_mode_resets();
+    real reference = -1.0;
+    dac_enable = 0;
+    select_enable = 0;
+    scoreboard.disabled = 1;
+    u_host.tolerate_until_ns = $realtime + 1.0e6;
+    test_mode = 1'b1;
+    repeat (3) @(posedge core_clk);
+    for (int k = -1; k < 32; k++) begin
+      real release_ns;
+      real first_ns = -1.0;
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      reset_n = 1'b0;
+      if (k < 0) begin
+        repeat (3) @(posedge core_clk);
+        #(period_ns / 4.0);
+      end
+      #(period_ns / 4.0);
+      reset_n = 1'b1;
+      release_ns = $realtime;
+      repeat (100 + k) @(posedge core_clk);
+      for (int i = u_host.rate_order_ns.size() - 1; i >= 0 && u_host.rate_order_ns[i] > release_ns; i--) first_ns = u_host.rate_order_ns[i];
+      if (first_ns < 0) fail($sformatf("no rate packet within %0d cycles of reset_n in test mode", 100 + k));
+      if (k < 0) reference = first_ns - release_ns;
+      else if (first_ns - release_ns < reference - 1.0 || first_ns - release_ns > reference + 1.0)
+        fail($sformatf("first rate packet %0.1f ns after a reset_n pulse in test mode, %0.1f ns after a held reset", first_ns - release_ns, reference));
+    end
+    reset_n = 1'b0;
+    #20;
+    test_mode = 1'b0;
+    u_host.tolerate_until_ns = $realtime;
+    scoreboard.disabled = 0;
+    chip_reset();
+    jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1464,6 +1504,7 @@ module fog_tb;
     chip_reset();
     jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
     bist_break_count();
+    test_mode_resets();
 
     // MBIST_START loaded and left through Select-DR to Test-Logic-Reset starts nothing, because the TAP never enters Run-Test/Idle
     for (int i = 0; i < 4; i++) jtag_call(JTAG_CLOCK, 0, 0, i < 2, jtag_scratch);
