@@ -419,6 +419,9 @@ Requests that meet
    * - memory BIST start during sample traffic
      - all SRAMs
      - sample updates stop, the update pipeline and any readout drain, BIST runs to its end, then every record is cleared and marked invalid
+   * - adc soft reset during a BIST run
+     - axis records
+     - the stream break marks no record during the run. Records that held samples are counted in ``INVALID_RECORDS`` at the clear after band 2, as in a run without the reset, so the count keeps its value until then
    * - ``jtag_trst_n`` or a new instruction during a BIST run
      - BIST controllers
      - the run continues to its end
