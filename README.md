@@ -60,7 +60,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The workload's SRAM accesses are given to the sign-off power analysis as one figure per macro, the mean of the twelve (0.644 mW). The axis 2 SRAMs draw about 0.95 mW above the sign-off figure and the axis 1 SRAMs about 0.39 to 0.46 mW, so the drop computed near axis 2 is slightly low and near axis 1 slightly high.
 - The routed standard-cell area is 0.9% larger than release 1.0's, although synthesis of the gated RTL removed 10,444 um2: the trees below the gates, the delay buffers after them and 2,300 hold cells, most on scan data pins between registers under different gates, added more ("Floorplan", section "Sizes").
 - Scan shift power is taken with every scan flop toggling (93.2 mW); random scan data give 58.7 mW.
-- Three mutants of the whole draw and five of the control draw survive. Two of the whole draw and three of the control draw are those of release 1.0, which no legal input reaches. The others fall in logic that the testbench does not observe (a segment weight bit, the condition of `last_rate_axis`, one bit of the output unit's count); the testbench is locked for release 1.1, so no test was added. None of them lies in a clock gate or a gate's enable (`doc/verification.rst`).
+- In release 1.1 three mutants of the whole draw and five of the control draw survive. The testbench after it catches five of them (run so_mut: 29 of 30 and 18 of 20), and no legal input reaches the other three, which survived release 1.0 as well ("Verification", section "Mutants"). None of them lies in a clock gate or a gate's enable.
 - The sign-off RTL comparison leaves 70 of its 31,652 compare points (the loop multiplier's `high_partial` and `low_partial` registers) to 20,000 random cycles. The equivalence checker proves the multiplier alone against its own synthesis register by register (`make prove-multiplier`, run eq_multiplier_1), and the final netlist against the RTL with registers free, but no register-by-register proof of these points in the chip's netlist exists (`doc/verification.rst`, section "Equivalence").
 - The forwarding test runs the ADC clock at 33.3 MHz, inside the interface's 50 MHz maximum, to place bin updates exactly three cycles apart.
 
