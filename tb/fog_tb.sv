@@ -829,6 +829,119 @@ module fog_tb;
     write_reg(base + 7, segment(1023, 0, 0, 0, 0));
   endtask
 
+  // the segment tables again with every weight and start bit of the first pattern inverted
+  task automatic segment_inverse();
+    for (int a = 0; a < 3; a++) begin
+      for (int s = 0; s < 8; s++) write_reg(32 * (a + 1) + SEGMENT0 + s, 32'h00A5_0000 | (32'(s * 100 + a) ^ 32'h3FF));
+    end
+    for (int a = 0; a < 3; a++) begin
+      for (int s = 0; s < 8; s++) check_reg(32 * (a + 1) + SEGMENT0 + s);
+    end
+  endtask
+
+  // While every axis has a packet waiting, rate packets of axes 0, 1 and 2 take turns.
+  task automatic check_rate_turns(input real from_ns, input real to_ns);
+    int previous = -1;
+    int seen = 0;
+    for (int i = 0; i < u_host.rate_order.size(); i++) begin
+      if (u_host.rate_order_ns[i] < from_ns || u_host.rate_order_ns[i] > to_ns) continue;
+      if (previous >= 0 && u_host.rate_order[i] != (previous + 1) % 3)
+        fail($sformatf("rate packet of axis %0d at %0.1f ns follows one of axis %0d while every axis has a packet waiting", u_host.rate_order[i], u_host.rate_order_ns[i], previous));
+      previous = u_host.rate_order[i];
+      seen++;
+    end
+    if (seen < 6) fail($sformatf("only %0d rate packets between %0.1f and %0.1f ns", seen, from_ns, to_ns));
+  endtask
+
+  // with the ADC stopped: every axis whose steps reach DECIMATION has sent its packet
+  task automatic check_rates_sent();
+    #5000;
+    scoreboard.service($realtime);
+    if (scoreboard.failure != "") fail(scoreboard.failure);
+    for (int a = 0; a < 3; a++) begin
+      int decimation = int'(scoreboard.shadow[32 * (a + 1) + DECIMATION][15:0]);
+      if (scoreboard.worlds[0].steps[a].size() >= decimation)
+        fail($sformatf("axis %0d holds %0d ramp steps without a rate packet, DECIMATION is %0d", a, scoreboard.worlds[0].steps[a].size(), decimation));
+    end
+  endtask
+
+  // adc soft reset in a BIST run while axis 0 fills a record; that record counts as invalid only at the clear after band 2
+  // The run is ended by reset_n, so the model stands aside until the chip reset.
+  task automatic bist_break_count();
+    axis_config_t c = axis_config(64, 1, 1023, 1, 0, 8);
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] value;
+    real t_end;
+    real t_response;
+    byte unsigned bytes [$];
+    host_result_t res;
+    configure_axis(0, c);
+    write_reg(CONTROL, 1);
+    start_stream();
+    #3000;
+    scoreboard.disabled = 1;
+    jtag_call(JTAG_IR, 4, IR_MBIST_START, 0, jtag_scratch);
+    read_reg(32 + INVALID_RECORDS, first, t_end, t_response);
+    bytes = '{8'h57, 8'(SOFT_RESET), 8'h00, 8'h00, 8'h00, 8'h01};
+    host_raw(bytes, 1, t_end);
+    host_await(8'h77, SOFT_RESET, 8000.0, res);
+    if (!res.ok || res.value != 0) fail("adc soft reset write in a BIST run not answered as done");
+    #3000;
+    read_reg(32 + INVALID_RECORDS, second, t_end, t_response);
+    read_reg(MBIST_STATUS, value, t_end, t_response);
+    if (!value[0] || value[3]) fail($sformatf("BIST run not in its first bands after the adc soft reset, MBIST_STATUS 0x%08h", value));
+    if (second != first) fail($sformatf("INVALID_RECORDS of axis 0 went from %0d to %0d in a BIST run", first, second));
+    dac_enable = 0;
+    select_enable = 0;
+    u_host.monitor_enable = 0;
+    reset_n = 1'b0;
+    #20;
+    scoreboard.disabled = 0;
+    chip_reset();
+    jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
+  endtask
+
+  // reset_n between two core_clk edges in test mode, walked across the ramp steps of the three idle axes
+  // Test mode bypasses the reset synchronizers, so every flop sees the pulse. Each pulse must leave the same rate packet
+  // timing as a reset held over three edges, because the steps behind a packet come only from samples after the reset.
+  task automatic test_mode_resets();
+    real reference = -1.0;
+    dac_enable = 0;
+    select_enable = 0;
+    scoreboard.disabled = 1;
+    u_host.tolerate_until_ns = $realtime + 1.0e6;
+    test_mode = 1'b1;
+    repeat (3) @(posedge core_clk);
+    for (int k = -1; k < 32; k++) begin
+      real release_ns;
+      real first_ns = -1.0;
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      reset_n = 1'b0;
+      if (k < 0) begin
+        repeat (3) @(posedge core_clk);
+        #(period_ns / 4.0);
+      end
+      #(period_ns / 4.0);
+      reset_n = 1'b1;
+      release_ns = $realtime;
+      repeat (100 + k) @(posedge core_clk);
+      for (int i = u_host.rate_order_ns.size() - 1; i >= 0 && u_host.rate_order_ns[i] > release_ns; i--) first_ns = u_host.rate_order_ns[i];
+      if (first_ns < 0) fail($sformatf("no rate packet within %0d cycles of reset_n in test mode", 100 + k));
+      if (k < 0) reference = first_ns - release_ns;
+      else if (first_ns - release_ns < reference - 1.0 || first_ns - release_ns > reference + 1.0)
+        fail($sformatf("first rate packet %0.1f ns after a reset_n pulse in test mode, %0.1f ns after a held reset", first_ns - release_ns, reference));
+    end
+    reset_n = 1'b0;
+    #20;
+    test_mode = 1'b0;
+    u_host.tolerate_until_ns = $realtime;
+    scoreboard.disabled = 0;
+    chip_reset();
+    jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -963,6 +1076,7 @@ module fog_tb;
     end
     check_reg(CONTROL);
     check_reg(SETTLE);
+    segment_inverse();
 
     // refused writes change nothing
     write_reg(32 + GEOMETRY, 32'h0001_003E);
@@ -1059,7 +1173,9 @@ module fog_tb;
     stream_setup(1);
     start_stream();
     resume_adc();
+    resumed_ns = $realtime;
     #10000;
+    check_rate_turns(resumed_ns + 3000.0, $realtime);
 
     // host domain alone: find the first edge that takes a packet after the pulse
     for (int k = 14; k < 48 && first_edge < 0; k++) begin
@@ -1387,6 +1503,8 @@ module fog_tb;
     scoreboard.disabled = 0;
     chip_reset();
     jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
+    bist_break_count();
+    test_mode_resets();
 
     // MBIST_START loaded and left through Select-DR to Test-Logic-Reset starts nothing, because the TAP never enters Run-Test/Idle
     for (int i = 0; i < 4; i++) jtag_call(JTAG_CLOCK, 0, 0, i < 2, jtag_scratch);
@@ -1458,32 +1576,37 @@ module fog_tb;
 
   task automatic run_overrun();
     axis_config_t c2 = exact_config(1024, 1, 11, 4'b0100);
-    axis_config_t c0 = exact_config(64, 1, 0, 4'b0100);
+    axis_config_t c1 = exact_config(64, 1, 0, 4'b0100);
     c2.shift = {5'd4, 5'd4, 5'd4, 5'd4};
-    c0.slot_periods = 8;
+    c1.slot_periods = 8;
     chip_reset();
     configure_axis(2, c2);
-    configure_axis(0, c0);
-    for (int a = 0; a < 3; a += 2) exact_segments(a, a == 0 ? 64 : 1024);
-    write_reg(CONTROL, 5);
+    configure_axis(1, c1);
+    for (int a = 1; a < 3; a++) exact_segments(a, a == 1 ? 64 : 1024);
+    // Axis 0 stays idle at 64 samples a period, two ramp steps each, and needs 328 us of samples for one packet. It is
+    // written last, so that the packets of the samples run at reset have left.
+    write_reg(32 + DECIMATION, 1024);
+    write_reg(CONTROL, 6);
     start_stream();
     resume_adc();
     #100000;
     quiet();
     check_all_axes();
-    if (scoreboard.worlds[0].overruns[0] == 0) fail("no overrun on axis 0");
+    if (scoreboard.worlds[0].overruns[1] == 0) fail("no overrun on axis 1");
 
     // records of several periods, set while the axis restarts
-    c0 = exact_config(32, 2, 0, 4'b0100);
-    c0.periods = 3;
-    c0.slot_periods = 5;
-    configure_axis(0, c0);
-    exact_segments(0, 32);
-    wait_ready(3'b001);
+    c1 = exact_config(32, 2, 0, 4'b0100);
+    c1.periods = 3;
+    c1.slot_periods = 5;
+    configure_axis(1, c1);
+    exact_segments(1, 32);
+    wait_ready(3'b010);
     resume_adc();
-    #100000;
+    #240000;
     quiet();
     check_all_axes();
+    check_rates_sent();
+    if (u_host.rate_packets[0] == 0) fail("axis 0 sent no rate packet");
     pass();
   endtask
 
