@@ -302,7 +302,9 @@ In scan test the adc and host domains run on ``core_clk`` through their test mux
 Floorplan check
 ---------------
 
-``make check-floorplan`` holds the placed DEF to this document and fails on any miss, and ``make check-floorplan-routed`` does the same on the routed DEF. The stage is given to the check, which judges the utilization against that stage's band. ``make check-floorplan-bad`` runs the same check on the placed design with one SRAM flipped, two pads swapped, one chain cut, a signal wire on TopMetal1 and the core cut back to 592 rows by 4662 sites (2237.76 um square), which the placed design overfills (``tests/cases/floorplan_bad.tcl``). It passes only if each of these fails its own item. It also runs the check with release 1.0's outline of 597 rows by 4695 sites (``tests/cases/floorplan_release_1_0.tcl``) and passes only if the core item fails. The utilization item alone would pass that outline (54.97% on the placed layout of route_10), since the gated design needs only 12 sites more.
+``make check-floorplan`` holds the placed DEF to this document and fails on any miss, and ``make check-floorplan-routed`` does the same on the routed DEF. The stage is given to the check, which judges the utilization against that stage's band. ``make check-floorplan-bad`` runs the same check on the placed design with one SRAM flipped, two pads swapped, the core and JTAG reset synchronizers swapped, one chain cut, a signal wire on TopMetal1 and the core cut back to 592 rows by 4662 sites (2237.76 um square), which the placed design overfills (``tests/cases/floorplan_bad.tcl``). It passes only if each of these fails its own item. It also runs the check with release 1.0's outline of 597 rows by 4695 sites (``tests/cases/floorplan_release_1_0.tcl``) and passes only if the core item fails. The utilization item alone would pass that outline (54.97% on the placed layout of route_10), since the gated design needs only 12 sites more.
+
+The reset synchronizers are found by their instance names, and each of their two flip-flops is measured. The ADC, host and JTAG synchronizers are measured from the mean position of the registers of the unit they reset (capture unit, host link and TAP). The limit is a fifth of the core's width, farther from the mean than nine in ten of each unit's own registers stand (at most 250 um), while the three synchronizers of release 1.1 stood 1,055 um, 2,022 um and 1,852 um from their units, so its placed and routed layouts fail all three items. The placement regions are not kept in the DEF, so the check rebuilds the north strip from the SRAMs as the placement script draws it, and the core and DAC synchronizers must stand inside it. In the placement of release 1.2 the host synchronizer stands at the spine end of the south strip, west of the host link's registers and more than 500 um from their mean, and fails its item.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +323,8 @@ Floorplan check
      - no standard cell within 4 um of an SRAM or in a hard blockage, and at least eight blockages
    * - pads
      - every pad of the pinout table on its side, in ring order, and every I/O cell at least 60 um from the core
+   * - reset synchronizers
+     - the ADC, host and JTAG synchronizers within 400 um (Manhattan) of the mean of the capture unit's, the host link's and the TAP's registers, the core and DAC synchronizers in the north strip (400 um centred on the clock spine, from the top band's halo to the core's north edge)
    * - chains
      - eight chains from ``adc_data[i]`` to ``g_scan_out[i]``, lengths within one, every scan flop in exactly one chain, every scan enable from the ``scan_enable`` pad through buffers, no chain ending on a synchronizer's first stage
    * - layers

@@ -238,6 +238,76 @@ foreach inst [$block getInsts] {
 }
 check {$ring_gap >= $core_gap - 0.001} [format "I/O cells at least %.2f um from the core (%.2f)" $core_gap $ring_gap]
 
+# reset synchronizers beside their domains
+proc flop_centres {prefix} {
+  set centres {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name $inst]
+    if {[string equal -length [string length $prefix] $prefix $name] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      lassign [box_of [$inst getBBox]] x1 y1 x2 y2
+      lappend centres [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+    }
+  }
+  return $centres
+}
+
+# The limit of 400 um is a fifth of the core's width and farther from the mean than nine in ten of each
+# unit's own registers stand, while a synchronizer left in the north strip stands over 1,000 um away.
+set reset_reach 400.0
+foreach {sync unit label} {
+  g_domain[0].u_reset_sync u_core.u_adc_capture. "capture unit"
+  g_domain[1].u_reset_sync u_core.u_host_link. "host link"
+  u_jtag_reset_sync u_core.u_jtag_tap. "TAP"
+} {
+  set stages [flop_centres u_core.u_clock_reset.$sync.]
+  set registers [flop_centres $unit]
+  set count [llength $registers]
+  set reach -1.0
+  set mean_x 0.0
+  set mean_y 0.0
+  if {$count > 0} {
+    set mean_x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $registers {lindex $point 0}]] / $count}]
+    set mean_y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $registers {lindex $point 1}]] / $count}]
+    foreach point $stages {
+      lassign $point x y
+      set reach [expr {max($reach, abs($x - $mean_x) + abs($y - $mean_y))}]
+    }
+  }
+  check {[llength $stages] == 2 && $reach >= 0.0 && $reach <= $reset_reach} \
+    [format "reset synchronizer %s %.0f um from the mean of the %s's %d registers at (%.0f, %.0f), limit %.0f um (%d flops)" \
+      $sync $reach $label $count $mean_x $mean_y $reset_reach [llength $stages]]
+}
+
+# The placement regions are not kept in the DEF, so the north strip is rebuilt from the SRAMs as the
+# placement script draws it.
+set even_high 0.0
+set odd_low 1e9
+set band_top 0.0
+foreach key [array names sram] {
+  lassign [split $key ,] axis parity record
+  lassign $sram($key) x1 y1 x2 y2
+  if {$parity == 0} {
+    set even_high [expr {max($even_high, $x2)}]
+  } else {
+    set odd_low [expr {min($odd_low, $x1)}]
+  }
+  set band_top [expr {max($band_top, $y2)}]
+}
+set spine_middle [expr {($even_high + $odd_low) / 2.0}]
+set strip [list [expr {$spine_middle - 200.0}] [expr {$band_top + $macro_halo}] [expr {$spine_middle + 200.0}] [lindex $core 3]]
+foreach sync {u_core_reset_sync u_dac_reset_sync} {
+  set stages [flop_centres u_core.u_clock_reset.$sync.]
+  lassign $strip x_low y_low x_high y_high
+  set outside [expr {[array size sram] > 0 ? 0.0 : -1.0}]
+  foreach point $stages {
+    lassign $point x y
+    set outside [expr {max($outside, max(0.0, $x_low - $x, $x - $x_high) + max(0.0, $y_low - $y, $y - $y_high))}]
+  }
+  check {[llength $stages] == 2 && $outside == 0.0} \
+    [format "reset synchronizer %s in the north strip, x %.0f to %.0f and y %.0f to %.0f (%d flops, %.0f um outside)" \
+      $sync $x_low $x_high $y_low $y_high [llength $stages] $outside]
+}
+
 # scan chains: adc_data[i] pad to the scan input of g_scan_out[i], through scan flops and lockup latches
 proc pad_core_net {port_name} {
   set bterm [[ord::get_db_block] findBTerm $port_name]
