@@ -88,9 +88,10 @@ layout-image: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl
 
-# the same check must reject a layout with a flipped SRAM, a moved pad, a short chain, a wire on TopMetal1
-# and an overfilled core, each under its own item, and the outline of release 1.0
-FLOORPLAN_BAD_ITEMS = "core of" "utilization" "SRAM bands" "pads on their sides" "every scan flop" "no signal wire"
+# the same check must reject a layout with a flipped SRAM, a moved pad, swapped reset synchronizers, a short
+# chain, a wire on TopMetal1 and an overfilled core, each under its own item, and the outline of release 1.0
+FLOORPLAN_BAD_ITEMS = "core of" "utilization" "SRAM bands" "pads on their sides" "reset synchronizer u_jtag_reset_sync" \
+  "reset synchronizer u_core_reset_sync" "every scan flop" "no signal wire"
 
 check-floorplan-bad: $(PLACED_DEF)
 	if CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed CHECK_CASE=tests/cases/floorplan_bad.tcl \

@@ -1,6 +1,6 @@
-# a record-1 SRAM turned pins down, two west pads swapped, one chain cut short, a signal wire on TopMetal1,
-# and the core cut back to the outline of 592 rows by 4662 sites (2237.76 um square), which the placed
-# design overfills
+# a record-1 SRAM turned pins down, two west pads swapped, the core and JTAG reset synchronizers swapped,
+# one chain cut short, a signal wire on TopMetal1, and the core cut back to the outline of 592 rows by
+# 4662 sites (2237.76 um square), which the placed design overfills
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -22,6 +22,18 @@ foreach pad [list $first $second] {
 set first_location [$first getLocation]
 $first setLocation {*}[$second getLocation]
 $second setLocation {*}$first_location
+
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {u_clock_reset\.u_(core|jtag)_reset_sync\.stage(1|2)_reg} $name -> sync stage]} {
+    set reset_stage($sync,$stage) $inst
+  }
+}
+foreach stage {1 2} {
+  set core_location [$reset_stage(core,$stage) getLocation]
+  $reset_stage(core,$stage) setLocation {*}[$reset_stage(jtag,$stage) getLocation]
+  $reset_stage(jtag,$stage) setLocation {*}$core_location
+}
 
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
