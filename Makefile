@@ -145,6 +145,21 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
+# The kit's extra DRC rules take over an hour on this die, so every whole run leaves them out. This target
+# runs them once, with the main rules, on the layout already in build/, from a copy of the configuration
+# that turns them on. It rebuilds nothing.
+DRC_FULL_DIR = build/drc_full
+
+.PHONY: drc-full
+
+drc-full:
+	for file in $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST); do test -f $$file || { echo "drc-full: $$file is missing"; exit 1; }; done
+	mkdir -p $(DRC_FULL_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > $(DRC_FULL_DIR)/$(TOP).toml
+	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/$(TOP).toml || { echo "drc-full: $(CONFIG) has no line extra_rules = false"; exit 1; }
+	signoff validate $(DRC_FULL_DIR)/$(TOP).toml
+	signoff run $(DRC_FULL_DIR)/$(TOP).toml --only drc -j 4 --out $(DRC_FULL_DIR)/report
+
 # views and reports for chip integration, from the layout and sign-off run in build/, which this target never rebuilds
 HANDOFF_SDC = $(foreach mode,func mbist shift capture,constraints/$(TOP)_$(mode).sdc) \
   constraints/functional.sdc constraints/test.sdc constraints/common.sdc
