@@ -62,20 +62,21 @@ inside = seal.holes().sized(-um(6.0))
 print(f"fill: {inside.area() * dbu * dbu / 1e6:.3f} mm2 inside the seal ring")
 
 
-# Activ squares under GatPoly bars, the overlap that the kit's own fill draws; side by side they leave
-# no room for the global minimum of 15% GatPoly. Device fill keeps 1.5 um off every cell, so that it lies
+# Activ under GatPoly bars, the overlap that the kit's own fill draws; side by side they leave no room
+# for the global minimum of 15% GatPoly. Each bar overhangs its Activ by the 0.18 um end cap of fill poly
+# at both ends, and the bars stay 0.84 um apart. Device fill keeps 1.5 um off every cell, so that it lies
 # over no cell and meets the kit's spacing to wells, diffusion, poly and marker layers inside them.
 def fill_devices():
     free = inside - outlines.merged().sized(um(1.5)) - shapes(26, 0).sized(um(1.0))
     holder = layout.create_cell("fill_devices")
-    large = pattern("fill_activ_gatpoly_large", [(1, grid_box(0.5, 0.5, 4.9, 4.9)), (5, grid_box(0.4, 0.9, 5.0, 4.5))])
-    small = pattern("fill_activ_gatpoly_small", [(1, grid_box(0.5, 0.5, 2.5, 2.5)), (5, grid_box(0.4, 0.9, 2.6, 2.1))])
+    large = pattern("fill_activ_gatpoly_large", [(1, grid_box(0.6, 0.5, 4.8, 4.9)), (5, grid_box(0.42, 0.9, 4.98, 4.5))])
+    small = pattern("fill_activ_gatpoly_small", [(1, grid_box(0.6, 0.5, 2.4, 2.5)), (5, grid_box(0.42, 0.9, 2.58, 2.1))])
     remaining = db.Region()
     holder.fill_region(free, large.cell_index(), grid_box(0, 0, 5.4, 5.4), db.Point(0, 0),
                        remaining, db.Vector(0, 0), None)
     holder.fill_region(remaining, small.cell_index(), grid_box(0, 0, 3.0, 3.0), db.Point(0, 0))
-    activ = count(holder, large) * um(4.4) ** 2 + count(holder, small) * um(2.0) ** 2
-    gatpoly = count(holder, large) * um(4.6) * um(3.6) + count(holder, small) * um(2.2) * um(1.2)
+    activ = count(holder, large) * um(4.2) * um(4.4) + count(holder, small) * um(1.8) * um(2.0)
+    gatpoly = count(holder, large) * um(4.56) * um(3.6) + count(holder, small) * um(2.16) * um(1.2)
     print(f"fill: Activ and GatPoly in {free.area() * dbu * dbu / 1e6:.3f} mm2 add {activ / chip_area:.1%} Activ "
           f"and {gatpoly / chip_area:.1%} GatPoly")
     return holder
