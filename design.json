@@ -93,7 +93,8 @@
       "+test=min_period",
       "+test=loop_order",
       "+test=geometry",
-      "+test=coincident"
+      "+test=coincident",
+      "+test=adc_soft_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,6 +15,8 @@ package fog_model_pkg;
   localparam real ADC_RESET_END_NS = 40 * ADC_PERIOD_NS;
   localparam real MODEL_LAG = 800.0;
   localparam real OBSERVATION_LATENCY_MIN = 10.0;
+  // cycles after the one in which a read sent at the same host_clk phase executes, in which an adc soft reset may commit
+  localparam int  COMMIT_CYCLES_MAX = 7;
   localparam int  SCHEDULE_TOLERANCE = 30;
 
   // DAC word displacement with the one loop multiplier that the chip is built with
@@ -29,7 +31,8 @@ package fog_model_pkg;
     EV_GAP_START,
     EV_GAP_END,
     EV_READY,
-    EV_BIST_START
+    EV_BIST_START,
+    EV_ADC_COMMIT
   } event_kind_t;
 
   typedef struct {
@@ -227,6 +230,13 @@ package fog_model_pkg;
     string displacement_worst;
     real pop_ns;
     bit second_half;
+    bit resume_commit;
+
+    // delivery plan of a copy run ahead on samples that the ADC has not fed yet
+    bit  planning;
+    real planned_delivery [$];
+    bit  planned_first [$];
+    int  planned_end_axis [$];
     // a rising edge of core_clk and the period as the simulator runs it, rounded to its time precision
     static real core_edge_ns = 0;
     static real core_edge_period_ns = 0;
@@ -273,6 +283,11 @@ package fog_model_pkg;
       displacement_worst = "";
       pop_ns = 0;
       second_half = 0;
+      resume_commit = 0;
+      planning = 0;
+      planned_delivery.delete();
+      planned_first.delete();
+      planned_end_axis.delete();
       now_ns = 0;
       selects.delete();
       events.delete();
@@ -756,6 +771,11 @@ package fog_model_pkg;
         end
         EV_READY: make_ready(int'(e.data));
         EV_BIST_START: bist_start(t, spawn);
+        EV_ADC_COMMIT: begin
+          in_gap = 1;
+          second_half = 0;
+          held.delete();
+        end
         default: ;
       endcase
       events[index].done = 1;
@@ -768,7 +788,7 @@ package fog_model_pkg;
         for (int i = 0; i < index; i++) if (events[i].kind == EV_CONFIG && !events[i].done) return 0;
       end
       if (events[index].kind == EV_GAP_END) begin
-        foreach (events[i]) if (events[i].kind == EV_GAP_START && !events[i].done) return 0;
+        foreach (events[i]) if ((events[i].kind == EV_GAP_START || events[i].kind == EV_ADC_COMMIT) && !events[i].done) return 0;
       end
       return 1;
     endfunction
@@ -777,6 +797,11 @@ package fog_model_pkg;
     function void due_events(real t, bit sample, ref fog_world spawn[$]);
       for (int i = 0; i < events.size(); i++) begin
         if (events[i].done || !event_allowed(i)) continue;
+        // a commit window is on delivery times and is judged per sample in take_sample, or here once it has passed
+        if (events[i].kind == EV_ADC_COMMIT) begin
+          if (!sample && t >= events[i].t_hi + SAMPLE_LATENCY_MAX) apply_event(i, t, spawn);
+          continue;
+        end
         if (events[i].apply_now || t >= events[i].t_hi) begin
           apply_event(i, t, spawn);
         end else if (sample && t >= events[i].t_lo) begin
@@ -794,8 +819,31 @@ package fog_model_pkg;
       now_ns = t;
     endfunction
 
+    // an adc soft reset commit due before the sample is delivered; the window is on the delivery cycle
+    function bit commit_reached(sample_t s, ref fog_world spawn[$]);
+      for (int i = 0; i < events.size(); i++) begin
+        real t;
+        if (events[i].kind != EV_ADC_COMMIT || events[i].done) continue;
+        t = next_delivery(s);
+        if (events[i].apply_now || t >= events[i].t_hi) begin
+          apply_event(i, t, spawn);
+          return 1;
+        end
+        if (t >= events[i].t_lo) begin
+          fog_world other = clone();
+          other.events[i].apply_now = 1;
+          other.resume_step = 1;
+          other.resume_commit = 1;
+          spawn.push_back(other);
+        end
+        return 0;
+      end
+      return 0;
+    endfunction
+
     // one sample written into the capture FIFO; a clone made at a decision resumes with the sample it was made at
     function void take_sample(sample_t s, ref fog_world spawn[$]);
+      bit check_commit = !resume_step || resume_commit;
       if (!resume_step) begin
         due_events(s.feed_ns, 1, spawn);
         now_ns = s.feed_ns;
@@ -817,7 +865,13 @@ package fog_model_pkg;
         held.delete();
       end
       resume_step = 0;
+      resume_commit = 0;
       while (pending.size() > 0) begin
+        if (check_commit && commit_reached(pending[0], spawn)) begin
+          pending.delete();
+          return;
+        end
+        check_commit = 1;
         deliver(pending[0], spawn);
         void'(pending.pop_front());
       end
@@ -826,18 +880,24 @@ package fog_model_pkg;
     // The capture timing of the clocking document: a word is written at the adc_clk rising edge after its second sample
     // (a held word at the first edge after the clock restarts), its pointer passes two core edges, it is popped at the
     // next edge unless the second sample of the word before is still being delivered, and its samples follow in two cycles.
-    function real delivery_time(sample_t s);
+    function real next_delivery(sample_t s);
       real written = s.held ? s.feed_ns : s.feed_ns + ADC_PERIOD_NS;
       real pop;
-      if (second_half) begin
-        second_half = 0;
-        return pop_ns + core_edge_period_ns;
-      end
+      if (second_half) return pop_ns + core_edge_period_ns;
       pop = core_edge_ns + ($floor((written - core_edge_ns) / core_edge_period_ns) + 3.0) * core_edge_period_ns;
       if (pop < pop_ns + 1.5 * core_edge_period_ns) pop = pop_ns + 2.0 * core_edge_period_ns;
-      pop_ns = pop;
-      second_half = 1;
       return pop;
+    endfunction
+
+    function real delivery_time(sample_t s);
+      real delivery = next_delivery(s);
+      if (second_half) begin
+        second_half = 0;
+      end else begin
+        pop_ns = delivery;
+        second_half = 1;
+      end
+      return delivery;
     endfunction
 
     function void deliver(sample_t s, ref fog_world spawn[$]);
@@ -849,6 +909,11 @@ package fog_model_pkg;
 
       settle_records(arrival);
       in_step_body = 1;
+      if (planning) begin
+        planned_delivery.push_back(delivery_ns);
+        planned_first.push_back(second_half);
+        planned_end_axis.push_back(-1);
+      end
 
       for (int a = 0; a < AXES; a++) q[a] = (ph[a] - offset[a] + period[a]) % period[a];
 
@@ -916,10 +981,12 @@ package fog_model_pkg;
         if (accepting[a] && ready[a]) begin
           int r = fill[a];
           int b = q[a] / width[a];
+          int fill_before = fill[a];
           bin_sum[a][r][b] += s.value;
           record_hash[a][r] += longint'(s.value) * (64'h9E37_79B9_7F4A_7C15 ^ longint'((a * 2 + r) * 4096 + b) * 64'h0000_0100_0000_01B3);
           record_held[a][r] = 1;
           if (q[a] == period[a] - 1) period_end(a, arrival, decision);
+          if (planning && fill[a] != fill_before) planned_end_axis[planned_end_axis.size() - 1] = a;
         end
         if (q[a] == period[a] - 1) begin
           slot_count++;
@@ -1282,6 +1349,41 @@ package fog_model_pkg;
     // an event that takes effect at a time in [t_lo, t_hi] in the core, as a window on the feed times of samples
     function void add_core_event(event_kind_t kind, int address, longint data, real t_lo, real t_hi);
       add_event(kind, address, data, t_lo - SAMPLE_LATENCY_MAX, t_hi - SAMPLE_LATENCY_MIN);
+    endfunction
+
+    // delivery times and record ends of the next samples fed from first_feed_ns on, one word every word_ns
+    // Every reading must agree, or the bench cannot time an event against one sample.
+    function bit plan_deliveries(real first_feed_ns, real word_ns, int count, output real delivery [$], output bit first [$], output int end_axis [$]);
+      delivery.delete();
+      first.delete();
+      end_axis.delete();
+      foreach (worlds[i]) begin
+        fog_world w = worlds[i].clone();
+        fog_world spawn [$];
+        w.planning = 1;
+        w.planned_delivery.delete();
+        w.planned_first.delete();
+        w.planned_end_axis.delete();
+        for (int k = 0; k < count; k++) begin
+          sample_t s;
+          s.value = 2048;
+          s.overrange = 0;
+          s.feed_ns = first_feed_ns + word_ns * (k / 2);
+          s.pause_tail = 0;
+          s.held = 0;
+          w.take_sample(s, spawn);
+          spawn.delete();
+        end
+        if (i == 0) begin
+          delivery = w.planned_delivery;
+          first = w.planned_first;
+          end_axis = w.planned_end_axis;
+        end else begin
+          if (w.planned_delivery.size() != delivery.size()) return 0;
+          foreach (delivery[k]) if (w.planned_delivery[k] != delivery[k] || w.planned_end_axis[k] != end_axis[k]) return 0;
+        end
+      end
+      return 1;
     endfunction
 
     function void add_sample(int value, bit overrange, real feed_ns);

@@ -1628,6 +1628,124 @@ module fog_tb;
     pass();
   endtask
 
+  // a command sent at a chosen host_clk cycle, with its response
+  task automatic host_command_at(input bit write, input int address, input bit [31:0] data, input longint start_cycle, output host_result_t res);
+    host_request_t r = host_request(write ? HOST_WRITE : HOST_READ, address, data, write ? 8'h77 : 8'h72);
+    r.kind = HOST_AT_CYCLE;
+    r.start_cycle = start_cycle;
+    host_call(r, res);
+    if (!res.ok) fail($sformatf("no response to the command for address 0x%02h", address));
+  endtask
+
+  function automatic longint delivery_cycle(input real t);
+    return longint'($floor((t - cycle0_ns) / period_ns + 0.5));
+  endfunction
+
+  // adc soft reset with its commit timed against one delivered sample, with the ADC stopped on entry
+  // The target is the last sample of a record of any axis (record_end) or the first sample of a word, and it is
+  // delivered lead cycles after the cycle in which a CYCLE_COUNT read sent at the same host_clk phase executes.
+  task automatic soft_reset_on_sample(input string name, input bit record_end, input int lead);
+    host_result_t res;
+    real read_end;
+    longint read_cycle;
+    longint start_cycle;
+    longint base_cycle;
+    longint wanted;
+    longint got;
+    real first_feed;
+    real resume_ns;
+    real write_start_ns;
+    real commit_ns;
+    real delivery [$];
+    bit first [$];
+    int end_axis [$];
+    int target = -1;
+    int writes = 0;
+    int invalid_before;
+    int count_before;
+
+    // command latency, from a read at a host_clk cycle five cycles apart from the write's end
+    start_cycle = u_host.host_cycle + 4;
+    if (start_cycle < u_host.last_end_cycle + 52) start_cycle = u_host.last_end_cycle + 52;
+    host_command_at(0, CYCLE_COUNT, 0, start_cycle, res);
+    read_end = res.t_end;
+    read_cycle = longint'(res.value);
+    if (read_cycle < cycle_at(read_end) || read_cycle > cycle_at(read_end) + 100) fail($sformatf("CYCLE_COUNT reads %0d at the end of its read at cycle %0d", read_cycle, cycle_at(read_end)));
+
+    // the sample to aim at, with the ADC resumed now
+    resume_ns = $realtime + 20.0;
+    first_feed = resume_ns + 2.0 * u_adc.half_period_ns - u_adc.launch_delay_ns;
+    if (!scoreboard.plan_deliveries(first_feed, 2.0 * u_adc.half_period_ns, 8000, delivery, first, end_axis)) fail($sformatf("%s: the model's readings differ on the sample timing", name));
+    foreach (delivery[k]) begin
+      if (record_end ? end_axis[k] < 0 : !first[k]) continue;
+      if (delivery[k] < read_end + 2600.0) continue;
+      target = k;
+      break;
+    end
+    if (target < 0) fail($sformatf("%s: no target sample within %0d samples", name, delivery.size()));
+    got = delivery_cycle(delivery[target]);
+    writes = int'($ceil(real'(got - read_cycle - lead) / 12.0));
+    base_cycle = read_cycle + 12 * writes;
+    wanted = base_cycle + lead;
+
+    // move the resume until the target lands in the wanted cycle
+    for (int i = 0; i < 6 && got != wanted; i++) begin
+      resume_ns = resume_ns + real'(wanted - got) * period_ns;
+      first_feed = resume_ns + 2.0 * u_adc.half_period_ns - u_adc.launch_delay_ns;
+      void'(scoreboard.plan_deliveries(first_feed, 2.0 * u_adc.half_period_ns, target + 8, delivery, first, end_axis));
+      got = delivery_cycle(delivery[target]);
+    end
+    if (got != wanted) fail($sformatf("%s: the target sample comes at cycle %0d, not %0d", name, got, wanted));
+    write_start_ns = read_end + 100.0 * writes - 28 * 20.0;
+    if (resume_ns < $realtime || resume_ns > write_start_ns - 100.0) fail($sformatf("%s: ADC resume at %0.1f ns does not fit before the write at %0.1f ns", name, resume_ns, write_start_ns));
+    $display("%s: commit aimed at cycle %0d, %s delivered at cycle %0d%s", name, base_cycle + 2, record_end ? "last sample of a record" : "first sample of a word", wanted,
+             record_end ? $sformatf(" (axis %0d)", end_axis[target]) : "");
+
+    invalid_before = scoreboard.worlds[0].invalid_records[end_axis[target] < 0 ? 0 : end_axis[target]];
+    count_before = scoreboard.worlds[0].error_count[end_axis[target] < 0 ? 0 : end_axis[target]];
+    #(resume_ns - $realtime);
+    resume_adc();
+    commit_ns = cycle0_ns + real'(base_cycle) * period_ns;
+    scoreboard.add_event(EV_ADC_COMMIT, 0, 0, commit_ns - 0.5 * period_ns, commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns);
+    scoreboard.add_event(EV_GAP_END, 0, 0, commit_ns + 200.0, commit_ns + 1200.0);
+    host_command_at(1, SOFT_RESET, 32'h1, start_cycle + 5 * writes - 16, res);
+    if (res.value != 0) fail($sformatf("%s: adc soft reset write gave status 0x%02h", name, res.value));
+    if (res.t_end - read_end - 100.0 * writes > 0.5 || res.t_end - read_end - 100.0 * writes < -0.5) fail($sformatf("%s: the write ended at %0.1f ns, not at %0.1f ns", name, res.t_end, read_end + 100.0 * writes));
+
+    // the stream comes back; the model must have cut the aimed record, or used it where it ended before the window
+    #3000;
+    quiet();
+    check_reg(SAMPLE_COUNT);
+    check_all_axes();
+    if (record_end && lead > COMMIT_CYCLES_MAX && scoreboard.worlds[0].invalid_records[end_axis[target]] == invalid_before)
+      fail($sformatf("%s: the model kept the record of axis %0d that the commit cuts", name, end_axis[target]));
+    if (record_end && lead < 0 && scoreboard.worlds[0].error_count[end_axis[target]] == count_before)
+      fail($sformatf("%s: the model dropped the record of axis %0d that ended before the commit", name, end_axis[target]));
+    check_status(1);
+    resume_adc();
+    #15000;
+    quiet();
+    check_all_axes();
+  endtask
+
+  task automatic run_adc_soft_reset();
+    chip_reset();
+    configure_axis(0, axis_config(1024, 1, 1, 1, 17, 100));
+    configure_axis(1, axis_config(200, 3, 2, 2, 5, 37));
+    configure_axis(2, axis_config(64, 2, 3, 4, 100, 20));
+    write_reg(CONTROL, 7);
+    start_stream();
+    #40000;
+    quiet();
+    check_reg(SAMPLE_COUNT);
+
+    // a record's last sample five cycles after the commit, a word popped in the commit cycle, a record that ends before it
+    soft_reset_on_sample("last sample after the commit", 1, 9);
+    soft_reset_on_sample("pop in the commit cycle", 0, 5);
+    soft_reset_on_sample("last sample before the commit", 1, -2);
+    pass();
+  endtask
+
   initial begin
     #2;
     case (test)
@@ -1645,6 +1763,7 @@ module fog_tb;
       "loop_order": run_loop_order();
       "geometry": run_geometry();
       "coincident": run_coincident();
+      "adc_soft_reset": run_adc_soft_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
