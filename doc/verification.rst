@@ -83,6 +83,10 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - word requests of all three axes on one sample, with error requests placed just ahead of them
      - every word at the pads at most 26 cycles after its sample, zero weight on every bin a displaced edge can reach, rate packets against the model
      - S1
+   * - ``adc_soft_reset``
+     - the three axes of ``workload`` at 100 MSPS, and three adc soft resets whose commit is timed against one sample: the last sample of a record just after the commit, a word popped in the commit cycle, and the last sample of a record just before the commit
+     - no sample delivered after the commit reaches a record that the loop uses, a record that completed before the commit is used, every DAC word, rate packet and state register against the model
+     - D2
 
 Reference model
 ---------------
@@ -102,10 +106,26 @@ The displacement is measured from the cycle in which the requesting sample is de
 
 The model derives the bins that a displaced edge can reach from the loop document's rule, tag phases x to x + 21 after each change at x = 0, S / 2, R and R + S / 2 (one multiplier). Note that x is taken as the change's ph, which is its tag phase when ``OFFSET`` equals the analog and optical delay. The run writes segment tables that give zero weight on exactly those bins, and the model checks every lane of the table in force at the end of the run.
 
+ADC soft reset in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model takes an adc soft reset as follows. From the commit of the ``SOFT_RESET`` write on, no sample reaches the accumulator until the adc domain has been in reset and out of it again. The filling record of each axis at the commit is invalid (the stream break), and records that completed before the commit are valid. The commit is not visible at the pins, so run ``adc_soft_reset`` measures it. It reads ``CYCLE_COUNT`` with a packet that ends at the same ``host_clk`` phase as the write will, 5 host cycles (12 core cycles) apart or a multiple of that, and takes the write to commit 0 to 7 cycles after the cycle in which that read executes. The window is on the delivery cycle of the model (see the next section), and a sample delivered inside it may or may not be taken, so the model forks on each one. A sample delivered later is dropped in every reading. The window is wider than release 1.1's pipeline needs, so that a capture unit that stops popping one or two cycles after the commit also passes. The stream is expected back 200 to 1,200 ns after the commit.
+
+Before each reset the ADC stands, and the run asks the model for the delivery cycle of every sample that it will feed after resuming. It then picks the host cycle of the write and the resume time of the ADC so that the aimed sample lands in the wanted cycle. The aimed samples are delivered 9, 5 and -2 cycles from the read's execution cycle: the last sample of a record two cycles after the window closes, the first sample of a word popped in the cycle in which release 1.1 commits the write (two cycles after a read executes), and the last sample of a record before the window opens. In release 1.1 the capture unit keeps popping until the adc domain reset arrives, 5 to 7 cycles after the commit, so the record of the first case completes with that sample, swaps and is used by the loop about 40 cycles before the stream break. The run then fails at the first DAC word of that update::
+
+   last sample after the commit: commit aimed at cycle 17658, last sample of a record delivered at cycle 17665 (axis 1)
+   BENCH FAIL adc_soft_reset: DAC word at 148609.2 ns: DAC word of axis 1 is 0xc1ff; the model expects 0xffffffff from a word request (0 pending, fed 0.0 ns, not due) or 0xffffffff from an error update (0 pending, registered about 0.0 ns, not due)
+
+The run stays in the bench and is listed in ``signoff/pending`` until the capture unit stops popping at the commit. Its second and third resets have not yet run on any RTL, because the first one ends the run on release 1.1.
+
+The bench drives only the pins and has no view of the accumulator, so the check is black-box. A sample that reaches a used record changes that record's errors, so it shows as a DAC word or rate packet that no reading of the model expects, or as a wrong ``ERROR_COUNT``, ``INVALID_RECORDS`` or ``SAMPLE_COUNT`` once the chip is quiet.
+
+The simulation has no delays, so it cannot show the fault at the moment the adc domain reset asserts. In silicon the asynchronous clear of the FIFO storage and the fall of ``write_alive_r`` can land within the setup window of a core edge, and ``second_pending``, ``sample_valid``, ``sample_data`` and the read pointer can then capture a mix of old, zeroed and new bits. In this simulation an ``adc_clk`` edge never coincides with a ``core_clk`` edge, so the clear always falls cleanly between two core edges, and the sample popped last is whole. The run covers the sequence: which samples the core still delivers after the commit, whether a record completes with them, and whether the loop uses that record. A zeroed or mixed sample in the last position of a record would reach the loop by the same path. The timing of the crossing itself is left to the clock-domain crossing check of the sign-off.
+
 Watchdog and time limits
 ------------------------
 
-A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs take 26 to 30 s of simulation together, depending on the load of the machine.
+A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The twelve runs take 26 to 30 s of simulation together in Verilator, depending on the load of the machine, of which ``adc_soft_reset`` takes about 1 s.
 
 Results
 -------
