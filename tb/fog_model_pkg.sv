@@ -18,6 +18,12 @@ package fog_model_pkg;
   // cycles after the one in which a read sent at the same host_clk phase executes, in which an adc soft reset may commit
   localparam int  COMMIT_CYCLES_MAX = 7;
   localparam int  SCHEDULE_TOLERANCE = 30;
+  // a reading that still waits for an update this long after the ADC stopped is contradicted by the pads
+  localparam real QUIET_SETTLE_NS = 20000.0;
+  // adc_clk cycles from an adc soft reset commit to the first sample taken after the reset, with one cycle of margin
+  // each way: the request crosses in 2 or 3 cycles, the 16-cycle pulse starts at the next edge
+  localparam int  ADC_RESUME_CYCLES_MIN = 17;
+  localparam int  ADC_RESUME_CYCLES_MAX = 22;
 
   // DAC word displacement with the one loop multiplier that the chip is built with
   localparam int  DISPLACEMENT_CYCLES = 26;
@@ -1523,6 +1529,18 @@ package fog_model_pkg;
       if (samples.size() > 0 || dac_queue.size() > 0) return 0;
       foreach (worlds[i]) if (!worlds[i].idle()) return 0;
       return 1;
+    endfunction
+
+    // the chip quiet: readings that still wait for an update go if another reading waits for none
+    function int drop_waiting();
+      fog_world kept [$];
+      int dropped;
+      if (samples.size() > 0 || dac_queue.size() > 0) return 0;
+      foreach (worlds[i]) if (worlds[i].idle()) kept.push_back(worlds[i]);
+      if (kept.size() == 0 || kept.size() == worlds.size()) return 0;
+      dropped = worlds.size() - kept.size();
+      worlds = kept;
+      return dropped;
     endfunction
 
     function string pending_text();

@@ -508,6 +508,7 @@ module fog_tb;
       scoreboard.service($realtime);
       if (scoreboard.failure != "") fail(scoreboard.failure);
       if ($realtime - started > MODEL_LAG + 2000.0 && scoreboard.idle()) break;
+      if ($realtime - started > QUIET_SETTLE_NS && scoreboard.drop_waiting() > 0) continue;
       if ($realtime - started > 80000.0) fail($sformatf("chip not quiet 80 us after the ADC stopped: %s", scoreboard.pending_text()));
     end
   endtask
@@ -1830,7 +1831,8 @@ module fog_tb;
     resume_adc();
     commit_ns = cycle0_ns + real'(base_cycle) * period_ns;
     scoreboard.add_event(EV_ADC_COMMIT, 0, 0, commit_ns - 0.5 * period_ns, commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns);
-    scoreboard.add_event(EV_GAP_END, 0, 0, commit_ns + 200.0, commit_ns + 1200.0);
+    scoreboard.add_event(EV_GAP_END, 0, 0, commit_ns - 0.5 * period_ns + ADC_RESUME_CYCLES_MIN * ADC_PERIOD_NS,
+                         commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns + ADC_RESUME_CYCLES_MAX * ADC_PERIOD_NS);
     host_command_at(1, SOFT_RESET, 32'h1, start_cycle + 5 * writes - 16, res);
     if (res.value != 0) fail($sformatf("%s: adc soft reset write gave status 0x%02h", name, res.value));
     if (res.t_end - read_end - 100.0 * writes > 0.5 || res.t_end - read_end - 100.0 * writes < -0.5) fail($sformatf("%s: the write ended at %0.1f ns, not at %0.1f ns", name, res.t_end, read_end + 100.0 * writes));
