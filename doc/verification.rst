@@ -93,7 +93,7 @@ Reference model
 
 The model keeps the chip's state as the specification defines it: configuration, phase counters and slot schedule, the bin sums of both records of each axis, the demodulator errors, the loop state and the ramp steps that each rate packet must sum. It is driven by the samples that the ADC driver feeds and by the configuration writes, and it is judged by what the pads show: DAC words, ``slot_select`` changes, rate packets and register reads.
 
-Where the specification leaves a latency free (a command's execution time, the moment a soft reset acts, the demodulator's order under contention), the model keeps every reading that the pads have not yet contradicted. An event that takes effect at some time inside a window forks the model at each sample inside it, and a DAC word that more than one pending update could have produced forks it once per match. A reading dies when the pads contradict it, and the run fails when none is left. Identical readings are merged. The window widths are constants at the head of the model (``COMMAND_LATENCY_MAX`` of 500 ns, for example), and the peak number of readings is printed as ``model_states_peak``. State registers are compared only while the ADC is stopped and every pending update has reached the DAC.
+Where the specification leaves a latency free (a command's execution time, the moment a soft reset acts, the demodulator's order under contention), the model keeps every reading that the pads have not yet contradicted. An event that takes effect at some time inside a window forks the model at each sample inside it, and a DAC word that more than one pending update could have produced forks it once per match. A reading dies when the pads contradict it, and the run fails when none is left. Silence at the pads counts as well: once the ADC has stood for 20 us (``QUIET_SETTLE_NS``), a reading that still waits for a DAC word or an error update is dropped, provided another reading waits for none. Identical readings are merged. The window widths are constants at the head of the model (``COMMAND_LATENCY_MAX`` of 500 ns, for example), and the peak number of readings is printed as ``model_states_peak``. State registers are compared only while the ADC is stopped and every pending update has reached the DAC.
 
 Expected DAC words follow the update equations of the specification bit for bit. Errors follow the demodulator formula with the lane sums taken from the model's own bin sums, so a lost or double-counted sample shows as a wrong word or a wrong rate packet one record later.
 
@@ -109,14 +109,33 @@ The model derives the bins that a displaced edge can reach from the loop documen
 ADC soft reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model takes an adc soft reset as follows. From the commit of the ``SOFT_RESET`` write on, no sample reaches the accumulator until the adc domain has been in reset and out of it again. The filling record of each axis at the commit is invalid (the stream break), and records that completed before the commit are valid. The commit is not visible at the pins, so run ``adc_soft_reset`` measures it. It reads ``CYCLE_COUNT`` with a packet that ends at the same ``host_clk`` phase as the write will, 5 host cycles (12 core cycles) apart or a multiple of that, and takes the write to commit 0 to 7 cycles after the cycle in which that read executes. The window is on the delivery cycle of the model (see the next section), and a sample delivered inside it may or may not be taken, so the model forks on each one. A sample delivered later is dropped in every reading. The window is wider than release 1.1's pipeline needs, so that a capture unit that stops popping one or two cycles after the commit also passes. The stream is expected back 200 to 1,200 ns after the commit.
+The model takes an adc soft reset as follows. From the commit of the ``SOFT_RESET`` write on, no sample reaches the accumulator until the adc domain has been in reset and out of it again. The filling record of each axis at the commit is invalid (the stream break), and records that completed before the commit are valid. The commit is not visible at the pins, so run ``adc_soft_reset`` measures it. It reads ``CYCLE_COUNT`` with a packet that ends at the same ``host_clk`` phase as the write will, 5 host cycles (12 core cycles) apart or a multiple of that, and takes the write to commit 0 to 7 cycles after the cycle in which that read executes. The window is on the delivery cycle of the model (see the next section), and a sample delivered inside it may or may not be taken, so the model forks on each one. A sample delivered later is dropped in every reading. The window is wider than release 1.1's pipeline needs, so that a capture unit that stops popping one or two cycles after the commit also passes. The first sample after the flush is one fed 17 to 22 ``adc_clk`` cycles after the commit (``ADC_RESUME_CYCLES_MIN`` and ``ADC_RESUME_CYCLES_MAX``), taken from the soft reset timing of the clocking document with one cycle of margin each way: the request crosses in two or three cycles and the 16-cycle pulse starts at the next edge.
 
 Before each reset the ADC stands, and the run asks the model for the delivery cycle of every sample that it will feed after resuming. It then picks the host cycle of the write and the resume time of the ADC so that the aimed sample lands in the wanted cycle. The aimed samples are delivered 9, 5 and -2 cycles from the read's execution cycle: the last sample of a record two cycles after the window closes, the first sample of a word popped in the cycle in which release 1.1 commits the write (two cycles after a read executes), and the last sample of a record before the window opens. In release 1.1 the capture unit keeps popping until the adc domain reset arrives, 5 to 7 cycles after the commit, so the record of the first case completes with that sample, swaps and is used by the loop about 40 cycles before the stream break. The run then fails at the first DAC word of that update::
 
    last sample after the commit: commit aimed at cycle 17658, last sample of a record delivered at cycle 17665 (axis 1)
    BENCH FAIL adc_soft_reset: DAC word at 148609.2 ns: DAC word of axis 1 is 0xc1ff; the model expects 0xffffffff from a word request (0 pending, fed 0.0 ns, not due) or 0xffffffff from an error update (0 pending, registered about 0.0 ns, not due)
 
-The run stays in the bench and is listed in ``signoff/pending`` until the capture unit stops popping at the commit. Its second and third resets have not yet run on any RTL, because the first one ends the run on release 1.1.
+On the fixed capture unit the run first failed with no loop update at all. Every reading cut the aimed record, but the stream was allowed back from 200 ns after the commit, and no record completed in the 3 us of traffic before the ADC stopped, so nothing at the pads could tell the readings apart. The readings that took the stream back early had counted up to 23 samples more than the chip and waited for a word request that never came::
+
+   BENCH FAIL adc_soft_reset: chip not quiet 80 us after the ADC stopped: 1/1/0 word requests and 0/0/0 error updates not seen at the DAC
+
+The window from the clocking document alone still left such a reading, so the rule on silence at the pads was needed as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - before the fix of the model
+     - after it
+   * - release 1.1
+     - BENCH FAIL at the first reset, DAC word of axis 1 is 0xc1ff where no reading expects one
+     - the same failure
+   * - fixed capture unit
+     - BENCH FAIL at the first reset, chip not quiet 80 us after the ADC stopped
+     - BENCH PASS, all three resets, ``model_states_peak`` 97
+
+The run simulates 561 us and took 10.2 and 12.5 s alone, compilation included. A probe on the capture unit, outside the bench, put the commit of each reset 4 cycles after the read's execution cycle in the fixed RTL, so the three aimed samples fell 5 cycles after the commit, 1 cycle after it, and 6 cycles before it. The model still differs from the specification on the samples of the last word popped before the commit that the chip delivers in the commit cycle and the one after it. The chip counts them in the phase counters and discards them. A reading that commits before them drops them from the count, and one that commits after them adds them to the filling record, which the stream break then clears. A record whose last sample is one of them would be completed by the second kind of reading, and none of the three aimed samples covers that case.
 
 The bench drives only the pins and has no view of the accumulator, so the check is black-box. A sample that reaches a used record changes that record's errors, so it shows as a DAC word or rate packet that no reading of the model expects, or as a wrong ``ERROR_COUNT``, ``INVALID_RECORDS`` or ``SAMPLE_COUNT`` once the chip is quiet.
 
@@ -125,7 +144,7 @@ The simulation has no delays, so it cannot show the fault at the moment the adc 
 Watchdog and time limits
 ------------------------
 
-A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 40 us of traffic.
+A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us.
 
 Results
 -------
