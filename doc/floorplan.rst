@@ -203,7 +203,7 @@ Global placement keeps every unit in a region along the data flow. The placement
 
 The configuration registers take about a third of the logic area, far more than the south strip holds, so their region takes the lower end of the east column too, where the demodulator tables, loop gains and decimation they feed stand. The output unit shares the loop datapath's region, because its rate sums are taken from the loop in the same cycle. Lanes of 20 um are left free between the regions.
 
-Each domain's reset logic stands with the logic that it resets. The ADC domain's synchronizers, soft-reset pulse counter and reset muxes stand in the west column, and the host domain's in the south strip, each with the request toggle and alive synchronizer of its crossing, so that both ends of every crossing stay together. In release 1.1 they all stood in the north strip at the spine, so the host and JTAG resets ran back south across the core, the host_clk and jtag_tck trees reached the north strip only for these flops, and ``jtag_trst_n`` climbed from its pad at the south-west corner through 30 repair buffers (4.2 ns of its 8.333 ns bound, +0.23 ns of slack). The JTAG reset drives the boundary cells round the whole pad ring, which pulls its synchronizer towards the middle of the core even inside the south strip's region. After global placement the placement script therefore moves the JTAG synchronizer, its mux and the gate of ``jtag_trst_n`` and ``reset_n`` ahead of it to the centre of the TAP's cells, at the spine end of the south strip, and detailed placement legalizes them.
+Each domain's reset logic stands with the logic that it resets. The ADC domain's synchronizers, soft-reset pulse counter and reset muxes stand in the west column, and the host domain's in the south strip, each with the request toggle and alive synchronizer of its crossing, so that both ends of every crossing stay together. In release 1.1 they all stood in the north strip at the spine, so the host and JTAG resets ran back south across the core, the host_clk and jtag_tck trees reached the north strip only for these flops, and ``jtag_trst_n`` climbed from its pad at the south-west corner through 30 repair buffers (4.2 ns of its 8.333 ns bound, +0.23 ns of slack). The regions alone leave this logic where its other pins pull it. The JTAG reset drives the boundary cells round the whole pad ring, which pulled its synchronizer towards the middle of the core, and the ``reset_n`` and ``core_clk`` pins pulled the host domain's logic to the spine end of the south strip, 530 um from the host link. After global placement the placement script therefore moves each domain's reset logic, with the logic of generic name that feeds it, onto the centre of the unit's cells (the capture unit, the host link and the TAP), and detailed placement legalizes it there.
 
 The global placer closes every region to all cells outside its group, whatever the region's type. The regions therefore hold for both global placement passes only and are removed before the design repair, so that repair buffers, the scan latches and the clock tree can stand anywhere. The share of each region's rows that its own group takes is printed before global placement, and the fill after detailed placement, by its own cells and by others, is written to ``place_regions.rpt`` in the placement reports. The axis control regions and the middle of the east column are the fullest after detailed placement, at 46% to 50%.
 

@@ -541,7 +541,32 @@ foreach branch $branches {
   foreach gate $gates {
     set gate_mean([get_full_name $gate]) [gate_arrival $gate]
   }
-  set latest [tcl::mathfunc::max {*}[lmap gate $gates {set gate_mean([get_full_name $gate])}]]
+  # A gate whose registers lie far apart has a deeper tree and ends late: a register of the slot sequencer read
+  # by all three axes spread 8 flops over 1.4 mm. A gate whose registers spread more than four times as far as
+  # the median of its feed is left out of the aim, so that it puts no delays behind every other gate.
+  array unset gate_span
+  foreach gate $gates {
+    set points {}
+    foreach load [net_loads [output_net $gate]] {
+      foreach sink [branch_sinks $load] {
+        lappend points [pin_location $sink]
+      }
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set gate_span([get_full_name $gate]) [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  set spans [lsort -real [lmap gate $gates {set gate_span([get_full_name $gate])}]]
+  set span_limit [expr {4.0 * [lindex $spans [expr {[llength $spans] / 2}]]}]
+  set aimed {}
+  foreach gate $gates {
+    if {$gate_span([get_full_name $gate]) <= $span_limit} {
+      lappend aimed $gate_mean([get_full_name $gate])
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$aimed]
+  set outliers [expr {[llength $gates] - [llength $aimed]}]
   set delayed 0
   foreach gate $gates {
     set count [expr {min(8, int(($latest - $gate_mean([get_full_name $gate])) / $gate_step + 0.5))}]
@@ -553,8 +578,8 @@ foreach branch $branches {
   }
   estimate_parasitics -placement
   set means [lmap gate $gates {gate_arrival $gate}]
-  puts [format "clock: %d delay buffers below the %d gates of %s, latest %.3f ns, their registers now from %.3f to %.3f ns" \
-    $delayed [llength $gates] [get_full_name $pin] $latest [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  puts [format "clock: %d delay buffers below the %d gates of %s, latest %.3f ns with %d gates left out, their registers now from %.3f to %.3f ns" \
+    $delayed [llength $gates] [get_full_name $pin] $latest $outliers [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
 # delay each branch to its aim, one buffer at a time, and again while a delay moves the aim

@@ -217,36 +217,64 @@ foreach name [array names group] {
   odb::dbRegion_destroy $region
 }
 
-# The JTAG reset drives the boundary cells round the whole pad ring, which pulls its synchronizer out of the
-# south strip towards the middle of the core. It is moved to the TAP instead, with the gate ahead of it.
-set tap_x 0.0
-set tap_y 0.0
-set tap_count 0
-foreach inst [$block getInsts] {
-  if {[string match u_core.u_jtag_tap.* [string map {\\ {}} [$inst getName]]]} {
-    lassign [$inst getLocation] x y
-    set tap_x [expr {$tap_x + $x}]
-    set tap_y [expr {$tap_y + $y}]
-    incr tap_count
+# Each domain's reset logic is moved onto the centre of the unit that it resets, with the logic of generic
+# name that feeds it (not through buffers, inverters, clock gates or nets of wide fanout), since its region alone leaves it where its other pins pull. The JTAG reset drives the
+# boundary cells round the whole pad ring, which pulled its synchronizer to the middle of the core, and the
+# reset_n and core_clk pins pulled the host domain's logic to the spine, 530 um from the host link.
+proc unit_centre {prefix} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string equal -length [string length $prefix] $prefix $name]} {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+      incr count
+    }
   }
-}
-set jtag_reset_cells {}
-foreach inst [$block getInsts] {
-  if {[string match u_core.u_clock_reset.u_jtag_reset_* [string map {\\ {}} [$inst getName]]]} {
-    lappend jtag_reset_cells $inst
+  if {$count == 0} {
+    error "place: no cell of $prefix"
   }
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }
-foreach inst $jtag_reset_cells {
-  set reset_pin [$inst findITerm RESET_B]
-  if {$reset_pin ne "NULL"} {
-    set jtag_gate [[[$reset_pin getNet] getFirstOutput] getInst]
+
+foreach {reset_prefix unit_prefix} {
+  u_core.u_clock_reset.g_domain[0]. u_core.u_adc_capture.
+  u_core.u_clock_reset.g_domain[1]. u_core.u_host_link.
+  u_core.u_clock_reset.u_jtag_reset_ u_core.u_jtag_tap.
+} {
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string equal -length [string length $reset_prefix] $reset_prefix $name]} {
+      lappend moved $inst
+    }
   }
+  for {set index 0} {$index < [llength $moved]} {incr index} {
+    foreach iterm [[lindex $moved $index] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL" || [llength [$net getITerms]] > 32} {
+        continue
+      }
+      set source [[$net getFirstOutput] getInst]
+      set master [$source getMaster]
+      if {[string first . [$source getName]] < 0 && [$master getType] eq "CORE" && ![$source isFixed]
+          && ![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]
+          && ![string match *lgcp* [$master getName]]
+          && [lsearch -exact $moved $source] < 0} {
+        lappend moved $source
+      }
+    }
+  }
+  lassign [unit_centre $unit_prefix] centre_x centre_y
+  foreach inst $moved {
+    $inst setLocation $centre_x $centre_y
+  }
+  puts [format "place: %d cells of %s moved to the centre of %s at (%.1f, %.1f)" [llength $moved] $reset_prefix \
+    $unit_prefix [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 }
-lappend jtag_reset_cells $jtag_gate
-foreach inst $jtag_reset_cells {
-  $inst setLocation [expr {round($tap_x / $tap_count)}] [expr {round($tap_y / $tap_count)}]
-}
-puts "place: [llength $jtag_reset_cells] cells of the JTAG reset moved to the TAP's centre"
 
 # scan enable tree, slew and load
 estimate_parasitics -placement
