@@ -51,7 +51,7 @@ The sign-off command runs each extra part on one thread and in flat mode, four p
 Results
 -------
 
-At 15:06 UTC, 2 h 26 min after the start, every part had ended except the extra front-end part and the LU.c part, which were still running on one thread each. The command had printed no verdict yet.
+At 15:06 UTC, 2 h 26 min after the start, every part had ended except the extra front-end part and the LU.c part, which were still running on one thread each, with nothing in their logs after reading the GDS. At 16:03 UTC, after 3 h 23 min, they had still not ended, and the run was stopped so that the release 1.2 run could have the machine alone. The command printed no verdict, and the markers of those two parts were never written.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +78,11 @@ At 15:06 UTC, 2 h 26 min after the start, every part had ended except the extra 
      - 14:41
      - 904 on Pad.fR_M2 to Pad.fR_TM2, as in so_rel2
    * - extra front end, pads, seal ring
-     - running
-     - not read
+     - stopped at 16:03 without ending
+     - not written
    * - extra LU.c, LU.c1
-     - running
-     - not read
+     - stopped at 16:03 without ending
+     - not written
 
 The 904 Pad.fR markers lie where each bond pad meets its I/O cell, the same count as in so_rel2. The command notes them and does not count them.
 
@@ -98,7 +98,7 @@ The 904 Pad.fR markers lie where each bond pad meets its I/O cell, the same coun
      - kit cell
      - the kit's bond pad against its I/O cell
    * - GFil.j (extra, front end)
-     - 72,368 expected, not yet read
+     - 72,368 expected, never written (its part was stopped)
      - layout
      - fill poly overhangs its Activ by 0.1 um
 
@@ -107,4 +107,4 @@ Fill devices and GFil.j
 
 The final GDS holds 29,936 large and 6,248 small fill devices, each an Activ rectangle under a GatPoly bar that overhangs it by 0.1 um at both ends. The kit's GFil.j asks 0.18 um. The extra deck run alone on 5 x 5 arrays of each device gives 100 markers on GFil.j and none on any other rule, and the main deck gives none. On a 300 um window of the core, cut from the final GDS, it gives 824 markers on GFil.j. The fill script now draws the Activ 0.2 um narrower and the bars 0.18 um beyond it, 0.84 um apart (GFil.c asks 0.8). The same window with the new devices leaves 2 markers on GFil.j, both at the cut. Every other rule gives the same count before and after, and these lie on shapes cut by the window's edge. The positions of the devices do not change, so fill adds 6.31% Activ in place of 6.63% and 5.56% GatPoly in place of 5.62%, which takes the chip to about 37.0% Activ (at least 35%) and 16.7% GatPoly (at least 15%). The window densities are judged at the next build.
 
-Not checked: the extra front-end, pad and seal ring rules and LU.c on the chip, since those parts had not ended when this record was written.
+Not checked: the 179 extra front-end, pad and seal ring rules and LU.c with LU.c1 on the chip, since those parts did not end in 3 h 23 min and were stopped. The GFil.j fault was found on test arrays of the chip's own fill devices, not from the chip's markers. The whole deck has not been run on release 1.2's GDS. The kit describes its extra rule set as not verified.
