@@ -264,7 +264,7 @@ The pad net, the spine and the nets of the second-level buffers form the trunk. 
 
 The regions differ in their count of registers and in their distance from the root, so their trees end at different times. After the trees are built, the mean late arrival of each branch's sinks is taken at the slow corner. Each gate feed is one branch, whose sinks are all the registers behind its gates. The aim is the latest register branch, gated or not, or 0.8 ns after the latest SRAM branch if that is later. Every other register branch and gate feed gets ``sg13g2_buf_2`` delay buffers ahead of their input until their sinks lie within half a buffer of the aim. The SRAM branches aim 0.8 ns earlier, so the SRAMs are clocked about 0.8 ns ahead of the registers of their channel. The SRAM inputs (``A_DIN``, ``A_ADDR`` and the BIST inputs) need 0.85 to 1.04 ns of hold at the slow corner, which this lead covers without delay cells, and the SRAM read path gains the same time. Repairs leave the trunk, the branches and their delay buffers as they are.
 
-A gate of the RTL drives a tree of its own, up to several hundred registers, while a gate from synthesis drives a bank of a few flip-flops, so the registers behind the two kinds lie at different depths and the two kinds take separate feeds. The gates of one feed still differ in depth. Before the branches are balanced, the registers behind each gate are taken at their mean late arrival, and each gate's output gets ``sg13g2_buf_2`` delay buffers towards the latest gate of its feed, one for every 0.1 ns and at most eight. These buffers stand behind the gate, so they switch only while it is open. On release 1.0's outline this put the registers behind the gates of each feed within 0.11 ns of each other, where they had spread over 2.6 to 4.8 ns, and cut the hold cells from 6,507 to 3,791 and the insertion delay from 3.34 to 2.92 ns.
+A gate of the RTL drives a tree of its own, up to several hundred registers, while a gate from synthesis drives a bank of a few flip-flops, so the registers behind the two kinds lie at different depths and the two kinds take separate feeds. The gates of one feed still differ in depth. Before the branches are balanced, the registers behind each gate are taken at their mean late arrival, and each gate's output gets ``sg13g2_buf_2`` delay buffers towards the latest gate of its feed, one for every 0.1 ns and at most eight. These buffers stand behind the gate, so they switch only while it is open. A gate whose registers spread more than four times as far as the median of its feed's gates is left out of that aim and gets no delays, because its own tree makes it late. Release 1.2's regions spread two registers of the slot sequencer, which all three axes read, over 1.4 mm, and their gates, 0.4 to 0.5 ns later than the rest, put up to eight delays behind every other gate of their feeds (487 delay buffers in all, against 142 with the rule). The registers behind the four gates left out arrive up to 0.5 ns after the rest of their feed. On release 1.0's outline this put the registers behind the gates of each feed within 0.11 ns of each other, where they had spread over 2.6 to 4.8 ns, and cut the hold cells from 6,507 to 3,791 and the insertion delay from 3.34 to 2.92 ns.
 
 The other clocks (``adc_clk``, ``host_clk``, ``jtag_tck`` and the gated ``dac_clk_int``) get ordinary trees from the tree builder. A clock net that the builder leaves without a buffer, as it may do for ten sinks or fewer, gets one buffer after the branches are balanced. The nets of clock gates and gate feeds are left out of that step, because they belong to balanced branches. No gate pin lies on a trunk net, so the trunk keeps its seven nets with clock gates added.
 

@@ -238,6 +238,11 @@ No legal input reaches the other three:
 - Mutant 96. ``memory_hold`` gates only the functional SRAM enables. The drain before a run waits for four cycles with no tag, no update in flight, no engine active and no record in DRAIN, and from then on ``hold_phase`` blocks sample updates, readout grants, restarts and stream breaks, so no functional enable can rise between the first cycle of the run and ``bist_done``. The runs tried are BIST from mid-workload early in a slot and with ``jtag_trst_n`` in mid-run (``mbist``), in test mode from port A into port B, with the chip idle, and with an adc soft reset in band 0 (``jtag``).
 - Mutant 101. ``scale_count`` is written 0 in the edge in which the demodulator enters its scaling state, and every term that reads it is qualified by that state, which a reset returns to idle. ``reset_n`` in mid-traffic and during a 1,024-bin readout (``resets``) and a ``GEOMETRY`` write during a readout (``geometry``) leave no trace of it.
 
+The RTL change of release 1.2 in the capture unit moves the draw. In the release run so_rel3 the bench catches 28 of 30 mutants of the whole draw and 18 of 20 of the control draw. Mutants 96 and 101 above survive again. Two new mutants of the whole draw survive, and neither has been analysed or given a test yet:
+
+- Mutant 14. ``reset_entry_wait && adc_in_reset`` stuck at 0 in the capture unit, as the condition that ends the wait for the adc domain's reset to be seen (``rtl/adc_capture.sv``).
+- Mutant 32. ``request_axis == 2'(axis)`` stuck at 1 as the condition that loads ``selected_ramp`` in the configuration registers (``rtl/config_registers.sv``).
+
 Four parts of the runs catch mutants that the rest of the bench lets through: a reset that leaves a record of axis 1 full while no restart follows (``resets``), a BIST run over SRAMs that hold sums (``mbist``), an odd decimation, so that a rate sum can start on a negative ramp step (``mbist``), and bins updated exactly three cycles apart behind a slower ADC (``forwarding``).
 
 The mutants drawn in the gates' own enables (the reset term of a sample gate, in both draws) were proved equivalent, since the gate only opens earlier in reset while the registers behind it are held by their asynchronous reset.

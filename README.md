@@ -4,28 +4,28 @@ RamonaSpool-FOG is the digital processor of a three-axis closed-loop fiber-optic
 
 ![Final layout of fog_chip, units coloured by placement region](doc/layout.png)
 
-`doc/layout.png` is written by `make layout-image` (`flow/image.tcl`) from the final layout of the release run so_rel2 (commit 0a36956), with the supply grid and signal wires left out. The twelve SRAMs (light green) stand in three bands, one per axis, with the accumulator's bank pairs (cyan) in the channel of each band and the BIST controllers (red) at the clock spine, which runs north to south between the banks (thin yellow line). The ADC capture and slot sequencer (blue) sit beside the ADC pads on the west side, the accumulator control and demodulator (green) and the loop, DAC and output units (magenta) in the east column beside the DAC pads, and the host link, configuration and TAP (purple) along the south side. The core ring and the pad ring surround the core.
+`doc/layout.png` is written by `make layout-image` (`flow/image.tcl`) from the final layout of the release run so_rel3 (commit 0e913b6), with the supply grid and signal wires left out. The twelve SRAMs (light green) stand in three bands, one per axis, with the accumulator's bank pairs (cyan) in the channel of each band and the BIST controllers (red) at the clock spine, which runs north to south between the banks (thin yellow line). The ADC capture and slot sequencer (blue) sit beside the ADC pads on the west side, the accumulator control and demodulator (green) and the loop, DAC and output units (magenta) in the east column beside the DAC pads, and the host link, configuration and TAP (purple) along the south side. The reset logic of each clock domain stands beside the unit that it resets, too small to show at this scale. The core ring and the pad ring surround the core.
 
 ## Targets and results
 
-Figures come from the release run so_rel2: `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 0a36956 with an empty build folder, alone on the machine, which rebuilt the GDS with seal ring and fill, ran `signoff run signoff/fog_chip.toml` (signoff 1.6d), every project script and the hand-off. Its record is `runs/signoff_4.rst`, and its figures are in `runs/signoff.csv` and `runs/runs.csv`. Power is compared with release 1.0's layout measured the same way, with the workload's SRAM accesses counted (run so_base).
+Figures come from the release run so_rel3: `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 0e913b6 with an empty build folder and an empty `HOME`, alone on the machine, which rebuilt the GDS with seal ring and fill, ran `signoff run signoff/fog_chip.toml` (signoff 1.6d), every project script and the hand-off. Its record is `runs/signoff_5.rst`, and its figures are in `runs/signoff.csv` and `runs/runs.csv`. Release 1.1's figures (run so_rel2) stand beside them.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | setup slack +0.492 ns over all four modes and three corners | met |
-| hold, recovery and removal, every mode | 0 violations | hold slack +0.066 ns over all modes and corners | met |
-| port skew | within the specification's limits | adc_clk 0.073 ns (limit 0.6), dac_clk 0.032 ns (0.5), jtag_tck 0.595 ns (1.2), core_clk in scan 0.925 ns (1.2) | met |
+| clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | setup slack +0.429 ns over all four modes and three corners (release 1.1: +0.492) | met |
+| hold, recovery and removal, every mode | 0 violations | hold slack +0.055 ns over all modes and corners (release 1.1: +0.066) | met |
+| port skew | within the specification's limits | adc_clk 0.524 ns (limit 0.6; release 1.1: 0.073), host_clk 0.019 ns (0.6), dac_clk 0.004 ns (0.5), jtag_tck 0.405 ns (1.2; 0.595), core_clk in scan 0.565 ns (1.2; 0.925) | met, adc_clk worse (Status) |
 | sample rate | 100 MSPS, no sample lost | 100 MSPS, 0 lost (bench run test=workload) | met |
 | loop latency | at most 24 core cycles | 13 cycles (test=workload); worst DAC word 25 cycles after its sample under coincident requests, against the bound of 26 | met |
-| size | about 31,000 cells planned, at most twice | 44,676 cells after synthesis, 56,980 placed, with one loop multiplier | met (limit 62,000) |
-| utilization | square core at 56% | 56.13% routed; core 597 rows by 4707 sites (2259.36 x 2256.66 um); die 3020 x 3021 um (9.123 mm2, goal at most 9.26 mm2) | met |
-| workload power, release 1.1 | core rails at least 25% under release 1.0 | 44.39 mW on the core rails against 72.95 mW, 39.2% less; 55.84 mW in all against 84.41 mW (`make check-power-saving`) | met |
-| IR drop | 2% at 1.25 times peak | 0.244% (VDD) at the workload's power against the locked 1.1% and the core-rail bar of 1.26%; 0.39% at 1.25 times the core-rail peak (memory BIST, 56.48 mW) | met |
-| electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.786 of the limit, on a Metal1 rail of VSS beside the north clock tap, at 1.25 times the core-rail peak of the memory BIST (`make check-em`) | met |
+| size | about 31,000 cells planned, at most twice | 44,657 cells after synthesis, with one loop multiplier | met (limit 62,000) |
+| utilization | square core at 56% | 56.01% routed (release 1.1: 56.13%); core 597 rows by 4707 sites (2259.36 x 2256.66 um); die 3020 x 3021 um (9.123 mm2, goal at most 9.26 mm2) | met |
+| workload power, release 1.1 | core rails at least 25% under release 1.0 | 43.76 mW on the core rails against 72.95 mW, 40.0% less; 55.22 mW in all against 84.41 mW (`make check-power-saving`; release 1.1: 55.84 mW) | met |
+| IR drop | 2% at 1.25 times peak | 0.245% (VDD) at the workload's power against the locked 1.1%; 0.390% at 1.25 times the core-rail peak (memory BIST, 55.75 mW) | met |
+| electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.688 of the limit, on Metal1, at 1.25 times the core-rail peak of the memory BIST (`make check-em`; release 1.1: 0.786) | met |
 | clock trunk | twice minimum width through two buffer levels | every segment of the 7 trunk nets at 0.4 um (`make check-trunk`) | met |
-| DRC, LVS | clean | clean, with seal ring and fill; the kit's extra rules not run | met |
+| DRC, LVS | clean | main rules and density clean with seal ring and fill in so_rel3; the extra rules ran only partly, on release 1.1's GDS (drc_full_1, Status) | met on the main rules, extra rules open |
 | electrical | slew, capacitance, fanout within limits | only the TDO pad: 10 pF board load plus its own 0.25 pF pin, against 10 pF tables | open |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% lines, 95.2% branches; 27 of 30 and 15 of 20 | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% lines, 95.2% branches; 28 of 30 and 18 of 20 (release 1.1: 27 and 15) | met |
 | memory BIST on the final netlist | passes on all twelve SRAMs | gatesim item `final/test=mbist` passes from three random start states and from all ones | met |
 
 Workload power at the typical corner by group, release 1.0's layout (so_base) against release 1.1's (so_rel2), in mW:
@@ -40,34 +40,53 @@ Workload power at the typical corner by group, release 1.0's layout (so_base) ag
 | total | 84.41 | 55.84 | -33.9% |
 | core rails | 72.95 | 44.39 | -39.2% |
 
-The power document gives the table by unit, the scan shift and memory BIST power and the peak on the core rails.
+Release 1.2 (so_rel3) draws 55.22 mW, 43.76 mW of it on the core rails. The power document gives release 1.1's table by unit, the scan shift and memory BIST power and the peak on the core rails.
 
 ## Status
 
-The design is **not signed off**. The release run so_rel2 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed.
+The design is **not signed off**. The release run so_rel3 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
 
-Closed: design, bench (11 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC with the seal ring and fill, LVS and goals. Project scripts: four-state reset check, scan shift through all eight chains of the final netlist, floorplan on the placed (54.83%) and routed (56.13%) layout and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, and the register-by-register proof of the loop multiplier, each with its failing cases.
+Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. Project scripts: four-state reset check, scan shift through all eight chains of the final netlist, floorplan on the placed (54.81%) and routed (56.01%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases.
 
 Open:
 
 - The TDO pad drives the specification's 10 pF board load plus the 0.25 pF of its own output pin, 10.25 pF, beyond the 10 pF tables of every tristate pad in the kit (`runs/tdo_load_1.rst`). TDO meets its budget at that load with 5.09 ns of setup slack.
-- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d in this run and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
+- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
+- The kit's whole DRC deck has not been run to its end. On release 1.1's GDS (run drc_full_1) its main rules, density, the latch-up rules LU.a, LU.d and LU.d1 and the 88 extra metal, fill, via and slit rules gave no marker beyond the 904 Pad.fR markers inside the kit's bond pads and I/O cells. The 179 extra front-end, pad and seal ring rules and LU.c ran 3 h 23 min on one thread each without ending and were stopped for the release run. A fault of the fill found on test arrays of the chip's own fill devices (GFil.j, poly end cap 0.1 um against 0.18 um) is fixed in the fill script and in release 1.2's GDS, whose main rules and density pass in so_rel3; the extra rules have not been run on that GDS (`runs/drc_full_1.rst`).
+- The adc_clk port skew is 0.524 ns in so_rel3, inside the specification's 0.6 ns but far above release 1.1's 0.073 ns. The falling-edge capture registers end about 0.5 ns after the rising-edge ones: the tree builder makes the two ADC trees separately, and nothing balances them against each other, so their match in release 1.1 came from the placement. The jtag_tck and scan core_clk skews fell (0.595 to 0.405 ns, 0.925 to 0.565 ns).
+- Two mutants of release 1.2's draw survive with neither a test nor an analysis: the condition that ends the capture unit's wait for the adc domain's reset (mutant 14, in the logic added for finding D2) and the axis match that loads `selected_ramp` in the configuration registers (mutant 32) ("Verification", section "Mutants").
 
 Known weaknesses, found by the power simulations, the tests and reading the results:
 
 - The SRAMs' functional pins are covered by no silicon test: memory BIST drives only their BIST pins, and scan, with the SRAMs idle in test mode, observes none of their inputs ("Test access", section "SRAMs in scan test").
 - The scan capture loads 768 flops from SRAM outputs that hold the last read data; a pattern generator must mask them. No scan patterns or fault coverage are part of the hand-off.
 - The workload's SRAM accesses are given to the sign-off power analysis as one figure per macro, the mean of the twelve (0.644 mW). The axis 2 SRAMs draw about 0.95 mW above the sign-off figure and the axis 1 SRAMs about 0.39 to 0.46 mW, so the drop computed near axis 2 is slightly low and near axis 1 slightly high.
-- The routed standard-cell area is 0.9% larger than release 1.0's, although synthesis of the gated RTL removed 10,444 um2: the trees below the gates, the delay buffers after them and 2,300 hold cells, most on scan data pins between registers under different gates, added more ("Floorplan", section "Sizes").
-- Scan shift power is taken with every scan flop toggling (93.2 mW); random scan data give 58.7 mW.
-- In release 1.1 three mutants of the whole draw and five of the control draw survive. The testbench after it catches five of them (run so_mut: 29 of 30 and 18 of 20), and no legal input reaches the other three, which survived release 1.0 as well ("Verification", section "Mutants"). None of them lies in a clock gate or a gate's enable.
-- The sign-off RTL comparison leaves 70 of its 31,652 compare points (the loop multiplier's `high_partial` and `low_partial` registers) to 20,000 random cycles. The equivalence checker proves the multiplier alone against its own synthesis register by register (`make prove-multiplier`, run eq_multiplier_1), and the final netlist against the RTL with registers free, but no register-by-register proof of these points in the chip's netlist exists (`doc/verification.rst`, section "Equivalence").
+- Four clock gates whose registers spread far (slot sequencer registers that all three axes read) are left out of their feeds' delay aim, so their registers arrive up to 0.5 ns after the rest of their feed ("Floorplan", section "Clock tree").
+- The bench's twelve runs take about 100 s in Verilator, against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow.
+- Run `adc_soft_reset` aims three resets at a pop cycle, at the last sample of a record and after a completed record. The two samples of the last word popped before the commit are counted by the slot sequencer but not accumulated, and the reference model does not follow that case exactly; no aimed sample falls on it. The specification says the second stream break, when the FIFO is ready again, changes nothing; that holds unless a modulation period starts on the first sample after the flush, which no run reaches.
+- The pop wait of the capture unit looks for `adc_in_reset` at 1 rather than for its rising edge, so two soft-reset commits a few cycles apart, or a commit while the adc domain is held in reset with `adc_clk` stopped, can let pops resume before the last reset pulse asserts. Those samples fall in the window that the break discards. With `adc_clk` very slow or stopped two commits can cancel in the toggle synchronizer, and the stream stays stopped until the next adc soft reset.
 - The transmit FIFO has the mirror of finding D2: a host-domain reset reaches its core side at once. With the FIFO full at that moment, `tx_ready` rises within the cycle and the output unit's byte count can load inconsistently, which could end the cut packet without its last byte and drop the first packet after the reset. Zero-delay simulation cannot show it, and it is not fixed.
+- The sign-off RTL comparison leaves 70 of its compare points (the loop multiplier's `high_partial` and `low_partial` registers) to random cycles. The equivalence checker proves the multiplier alone against its own synthesis register by register (`make prove-multiplier`), and the final netlist against the RTL with registers free, but no register-by-register proof of these points in the chip's netlist exists (`doc/verification.rst`, section "Equivalence").
+- Scan shift power is taken with every scan flop toggling; random scan data give less.
+- The test for mutant 105 needs 1,024 ramp steps on axis 0 and gets 1,062, and the test for mutant 3 compares packet times within 1 ns, which holds because every clock runs on `core_clk` in test mode.
 - The forwarding test runs the ADC clock at 33.3 MHz, inside the interface's 50 MHz maximum, to place bin updates exactly three cycles apart.
+
+## Release 1.2
+
+Release 1.2 is the run so_rel3 on commit 0e913b6; the commits after it change only documents and run records. It is rebuilt with `git checkout 0e913b6`, then `make signoff`. Each clock domain's reset logic stands beside the logic that it resets, `reset_n` and `jtag_trst_n` have planned buffered routes, the capture unit no longer pops the ADC FIFO while an adc soft reset can reach it (design review D1 and D2), and the testbench catches five of release 1.1's mutant survivors. The run records are `runs/reset_1.rst` and `runs/signoff_5.rst`.
+
+| item | result |
+|---|---|
+| verdict | SIGNOFF OPEN: 27 checks passed, routing and electrical open on their pending rows, none failed; not applicable: frozen, rebuilt, levels, faults, record |
+| open rows | `fog_chip:electrical:*` (TDO pad load 10.25 pF against 10 pF tables), `fog_chip:routing:top_layer` ('tool:', bond pads counted as signal wires) |
+| reset paths | every `reset_n` and `jtag_trst_n` path keeps more than 5.7 ns of its 8.333 ns bound (`jtag_trst_n` from +3.22 to +6.80 ns in `make report-resets`); `jtag_trst_n` through 2 route buffers where it had 29; the least slack of a bounded path in the flow's final report +1.47 ns where it was +0.23 ns; every domain synchronizer within 63 um of its unit's registers (`runs/reset_1.rst`) |
+| power | workload 55.22 mW (release 1.1: 55.84 mW, 1.1% less) |
+| project scripts | all pass, with every failing case; scan shift 93.06 mW, memory BIST 66.34 mW, IR drop 0.245% (0.390% at 1.25 times the core-rail peak of 55.75 mW), electromigration worst 0.688, trunk 7 nets, core rails 40.0% under release 1.0 |
+| hand-off (`build/handoff/`) | as in release 1.1, with `MANIFEST` naming commit 0e913b6 and run so_rel3 |
 
 ## Release 1.1
 
-Release 1.1 is the run so_rel2 on commit 0a36956; the commits after it change only documents and run records. It is rebuilt with `git checkout 0a36956`, then `make signoff`. It recovers the workload's power by clock gating and keeps every target of release 1.0.
+Release 1.1 is the run so_rel2 on commit 0a36956, with its documents as of commit d943417. It is rebuilt with `git checkout 0a36956`, then `make signoff`. It recovers the workload's power by clock gating and keeps every target of release 1.0.
 
 | item | result |
 |---|---|
@@ -107,6 +126,8 @@ The chip is one flat level, so no flat timing across a hierarchy is needed.
 | `make check-trunk`, `make report-clock-skew`, `make check-floorplan-routed`, `make check-pinout`, `make gate-duty`, `make prove-multiplier` | the trunk, skew, floorplan and pinout checks, the clock gates' open fraction in the workload, and the proof of the loop multiplier |
 | `make handoff` | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC of each mode, and the pinout, power, IR drop and electromigration reports into `build/handoff/`, with a manifest of the commit and sign-off run (see `doc/integration.rst`) |
 | `make layout-image` | a picture of the latest layout with the supply grid left out and the units coloured by placement region |
+| `make report-resets` | the `reset_n` and `jtag_trst_n` paths to every reset synchronizer, the host and JTAG reset nets and the adc_clk, host_clk and jtag_tck trees on the final layout |
+| `make drc-full` | the kit's whole DRC deck, the extra rules included, on the built GDS (over three hours on one thread for two of its parts; not part of `make signoff`) |
 
 The project needs the installed `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the design off), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, Verilator, OpenROAD and KLayout. The synthesis, layout, simulation and equivalence tools and their versions are listed in `tools/README.rst`, which is the only place that names them. `build/` is created by the first run; CI starts from an empty one.
 
@@ -116,7 +137,7 @@ The project needs the installed `signoff` command (the project's sign-off: only 
 |---|---|
 | `doc/specification.rst` | the specification: units, sample path, accumulator, demodulator and loop formulas, clocks, resets, modes, test |
 | `doc/interface.rst` | ports, host packets, register map, and the outcome wherever requests meet |
-| `doc/design_review.rst` | the reviews of the plan and of release 1.1's clock gating: failing cases, fixes and the tests that cover them |
+| `doc/design_review.rst` | the reviews of the plan, of release 1.1's clock gating and of release 1.2's domain resets: failing cases, fixes and the tests that cover them |
 | `doc/accumulator.rst`, `doc/loop.rst`, `doc/host.rst`, `doc/clocking.rst`, `doc/test_access.rst` | unit detail: pipelines, schedules, latencies, the Murphi models, clock gates, the pad table |
 | `doc/constraints.rst` | constraints by mode and interface, every exception with its reason |
 | `doc/floorplan.rst`, `doc/power_grid.rst` | sizes and their derivation, pad ring, SRAM bands, placement regions, clock tree, power grid sizing |
