@@ -1118,6 +1118,15 @@ module fog_tb;
     read_reg(STATUS, value, t_end, t_response);
     if (!value[0]) fail("a GEOMETRY write of the same value restarted axis 0");
 
+    // GEOMETRY judged against the ramp offset of its own axis
+    // Axis 2 is given a ramp offset on the other side of S / 2 from that of the written axis, so a check against the wrong axis flips the status.
+    write_reg(64 + RAMP_OFFSET, 200);
+    write_reg(64 + GEOMETRY, {11'h0, 5'd2, 5'h0, 11'd128});
+    check_reg(64 + GEOMETRY);
+    write_reg(96 + RAMP_OFFSET, 240);
+    write_reg(32 + GEOMETRY, {11'h0, 5'd2, 5'h0, 11'd128});
+    check_reg(32 + GEOMETRY);
+
     // dropped packets
     bytes = '{8'h52, 8'(ID), 8'h00};
     host_raw(bytes, 0, t_end);
