@@ -44,7 +44,7 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - no sample lost, every DAC word, rate packet and state register against the model, latency from ``ERROR_TIME`` to the DAC pads at most 24 cycles
      - R2, R4
    * - ``registers``
-     - reset values, every writable field with the unused bits set, every segment table again with its weight and start bits inverted, refused values and addresses, a ``GEOMETRY`` write of the same value, five malformed packets
+     - reset values, every writable field with the unused bits set, every segment table again with its weight and start bits inverted, refused values and addresses, a ``GEOMETRY`` write of the same value, ``GEOMETRY`` writes to axes 1 and 0 that their own ``RAMP_OFFSET`` refuses and allows where that of axis 2 would do the opposite, five malformed packets
      - read-back, write status, ``RX_ERRORS``, ``CYCLE_COUNT`` against the cycle of execution, no answer to a dropped packet
      - R8
    * - ``resets``
@@ -144,12 +144,12 @@ The simulation has no delays, so it cannot show the fault at the moment the adc 
 Watchdog and time limits
 ------------------------
 
-A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us.
+A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us. The test for mutant 32 of release 1.2 adds 8.8 us to ``registers``, and the twelve runs then simulate 5.95 ms together and took 109 s in the sign-off bench of so_mut2, on a machine shared with other runs.
 
 Results
 -------
 
-Whole run ``so_closure1`` (``make signoff`` from a clean clone of commit 575090a, alone on the machine), with the coverage and mutant figures of later runs. Run ``so_mut`` checks bench, coverage and mutants alone on the testbench of commit a0f416c, with the draw of release 1.1:
+Whole run ``so_closure1`` (``make signoff`` from a clean clone of commit 575090a, alone on the machine), with the coverage and mutant figures of later runs. Run ``so_mut`` checks bench, coverage and mutants alone on the testbench of commit a0f416c, with the draw of release 1.1, and run ``so_mut2`` does the same on the testbench of commit 95d7594, with the draw of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,7 @@ Whole run ``so_closure1`` (``make signoff`` from a clean clone of commit 575090a
      - result
      - limit
    * - bench runs
-     - 11 of 11 pass
+     - 12 of 12 pass in ``so_mut2`` (11 of 11 in ``so_closure1``)
      - all
    * - ``sample_rate_msps`` (``workload``)
      - 100
@@ -179,16 +179,16 @@ Whole run ``so_closure1`` (``make signoff`` from a clean clone of commit 575090a
      - 648 (``resets``)
      - 4,000
    * - line coverage
-     - 98.8%, 1,735 of 1,756, in ``so_mut`` (98.8% in release 1.1, 98.9% in release 1.0)
+     - 98.8%, 1,744 of 1,765, in ``so_mut2`` (98.8% in ``so_mut`` and in release 1.1, 98.9% in release 1.0)
      - 90%
    * - branch coverage
-     - 95.2%, 731 of 768, in ``so_mut`` (95.2% in release 1.1, 95.4% in release 1.0)
+     - 95.2%, 735 of 772, in ``so_mut2`` (95.2% in ``so_mut`` and in release 1.1, 95.4% in release 1.0)
      - 90%
    * - mutants caught, all modules
-     - 29 of 30 in ``so_mut`` (27 of 30 in release 1.1, 28 of 30 in release 1.0)
+     - 28 of 30 in ``so_mut2`` and in release 1.2 (29 of 30 in ``so_mut``, 27 of 30 in release 1.1, 28 of 30 in release 1.0)
      - 26
    * - mutants caught, control logic
-     - 18 of 20 in ``so_mut`` (15 of 20 in release 1.1, 17 of 20 in release 1.0)
+     - 18 of 20 in ``so_mut2`` and in release 1.2 (18 of 20 in ``so_mut``, 15 of 20 in release 1.1, 17 of 20 in release 1.0)
      - 14
 
 Mutants
@@ -238,10 +238,74 @@ No legal input reaches the other three:
 - Mutant 96. ``memory_hold`` gates only the functional SRAM enables. The drain before a run waits for four cycles with no tag, no update in flight, no engine active and no record in DRAIN, and from then on ``hold_phase`` blocks sample updates, readout grants, restarts and stream breaks, so no functional enable can rise between the first cycle of the run and ``bist_done``. The runs tried are BIST from mid-workload early in a slot and with ``jtag_trst_n`` in mid-run (``mbist``), in test mode from port A into port B, with the chip idle, and with an adc soft reset in band 0 (``jtag``).
 - Mutant 101. ``scale_count`` is written 0 in the edge in which the demodulator enters its scaling state, and every term that reads it is qualified by that state, which a reset returns to idle. ``reset_n`` in mid-traffic and during a 1,024-bin readout (``resets``) and a ``GEOMETRY`` write during a readout (``geometry``) leave no trace of it.
 
-The RTL change of release 1.2 in the capture unit moves the draw. In the release run so_rel3 the bench catches 28 of 30 mutants of the whole draw and 18 of 20 of the control draw. Mutants 96 and 101 above survive again. Two new mutants of the whole draw survive, and neither has been analysed or given a test yet:
+The RTL change of release 1.2 in the capture unit moves the draw. In the release run so_rel3 the bench caught 28 of 30 mutants of the whole draw and 18 of 20 of the control draw. Mutants 96 and 101 above survived again, with two new ones of the whole draw. No input reaches mutant 32, and no legal input reaches mutant 14. Run ``so_mut2`` checks bench, coverage and mutants alone on the testbench of commit 95d7594 and catches 28 of 30 and 18 of 20, as so_rel3 did, with mutants 14, 32, 96 and 101 surviving.
 
-- Mutant 14. ``reset_entry_wait && adc_in_reset`` stuck at 0 in the capture unit, as the condition that ends the wait for the adc domain's reset to be seen (``rtl/adc_capture.sv``).
-- Mutant 32. ``request_axis == 2'(axis)`` stuck at 1 as the condition that loads ``selected_ramp`` in the configuration registers (``rtl/config_registers.sv``).
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - mutant
+     - change
+     - outcome
+   * - 32, whole
+     - ``request_axis == 2'(axis)`` stuck at 1 in the term of axis 0, as the condition that loads ``selected_ramp_offset`` in the configuration registers
+     - no input reaches it
+   * - 14, whole
+     - ``reset_entry_wait && adc_in_reset`` stuck at 0 in the next state of ``reset_exit_wait``, so the capture unit never waits for ``adc_in_reset`` to fall and may pop again as soon as it has seen it at 1
+     - no legal input reaches it
+
+Mutant 32 lies in the term of axis 0 of the loop that selects the fields of the addressed axis. The mutated netlist of the draw ORs it into ``request_axis == 0`` in front of the ramp offset multiplexer alone. The terms of axes 1 and 2 come later in the loop and still take precedence, so the mutant changes ``selected_ramp_offset`` only where ``request_axis`` is 3, for the global addresses. ``selected_ramp_offset`` is read only by ``geometry_legal``, and ``write_legal`` reads that only for an address in the axis space, where ``request_axis`` is 0 to 2. No input reaches the mutant, and its proof did not finish in the time that the draw allows, so it counts as a survivor. The draw's own mutated design with mutant 32 switched on passes ``registers``, and so does the RTL with the mutant applied by hand.
+
+The same fault in the term of axis 1 or 2 would judge a ``GEOMETRY`` write against the ramp offset of another axis. The interface allows a ``GEOMETRY`` write only while ``OFFSET`` < S and ``RAMP_OFFSET`` < S / 2 hold for the axis written, and a refused write changes nothing. The ``registers`` run now sets ``RAMP_OFFSET`` of axis 1 to 200 and writes ``GEOMETRY`` with N = 128 and W = 2 (S = 256) to axis 1. That write must be refused, and the 35 of axis 2 would let it through. The run then sets ``RAMP_OFFSET`` of axis 2 to 240 and writes the same ``GEOMETRY`` to axis 0, whose own 33 allows it where the 240 of axis 2 or the 200 of axis 1 would refuse it. Both ``GEOMETRY`` registers are read back. With the term of axis 2 stuck at 1, applied by hand, the first write ends the run::
+
+   BENCH FAIL registers: write of 0x00020080 to 0x40 gave status 0x00, the interface gives 0x01
+
+With the term of axis 1 stuck at 1, or with the writes to axis 1 left out, the write to axis 0 fails it with status 0x01 for 0x00. The four writes and two reads add 8.8 us to the run.
+
+Mutant 14 changes the chip only where a word is valid while the unmutated exit wait still holds the pops, and the FIFO has no word to offer by then. The latencies below are counted from the RTL. E1 is the first ``adc_clk`` rising edge at which the adc domain is out of reset, the one after the edge that ends the 16-cycle pulse, and the core edges are numbered from the first one after E1.
+
+- ``domain_alive`` and ``capture_primed`` are set at E1. The alive synchronizer makes ``adc_in_reset`` fall at core edge 2. The unmutated exit wait sees it at edge 3 and is still 1 there, so pops can go from edge 4.
+- Before E1 the FIFO is empty. The reset dropped ``write_alive_r``, which cleared the read pointer, and the write pointer and its synchronizer stand at 0. ``write_valid`` is ``capture_primed``, so the first word after the flush is written at the next rising edge E2. Its pointer passes the two flops of the pointer synchronizer, so ``read_valid`` rises at the second core edge after E2 and the first pop comes at the third.
+
+At the specification's fastest ``adc_clk`` of 50 MHz, E2 comes 20 ns after E1, and the first core edge after E2 is edge 3 or 4. ``read_valid`` therefore rises at edge 4 or 5, two or three cycles after ``adc_in_reset`` falls, and the first pop comes at edge 5 or 6 in both RTLs. The mutant would pop earlier only if E2 came before edge 1, which needs an ``adc_clk`` period under 8.33 ns. A synchronizer that takes one edge more when it goes metastable only delays its own path, and with the alive synchronizer late the unmutated wait lets pops go from edge 5, no later than the first word can be popped. In test mode the soft reset pulse cannot reach the domain reset, so ``adc_in_reset`` never rises after a commit, and ``reset_n`` clears both waits.
+
+The mutant was applied by hand to a copy of the RTL outside the repository. A probe outside the bench recorded, for every adc soft reset, the time from ``adc_in_reset`` falling to the first ``read_valid``, and every core edge at which the unmutated exit wait would hold back a valid word. Every sequence gave the same results on both RTLs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - resets
+     - ``adc_in_reset`` fall to first ``read_valid``
+     - valid words held by the exit wait
+   * - run ``adc_soft_reset``, commits timed against single samples at 100 MSPS
+     - 3
+     - 16.7 ns (2 cycles)
+     - 0
+   * - run ``resets``, the ADC clock stopped across the write and samples running through it
+     - 2
+     - 25.0 and 16.7 ns
+     - 0
+   * - run ``jtag``, a reset inside a BIST run
+     - 1
+     - 25.0 ns
+     - 0
+   * - reset written with the ADC stopped, the clock started at 24 phases across one core period
+     - 24
+     - 16.7 to 25.0 ns
+     - 0
+   * - reset written after a ``reset_n`` pulse with ``adc_clk`` stopped since, started at 12 phases
+     - 12
+     - 16.7 to 25.0 ns
+     - 0
+   * - the 24 phases again with ``adc_clk`` at 7 ns, outside the specification
+     - 24
+     - 0 to 8.3 ns
+     - 3
+
+The last sequence shows that the margin is the ``adc_clk`` period. Every bench run passes with the mutant in so_mut2.
+
+The reset written after ``reset_n`` with ``adc_clk`` stopped behaves differently from the others, in both RTLs. The adc domain is still held by its reset synchronizer, so ``adc_in_reset`` is 1 at the commit, and the entry wait ends at once. When the clock starts, the synchronizer releases at its second edge, and the request reaches the pulse register three edges later, so the domain runs for 60 ns before the 16-cycle pulse. ``adc_in_reset`` falls inside that window and the wait ends. In 5 of the 12 phases the core popped one word 0.3 to 1.9 ns before the pulse asserted, and its two samples were delivered. The interface document rules this out in its section "ADC interface" ("With ``adc_clk`` stopped the stream stays stopped until the clock runs and the pulse has ended"), and such a pop meets the asynchronous reset of the FIFO's write side as in finding D2. No bench run covers this sequence yet.
 
 Four parts of the runs catch mutants that the rest of the bench lets through: a reset that leaves a record of axis 1 full while no restart follows (``resets``), a BIST run over SRAMs that hold sums (``mbist``), an odd decimation, so that a rate sum can start on a negative ramp step (``mbist``), and bins updated exactly three cycles apart behind a slower ADC (``forwarding``).
 
