@@ -54,7 +54,7 @@ Open:
 - The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
 - The kit's whole DRC deck has not been run to its end. On release 1.1's GDS (run drc_full_1) its main rules, density, the latch-up rules LU.a, LU.d and LU.d1 and the 88 extra metal, fill, via and slit rules gave no marker beyond the 904 Pad.fR markers inside the kit's bond pads and I/O cells. The 179 extra front-end, pad and seal ring rules and LU.c ran 3 h 23 min on one thread each without ending and were stopped for the release run. A fault of the fill found on test arrays of the chip's own fill devices (GFil.j, poly end cap 0.1 um against 0.18 um) is fixed in the fill script and in release 1.2's GDS, whose main rules and density pass in so_rel3; the extra rules have not been run on that GDS (`runs/drc_full_1.rst`).
 - The adc_clk port skew is 0.524 ns in so_rel3, inside the specification's 0.6 ns but far above release 1.1's 0.073 ns. The falling-edge capture registers end about 0.5 ns after the rising-edge ones: the tree builder makes the two ADC trees separately, and nothing balances them against each other, so their match in release 1.1 came from the placement. The jtag_tck and scan core_clk skews fell (0.595 to 0.405 ns, 0.925 to 0.565 ns).
-- Two mutants of release 1.2's draw survive with neither a test nor an analysis: the condition that ends the capture unit's wait for the adc domain's reset (mutant 14, in the logic added for finding D2) and the axis match that loads `selected_ramp` in the configuration registers (mutant 32) ("Verification", section "Mutants").
+- Mutants 14 and 32 of release 1.2's draw survive in so_mut2, because no legal input reaches them. Mutant 32 changes the ramp offset that a `GEOMETRY` write is checked against only for the global addresses, which never read it, and the capture FIFO has no word to offer while the exit wait that mutant 14 removes would hold the pops. The same analysis found that an adc soft reset written after `reset_n`, while `adc_clk` has not run since, lets the core pop one word in the 60 ns between the adc domain's release and its 16-cycle pulse (5 of 12 phases tried). The interface rules that out, and no bench run covers it yet ("Verification", section "Mutants").
 
 Known weaknesses, found by the power simulations, the tests and reading the results:
 
