@@ -642,8 +642,34 @@ foreach branch $branches {
     [get_full_name $pin] [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
+# ADC capture registers
+# The ADC clock pad's falling output is about 0.6 ns slower than its rising one at the slow corner, and the
+# two capture trees are of equal depth, so the falling-edge registers end that much after the rising-edge
+# ones. Buffers ahead of the rising-edge mux take its registers level with them. They stand on the
+# functional input alone, which scan test does not use.
+set adc_fall_edge [expr {[get_property [get_clocks adc_clk] period] / 2.0}]
+set adc_fall_pins [get_pins u_core.u_adc_capture.fall_capture*/CLK]
+set adc_rise_pins [get_pins u_core.u_adc_capture.rise_capture*/CLK]
+set adc_pin [get_pins u_core.u_clock_reset.u_adc_rise_mux.u_mux_cell/A0]
+set adc_delays {}
+set adc_step 0.1
+while {[mean_arrival $adc_fall_pins] - $adc_fall_edge - [mean_arrival $adc_rise_pins] > $adc_step / 2} {
+  if {[llength $adc_delays] >= 10} {
+    error "clock: the ADC's rising-edge registers are still [format %.3f [expr {[mean_arrival $adc_fall_pins] - $adc_fall_edge - [mean_arrival $adc_rise_pins]}]] ns early after 10 delay buffers"
+  }
+  set start [mean_arrival $adc_rise_pins]
+  set buffer [insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $adc_pin] -location [pin_location $adc_pin] \
+    -buffer_name adc_clock_delay -net_name adc_clock_delay]
+  lappend adc_delays $buffer
+  set adc_pin [get_pins -of_objects $buffer -filter "direction == input"]
+  estimate_parasitics -placement
+  set adc_step [expr {[mean_arrival $adc_rise_pins] - $start}]
+}
+puts [format "clock: %d delay buffers ahead of the ADC rising-edge mux, falling-edge registers at %.3f ns, rising-edge at %.3f ns" \
+  [llength $adc_delays] [expr {[mean_arrival $adc_fall_pins] - $adc_fall_edge}] [mean_arrival $adc_rise_pins]]
+
 # repairs keep the trunk, its branches and their delays
-set_dont_touch [concat $trunk_buffers $delay_buffers $gate_delays]
+set_dont_touch [concat $trunk_buffers $delay_buffers $gate_delays $adc_delays]
 set_dont_touch [concat $trunk_nets $sram_nets $mux_feed_nets]
 
 # free sites beside every cell on the trunk leave room for wide wires into its pins
