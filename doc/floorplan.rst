@@ -270,7 +270,7 @@ The other clocks (``adc_clk``, ``host_clk``, ``jtag_tck`` and the gated ``dac_cl
 
 The test clock muxes of the adc and host domains stand beside their clock pads and take ``core_clk`` from the region buffer nearest to them through an ``sg13g2_buf_4`` beside them, one for each pad. The A1 pin of the mux cell wraps round its A0 pin, which carries the clock pad's net, so a wide trunk wire on A1 stood closer to the wire on A0 than the spacing rule allows, and the router kept tapers there. The clock inverters of the falling-edge registers (the ADC's fall capture, the TAP's and the boundary register's update stages) stand beside their clock pads as ``sg13g2_inv_4``, ahead of every tree, and the TCK pad's registers hang on an ``sg13g2_buf_8`` beside the pad, so that the inverters are not sinks of the TCK tree. Registers of both edges at one port then start from the same point and their trees end within the port skew limit. Left among its registers, the ADC's inverter put the fall capture registers 1.4 ns behind the rise ones, and the boundary register's update stage was 1.3 ns behind its capture stage.
 
-The ADC clock pad's output falls about 0.6 ns later than it rises at the slow corner (0.77 against 0.16 ns with the port's input slew), and the two ADC capture trees are of equal depth, so the falling-edge registers end that much after the rising-edge ones. After the trees are built, ``sg13g2_buf_2`` delay buffers are added one at a time ahead of the A0 input of the rising-edge mux until the rising-edge registers' mean arrival is within half a buffer of the falling-edge ones', measured from the falling edge. Six buffers are needed. They lie on the functional input only, so scan test does not see them. Release 1.2 has no such delay, and its port skew of 0.524 ns rose from release 1.1's 0.073 ns because the rising-edge tree there happened to reach the north strip's ADC reset synchronizer and was longer by about the same amount.
+The ADC clock pad's output falls about 0.6 ns later than it rises at the slow corner (0.77 against 0.16 ns with the port's input slew), and the two ADC capture trees are of equal depth, so the falling-edge registers end that much after the rising-edge ones. After the trees are built, ``sg13g2_buf_2`` delay buffers are added one at a time ahead of the A0 input of the rising-edge mux until the rising-edge registers' mean arrival is within half a buffer of the falling-edge ones', measured from the falling edge. Six buffers are needed. They lie on the functional input only, so scan test does not see them. Release 1.2 has no such delay, and its port skew is 0.524 ns. In release 1.1 (0.073 ns) the rising-edge tree also reached the ADC reset logic in the north strip, about 0.6 mm from the capture unit, and its registers ended later by about the pad's difference. That match was not designed, and it was lost when release 1.2 moved the reset logic onto the capture unit.
 
 Reset tree
 ----------
