@@ -100,7 +100,7 @@ sim:
 
 # continuous integration
 FLOORPLAN_CHECK ?= check-floorplan
-PROJECT_CHECKS += $(FLOORPLAN_CHECK)
+PROJECT_CHECKS += $(FLOORPLAN_CHECK) drc-tiles-bad
 CI_STEPS = ci-front reset-x synth $(PLACED_DEF) ci-equiv ci-early ci-layout $(FLOORPLAN_CHECK) check-floorplan-bad scan-shift-placed
 
 # A step that fails while signoff/pending lists it under its own name (a key without a colon) is open, not failed.
@@ -159,6 +159,29 @@ drc-full:
 	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/$(TOP).toml || { echo "drc-full: $(CONFIG) has no line extra_rules = false"; exit 1; }
 	signoff validate $(DRC_FULL_DIR)/$(TOP).toml
 	signoff run $(DRC_FULL_DIR)/$(TOP).toml --only drc -j 4 --out $(DRC_FULL_DIR)/report
+
+# The sign-off command runs the extra front-end and LU.c parts flat on one thread, and their time grows far
+# faster than the area: a 1.5 mm window took 56 minutes where a 0.6 mm one took 71 seconds. This target runs
+# the kit's extra rule deck on the final GDS in 49 tiles with a 100 um halo, eight at a time, and counts each
+# marker in the tile that holds its centre. It stands in for those two parts and rebuilds nothing.
+DRC_TILES_DIR = build/drc_tiles
+
+.PHONY: drc-tiles drc-tiles-bad
+
+drc-tiles:
+	test -f $(FINAL_GDS) || { echo "drc-tiles: $(FINAL_GDS) is missing"; exit 1; }
+	python3 tests/drc_tiles.py $(FINAL_GDS) $(TOP) $(DRC_TILES_DIR) --tiles 7 --halo 100 --jobs 8 \
+	  | tee $(DRC_TILES_DIR).log
+
+# the fill device of release 1.1 breaks GFil.j, and the tiled run must say so
+drc-tiles-bad:
+	mkdir -p $(DRC_TILES_DIR)_bad
+	python3 tests/cases/drc/fill_end_cap.py $(DRC_TILES_DIR)_bad/fill_end_cap.gds
+	if python3 tests/drc_tiles.py $(DRC_TILES_DIR)_bad/fill_end_cap.gds fill_end_cap $(DRC_TILES_DIR)_bad/run \
+	    --tiles 1 --halo 0 --jobs 1 > $(DRC_TILES_DIR)_bad/run.log 2>&1; then \
+	  echo "drc-tiles-bad: the tiled run passed the release 1.1 fill device"; exit 1; \
+	fi
+	grep "^drc_tiles: GFil.j: " $(DRC_TILES_DIR)_bad/run.log || { echo "drc-tiles-bad: no GFil.j marker"; exit 1; }
 
 # views and reports for chip integration, from the layout and sign-off run in build/, which this target never rebuilds
 HANDOFF_SDC = $(foreach mode,func mbist shift capture,constraints/$(TOP)_$(mode).sdc) \
