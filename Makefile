@@ -163,7 +163,10 @@ drc-full:
 # The sign-off command runs the extra front-end and LU.c parts flat on one thread, and their time grows far
 # faster than the area: a 1.5 mm window took 56 minutes where a 0.6 mm one took 71 seconds. This target runs
 # the kit's extra rule deck on the final GDS in 49 tiles with a 100 um halo, eight at a time, and counts each
-# marker in the tile that holds its centre. It stands in for those two parts and rebuilds nothing.
+# marker in the tile that holds its centre. It stands in for those two parts and rebuilds nothing. The
+# recommended pad rules Pad.kR and Pad.d1R are reported without failing where their markers lie inside the
+# kit's I/O cells and bond pads, since the bond pad draws TopVia2 under its opening and abuts its I/O cell.
+# DRC_TILES_ARGS=--reports-only reads the reports of the last run again.
 DRC_TILES_DIR = build/drc_tiles
 
 .PHONY: drc-tiles drc-tiles-bad
@@ -171,7 +174,8 @@ DRC_TILES_DIR = build/drc_tiles
 drc-tiles:
 	test -f $(FINAL_GDS) || { echo "drc-tiles: $(FINAL_GDS) is missing"; exit 1; }
 	python3 tests/drc_tiles.py $(FINAL_GDS) $(TOP) $(DRC_TILES_DIR) --tiles 7 --halo 100 --jobs 8 \
-	  | tee $(DRC_TILES_DIR).log
+	  --kit-cells 'sg13g2_IOPad*' --kit-cells bondpad_70x70 --noted Pad.kR --noted Pad.d1R $(DRC_TILES_ARGS) \
+	  > $(DRC_TILES_DIR).log 2>&1; status=$$?; grep -v '^Warning' $(DRC_TILES_DIR).log | tail -40; exit $$status
 
 # the fill device of release 1.1 breaks GFil.j, and the tiled run must say so
 drc-tiles-bad:
@@ -182,6 +186,11 @@ drc-tiles-bad:
 	  echo "drc-tiles-bad: the tiled run passed the release 1.1 fill device"; exit 1; \
 	fi
 	grep "^drc_tiles: GFil.j: " $(DRC_TILES_DIR)_bad/run.log || { echo "drc-tiles-bad: no GFil.j marker"; exit 1; }
+	if python3 tests/drc_tiles.py $(DRC_TILES_DIR)_bad/fill_end_cap.gds fill_end_cap $(DRC_TILES_DIR)_bad/run \
+	    --tiles 1 --halo 0 --jobs 1 --noted GFil.j --kit-cells 'sg13g2_IOPad*' > $(DRC_TILES_DIR)_bad/noted.log 2>&1; then \
+	  echo "drc-tiles-bad: a noted rule passed outside kit cells"; exit 1; \
+	fi
+	grep "^drc_tiles: GFil.j: " $(DRC_TILES_DIR)_bad/noted.log || { echo "drc-tiles-bad: no GFil.j marker with the rule noted"; exit 1; }
 
 # views and reports for chip integration, from the layout and sign-off run in build/, which this target never rebuilds
 HANDOFF_SDC = $(foreach mode,func mbist shift capture,constraints/$(TOP)_$(mode).sdc) \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import fnmatch
 import json
 import os
 import subprocess
@@ -25,7 +26,7 @@ def tile_boxes(die, count):
             yield row, column, db.DBox(left, bottom, left + step_x, bottom + step_y)
 
 
-def cut_tiles(gds, top_name, count, halo, folder):
+def cut_tiles(gds, top_name, count, halo, folder, kit_patterns, write=True):
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.cell(top_name)
@@ -33,22 +34,31 @@ def cut_tiles(gds, top_name, count, halo, folder):
         sys.exit(f"drc_tiles: {gds} has no cell {top_name}")
     die = top.dbbox()
     tiles = []
+    kit_boxes = db.Region()
+    for instance in top.each_inst():
+        if any(fnmatch.fnmatch(instance.cell.name, pattern) for pattern in kit_patterns):
+            kit_boxes.insert(instance.bbox())
+    kit_boxes.merge()
     for row, column, core in tile_boxes(die, count):
         window = core.enlarged(halo, halo) & die
-        cell_index = layout.clip(top.cell_index(), window.to_itype(layout.dbu))
-        layout.cell(cell_index).name = f"tile_{row}_{column}"
-        options = db.SaveLayoutOptions()
-        options.select_cell(cell_index)
         path = folder / f"tile_{row}_{column}.gds"
-        layout.write(str(path), options)
+        if write:
+            cell_index = layout.clip(top.cell_index(), window.to_itype(layout.dbu))
+            layout.cell(cell_index).name = f"tile_{row}_{column}"
+            options = db.SaveLayoutOptions()
+            options.select_cell(cell_index)
+            layout.write(str(path), options)
         tiles.append({"name": f"tile_{row}_{column}", "gds": path, "core": core, "window": window,
                       "last_row": row == count - 1, "last_column": column == count - 1})
-    return die, tiles
+    return die, tiles, kit_boxes, layout.dbu
 
 
-def run_tile(tile, folder, timeout):
+def run_tile(tile, folder, timeout, reports_only=False):
     report = folder / f"{tile['name']}.lyrdb"
     log = folder / f"{tile['name']}.log"
+    if reports_only:
+        finished = log.exists() and DONE in log.read_text(errors="replace")
+        return tile["name"], 0, finished, 0.0, report
     command = ["klayout", "-b", "-r", str(DECK), "-rd", f"input={tile['gds']}", "-rd", f"topcell={tile['name']}",
                "-rd", f"report={report}", "-rd", f"log={log}", "-rd", "run_mode=flat", "-rd", "threads=1"]
     start = time.time()
@@ -76,6 +86,14 @@ def value_box(value):
     return None
 
 
+def value_parts(value):
+    # an edge pair counts as inside kit cells where both of its edges are
+    if value.is_edge_pair():
+        return [value.edge_pair().first.bbox(), value.edge_pair().second.bbox()]
+    box = value_box(value)
+    return [] if box is None else [box]
+
+
 def owns(tile, point):
     # half-open tiles, closed on the die's far edges, so that each marker counts once
     core = tile["core"]
@@ -84,28 +102,40 @@ def owns(tile, point):
     return inside_x and inside_y
 
 
-def read_markers(tile, report):
+def read_markers(tile, report, noted_rules=(), kit_boxes=None, dbu=0.001):
     database = rdb.ReportDatabase("")
     database.load(str(report))
+    noted = {}
     kept = {}
     dropped = {}
     places = {}
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
-        boxes = [value_box(value) for value in item.each_value()]
+        values = list(item.each_value())
+        boxes = [value_box(value) for value in values]
         boxes = [box for box in boxes if box is not None]
+        parts = [part for value in values for part in value_parts(value)]
         if not boxes:
             raise ValueError(f"{report}: a marker of {rule} has no geometry that this script reads")
         box = boxes[0]
         for other in boxes[1:]:
             box = box + other
-        if owns(tile, box.center()):
+        if not owns(tile, box.center()):
+            dropped[rule] = dropped.get(rule, 0) + 1
+        elif rule in noted_rules and all(in_kit_cells(part, kit_boxes, dbu) for part in parts):
+            noted[rule] = noted.get(rule, 0) + 1
+        else:
             kept[rule] = kept.get(rule, 0) + 1
             places.setdefault(rule, []).append([round(box.center().x, 3), round(box.center().y, 3)])
-        else:
-            dropped[rule] = dropped.get(rule, 0) + 1
     rules = [category.name() for category in database.each_category()]
-    return rules, kept, dropped, places
+    return rules, kept, dropped, places, noted
+
+
+def in_kit_cells(box, kit_boxes, dbu):
+    if kit_boxes is None or kit_boxes.is_empty():
+        return False
+    marker = db.Region(box.enlarged(dbu, dbu).to_itype(dbu))
+    return (marker - kit_boxes).is_empty()
 
 
 def main():
@@ -117,27 +147,38 @@ def main():
     parser.add_argument("--halo", type=float, default=100.0)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--timeout", type=float, default=3600.0)
+    parser.add_argument("--kit-cells", action="append", default=[],
+                        help="cells drawn by the kit, as name patterns of the top cell's instances")
+    parser.add_argument("--noted", action="append", default=[],
+                        help="a rule whose markers are reported, not failed, where they lie wholly inside kit cells")
+    parser.add_argument("--reports-only", action="store_true",
+                        help="read the reports of an earlier run in the folder again, and run nothing")
     arguments = parser.parse_args()
 
     if not DECK.exists():
         sys.exit(f"drc_tiles: the kit's deck {DECK} is missing")
     folder = Path(arguments.folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    for old in list(folder.glob("tile_*")):
-        old.unlink()
+    if not arguments.reports_only:
+        for old in list(folder.glob("tile_*")):
+            old.unlink()
 
-    die, tiles = cut_tiles(arguments.gds, arguments.top, arguments.tiles, arguments.halo, folder)
+    die, tiles, kit_boxes, dbu = cut_tiles(arguments.gds, arguments.top, arguments.tiles, arguments.halo, folder,
+                                           arguments.kit_cells, write=not arguments.reports_only)
+    if arguments.reports_only:
+        print("drc_tiles: reading the reports of the earlier run in the folder again")
     print(f"drc_tiles: {arguments.gds}, die {die.width():.1f} x {die.height():.1f} um, "
           f"{len(tiles)} tiles with a halo of {arguments.halo:.0f} um, {arguments.jobs} at a time")
 
     failures = []
     totals = {}
     halo_totals = {}
+    noted_totals = {}
     places = {}
     rules = None
     by_name = {tile["name"]: tile for tile in tiles}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        runs = [pool.submit(run_tile, tile, folder, arguments.timeout) for tile in tiles]
+        runs = [pool.submit(run_tile, tile, folder, arguments.timeout, arguments.reports_only) for tile in tiles]
         for run in concurrent.futures.as_completed(runs):
             name, status, finished, seconds, report = run.result()
             if status != 0 or not finished or not report.exists():
@@ -145,7 +186,8 @@ def main():
                 print(f"drc_tiles: {name} failed after {seconds:.0f} s (exit {status})")
                 continue
             try:
-                tile_rules, kept, dropped, tile_places = read_markers(by_name[name], report)
+                tile_rules, kept, dropped, tile_places, noted = read_markers(by_name[name], report, arguments.noted,
+                                                                             kit_boxes, dbu)
             except (ValueError, RuntimeError) as error:
                 failures.append(f"{name}: {error}")
                 continue
@@ -157,17 +199,21 @@ def main():
                 places.setdefault(rule, []).extend(tile_places[rule])
             for rule, count in dropped.items():
                 halo_totals[rule] = halo_totals.get(rule, 0) + count
+            for rule, count in noted.items():
+                noted_totals[rule] = noted_totals.get(rule, 0) + count
             print(f"drc_tiles: {name} {seconds:.0f} s, {sum(kept.values())} markers in its tile, "
-                  f"{sum(dropped.values())} in its halo")
+                  f"{sum(dropped.values())} in its halo, {sum(noted.values())} noted in kit cells")
 
     summary = {"gds": str(arguments.gds), "tiles": len(tiles), "halo_um": arguments.halo,
-               "rules": len(rules or []), "markers": totals, "halo_markers": halo_totals,
+               "rules": len(rules or []), "markers": totals, "noted_in_kit_cells": noted_totals, "halo_markers": halo_totals,
                "places": {rule: points[:20] for rule, points in places.items()}, "failures": failures}
     (folder / "summary.json").write_text(json.dumps(summary, indent=1))
 
     print(f"drc_tiles: {len(rules or [])} rules in the deck")
     for rule in sorted(totals):
         print(f"drc_tiles: {rule}: {totals[rule]} markers, first at {places[rule][0]} um")
+    for rule in sorted(noted_totals):
+        print(f"drc_tiles: {rule}: {noted_totals[rule]} markers noted, each wholly inside kit cells")
     for failure in failures:
         print(f"drc_tiles: failed: {failure}")
     if failures or totals or rules is None:
