@@ -204,3 +204,17 @@ Failing input
    FAIL west side, position 17: u_pad_adc_data_1 where the table has u_pad_adc_data_2
    FAIL west side, position 18: u_pad_adc_data_2 where the table has u_pad_adc_data_1
    pinout: FAIL, 10 faults
+
+Tiled run of the kit's extra DRC rules
+--------------------------------------
+
+The sign-off command runs the kit's extra rule set flat on one thread when ``extra_rules`` is on (``make drc-full``), and two of its parts, the front-end, pad and seal ring rules and the latch-up rule LU.c, do not end on this die. Their time grows far faster than the area, because rules that merge touching shapes (the abutted well ties of LU.c, the enclosures of the front-end part) build polygons as long as the rows. On windows cut from release 1.2's GDS, LU.c took 71 s for a 0.6 mm square and 56 min for a 1.5 mm square, and the front-end part 69 s and 53 min.
+
+``make drc-tiles`` runs ``tests/drc_tiles.py``, which cuts the final GDS into 7 by 7 tiles, each with a halo of 100 um, and runs the kit's whole extra rule deck (``sg13g2_maximal.drc``, 272 rules, recommended rules on) flat on each, eight at a time. A marker counts in the tile that holds the centre of its box, and markers in a halo are dropped, since shapes cut at a window's edge break width, area and enclosure rules there. The halo exceeds the deck's largest reach, 75 um (the pad opening size of Pad.a). The recommended pad rules Pad.kR (TopVia2 under a pad opening) and Pad.d1R (pad opening to Activ, 11.2 um) are reported without failing where every edge of a marker lies inside the kit's I/O cells and bond pads: the bond pad draws TopVia2 under its opening, and its I/O cell's Activ starts 8.1 um from the opening. The run fails on any other marker, on a tile whose run does not end or whose log lacks the deck's closing line, on a report that cannot be read, and on a marker whose geometry the script does not read. ``DRC_TILES_ARGS=--reports-only`` reads the reports of the last run again.
+
+A marker whose rule reaches across more than the halo, or whose shape crosses a tile's edge and is judged only from the part inside one window, could be missed, and a rule over the whole die, such as a density, has no meaning on a tile. The deck has no density rule (those run in the main deck), and no rule of the extra set reaches beyond 75 um.
+
+Failing input
+~~~~~~~~~~~~~
+
+``make drc-tiles-bad`` writes ``tests/cases/drc/fill_end_cap.py``'s 5 by 5 array of release 1.1's fill device, whose GatPoly overhangs its Activ by 0.1 um, and runs the script on it as one tile. It must fail with GFil.j markers (50), and it must fail again with GFil.j noted, since the array holds no kit cell.

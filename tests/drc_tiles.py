@@ -53,12 +53,15 @@ def cut_tiles(gds, top_name, count, halo, folder, kit_patterns, write=True):
     return die, tiles, kit_boxes, layout.dbu
 
 
-def run_tile(tile, folder, timeout, reports_only=False):
+def run_tile(tile, folder, timeout, reports_only=False, keep_finished=False):
     report = folder / f"{tile['name']}.lyrdb"
     log = folder / f"{tile['name']}.log"
-    if reports_only:
-        finished = log.exists() and DONE in log.read_text(errors="replace")
+    finished = log.exists() and DONE in log.read_text(errors="replace")
+    if reports_only or (keep_finished and finished and report.exists()):
         return tile["name"], 0, finished, 0.0, report
+    for old in (report, log):
+        if old.exists():
+            old.unlink()
     command = ["klayout", "-b", "-r", str(DECK), "-rd", f"input={tile['gds']}", "-rd", f"topcell={tile['name']}",
                "-rd", f"report={report}", "-rd", f"log={log}", "-rd", "run_mode=flat", "-rd", "threads=1"]
     start = time.time()
@@ -153,13 +156,15 @@ def main():
                         help="a rule whose markers are reported, not failed, where they lie wholly inside kit cells")
     parser.add_argument("--reports-only", action="store_true",
                         help="read the reports of an earlier run in the folder again, and run nothing")
+    parser.add_argument("--keep-finished", action="store_true",
+                        help="run only the tiles of an earlier run in the folder that did not end")
     arguments = parser.parse_args()
 
     if not DECK.exists():
         sys.exit(f"drc_tiles: the kit's deck {DECK} is missing")
     folder = Path(arguments.folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    if not arguments.reports_only:
+    if not arguments.reports_only and not arguments.keep_finished:
         for old in list(folder.glob("tile_*")):
             old.unlink()
 
@@ -178,7 +183,8 @@ def main():
     rules = None
     by_name = {tile["name"]: tile for tile in tiles}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        runs = [pool.submit(run_tile, tile, folder, arguments.timeout, arguments.reports_only) for tile in tiles]
+        runs = [pool.submit(run_tile, tile, folder, arguments.timeout, arguments.reports_only,
+                            arguments.keep_finished) for tile in tiles]
         for run in concurrent.futures.as_completed(runs):
             name, status, finished, seconds, report = run.result()
             if status != 0 or not finished or not report.exists():
