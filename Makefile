@@ -168,12 +168,13 @@ drc-full:
 # kit's I/O cells and bond pads, since the bond pad draws TopVia2 under its opening and abuts its I/O cell.
 # DRC_TILES_ARGS=--reports-only reads the reports of the last run again.
 DRC_TILES_DIR = build/drc_tiles
+DRC_TILES_JOBS ?= 8
 
 .PHONY: drc-tiles drc-tiles-bad
 
 drc-tiles:
 	test -f $(FINAL_GDS) || { echo "drc-tiles: $(FINAL_GDS) is missing"; exit 1; }
-	python3 tests/drc_tiles.py $(FINAL_GDS) $(TOP) $(DRC_TILES_DIR) --tiles 7 --halo 100 --jobs 8 \
+	python3 tests/drc_tiles.py $(FINAL_GDS) $(TOP) $(DRC_TILES_DIR) --tiles 7 --halo 100 --jobs $(DRC_TILES_JOBS) \
 	  --kit-cells 'sg13g2_IOPad*' --kit-cells bondpad_70x70 --noted Pad.kR --noted Pad.d1R $(DRC_TILES_ARGS) \
 	  > $(DRC_TILES_DIR).log 2>&1; status=$$?; grep -v '^Warning' $(DRC_TILES_DIR).log | tail -40; exit $$status
 

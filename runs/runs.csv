@@ -27,3 +27,7 @@ drc_full_1,d943417,drc,,,,,,2861865,main and extra DRC rules on so_rel2's GDS (m
 int_4,156bfc5,signoff-partial,0.413,0.00,0.049,0,0,,reset logic by region and planned reset_n and jtag_trst_n routes on release 1.1's RTL; signoff --only slack clocks electrical crossings: slack clocks crossings pass and electrical open on the TDO pad; host synchronizer 484 um and JTAG 783 um from their units; 561 gate delay buffers from slot sequencer gates spread over 1.4 mm; routed 56.20% at the band's edge; record runs/reset_1.rst
 int_5,0e913b6,finish,0.05,0.00,0.11,0,0,,flow's own final figures with the D2 RTL change; domain reset logic moved onto its units' centres (18 to 33 um); spread gates left out of their feeds' aim (487 to 142 gate delay buffers); 412 hold cells at the tree; routed 56.01%; check-floorplan placed and routed pass; final DEF identical to so_rel3
 so_rel3,0e913b6,signoff,0.429,0.00,0.055,0,0,1048050,release 1.2 run: whole make signoff SIGNOFF_ARGS=--record from a clean clone beside the project with an empty build folder and HOME alone on the machine; SIGNOFF OPEN with 27 passed on the TDO pad load and the bond-pad routing row only; lock compared; final DEF identical to int_5 (sha256 19cdd496...); every project script passes; workload 55.22 mW and 43.76 mW on the core rails; shift 93.06 mW; BIST 66.34 mW; IR 0.245%; EM worst 0.688; adc_clk port skew 0.524 ns; mutants 28/30 and 18/20; hand-off built; record runs/signoff_5.rst
+so_mut2,95d7594,signoff-partial,,,,,,,signoff --only bench coverage mutants on the registers test for mutant 32's fault in the axis 1 and 2 terms; bench 18 of 18 items in 109 s; lines 98.81% branches 95.21%; mutants 28/30 and 18/20 as in so_rel3; survivors 14 32 96 101 with reasons in the verification document
+so_route2,0e913b6,signoff-partial,,,,,,,signoff --only routing on release 1.2's build: top_layer still counts the 52 bond pads as signal nets above Metal5 (open on its 'tool:' row); the other 5 items pass
+so_adc,71e1a0b,signoff-partial,0.565,0.00,0.056,0,,,release 1.2's database from the tree stage with six delay buffers ahead of the ADC rising-edge mux; signoff --only parasitics slack clocks electrical: adc_clk port skew 0.023/0.017/0.020 ns slow/typ/fast (so_rel3 0.524/0.328/0.218); electrical open on the TDO pad only; not a release; record runs/adc_skew_1.rst
+drc_full_2,0e913b6,drc,,,,,,,make drc-full on so_rel3's GDS: density wells front-end main rules LU.a LU.d LU.d1 and 88 extra metal rules ended with 0 markers; back end stopped in its grid rules (whole in so_rel3); extra front end and LU.c not ended at 1 h 55 min and stopped; record runs/drc_full_2.rst
