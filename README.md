@@ -14,7 +14,7 @@ Figures come from the release run so_rel3: `make signoff SIGNOFF_ARGS=--record` 
 |---|---|---|---|
 | clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | setup slack +0.429 ns over all four modes and three corners (release 1.1: +0.492) | met |
 | hold, recovery and removal, every mode | 0 violations | hold slack +0.055 ns over all modes and corners (release 1.1: +0.066) | met |
-| port skew | within the specification's limits | adc_clk 0.524 ns (limit 0.6; release 1.1: 0.073), host_clk 0.019 ns (0.6), dac_clk 0.004 ns (0.5), jtag_tck 0.405 ns (1.2; 0.595), core_clk in scan 0.565 ns (1.2; 0.925) | met, adc_clk worse (Status) |
+| port skew | within the specification's limits | adc_clk 0.524 ns (limit 0.6; release 1.1: 0.073; 0.023 ns with the delay added after the release, run so_adc), host_clk 0.019 ns (0.6), dac_clk 0.004 ns (0.5), jtag_tck 0.405 ns (1.2; 0.595), core_clk in scan 0.565 ns (1.2; 0.925) | met, adc_clk worse in the release (Status) |
 | sample rate | 100 MSPS, no sample lost | 100 MSPS, 0 lost (bench run test=workload) | met |
 | loop latency | at most 24 core cycles | 13 cycles (test=workload); worst DAC word 25 cycles after its sample under coincident requests, against the bound of 26 | met |
 | size | about 31,000 cells planned, at most twice | 44,657 cells after synthesis, with one loop multiplier | met (limit 62,000) |
@@ -23,7 +23,7 @@ Figures come from the release run so_rel3: `make signoff SIGNOFF_ARGS=--record` 
 | IR drop | 2% at 1.25 times peak | 0.245% (VDD) at the workload's power against the locked 1.1%; 0.390% at 1.25 times the core-rail peak (memory BIST, 55.75 mW) | met |
 | electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.688 of the limit, on Metal1, at 1.25 times the core-rail peak of the memory BIST (`make check-em`; release 1.1: 0.786) | met |
 | clock trunk | twice minimum width through two buffer levels | every segment of the 7 trunk nets at 0.4 um (`make check-trunk`) | met |
-| DRC, LVS | clean | main rules and density clean with seal ring and fill in so_rel3; the extra rules ran only partly, on release 1.1's GDS (drc_full_1, Status) | met on the main rules, extra rules open |
+| DRC, LVS | clean | main rules and density clean with seal ring and fill in so_rel3; on the same GDS the sign-off command's extra parts that can end gave no marker (drc_full_2), and all 272 extra rules in tiles gave DRCTILES (drc_tiles_1) | met on the main rules; extra rules by the tiled run (Status) |
 | electrical | slew, capacitance, fanout within limits | only the TDO pad: 10 pF board load plus its own 0.25 pF pin, against 10 pF tables | open |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% lines, 95.2% branches; 28 of 30 and 18 of 20 (release 1.1: 27 and 15) | met |
 | memory BIST on the final netlist | passes on all twelve SRAMs | gatesim item `final/test=mbist` passes from three random start states and from all ones | met |
@@ -51,9 +51,9 @@ Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with t
 Open:
 
 - The TDO pad drives the specification's 10 pF board load plus the 0.25 pF of its own output pin, 10.25 pF, beyond the 10 pF tables of every tristate pad in the kit (`runs/tdo_load_1.rst`). TDO meets its budget at that load with 5.09 ns of setup slack.
-- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
-- The kit's whole DRC deck has not been run to its end. On release 1.1's GDS (run drc_full_1) its main rules, density, the latch-up rules LU.a, LU.d and LU.d1 and the 88 extra metal, fill, via and slit rules gave no marker beyond the 904 Pad.fR markers inside the kit's bond pads and I/O cells. The 179 extra front-end, pad and seal ring rules and LU.c ran 3 h 23 min on one thread each without ending and were stopped for the release run. A fault of the fill found on test arrays of the chip's own fill devices (GFil.j, poly end cap 0.1 um against 0.18 um) is fixed in the fill script and in release 1.2's GDS, whose main rules and density pass in so_rel3; the extra rules have not been run on that GDS (`runs/drc_full_1.rst`).
-- The adc_clk port skew is 0.524 ns in so_rel3, inside the specification's 0.6 ns but far above release 1.1's 0.073 ns. The falling-edge capture registers end about 0.5 ns after the rising-edge ones: the tree builder makes the two ADC trees separately, and nothing balances them against each other, so their match in release 1.1 came from the placement. The jtag_tck and scan core_clk skews fell (0.595 to 0.405 ns, 0.925 to 0.565 ns).
+- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d on release 1.2's layout (run so_route2) and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
+- The sign-off command cannot finish the kit's extra front-end, pad and seal ring rules and LU.c on this die: it runs them flat on one thread, and their time grows far faster than the area (LU.c took 71 s on a 0.6 mm window and 56 min on a 1.5 mm one). On release 1.2's GDS (run drc_full_2) every other part of the whole deck ended with no marker: density, wells, the front-end main rules, LU.a, LU.d, LU.d1 and the 88 extra metal, fill, via and slit rules, and the back-end main rules ran whole in so_rel3. The two parts stood 1 h 55 min without ending and were stopped. They are listed under the project's pending row `drc-full` with a 'tool:' reason, and `make drc-tiles` stands in: the kit's 272 extra rules on 49 tiles of the GDS with a 100 um halo (run drc_tiles_1) DRCTILESOPEN (`runs/drc_full_2.rst`).
+- The adc_clk port skew is 0.524 ns in so_rel3, inside the specification's 0.6 ns but far above release 1.1's 0.073 ns. The ADC clock pad's output falls 0.61 ns later than it rises at the slow corner, and the two capture trees are equal, so the falling-edge registers end that much late; release 1.1's match came from a longer rising-edge tree. Since the release the clock tree stage adds six delay buffers ahead of the rising-edge mux (commit 71e1a0b), which gave 0.023 ns, with setup +0.565 ns and hold +0.056 ns, in run so_adc (parasitics, slack, clocks and electrical only; `runs/adc_skew_1.rst`). That layout is not a release, and no whole run has been made on it.
 - Mutants 14 and 32 of release 1.2's draw survive in so_mut2, because no legal input reaches them. Mutant 32 changes the ramp offset that a `GEOMETRY` write is checked against only for the global addresses, which never read it, and the capture FIFO has no word to offer while the exit wait that mutant 14 removes would hold the pops. The same analysis found that an adc soft reset written after `reset_n`, while `adc_clk` has not run since, lets the core pop one word in the 60 ns between the adc domain's release and its 16-cycle pulse (5 of 12 phases tried). The interface rules that out, and no bench run covers it yet ("Verification", section "Mutants").
 
 Known weaknesses, found by the power simulations, the tests and reading the results:
@@ -73,7 +73,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 
 ## Release 1.2
 
-Release 1.2 is the run so_rel3 on commit 0e913b6; the commits after it change only documents and run records. It is rebuilt with `git checkout 0e913b6`, then `make signoff`. Each clock domain's reset logic stands beside the logic that it resets, `reset_n` and `jtag_trst_n` have planned buffered routes, the capture unit no longer pops the ADC FIFO while an adc soft reset can reach it (design review D1 and D2), and the testbench catches five of release 1.1's mutant survivors. The run records are `runs/reset_1.rst` and `runs/signoff_5.rst`.
+Release 1.2 is the run so_rel3 on commit 0e913b6. It is rebuilt with `git checkout 0e913b6`, then `make signoff`. The commits after it add the ADC delay buffers to the clock tree stage, which changes the layout, a `GEOMETRY` check to run `registers`, the tiled DRC run and documents, and none of them has had a whole run. Each clock domain's reset logic stands beside the logic that it resets, `reset_n` and `jtag_trst_n` have planned buffered routes, the capture unit no longer pops the ADC FIFO while an adc soft reset can reach it (design review D1 and D2), and the testbench catches five of release 1.1's mutant survivors. The run records are `runs/reset_1.rst` and `runs/signoff_5.rst`.
 
 | item | result |
 |---|---|
@@ -127,7 +127,8 @@ The chip is one flat level, so no flat timing across a hierarchy is needed.
 | `make handoff` | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC of each mode, and the pinout, power, IR drop and electromigration reports into `build/handoff/`, with a manifest of the commit and sign-off run (see `doc/integration.rst`) |
 | `make layout-image` | a picture of the latest layout with the supply grid left out and the units coloured by placement region |
 | `make report-resets` | the `reset_n` and `jtag_trst_n` paths to every reset synchronizer, the host and JTAG reset nets and the adc_clk, host_clk and jtag_tck trees on the final layout |
-| `make drc-full` | the kit's whole DRC deck, the extra rules included, on the built GDS (over three hours on one thread for two of its parts; not part of `make signoff`) |
+| `make drc-full` | the kit's whole DRC deck, the extra rules included, on the built GDS through the sign-off command (two of its parts do not end on this die; not part of `make signoff`) |
+| `make drc-tiles` | the kit's 272 extra rules on 49 tiles of the built GDS, fourteen at a time in run drc_tiles_1 (eight by default), about 1 h 30 min; its failing case `make drc-tiles-bad` is part of `make signoff` |
 
 The project needs the installed `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the design off), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, Verilator, OpenROAD and KLayout. The synthesis, layout, simulation and equivalence tools and their versions are listed in `tools/README.rst`, which is the only place that names them. `build/` is created by the first run; CI starts from an empty one.
 
