@@ -146,4 +146,4 @@ The plan was reviewed before design work against the requirements alone, by work
      - An adc soft reset during the 100 MSPS workload, where the core pops in about 40% of cycles. The write-side reset cleared the FIFO storage and dropped ``write_alive_r`` within the setup window of a core edge, so ``second_pending``, ``sample_valid``, ``sample_data`` and the read pointer could take a mix of old, zeroed and new bits. When that sample was the last of a record, the record swapped and fed a loop update about 40 core cycles before the stream break marked it. The command FIFO has the same structure, but no legal host sequence reaches it.
      - low
      - The capture unit stops popping at the ``SOFT_RESET`` commit until it has seen ``adc_in_reset`` rise and fall, and the stream break starts at the commit. The FIFO storage has no reset. The crossing reasons are corrected.
-     - bench run ``test=adc_soft_reset``. Not covered: a soft reset written after ``reset_n`` while ``adc_clk`` is stopped, where ``adc_in_reset`` is already 1 at the commit, so the wait can end in the 60 ns between the domain's release and its pulse and one word can be popped as the pulse asserts (5 of 12 phases in a probe of the analysis of mutant 14). The fix is not made.
+     - bench run ``test=adc_soft_reset``. Not covered: a soft reset written after ``reset_n`` while ``adc_clk`` is stopped, where ``adc_in_reset`` is already 1 at the commit, so the wait can end in the 60 ns between the domain's release and its pulse and one word can be popped as the pulse asserts (5 of 12 phases in the simulations made for mutant 14). The fix is not made.
