@@ -23,7 +23,7 @@ Figures come from the release run so_rel3: `make signoff SIGNOFF_ARGS=--record` 
 | IR drop | 2% at 1.25 times peak | 0.245% (VDD) at the workload's power against the locked 1.1%; 0.390% at 1.25 times the core-rail peak (memory BIST, 55.75 mW) | met |
 | electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.688 of the limit, on Metal1, at 1.25 times the core-rail peak of the memory BIST (`make check-em`; release 1.1: 0.786) | met |
 | clock trunk | twice minimum width through two buffer levels | every segment of the 7 trunk nets at 0.4 um (`make check-trunk`) | met |
-| DRC, LVS | clean | main rules and density clean with seal ring and fill in so_rel3; on the same GDS the sign-off command's extra parts that can end gave no marker (drc_full_2), and all 272 extra rules in tiles gave DRCTILES (drc_tiles_1) | met on the main rules; extra rules by the tiled run (Status) |
+| DRC, LVS | clean | main rules and density clean with seal ring and fill in so_rel3; on the same GDS the sign-off command's extra parts that can end gave no marker (drc_full_2), and all 272 extra rules in tiles gave no marker outside the kit's bond pads and I/O cells (drc_tiles_1) | met on the main rules; extra rules by the tiled run (Status) |
 | electrical | slew, capacitance, fanout within limits | only the TDO pad: 10 pF board load plus its own 0.25 pF pin, against 10 pF tables | open |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% lines, 95.2% branches; 28 of 30 and 18 of 20 (release 1.1: 27 and 15) | met |
 | memory BIST on the final netlist | passes on all twelve SRAMs | gatesim item `final/test=mbist` passes from three random start states and from all ones | met |
@@ -52,7 +52,7 @@ Open:
 
 - The TDO pad drives the specification's 10 pF board load plus the 0.25 pF of its own output pin, 10.25 pF, beyond the 10 pF tables of every tristate pad in the kit (`runs/tdo_load_1.rst`). TDO meets its budget at that load with 5.09 ns of setup slack.
 - The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d on release 1.2's layout (run so_route2) and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
-- The sign-off command cannot finish the kit's extra front-end, pad and seal ring rules and LU.c on this die: it runs them flat on one thread, and their time grows far faster than the area (LU.c took 71 s on a 0.6 mm window and 56 min on a 1.5 mm one). On release 1.2's GDS (run drc_full_2) every other part of the whole deck ended with no marker: density, wells, the front-end main rules, LU.a, LU.d, LU.d1 and the 88 extra metal, fill, via and slit rules, and the back-end main rules ran whole in so_rel3. The two parts stood 1 h 55 min without ending and were stopped. They are listed under the project's pending row `drc-full` with a 'tool:' reason, and `make drc-tiles` stands in: the kit's 272 extra rules on 49 tiles of the GDS with a 100 um halo (run drc_tiles_1) DRCTILESOPEN (`runs/drc_full_2.rst`).
+- The sign-off command cannot finish the kit's extra front-end, pad and seal ring rules and LU.c on this die: it runs them flat on one thread, and their time grows far faster than the area (LU.c took 71 s on a 0.6 mm window and 56 min on a 1.5 mm one). On release 1.2's GDS (run drc_full_2) every other part of the whole deck ended with no marker: density, wells, the front-end main rules, LU.a, LU.d, LU.d1 and the 88 extra metal, fill, via and slit rules, and the back-end main rules ran whole in so_rel3. The two parts stood 1 h 55 min without ending and were stopped. They are listed under the project's pending row `drc-full` with a 'tool:' reason, and `make drc-tiles` stands in: the kit's 272 extra rules on 49 tiles of the GDS with a 100 um halo (run drc_tiles_1) passed with no marker outside the kit's cells, where the recommended rules Pad.kR (10,368, TopVia2 under the bond pads' openings) and Pad.d1R (114, I/O cell Activ 8.1 um from the opening) are noted (`runs/drc_full_2.rst`).
 - The adc_clk port skew is 0.524 ns in so_rel3, inside the specification's 0.6 ns but far above release 1.1's 0.073 ns. The ADC clock pad's output falls 0.61 ns later than it rises at the slow corner, and the two capture trees are equal, so the falling-edge registers end that much late; release 1.1's match came from a longer rising-edge tree. Since the release the clock tree stage adds six delay buffers ahead of the rising-edge mux (commit 71e1a0b), which gave 0.023 ns, with setup +0.565 ns and hold +0.056 ns, in run so_adc (parasitics, slack, clocks and electrical only; `runs/adc_skew_1.rst`). That layout is not a release, and no whole run has been made on it.
 - Mutants 14 and 32 of release 1.2's draw survive in so_mut2, because no legal input reaches them. Mutant 32 changes the ramp offset that a `GEOMETRY` write is checked against only for the global addresses, which never read it, and the capture FIFO has no word to offer while the exit wait that mutant 14 removes would hold the pops. The same analysis found that an adc soft reset written after `reset_n`, while `adc_clk` has not run since, lets the core pop one word in the 60 ns between the adc domain's release and its 16-cycle pulse (5 of 12 phases tried). The interface rules that out, and no bench run covers it yet ("Verification", section "Mutants").
 
