@@ -44,7 +44,7 @@ Release 1.2 (so_rel3) draws 55.22 mW, 43.76 mW of it on the core rails. The powe
 
 ## Status
 
-The design is **not signed off**. The release run so_rel3 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
+The design is **not signed off**. The figures below come from so_rel3 on commit 0e913b6 unless a run after it is named (so_adc on 71e1a0b, so_mut2, so_route2, drc_full_2 and drc_tiles_1 on release 1.2's GDS). `.ci/run` passed on commit ac7ae41 from a clean clone with an empty `HOME`. The release run so_rel3 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
 
 Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. Project scripts: four-state reset check, scan shift through all eight chains of the final netlist, floorplan on the placed (54.81%) and routed (56.01%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases.
 
