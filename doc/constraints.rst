@@ -158,6 +158,9 @@ Crossings
    * - soft reset requests to the adc and host domains
      - toggle and synchronizer, widened to 16 cycles of the domain clock
      - maximum delay of one core period
+   * - end of an adc soft reset pulse, back to the capture unit
+     - toggle and synchronizer
+     - maximum delay of one core period
    * - adc and host reset state for ``STATUS``
      - synchronizer
      - maximum delay of one core period

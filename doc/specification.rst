@@ -76,12 +76,12 @@ The FIFO is flushed by a reset of either side and reports not ready until both s
 
 An adc soft reset acts on samples in flight as follows. The commit cycle is the core cycle in which the configuration registers' ``adc_soft_reset`` pulse is 1, one cycle after the ``SOFT_RESET`` write leaves the commit stage of the command pipeline.
 
-* No word is popped from the FIFO in the commit cycle or later, so the last pop is in the cycle before it. The pops resume only after ``adc_in_reset`` has been seen at 1 and then at 0 in later cycles, and the first pop after the flush can come in the cycle after the first one in which ``adc_in_reset`` is 0 again.
+* No word is popped from the FIFO in the commit cycle or later, so the last pop is in the cycle before it. The pops resume only after the adc domain has ended the 16-cycle pulse of the last request and ``adc_in_reset`` has been seen at 0 after that. The first pop after the flush can come in the cycle after the first one in which both hold. The adc domain returns the request toggle to the core domain through a synchronizer when the pulse ends, so a commit made while the domain still holds its ``reset_n`` reset (``adc_clk`` stopped since ``reset_n``) keeps the pops stopped through the release, the pulse that follows it and the second release.
 * ``stream_break`` is 1 in the commit cycle. Every sample delivered from the commit cycle on is discarded, including the two samples of the last word popped, until each axis has discarded the rest of its current period and one further whole period of delivered samples.
 * The accumulator applies the break three cycles after the commit cycle, when the tags of every sample delivered before it have arrived. Each axis's filling record that holds samples is then marked invalid and cleared without a loop update. Records completed by a sample delivered before the commit cycle stay valid.
 * ``stream_break`` pulses a second time in the cycle after the FIFO reports ready again. That comes before the first pop after the flush, when no filling record holds a sample and the sequencer still keeps the first break for its next sample, so it changes nothing. It was kept because it also marks a flush that no commit announced.
 
-No sample therefore reaches the accumulator from the commit cycle until the adc domain has been seen in reset and out of it. A pop is never made in a cycle where the write-side reset can reach the read side, which it does at once and not through a synchronizer.
+No sample therefore reaches the accumulator from the commit cycle until the pulse of the request has ended and the adc domain is out of reset. A pop is never made in a cycle where the write-side reset can reach the read side, which it does at once and not through a synchronizer.
 
 Slot sequencer
 ~~~~~~~~~~~~~~
@@ -338,6 +338,7 @@ The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the con
 * Commit 2a75559 holds every SRAM port idle while ``test_mode`` is 1 (section "Scan test" of the test access document), because the SRAMs were accessed at random in scan shift and a ``BIST_EN`` change could meet an access. It adds one gate to each enable and leaves the function and memory BIST unchanged.
 * Commit ad66875 adds the 23 clock gates of release 1.1 to the configuration registers, the demodulator, the loop datapath, the output unit and the memory BIST controllers (section "Clock gating" of the clocking document). In the sign-off power groups of release 1.0 (run so_rel1) the registers drew 43.58 mW of the workload's 76.68 mW, with one clock gate in the chip, although most of them load in few cycles. It changes no port of the chip and no register of the interface. Synthesis adds gates of its own for banks of at least eight register bits that share a load enable.
 * Commits fbcfbf0 and d21bdf0 fix design review finding D2. A reset of a FIFO's write side reached its read side at once, so a core pop in the cycle where an adc soft reset asserted could take a torn sample, and a torn last sample of a record was used by the loop before the stream break marked it. The FIFO storage now has no reset, and the capture unit stops popping at the ``SOFT_RESET`` commit and starts the stream break there (section "Capture"). No port of the chip and no register changes.
+* Commit D2GAP completes the D2 fix. The capture unit's wait ended on ``adc_in_reset`` alone, which is also 1 while the adc domain holds its ``reset_n`` reset. A soft reset written after ``reset_n`` with ``adc_clk`` stopped therefore let the pops resume when the domain was released, in the three ``adc_clk`` cycles before its pulse asserted. The adc domain now returns the request toggle when the pulse ends (``pulse_served``, through ``u_served_sync``), and the wait holds until that toggle matches the request and ``adc_in_reset`` is 0 (section "Capture"). It adds three flops and no port or register.
 
 The outline follows from the routed area of the design, as the floorplan document derives it. Release 1.1 takes it from the clock-gated design as the final layout scripts route it (run int_3).
 

@@ -8,6 +8,7 @@ module adc_capture (
   input  logic        rst_n,
   input  logic        soft_reset_commit,
   input  logic        adc_in_reset,
+  input  logic        reset_pending,
   output logic        sample_valid,
   output logic [11:0] sample_data,
   output logic        sample_overrange,
@@ -74,25 +75,20 @@ module adc_capture (
 
   // pop stop for an adc soft reset
   // A write-side reset reaches the read side of the FIFO at once, so a pop in the core cycle where it asserts
-  // could take a torn word. Pops stop at the commit and resume once the adc domain has been seen in reset and out of it.
-  logic reset_entry_wait;
-  logic reset_exit_wait;
+  // could take a torn word. Pops stop at the commit and resume once the pulse of the last request has ended
+  // and the adc domain has been seen out of reset.
+  logic reset_wait;
   logic pop_stop;
 
-  assign pop_stop = soft_reset_commit || reset_entry_wait || reset_exit_wait;
+  assign pop_stop = soft_reset_commit || reset_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_entry_wait <= 1'b0;
-      reset_exit_wait <= 1'b0;
+      reset_wait <= 1'b0;
     end else if (soft_reset_commit) begin
-      reset_entry_wait <= 1'b1;
-      reset_exit_wait <= 1'b0;
-    end else if (reset_entry_wait && adc_in_reset) begin
-      reset_entry_wait <= 1'b0;
-      reset_exit_wait <= 1'b1;
-    end else if (reset_exit_wait && !adc_in_reset) begin
-      reset_exit_wait <= 1'b0;
+      reset_wait <= 1'b1;
+    end else if (!reset_pending && !adc_in_reset) begin
+      reset_wait <= 1'b0;
     end
   end
 

@@ -20,6 +20,7 @@ module clock_reset (
   output logic dac_rst_n,
   output logic jtag_rst_n,
   output logic adc_in_reset,
+  output logic adc_reset_pending,
   output logic host_in_reset
 );
 
@@ -216,6 +217,30 @@ module clock_reset (
           end
         end
       end
+    end
+
+    // The capture unit waits for the pulse of its last request, because adc_in_reset alone is also high
+    // while the domain still holds its reset_n reset, before a request has been seen.
+    if (domain == 0) begin : g_served
+      logic pulse_served;
+      logic served_core;
+
+      always_ff @(posedge domain_clk[domain] or negedge base_rst_n) begin
+        if (!base_rst_n) begin
+          pulse_served <= 1'b0;
+        end else if (!pulse_start && pulse_active && pulse_count == 4'd15) begin
+          pulse_served <= request_last;
+        end
+      end
+
+      sync_cell u_served_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (pulse_served),
+        .q     (served_core)
+      );
+
+      assign adc_reset_pending = served_core != request_toggle;
     end
 
     // both terms come from flops of this domain, so the release stays synchronous

@@ -41,33 +41,35 @@ module fog_core
   logic dac_rst_n;
   logic jtag_rst_n;
   logic adc_in_reset;
+  logic adc_reset_pending;
   logic host_in_reset;
   logic adc_soft_reset;
   logic host_soft_reset;
 
   clock_reset u_clock_reset (
-    .core_clk        (core_clk),
-    .adc_clk         (adc_clk),
-    .host_clk        (host_clk),
-    .jtag_tck        (jtag_tck),
-    .reset_n         (reset_n),
-    .jtag_trst_n     (jtag_trst_n),
-    .test_mode       (test_mode),
-    .adc_soft_reset  (adc_soft_reset),
-    .host_soft_reset (host_soft_reset),
-    .adc_clk_rise    (adc_clk_rise),
-    .adc_clk_fall    (adc_clk_fall),
-    .host_clk_int    (host_clk_int),
-    .dac_clk_int     (dac_clk_int),
-    .dac_clk_out     (dac_clk_out),
-    .dac_phase       (dac_phase),
-    .core_rst_n      (core_rst_n),
-    .adc_rst_n       (adc_rst_n),
-    .host_rst_n      (host_rst_n),
-    .dac_rst_n       (dac_rst_n),
-    .jtag_rst_n      (jtag_rst_n),
-    .adc_in_reset    (adc_in_reset),
-    .host_in_reset   (host_in_reset)
+    .core_clk          (core_clk),
+    .adc_clk           (adc_clk),
+    .host_clk          (host_clk),
+    .jtag_tck          (jtag_tck),
+    .reset_n           (reset_n),
+    .jtag_trst_n       (jtag_trst_n),
+    .test_mode         (test_mode),
+    .adc_soft_reset    (adc_soft_reset),
+    .host_soft_reset   (host_soft_reset),
+    .adc_clk_rise      (adc_clk_rise),
+    .adc_clk_fall      (adc_clk_fall),
+    .host_clk_int      (host_clk_int),
+    .dac_clk_int       (dac_clk_int),
+    .dac_clk_out       (dac_clk_out),
+    .dac_phase         (dac_phase),
+    .core_rst_n        (core_rst_n),
+    .adc_rst_n         (adc_rst_n),
+    .host_rst_n        (host_rst_n),
+    .dac_rst_n         (dac_rst_n),
+    .jtag_rst_n        (jtag_rst_n),
+    .adc_in_reset      (adc_in_reset),
+    .adc_reset_pending (adc_reset_pending),
+    .host_in_reset     (host_in_reset)
   );
 
   // capture
@@ -87,6 +89,7 @@ module fog_core
     .rst_n             (core_rst_n),
     .soft_reset_commit (adc_soft_reset),
     .adc_in_reset      (adc_in_reset),
+    .reset_pending     (adc_reset_pending),
     .sample_valid      (sample_valid),
     .sample_data       (sample_data),
     .sample_overrange  (sample_overrange),

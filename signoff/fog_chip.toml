@@ -161,7 +161,12 @@ reason = "FIFO words have no reset and are written only at the write pointer, so
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_clock_reset.g_domain[*].request_toggle"]
-reason = "soft reset request from the SOFT_RESET commit, one toggle a request, widened to 16 cycles in its own domain; the capture unit pops no ADC word from that commit until it has seen the adc domain in reset and out of it"
+reason = "soft reset request from the SOFT_RESET commit, one toggle a request, widened to 16 cycles in its own domain; the capture unit pops no ADC word from that commit until the adc domain has returned the toggle at the end of its pulse and is out of reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.g_domain[0].g_served.pulse_served"]
+reason = "request toggle returned by the adc domain when a soft reset pulse ends, a level that changes once a request; the capture unit compares it with its own toggle to end the pop stop"
 
 [[crossing]]
 scheme = "synchroniser"
