@@ -338,7 +338,7 @@ The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the con
 * Commit 2a75559 holds every SRAM port idle while ``test_mode`` is 1 (section "Scan test" of the test access document), because the SRAMs were accessed at random in scan shift and a ``BIST_EN`` change could meet an access. It adds one gate to each enable and leaves the function and memory BIST unchanged.
 * Commit ad66875 adds the 23 clock gates of release 1.1 to the configuration registers, the demodulator, the loop datapath, the output unit and the memory BIST controllers (section "Clock gating" of the clocking document). In the sign-off power groups of release 1.0 (run so_rel1) the registers drew 43.58 mW of the workload's 76.68 mW, with one clock gate in the chip, although most of them load in few cycles. It changes no port of the chip and no register of the interface. Synthesis adds gates of its own for banks of at least eight register bits that share a load enable.
 * Commits fbcfbf0 and d21bdf0 fix design review finding D2. A reset of a FIFO's write side reached its read side at once, so a core pop in the cycle where an adc soft reset asserted could take a torn sample, and a torn last sample of a record was used by the loop before the stream break marked it. The FIFO storage now has no reset, and the capture unit stops popping at the ``SOFT_RESET`` commit and starts the stream break there (section "Capture"). No port of the chip and no register changes.
-* Commit D2GAP completes the D2 fix. The capture unit's wait ended on ``adc_in_reset`` alone, which is also 1 while the adc domain holds its ``reset_n`` reset. A soft reset written after ``reset_n`` with ``adc_clk`` stopped therefore let the pops resume when the domain was released, in the three ``adc_clk`` cycles before its pulse asserted. The adc domain now returns the request toggle when the pulse ends (``pulse_served``, through ``u_served_sync``), and the wait holds until that toggle matches the request and ``adc_in_reset`` is 0 (section "Capture"). It adds three flops and no port or register.
+* Commit 401e08e completes the D2 fix. The capture unit's wait ended on ``adc_in_reset`` alone, which is also 1 while the adc domain holds its ``reset_n`` reset. A soft reset written after ``reset_n`` with ``adc_clk`` stopped therefore let the pops resume when the domain was released, in the three ``adc_clk`` cycles before its pulse asserted. The adc domain now returns the request toggle when the pulse ends (``pulse_served``, through ``u_served_sync``), and the wait holds until that toggle matches the request and ``adc_in_reset`` is 0 (section "Capture"). It adds three flops and no port or register.
 
 The outline follows from the routed area of the design, as the floorplan document derives it. Release 1.1 takes it from the clock-gated design as the final layout scripts route it (run int_3).
 
