@@ -1862,6 +1862,95 @@ module fog_tb;
     check_all_axes();
   endtask
 
+  // reset_n with adc_clk stopped and left stopped, so the adc domain keeps its reset_n reset
+  task automatic stopped_clock_reset();
+    real release_ns;
+    pause_adc();
+    reset_n = 1'b0;
+    dac_enable = 0;
+    select_enable = 0;
+    u_host.monitor_enable = 0;
+    #150;
+    scoreboard.chip_reset($realtime, $realtime);
+    rx_errors_expected = 0;
+    release_ns = $realtime;
+    reset_n = 1'b1;
+    scoreboard.add_event(EV_STREAM_START, 0, 0, release_ns - 40.0, release_ns + 1500.0);
+    #40;
+    if (dac_load !== 1'b0 || dac_select !== 2'b00 || dac_data !== 16'h0) fail("DAC outputs not 0 after reset_n");
+    dac_enable = 1;
+    select_enable = 1;
+    u_host.monitor_enable = 1;
+    for (int a = 0; a < 3; a++) ready_pending[a] = 0;
+    #1000;
+  endtask
+
+  // adc soft reset written after reset_n before adc_clk has run, the clock then started step twelfths of a core period
+  // after a core edge
+  // The domain leaves its reset_n reset at the second adc_clk edge and starts the pulse two or three edges later, and a
+  // word written in between must be flushed. SAMPLE_COUNT is therefore read while the pulse runs, and the model takes
+  // the stream back from the sample fed at the 22nd or 23rd rising edge, one edge before its word is written.
+  task automatic soft_reset_before_clock(input int step);
+    int base = 32 + SEGMENT0;
+    bit [31:0] value;
+    real t_end;
+    real t_response;
+    real resume_ns = 0;
+    real first_rise_ns;
+    longint start_cycle;
+    host_result_t res;
+
+    // axis 0 at N = 64 and W = 1 from reset, with a two-segment table in the top segments, which alone take effect
+    stopped_clock_reset();
+    write_reg(32 + OFFSET, 3);
+    write_reg(32 + RAMP_OFFSET, 10);
+    write_reg(32 + KI, 32'h0100_0000);
+    write_reg(32 + KG, 32'h0004_0000);
+    write_reg(base + 6, segment(0, 1, 1, 1, 0));
+    write_reg(base + 7, segment(32, -1, 1, 0, 1));
+    write_reg(CONTROL, 1);
+    wait_ready(3'b001);
+
+    // the request, while STATUS still shows the adc domain in reset
+    read_reg(STATUS, value, t_end, t_response);
+    if (value[31:3] != 29'h8) fail($sformatf("adc_clk start phase %0d: STATUS reads 0x%08h before the adc soft reset, bits 7:3 must be 01000", step, value));
+    write_reg(SOFT_RESET, 32'h1);
+    scoreboard.add_event(EV_GAP_START, 0, 0, $realtime, $realtime);
+
+    // clock start, with a SAMPLE_COUNT read that executes inside the pulse
+    start_cycle = u_host.last_end_cycle + 52;
+    fork
+      host_command_at(0, SAMPLE_COUNT, 0, start_cycle, res);
+      begin
+        wait (host_rx_valid === 1'b1);
+        #70;
+        @(posedge core_clk);
+        #(period_ns * step / 12.0);
+        resume_ns = $realtime;
+        first_rise_ns = resume_ns + 2.0 * u_adc.half_period_ns - u_adc.launch_delay_ns;
+        scoreboard.add_event(EV_GAP_END, 0, 0, first_rise_ns + 20.5 * ADC_PERIOD_NS, first_rise_ns + 22.0 * ADC_PERIOD_NS);
+        resume_adc();
+      end
+    join
+    $display("adc_clk start phase %0d: SAMPLE_COUNT read from %0.1f to %0.1f ns after the clock start reads %0d", step, res.t_end - resume_ns, res.t_response - resume_ns, res.value);
+    if (res.t_end < resume_ns + 145.0 || res.t_response > resume_ns + 457.0)
+      fail($sformatf("adc_clk start phase %0d: the SAMPLE_COUNT read ran from %0.1f to %0.1f ns after the clock start, outside the pulse, and reads %0d", step, res.t_end - resume_ns, res.t_response - resume_ns, res.value));
+    if (res.value != 0) fail($sformatf("adc_clk start phase %0d: SAMPLE_COUNT reads %0d inside the adc soft reset pulse", step, res.value));
+
+    // the stream after the pulse
+    #8000;
+    quiet();
+    read_reg(STATUS, value, t_end, t_response);
+    if (value[31:3] != 29'h1C) fail($sformatf("adc_clk start phase %0d: STATUS reads 0x%08h after the pulse, bits 7:3 must be 11100", step, value));
+    check_reg(SAMPLE_COUNT);
+    check_reg(32 + ERROR0);
+    check_reg(32 + ERROR0 + 2);
+    check_reg(32 + ERROR_COUNT);
+    check_reg(32 + INTEGRATOR);
+    check_reg(32 + INVALID_RECORDS);
+    expect_records(0, 5);
+  endtask
+
   task automatic run_adc_soft_reset();
     chip_reset();
     configure_axis(0, axis_config(1024, 1, 1, 1, 17, 100));
@@ -1877,6 +1966,9 @@ module fog_tb;
     soft_reset_on_sample("last sample after the commit", 1, 9);
     soft_reset_on_sample("pop in the commit cycle", 0, 5);
     soft_reset_on_sample("last sample before the commit", 1, -2);
+
+    // a request made before adc_clk first runs after reset_n, at twelve start phases of the clock
+    for (int step = 0; step < 12; step++) soft_reset_before_clock(step);
     pass();
   endtask
 
