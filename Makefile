@@ -33,6 +33,9 @@ BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
 CORE_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
 SDC_FILES = $(wildcard constraints/*.sdc)
 
+# assertions bound inside the design for the project's own bench runs; the sign-off bench must not reach into dut
+BENCH_CHECKS = tb/capture_checks.sv
+
 # build folders and the files that other stages take
 STAMPS = build/stamps
 SYNTH_DIR = build/synth
@@ -88,7 +91,7 @@ sim:
 	while read -r arguments; do \
 	  name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
 	  log=$(SIM_DIR)/$$name.log; \
-	  status=0; $(call simulate,$$log,$$arguments) || status=$$?; \
+	  status=0; $(call simulate,$$log,$(BENCH_CHECKS) $$arguments) || status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	    passed=$$((passed + 1)); echo "PASS $$name"; \
 	  else \
