@@ -145,5 +145,5 @@ The plan was reviewed before design work against the requirements alone, by work
    * - D2
      - An adc soft reset during the 100 MSPS workload, where the core pops in about 40% of cycles. The write-side reset cleared the FIFO storage and dropped ``write_alive_r`` within the setup window of a core edge, so ``second_pending``, ``sample_valid``, ``sample_data`` and the read pointer could take a mix of old, zeroed and new bits. When that sample was the last of a record, the record swapped and fed a loop update about 40 core cycles before the stream break marked it. The command FIFO has the same structure, but no legal host sequence reaches it.
      - low
-     - The capture unit stops popping at the ``SOFT_RESET`` commit until it has seen ``adc_in_reset`` rise and fall, and the stream break starts at the commit. The FIFO storage has no reset. The crossing reasons are corrected.
-     - bench run ``test=adc_soft_reset``. Not covered: a soft reset written after ``reset_n`` while ``adc_clk`` is stopped, where ``adc_in_reset`` is already 1 at the commit, so the wait can end in the 60 ns between the domain's release and its pulse and one word can be popped as the pulse asserts (5 of 12 phases in the simulations made for mutant 14). The fix is not made.
+     - The capture unit stops popping at the ``SOFT_RESET`` commit until the adc domain has ended the pulse of the request and ``adc_in_reset`` is 0, and the stream break starts at the commit. Until commit 401e08e the wait ended once ``adc_in_reset`` had been seen at 1 and at 0. The FIFO storage has no reset. The crossing reasons are corrected.
+     - bench run ``test=adc_soft_reset``, which also writes the soft reset after ``reset_n`` while ``adc_clk`` is stopped and starts the clock at 12 phases, and the assertion ``pop_at_reset_fall`` in every run of ``make sim``. Before commit 401e08e, where the wait ended on ``adc_in_reset`` alone, the assertion fired in all 12 phases and the model failed in the 5 where a word was delivered before the pulse.

@@ -23,6 +23,10 @@ Testbench
      - both host lanes, packet framing and CRC, rate packets to the scoreboard
    * - ``tb/jtag_driver.sv``
      - TAP cycles, IR and DR scans, and the check that ``jtag_tdo`` is driven in every shift
+   * - ``tb/capture_checks.sv``
+     - assertions on the capture unit's FIFO pops against the adc domain reset, bound into ``adc_capture``
+
+``tb/capture_checks.sv`` is not one of the bench files of ``design.json``. ``make sim`` adds it to every run, and the sign-off runs leave it out, because their bench must not reach inside the design. Its assertions print BENCH FAIL, which fails the run in ``make sim`` whatever the last line says.
 
 ``core_clk`` runs at the period that the run is given (``+period_ns``, 8.333 ns), ``adc_clk`` and ``host_clk`` at 50 MHz and ``jtag_tck`` at 25 MHz, each with its own phase. While ``test_mode`` is 1 the host agent runs on ``core_clk``, as the host link does. Host commands keep the 48-cycle gap that the interface asks for. Every run starts with a power-on reset and waits for the SRAM clear before it enables an axis.
 
@@ -84,8 +88,8 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - every word at the pads at most 26 cycles after its sample, zero weight on every bin a displaced edge can reach, rate packets against the model
      - S1
    * - ``adc_soft_reset``
-     - the three axes of ``workload`` at 100 MSPS, and three adc soft resets whose commit is timed against one sample: the last sample of a record just after the commit, a word popped in the commit cycle, and the last sample of a record just before the commit
-     - no sample delivered after the commit reaches a record that the loop uses, a record that completed before the commit is used, every DAC word, rate packet and state register against the model
+     - the three axes of ``workload`` at 100 MSPS, and three adc soft resets whose commit is timed against one sample: the last sample of a record just after the commit, a word popped in the commit cycle, and the last sample of a record just before the commit. Then twelve times ``reset_n`` with ``adc_clk`` stopped, an adc soft reset written while ``STATUS`` bit 7 is 0, and ``adc_clk`` started at one of 12 phases across a core period
+     - no sample delivered after the commit reaches a record that the loop uses, a record that completed before the commit is used, every DAC word, rate packet and state register against the model. After the stopped-clock writes, ``SAMPLE_COUNT`` at 0 while the pulse runs, no sample fed before the pulse ends taken by the model, records, errors, ``INVALID_RECORDS`` and ``SAMPLE_COUNT`` against the model, and no FIFO pop in a core cycle in which ``adc_rst_n`` falls (``capture_checks``)
      - D2
 
 Reference model
@@ -109,7 +113,7 @@ The model derives the bins that a displaced edge can reach from the loop documen
 ADC soft reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model takes an adc soft reset as follows. From the commit of the ``SOFT_RESET`` write on, no sample reaches the accumulator until the adc domain has been in reset and out of it again. The filling record of each axis at the commit is invalid (the stream break), and records that completed before the commit are valid. The commit is not visible at the pins, so run ``adc_soft_reset`` measures it. It reads ``CYCLE_COUNT`` with a packet that ends at the same ``host_clk`` phase as the write will, 5 host cycles (12 core cycles) apart or a multiple of that, and takes the write to commit 0 to 7 cycles after the cycle in which that read executes. The window is on the delivery cycle of the model (see the next section), and a sample delivered inside it may or may not be taken, so the model forks on each one. A sample delivered later is dropped in every reading. The window is wider than release 1.1's pipeline needs, so that a capture unit that stops popping one or two cycles after the commit also passes. The first sample after the flush is one fed 17 to 22 ``adc_clk`` cycles after the commit (``ADC_RESUME_CYCLES_MIN`` and ``ADC_RESUME_CYCLES_MAX``), taken from the soft reset timing of the clocking document with one cycle of margin each way: the request crosses in two or three cycles and the 16-cycle pulse starts at the next edge.
+The model takes an adc soft reset as follows. From the commit of the ``SOFT_RESET`` write on, no sample reaches the accumulator until the pulse of the request has ended and the adc domain is out of reset. The filling record of each axis at the commit is invalid (the stream break), and records that completed before the commit are valid. The commit is not visible at the pins, so run ``adc_soft_reset`` measures it. It reads ``CYCLE_COUNT`` with a packet that ends at the same ``host_clk`` phase as the write will, 5 host cycles (12 core cycles) apart or a multiple of that, and takes the write to commit 0 to 7 cycles after the cycle in which that read executes. The window is on the delivery cycle of the model (see the next section), and a sample delivered inside it may or may not be taken, so the model forks on each one. A sample delivered later is dropped in every reading. The window is wider than release 1.1's pipeline needs, so that a capture unit that stops popping one or two cycles after the commit also passes. The first sample after the flush is one fed 17 to 22 ``adc_clk`` cycles after the commit (``ADC_RESUME_CYCLES_MIN`` and ``ADC_RESUME_CYCLES_MAX``), taken from the soft reset timing of the clocking document with one cycle of margin each way: the request crosses in two or three cycles and the 16-cycle pulse starts at the next edge.
 
 Before each reset the ADC stands, and the run asks the model for the delivery cycle of every sample that it will feed after resuming. It then picks the host cycle of the write and the resume time of the ADC so that the aimed sample lands in the wanted cycle. The aimed samples are delivered 9, 5 and -2 cycles from the read's execution cycle: the last sample of a record two cycles after the window closes, the first sample of a word popped in the cycle in which release 1.1 commits the write (two cycles after a read executes), and the last sample of a record before the window opens. In release 1.1 the capture unit keeps popping until the adc domain reset arrives, 5 to 7 cycles after the commit, so the record of the first case completes with that sample, swaps and is used by the loop about 40 cycles before the stream break. The run then fails at the first DAC word of that update::
 
@@ -141,10 +145,43 @@ The bench drives only the pins and has no view of the accumulator, so the check 
 
 The simulation has no delays, so it cannot show the fault at the moment the adc domain reset asserts. In silicon the asynchronous clear of the FIFO storage and the fall of ``write_alive_r`` can land within the setup window of a core edge, and ``second_pending``, ``sample_valid``, ``sample_data`` and the read pointer can then capture a mix of old, zeroed and new bits. In this simulation an ``adc_clk`` edge never coincides with a ``core_clk`` edge, so the clear always falls cleanly between two core edges, and the sample popped last is whole. The run covers the sequence: which samples the core still delivers after the commit, whether a record completes with them, and whether the loop uses that record. A zeroed or mixed sample in the last position of a record would reach the loop by the same path. The timing of the crossing itself is left to the clock-domain crossing check of the sign-off.
 
+ADC soft reset before adc_clk runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``reset_n`` the adc domain keeps its reset until ``adc_clk`` has run for two edges, so ``STATUS`` bit 7 reads 0 and ``adc_in_reset`` is already 1 when a ``SOFT_RESET`` write commits. When the clock starts, the domain is released at the second rising edge and runs for about three edges before the request reaches the pulse register. The capture registers write a word in that time. The specification requires that this word is flushed with the pulse and that no sample reaches the accumulator until the pulse has ended.
+
+Run ``adc_soft_reset`` ends with twelve such resets. Each one applies ``reset_n`` with ``adc_clk`` stopped, enables axis 0 with N = 64, a two-segment lane table and nonzero ``KI`` and ``KG``, checks that ``STATUS`` bits 7 to 3 read 01000, and writes ``SOFT_RESET`` bit 0. It then sends a ``SAMPLE_COUNT`` read and starts ``adc_clk`` k twelfths of a core period after a core edge (k = 0 to 11), 70 to 86 ns after the read's first symbol. The read ends 150 to 165 ns after the clock starts and is answered within 330 ns. That is after the last edge at which the pulse can assert (the sixth rising edge, 117.5 ns) and before the first word after the pulse is written (the 23rd rising edge, 457.5 ns), so the read must return 0. The run fails when the read falls outside that window. The model drops every sample fed up to the 21st rising edge after the start and takes the stream back with the one fed at the 22nd or 23rd. This follows from the release at the second edge, a request seen two or three edges later, a 16-cycle pulse and a first word written at the second edge after it. The stream runs for 8 us, after which ``STATUS``, ``SAMPLE_COUNT`` and the errors, ``ERROR_COUNT``, ``INTEGRATOR`` and ``INVALID_RECORDS`` of axis 0 are compared with the model, and at least five records must have been demodulated.
+
+The assertion ``pop_at_reset_fall`` of ``tb/capture_checks.sv`` watches every run. A write-side reset drops ``read_valid`` at once, so at zero delay a pop that was set up for the next core edge simply does not happen, and no sample is torn. The assertion therefore judges the pop at the moment ``adc_rst_n`` falls, from the values just before it: the cycle must neither have opened with a pop nor be about to close with one. A ``reset_n`` assertion is excluded, because the core is reset with the FIFO's read side at the same moment. ``pop_in_reset`` checks that no pop is made while ``adc_rst_n`` is low.
+
+The case was run on the RTL of the fix (commit 401e08e) and on the capture unit, clock and reset unit and core of commit 8d13d2e, whose wait ends on ``adc_in_reset`` alone. The older files were copied outside the repository, and each phase was also run on its own to see every result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start phase k
+     - commit 8d13d2e
+     - commit 401e08e
+   * - 0 to 3, 9 to 11
+     - ``pop_at_reset_fall`` fires: the pulse asserts in a core cycle that was to close with a pop. ``SAMPLE_COUNT`` reads 0 and the model passes, because the pop does not happen at zero delay
+     - pass
+   * - 4 to 8
+     - ``pop_at_reset_fall`` fires: the pulse asserts in a core cycle that opened with a pop. The two samples of that word are delivered, and the model fails at the first DAC word, about 110 ns after the pulse asserts
+     - pass
+
+On commit 8d13d2e the whole run fails at phase 4 with::
+
+   BENCH FAIL capture: adc_rst_n fell at 731455.985 ns in a core cycle that opened with a word pop
+   BENCH FAIL adc_soft_reset: DAC word at 731564.2 ns: DAC word of axis 0 is 0x4000; the model expects 0xffffffff from a word request (0 pending, fed 0.0 ns, not due) or 0xffffffff from an error update (0 pending, registered about 0.0 ns, not due)
+
+Without ``capture_checks``, as the sign-off command runs the bench, the older RTL fails in the 5 phases that deliver the word and passes in the other 7. With the model switched off (``+no_model``) the ``SAMPLE_COUNT`` read returns 2 in phases 4 to 8, but its answer then comes 1.1 us after the clock start, so the run reports the read as outside the window. With the pop stop removed from the capture unit altogether, the assertion fires at every adc soft reset of the run, the three timed in mid-traffic included, until the model fails at phase 4. The model passes the three in mid-traffic. Only the assertion checks the pop stop in mid-traffic, because the samples of a pop made after the commit are discarded in any case.
+
+The assertion covers the order of events at zero delay. It cannot show how close to a core edge the reset may fall in silicon, which is left to the clock-domain crossing check of the sign-off.
+
 Watchdog and time limits
 ------------------------
 
-A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us. The test for mutant 32 of release 1.2 adds 8.8 us to ``registers``, and the twelve runs then simulate 5.95 ms together and took 109 s in the sign-off bench of so_mut2, on a machine shared with other runs.
+A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us. The test for mutant 32 of release 1.2 adds 8.8 us to ``registers``, and the twelve runs then simulate 5.95 ms together and took 109 s in the sign-off bench of so_mut2, on a machine shared with other runs. The twelve resets written before ``adc_clk`` runs add 462 us to ``adc_soft_reset``, about 38 us each, most of it host commands. That run then simulates 1.02 ms and took 8.7 s in Verilator, and the twelve runs simulate 6.42 ms and took 54 s in a sign-off bench run of the design and bench checks alone.
 
 Results
 -------
@@ -305,7 +342,7 @@ The mutant was applied by hand to a copy of the RTL outside the repository. A pr
 
 The last sequence shows that the margin is the ``adc_clk`` period. Every bench run passes with the mutant in so_mut2.
 
-The reset written after ``reset_n`` with ``adc_clk`` stopped behaves differently from the others, in both RTLs. The adc domain is still held by its reset synchronizer, so ``adc_in_reset`` is 1 at the commit, and the entry wait ends at once. When the clock starts, the synchronizer releases at its second edge, and the request reaches the pulse register three edges later, so the domain runs for 60 ns before the 16-cycle pulse. ``adc_in_reset`` falls inside that window and the wait ends. In 5 of the 12 phases the core popped one word 0.3 to 1.9 ns before the pulse asserted, and its two samples were delivered. The interface document rules this out in its section "ADC interface" ("With ``adc_clk`` stopped the stream stays stopped until the clock runs and the pulse has ended"), and such a pop meets the asynchronous reset of the FIFO's write side as in finding D2. No bench run covers this sequence yet.
+The reset written after ``reset_n`` with ``adc_clk`` stopped behaves differently from the others, in both RTLs. The adc domain is still held by its reset synchronizer, so ``adc_in_reset`` is 1 at the commit, and the entry wait ends at once. When the clock starts, the synchronizer releases at its second edge, and the request reaches the pulse register three edges later, so the domain runs for 60 ns before the 16-cycle pulse. ``adc_in_reset`` falls inside that window and the wait ends. In 5 of the 12 phases the core popped one word 0.3 to 1.9 ns before the pulse asserted, and its two samples were delivered. The interface document rules this out in its section "ADC interface" ("With ``adc_clk`` stopped the stream stays stopped until the clock runs and the pulse has ended"), and such a pop meets the asynchronous reset of the FIFO's write side as in finding D2. Commit 401e08e ends the wait on the end of the pulse instead, and run ``adc_soft_reset`` covers the sequence (section "ADC soft reset before adc_clk runs").
 
 Four parts of the runs catch mutants that the rest of the bench lets through: a reset that leaves a record of axis 1 full while no restart follows (``resets``), a BIST run over SRAMs that hold sums (``mbist``), an odd decimation, so that a rate sum can start on a negative ramp step (``mbist``), and bins updated exactly three cycles apart behind a slower ADC (``forwarding``).
 
