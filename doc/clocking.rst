@@ -220,7 +220,7 @@ What each reset does
    * - ``reset_n``
      - every functional domain. The core domain releases first, at its second clock edge. The DAC registers follow at the second ``dac_clk_int`` edge, and the adc and host domains at the second edge of their own clocks, so those two need their clocks running to leave reset. All FIFOs are empty afterwards, the sequencer starts with every phase counter at 0 and no slot, and the accumulator clears the SRAMs.
    * - adc soft reset
-     - the capture registers and the write side of the capture FIFO for 16 ``adc_clk`` cycles. The core side pops nothing from the commit cycle until ``adc_in_reset`` has been seen at 1 and then at 0, and ``stream_break`` pulses in the commit cycle, so every axis discards the rest of its current period and one more and the filling records are invalid. The FIFO is flushed and reads nothing until both sides are ready again. The phase counters keep counting delivered samples, so the sample index continues across the gap without the dropped samples.
+     - the capture registers and the write side of the capture FIFO for 16 ``adc_clk`` cycles. The core side pops nothing from the commit cycle until the domain has returned the request toggle at the end of the pulse and ``adc_in_reset`` is 0, and ``stream_break`` pulses in the commit cycle, so every axis discards the rest of its current period and one more and the filling records are invalid. The FIFO is flushed and reads nothing until both sides are ready again. The phase counters keep counting delivered samples, so the sample index continues across the gap without the dropped samples.
    * - host soft reset
      - the host lanes and the host sides of both host FIFOs for 16 ``host_clk`` cycles. Queued responses and rate packets are lost. The core side of the host link and the decimation sums are kept.
    * - ``jtag_trst_n``

@@ -64,7 +64,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - Four clock gates whose registers spread far (slot sequencer registers that all three axes read) are left out of their feeds' delay aim, so their registers arrive up to 0.5 ns after the rest of their feed ("Floorplan", section "Clock tree").
 - The bench's twelve runs take about 100 s in Verilator, against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow.
 - Run `adc_soft_reset` aims three resets at a pop cycle, at the last sample of a record and after a completed record. The two samples of the last word popped before the commit are counted by the slot sequencer but not accumulated, and the reference model does not follow that case exactly; no aimed sample falls on it. The specification says the second stream break, when the FIFO is ready again, changes nothing; that holds unless a modulation period starts on the first sample after the flush, which no run reaches.
-- The pop wait of the capture unit looks for `adc_in_reset` at 1 rather than for its rising edge, so two soft-reset commits a few cycles apart, or a commit while the adc domain is held in reset with `adc_clk` stopped, can let pops resume before the last reset pulse asserts. Those samples fall in the window that the break discards. With `adc_clk` very slow or stopped two commits can cancel in the toggle synchronizer, and the stream stays stopped until the next adc soft reset.
+- The returned toggle cannot see a request that is still inside the request synchronizer. If `adc_clk` stops within two of its cycles after one commit, and a second commit cancels the toggle before it runs again, the pop stop ends at once, and the pulse that the first request still makes when the clock runs again can meet a pop. That needs the ADC clock to stop within 40 ns of a commit and two `SOFT_RESET` writes before it restarts. No bench run reaches it.
 - The transmit FIFO has the mirror of finding D2: a host-domain reset reaches its core side at once. With the FIFO full at that moment, `tx_ready` rises within the cycle and the output unit's byte count can load inconsistently, which could end the cut packet without its last byte and drop the first packet after the reset. Zero-delay simulation cannot show it, and it is not fixed.
 - The sign-off RTL comparison leaves 70 of its compare points (the loop multiplier's `high_partial` and `low_partial` registers) to random cycles. The equivalence checker proves the multiplier alone against its own synthesis register by register (`make prove-multiplier`), and the final netlist against the RTL with registers free, but no register-by-register proof of these points in the chip's netlist exists (`doc/verification.rst`, section "Equivalence").
 - Scan shift power is taken with every scan flop toggling; random scan data give less.
@@ -103,11 +103,12 @@ Release 1.0 is the run so_rel1 on commit 12cbc67, with its documents as of commi
 
 ## RTL freeze
 
-The RTL is frozen at commit 3f11d8f. Three changes followed it.
+The RTL is frozen at commit 3f11d8f. Four changes followed it.
 
 - Commit 2a75559 holds both ports of every SRAM idle while `test_mode` is 1, so that neither scan shift nor capture accesses an SRAM and no `BIST_EN` edge meets an access. Its reason is the scan shift power of the frozen RTL (SRAM accesses 19.9 mW of 111.4 mW with every scan flop toggling) and the SRAM's rule of one idle cycle around a `BIST_EN` change. Its review cases are S5 to S9 of the design review.
 - Commit ad66875 adds 23 clock gates to the configuration registers, the demodulator, the loop datapath, the output unit and the memory BIST controllers, each enabled by every load condition of the registers behind it, with its test pin on `scan_enable`. Its reason is the power of release 1.0 (run so_rel1): registers drew 43.58 mW and the clock tree 18.88 mW of the workload's 76.68 mW, with one clock gate in the chip, although the configuration registers alone (2,622 flops, 12.8 mW) change only on a host write. Its review cases are G1 to G4 of the design review, and B1 for the corrected baseline.
 - Commits fbcfbf0 and d21bdf0 take the reset off the storage of the three asynchronous FIFOs and stop the capture unit's pops at the `SOFT_RESET` commit until the adc domain has been seen in reset and out of it, with the stream break starting at the commit. Its reason is design review finding D2: a write-side reset reached the read side of the ADC FIFO at once, so a pop in the cycle where an adc soft reset asserted could take a torn sample, and a torn last sample of a record reached the loop before the stream break marked the record.
+- Commit 401e08e ends that pop stop only when the adc domain has returned the request toggle at the end of its pulse (`pulse_served` through `u_served_sync`, three flops) and `adc_in_reset` is 0. Its reason is the remainder of finding D2: the stop ended on `adc_in_reset` alone, which is also 1 while the adc domain holds its `reset_n` reset, so a soft reset written after `reset_n` with `adc_clk` stopped let the pops resume in the three `adc_clk` cycles between the domain's release and its pulse, and a pop could meet the pulse's assertion.
 
 The core is derived at 56% from the routed area of the gated design (run int_3, standard cells 1.047 mm2 and SRAMs 1.808 mm2): 597 rows of 3.78 um by 4707 sites of 0.48 um (2259.36 x 2256.66 um), square within one row height, which fills 56.13% in run so_rel2. Each ring margin is its parts (60 um ring gap, 180 um I/O cell, 70 um bond pad and 70 um to the seal ring) rounded up to whole sites across (380.16 um) and whole rows up (381.78 um), and the die is rounded up to whole microns, 3020 x 3021 um (9.123 mm2). The floorplan document gives the derivation.
 
