@@ -831,10 +831,19 @@ module fog_tb;
   endtask
 
   // the segment tables again with every weight and start bit of the first pattern inverted
+  // The other loop registers of each axis are written before the read-back, with the first pattern's weight bits and
+  // starts that no segment holds, so that a segment register which also loads on another write of its axis reads wrong.
   task automatic segment_inverse();
+    int loop_registers [8] = '{KP, KI, KG, DEPTH, SHIFT, LANE_SELECT, DECIMATION, GAIN};
     for (int a = 0; a < 3; a++) begin
       for (int s = 0; s < 8; s++) write_reg(32 * (a + 1) + SEGMENT0 + s, 32'h00A5_0000 | (32'(s * 100 + a) ^ 32'h3FF));
     end
+
+    // other loop registers
+    for (int a = 0; a < 3; a++) begin
+      for (int i = 0; i < 8; i++) write_reg(32 * (a + 1) + loop_registers[i], 32'h005A_0155 + 32'((i + 1) << 24) + 32'(i * 34 + a));
+    end
+
     for (int a = 0; a < 3; a++) begin
       for (int s = 0; s < 8; s++) check_reg(32 * (a + 1) + SEGMENT0 + s);
     end
