@@ -48,8 +48,8 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - no sample lost, every DAC word, rate packet and state register against the model, latency from ``ERROR_TIME`` to the DAC pads at most 24 cycles
      - R2, R4
    * - ``registers``
-     - reset values, every writable field with the unused bits set, every segment table again with its weight and start bits inverted, refused values and addresses, a ``GEOMETRY`` write of the same value, ``GEOMETRY`` writes to axes 1 and 0 that their own ``RAMP_OFFSET`` refuses and allows where that of axis 2 would do the opposite, five malformed packets
-     - read-back, write status, ``RX_ERRORS``, ``CYCLE_COUNT`` against the cycle of execution, no answer to a dropped packet
+     - reset values, every writable field with the unused bits set, every segment table again with its weight and start bits inverted and then the other loop registers of its axis written, refused values and addresses, a ``GEOMETRY`` write of the same value, ``GEOMETRY`` writes to axes 1 and 0 that their own ``RAMP_OFFSET`` refuses and allows where that of axis 2 would do the opposite, five malformed packets
+     - read-back, segments unchanged by the writes to the other registers of their axis, write status, ``RX_ERRORS``, ``CYCLE_COUNT`` against the cycle of execution, no answer to a dropped packet
      - R8
    * - ``resets``
      - host soft reset, adc soft reset with the ADC clock stopped across the write and with samples running through it, ``jtag_trst_n`` in the middle of a BYPASS shift, ``reset_n`` in mid-traffic, after which both axes keep the ``GEOMETRY`` of reset and so are not restarted, and ``reset_n`` again while both records of axis 1 hold sums because a 1,024-bin record of axis 0 holds the demodulator
@@ -181,7 +181,7 @@ The assertion covers the order of events at zero delay. It cannot show how close
 Watchdog and time limits
 ------------------------
 
-A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us. The test for mutant 32 of release 1.2 adds 8.8 us to ``registers``, and the twelve runs then simulate 5.95 ms together and took 109 s in the sign-off bench of so_mut2, on a machine shared with other runs. The twelve resets written before ``adc_clk`` runs add 462 us to ``adc_soft_reset``, about 38 us each, most of it host commands. That run then simulates 1.02 ms and took 8.7 s in Verilator, and the twelve runs simulate 6.42 ms and took 54 s in a sign-off bench run of the design and bench checks alone.
+A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us. The test for mutant 32 of release 1.2 adds 8.8 us to ``registers``, and the twelve runs then simulate 5.95 ms together and took 109 s in the sign-off bench of so_mut2, on a machine shared with other runs. The twelve resets written before ``adc_clk`` runs add 462 us to ``adc_soft_reset``, about 38 us each, most of it host commands. That run then simulates 1.02 ms and took 8.7 s in Verilator, and the twelve runs simulate 6.42 ms and took 54 s in a sign-off bench run of the design and bench checks alone. The test for mutant 33 of release 1.3 adds 37.9 us to ``registers`` (422.5 to 460.4 us, 2.93 to 3.20 s in Verilator), and the twelve runs then simulate 6.46 ms and took 51 s in a sign-off bench run of the design and bench checks.
 
 Results
 -------
@@ -343,6 +343,27 @@ The mutant was applied by hand to a copy of the RTL outside the repository. A pr
 The last sequence shows that the margin is the ``adc_clk`` period. Every bench run passes with the mutant in so_mut2.
 
 The reset written after ``reset_n`` with ``adc_clk`` stopped behaves differently from the others, in both RTLs. The adc domain is still held by its reset synchronizer, so ``adc_in_reset`` is 1 at the commit, and the entry wait ends at once. When the clock starts, the synchronizer releases at its second edge, and the request reaches the pulse register three edges later, so the domain runs for 60 ns before the 16-cycle pulse. ``adc_in_reset`` falls inside that window and the wait ends. In 5 of the 12 phases the core popped one word 0.3 to 1.9 ns before the pulse asserted, and its two samples were delivered. The interface document rules this out in its section "ADC interface" ("With ``adc_clk`` stopped the stream stays stopped until the clock runs and the pulse has ended"), and such a pop meets the asynchronous reset of the FIFO's write side as in finding D2. Commit 401e08e ends the wait on the end of the pulse instead, and run ``adc_soft_reset`` covers the sequence (section "ADC soft reset before adc_clk runs").
+
+The draw on the RTL of release 1.3, whose pop stop waits for the end of the pulse, left mutant 33 of the whole draw uncaught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - mutant
+     - change
+     - outcome
+   * - 33, whole
+     - ``write[21]`` of axis 0 stuck at 1 as the condition that loads ``segment_weight`` of segment 7, so the weights of ``SEGMENT7`` of axis 0 take the weight bits of every write that opens the axis's loop register clock
+     - caught by ``registers`` on a copy of the mutated RTL: ``SEGMENT7`` of axis 0 reads 0x005A0143 for 0x00A50143
+
+The loop registers of an axis (``DEPTH`` to ``DECIMATION`` without ``GAIN``, and the eight segments) share one gated clock, which opens on a write to any of them. A load condition stuck at 1 therefore reloads its field at every write of the group. The run wrote the segment tables after the other registers and read them back with no write to another register of the axis in between, so the segment written last in each table was never exposed. It now writes ``KP``, ``KI``, ``KG``, ``DEPTH``, ``SHIFT``, ``LANE_SELECT``, ``DECIMATION`` and ``GAIN`` of every axis between the inverted segment tables and their read-back. The data carry the weight bits of the first pattern (0x5A against the tables' 0xA5) and start bits that no segment of the axis holds, so a segment that loads on any of these writes reads back wrong in both fields.
+
+The kill was shown on a scratch copy of the RTL outside the repository, not by a sign-off mutant run. In the copy the condition that loads ``segment_weight`` is 1'b1 for segment 7 of axis 0 alone, chosen by a generate condition on the axis and segment. The run fails at the read of ``SEGMENT7`` of axis 0 with::
+
+   BENCH FAIL registers: register 0x35 reads 0x005a0143, expected 0x00a50143
+
+With the whole condition stuck at 1, so that the start bits load as well, the same read returns 0x005A0221, the data of the ``DECIMATION`` write. That is the last write that opens the gate, because ``GAIN`` takes its own path. The bench before this test passes on both copies, and the unmutated RTL passes the new test.
 
 Four parts of the runs catch mutants that the rest of the bench lets through: a reset that leaves a record of axis 1 full while no restart follows (``resets``), a BIST run over SRAMs that hold sums (``mbist``), an odd decimation, so that a rate sum can start on a negative ramp step (``mbist``), and bins updated exactly three cycles apart behind a slower ADC (``forwarding``).
 
