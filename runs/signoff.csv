@@ -7,16 +7,16 @@ fog_chip,bench_loop_latency_cycles,13
 fog_chip,bench_model_states_peak,81
 fog_chip,bench_sample_rate_msps,100
 fog_chip,bench_samples_lost,0
-fog_chip,cell_area_um2,1.04805e+06
+fog_chip,cell_area_um2,1.05288e+06
 fog_chip,core_area_um2,5.09861e+06
 fog_chip,die_area_um2,9.12342e+06
-fog_chip,excepted_endpoints,1316
+fog_chip,excepted_endpoints,1304
 fog_chip,exceptions,19
-fog_chip,hold_slack_ns,0.05518
+fog_chip,hold_slack_ns,0.090623
 fog_chip,max_delays_ns,8.333
 fog_chip,period_ns,8.333
-fog_chip,power_mw,55.2182
-fog_chip,setup_slack_ns,0.429489
-fog_chip,synth_cells,44657
-fog_chip,timed_endpoints,112800
-fog_chip,wire_length_um,5.42042e+06
+fog_chip,power_mw,56.202
+fog_chip,setup_slack_ns,0.678034
+fog_chip,synth_cells,44682
+fog_chip,timed_endpoints,112808
+fog_chip,wire_length_um,5.52424e+06

@@ -4,28 +4,28 @@ RamonaSpool-FOG is the digital processor of a three-axis closed-loop fiber-optic
 
 ![Final layout of fog_chip, units coloured by placement region](doc/layout.png)
 
-`doc/layout.png` is written by `make layout-image` (`flow/image.tcl`) from the final layout of the release run so_rel3 (commit 0e913b6), with the supply grid and signal wires left out. The twelve SRAMs (light green) stand in three bands, one per axis, with the accumulator's bank pairs (cyan) in the channel of each band and the BIST controllers (red) at the clock spine, which runs north to south between the banks (thin yellow line). The ADC capture and slot sequencer (blue) sit beside the ADC pads on the west side, the accumulator control and demodulator (green) and the loop, DAC and output units (magenta) in the east column beside the DAC pads, and the host link, configuration and TAP (purple) along the south side. The reset logic of each clock domain stands beside the unit that it resets, too small to show at this scale. The core ring and the pad ring surround the core.
+`doc/layout.png` is written by `make layout-image` (`flow/image.tcl`) from the final layout of the release run so_rel4 (commit 1121955), with the supply grid and signal wires left out. The twelve SRAMs (light green) stand in three bands, one per axis, with the accumulator's bank pairs (cyan) in the channel of each band and the BIST controllers (red) at the clock spine, which runs north to south between the banks (thin yellow line). The ADC capture and slot sequencer (blue) sit beside the ADC pads on the west side, the accumulator control and demodulator (green) and the loop, DAC and output units (magenta) in the east column beside the DAC pads, and the host link, configuration and TAP (purple) along the south side. The reset logic of each clock domain stands beside the unit that it resets, too small to show at this scale. The core ring and the pad ring surround the core.
 
 ## Targets and results
 
-Figures come from the release run so_rel3: `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 0e913b6 with an empty build folder and an empty `HOME`, alone on the machine, which rebuilt the GDS with seal ring and fill, ran `signoff run signoff/fog_chip.toml` (signoff 1.6d), every project script and the hand-off. Its record is `runs/signoff_5.rst`, and its figures are in `runs/signoff.csv` and `runs/runs.csv`. Release 1.1's figures (run so_rel2) stand beside them.
+Figures come from the release run so_rel4: `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 1121955 with an empty build folder and an empty `HOME`, which rebuilt the GDS with seal ring and fill, ran `signoff run signoff/fog_chip.toml` (signoff 1.6d) alone on the machine, then every project script and the hand-off. Its record is `runs/signoff_6.rst`, and its figures are in `runs/signoff.csv` and `runs/runs.csv`. Release 1.2's (so_rel3) and release 1.1's (so_rel2) figures stand beside them.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | setup slack +0.429 ns over all four modes and three corners (release 1.1: +0.492) | met |
-| hold, recovery and removal, every mode | 0 violations | hold slack +0.055 ns over all modes and corners (release 1.1: +0.066) | met |
-| port skew | within the specification's limits | adc_clk 0.524 ns (limit 0.6; release 1.1: 0.073; 0.023 ns with the delay added after the release, run so_adc), host_clk 0.019 ns (0.6), dac_clk 0.004 ns (0.5), jtag_tck 0.405 ns (1.2; 0.595), core_clk in scan 0.565 ns (1.2; 0.925) | met, adc_clk worse in the release (Status) |
+| clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | setup slack +0.678 ns over all four modes and three corners (release 1.2: +0.429; release 1.1: +0.492) | met |
+| hold, recovery and removal, every mode | 0 violations | hold slack +0.091 ns over all modes and corners (release 1.2: +0.055; release 1.1: +0.066) | met |
+| port skew | within the specification's limits | adc_clk 0.026 ns (limit 0.6; release 1.2: 0.524; release 1.1: 0.073), host_clk 0.016 ns (0.6), dac_clk 0.005 ns (0.5), jtag_tck 0.318 ns (1.2; release 1.1: 0.595), core_clk in scan 0.660 ns (1.2; release 1.1: 0.925) | met |
 | sample rate | 100 MSPS, no sample lost | 100 MSPS, 0 lost (bench run test=workload) | met |
 | loop latency | at most 24 core cycles | 13 cycles (test=workload); worst DAC word 25 cycles after its sample under coincident requests, against the bound of 26 | met |
-| size | about 31,000 cells planned, at most twice | 44,657 cells after synthesis, with one loop multiplier | met (limit 62,000) |
-| utilization | square core at 56% | 56.01% routed (release 1.1: 56.13%); core 597 rows by 4707 sites (2259.36 x 2256.66 um); die 3020 x 3021 um (9.123 mm2, goal at most 9.26 mm2) | met |
-| workload power, release 1.1 | core rails at least 25% under release 1.0 | 43.76 mW on the core rails against 72.95 mW, 40.0% less; 55.22 mW in all against 84.41 mW (`make check-power-saving`; release 1.1: 55.84 mW) | met |
-| IR drop | 2% at 1.25 times peak | 0.245% (VDD) at the workload's power against the locked 1.1%; 0.390% at 1.25 times the core-rail peak (memory BIST, 55.75 mW) | met |
-| electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.688 of the limit, on Metal1, at 1.25 times the core-rail peak of the memory BIST (`make check-em`; release 1.1: 0.786) | met |
+| size | about 31,000 cells planned, at most twice | 44,682 cells after synthesis, with one loop multiplier | met (limit 62,000) |
+| utilization | square core at 56% | 56.11% routed (release 1.1: 56.13%); core 597 rows by 4707 sites (2259.36 x 2256.66 um); die 3020 x 3021 um (9.123 mm2, goal at most 9.26 mm2) | met |
+| workload power, release 1.1 | core rails at least 25% under release 1.0 | 44.75 mW on the core rails against 72.95 mW, 38.7% less; 56.20 mW in all against 84.41 mW (`make check-power-saving`; release 1.1: 55.84 mW, release 1.2: 55.22 mW) | met |
+| IR drop | 2% at 1.25 times peak | 0.242% (VDD) at the workload's power against the locked 1.1%; 0.384% at 1.25 times the core-rail peak (memory BIST, 56.76 mW) | met |
+| electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.767 of the limit, on Metal1, at 1.25 times the core-rail peak of the memory BIST (`make check-em`; release 1.1: 0.786) | met |
 | clock trunk | twice minimum width through two buffer levels | every segment of the 7 trunk nets at 0.4 um (`make check-trunk`) | met |
-| DRC, LVS | clean | main rules and density clean with seal ring and fill in so_rel3; on the same GDS the sign-off command's extra parts that can end gave no marker (drc_full_2), and all 272 extra rules in tiles gave no marker outside the kit's bond pads and I/O cells (drc_tiles_1) | met on the main rules; extra rules by the tiled run (Status) |
+| DRC, LVS | clean | main rules and density clean with seal ring and fill in so_rel4; all 272 extra rules in tiles on the same GDS: DRC_TILES_RESULT; on release 1.2's GDS the sign-off command's extra parts that can end gave no marker (drc_full_2) | met on the main rules; extra rules by the tiled run (Status) |
 | electrical | slew, capacitance, fanout within limits | only the TDO pad: 10 pF board load plus its own 0.25 pF pin, against 10 pF tables | open |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% lines, 95.2% branches; 28 of 30 and 18 of 20 (release 1.1: 27 and 15) | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% lines, 95.2% branches; 29 of 30 and 18 of 20 (release 1.2: 28 and 18; release 1.1: 27 and 15); 30 of 30 with the `registers` check added after the release (run so_mut3) | met |
 | memory BIST on the final netlist | passes on all twelve SRAMs | gatesim item `final/test=mbist` passes from three random start states and from all ones | met |
 
 Workload power at the typical corner by group, release 1.0's layout (so_base) against release 1.1's (so_rel2), in mW:
@@ -40,21 +40,20 @@ Workload power at the typical corner by group, release 1.0's layout (so_base) ag
 | total | 84.41 | 55.84 | -33.9% |
 | core rails | 72.95 | 44.39 | -39.2% |
 
-Release 1.2 (so_rel3) draws 55.22 mW, 43.76 mW of it on the core rails. The power document gives release 1.1's table by unit, the scan shift and memory BIST power and the peak on the core rails.
+Release 1.2 (so_rel3) draws 55.22 mW and release 1.3 (so_rel4) 56.20 mW, 44.75 mW of it on the core rails; its record gives the difference. The power document gives release 1.1's table by unit, the scan shift and memory BIST power and the peak on the core rails.
 
 ## Status
 
-The design is **not signed off**. The figures below come from so_rel3 on commit 0e913b6 unless a run after it is named (so_adc on 71e1a0b, so_mut2, so_route2, drc_full_2 and drc_tiles_1 on release 1.2's GDS). `.ci/run` passed on commit ac7ae41 from a clean clone with an empty `HOME`. The release run so_rel3 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
+The design is **not signed off**. The figures below come from so_rel4 on commit 1121955 unless a run after it is named (so_mut3 on commit a66e34d, which changes only the testbench and documents, and drc_tiles_2 on release 1.3's GDS). `.ci/run` passed on commit ac7ae41 from a clean clone with an empty `HOME`, and in the CI of commit 8d13d2e. The release run so_rel4 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
 
-Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. Project scripts: four-state reset check, scan shift through all eight chains of the final netlist, floorplan on the placed (54.81%) and routed (56.01%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases.
+Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. Project scripts: four-state reset check, scan shift through all eight chains of the final netlist, floorplan on the placed (54.83%) and routed (56.11%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases.
 
 Open:
 
 - The TDO pad drives the specification's 10 pF board load plus the 0.25 pF of its own output pin, 10.25 pF, beyond the 10 pF tables of every tristate pad in the kit (`runs/tdo_load_1.rst`). TDO meets its budget at that load with 5.09 ns of setup slack.
-- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d on release 1.2's layout (run so_route2) and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
-- The sign-off command cannot finish the kit's extra front-end, pad and seal ring rules and LU.c on this die: it runs them flat on one thread, and their time grows far faster than the area (LU.c took 71 s on a 0.6 mm window and 56 min on a 1.5 mm one). On release 1.2's GDS (run drc_full_2) every other part of the whole deck ended with no marker: density, wells, the front-end main rules, LU.a, LU.d, LU.d1 and the 88 extra metal, fill, via and slit rules, and the back-end main rules ran whole in so_rel3. The two parts stood 1 h 55 min without ending and were stopped. They are listed under the project's pending row `drc-full` with a 'tool:' reason, and `make drc-tiles` stands in: the kit's 272 extra rules on 49 tiles of the GDS with a 100 um halo (run drc_tiles_1) passed with no marker outside the kit's cells, where the recommended rules Pad.kR (10,368, TopVia2 under the bond pads' openings) and Pad.d1R (114, I/O cell Activ 8.1 um from the opening) are noted (`runs/drc_full_2.rst`).
-- The adc_clk port skew is 0.524 ns in so_rel3, inside the specification's 0.6 ns but far above release 1.1's 0.073 ns. The ADC clock pad's output falls 0.61 ns later than it rises at the slow corner, and the two capture trees are equal, so the falling-edge registers end that much late; release 1.1's match came from a longer rising-edge tree. Since the release the clock tree stage adds six delay buffers ahead of the rising-edge mux (commit 71e1a0b), which gave 0.023 ns, with setup +0.565 ns and hold +0.056 ns, in run so_adc (parasitics, slack, clocks and electrical only; `runs/adc_skew_1.rst`). That layout is not a release, and no whole run has been made on it.
-- Mutants 14 and 32 of release 1.2's draw survive in so_mut2, because no legal input reaches them. Mutant 32 changes the ramp offset that a `GEOMETRY` write is checked against only for the global addresses, which never read it, and the capture FIFO has no word to offer while the exit wait that mutant 14 removes would hold the pops. The same analysis found that an adc soft reset written after `reset_n`, while `adc_clk` has not run since, lets the core pop one word in the 60 ns between the adc domain's release and its 16-cycle pulse (5 of 12 phases tried). The interface rules that out, and no bench run covers it yet ("Verification", section "Mutants").
+- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d on release 1.2's layout (run so_route2) and in release 1.3's run so_rel4, and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
+- The sign-off command cannot finish the kit's extra front-end, pad and seal ring rules and LU.c on this die: it runs them flat on one thread, and their time grows far faster than the area (LU.c took 71 s on a 0.6 mm window and 56 min on a 1.5 mm one). On release 1.2's GDS (run drc_full_2) every other part of the whole deck ended with no marker: density, wells, the front-end main rules, LU.a, LU.d, LU.d1 and the 88 extra metal, fill, via and slit rules, and the back-end main rules ran whole in so_rel3. The two parts stood 1 h 55 min without ending and were stopped. They are listed under the project's pending row `drc-full` with a 'tool:' reason, not tried again on release 1.3 (the command is still 1.6d). `make drc-tiles` stands in: the kit's 272 extra rules on 49 tiles of the GDS with a 100 um halo. On release 1.2's GDS (drc_tiles_1) it passed with no marker outside the kit's cells, where the recommended rules Pad.kR (10,368, TopVia2 under the bond pads' openings) and Pad.d1R (114, I/O cell Activ 8.1 um from the opening) are noted (`runs/drc_full_2.rst`). On release 1.3's GDS (drc_tiles_2): DRC_TILES_RESULT.
+- Mutants 96 and 101 of the control draw survive, judged unreachable ("Verification", section "Mutants"). Mutant 33 of release 1.3's whole draw survived so_rel4 and is caught by the `registers` check added after it (so_mut3: 30 of 30).
 
 Known weaknesses, found by the power simulations, the tests and reading the results:
 
@@ -62,8 +61,9 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The scan capture loads 768 flops from SRAM outputs that hold the last read data; a pattern generator must mask them. No scan patterns or fault coverage are part of the hand-off.
 - The workload's SRAM accesses are given to the sign-off power analysis as one figure per macro, the mean of the twelve (0.644 mW). The axis 2 SRAMs draw about 0.95 mW above the sign-off figure and the axis 1 SRAMs about 0.39 to 0.46 mW, so the drop computed near axis 2 is slightly low and near axis 1 slightly high.
 - Four clock gates whose registers spread far (slot sequencer registers that all three axes read) are left out of their feeds' delay aim, so their registers arrive up to 0.5 ns after the rest of their feed ("Floorplan", section "Clock tree").
-- The bench's twelve runs take about 100 s in Verilator, against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow.
+- The bench's twelve runs take 51 to 63 s in Verilator (so_mut3, so_rel4), against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow.
 - Run `adc_soft_reset` aims three resets at a pop cycle, at the last sample of a record and after a completed record. The two samples of the last word popped before the commit are counted by the slot sequencer but not accumulated, and the reference model does not follow that case exactly; no aimed sample falls on it. The specification says the second stream break, when the FIFO is ready again, changes nothing; that holds unless a modulation period starts on the first sample after the flush, which no run reaches.
+- The capture assertion `pop_at_reset_fall`, which checks that no FIFO pop meets the adc domain reset, is bound only in `make sim`, because the sign-off bench must not reach inside the design. In the sign-off runs the older wait fails only in the 5 of 12 phases that deliver a word.
 - The returned toggle cannot see a request that is still inside the request synchronizer. If `adc_clk` stops within two of its cycles after one commit, and a second commit cancels the toggle before it runs again, the pop stop ends at once, and the pulse that the first request still makes when the clock runs again can meet a pop. That needs the ADC clock to stop within 40 ns of a commit and two `SOFT_RESET` writes before it restarts. No bench run reaches it.
 - The transmit FIFO has the mirror of finding D2: a host-domain reset reaches its core side at once. With the FIFO full at that moment, `tx_ready` rises within the cycle and the output unit's byte count can load inconsistently, which could end the cut packet without its last byte and drop the first packet after the reset. Zero-delay simulation cannot show it, and it is not fixed.
 - The sign-off RTL comparison leaves 70 of its compare points (the loop multiplier's `high_partial` and `low_partial` registers) to random cycles. The equivalence checker proves the multiplier alone against its own synthesis register by register (`make prove-multiplier`), and the final netlist against the RTL with registers free, but no register-by-register proof of these points in the chip's netlist exists (`doc/verification.rst`, section "Equivalence").
@@ -71,9 +71,23 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The test for mutant 105 needs 1,024 ramp steps on axis 0 and gets 1,062, and the test for mutant 3 compares packet times within 1 ns, which holds because every clock runs on `core_clk` in test mode.
 - The forwarding test runs the ADC clock at 33.3 MHz, inside the interface's 50 MHz maximum, to place bin updates exactly three cycles apart.
 
+## Release 1.3
+
+Release 1.3 is the run so_rel4 on commit 1121955. It is rebuilt with `git checkout 1121955`, then `make signoff`. It adds the six ADC delay buffers of the clock tree stage, which bring the adc_clk port skew from 0.524 to 0.026 ns, and completes the D2 fix: the capture unit's pop stop now ends only when the adc domain has returned the request toggle at the end of its soft reset pulse, so a soft reset written after `reset_n` while `adc_clk` is stopped no longer lets pops resume before the pulse. Run `adc_soft_reset` covers that case at 12 start phases. The run record is `runs/signoff_6.rst`.
+
+| item | result |
+|---|---|
+| verdict | SIGNOFF OPEN: 27 checks passed, routing and electrical open on their pending rows, none failed; not applicable: frozen, rebuilt, levels, faults, record |
+| open rows | `fog_chip:electrical:*` (TDO pad load 10.25 pF against 10 pF tables), `fog_chip:routing:top_layer` ('tool:', bond pads counted as signal wires) |
+| timing | setup +0.678 ns, hold +0.091 ns; adc_clk port skew 0.026 ns |
+| power | workload 56.20 mW (release 1.1: 55.84 mW, 0.6% more; release 1.2: 55.22 mW) |
+| project scripts | all pass, with every failing case; scan shift 93.41 mW, memory BIST 67.35 mW, IR drop 0.242% (0.384% at 1.25 times the core-rail peak of 56.76 mW), electromigration worst 0.767, trunk 7 nets, core rails 38.7% under release 1.0 |
+| extra DRC rules | DRC_TILES_RESULT |
+| hand-off (`build/handoff/`) | as in release 1.1, with `MANIFEST` naming commit 1121955 and run so_rel4 |
+
 ## Release 1.2
 
-Release 1.2 is the run so_rel3 on commit 0e913b6. It is rebuilt with `git checkout 0e913b6`, then `make signoff`. The commits after it add the ADC delay buffers to the clock tree stage, which changes the layout, a `GEOMETRY` check to run `registers`, the tiled DRC run and documents, and none of them has had a whole run. Each clock domain's reset logic stands beside the logic that it resets, `reset_n` and `jtag_trst_n` have planned buffered routes, the capture unit no longer pops the ADC FIFO while an adc soft reset can reach it (design review D1 and D2), and the testbench catches five of release 1.1's mutant survivors. The run records are `runs/reset_1.rst` and `runs/signoff_5.rst`.
+Release 1.2 is the run so_rel3 on commit 0e913b6. It is rebuilt with `git checkout 0e913b6`, then `make signoff`. Each clock domain's reset logic stands beside the logic that it resets, `reset_n` and `jtag_trst_n` have planned buffered routes, the capture unit no longer pops the ADC FIFO while an adc soft reset can reach it (design review D1 and D2), and the testbench catches five of release 1.1's mutant survivors. The run records are `runs/reset_1.rst` and `runs/signoff_5.rst`.
 
 | item | result |
 |---|---|
