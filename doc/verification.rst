@@ -344,7 +344,7 @@ The last sequence shows that the margin is the ``adc_clk`` period. Every bench r
 
 The reset written after ``reset_n`` with ``adc_clk`` stopped behaves differently from the others, in both RTLs. The adc domain is still held by its reset synchronizer, so ``adc_in_reset`` is 1 at the commit, and the entry wait ends at once. When the clock starts, the synchronizer releases at its second edge, and the request reaches the pulse register three edges later, so the domain runs for 60 ns before the 16-cycle pulse. ``adc_in_reset`` falls inside that window and the wait ends. In 5 of the 12 phases the core popped one word 0.3 to 1.9 ns before the pulse asserted, and its two samples were delivered. The interface document rules this out in its section "ADC interface" ("With ``adc_clk`` stopped the stream stays stopped until the clock runs and the pulse has ended"), and such a pop meets the asynchronous reset of the FIFO's write side as in finding D2. Commit 401e08e ends the wait on the end of the pulse instead, and run ``adc_soft_reset`` covers the sequence (section "ADC soft reset before adc_clk runs").
 
-The draw on the RTL of release 1.3, whose pop stop waits for the end of the pulse, left mutant 33 of the whole draw uncaught.
+The draw on the RTL of release 1.3, whose pop stop waits for the end of the pulse, moved again. In the release run so_rel4 the bench caught 29 of 30 mutants of the whole draw and 18 of 20 of the control draw. Mutants 96 and 101 above survived again, the draw proved its mutant 32 equivalent, and mutant 33 of the whole draw was left uncaught.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +359,7 @@ The draw on the RTL of release 1.3, whose pop stop waits for the end of the puls
 
 The loop registers of an axis (``DEPTH`` to ``DECIMATION`` without ``GAIN``, and the eight segments) share one gated clock, which opens on a write to any of them. A load condition stuck at 1 therefore reloads its field at every write of the group. The run wrote the segment tables after the other registers and read them back with no write to another register of the axis in between, so the segment written last in each table was never exposed. It now writes ``KP``, ``KI``, ``KG``, ``DEPTH``, ``SHIFT``, ``LANE_SELECT``, ``DECIMATION`` and ``GAIN`` of every axis between the inverted segment tables and their read-back. The data carry the weight bits of the first pattern (0x5A against the tables' 0xA5) and start bits that no segment of the axis holds, so a segment that loads on any of these writes reads back wrong in both fields.
 
-The kill was shown on a scratch copy of the RTL outside the repository, not by a sign-off mutant run. In the copy the condition that loads ``segment_weight`` is 1'b1 for segment 7 of axis 0 alone, chosen by a generate condition on the axis and segment. The run fails at the read of ``SEGMENT7`` of axis 0 with::
+The kill was first shown on a scratch copy of the RTL outside the repository. Run so_mut3, the sign-off command's bench, coverage and mutants on commit a66e34d, then caught 30 of 30 mutants of the whole draw and 18 of 20 of the control draw, with 96 and 101 left. In the copy the condition that loads ``segment_weight`` is 1'b1 for segment 7 of axis 0 alone, chosen by a generate condition on the axis and segment. The run fails at the read of ``SEGMENT7`` of axis 0 with::
 
    BENCH FAIL registers: register 0x35 reads 0x005a0143, expected 0x00a50143
 
