@@ -22,7 +22,7 @@ Release run so_rel4
     PASS  drc          3 of 3 items passed, 2093 s
     SIGNOFF OPEN fog_chip (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-The open items are the two rows of ``signoff/pending``, as in the earlier releases: the TDO pad's 10.25 pF against the 10 pF tables of every tristate pad in the kit, and the routing check's reading of the 52 bond pads as signal wires above Metal5 ('tool:', tried again here on signoff 1.6d with the same result; ``make check-floorplan-routed`` finds no signal wire above Metal5). The crossings check has 18 items, one more than in so_rel3, for the returned pulse toggle (``pulse_served``). The drc check ran the kit's main rules and density. The extra rules were run afterwards in tiles on the same GDS (run drc_tiles_2).
+The open items are the two rows of ``signoff/pending``, as in the earlier releases: the TDO pad's 10.25 pF against the 10 pF tables of every tristate pad in the kit, and the routing check's reading of the 52 bond pads as signal wires above Metal5 ('tool:', tried again here on signoff 1.6d with the same result; ``make check-floorplan-routed`` finds no signal wire above Metal5). The crossings check has 18 items, one more than in so_rel3, for the returned pulse toggle (``pulse_served``). The drc check ran the kit's main rules and density.
 
 The hand-off manifest reads::
 
@@ -101,3 +101,17 @@ The adc_clk port skew is back under release 1.1's, from the delay buffers ahead 
 The workload power is 0.98 mW (1.8%) above release 1.2's and 0.36 mW (0.6%) above release 1.1's, inside the 2% that the release asks for. The routed wire grew by 1.9% and the clock group draws 13.58 mW against release 1.1's 13.20 mW. The layout was placed from a new netlist, and the run gives no breakdown by net that would place the difference more exactly.
 
 The whole draw has one survivor, mutant 33 (the weights of axis 0's last lane segment loaded on every loop register write of that axis). It is reachable, and run ``registers`` now catches it (run so_mut3 on a later commit, which changes only the testbench and documents). The control draw keeps mutants 96 and 101, judged unreachable before ("Verification", section "Mutants").
+
+Extra DRC rules in tiles
+------------------------
+
+Run drc_tiles_2 is ``make drc-tiles DRC_TILES_JOBS=12 DRC_TILES_ARGS="--timeout 7200"`` in the same clone after the release run, from 02:20 to 03:13 UTC, on the GDS of so_rel4 (sha256 8ca82c71...). It ran the kit's 272 extra rules on 49 tiles with a 100 um halo, each tile in 161 to 1,363 s, beside the run drc_full_3 below::
+
+    drc_tiles: 272 rules in the deck
+    drc_tiles: Pad.d1R: 114 markers noted, each wholly inside kit cells
+    drc_tiles: Pad.kR: 10368 markers noted, each wholly inside kit cells
+    drc_tiles: PASS, no marker on any rule
+
+The noted markers are those of release 1.2 (``runs/drc_full_2.rst``): TopVia2 under each bond pad's opening and the I/O cells' Activ 8.1 um from the abutting opening, both inside the kit's cells.
+
+The whole deck through the sign-off command (``make drc-full``, run drc_full_3) was started again at 02:40 UTC on the same GDS, since its row in ``signoff/pending`` has a 'tool:' reason. Its outcome is given in the README.

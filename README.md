@@ -23,7 +23,7 @@ Figures come from the release run so_rel4: `make signoff SIGNOFF_ARGS=--record` 
 | IR drop | 2% at 1.25 times peak | 0.242% (VDD) at the workload's power against the locked 1.1%; 0.384% at 1.25 times the core-rail peak (memory BIST, 56.76 mW) | met |
 | electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.767 of the limit, on Metal1, at 1.25 times the core-rail peak of the memory BIST (`make check-em`; release 1.1: 0.786) | met |
 | clock trunk | twice minimum width through two buffer levels | every segment of the 7 trunk nets at 0.4 um (`make check-trunk`) | met |
-| DRC, LVS | clean | main rules and density clean with seal ring and fill in so_rel4; all 272 extra rules in tiles on the same GDS not yet ended (run drc_tiles_2); on release 1.2's GDS the sign-off command's extra parts that can end gave no marker (drc_full_2) | met on the main rules; extra rules by the tiled run (Status) |
+| DRC, LVS | clean | main rules and density clean with seal ring and fill in so_rel4; all 272 extra rules in tiles on the same GDS gave no marker outside the kit's bond pads and I/O cells (drc_tiles_2); on release 1.2's GDS the sign-off command's extra parts that can end gave no marker (drc_full_2) | met on the main rules; extra rules by the tiled run (Status) |
 | electrical | slew, capacitance, fanout within limits | only the TDO pad: 10 pF board load plus its own 0.25 pF pin, against 10 pF tables | open |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% lines, 95.2% branches; 29 of 30 and 18 of 20 (release 1.2: 28 and 18; release 1.1: 27 and 15); 30 of 30 with the `registers` check added after the release (run so_mut3) | met |
 | memory BIST on the final netlist | passes on all twelve SRAMs | gatesim item `final/test=mbist` passes from three random start states and from all ones | met |
@@ -52,7 +52,7 @@ Open:
 
 - The TDO pad drives the specification's 10 pF board load plus the 0.25 pF of its own output pin, 10.25 pF, beyond the 10 pF tables of every tristate pad in the kit (`runs/tdo_load_1.rst`). TDO meets its budget at that load with 5.09 ns of setup slack.
 - The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d on release 1.2's layout (run so_route2) and in release 1.3's run so_rel4, and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
-- The sign-off command cannot finish the kit's extra front-end, pad and seal ring rules and LU.c on this die: it runs them flat on one thread, and their time grows far faster than the area (LU.c took 71 s on a 0.6 mm window and 56 min on a 1.5 mm one). On release 1.2's GDS (run drc_full_2) every other part of the whole deck ended with no marker: density, wells, the front-end main rules, LU.a, LU.d, LU.d1 and the 88 extra metal, fill, via and slit rules, and the back-end main rules ran whole in so_rel3. The two parts stood 1 h 55 min without ending and were stopped. They are listed under the project's pending row `drc-full` with a 'tool:' reason, not tried again on release 1.3 (the command is still 1.6d). `make drc-tiles` stands in: the kit's 272 extra rules on 49 tiles of the GDS with a 100 um halo. On release 1.2's GDS (drc_tiles_1) it passed with no marker outside the kit's cells, where the recommended rules Pad.kR (10,368, TopVia2 under the bond pads' openings) and Pad.d1R (114, I/O cell Activ 8.1 um from the opening) are noted (`runs/drc_full_2.rst`). On release 1.3's GDS the run drc_tiles_2 has not yet ended.
+- The sign-off command cannot finish the kit's extra front-end, pad and seal ring rules and LU.c on this die: it runs them flat on one thread, and their time grows far faster than the area (LU.c took 71 s on a 0.6 mm window and 56 min on a 1.5 mm one). On release 1.2's GDS (run drc_full_2) every other part of the whole deck ended with no marker: density, wells, the front-end main rules, LU.a, LU.d, LU.d1 and the 88 extra metal, fill, via and slit rules, and the back-end main rules ran whole in so_rel3. The two parts stood 1 h 55 min without ending and were stopped. They are listed under the project's pending row `drc-full` with a 'tool:' reason, not tried again on release 1.3 (the command is still 1.6d). `make drc-tiles` stands in: the kit's 272 extra rules on 49 tiles of the GDS with a 100 um halo. On release 1.2's GDS (drc_tiles_1) it passed with no marker outside the kit's cells, where the recommended rules Pad.kR (10,368, TopVia2 under the bond pads' openings) and Pad.d1R (114, I/O cell Activ 8.1 um from the opening) are noted (`runs/drc_full_2.rst`). On release 1.3's GDS (drc_tiles_2, `runs/signoff_6.rst`) it passed again with the same noted counts.
 - Mutants 96 and 101 of the control draw survive, judged unreachable ("Verification", section "Mutants"). Mutant 33 of release 1.3's whole draw survived so_rel4 and is caught by the `registers` check added after it (so_mut3: 30 of 30).
 
 Known weaknesses, found by the power simulations, the tests and reading the results:
@@ -82,7 +82,7 @@ Release 1.3 is the run so_rel4 on commit 1121955. It is rebuilt with `git checko
 | timing | setup +0.678 ns, hold +0.091 ns; adc_clk port skew 0.026 ns |
 | power | workload 56.20 mW (release 1.1: 55.84 mW, 0.6% more; release 1.2: 55.22 mW) |
 | project scripts | all pass, with every failing case; scan shift 93.41 mW, memory BIST 67.35 mW, IR drop 0.242% (0.384% at 1.25 times the core-rail peak of 56.76 mW), electromigration worst 0.767, trunk 7 nets, core rails 38.7% under release 1.0 |
-| extra DRC rules | run drc_tiles_2 on its GDS has not yet ended |
+| extra DRC rules | all 272 in tiles on its GDS (drc_tiles_2): PASS, no marker outside the kit's cells; Pad.kR 10,368 and Pad.d1R 114 noted inside them |
 | hand-off (`build/handoff/`) | as in release 1.1, with `MANIFEST` naming commit 1121955 and run so_rel4 |
 
 ## Release 1.2
@@ -143,7 +143,7 @@ The chip is one flat level, so no flat timing across a hierarchy is needed.
 | `make layout-image` | a picture of the latest layout with the supply grid left out and the units coloured by placement region |
 | `make report-resets` | the `reset_n` and `jtag_trst_n` paths to every reset synchronizer, the host and JTAG reset nets and the adc_clk, host_clk and jtag_tck trees on the final layout |
 | `make drc-full` | the kit's whole DRC deck, the extra rules included, on the built GDS through the sign-off command (two of its parts do not end on this die; not part of `make signoff`) |
-| `make drc-tiles` | the kit's 272 extra rules on 49 tiles of the built GDS, fourteen at a time in run drc_tiles_1 (eight by default), about 1 h 30 min; its failing case `make drc-tiles-bad` is part of `make signoff` |
+| `make drc-tiles` | the kit's 272 extra rules on 49 tiles of the built GDS, twelve at a time in run drc_tiles_2 (eight by default), about 1 h; its failing case `make drc-tiles-bad` is part of `make signoff` |
 
 The project needs the installed `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the design off), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, Verilator, OpenROAD and KLayout. The synthesis, layout, simulation and equivalence tools and their versions are listed in `tools/README.rst`, which is the only place that names them. `build/` is created by the first run; CI starts from an empty one.
 
