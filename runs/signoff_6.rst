@@ -47,6 +47,10 @@ The GDS with seal ring and fill has sha256 8ca82c71.... Every project script pas
      - +0.066 ns
      - +0.055 ns
      - +0.091 ns
+   * - least slack of a path bounded by set_max_delay, flow's final report
+     - +0.23 ns (jtag_trst_n)
+     - +1.47 ns
+     - +1.70 ns
    * - port skew adc_clk, host_clk, jtag_tck, scan core_clk (slow)
      - 0.073, 0.021, 0.595, 0.925 ns
      - 0.524, 0.019, 0.405, 0.565 ns

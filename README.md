@@ -79,7 +79,7 @@ Release 1.3 is the run so_rel4 on commit 1121955. It is rebuilt with `git checko
 |---|---|
 | verdict | SIGNOFF OPEN: 27 checks passed, routing and electrical open on their pending rows, none failed; not applicable: frozen, rebuilt, levels, faults, record |
 | open rows | `fog_chip:electrical:*` (TDO pad load 10.25 pF against 10 pF tables), `fog_chip:routing:top_layer` ('tool:', bond pads counted as signal wires) |
-| timing | setup +0.678 ns, hold +0.091 ns; adc_clk port skew 0.026 ns |
+| timing | setup +0.678 ns, hold +0.091 ns; adc_clk port skew 0.026 ns; least slack of a path bounded by `set_max_delay` in the flow's final report +1.70 ns (release 1.2: +1.47 ns) |
 | power | workload 56.20 mW (release 1.1: 55.84 mW, 0.6% more; release 1.2: 55.22 mW) |
 | project scripts | all pass, with every failing case; scan shift 93.41 mW, memory BIST 67.35 mW, IR drop 0.242% (0.384% at 1.25 times the core-rail peak of 56.76 mW), electromigration worst 0.767, trunk 7 nets, core rails 38.7% under release 1.0 |
 | extra DRC rules | all 272 in tiles on its GDS (drc_tiles_2): PASS, no marker outside the kit's cells; Pad.kR 10,368 and Pad.d1R 114 noted inside them |
