@@ -180,8 +180,10 @@ module fog_tb;
     else if (fog_world::core_edge_period_ns == 0) fog_world::core_edge_period_ns = $realtime - fog_world::core_edge_ns;
   end
 
+  // cycle numbers from the period as simulated, since each half period is rounded to 1 ps
+  // At 8.333 ns core_clk runs at 8.334 ns, and numbering by period_ns would gain one cycle in about 8,300.
   function automatic longint cycle_at(input real t);
-    return longint'($floor((t - cycle0_ns) / period_ns));
+    return longint'($floor((t - cycle0_ns) / fog_world::core_edge_period_ns));
   endfunction
 
   // slot_select changes
@@ -1780,7 +1782,7 @@ module fog_tb;
   endtask
 
   function automatic longint delivery_cycle(input real t);
-    return longint'($floor((t - cycle0_ns) / period_ns + 0.5));
+    return longint'($floor((t - cycle0_ns) / fog_world::core_edge_period_ns + 0.5));
   endfunction
 
   // adc soft reset with its commit timed against one delivered sample, with the ADC stopped on entry
@@ -1847,7 +1849,7 @@ module fog_tb;
     count_before = scoreboard.worlds[0].error_count[end_axis[target] < 0 ? 0 : end_axis[target]];
     #(resume_ns - $realtime);
     resume_adc();
-    commit_ns = cycle0_ns + real'(base_cycle) * period_ns;
+    commit_ns = cycle0_ns + real'(base_cycle) * fog_world::core_edge_period_ns;
     scoreboard.add_event(EV_ADC_COMMIT, 0, 0, commit_ns - 0.5 * period_ns, commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns);
     scoreboard.add_event(EV_GAP_END, 0, 0, commit_ns - 0.5 * period_ns + ADC_RESUME_CYCLES_MIN * ADC_PERIOD_NS,
                          commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns + ADC_RESUME_CYCLES_MAX * ADC_PERIOD_NS);
