@@ -16,7 +16,10 @@ package fog_model_pkg;
   localparam real MODEL_LAG = 800.0;
   localparam real OBSERVATION_LATENCY_MIN = 10.0;
   // cycles after the one in which a read sent at the same host_clk phase executes, in which an adc soft reset may commit
-  localparam int  COMMIT_CYCLES_MAX = 7;
+  // The command pipeline puts the commit at 3 (check, commit stage, pulse), and one cycle each way covers the host
+  // link's crossing.
+  localparam int  COMMIT_CYCLES_MIN = 2;
+  localparam int  COMMIT_CYCLES_MAX = 4;
   localparam int  SCHEDULE_TOLERANCE = 30;
   // a reading that still waits for an update this long after the ADC stopped is contradicted by the pads
   localparam real QUIET_SETTLE_NS = 20000.0;
@@ -49,6 +52,7 @@ package fog_model_pkg;
     real         t_hi;
     bit          done;
     bit          apply_now;
+    bit          at_delivery;
   } model_event_t;
 
   typedef struct {
@@ -237,6 +241,7 @@ package fog_model_pkg;
     real pop_ns;
     bit second_half;
     bit resume_commit;
+    int discard_left;
 
     // delivery plan of a copy run ahead on samples that the ADC has not fed yet
     bit  planning;
@@ -290,6 +295,7 @@ package fog_model_pkg;
       pop_ns = 0;
       second_half = 0;
       resume_commit = 0;
+      discard_left = 0;
       planning = 0;
       planned_delivery.delete();
       planned_first.delete();
@@ -779,8 +785,10 @@ package fog_model_pkg;
         EV_BIST_START: bist_start(t, spawn);
         EV_ADC_COMMIT: begin
           in_gap = 1;
-          second_half = 0;
           held.delete();
+          stream_break(t);
+          if (e.at_delivery) discard_left = second_half ? 1 : 2;
+          else second_half = 0;
         end
         default: ;
       endcase
@@ -825,26 +833,46 @@ package fog_model_pkg;
       now_ns = t;
     endfunction
 
-    // an adc soft reset commit due before the sample is delivered; the window is on the delivery cycle
-    function bit commit_reached(sample_t s, ref fog_world spawn[$]);
+    // an adc soft reset commit against the next sample delivered, with the window on delivery cycles
+    // A reading commits before the sample's cycle, so that its word is never popped, in that cycle, so that the sample
+    // and the rest of its word are counted and discarded, or later. The first only exists where an empty cycle comes
+    // before a word, since a word's second sample always follows its first.
+    function void commit_check(sample_t s, ref fog_world spawn[$]);
       for (int i = 0; i < events.size(); i++) begin
+        real period = core_edge_period_ns;
         real t;
+        real last;
+        bit earlier;
+        bit same;
+        bit later;
         if (events[i].kind != EV_ADC_COMMIT || events[i].done) continue;
         t = next_delivery(s);
-        if (events[i].apply_now || t >= events[i].t_hi) begin
+        if (events[i].apply_now) begin
           apply_event(i, t, spawn);
-          return 1;
+          return;
         end
-        if (t >= events[i].t_lo) begin
-          fog_world other = clone();
-          other.events[i].apply_now = 1;
-          other.resume_step = 1;
-          other.resume_commit = 1;
-          spawn.push_back(other);
+        last = pop_ns + period;
+        earlier = !second_half && t - period >= events[i].t_lo && last + period <= events[i].t_hi && t - last > 1.5 * period;
+        same = t >= events[i].t_lo && t <= events[i].t_hi;
+        later = t + period < events[i].t_hi;
+
+        // one reading goes on here, the others as copies that resume with this sample
+        for (int option = 0; option < 2; option++) begin
+          bit taken = option == 0 ? earlier : same;
+          if (taken && (later || (option == 0 && same))) begin
+            fog_world other = clone();
+            other.events[i].apply_now = 1;
+            other.events[i].at_delivery = option == 1;
+            other.resume_step = 1;
+            other.resume_commit = 1;
+            spawn.push_back(other);
+          end
         end
-        return 0;
+        if (later) return;
+        events[i].at_delivery = same;
+        apply_event(i, t, spawn);
+        return;
       end
-      return 0;
     endfunction
 
     // one sample written into the capture FIFO; a clone made at a decision resumes with the sample it was made at
@@ -853,11 +881,11 @@ package fog_model_pkg;
       if (!resume_step) begin
         due_events(s.feed_ns, 1, spawn);
         now_ns = s.feed_ns;
-        if (!streaming || in_gap) begin
+        if (!streaming || (in_gap && discard_left == 0)) begin
           held.delete();
           return;
         end
-        if (s.pause_tail > 0 && s.pause_tail <= hold_depth) begin
+        if (discard_left == 0 && s.pause_tail > 0 && s.pause_tail <= hold_depth) begin
           held.push_back(s);
           return;
         end
@@ -872,15 +900,17 @@ package fog_model_pkg;
       end
       resume_step = 0;
       resume_commit = 0;
+
+      // the count of discarded samples drops after the delivery, so that a clone made inside it repeats the same one
       while (pending.size() > 0) begin
-        if (check_commit && commit_reached(pending[0], spawn)) begin
-          pending.delete();
-          return;
-        end
+        if (check_commit) commit_check(pending[0], spawn);
         check_commit = 1;
+        if (in_gap && discard_left == 0) break;
         deliver(pending[0], spawn);
+        if (discard_left > 0) discard_left--;
         void'(pending.pop_front());
       end
+      pending.delete();
     endfunction
 
     // The capture timing of the clocking document: a word is written at the adc_clk rising edge after its second sample
@@ -1221,7 +1251,7 @@ package fog_model_pkg;
       longint h = 64'hCBF2_9CE4_8422_2325;
       h = (h ^ enable ^ (hold_depth << 8) ^ (held.size() << 16)) * 64'h100_0000_01B3;
       h = (h ^ settle) * 64'h100_0000_01B3;
-      h = (h ^ streaming ^ (in_gap << 1)) * 64'h100_0000_01B3;
+      h = (h ^ streaming ^ (in_gap << 1) ^ (discard_left << 2)) * 64'h100_0000_01B3;
       h = (h ^ delivered) * 64'h100_0000_01B3;
       h = (h ^ overrange_count) * 64'h100_0000_01B3;
       h = (h ^ slot_state ^ (slot_axis << 4) ^ (slot_count << 8) ^ (select << 20)) * 64'h100_0000_01B3;
@@ -1349,6 +1379,7 @@ package fog_model_pkg;
       e.t_hi = t_hi;
       e.done = 0;
       e.apply_now = 0;
+      e.at_delivery = 0;
       foreach (worlds[i]) worlds[i].events.push_back(e);
     endfunction
 

@@ -1842,16 +1842,16 @@ module fog_tb;
     if (got != wanted) fail($sformatf("%s: the target sample comes at cycle %0d, not %0d", name, got, wanted));
     write_start_ns = read_end + 100.0 * writes - 28 * 20.0;
     if (resume_ns < $realtime || resume_ns > write_start_ns - 100.0) fail($sformatf("%s: ADC resume at %0.1f ns does not fit before the write at %0.1f ns", name, resume_ns, write_start_ns));
-    $display("%s: commit aimed at cycle %0d, %s delivered at cycle %0d%s", name, base_cycle + 2, record_end ? "last sample of a record" : "first sample of a word", wanted,
-             record_end ? $sformatf(" (axis %0d)", end_axis[target]) : "");
+    $display("%s: commit window cycles %0d to %0d, %s delivered at cycle %0d%s", name, base_cycle + COMMIT_CYCLES_MIN, base_cycle + COMMIT_CYCLES_MAX,
+             record_end ? "last sample of a record" : "first sample of a word", wanted, record_end ? $sformatf(" (axis %0d)", end_axis[target]) : "");
 
     invalid_before = scoreboard.worlds[0].invalid_records[end_axis[target] < 0 ? 0 : end_axis[target]];
     count_before = scoreboard.worlds[0].error_count[end_axis[target] < 0 ? 0 : end_axis[target]];
     #(resume_ns - $realtime);
     resume_adc();
     commit_ns = cycle0_ns + real'(base_cycle) * fog_world::core_edge_period_ns;
-    scoreboard.add_event(EV_ADC_COMMIT, 0, 0, commit_ns - 0.5 * period_ns, commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns);
-    scoreboard.add_event(EV_GAP_END, 0, 0, commit_ns - 0.5 * period_ns + ADC_RESUME_CYCLES_MIN * ADC_PERIOD_NS,
+    scoreboard.add_event(EV_ADC_COMMIT, 0, 0, commit_ns + (COMMIT_CYCLES_MIN - 0.5) * period_ns, commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns);
+    scoreboard.add_event(EV_GAP_END, 0, 0, commit_ns + (COMMIT_CYCLES_MIN - 0.5) * period_ns + ADC_RESUME_CYCLES_MIN * ADC_PERIOD_NS,
                          commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns + ADC_RESUME_CYCLES_MAX * ADC_PERIOD_NS);
     host_command_at(1, SOFT_RESET, 32'h1, start_cycle + 5 * writes - 16, res);
     if (res.value != 0) fail($sformatf("%s: adc soft reset write gave status 0x%02h", name, res.value));
@@ -1862,9 +1862,9 @@ module fog_tb;
     quiet();
     check_reg(SAMPLE_COUNT);
     check_all_axes();
-    if (record_end && lead > COMMIT_CYCLES_MAX && scoreboard.worlds[0].invalid_records[end_axis[target]] == invalid_before)
+    if (record_end && lead >= COMMIT_CYCLES_MAX && scoreboard.worlds[0].invalid_records[end_axis[target]] == invalid_before)
       fail($sformatf("%s: the model kept the record of axis %0d that the commit cuts", name, end_axis[target]));
-    if (record_end && lead < 0 && scoreboard.worlds[0].error_count[end_axis[target]] == count_before)
+    if (record_end && lead < COMMIT_CYCLES_MIN && scoreboard.worlds[0].error_count[end_axis[target]] == count_before)
       fail($sformatf("%s: the model dropped the record of axis %0d that ended before the commit", name, end_axis[target]));
     check_status(1);
     resume_adc();
@@ -1973,9 +1973,10 @@ module fog_tb;
     quiet();
     check_reg(SAMPLE_COUNT);
 
-    // a record's last sample five cycles after the commit, a word popped in the commit cycle, a record that ends before it
+    // against the commit 3 cycles after the read: a record's last sample 6 cycles after it, a word that would be popped
+    // in it, and a record that ends 5 cycles before it
     soft_reset_on_sample("last sample after the commit", 1, 9);
-    soft_reset_on_sample("pop in the commit cycle", 0, 5);
+    soft_reset_on_sample("pop in the commit cycle", 0, 4);
     soft_reset_on_sample("last sample before the commit", 1, -2);
 
     // a request made before adc_clk first runs after reset_n, at twelve start phases of the clock
