@@ -1786,9 +1786,10 @@ module fog_tb;
   endfunction
 
   // adc soft reset with its commit timed against one delivered sample, with the ADC stopped on entry
-  // The target is the last sample of a record of any axis (record_end) or the first sample of a word, and it is
-  // delivered lead cycles after the cycle in which a CYCLE_COUNT read sent at the same host_clk phase executes.
-  task automatic soft_reset_on_sample(input string name, input bit record_end, input int lead);
+  // The target is the last sample of a record of any axis (record_end), where second_sample asks for one that is the
+  // second sample of its word, or else the first sample of a word. It is delivered lead cycles after the cycle in which
+  // a CYCLE_COUNT read sent at the same host_clk phase executes.
+  task automatic soft_reset_on_sample(input string name, input bit record_end, input bit second_sample, input int lead);
     host_result_t res;
     real read_end;
     longint read_cycle;
@@ -1821,7 +1822,7 @@ module fog_tb;
     first_feed = resume_ns + 2.0 * u_adc.half_period_ns - u_adc.launch_delay_ns;
     if (!scoreboard.plan_deliveries(first_feed, 2.0 * u_adc.half_period_ns, 8000, delivery, first, end_axis)) fail($sformatf("%s: the model's readings differ on the sample timing", name));
     foreach (delivery[k]) begin
-      if (record_end ? end_axis[k] < 0 : !first[k]) continue;
+      if (record_end ? end_axis[k] < 0 || (second_sample && first[k]) : !first[k]) continue;
       if (delivery[k] < read_end + 2600.0) continue;
       target = k;
       break;
@@ -1974,10 +1975,11 @@ module fog_tb;
     check_reg(SAMPLE_COUNT);
 
     // against the commit 3 cycles after the read: a record's last sample 6 cycles after it, a word that would be popped
-    // in it, and a record that ends 5 cycles before it
-    soft_reset_on_sample("last sample after the commit", 1, 9);
-    soft_reset_on_sample("pop in the commit cycle", 0, 4);
-    soft_reset_on_sample("last sample before the commit", 1, -2);
+    // in it, a record that ends with the second sample of the last word popped, and a record that ends 5 cycles before it
+    soft_reset_on_sample("last sample after the commit", 1, 0, 9);
+    soft_reset_on_sample("pop in the commit cycle", 0, 0, 4);
+    soft_reset_on_sample("last sample of the last word", 1, 1, 4);
+    soft_reset_on_sample("last sample before the commit", 1, 0, -2);
 
     // a request made before adc_clk first runs after reset_n, at twelve start phases of the clock
     for (int step = 0; step < 12; step++) soft_reset_before_clock(step);
