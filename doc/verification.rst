@@ -88,8 +88,8 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - every word at the pads at most 26 cycles after its sample, zero weight on every bin a displaced edge can reach, rate packets against the model
      - S1
    * - ``adc_soft_reset``
-     - the three axes of ``workload`` at 100 MSPS, and three adc soft resets whose commit is timed against one sample: the last sample of a record just after the commit, a word popped in the commit cycle, and the last sample of a record just before the commit. Then twelve times ``reset_n`` with ``adc_clk`` stopped, an adc soft reset written while ``STATUS`` bit 7 is 0, and ``adc_clk`` started at one of 12 phases across a core period
-     - no sample delivered after the commit reaches a record that the loop uses, a record that completed before the commit is used, every DAC word, rate packet and state register against the model. After the stopped-clock writes, ``SAMPLE_COUNT`` at 0 while the pulse runs, no sample fed before the pulse ends taken by the model, records, errors, ``INVALID_RECORDS`` and ``SAMPLE_COUNT`` against the model, and no FIFO pop in a core cycle in which ``adc_rst_n`` falls (``capture_checks``)
+     - the three axes of ``workload`` at 100 MSPS, and four adc soft resets whose commit is timed against one sample: the last sample of a record after the commit, a word that the commit cycle would pop, a record that ends with the second sample of the last word popped before the commit, and the last sample of a record before the commit. Then twelve times ``reset_n`` with ``adc_clk`` stopped, an adc soft reset written while ``STATUS`` bit 7 is 0, and ``adc_clk`` started at one of 12 phases across a core period
+     - no sample delivered from the commit cycle on reaches a record that the loop uses, a record that ends with a sample of the last word popped cut, a record that completed before the commit is used, every DAC word, rate packet and state register against the model. After the stopped-clock writes, ``SAMPLE_COUNT`` at 0 while the pulse runs, no sample fed before the pulse ends taken by the model, records, errors, ``INVALID_RECORDS`` and ``SAMPLE_COUNT`` against the model, and no FIFO pop in a core cycle in which ``adc_rst_n`` falls (``capture_checks``)
      - D2
 
 Reference model
@@ -113,9 +113,61 @@ The model derives the bins that a displaced edge can reach from the loop documen
 ADC soft reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model takes an adc soft reset as follows. From the commit of the ``SOFT_RESET`` write on, no sample reaches the accumulator until the pulse of the request has ended and the adc domain is out of reset. The filling record of each axis at the commit is invalid (the stream break), and records that completed before the commit are valid. The commit is not visible at the pins, so run ``adc_soft_reset`` measures it. It reads ``CYCLE_COUNT`` with a packet that ends at the same ``host_clk`` phase as the write will, 5 host cycles (12 core cycles) apart or a multiple of that, and takes the write to commit 0 to 7 cycles after the cycle in which that read executes. The window is on the delivery cycle of the model (see the next section), and a sample delivered inside it may or may not be taken, so the model forks on each one. A sample delivered later is dropped in every reading. The window is wider than release 1.1's pipeline needs, so that a capture unit that stops popping one or two cycles after the commit also passes. The first sample after the flush is one fed 17 to 22 ``adc_clk`` cycles after the commit (``ADC_RESUME_CYCLES_MIN`` and ``ADC_RESUME_CYCLES_MAX``), taken from the soft reset timing of the clocking document with one cycle of margin each way: the request crosses in two or three cycles and the 16-cycle pulse starts at the next edge.
+The model takes an adc soft reset as the specification's section "Capture" states. No word is popped in the commit cycle of the ``SOFT_RESET`` write or later, so the last word popped is delivered whole, and every sample delivered from the commit cycle on is counted in the phase counters and discarded. The stream break takes effect at the first of those samples. The filling record of each axis is then invalid, records completed by a sample delivered before the commit cycle are valid, and no sample reaches the accumulator until the pulse of the request has ended and the adc domain is out of reset. The second stream break, when the FIFO is ready again, is applied as a break of its own, as the sequencer does.
 
-Before each reset the ADC stands, and the run asks the model for the delivery cycle of every sample that it will feed after resuming. It then picks the host cycle of the write and the resume time of the ADC so that the aimed sample lands in the wanted cycle. The aimed samples are delivered 9, 5 and -2 cycles from the read's execution cycle: the last sample of a record two cycles after the window closes, the first sample of a word popped in the cycle in which release 1.1 commits the write (two cycles after a read executes), and the last sample of a record before the window opens. In release 1.1 the capture unit keeps popping until the adc domain reset arrives, 5 to 7 cycles after the commit, so the record of the first case completes with that sample, swaps and is used by the loop about 40 cycles before the stream break. The run then fails at the first DAC word of that update::
+The commit is not visible at the pins, so run ``adc_soft_reset`` measures it. It reads ``CYCLE_COUNT`` with a packet that ends at the same ``host_clk`` phase as the write will, 5 host cycles (12 core cycles) apart or a multiple of that. The command pipeline commits the write three cycles after its execute cycle (host link and configuration document, section "Command execution", with the check and commit stages and the pulse register), and the model takes the commit 2 to 4 cycles after the cycle in which the read executes (``COMMIT_CYCLES_MIN`` and ``COMMIT_CYCLES_MAX``), with one cycle each way for the crossing of the host link. The window is on the delivery cycle of the model (see the next section), and the model forks on each sample delivered inside it. A reading commits before the sample's cycle, so that its word is never popped, in that cycle, so that the sample and the rest of its word are counted and discarded, or later. A commit before the sample needs an empty cycle ahead of its word, because a word's second sample always follows its first. The first sample after the flush is one fed 17 to 22 ``adc_clk`` cycles after the commit (``ADC_RESUME_CYCLES_MIN`` and ``ADC_RESUME_CYCLES_MAX``), taken from the soft reset timing of the clocking document with one cycle of margin each way: the request crosses in two or three cycles and the 16-cycle pulse starts at the next edge.
+
+Before each reset the ADC stands, and the run asks the model for the delivery cycle of every sample that it will feed after resuming. It then picks the host cycle of the write and the resume time of the ADC so that the aimed sample lands in the wanted cycle. Cycles are numbered by the period of ``core_clk`` as simulated, 8.334 ns, because each half period is rounded to 1 ps. The four aimed samples are these, with their place against the commit that a probe on the capture unit, outside the bench, measured in the RTL (3 cycles after the read's execution cycle in every reset):
+
+.. list-table::
+   :header-rows: 1
+
+   * - aimed sample
+     - cycles after the read
+     - in the RTL
+     - in every reading of the model
+   * - last sample of a record
+     - 9
+     - 6 cycles after the commit, never popped
+     - the record is cut
+   * - first sample of a word
+     - 4
+     - its word would be popped in the commit cycle and is not
+     - the word is not popped, or is counted and discarded
+   * - last sample of a record that is the second sample of its word
+     - 4
+     - second sample of the last word popped, delivered in the cycle after the commit and discarded
+     - the record is cut
+   * - last sample of a record
+     - -2
+     - 5 cycles before the commit
+     - the record completes and is used by the loop
+
+A record whose last sample is delivered at the end of the window or later is cut in every reading, and one whose last sample comes before the window completes in every reading, and the run checks the model's ``INVALID_RECORDS`` and ``ERROR_COUNT`` for both. The third reset was run against a copy of the RTL, outside the repository, whose stream break follows the commit by two cycles, so that the last word popped is accumulated. The record then completes, and the run fails at the loop's next DAC word, 683 ns after the commit::
+
+   BENCH FAIL adc_soft_reset: DAC word at 431748.5 ns: DAC word of axis 2 is 0x3fdb; the model expects 0xffffffff from a word request (0 pending, fed 0.0 ns, not due) or 0xffffffff from an error update (0 pending, registered about 0.0 ns, not due)
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - RTL
+     - stream break 2 cycles after the commit
+   * - last word counted and discarded, window 2 to 4 cycles
+     - BENCH PASS
+     - BENCH FAIL at the DAC word of axis 2
+   * - last word counted and discarded, window 0 to 7 cycles
+     -
+     - BENCH PASS
+   * - earlier model (a sample in the window taken into the record, or dropped and not counted), window 2 to 4 cycles
+     - BENCH PASS
+     - BENCH PASS
+
+The wide window lets a reading commit after the aimed sample, so it takes the record as the copy does. The earlier model passes the copy for the same reason, because it took a sample at the end of the window in one reading and dropped it in another. It also passes the RTL, because the pads show the two samples only through the phase counters. A reading may take the stream back at any sample fed inside the resume window, the second of a word included, and so makes up a count that differs by a few samples. The case therefore checks that no reading completes the cut record, and ``SAMPLE_COUNT`` checks the count only as closely as that window allows.
+
+Before the cycle numbering was fixed, the bench numbered cycles by the nominal period of 8.333 ns and gained one cycle in about 8,300. The window and the aimed samples had then moved by 2, 4 and 6 cycles at the three resets of the earlier run, so the third commit fell outside the model's window. That run passed only because the resume window made up for the three samples that every reading had missed.
+
+The earlier form of the run, with three aimed samples and a window of 0 to 7 cycles, gave the following results. In release 1.1 the capture unit kept popping until the adc domain reset arrived, 5 to 7 cycles after the commit, so the record aimed 9 cycles after the read completed with that sample, swapped and was used by the loop about 40 cycles before the stream break. The run then failed at the first DAC word of that update::
 
    last sample after the commit: commit aimed at cycle 17658, last sample of a record delivered at cycle 17665 (axis 1)
    BENCH FAIL adc_soft_reset: DAC word at 148609.2 ns: DAC word of axis 1 is 0xc1ff; the model expects 0xffffffff from a word request (0 pending, fed 0.0 ns, not due) or 0xffffffff from an error update (0 pending, registered about 0.0 ns, not due)
@@ -139,7 +191,7 @@ The window from the clocking document alone still left such a reading, so the ru
      - BENCH FAIL at the first reset, chip not quiet 80 us after the ADC stopped
      - BENCH PASS, all three resets, ``model_states_peak`` 97
 
-The run simulates 561 us and took 10.2 and 12.5 s alone, compilation included. A probe on the capture unit, outside the bench, put the commit of each reset 4 cycles after the read's execution cycle in the fixed RTL, so the three aimed samples fell 5 cycles after the commit, 1 cycle after it, and 6 cycles before it. The model still differs from the specification on the samples of the last word popped before the commit that the chip delivers in the commit cycle and the one after it. The chip counts them in the phase counters and discards them. A reading that commits before them drops them from the count, and one that commits after them adds them to the filling record, which the stream break then clears. A record whose last sample is one of them would be completed by the second kind of reading, and none of the three aimed samples covers that case.
+The sequencer discards the rest of the current period and one further period after each stream break. When a period of an axis starts on one of the two samples of the last word, the second break therefore discards one more period of that axis, where the specification's section "Capture" says that it changes nothing. The model applies both breaks, so it follows the RTL there. The difference shows at the pads only when that axis is still in its slot after the flush, and no aimed case is placed on it.
 
 The bench drives only the pins and has no view of the accumulator, so the check is black-box. A sample that reaches a used record changes that record's errors, so it shows as a DAC word or rate packet that no reading of the model expects, or as a wrong ``ERROR_COUNT``, ``INVALID_RECORDS`` or ``SAMPLE_COUNT`` once the chip is quiet.
 
@@ -181,7 +233,7 @@ The assertion covers the order of events at zero delay. It cannot show how close
 Watchdog and time limits
 ------------------------
 
-A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us. The test for mutant 32 of release 1.2 adds 8.8 us to ``registers``, and the twelve runs then simulate 5.95 ms together and took 109 s in the sign-off bench of so_mut2, on a machine shared with other runs. The twelve resets written before ``adc_clk`` runs add 462 us to ``adc_soft_reset``, about 38 us each, most of it host commands. That run then simulates 1.02 ms and took 8.7 s in Verilator, and the twelve runs simulate 6.42 ms and took 54 s in a sign-off bench run of the design and bench checks alone. The test for mutant 33 of release 1.3 adds 37.9 us to ``registers`` (422.5 to 460.4 us, 2.93 to 3.20 s in Verilator), and the twelve runs then simulate 6.46 ms and took 51 s in a sign-off bench run of the design and bench checks.
+A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us. The test for mutant 32 of release 1.2 adds 8.8 us to ``registers``, and the twelve runs then simulate 5.95 ms together and took 109 s in the sign-off bench of so_mut2, on a machine shared with other runs. The twelve resets written before ``adc_clk`` runs add 462 us to ``adc_soft_reset``, about 38 us each, most of it host commands. That run then simulates 1.02 ms and took 8.7 s in Verilator, and the twelve runs simulate 6.42 ms and took 54 s in a sign-off bench run of the design and bench checks alone. The test for mutant 33 of release 1.3 adds 37.9 us to ``registers`` (422.5 to 460.4 us, 2.93 to 3.20 s in Verilator), and the twelve runs then simulate 6.46 ms and took 51 s in a sign-off bench run of the design and bench checks. The reset aimed at the last word popped before the commit adds 115 us to ``adc_soft_reset`` (1.023 to 1.138 ms, 8.6 to 9.5 s of processor time in Verilator), and the twelve runs then simulate 6.58 ms and took 63 s in a sign-off bench run of the design and bench checks.
 
 Results
 -------
