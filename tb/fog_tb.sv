@@ -180,8 +180,10 @@ module fog_tb;
     else if (fog_world::core_edge_period_ns == 0) fog_world::core_edge_period_ns = $realtime - fog_world::core_edge_ns;
   end
 
+  // cycle numbers from the period as simulated, since each half period is rounded to 1 ps
+  // At 8.333 ns core_clk runs at 8.334 ns, and numbering by period_ns would gain one cycle in about 8,300.
   function automatic longint cycle_at(input real t);
-    return longint'($floor((t - cycle0_ns) / period_ns));
+    return longint'($floor((t - cycle0_ns) / fog_world::core_edge_period_ns));
   endfunction
 
   // slot_select changes
@@ -1780,13 +1782,14 @@ module fog_tb;
   endtask
 
   function automatic longint delivery_cycle(input real t);
-    return longint'($floor((t - cycle0_ns) / period_ns + 0.5));
+    return longint'($floor((t - cycle0_ns) / fog_world::core_edge_period_ns + 0.5));
   endfunction
 
   // adc soft reset with its commit timed against one delivered sample, with the ADC stopped on entry
-  // The target is the last sample of a record of any axis (record_end) or the first sample of a word, and it is
-  // delivered lead cycles after the cycle in which a CYCLE_COUNT read sent at the same host_clk phase executes.
-  task automatic soft_reset_on_sample(input string name, input bit record_end, input int lead);
+  // The target is the last sample of a record of any axis (record_end), where second_sample asks for one that is the
+  // second sample of its word, or else the first sample of a word. It is delivered lead cycles after the cycle in which
+  // a CYCLE_COUNT read sent at the same host_clk phase executes.
+  task automatic soft_reset_on_sample(input string name, input bit record_end, input bit second_sample, input int lead);
     host_result_t res;
     real read_end;
     longint read_cycle;
@@ -1819,7 +1822,7 @@ module fog_tb;
     first_feed = resume_ns + 2.0 * u_adc.half_period_ns - u_adc.launch_delay_ns;
     if (!scoreboard.plan_deliveries(first_feed, 2.0 * u_adc.half_period_ns, 8000, delivery, first, end_axis)) fail($sformatf("%s: the model's readings differ on the sample timing", name));
     foreach (delivery[k]) begin
-      if (record_end ? end_axis[k] < 0 : !first[k]) continue;
+      if (record_end ? end_axis[k] < 0 || (second_sample && first[k]) : !first[k]) continue;
       if (delivery[k] < read_end + 2600.0) continue;
       target = k;
       break;
@@ -1840,16 +1843,16 @@ module fog_tb;
     if (got != wanted) fail($sformatf("%s: the target sample comes at cycle %0d, not %0d", name, got, wanted));
     write_start_ns = read_end + 100.0 * writes - 28 * 20.0;
     if (resume_ns < $realtime || resume_ns > write_start_ns - 100.0) fail($sformatf("%s: ADC resume at %0.1f ns does not fit before the write at %0.1f ns", name, resume_ns, write_start_ns));
-    $display("%s: commit aimed at cycle %0d, %s delivered at cycle %0d%s", name, base_cycle + 2, record_end ? "last sample of a record" : "first sample of a word", wanted,
-             record_end ? $sformatf(" (axis %0d)", end_axis[target]) : "");
+    $display("%s: commit window cycles %0d to %0d, %s delivered at cycle %0d%s", name, base_cycle + COMMIT_CYCLES_MIN, base_cycle + COMMIT_CYCLES_MAX,
+             record_end ? "last sample of a record" : "first sample of a word", wanted, record_end ? $sformatf(" (axis %0d)", end_axis[target]) : "");
 
     invalid_before = scoreboard.worlds[0].invalid_records[end_axis[target] < 0 ? 0 : end_axis[target]];
     count_before = scoreboard.worlds[0].error_count[end_axis[target] < 0 ? 0 : end_axis[target]];
     #(resume_ns - $realtime);
     resume_adc();
-    commit_ns = cycle0_ns + real'(base_cycle) * period_ns;
-    scoreboard.add_event(EV_ADC_COMMIT, 0, 0, commit_ns - 0.5 * period_ns, commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns);
-    scoreboard.add_event(EV_GAP_END, 0, 0, commit_ns - 0.5 * period_ns + ADC_RESUME_CYCLES_MIN * ADC_PERIOD_NS,
+    commit_ns = cycle0_ns + real'(base_cycle) * fog_world::core_edge_period_ns;
+    scoreboard.add_event(EV_ADC_COMMIT, 0, 0, commit_ns + (COMMIT_CYCLES_MIN - 0.5) * period_ns, commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns);
+    scoreboard.add_event(EV_GAP_END, 0, 0, commit_ns + (COMMIT_CYCLES_MIN - 0.5) * period_ns + ADC_RESUME_CYCLES_MIN * ADC_PERIOD_NS,
                          commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns + ADC_RESUME_CYCLES_MAX * ADC_PERIOD_NS);
     host_command_at(1, SOFT_RESET, 32'h1, start_cycle + 5 * writes - 16, res);
     if (res.value != 0) fail($sformatf("%s: adc soft reset write gave status 0x%02h", name, res.value));
@@ -1860,9 +1863,9 @@ module fog_tb;
     quiet();
     check_reg(SAMPLE_COUNT);
     check_all_axes();
-    if (record_end && lead > COMMIT_CYCLES_MAX && scoreboard.worlds[0].invalid_records[end_axis[target]] == invalid_before)
+    if (record_end && lead >= COMMIT_CYCLES_MAX && scoreboard.worlds[0].invalid_records[end_axis[target]] == invalid_before)
       fail($sformatf("%s: the model kept the record of axis %0d that the commit cuts", name, end_axis[target]));
-    if (record_end && lead < 0 && scoreboard.worlds[0].error_count[end_axis[target]] == count_before)
+    if (record_end && lead < COMMIT_CYCLES_MIN && scoreboard.worlds[0].error_count[end_axis[target]] == count_before)
       fail($sformatf("%s: the model dropped the record of axis %0d that ended before the commit", name, end_axis[target]));
     check_status(1);
     resume_adc();
@@ -1971,10 +1974,12 @@ module fog_tb;
     quiet();
     check_reg(SAMPLE_COUNT);
 
-    // a record's last sample five cycles after the commit, a word popped in the commit cycle, a record that ends before it
-    soft_reset_on_sample("last sample after the commit", 1, 9);
-    soft_reset_on_sample("pop in the commit cycle", 0, 5);
-    soft_reset_on_sample("last sample before the commit", 1, -2);
+    // against the commit 3 cycles after the read: a record's last sample 6 cycles after it, a word that would be popped
+    // in it, a record that ends with the second sample of the last word popped, and a record that ends 5 cycles before it
+    soft_reset_on_sample("last sample after the commit", 1, 0, 9);
+    soft_reset_on_sample("pop in the commit cycle", 0, 0, 4);
+    soft_reset_on_sample("last sample of the last word", 1, 1, 4);
+    soft_reset_on_sample("last sample before the commit", 1, 0, -2);
 
     // a request made before adc_clk first runs after reset_n, at twelve start phases of the clock
     for (int step = 0; step < 12; step++) soft_reset_before_clock(step);
