@@ -44,7 +44,7 @@ Release 1.2 (so_rel3) draws 55.22 mW and release 1.3 (so_rel4) 56.20 mW, 44.75 m
 
 ## Status
 
-The design is **not signed off**. The figures below come from so_rel4 on commit 1121955 unless a run after it is named (so_mut3 on commit a66e34d, which changes only the testbench and documents, and drc_tiles_2 on release 1.3's GDS). `.ci/run` passed on commit be1f517 from a clean clone with an empty `HOME` (10 steps, 9 min), as it did in the CI of commit 8d13d2e. The release run so_rel4 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
+The design is **not signed off**. The figures below come from so_rel4 on commit 1121955 unless a run after it is named (so_mut3 on commit a66e34d and so_mut4 on commit 9545afd, which change only the testbench and documents, and drc_tiles_2 on release 1.3's GDS). `.ci/run` passed on commit be1f517 from a clean clone with an empty `HOME` (10 steps, 9 min), as it did in the CI of commit 8d13d2e. The release run so_rel4 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
 
 Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. Project scripts: four-state reset check, scan shift through all eight chains of the final netlist, floorplan on the placed (54.83%) and routed (56.11%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases.
 
@@ -61,7 +61,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The scan capture loads 768 flops from SRAM outputs that hold the last read data; a pattern generator must mask them. No scan patterns or fault coverage are part of the hand-off.
 - The workload's SRAM accesses are given to the sign-off power analysis as one figure per macro, the mean of the twelve (0.644 mW). The axis 2 SRAMs draw about 0.95 mW above the sign-off figure and the axis 1 SRAMs about 0.39 to 0.46 mW, so the drop computed near axis 2 is slightly low and near axis 1 slightly high.
 - Four clock gates whose registers spread far (slot sequencer registers that all three axes read) are left out of their feeds' delay aim, so their registers arrive up to 0.5 ns after the rest of their feed ("Floorplan", section "Clock tree").
-- The bench's twelve runs take 51 to 63 s in Verilator (so_mut3, so_rel4), against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow.
+- The bench's twelve runs take 51 to 64 s in Verilator (so_mut3, so_rel4, so_mut4), against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow.
 - Run `adc_soft_reset` aims four resets at the commit, one of them so that a record ends with the second sample of the last word popped before it, which the chip counts and discards as the reference model now does. The pads show those two samples only through the phase counters, and a reading of the model may take the stream back at any sample of its resume window, the second of a word included, so a count that is a few samples off goes unnoticed. The specification says the second stream break, when the FIFO is ready again, changes nothing. The sequencer takes it as a break of its own, so an axis whose period starts on one of those two samples discards one period more, and no run places a reset there.
 - The capture assertion `pop_at_reset_fall`, which checks that no FIFO pop meets the adc domain reset, is bound only in `make sim`, because the sign-off bench must not reach inside the design. In the sign-off runs the older wait fails only in the 5 of 12 phases that deliver a word.
 - The returned toggle cannot see a request that is still inside the request synchronizer. If `adc_clk` stops within two of its cycles after one commit, and a second commit cancels the toggle before it runs again, the pop stop ends at once, and the pulse that the first request still makes when the clock runs again can meet a pop. That needs the ADC clock to stop within 40 ns of a commit and two `SOFT_RESET` writes before it restarts. No bench run reaches it.
