@@ -260,7 +260,7 @@ The core side pops a word when ``read_valid`` is 1, no second sample is pending 
 
 ``adc_soft_reset`` stops the pops in its own cycle, the commit cycle, and sets a wait. At the end of each pulse the adc domain copies the request toggle that the pulse served into ``pulse_served``, which ``u_served_sync`` brings back to the core clock. The wait ends when the returned toggle equals ``request_toggle`` and ``adc_in_reset`` is 0, and the pops resume in the cycle after it ends. ``adc_in_reset`` alone would not do, because it is also 1 while the domain holds its ``reset_n`` reset before the request is seen. A new commit during the wait starts it again, and two commits that the domain sees as one restarted pulse end the wait once. The returned toggle is compared for equality, so two commits made while ``adc_clk`` is stopped cancel and leave no wait behind. The write-side reset drops ``write_alive_r`` and so ``read_valid`` at once, not at a core edge, and the wait keeps every pop away from that moment.
 
-``stream_break`` is 1 in the commit cycle, and once more in the cycle after ``read_side_ready`` rises, but only if it had already been 1 since the last core reset. The first start after a core reset gives no pulse, because the records are cleared after every core reset anyway. The second pulse of a soft reset comes before the first pop after the flush, when the filling records hold no sample and the sequencer still keeps the first break, so it changes nothing.
+``stream_break`` is 1 in the commit cycle, and once more in the cycle after ``read_side_ready`` rises, but only if it had already been 1 since the last core reset. The first start after a core reset gives no pulse, because the records are cleared after every core reset anyway. The second pulse of a soft reset comes before the first pop after the flush, when the filling records hold no sample. It changes nothing where the sequencer still keeps the first break, and costs an axis one more discarded period where a period of that axis starts on one of the two samples of the last word popped before the commit (specification, section "Capture").
 
 FIFO depth
 ~~~~~~~~~~

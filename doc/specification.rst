@@ -79,7 +79,7 @@ An adc soft reset acts on samples in flight as follows. The commit cycle is the 
 * No word is popped from the FIFO in the commit cycle or later, so the last pop is in the cycle before it. The pops resume only after the adc domain has ended the 16-cycle pulse of the last request and ``adc_in_reset`` has been seen at 0 after that. The first pop after the flush can come in the cycle after the first one in which both hold. The adc domain returns the request toggle to the core domain through a synchronizer when the pulse ends, so a commit made while the domain still holds its ``reset_n`` reset (``adc_clk`` stopped since ``reset_n``) keeps the pops stopped through the release, the pulse that follows it and the second release.
 * ``stream_break`` is 1 in the commit cycle. Every sample delivered from the commit cycle on is discarded, including the two samples of the last word popped, until each axis has discarded the rest of its current period and one further whole period of delivered samples.
 * The accumulator applies the break three cycles after the commit cycle, when the tags of every sample delivered before it have arrived. Each axis's filling record that holds samples is then marked invalid and cleared without a loop update. Records completed by a sample delivered before the commit cycle stay valid.
-* ``stream_break`` pulses a second time in the cycle after the FIFO reports ready again. That comes before the first pop after the flush, when no filling record holds a sample and the sequencer still keeps the first break for its next sample, so it changes nothing. It was kept because it also marks a flush that no commit announced.
+* ``stream_break`` pulses a second time in the cycle after the FIFO reports ready again. That comes before the first pop after the flush, when no filling record holds a sample. The sequencer usually still keeps the first break for its next sample, and the second then changes nothing. Where a period of an axis starts on one of the two samples of the last word popped before the commit, the sequencer has already taken the first break there, takes the second as a break of its own, and that axis discards one more period. The second pulse was kept because it also marks a flush that no commit announced.
 
 No sample therefore reaches the accumulator from the commit cycle until the pulse of the request has ended and the adc domain is out of reset. A pop is never made in a cycle where the write-side reset can reach the read side, which it does at once and not through a synchronizer.
 

@@ -191,7 +191,7 @@ The window from the clocking document alone still left such a reading, so the ru
      - BENCH FAIL at the first reset, chip not quiet 80 us after the ADC stopped
      - BENCH PASS, all three resets, ``model_states_peak`` 97
 
-The sequencer discards the rest of the current period and one further period after each stream break. When a period of an axis starts on one of the two samples of the last word, the second break therefore discards one more period of that axis, where the specification's section "Capture" says that it changes nothing. The model applies both breaks, so it follows the RTL there. The difference shows at the pads only when that axis is still in its slot after the flush, and no aimed case is placed on it.
+The sequencer discards the rest of the current period and one further period after each stream break. When a period of an axis starts on one of the two samples of the last word, the second break therefore discards one more period of that axis, as the specification's section "Capture" now states (it said before that the second break changes nothing). The model applies both breaks, so it follows the RTL there. The difference shows at the pads only when that axis is still in its slot after the flush, and no aimed case is placed on it.
 
 The bench drives only the pins and has no view of the accumulator, so the check is black-box. A sample that reaches a used record changes that record's errors, so it shows as a DAC word or rate packet that no reading of the model expects, or as a wrong ``ERROR_COUNT``, ``INVALID_RECORDS`` or ``SAMPLE_COUNT`` once the chip is quiet.
 

@@ -62,7 +62,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The workload's SRAM accesses are given to the sign-off power analysis as one figure per macro, the mean of the twelve (0.644 mW). The axis 2 SRAMs draw about 0.95 mW above the sign-off figure and the axis 1 SRAMs about 0.39 to 0.46 mW, so the drop computed near axis 2 is slightly low and near axis 1 slightly high.
 - Four clock gates whose registers spread far (slot sequencer registers that all three axes read) are left out of their feeds' delay aim, so their registers arrive up to 0.5 ns after the rest of their feed ("Floorplan", section "Clock tree").
 - The bench's twelve runs take 51 to 64 s in Verilator (so_mut3, so_rel4, so_mut4), against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow.
-- Run `adc_soft_reset` aims four resets at the commit, one of them so that a record ends with the second sample of the last word popped before it, which the chip counts and discards as the reference model now does. The pads show those two samples only through the phase counters, and a reading of the model may take the stream back at any sample of its resume window, the second of a word included, so a count that is a few samples off goes unnoticed. The specification says the second stream break, when the FIFO is ready again, changes nothing. The sequencer takes it as a break of its own, so an axis whose period starts on one of those two samples discards one period more, and no run places a reset there.
+- Run `adc_soft_reset` aims four resets at the commit, one of them so that a record ends with the second sample of the last word popped before it, which the chip counts and discards as the reference model now does. The pads show those two samples only through the phase counters, and a reading of the model may take the stream back at any sample of its resume window, the second of a word included, so a count that is a few samples off goes unnoticed. The second stream break, when the FIFO is ready again, costs an axis one more discarded period where a period of that axis starts on one of those two samples. The specification said that it changed nothing and now states this case, which the model follows, but no run places a reset there.
 - The capture assertion `pop_at_reset_fall`, which checks that no FIFO pop meets the adc domain reset, is bound only in `make sim`, because the sign-off bench must not reach inside the design. In the sign-off runs the older wait fails only in the 5 of 12 phases that deliver a word.
 - The returned toggle cannot see a request that is still inside the request synchronizer. If `adc_clk` stops within two of its cycles after one commit, and a second commit cancels the toggle before it runs again, the pop stop ends at once, and the pulse that the first request still makes when the clock runs again can meet a pop. That needs the ADC clock to stop within 40 ns of a commit and two `SOFT_RESET` writes before it restarts. No bench run reaches it.
 - The transmit FIFO has the mirror of finding D2: a host-domain reset reaches its core side at once. With the FIFO full at that moment, `tx_ready` rises within the cycle and the output unit's byte count can load inconsistently, which could end the cut packet without its last byte and drop the first packet after the reset. Zero-delay simulation cannot show it, and it is not fixed.
