@@ -37,3 +37,4 @@ so_mut3,a66e34d,signoff-partial,,,,,,,signoff --only lock design bench coverage 
 drc_tiles_2,1121955,drc,,,,,,,make drc-tiles DRC_TILES_JOBS=12 on so_rel4's GDS (sha256 8ca82c71...): 272 extra rules on 49 tiles with a 100 um halo; PASS with 0 markers outside kit cells; Pad.kR 10368 and Pad.d1R 114 noted inside the bond pads and I/O cells; 54 min beside drc_full_3; record runs/signoff_6.rst
 so_mut4,9545afd,signoff-partial,,,,,,,signoff --only lock design bench coverage mutants with the model's handling of the last word popped before an adc soft reset commit and the bench's cycle numbering at the simulated core_clk period: mutants 30 of 30 and 18 of 20 (96 and 101); lines 98.81% branches 95.22%; bench 64 s
 so_gs4,9545afd,signoff-partial,,,,,,,signoff --only gatesim on release 1.3's final netlist (so_rel4's build) with the testbench of 9545afd: 24 of 24 items pass; 8 min
+drc_full_3,1121955,drc,,,,,,,make drc-full on so_rel4's GDS beside drc_tiles_2: extra LU and metal parts density wells front end and the whole back end ended by 03:40 with 0 markers but 904 Pad.fR inside the bond pads; extra front end and LU.c not ended after 3 h 0 min and stopped; record runs/signoff_6.rst

@@ -118,4 +118,4 @@ Run drc_tiles_2 is ``make drc-tiles DRC_TILES_JOBS=12 DRC_TILES_ARGS="--timeout 
 
 The noted markers are those of release 1.2 (``runs/drc_full_2.rst``): TopVia2 under each bond pad's opening and the I/O cells' Activ 8.1 um from the abutting opening, both inside the kit's cells.
 
-The whole deck through the sign-off command (``make drc-full``, run drc_full_3) was started again at 02:40 UTC on the same GDS, since its row in ``signoff/pending`` has a 'tool:' reason. Its outcome is given in the README.
+The whole deck through the sign-off command (``make drc-full``, run drc_full_3) was started again at 02:40 UTC on the same GDS, since its row in ``signoff/pending`` has a 'tool:' reason. Every part but two ended, each with no marker, by 03:40: the extra LU and metal, fill, via and slit parts, density, wells, the front-end main rules and, this time whole, the back-end main rules, whose only markers are the 904 Pad.fR where the kit's bond pads meet their I/O cells (514 on Metal2, 102 on TopMetal2 and 72 on each of Metal3 to Metal5), as in so_rel3. The extra front-end part (pSD and the other front-end rules) and LU.c had not ended when the run was stopped at 05:40, after 3 h 0 min on one thread each, so the row stays open.
