@@ -44,7 +44,7 @@ Release 1.2 (so_rel3) draws 55.22 mW and release 1.3 (so_rel4) 56.20 mW, 44.75 m
 
 ## Status
 
-The design is **not signed off**. The figures below come from so_rel4 on commit 1121955 unless a run after it is named (so_mut3 on commit a66e34d, and so_mut4 and the gate-level run so_gs4 on release 1.3's netlist with the testbench of commit 9545afd, which change only the testbench and documents, and drc_tiles_2 on release 1.3's GDS). `.ci/run` passed on commit be1f517 from a clean clone with an empty `HOME` (10 steps, 9 min), as it did in the CI of commit 8d13d2e. The release run so_rel4 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
+The design is **not signed off**. The figures below come from so_rel4 on commit 1121955 unless a run after it is named (so_mut3 on commit a66e34d, and so_mut4 and the gate-level run so_gs4 on release 1.3's netlist with the testbench of commit 9545afd, which change only the testbench and documents, and drc_tiles_2 on release 1.3's GDS). `.ci/run` passed on commit d46b6a1 from a clean clone with an empty `HOME` (10 steps, 10 min), as it did on be1f517 and in the CI of commit 8d13d2e. The release run so_rel4 ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
 
 Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. Project scripts: four-state reset check, scan shift through all eight chains of the final netlist, floorplan on the placed (54.83%) and routed (56.11%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases.
 
