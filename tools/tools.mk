@@ -33,6 +33,10 @@ SIM_MODELS = $(STDCELL_V) $(IO_V) $(SRAM_V)
 simulate = poppy sim -nospecify --cache $(SIM_DIR)/cache --seed 1 $(addprefix -v ,$(SIM_MODELS)) \
   --top $(BENCH_TOP) $(BENCH_FILES) $(RTL_FILES) $(2) +period_ns=$(CORE_PERIOD) > $(1) 2>&1
 
+# the same with other bench and design files: $(call simulate_files,LOG,FILES,PLUSARGS)
+simulate_files = poppy sim -nospecify --cache $(SIM_DIR)/cache --seed 1 $(addprefix -v ,$(SIM_MODELS)) \
+  --top $(BENCH_TOP) $(2) $(3) +period_ns=$(CORE_PERIOD) > $(1) 2>&1
+
 # equivalence of a netlist with the RTL: $(call prove_equivalence,NETLIST)
 # The checker refuses links and inputs in its own folder, so it runs in the real build folder with its inputs one level down.
 EQUIV_DIR = $(or $(realpath build),$(error the build folder is missing))/equiv
