@@ -67,6 +67,7 @@ include model/model.mk
 include flow/flow.mk
 include tests/tests.mk
 include tests/power_tests.mk
+include eco/eco.mk
 
 .PHONY: synth sim ci ci-front ci-equiv ci-early ci-layout signoff handoff clean FORCE
 
