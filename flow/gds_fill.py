@@ -141,6 +141,7 @@ def fill_to_file(job):
     holder = fill_devices() if name == "devices" else fill_metal(name, dict(METALS)[name])
     options = db.SaveLayoutOptions()
     options.write_context_info = False
+    options.gds2_write_timestamps = False
     options.select_cell(holder.cell_index())
     layout.write(path, options)
     sys.stdout.flush()
@@ -168,5 +169,6 @@ os.rmdir(folder)
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(gds_file, options)
 print(f"fill: wrote {gds_file}")

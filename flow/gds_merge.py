@@ -67,5 +67,6 @@ for layer in list(layout.layer_indexes()):
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(gds_file, options)
 print(f"gds: wrote {gds_file}, {len(list(top.called_cells()))} cells under {top.name}")
