@@ -69,7 +69,7 @@ include tests/tests.mk
 include tests/power_tests.mk
 include eco/eco.mk
 
-.PHONY: synth sim ci ci-front ci-equiv ci-early ci-layout signoff handoff clean FORCE
+.PHONY: synth sim ci ci-front ci-eco ci-equiv ci-early ci-layout signoff signoff-base handoff clean FORCE
 
 # synthesis
 $(eval $(call content_stamp,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
@@ -105,7 +105,7 @@ sim:
 # continuous integration
 FLOORPLAN_CHECK ?= check-floorplan
 PROJECT_CHECKS += $(FLOORPLAN_CHECK) drc-tiles-bad
-CI_STEPS = ci-front reset-x synth $(PLACED_DEF) ci-equiv ci-early ci-layout $(FLOORPLAN_CHECK) check-floorplan-bad scan-shift-placed
+CI_STEPS = ci-front ci-eco reset-x synth $(PLACED_DEF) ci-equiv ci-early ci-layout $(FLOORPLAN_CHECK) check-floorplan-bad scan-shift-placed
 
 # A step that fails while signoff/pending lists it under its own name (a key without a colon) is open, not failed.
 ci:
@@ -127,6 +127,9 @@ ci:
 ci-front:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
+ci-eco: eco-copies
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
+
 ci-equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call prove_equivalence,$(PLACED_NETLIST))
 
@@ -136,9 +139,23 @@ ci-early: $(PLACED_DEF)
 ci-layout: $(PLACED_DEF)
 	signoff run $(CONFIG) --only macros,grid -D layout=$(PLACED_DEF)
 
-# sign-off from a clean build: the layout to GDS, every check of the sign-off command, the project's own
-# scripts, and the hand-off from all of them; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# sign-off of release 1.4 from a clean build: release 1.3's layout from the frozen RTL and scripts, the ECO on it,
+# every check of the ECO's configuration, the project's own scripts on the changed layout, and the hand-off from
+# all of them; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff:
+	$(MAKE) clean
+	$(MAKE) $(FINAL_DEF) $(FINAL_GDS)
+	$(MAKE) eco-copies eco-synth eco-layout eco-gds eco-timing
+	status=0; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS); do \
+	  $(ECO_CHECK_MAKE) $$check || grep -q "^$$check[[:space:]]" signoff/pending || status=1; \
+	done; \
+	$(ECO_CHECK_MAKE) handoff || status=1; \
+	exit $$status
+
+# release 1.3 as it was signed off, with its own configuration
+signoff-base:
 	$(MAKE) clean
 	$(MAKE) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \

@@ -10,7 +10,10 @@ ECO_BENCH_FILES = $(addprefix $(ECO_DIR)/,$(BENCH_FILES))
 
 $(eval $(call content_stamp,eco_copies,design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) eco/eco.mk))
 
-.PHONY: eco-copies eco-sim eco-sim-release
+.PHONY: eco-copies eco-sim eco-sim-case eco-sim-release
+
+# the ECO's own scripts, which make signoff runs with the project's checks
+ECO_PROJECT_CHECKS = eco-sim-case eco-sim-release
 
 eco-copies: $(ECO_DIR)/copies.done
 
@@ -44,6 +47,14 @@ eco-sim: $(ECO_DIR)/copies.done
 	echo "eco-sim: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# the ECO's bench case on the patched RTL with every check bound
+eco-sim-case: $(ECO_DIR)/copies.done
+	mkdir -p $(ECO_DIR)/sim
+	status=0; \
+	$(call simulate_files,$(ECO_DIR)/sim/case.log,$(ECO_BENCH_FILES) $(ECO_RTL_FILES),$(ECO_BENCH_CHECKS) $(ECO_BENCH_CASES)) || status=$$?; \
+	grep "BENCH" $(ECO_DIR)/sim/case.log | tail -5; \
+	test $$status -eq 0 && grep -qx "BENCH PASS" $(ECO_DIR)/sim/case.log && ! grep -q "BENCH FAIL" $(ECO_DIR)/sim/case.log
+
 # the patched bench on release 1.3's RTL, where the transmit FIFO's checks must fire and every other run passes
 eco-sim-release: $(ECO_DIR)/copies.done
 	mkdir -p $(ECO_DIR)/sim_release
@@ -51,3 +62,79 @@ eco-sim-release: $(ECO_DIR)/copies.done
 	grep "BENCH FAIL transmit" $(ECO_DIR)/sim_release/tx_host_reset.log | head -5
 	grep -q "BENCH FAIL transmit" $(ECO_DIR)/sim_release/tx_host_reset.log \
 	  || { echo "eco-sim-release: the transmit FIFO's checks did not fire on release 1.3's RTL"; exit 1; }
+
+# synthesis of the patched RTL, the netlist that the ECO's equivalence check compares the changed layout with
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco-synth eco-layout eco-timing eco-gds eco-signoff signoff-eco-checks
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+ifeq ($(ECO_CHECKS),)
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/copies.done
+	$(MAKE) --no-print-directory synth ECO_CHECKS=1 SYNTH_DIR=$(ECO_SYNTH_DIR) STAMPS=$(ECO_DIR)/stamps RTL_FILES="$(ECO_RTL_FILES)"
+endif
+
+# the metal-only change on release 1.3's database, then each mode at each corner on its extracted wires
+ECO_PNR_DIR = $(ECO_DIR)/pnr
+ECO_OUTPUTS = $(addprefix $(ECO_PNR_DIR)/,final.odb final.def final.v final.spef)
+ECO_MODES = func mbist shift capture
+
+$(eval $(call content_stamp,eco_layout,eco/eco.tcl $(LAYOUT_COMMON) flow/settings.tcl flow/wires.tcl))
+
+eco-layout: $(ECO_PNR_DIR)/final.def
+
+ifeq ($(ECO_CHECKS),)
+$(ECO_OUTPUTS) &: $(PNR_DIR)/final.odb $(STAMPS)/eco_layout.sha
+	mkdir -p $(ECO_PNR_DIR)
+	cp $(PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/
+	ECO_START=$(PNR_DIR)/final.odb FLOW_RESULTS=$(ECO_PNR_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SYNTH_SDC) \
+	  $(PNR) eco/eco.tcl > $(ECO_PNR_DIR)/eco.log 2>&1 || { tail -30 $(ECO_PNR_DIR)/eco.log; exit 1; }
+	grep "^eco:\|^trunk:" $(ECO_PNR_DIR)/eco.log
+
+eco-timing: $(ECO_PNR_DIR)/final.def eco/timing.tcl
+	for mode in $(ECO_MODES); do \
+	  for corner in slow fast; do \
+	    FLOW_CORNERS=$$corner FLOW_SDC=constraints/$(TOP)_$$mode.sdc FLOW_RESULTS=$(ECO_PNR_DIR) \
+	      $(PNR) eco/timing.tcl > $(ECO_PNR_DIR)/timing_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	for mode in $(ECO_MODES); do \
+	  for corner in slow fast; do \
+	    grep "^timing: " $(ECO_PNR_DIR)/timing_$${mode}_$$corner.log || { tail -20 $(ECO_PNR_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+
+# stream and fill as for the release, in the release's seal ring
+ECO_GDS_DIR = $(ECO_PNR_DIR)/gds
+
+eco-gds: $(ECO_PNR_DIR)/final.gds
+
+$(ECO_GDS_DIR)/merged.gds: $(ECO_PNR_DIR)/final.def flow/gds_merge.py
+	mkdir -p $(ECO_GDS_DIR)
+	$(PYTHON_EXE) flow/gds_merge.py $(ECO_PNR_DIR)/final.def $@ > $(ECO_GDS_DIR)/merge.log 2>&1 || { tail -20 $(ECO_GDS_DIR)/merge.log; exit 1; }
+
+$(ECO_PNR_DIR)/final.gds: $(ECO_GDS_DIR)/merged.gds $(GDS_DIR)/sealring.gds flow/gds_fill.py
+	$(PYTHON_EXE) flow/gds_fill.py $(ECO_GDS_DIR)/merged.gds $(GDS_DIR)/sealring.gds $@ > $(ECO_GDS_DIR)/fill.log 2>&1 \
+	  || { tail -20 $(ECO_GDS_DIR)/fill.log; exit 1; }
+	grep "^fill:" $(ECO_GDS_DIR)/fill.log
+endif
+
+# The project's checks and the hand-off on the changed layout: a make of their own with the ECO's files in place of
+# the release's, in which those files are never remade (-o), because the release's layout rules would name them.
+ECO_CONFIG = signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_DIR = build/signoff/$(TOP)-eco
+ECO_FILES = $(ECO_OUTPUTS) $(ECO_PNR_DIR)/final.gds $(ECO_SYNTH_NETLIST) $(PLACED_DEF) $(PLACED_NETLIST)
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_FILES)) ECO_CHECKS=1 CONFIG=$(ECO_CONFIG) \
+  PNR_DIR=$(ECO_PNR_DIR) PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" RESET_X_RTL=$(ECO_DIR)/rtl \
+  POWER_DIR=$(ECO_DIR)/power SRAM_POWER_ARGS="--liberty $(SRAM_LIB_TYP) --design $(ECO_DIR)/design.json --signoff $(ECO_SIGNOFF_DIR)"
+
+eco-signoff: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds $(ECO_SYNTH_NETLIST)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+
+# CHECK=name runs one project check on the changed layout
+eco-check:
+	$(ECO_CHECK_MAKE) $(CHECK)
