@@ -19,11 +19,11 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# the one register that synthesis made of an RTL register
+# the one register that synthesis made of an RTL register; the database escapes the brackets of its names
 proc register {name} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[string first "$name\$" [$inst getName]] == 0} {
+    if {[string first "$name\$" [string map {\\ {}} [$inst getName]]] == 0} {
       lappend found $inst
     }
   }
@@ -41,8 +41,9 @@ proc pin {inst name} {
   return $iterm
 }
 
-# the driver of a constant net, through the buffers that repair put on it
+# the value of a constant net, through the buffers and inverters that repair put on it
 proc tie_value {net} {
+  set inverted 0
   while 1 {
     set drivers {}
     foreach iterm [$net getITerms] {
@@ -56,10 +57,13 @@ proc tie_value {net} {
     set inst [[lindex $drivers 0] getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_tiehi* $master]} {
-      return 1
+      return [expr {!$inverted}]
     } elseif {[string match sg13g2_tielo* $master]} {
-      return 0
+      return $inverted
     } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
