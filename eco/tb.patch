@@ -41,7 +41,17 @@
    endtask
  
    // with the ADC stopped: every axis whose steps reach DECIMATION has sent its packet
-@@ -1986,6 +1998,120 @@
+@@ -1327,6 +1339,9 @@
+     #20000;
+     quiet();
+     check_all_axes();
++
++    // host soft resets at 12 phases while rate packets back up
++    host_reset_phases();
+     pass();
+   endtask
+ 
+@@ -1986,6 +2001,124 @@
      pass();
    endtask
  
@@ -61,7 +71,7 @@
 +  localparam int CUT_FIRST = 6;
 +  localparam int CUT_LAST = 10;
 +
-+  task automatic run_tx_host_reset();
++  task automatic host_reset_phases();
 +    axis_config_t c [3];
 +    real resumed_ns;
 +    int judged;
@@ -113,14 +123,14 @@
 +          end
 +        end
 +      end
-+      if (first < 0) fail($sformatf("reset %0d: no packet within 200 host_clk cycles of the write", k));
++      if (first < 0) fail($sformatf("host reset %0d: no packet within 200 host_clk cycles of the write", k));
 +      for (int i = judged; i <= first; i++) begin
 +        if (u_host.lane_packets[i].whole) continue;
-+        if (i == first) fail($sformatf("reset %0d: the first packet after the reset is cut short (%0d symbols)", k, u_host.lane_packets[i].symbols));
++        if (i == first) fail($sformatf("host reset %0d: the first packet after the reset is cut short (%0d symbols)", k, u_host.lane_packets[i].symbols));
 +        if (u_host.lane_packets[i].end_cycle < write_end + CUT_FIRST || u_host.lane_packets[i].end_cycle > write_end + CUT_LAST)
-+          fail($sformatf("reset %0d: a packet of %0d symbols ends %0d host_clk cycles after the write, not as the reset asserts", k,
++          fail($sformatf("host reset %0d: a packet of %0d symbols ends %0d host_clk cycles after the write, not as the reset asserts", k,
 +                         u_host.lane_packets[i].symbols, u_host.lane_packets[i].end_cycle - write_end));
-+        if (cut >= 0) fail($sformatf("reset %0d: a second packet cut short", k));
++        if (cut >= 0) fail($sformatf("host reset %0d: a second packet cut short", k));
 +        cut = i;
 +      end
 +
@@ -132,15 +142,15 @@
 +        if (twelfth < 0) twelfth += TX_RESET_PHASES;
 +        if (!phase_seen[twelfth]) phases_seen++;
 +        phase_seen[twelfth] = 1;
-+        $display("tx_host_reset: reset %0d at %0.3f ns after a core_clk edge cuts a packet after %0d symbols, %0d host_clk cycles after the write; the next packet starts at %0d",
++        $display("host reset %0d at %0.3f ns after a core_clk edge cuts a packet after %0d symbols, %0d host_clk cycles after the write; the next packet starts at %0d",
 +                 k, phase_ns, u_host.lane_packets[cut].symbols, u_host.lane_packets[cut].end_cycle - write_end, u_host.lane_packets[first].start_cycle - write_end);
 +      end else begin
-+        $display("tx_host_reset: reset %0d with the lane idle; the next packet starts %0d host_clk cycles after the write", k, u_host.lane_packets[first].start_cycle - write_end);
++        $display("host reset %0d with the lane idle; the next packet starts %0d host_clk cycles after the write", k, u_host.lane_packets[first].start_cycle - write_end);
 +      end
 +      judged = first + 1;
 +
 +      // the response of the write is lost in the reset, and the next command is answered
-+      if (u_host.responses.size() != 0) fail($sformatf("reset %0d: a response 0x%02h reached the host after the write", k, u_host.responses[0].bytes[0]));
++      if (u_host.responses.size() != 0) fail($sformatf("host reset %0d: a response 0x%02h reached the host after the write", k, u_host.responses[0].bytes[0]));
 +      after_ns = $realtime;
 +      check_reg(ID);
 +      check_rate_turns(after_ns, $realtime, 2);
@@ -156,13 +166,17 @@
 +    check_reg(RX_ERRORS);
 +    for (int i = judged; i < u_host.lane_packets.size(); i++) if (!u_host.lane_packets[i].whole) fail("a packet cut short after the last reset");
 +    u_host.keep_packets = 0;
++  endtask
++
++  task automatic run_tx_host_reset();
++    host_reset_phases();
 +    pass();
 +  endtask
 +
    initial begin
      #2;
      case (test)
-@@ -2004,6 +2130,7 @@
+@@ -2004,6 +2137,7 @@
        "geometry": run_geometry();
        "coincident": run_coincident();
        "adc_soft_reset": run_adc_soft_reset();
