@@ -3,6 +3,7 @@
 ECO_DIR = build/eco
 ECO_RTL_PATCH = eco/rtl.patch
 ECO_TB_PATCH = eco/tb.patch
+# the sign-off bench takes at most twelve runs, so the host reset sweep also ends run resets; this runs it alone
 ECO_BENCH_CASES = +test=tx_host_reset
 ECO_BENCH_CHECKS = $(ECO_DIR)/tb/capture_checks.sv $(ECO_DIR)/tb/transmit_checks.sv
 ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
@@ -24,8 +25,7 @@ $(ECO_DIR)/copies.done: $(STAMPS)/eco_copies.sha
 	cp -r rtl tb $(ECO_DIR)/
 	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch --quiet < $(ECO_RTL_PATCH)
 	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch --quiet < $(ECO_TB_PATCH)
-	jq --arg dir $(ECO_DIR) --argjson cases '$(shell printf '%s\n' $(ECO_BENCH_CASES) | jq -R . | jq -sc .)' \
-	  '.files |= map($$dir + "/" + .) | .bench.files |= map($$dir + "/" + .) | .model = $$dir + "/" + .model | .bench.plusargs += $$cases' \
+	jq --arg dir $(ECO_DIR) '.files |= map($$dir + "/" + .) | .bench.files |= map($$dir + "/" + .) | .model = $$dir + "/" + .model' \
 	  design.json > $(ECO_DIR)/design.json
 	touch $@
 
