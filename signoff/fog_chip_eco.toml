@@ -213,7 +213,7 @@ reason = "scan test bypasses the reset synchronizers, and the tester holds reset
 [frozen]
 start = "$start"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.4 reconnects the transmit FIFO's host reset synchronizer and reroutes only its nets"
 
 [[goal]]
