@@ -164,17 +164,20 @@ Crossings
    * - adc and host reset state for ``STATUS``
      - synchronizer
      - maximum delay of one core period
+   * - host reset state into the transmit FIFO's core side (release 1.4)
+     - two-flop synchronizer without reset on ``core_clk``, flushed by the release of the core reset
+     - maximum delay of one core period
    * - BIST start from the TAP, BIST status to the TAP
      - toggle and synchronizer, sticky bits and synchronizers
      - maximum delay of one core period
-   * - domain resets to the far side of each FIFO
+   * - domain resets to the far side of each FIFO, except the transmit FIFO's core side in release 1.4
      - reset synchronizer on the far side
      - maximum delay of one core period
    * - ``reset_n``, ``jtag_trst_n``
      - asynchronous assertion, release through each domain's synchronizer
      - maximum delay of one core period from the port
 
-Each bound is a ``set_max_delay`` of 8.333 ns with ``-ignore_clock_latency`` between the core clocks and each of ``adc_clk``, ``host_clk`` and ``jtag_tck``, in both directions, together with a ``set_false_path -hold``. In the scan modes only ``core_clk`` remains, so there is no crossing. No crossing has a false path for setup or a clock group, so every crossing keeps its bound. Signals between ``adc_clk`` or ``host_clk`` and ``jtag_tck`` (the boundary register samples the pads and the host registers) are timed with the normal relationship between the clocks.
+Each bound is a ``set_max_delay`` of 8.333 ns with ``-ignore_clock_latency`` between the core clocks and each of ``adc_clk``, ``host_clk`` and ``jtag_tck``, in both directions, together with a ``set_false_path -hold``. In the scan modes only ``core_clk`` remains, so there is no crossing. Release 1.4 keeps the constraint files of release 1.3, because its one new crossing runs from a ``host_clk`` register to a ``core_clk`` register, which the existing bound between those clocks covers. No crossing has a false path for setup or a clock group, so every crossing keeps its bound. Signals between ``adc_clk`` or ``host_clk`` and ``jtag_tck`` (the boundary register samples the pads and the host registers) are timed with the normal relationship between the clocks.
 
 Exceptions
 ----------

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added the cases S1 to S4, and the review of the changes after RTL freeze added S5 to S9. The review of the clock gating of release 1.1 added G1 to G4, and B1 corrects the release 1.0 power baseline that the gating is measured against. The review of release 1.2's domain resets added D1 and D2. Each row gives the failing case, its severity, the fix that the specification carries (or the reason for none) and the test or run that covers it. Bench runs are named as in the verification document.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added the cases S1 to S4, and the review of the changes after RTL freeze added S5 to S9. The review of the clock gating of release 1.1 added G1 to G4, and B1 corrects the release 1.0 power baseline that the gating is measured against. The review of release 1.2's domain resets added D1 and D2, and the review of release 1.4's functional ECO added E1 to E3. Each row gives the failing case, its severity, the fix that the specification carries (or the reason for none) and the test or run that covers it. Bench runs are named as in the verification document.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,18 @@ The plan was reviewed before design work against the requirements alone, by work
      - low
      - The capture unit stops popping at the ``SOFT_RESET`` commit until the adc domain has ended the pulse of the request and ``adc_in_reset`` is 0, and the stream break starts at the commit. Until commit 401e08e the wait ended once ``adc_in_reset`` had been seen at 1 and at 0. The FIFO storage has no reset. The crossing reasons are corrected.
      - bench run ``test=adc_soft_reset``, which also writes the soft reset after ``reset_n`` while ``adc_clk`` is stopped and starts the clock at 12 phases, and the assertion ``pop_at_reset_fall`` in every run of ``make sim``. Before commit 401e08e, where the wait ended on ``adc_in_reset`` alone, the assertion fired in all 12 phases and the model failed in the 5 where a word was delivered before the pulse.
+   * - E1
+     - The ECO as first planned moved both reset pins of the transmit FIFO's peer reset synchronizer from the host reset to the core reset and added no cell. The clock tree stage builds the core reset as a tree by location with at most eight pins a net, and its nets are fixed. Halving the 7,139 reset pins of run cts_1 in the same way gives 893 leaves, 888 of them with eight loads, so the leaf beside the host link would carry ten, above the sign-off fanout limit of 8. The nearest net with room lies about 2 mm away in the north strip.
+     - high
+     - The synchronizer has no reset. Its reset pins take the tie-high net that stage 1's D input gives up, and ``reset_n`` holds ``domain_alive`` at 0, so the two core edges that release the core reset flush it. If a report shows that this cannot hold, one buffer is added and the change is no longer metal-only.
+     - the ECO's frozen check (no cell added, base layers kept), the electrical check and the four-state reset check on the changed netlist
+   * - E2
+     - The same synchronized view on the command FIFO, whose core side reads. Both pointers stand at 6 (Gray 101) and the FIFO is empty. A host reset clears ``write_gray`` to 000. The core's pointer synchronizer and its alive synchronizer take the same two core edges, so a reset that lands in a setup window can bring the pointer one edge before the alive bit. In that cycle ``command_valid`` is 1, and the core pops ``storage[2]``, a command written four entries earlier (a ``GAIN`` write or an earlier ``SOFT_RESET``), and executes it again. In the transmit FIFO the same race only pushes bytes that the flush drops, but it makes the Gray-pointer crossing reason untrue there.
+     - medium
+     - Only a core side that writes gets the synchronized view. The command FIFO keeps the immediate view, with the interface's rule of 48 ``host_clk`` cycles after a ``SOFT_RESET`` write as its reason, and gets a pop stop like the capture unit's if a legal host sequence reaches it. The Gray-pointer crossing reason states the reset case.
+     - the simulation assertion of ``tb/transmit_checks.sv`` in the ECO's bench patch, which fails on a command FIFO pop after a pointer step of more than one and on any pop in a core cycle in which the host reset asserts
+   * - E3
+     - The planned bench check that every packet around a host soft reset is whole. While rate packets back up, a packet holds the lane for 40 of every 41 ``host_clk`` cycles, so a host soft reset nearly always cuts the packet on the lane, which the host discards as the interface document states. The check fails on both RTLs, and zero-delay simulation cannot tell the two apart at the ports.
+     - low
+     - Each reset may leave one short packet. Every other packet must be whole, correct and in order, and the first packet after the reset whole. The assertion that ``tx_ready`` and the transmit FIFO's write handshake change only at a ``core_clk`` edge or with ``reset_n``, which must fire on release 1.3's RTL, is the test of the fix.
+     - bench case ``test=tx_host_reset`` and the assertion, run on the RTL of release 1.4 (``make eco-sim-case``) and on that of release 1.3 (``make eco-sim-release``)

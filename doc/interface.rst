@@ -159,7 +159,7 @@ Commands, host to chip
 
 A packet with a wrong CRC, an unknown first byte or a length that does not fit its command is dropped and counts in ``RX_ERRORS``. Commands are executed in the order received. The receive lane accepts a packet whose first symbol comes at the fifth rising edge of ``host_clk`` after ``reset_n`` rises, or at the third after a soft reset pulse ends, and at any later edge. Packets that start earlier, or while the domain is in reset, are ignored. The host must leave at least 48 ``host_clk`` cycles between the end of one command and the start of the next so that its response can be queued. The link can carry rate packets during that time.
 
-The command FIFO is never read while a host soft reset asserts, so no command can be taken torn. The reset is requested only by a ``SOFT_RESET`` write, which is itself the last entry written to the command FIFO before the reset. The core takes one command at a time and pops that write before executing it, and the reset asserts about 7 ``host_clk`` cycles after the last symbol of the write (two ``host_clk`` edges in the receive lane, the FIFO pointer synchronizer, four core cycles of the command pipeline and the pulse register, and two or three ``host_clk`` edges in the request synchronizer). The next command may start only 48 cycles after that symbol and is written to the FIFO after its own last symbol, at least 60 cycles after it, when the 16-cycle reset is over. The FIFO is therefore empty, and the core is not popping it, from before the reset asserts until after it is released.
+The command FIFO is never read while a host soft reset asserts, so no command can be taken torn. The reset is requested only by a ``SOFT_RESET`` write, which is itself the last entry written to the command FIFO before the reset. The core takes one command at a time and pops that write before executing it, and the reset asserts about 7 ``host_clk`` cycles after the last symbol of the write (two ``host_clk`` edges in the receive lane, the FIFO pointer synchronizer, four core cycles of the command pipeline and the pulse register, and two or three ``host_clk`` edges in the request synchronizer). The next command may start only 48 cycles after that symbol and is written to the FIFO after its own last symbol, at least 60 cycles after it, when the 16-cycle reset is over. The FIFO is therefore empty, and the core is not popping it, from before the reset asserts until after it is released. Release 1.4 relies on this rule, because the core side of the command FIFO still sees the host reset at once, while that of the transmit FIFO sees it through a synchronizer (section "Packets, chip to host").
 
 Packets, chip to host
 ~~~~~~~~~~~~~~~~~~~~~
@@ -184,7 +184,9 @@ Status 0x00 means the write was done and 0x01 that it was refused. A refused wri
 
 The transmitter sends one packet at a time with one idle cycle between packets. When it is free it takes a queued response first, then rate packets of axes 0, 1 and 2 in round-robin order.
 
-A rate packet of an axis carries ``count``, the number of ramp steps it covers, and ``sum``, the signed sum of the ramp step values of those steps (the step value in force when each step advanced the phase, see the specification). A packet is formed when ``count`` reaches ``DECIMATION``. If the previous packet of that axis has not been sent yet, the steps keep adding to the pending packet, whose ``count`` then exceeds ``DECIMATION``. No step is lost and no step is counted twice. ``count`` saturates at 65,535 and ``sum`` wraps modulo 2^48.
+A rate packet of an axis carries ``count``, the number of ramp steps it covers, and ``sum``, the signed sum of the ramp step values of those steps (the step value in force when each step advanced the phase, see the specification). A packet is formed when ``count`` reaches ``DECIMATION``. If the previous packet of that axis has not been sent yet, the steps keep adding to the pending packet, whose ``count`` then exceeds ``DECIMATION``. No step is lost and no step is counted twice, except the steps of rate packets lost in a host soft reset. ``count`` saturates at 65,535 and ``sum`` wraps modulo 2^48.
+
+A host soft reset drops ``host_tx_valid`` at once, so a packet on the transmit lane ends short, and the host must discard a packet that ends before the length of its type. Each reset leaves at most that one short packet. Responses and rate packets waiting in the transmit FIFO are lost, and so are the packets that the chip forms while the reset lasts. Every other packet is whole, correct and in order, and the first packet after the reset is whole. In release 1.4 the core side of the transmit FIFO sees the reset two or three core cycles after it asserts. The bytes that the chip writes into the FIFO in those cycles are flushed with it, and the rest of the packet that the reset cut is dropped, so they change nothing at the pins. In release 1.3 the core side saw the reset between two core edges, and with the FIFO full the first packet after the reset could start without its first byte (specification, section "RTL freeze").
 
 Register map
 ------------
@@ -420,6 +422,9 @@ Requests that meet
    * - response and rate packet
      - transmit lane
      - the response goes first unless a rate packet is already being sent
+   * - host soft reset and packets queued or on the transmit lane
+     - transmit lane and transmit FIFO
+     - the packet on the lane ends short and is discarded by the host, packets in the transmit FIFO are lost, and the first packet after the reset is whole (section "Packets, chip to host")
    * - memory BIST start during sample traffic
      - all SRAMs
      - sample updates stop, the update pipeline and any readout drain, BIST runs to its end, then every record is cleared and marked invalid

@@ -208,6 +208,8 @@ Clocks, resets and modes
 
 Each domain has its own reset synchronizer from ``reset_n``: the reset is asserted at once and released on the second rising edge of the domain's clock after ``reset_n`` rises. A soft reset from ``SOFT_RESET`` asserts the adc or host domain reset alone for 16 cycles of that domain's clock and then releases it, and takes effect only while that clock runs, so the host link can never hold itself in reset. Every asynchronous FIFO is flushed by a reset of either side and reports not ready to the other side until both sides are out of reset. No port accepts a transfer while the logic behind it is in reset. ``jtag_trst_n`` resets only the TAP and the boundary register. ``reset_n`` resets them too, so that EXTEST can never stay selected after power-up while ``jtag_tck`` is stopped.
 
+In release 1.4, the functional ECO on release 1.3's layout (section "RTL freeze"), the core side of the transmit FIFO sees a host-domain reset only at core edges. The host domain's registered alive level (``g_domain[1].domain_alive``, 0 while the domain is in reset) passes a two-flop synchronizer without reset on core_clk, for assertion as well as release, and the core side reports not ready from the second or third core edge after the host reset asserts. ``tx_ready`` therefore changes only at core edges. Bytes that the output unit writes in the two or three core cycles before the core side sees the reset enter the FIFO and are flushed with its pointers, as if dropped, and the rest of the packet that the reset cut is dropped as before, so none of them reaches the host domain. While ``reset_n`` is low the host reset holds ``domain_alive`` at 0, so the two core edges that release the core reset flush the synchronizer. The command FIFO keeps the immediate view of the host reset, because it is empty when that reset asserts (interface document, section "Commands, host to chip"), and the capture unit's pop stop covers the ADC FIFO (section "Capture"). Release 1.3's RTL, which stays in ``rtl/``, gives the transmit FIFO's core side the immediate view as well.
+
 .. list-table::
    :header-rows: 1
 
@@ -218,7 +220,7 @@ Each domain has its own reset synchronizer from ``reset_n``: the reset is assert
    * - adc soft reset
      - capture registers and FIFO write side; the core stops popping at the commit, the FIFO is flushed, the records filling at the commit are invalid (section "Capture")
    * - host soft reset
-     - host lanes and both host FIFOs; queued responses and rate packets in the FIFO are lost, the decimation sums in the core are kept
+     - host lanes and both host FIFOs; the packet on the lane ends short, queued responses and rate packets in the FIFO are lost, the rest of a packet that the output unit was writing is dropped, the decimation sums in the core are kept
    * - ``jtag_trst_n``
      - TAP and boundary register; a running memory BIST continues
 
@@ -333,12 +335,13 @@ Eight balanced chains hold every core, adc, host and DAC register. The scan inpu
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the constraints, the layout scripts and the documents, with three exceptions.
+The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the constraints, the layout scripts and the documents, with the four exceptions below. The last item, release 1.4, leaves ``rtl/`` as it is and changes a patched copy.
 
 * Commit 2a75559 holds every SRAM port idle while ``test_mode`` is 1 (section "Scan test" of the test access document), because the SRAMs were accessed at random in scan shift and a ``BIST_EN`` change could meet an access. It adds one gate to each enable and leaves the function and memory BIST unchanged.
 * Commit ad66875 adds the 23 clock gates of release 1.1 to the configuration registers, the demodulator, the loop datapath, the output unit and the memory BIST controllers (section "Clock gating" of the clocking document). In the sign-off power groups of release 1.0 (run so_rel1) the registers drew 43.58 mW of the workload's 76.68 mW, with one clock gate in the chip, although most of them load in few cycles. It changes no port of the chip and no register of the interface. Synthesis adds gates of its own for banks of at least eight register bits that share a load enable.
 * Commits fbcfbf0 and d21bdf0 fix design review finding D2. A reset of a FIFO's write side reached its read side at once, so a core pop in the cycle where an adc soft reset asserted could take a torn sample, and a torn last sample of a record was used by the loop before the stream break marked it. The FIFO storage now has no reset, and the capture unit stops popping at the ``SOFT_RESET`` commit and starts the stream break there (section "Capture"). No port of the chip and no register changes.
 * Commit 401e08e completes the D2 fix. The capture unit's wait ended on ``adc_in_reset`` alone, which is also 1 while the adc domain holds its ``reset_n`` reset. A soft reset written after ``reset_n`` with ``adc_clk`` stopped therefore let the pops resume when the domain was released, in the three ``adc_clk`` cycles before its pulse asserted. The adc domain now returns the request toggle when the pulse ends (``pulse_served``, through ``u_served_sync``), and the wait holds until that toggle matches the request and ``adc_in_reset`` is 0 (section "Capture"). It adds three flops and no port or register.
+* Commit b4f6fdd is release 1.4, a functional ECO on release 1.3's routed database. A host-domain reset reached the core side of the transmit FIFO between core edges, because the host reset cleared the flops of that side's peer reset synchronizer at once. ``tx_ready`` could then change within a core cycle. With the FIFO full, which is its normal state while packets are formed faster than the link sends them, the output unit's byte count and packet register and the host link's ``tx_drop_rest`` could disagree on the handshake, so the cut packet could lose its end or the next packet could start without its first byte. The synchronizer now takes ``g_domain[1].domain_alive`` as its data and has no reset (section "Clocks, resets and modes", design review findings E1 to E3). The change is a patch (``eco/rtl.patch``) that make applies to a copy of the RTL, so ``rtl/`` stays that of release 1.3 and make still rebuilds its layout. On that layout the ECO moves stage 1's D input from its tie-high net to ``domain_alive`` and the reset pins of both flops from the host reset to that tie, and reroutes the three nets. No cell is added, removed, moved or resized, and no port of the chip and no register changes.
 
 The outline follows from the routed area of the design, as the floorplan document derives it. Release 1.1 takes it from the clock-gated design as the final layout scripts route it (run int_3).
 
