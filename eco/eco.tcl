@@ -95,11 +95,108 @@ foreach net $nets {
   puts [format "eco: %s before, %d pins" [$net getName] [llength [$net getITerms]]]
 }
 
-# stage 1 takes the host domain's alive level, and both flops lose their reset to the tie that stage 1 gives up
+# In scan capture the host domain runs on core_clk from an earlier branch of the tree than the transmit FIFO
+# (1.42 against 1.89 ns at the fast corner), and the direct path from domain_alive to stage 1 missed hold there
+# by 0.10 ns in the first run of this stage. Stage 1 therefore takes the level through one delay cell, placed
+# on filler sites beside it, which makes the change more than metal-only.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delay_width [$delay_master getWidth]
+lassign [$stage1 getLocation] stage1_x stage1_y
+
+# wires on Metal1 and Metal2 and vias near stage 1, which a window under them would push aside
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {60 * $dbu}]
+set near [odb::Rect]
+$near init [expr {$stage1_x - $reach}] [expr {$stage1_y - $reach}] [expr {$stage1_x + $reach}] [expr {$stage1_y + $reach}]
+set wired {}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || ![[$wire getBBox] intersects $near]} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] in {Metal1 Metal2}} {
+      lappend wired [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+
+proc free_of_wires {x0 y0 x1 y1} {
+  foreach box $::wired {
+    lassign $box xmin ymin xmax ymax
+    if {$xmin < $x1 && $xmax > $x0 && $ymin < $y1 && $ymax > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# runs of abutting fillers in each row, and the window of them nearest stage 1 that the delay cell fits exactly
+# with no wire over it
+set fillers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend fillers $y [list $x [[$inst getMaster] getWidth] $inst]
+  }
+}
+set best {}
+set best_distance inf
+dict for {y row} $fillers {
+  if {abs($y - $stage1_y) > 20 * [$delay_master getHeight]} {
+    continue
+  }
+  set row [lsort -integer -index 0 $row]
+  for {set first 0} {$first < [llength $row]} {incr first} {
+    lassign [lindex $row $first] x0
+    set width 0
+    set window {}
+    for {set index $first} {$index < [llength $row] && $width < $delay_width} {incr index} {
+      lassign [lindex $row $index] x filler_width inst
+      if {$x != $x0 + $width} {
+        break
+      }
+      incr width $filler_width
+      lappend window $inst
+    }
+    set distance [expr {abs($x0 - $stage1_x) + abs($y - $stage1_y)}]
+    if {$width == $delay_width && $distance < $best_distance
+        && [free_of_wires $x0 $y [expr {$x0 + $width}] [expr {$y + [$delay_master getHeight]}]]} {
+      set best [list $x0 $y $window]
+      set best_distance $distance
+    }
+  }
+}
+if {$best eq ""} {
+  error "eco: no run of fillers fits [$delay_master getName] near [$stage1 getName]"
+}
+lassign $best delay_x delay_y window
+set delay_orient [[lindex $window 0] getOrient]
+foreach inst $window {
+  puts "eco: filler [$inst getName] removed"
+  odb::dbInst_destroy $inst
+}
+set delay [odb::dbInst_create $block $delay_master eco_alive_delay]
+$delay setOrient $delay_orient
+$delay setLocation $delay_x $delay_y
+$delay setPlacementStatus PLACED
+global_connect
+puts [format "eco: delay cell %s at (%.2f, %.2f), %.2f um from stage 1, under no wire" [$delay getName] \
+  [expr {double($delay_x) / $dbu}] [expr {double($delay_y) / $dbu}] [expr {double($best_distance) / $dbu}]]
+
+# stage 1 takes the host domain's alive level through the delay cell, and both flops lose their reset to the tie
+# that stage 1 gives up
 global_route -start_incremental
+set delayed [odb::dbNet_create $block eco_alive_delayed]
 set d_pin [pin $stage1 D]
 $d_pin disconnect
-$d_pin connect $alive
+[$delay findITerm A] connect $alive
+[$delay findITerm X] connect $delayed
+$d_pin connect $delayed
+lappend nets $delayed
 foreach inst [list $stage1 $stage2] {
   set reset_pin [pin $inst RESET_B]
   $reset_pin disconnect
@@ -116,21 +213,29 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt
 finish_wires
 
-# every cell as it was
+# every cell as it was, but the delay cell and the fillers it replaced
 set cells_changed 0
+set fillers_removed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+  if {$name ne [$delay getName] && (![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now)} {
     puts "eco: cell $name added, moved or resized"
     incr cells_changed
   }
   dict unset cells_before $name
 }
-incr cells_changed [dict size $cells_before]
-puts "eco: $cells_changed cells added, removed, moved or resized"
+dict for {name was} $cells_before {
+  if {[string match sg13g2_fill_* [lindex $was 0]]} {
+    incr fillers_removed
+  } else {
+    puts "eco: cell $name removed"
+    incr cells_changed
+  }
+}
+puts "eco: 1 delay cell added in place of $fillers_removed fillers, $cells_changed other cells added, removed, moved or resized"
 if {$cells_changed != 0} {
-  error "eco: the change is not metal-only"
+  error "eco: cells other than the delay cell and its fillers changed"
 }
 
 set violations [drc_count]
