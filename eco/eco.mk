@@ -3,18 +3,19 @@
 ECO_DIR = build/eco
 ECO_RTL_PATCH = eco/rtl.patch
 ECO_TB_PATCH = eco/tb.patch
+ECO_TB_NETLIST_PATCH = eco/tb_netlist.patch
 # the sign-off bench takes at most twelve runs, so the host reset sweep also ends run resets; this runs it alone
 ECO_BENCH_CASES = +test=tx_host_reset
 ECO_BENCH_CHECKS = $(ECO_DIR)/tb/capture_checks.sv $(ECO_DIR)/tb/transmit_checks.sv
 ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 ECO_BENCH_FILES = $(addprefix $(ECO_DIR)/,$(BENCH_FILES))
 
-$(eval $(call content_stamp,eco_copies,design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) eco/eco.mk))
+$(eval $(call content_stamp,eco_copies,design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_TB_NETLIST_PATCH) eco/eco.mk))
 
-.PHONY: eco-copies eco-sim eco-sim-case eco-sim-release
+.PHONY: eco-copies eco-sim eco-sim-case eco-sim-release eco-reset-x
 
 # the ECO's own scripts, which make signoff runs with the project's checks
-ECO_PROJECT_CHECKS = eco-sim-case eco-sim-release
+ECO_PROJECT_CHECKS = eco-sim-case eco-sim-release eco-reset-x
 
 eco-copies: $(ECO_DIR)/copies.done
 
@@ -25,6 +26,7 @@ $(ECO_DIR)/copies.done: $(STAMPS)/eco_copies.sha
 	cp -r rtl tb $(ECO_DIR)/
 	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch --quiet < $(ECO_RTL_PATCH)
 	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch --quiet < $(ECO_TB_PATCH)
+	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch --quiet < $(ECO_TB_NETLIST_PATCH)
 	jq --arg dir $(ECO_DIR) '.files |= map($$dir + "/" + .) | .bench.files |= map($$dir + "/" + .) | .model = $$dir + "/" + .model' \
 	  design.json > $(ECO_DIR)/design.json
 	touch $@
@@ -62,6 +64,22 @@ eco-sim-release: $(ECO_DIR)/copies.done
 	grep "BENCH FAIL transmit" $(ECO_DIR)/sim_release/tx_host_reset.log | head -5
 	grep -q "BENCH FAIL transmit" $(ECO_DIR)/sim_release/tx_host_reset.log \
 	  || { echo "eco-sim-release: the transmit FIFO's checks did not fire on release 1.3's RTL"; exit 1; }
+
+# four-state reset check on a gate netlist, NETLIST=path, by default the changed layout's
+# The file read first defines RESET_X_NETLIST, so that the bench copy takes the netlist's names of the SRAM arrays,
+# and gives the kit's bond pad an empty module, since the kit has no Verilog model of it.
+ECO_RESET_X_DIR = $(ECO_DIR)/reset_x
+ECO_RESET_X_NETLIST = $(if $(filter file,$(origin NETLIST)),$(ECO_PNR_DIR)/final.v,$(NETLIST))
+
+eco-reset-x: $(ECO_DIR)/copies.done
+	test -f "$(ECO_RESET_X_NETLIST)" || { echo "eco-reset-x: no netlist $(ECO_RESET_X_NETLIST)"; exit 1; }
+	mkdir -p $(ECO_RESET_X_DIR)
+	printf '`timescale 1ns / 1ps\n\n`define RESET_X_NETLIST\n\nmodule bondpad_70x70 (input pad);\nendmodule\n' > $(ECO_RESET_X_DIR)/netlist_views.sv
+	status=0; \
+	$(call simulate_four_state,$(ECO_RESET_X_DIR)/reset_x.log,reset_x_tb,$(ECO_RESET_X_DIR)/netlist_views.sv \
+	  $(ECO_DIR)/tb/reset_x_tb.sv $(ECO_RESET_X_NETLIST)) || status=1; \
+	grep -h -i "^axis \|samples of\|error\|BENCH" $(ECO_RESET_X_DIR)/reset_x.log || true; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(ECO_RESET_X_DIR)/reset_x.log)" = "BENCH PASS"
 
 # synthesis of the patched RTL, the netlist that the ECO's equivalence check compares the changed layout with
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
