@@ -41,7 +41,16 @@
    endtask
  
    // with the ADC stopped: every axis whose steps reach DECIMATION has sent its packet
-@@ -1327,6 +1339,9 @@
+@@ -1135,6 +1147,8 @@
+     write_reg(64 + GEOMETRY, {11'h0, 5'd2, 5'h0, 11'd128});
+     check_reg(64 + GEOMETRY);
+     write_reg(96 + RAMP_OFFSET, 240);
++    write_reg(32 + RAMP_OFFSET, 100);
++    write_reg(32 + GEOMETRY, {11'h0, 5'd2, 5'h0, 11'd64});
+     write_reg(32 + GEOMETRY, {11'h0, 5'd2, 5'h0, 11'd128});
+     check_reg(32 + GEOMETRY);
+ 
+@@ -1327,6 +1341,9 @@
      #20000;
      quiet();
      check_all_axes();
@@ -51,7 +60,7 @@
      pass();
    endtask
  
-@@ -1986,6 +2001,124 @@
+@@ -1986,6 +2003,124 @@
      pass();
    endtask
  
@@ -176,7 +185,7 @@
    initial begin
      #2;
      case (test)
-@@ -2004,6 +2137,7 @@
+@@ -2004,6 +2139,7 @@
        "geometry": run_geometry();
        "coincident": run_coincident();
        "adc_soft_reset": run_adc_soft_reset();

@@ -209,16 +209,20 @@ from = ["reset_n"]
 modes = ["shift", "capture"]
 reason = "scan test bypasses the reset synchronizers, and the tester holds reset_n inactive while it clocks"
 
-# the ECO is metal-only on release 1.3's layout
+# The ECO reconnects the transmit FIFO's host reset synchronizer on release 1.3's layout. In scan capture the
+# direct path from domain_alive missed hold by 0.092 ns (run so_eco1), so one delay cell takes the place of five
+# fillers beside it; every other cell and the top metals are as they were.
 [frozen]
 start = "$start"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.4 reconnects the transmit FIFO's host reset synchronizer and reroutes only its nets"
+except = ["eco_alive_delay", "FILLER_34_2356", "FILLER_34_2358", "FILLER_34_2360", "FILLER_34_2362", "FILLER_34_2364"]
+reason = "the delay cell before stage 1 of the transmit FIFO's host alive synchronizer stands on the sites of five fillers"
 
+# one delay cell, and the four nets of run so_eco3, the first run of the ECO with it
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_removed"
@@ -231,3 +235,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4
