@@ -254,6 +254,8 @@ Release 1.4, the functional ECO on release 1.3's layout, gives the transmit FIFO
 
 The bytes that the output unit writes in the two or three core cycles before ``read_alive_w`` falls enter the FIFO. From the next core edge the write pointer is held at zero, so they are flushed with the pointers as if dropped, and ``tx_drop_rest`` then drops the rest of the cut packet. The 16-cycle pulse (about 38 core cycles) outlasts the synchronizer, so the core side has cleared its pointer long before the host side leaves reset. The synchronizer has no reset because the core reset tree has no room for its two pins beside the host link without a new cell (design review finding E1). It is flushed at every ``reset_n`` as the table states.
 
+In the changed layout stage 1 takes ``domain_alive`` through one delay cell (``eco_alive_delay``). In the scan modes the host domain's flops run on ``core_clk`` through the test clock mux, from an earlier branch of the tree than the synchronizer, so the path from ``domain_alive`` to stage 1 is an ordinary ``core_clk`` path with a hold check there. Without the cell it missed hold by 0.092 ns at the fast corner (specification, section "RTL freeze"). In the functional modes the path is the crossing of the host reset state, and the cell's delay counts against its bound of one core period (constraints document, section "Crossings").
+
 A read-side reset moves ``read_gray`` to zero, more than one bit at a time. For up to two core cycles before ``read_alive_w`` falls, the write side can compute ``write_full`` from a pointer with some bits old and some new. In release 1.4 ``tx_ready`` is formed from core registers alone, so this can only let the output unit push bytes that the flush then drops.
 
 The synchronized view fits only a FIFO whose core side writes. Where the core side reads, a write pointer that jumped to zero could arrive one edge before the alive bit falls, and the core would pop a stale word and repeat an old command (design review finding E2). The command FIFO therefore keeps the immediate view. It is empty when a host reset asserts, because the interface's rule puts the next command at least 48 ``host_clk`` cycles after the ``SOFT_RESET`` write that requests the reset (interface document, section "Commands, host to chip"). The capture unit's pop stop covers the ADC FIFO's core side (section "Capture").

@@ -150,8 +150,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - E1
      - The ECO as first planned moved both reset pins of the transmit FIFO's peer reset synchronizer from the host reset to the core reset and added no cell. The clock tree stage builds the core reset as a tree by location with at most eight pins a net, and its nets are fixed. Halving the 7,139 reset pins of run cts_1 in the same way gives 893 leaves, 888 of them with eight loads, so the leaf beside the host link would carry ten, above the sign-off fanout limit of 8. The nearest net with room lies about 2 mm away in the north strip.
      - high
-     - The synchronizer has no reset. Its reset pins take the tie-high net that stage 1's D input gives up, and ``reset_n`` holds ``domain_alive`` at 0, so the two core edges that release the core reset flush it. If a report shows that this cannot hold, one buffer is added and the change is no longer metal-only.
-     - the ECO's frozen check (no cell added, base layers kept), the electrical check and the four-state reset check on the changed netlist
+     - The synchronizer has no reset. Its reset pins take the tie-high net that stage 1's D input gives up, and ``reset_n`` holds ``domain_alive`` at 0, so the two core edges that release the core reset flush it. The first sign-off of the ECO (run so_eco1) then showed that the direct path from ``domain_alive`` to stage 1 missed hold in scan shift and capture by up to 0.092 ns, because the host domain's flops run there on an earlier branch of ``core_clk``'s tree. Stage 1 therefore takes the level through one delay cell (``sg13g2_dlygate4sd3_1``) on the sites of five fillers, and the change is no longer metal-only.
+     - the ECO's frozen check (one cell added on the sites of five fillers, every other cell and the top metals kept), the electrical check, and ``make eco-reset-x`` on the changed netlist
    * - E2
      - The same synchronized view on the command FIFO, whose core side reads. Both pointers stand at 6 (Gray 101) and the FIFO is empty. A host reset clears ``write_gray`` to 000. The core's pointer synchronizer and its alive synchronizer take the same two core edges, so a reset that lands in a setup window can bring the pointer one edge before the alive bit. In that cycle ``command_valid`` is 1, and the core pops ``storage[2]``, a command written four entries earlier (a ``GAIN`` write or an earlier ``SOFT_RESET``), and executes it again. In the transmit FIFO the same race only pushes bytes that the flush drops, but it makes the Gray-pointer crossing reason untrue there.
      - medium

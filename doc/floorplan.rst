@@ -294,10 +294,10 @@ Signals route on Metal2 to Metal5, with Metal1 used inside the cells and for pin
 
 The global route stops the run on any overflow. Setup and hold are repaired on the global routes, antennas are repaired with ``sg13g2_antennanp`` diodes at a ratio margin of 30%, and the changed nets are routed again. Detailed routing starts only when the worst setup and hold slack of the ``core_clk`` registers and of the reset recovery and removal checks, on the global routes, is at least -0.1 ns. After detailed routing the parasitics are extracted, and if any check fails, one round of setup and hold repair is made and the touched nets are routed again.
 
-ECO
----
+Repair after routing
+--------------------
 
-A last stage changes the routed layout only where the checks after routing call for it, and reroutes only the nets whose pins it changed. Sign-off's own extraction of the routed layout is read first, since the flow's extraction put hold in the scan modes about 0.2 ns away from sign-off's.
+A last stage of the flow, the ECO stage, changes the routed layout only where the checks after routing call for it, and reroutes only the nets whose pins it changed. It is not the functional ECO of release 1.4, a separate script that changes the transmit FIFO's host reset synchronizer on release 1.3's routed database (specification, section "RTL freeze"). Sign-off's own extraction of the routed layout is read first, since the flow's extraction put hold in the scan modes about 0.2 ns away from sign-off's.
 
 In scan test the adc and host domains run on ``core_clk`` through their test muxes, and the host tree ends about 0.5 ns after the core's. The crossings from the core into those domains are then paths of one clock, whose hold the functional constraints do not check. A timing session of each corner with the capture-mode constraints lists every data pin under 0.03 ns of hold slack (``build/pnr/scan_hold_fast.txt`` and ``scan_hold_slow.txt``), and the ECO puts ``sg13g2_dlygate4sd3_1`` cells before each of them, one for every 0.25 ns missed at the worse corner. These pins are synchronizer inputs and FIFO pointers, which the functional modes bound to one core period, so the cells cost no functional slack. Slew, capacitance and fanout are then repaired on the extracted wires. Every cell that was there before stays where it is, the new and resized cells are legalized into free sites, and the nets of every cell that changed are routed again.
 

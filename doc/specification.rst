@@ -341,7 +341,7 @@ The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the con
 * Commit ad66875 adds the 23 clock gates of release 1.1 to the configuration registers, the demodulator, the loop datapath, the output unit and the memory BIST controllers (section "Clock gating" of the clocking document). In the sign-off power groups of release 1.0 (run so_rel1) the registers drew 43.58 mW of the workload's 76.68 mW, with one clock gate in the chip, although most of them load in few cycles. It changes no port of the chip and no register of the interface. Synthesis adds gates of its own for banks of at least eight register bits that share a load enable.
 * Commits fbcfbf0 and d21bdf0 fix design review finding D2. A reset of a FIFO's write side reached its read side at once, so a core pop in the cycle where an adc soft reset asserted could take a torn sample, and a torn last sample of a record was used by the loop before the stream break marked it. The FIFO storage now has no reset, and the capture unit stops popping at the ``SOFT_RESET`` commit and starts the stream break there (section "Capture"). No port of the chip and no register changes.
 * Commit 401e08e completes the D2 fix. The capture unit's wait ended on ``adc_in_reset`` alone, which is also 1 while the adc domain holds its ``reset_n`` reset. A soft reset written after ``reset_n`` with ``adc_clk`` stopped therefore let the pops resume when the domain was released, in the three ``adc_clk`` cycles before its pulse asserted. The adc domain now returns the request toggle when the pulse ends (``pulse_served``, through ``u_served_sync``), and the wait holds until that toggle matches the request and ``adc_in_reset`` is 0 (section "Capture"). It adds three flops and no port or register.
-* Commit b4f6fdd is release 1.4, a functional ECO on release 1.3's routed database. A host-domain reset reached the core side of the transmit FIFO between core edges, because the host reset cleared the flops of that side's peer reset synchronizer at once. ``tx_ready`` could then change within a core cycle. With the FIFO full, which is its normal state while packets are formed faster than the link sends them, the output unit's byte count and packet register and the host link's ``tx_drop_rest`` could disagree on the handshake, so the cut packet could lose its end or the next packet could start without its first byte. The synchronizer now takes ``g_domain[1].domain_alive`` as its data and has no reset (section "Clocks, resets and modes", design review findings E1 to E3). The change is a patch (``eco/rtl.patch``) that make applies to a copy of the RTL, so ``rtl/`` stays that of release 1.3 and make still rebuilds its layout. On that layout the ECO moves stage 1's D input from its tie-high net to ``domain_alive`` and the reset pins of both flops from the host reset to that tie, and reroutes the three nets. No cell is added, removed, moved or resized, and no port of the chip and no register changes.
+* Commit b4f6fdd is release 1.4, a functional ECO on release 1.3's routed database. A host-domain reset reached the core side of the transmit FIFO between core edges, because the host reset cleared the flops of that side's peer reset synchronizer at once. ``tx_ready`` could then change within a core cycle. With the FIFO full, which is its normal state while packets are formed faster than the link sends them, the output unit's byte count and packet register and the host link's ``tx_drop_rest`` could disagree on the handshake, so the cut packet could lose its end or the next packet could start without its first byte. The synchronizer now takes ``g_domain[1].domain_alive`` as its data and has no reset (section "Clocks, resets and modes", design review findings E1 to E3). The change is a patch (``eco/rtl.patch``) that make applies to a copy of the RTL, so ``rtl/`` stays that of release 1.3 and make still rebuilds its layout. On that layout the ECO connects stage 1's D input to ``domain_alive`` through one new delay cell, moves the reset pins of both flops from the host reset to the tie-high net that stage 1 gives up, and reroutes four nets (the tie, the leaf net of the host reset, ``domain_alive`` and the new ``eco_alive_delayed``). The delay cell is there for hold in the scan modes. In scan shift and capture the host domain's flops take ``core_clk`` through the test clock mux from an earlier branch of the tree than the synchronizer (clock arrival 1.42 ns against 1.89 ns at the fast corner), and the direct path, which has no cell to add delay, missed hold by 0.041, 0.073 and 0.092 ns at the slow, typical and fast corners (run so_eco1). The release flow puts the same kind of delay cell before data pins that miss hold in scan capture (floorplan document, section "Repair after routing"). The cell (``eco_alive_delay``, ``sg13g2_dlygate4sd3_1``) stands on the sites of five fillers, 31.8 um from stage 1. They are the nearest run of fillers that the cell fits exactly and that lies under no Metal1 or Metal2 wire or via, because a trial 11.5 um away, under a wire of a ``core_clk`` leaf net, made the router reroute that clock net. The change is therefore not metal-only. The base layers change at that one cell, and no other cell is added, removed, moved or resized. In run so_frozen4 the sign-off frozen check passes with those counts and four nets rerouted, and every other net keeps its wiring. The flow's own timing of the changed layout gives +0.088 ns of hold in scan capture at the fast corner, as on release 1.3's layout. No port of the chip and no register changes.
 
 The outline follows from the routed area of the design, as the floorplan document derives it. Release 1.1 takes it from the clock-gated design as the final layout scripts route it (run int_3).
 

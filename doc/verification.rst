@@ -25,8 +25,10 @@ Testbench
      - TAP cycles, IR and DR scans, and the check that ``jtag_tdo`` is driven in every shift
    * - ``tb/capture_checks.sv``
      - assertions on the capture unit's FIFO pops against the adc domain reset, bound into ``adc_capture``
+   * - ``tb/transmit_checks.sv`` (release 1.4)
+     - assertions on the transmit FIFO's write handshake and the command FIFO's pops against the host domain reset, bound into ``host_link``
 
-``tb/capture_checks.sv`` is not one of the bench files of ``design.json``. ``make sim`` adds it to every run, and the sign-off runs leave it out, because their bench must not reach inside the design. Its assertions print BENCH FAIL, which fails the run in ``make sim`` whatever the last line says.
+``tb/capture_checks.sv`` is not one of the bench files of ``design.json``. ``make sim`` adds it to every run, and the sign-off runs leave it out, because their bench must not reach inside the design. Its assertions print BENCH FAIL, which fails the run in ``make sim`` whatever the last line says. ``tb/transmit_checks.sv`` exists only in the patched copy of the bench that release 1.4 builds in ``build/eco``, and ``make eco-sim`` adds both files to every run in the same way.
 
 ``core_clk`` runs at the period that the run is given (``+period_ns``, 8.333 ns), ``adc_clk`` and ``host_clk`` at 50 MHz and ``jtag_tck`` at 25 MHz, each with its own phase. While ``test_mode`` is 1 the host agent runs on ``core_clk``, as the host link does. Host commands keep the 48-cycle gap that the interface asks for. Every run starts with a power-on reset and waits for the SRAM clear before it enables an axis.
 
@@ -91,6 +93,8 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - the three axes of ``workload`` at 100 MSPS, and four adc soft resets whose commit is timed against one sample: the last sample of a record after the commit, a word that the commit cycle would pop, a record that ends with the second sample of the last word popped before the commit, and the last sample of a record before the commit. Then twelve times ``reset_n`` with ``adc_clk`` stopped, an adc soft reset written while ``STATUS`` bit 7 is 0, and ``adc_clk`` started at one of 12 phases across a core period
      - no sample delivered from the commit cycle on reaches a record that the loop uses, a record that ends with a sample of the last word popped cut, a record that completed before the commit is used, every DAC word, rate packet and state register against the model. After the stopped-clock writes, ``SAMPLE_COUNT`` at 0 while the pulse runs, no sample fed before the pulse ends taken by the model, records, errors, ``INVALID_RECORDS`` and ``SAMPLE_COUNT`` against the model, and no FIFO pop in a core cycle in which ``adc_rst_n`` falls (``capture_checks``)
      - D2
+
+The bench patch of release 1.4 changes two runs. ``resets`` ends with twelve host soft resets while rate packets back up (section "Host soft reset in release 1.4"), and ``registers`` also writes a ``GEOMETRY`` to axis 0 that its own ``RAMP_OFFSET`` refuses (section "Mutants"). The sweep also runs alone as ``+test=tx_host_reset``, which is not one of the twelve runs of ``design.json``, because the sign-off bench takes at most twelve.
 
 Reference model
 ---------------
@@ -230,55 +234,151 @@ Without ``capture_checks``, as the sign-off command runs the bench, the older RT
 
 The assertion covers the order of events at zero delay. It cannot show how close to a core edge the reset may fall in silicon, which is left to the clock-domain crossing check of the sign-off.
 
+Host soft reset in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes how the transmit FIFO's core side sees a host soft reset (specification, section "RTL freeze"). The fault of release 1.3 needs the FIFO full when the reset asserts, which is its normal state while rate packets are formed faster than the link sends them. The sweep at the end of ``resets`` therefore enables the three axes with N and W of 64 and 1, 32 and 3, and 32 and 2, each with ``DECIMATION`` 1, and checks for 10 us that the packets go to axes 0, 1 and 2 in turn. It then writes ``SOFT_RESET`` bit 1 twelve times. Before write k (k = 0 to 11) the bench holds ``host_clk`` low, waits for a ``core_clk`` rising edge and restarts the clock k twelfths of a core period later, so each reset asserts at another phase against ``core_clk``. Write k starts about 50 + 3k ``host_clk`` cycles after the previous command, so the resets cut the packet on the lane at different symbols.
+
+While packets back up, a packet holds the lane for 40 of every 41 ``host_clk`` cycles, so a reset nearly always cuts the packet on the lane, which the host discards (interface document, section "Packets, chip to host"). The host agent keeps every packet of the sweep with its start, end and length, and the run judges them after each reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails on
+   * - the packet that the reset cuts
+     - a short packet that ends fewer than 6 or more than 10 ``host_clk`` cycles after the last symbol of the write, which is not where the reset asserts, or a second short packet
+   * - the first packet that starts after that
+     - a short packet
+   * - every whole packet
+     - a packet that the model does not expect, as in every run
+   * - the write and the next command
+     - a response to the write, which the reset must lose, a wrong ``ID`` read after it, or fewer than two rate packets in turn after it
+   * - the twelve resets
+     - packets cut at fewer than 8 of the 12 phases (``FIGURE host_reset_phases``), or a short packet after the last reset
+
+Run alone, the resets cut packets at 11 of the 12 phases on both RTLs, and one reset found the lane idle.
+
+The model is told of each reset when the write ends. The packets lost in the reset leave open which ramp steps the next packet of each axis sums, so the model finds that from the packets that follow. Runs of equal steps can fit more than one place, so the stream runs on for 20 us after the last reset until the packets settle it. With the ADC stopped, every axis must then have sent the packets that its ramp steps call for, and ``RX_ERRORS`` is read.
+
+The packet check was seen to fail on three copies outside the repository. With ``tx_drop_rest`` never set, and with the first byte after each reset lost, the run ends with ``the first packet after the reset is cut short``. With the model not told of the resets, the model fails the run.
+
+Zero-delay simulation cannot show the torn handshake at the ports. On release 1.3's RTL the packet check and the model pass at every reset, because at zero delay the flops that load on the handshake all take the same values at each core edge. The assertion below is the test that tells the two RTLs apart.
+
+The changed synchronizer has no reset and is flushed by the core reset's release, which only a four-state simulation shows. ``make eco-reset-x`` runs the four-state reset check on the changed netlist and passes (verification scripts document, section "Checks of release 1.4's ECO").
+
+Transmit FIFO assertions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/transmit_checks.sv`` is bound into ``host_link`` and reads its internal signals, so it runs in ``make eco-sim``, ``make eco-sim-case`` and ``make eco-sim-release``, and never in the sign-off bench. Each check prints a line that starts with ``BENCH FAIL transmit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails on
+   * - transmit FIFO write side
+     - ``tx_ready`` or the write handshake (``tx_push_valid`` and ``tx_push_ready``) changing in a time step that holds neither a ``core_clk`` rising edge nor a change of the core reset. A change is held until its time step ends, because the edge that allows it may come later in the same step. Changes from or to X are not judged.
+   * - command FIFO pop at a host reset
+     - ``host_rst_n`` falling in a core cycle that opened with a command FIFO pop or was to close with one. The pop is judged from the values just before the fall, because at zero delay a pop set up for the closing edge vanishes. A ``reset_n`` assertion is excluded.
+   * - command FIFO write pointer
+     - a pop after the core side's synchronized write pointer has stepped to a code other than the next Gray code, or has moved at all between a host reset and the flush, with no flush since
+
+The first check is the test of the fix, and it must fire on release 1.3's RTL (design review finding E3). ``make eco-sim-release`` runs the patched bench with ``+test=tx_host_reset`` on that RTL, and the check fires at all 12 resets. The first line is::
+
+   BENCH FAIL transmit: the transmit FIFO's write handshake changed at 90779.405 ns, between core_clk edges (the last at 90771.131 ns)
+
+On the RTL of release 1.4 the twelve runs of ``make eco-sim`` pass with both assertion files bound.
+
+The two command FIFO checks cover finding E2. They were seen to fail on two copies outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - result
+   * - the command FIFO given the synchronized view of the host reset, with one flop more on its alive bit
+     - ``command FIFO pop at 99513.497 ns after its synchronized write pointer jumped from 011 to 000 without a flush``, once in the 12 resets
+   * - a bench that sends a packet one cycle after the ``SOFT_RESET`` write, against the interface's 48-cycle rule
+     - ``host_rst_n fell at 71812.891 ns in a core cycle that opened with a command FIFO pop``
+
+With the synchronized view and the plain two-flop alive synchronizer the run passes, because at zero delay the pointer and the alive bit arrive at the same edge. The race of finding E2 needs one of them to take an edge more, which only the extra flop shows here.
+
+The assertions cover the order of events at zero delay. How close to a core edge the host reset may fall in silicon is left to the clock-domain crossing check of the sign-off.
+
 Watchdog and time limits
 ------------------------
 
-A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us. The test for mutant 32 of release 1.2 adds 8.8 us to ``registers``, and the twelve runs then simulate 5.95 ms together and took 109 s in the sign-off bench of so_mut2, on a machine shared with other runs. The twelve resets written before ``adc_clk`` runs add 462 us to ``adc_soft_reset``, about 38 us each, most of it host commands. That run then simulates 1.02 ms and took 8.7 s in Verilator, and the twelve runs simulate 6.42 ms and took 54 s in a sign-off bench run of the design and bench checks alone. The test for mutant 33 of release 1.3 adds 37.9 us to ``registers`` (422.5 to 460.4 us, 2.93 to 3.20 s in Verilator), and the twelve runs then simulate 6.46 ms and took 51 s in a sign-off bench run of the design and bench checks. The reset aimed at the last word popped before the commit adds 115 us to ``adc_soft_reset`` (1.023 to 1.138 ms, 8.6 to 9.5 s of processor time in Verilator), and the twelve runs then simulate 6.58 ms and took 63 s in a sign-off bench run of the design and bench checks.
+A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us. The test for mutant 32 of release 1.2 adds 8.8 us to ``registers``, and the twelve runs then simulate 5.95 ms together and took 109 s in the sign-off bench of so_mut2, on a machine shared with other runs. The twelve resets written before ``adc_clk`` runs add 462 us to ``adc_soft_reset``, about 38 us each, most of it host commands. That run then simulates 1.02 ms and took 8.7 s in Verilator, and the twelve runs simulate 6.42 ms and took 54 s in a sign-off bench run of the design and bench checks alone. The test for mutant 33 of release 1.3 adds 37.9 us to ``registers`` (422.5 to 460.4 us, 2.93 to 3.20 s in Verilator), and the twelve runs then simulate 6.46 ms and took 51 s in a sign-off bench run of the design and bench checks. The reset aimed at the last word popped before the commit adds 115 us to ``adc_soft_reset`` (1.023 to 1.138 ms, 8.6 to 9.5 s of processor time in Verilator), and the twelve runs then simulate 6.58 ms and took 63 s in a sign-off bench run of the design and bench checks. In release 1.4 the host reset sweep at the end of ``resets`` simulates 174 us when it runs alone (``+test=tx_host_reset``, 2.2 s in Verilator), and the ``GEOMETRY`` write that axis 0's own ``RAMP_OFFSET`` refuses adds 3.16 us to ``registers`` (460.396 to 463.556 us). The twelve runs of the patched bench took 61 to 63 s in the sign-off bench.
 
 Results
 -------
 
-Whole run ``so_closure1`` (``make signoff`` from a clean clone of commit 575090a, alone on the machine), with the coverage and mutant figures of later runs. Run ``so_mut`` checks bench, coverage and mutants alone on the testbench of commit a0f416c, with the draw of release 1.1, and run ``so_mut2`` does the same on the testbench of commit 95d7594, with the draw of release 1.2:
+Release 1.3's figures come from its release run so_rel4 (commit 1121955) and from runs so_mut3 (commit a66e34d) and so_mut4 (commit 9545afd), which repeat the bench, coverage and mutants on later testbenches of that release with its RTL. The figures that the bench runs print themselves are those of the whole run so_closure1 (commit 575090a). Release 1.4's figures come from the ECO's patched copies of the RTL and bench, and an entry stays empty until a run of those copies has given it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - result
+     - release 1.3
+     - release 1.4
      - limit
    * - bench runs
-     - 12 of 12 pass in ``so_mut2`` (11 of 11 in ``so_closure1``)
+     - 12 of 12 in so_rel4
+     - 12 of 12 in ``make eco-sim``, with both assertion files
      - all
+   * - twelve runs in the sign-off bench
+     - 63 s in so_rel4 (51 s in so_mut3, 64 s in so_mut4)
+     - 61 to 63 s
+     -
    * - ``sample_rate_msps`` (``workload``)
      - 100
+     -
      - 100
    * - ``samples_lost``
      - 0
+     -
      - 0
    * - ``loop_latency_cycles``
      - 13
+     -
      - 24
    * - ``edge_displacement_cycles`` (``coincident``)
      - 25
+     -
      - 26
    * - ``dac_word_delay_max_cycles`` (``min_period``, from the ADC edge)
      - 27.4
      -
+     -
    * - ``model_states_peak``
      - 648 (``resets``)
+     -
      - 4,000
    * - line coverage
-     - 98.8%, 1,744 of 1,765, in ``so_mut2`` (98.8% in ``so_mut`` and in release 1.1, 98.9% in release 1.0)
+     - 98.81% in so_rel4, so_mut3 and so_mut4 (98.8% in releases 1.1 and 1.2, 98.9% in release 1.0)
+     - passes in so_ecomut1
      - 90%
    * - branch coverage
-     - 95.2%, 735 of 772, in ``so_mut2`` (95.2% in ``so_mut`` and in release 1.1, 95.4% in release 1.0)
+     - 95.22% in so_rel4, so_mut3 and so_mut4 (95.2% in releases 1.1 and 1.2, 95.4% in release 1.0)
+     - passes in so_ecomut1
      - 90%
    * - mutants caught, all modules
-     - 28 of 30 in ``so_mut2`` and in release 1.2 (29 of 30 in ``so_mut``, 27 of 30 in release 1.1, 28 of 30 in release 1.0)
+     - 29 of 30 in so_rel4, 30 of 30 in so_mut3 and so_mut4 (28 of 30 in release 1.2, 27 of 30 in release 1.1, 28 of 30 in release 1.0)
+     - 29 of 30 in so_ecomut1 (mutant 32 survives)
      - 26
    * - mutants caught, control logic
-     - 18 of 20 in ``so_mut2`` and in release 1.2 (18 of 20 in ``so_mut``, 15 of 20 in release 1.1, 17 of 20 in release 1.0)
+     - 18 of 20 in so_rel4, so_mut3 and so_mut4 (18 of 20 in release 1.2, 15 of 20 in release 1.1, 17 of 20 in release 1.0)
+     - 18 of 20 in so_ecomut1 (mutants 96 and 101 survive)
      - 14
+   * - transmit FIFO assertion on release 1.3's RTL (``make eco-sim-release``)
+     -
+     - fires at 12 of 12 resets
+     - fires
+   * - four-state reset check
+     - passes on the RTL in so_rel4
+     - passes on the changed netlist (``make eco-reset-x``)
+     - pass
 
 Mutants
 ~~~~~~~
@@ -417,6 +517,12 @@ The kill was first shown on a scratch copy of the RTL outside the repository. Ru
 
 With the whole condition stuck at 1, so that the start bits load as well, the same read returns 0x005A0221, the data of the ``DECIMATION`` write. That is the last write that opens the gate, because ``GAIN`` takes its own path. The bench before this test passes on both copies, and the unmutated RTL passes the new test.
 
+The draw on the patched copies of release 1.4 (run so_ecomut1) left mutant 32 of the whole draw and mutants 96 and 101 of the control draw, which survived release 1.3 as well, and coverage passed. Mutant 32 is the same mutant as release 1.2's, the term of axis 0 stuck at 1 in the condition that loads ``selected_ramp_offset``, which reaches only ``request_axis`` 3 and is never read there. On release 1.3's RTL the draw proved it equivalent in 3.3 s. On the patched copies its proof reached the draw's limit of 22 s, so it counts as a survivor again, with the reason given above.
+
+The neighbouring fault, the term of axis 0 read as 0, passed every run. The ``GEOMETRY`` check of axis 0 then ignores its own ramp offset, and no run wrote axis 0 a ``GEOMETRY`` that its own ``RAMP_OFFSET`` refuses. The patched ``registers`` run now sets ``RAMP_OFFSET`` of axis 0 to 100 and writes a ``GEOMETRY`` with N = 64 and W = 2 (S = 128) to axis 0, which must be refused. The following write to axis 0 with S = 256 is still allowed by the 100, so the checks above keep their meaning. With the fault, the new write ends the run::
+
+   BENCH FAIL registers: write of 0x00020040 to 0x20 gave status 0x00, the interface gives 0x01
+
 Four parts of the runs catch mutants that the rest of the bench lets through: a reset that leaves a record of axis 1 full while no restart follows (``resets``), a BIST run over SRAMs that hold sums (``mbist``), an odd decimation, so that a rate sum can start on a negative ramp step (``mbist``), and bins updated exactly three cycles apart behind a slower ADC (``forwarding``).
 
 The mutants drawn in the gates' own enables (the reset term of a sample gate, in both draws) were proved equivalent, since the gate only opens earlier in reset while the registers behind it are held by their asynchronous reset.
@@ -429,3 +535,6 @@ Equivalence
 The sign-off RTL comparison of ``so_rel1`` proves 31,582 of its 31,652 compare points. The other 70 are the next states of the loop multiplier's partial-product registers (``u_core.u_loop_datapath.g_unit[0].u_multiplier``): bits 6 to 43 of ``high_partial`` and all 32 bits of ``low_partial``. The comparison leaves them undecided and checks them only in 64 random runs of 20,000 cycles, which found no difference, so that check alone is not a full proof for these registers.
 
 They are proved by the equivalence checker outside the sign-off command, among the project checks that ``make signoff`` runs. ``make prove-multiplier`` synthesizes ``loop_multiplier`` alone at the core clock period, with registers kept under their names and polarity as in the chip's synthesis, and proves that netlist equal to the RTL register by register. In run ``eq_multiplier_1`` all 164 registers were paired and every next state and output proved equal (exit status 0, under a second). Its failing case (``make prove-multiplier-bad``) takes the reference from a multiplier whose lower partial product reads its multiplier bits as signed, and the checker finds the 32 ``low_partial`` registers unequal. The final netlist of ``so_rel1`` was also proved equal to the RTL with the equivalence recipe of CI (exit status 0, 20 s). That proof leaves registers free and compares every output and SRAM pin, so it covers the multiplier's gates as they stand in the chip, as far as any port or SRAM can observe them. A register-by-register proof of the chip's synthesized netlist ended undecided (exit status 2), because some registers of the reference carry generated names that pair with no register of the netlist.
+
+In release 1.4 the sign-off checks take the patched RTL and its synthesis (``make eco-synth``) as their reference. The equivalence and RTL checks passed on the ECO's first, metal-only form of the layout (run so_eco1), which had no delay cell.
+

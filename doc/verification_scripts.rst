@@ -1,7 +1,7 @@
 Verification scripts
 ====================
 
-Two simulations of the project stand beside the sign-off command. The four-state post-reset simulation shows that no control output of ``fog_chip`` is unknown once ``reset_n`` has acted, with every register and every SRAM word starting unknown. The scan shift simulation traces the eight scan chains of a scanned netlist and shifts a pattern through each of them. Both are make targets in ``tests/tests.mk`` and are part of ``make signoff``. The command line of the four-state simulator is in the tools folder.
+Two simulations of the project stand beside the sign-off command. The four-state post-reset simulation shows that no control output of ``fog_chip`` is unknown once ``reset_n`` has acted, with every register and every SRAM word starting unknown. The scan shift simulation traces the eight scan chains of a scanned netlist and shifts a pattern through each of them. Both are make targets in ``tests/tests.mk`` and are part of ``make signoff``. The command line of the four-state simulator is in the tools folder. Release 1.4 adds three checks of its ECO (section "Checks of release 1.4's ECO").
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +114,68 @@ The first bias change after reset issues a DAC word from the unknown phase:
    BENCH FAIL
 
 A run in which the simulator starts registers at 0 fails on the first SRAM check (``sram 0 does not start unknown at 0.100 ns``).
+
+Checks of release 1.4's ECO
+---------------------------
+
+The ECO of release 1.4 has three checks of its own in ``eco/eco.mk``, which ``make signoff`` runs after the project's checks. They use the copies of the RTL and bench that make patches in ``build/eco``, and the two simulations of the bench case add ``tb/capture_checks.sv`` and ``tb/transmit_checks.sv`` from the patched bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - run time
+     - passes when
+   * - ``eco-sim-case``
+     - the patched RTL and bench, ``+test=tx_host_reset``
+     - 2.2 s in Verilator for 174 us of chip time
+     - the simulator exits 0, the log has a BENCH PASS line and no BENCH FAIL line
+   * - ``eco-sim-release``
+     - the patched bench on release 1.3's RTL in ``rtl/``, ``+test=tx_host_reset``
+     - as ``eco-sim-case``
+     - the log has a line that starts with ``BENCH FAIL transmit``
+   * - ``eco-reset-x``
+     - ``NETLIST=path``, by default the netlist of the changed layout (``build/eco/pnr/final.v``)
+     - about 15 s
+     - as ``reset-x``
+
+``eco-sim-release`` passes when the check fails. On release 1.3's RTL the transmit check fires at all 12 resets, while the packet check and the model pass, and the case ends with BENCH PASS. The bench case and the assertions are described in the verification document (sections "Host soft reset in release 1.4" and "Transmit FIFO assertions").
+
+``eco-reset-x`` runs the four-state bench above on a flat gate netlist. The bench patch ``eco/tb_netlist.patch`` names the twelve SRAM arrays by the netlist's instance paths when ``RESET_X_NETLIST`` is defined, because a generate loop cannot build the escaped names of a flat netlist. The target writes a first file that defines it and gives the kit's bond pad an empty module, since the kit has no Verilog model of it. The check shows that the core reset flushes the two flops of the transmit FIFO's synchronizer, which have no reset. It finds unknown values only, not wrong ones, and it never writes a host soft reset.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each input below is a copy outside the repository, except the RTL of release 1.4 itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - result
+   * - ``eco-sim-case``
+     - ``tx_drop_rest`` never set
+     - BENCH FAIL, the first packet after the reset is cut short
+   * - ``eco-sim-case``
+     - the first byte after each host reset lost
+     - BENCH FAIL, the first packet after the reset is cut short
+   * - ``eco-sim-case``
+     - the model not told of the host resets
+     - BENCH FAIL from the model
+   * - ``eco-sim-case``
+     - the command FIFO given the synchronized view of the host reset, with one flop more on its alive bit
+     - BENCH FAIL transmit, a command FIFO pop after a jump of its synchronized write pointer, once in 12 resets
+   * - ``eco-sim-case``
+     - a bench that sends a packet one cycle after the ``SOFT_RESET`` write
+     - BENCH FAIL transmit, the host reset falls in a core cycle that opened with a command FIFO pop
+   * - ``eco-sim-release``
+     - the RTL of release 1.4 (``RTL_FILES`` set to the patched copy)
+     - the case passes with no BENCH FAIL line, and the target fails
+   * - ``eco-reset-x``
+     - a netlist in which stage 1 of the synchronizer takes its own Q as its D input
+     - ``host_tx_valid is x at 401.332 ns``, BENCH FAIL
 
 Scan shift simulation
 ---------------------

@@ -123,7 +123,7 @@ The RTL is frozen at commit 3f11d8f. Four changes followed it in `rtl/`, and rel
 - Commit ad66875 adds 23 clock gates to the configuration registers, the demodulator, the loop datapath, the output unit and the memory BIST controllers, each enabled by every load condition of the registers behind it, with its test pin on `scan_enable`. Its reason is the power of release 1.0 (run so_rel1): registers drew 43.58 mW and the clock tree 18.88 mW of the workload's 76.68 mW, with one clock gate in the chip, although the configuration registers alone (2,622 flops, 12.8 mW) change only on a host write. Its review cases are G1 to G4 of the design review, and B1 for the corrected baseline.
 - Commits fbcfbf0 and d21bdf0 take the reset off the storage of the three asynchronous FIFOs and stop the capture unit's pops at the `SOFT_RESET` commit until the adc domain has been seen in reset and out of it, with the stream break starting at the commit. Its reason is design review finding D2: a write-side reset reached the read side of the ADC FIFO at once, so a pop in the cycle where an adc soft reset asserted could take a torn sample, and a torn last sample of a record reached the loop before the stream break marked the record.
 - Commit 401e08e ends that pop stop only when the adc domain has returned the request toggle at the end of its pulse (`pulse_served` through `u_served_sync`, three flops) and `adc_in_reset` is 0. Its reason is the remainder of finding D2: the stop ended on `adc_in_reset` alone, which is also 1 while the adc domain holds its `reset_n` reset, so a soft reset written after `reset_n` with `adc_clk` stopped let the pops resume in the three `adc_clk` cycles between the domain's release and its pulse, and a pop could meet the pulse's assertion.
-- Commit b4f6fdd is the functional ECO of release 1.4, made as a patch (`eco/rtl.patch`) on release 1.3's RTL. The transmit FIFO's core side now sees the host domain's reset through a two-flop synchronizer without reset on `core_clk` (the existing `u_read_reset_sync` flops) of `g_domain[1].domain_alive`, for assertion as well as release, so `tx_ready` changes only at core edges. Its reason is that in release 1.3 a host-domain reset reached the transmit FIFO's core side between core edges, so `tx_ready` could change between edges, and while the FIFO was full the output unit's byte count, its packet register and `tx_drop_rest` could split on the handshake. Make applies `eco/rtl.patch` and `eco/tb.patch` to copies of `rtl/` and `tb/` in `build/eco`. The frozen RTL stays in `rtl/` and is locked, so make still rebuilds release 1.3's layout, on which the ECO script reconnects the two flops and reroutes three nets without adding, removing, moving or resizing a cell. Its review cases are E1 to E3 of the design review.
+- Commit b4f6fdd is the functional ECO of release 1.4, made as a patch (`eco/rtl.patch`) on release 1.3's RTL. The transmit FIFO's core side now sees the host domain's reset through a two-flop synchronizer without reset on `core_clk` (the existing `u_read_reset_sync` flops) of `g_domain[1].domain_alive`, for assertion as well as release, so `tx_ready` changes only at core edges. Its reason is that in release 1.3 a host-domain reset reached the transmit FIFO's core side between core edges, so `tx_ready` could change between edges, and while the FIFO was full the output unit's byte count, its packet register and `tx_drop_rest` could split on the handshake. Make applies `eco/rtl.patch`, `eco/tb.patch` and `eco/tb_netlist.patch` to copies of `rtl/` and `tb/` in `build/eco`. The frozen RTL stays in `rtl/` and is locked, so make still rebuilds release 1.3's layout. On it the ECO script reconnects the two flops and adds one delay cell (`sg13g2_dlygate4sd3_1`, `eco_alive_delay`) before stage 1, because in scan shift and capture the host domain's flops run on an earlier branch of `core_clk`'s tree and the direct path from `domain_alive` missed hold by 0.092 ns at the fast corner (run so_eco1). The cell stands on the sites of five fillers, 31.8 um from stage 1 and under no Metal1 or Metal2 wire, and four nets are rerouted. No other cell is added, removed, moved or resized, but the base layers change at that cell, so the ECO is not metal-only. Its review cases are E1 to E3 of the design review.
 
 The core is derived at 56% from the routed area of the gated design (run int_3, standard cells 1.047 mm2 and SRAMs 1.808 mm2): 597 rows of 3.78 um by 4707 sites of 0.48 um (2259.36 x 2256.66 um), square within one row height, which fills 56.13% in run so_rel2. Each ring margin is its parts (60 um ring gap, 180 um I/O cell, 70 um bond pad and 70 um to the seal ring) rounded up to whole sites across (380.16 um) and whole rows up (381.78 um), and the die is rounded up to whole microns, 3020 x 3021 um (9.123 mm2). The floorplan document gives the derivation.
 
