@@ -57,11 +57,11 @@ eco-sim-case: $(ECO_DIR)/copies.done
 	grep "BENCH" $(ECO_DIR)/sim/case.log | tail -5; \
 	test $$status -eq 0 && grep -qx "BENCH PASS" $(ECO_DIR)/sim/case.log && ! grep -q "BENCH FAIL" $(ECO_DIR)/sim/case.log
 
-# the patched bench on release 1.3's RTL, where the transmit FIFO's checks must fire and every other run passes
+# the host reset sweep of the patched bench on release 1.3's RTL, where the transmit FIFO's checks must fire
 eco-sim-release: $(ECO_DIR)/copies.done
 	mkdir -p $(ECO_DIR)/sim_release
 	$(call simulate_files,$(ECO_DIR)/sim_release/tx_host_reset.log,$(ECO_BENCH_FILES) $(RTL_FILES),$(ECO_BENCH_CHECKS) $(ECO_BENCH_CASES)) || true
-	grep "BENCH FAIL transmit" $(ECO_DIR)/sim_release/tx_host_reset.log | head -5
+	grep "BENCH FAIL transmit" $(ECO_DIR)/sim_release/tx_host_reset.log | head -5 || true
 	grep -q "BENCH FAIL transmit" $(ECO_DIR)/sim_release/tx_host_reset.log \
 	  || { echo "eco-sim-release: the transmit FIFO's checks did not fire on release 1.3's RTL"; exit 1; }
 
@@ -94,7 +94,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_DIR)/copies.done
 	$(MAKE) --no-print-directory synth ECO_CHECKS=1 SYNTH_DIR=$(ECO_SYNTH_DIR) STAMPS=$(ECO_DIR)/stamps RTL_FILES="$(ECO_RTL_FILES)"
 endif
 
-# the metal-only change on release 1.3's database, then each mode at each corner on its extracted wires
+# the change on release 1.3's database, then each mode at each corner on its extracted wires
 ECO_PNR_DIR = $(ECO_DIR)/pnr
 ECO_OUTPUTS = $(addprefix $(ECO_PNR_DIR)/,final.odb final.def final.v final.spef)
 ECO_MODES = func mbist shift capture

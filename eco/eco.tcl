@@ -97,8 +97,8 @@ foreach net $nets {
 
 # In scan capture the host domain runs on core_clk from an earlier branch of the tree than the transmit FIFO
 # (1.42 against 1.89 ns at the fast corner), and the direct path from domain_alive to stage 1 missed hold there
-# by 0.10 ns in the first run of this stage. Stage 1 therefore takes the level through one delay cell, placed
-# on filler sites beside it, which makes the change more than metal-only.
+# by 0.092 ns in its first sign-off run. Stage 1 therefore takes the level through one delay cell, placed
+# on filler sites near it, which makes the change more than metal-only.
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set delay_width [$delay_master getWidth]
 lassign [$stage1 getLocation] stage1_x stage1_y

@@ -211,7 +211,7 @@ reason = "scan test bypasses the reset synchronizers, and the tester holds reset
 
 # The ECO reconnects the transmit FIFO's host reset synchronizer on release 1.3's layout. In scan capture the
 # direct path from domain_alive missed hold by 0.092 ns (run so_eco1), so one delay cell takes the place of five
-# fillers beside it; every other cell and the top metals are as they were.
+# fillers near it; every other cell and the top metals are as they were.
 [frozen]
 start = "$start"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
@@ -219,7 +219,7 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["eco_alive_delay", "FILLER_34_2356", "FILLER_34_2358", "FILLER_34_2360", "FILLER_34_2362", "FILLER_34_2364"]
 reason = "the delay cell before stage 1 of the transmit FIFO's host alive synchronizer stands on the sites of five fillers"
 
-# one delay cell, and the four nets of run so_eco3, the first run of the ECO with it
+# one delay cell, and the four nets that run so_frozen4 measured, the first with the delay cell
 [[goal]]
 figure = "cells_added"
 max = 1
