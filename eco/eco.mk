@@ -7,8 +7,10 @@ ECO_TB_NETLIST_PATCH = eco/tb_netlist.patch
 # the sign-off bench takes at most twelve runs, so the host reset sweep also ends run resets; this runs it alone
 ECO_BENCH_CASES = +test=tx_host_reset
 ECO_BENCH_CHECKS = $(ECO_DIR)/tb/capture_checks.sv $(ECO_DIR)/tb/transmit_checks.sv
-ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
-ECO_BENCH_FILES = $(addprefix $(ECO_DIR)/,$(BENCH_FILES))
+# the copies' paths, also in the checks' own make, where RTL_FILES and BENCH_FILES already name them
+ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(patsubst $(ECO_DIR)/%,%,$(RTL_FILES)))
+ECO_BENCH_FILES = $(addprefix $(ECO_DIR)/,$(patsubst $(ECO_DIR)/%,%,$(BENCH_FILES)))
+RELEASE_RTL_FILES = $(patsubst $(ECO_DIR)/%,%,$(RTL_FILES))
 
 $(eval $(call content_stamp,eco_copies,design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_TB_NETLIST_PATCH) eco/eco.mk))
 
@@ -60,7 +62,7 @@ eco-sim-case: $(ECO_DIR)/copies.done
 # the host reset sweep of the patched bench on release 1.3's RTL, where the transmit FIFO's checks must fire
 eco-sim-release: $(ECO_DIR)/copies.done
 	mkdir -p $(ECO_DIR)/sim_release
-	$(call simulate_files,$(ECO_DIR)/sim_release/tx_host_reset.log,$(ECO_BENCH_FILES) $(RTL_FILES),$(ECO_BENCH_CHECKS) $(ECO_BENCH_CASES)) || true
+	$(call simulate_files,$(ECO_DIR)/sim_release/tx_host_reset.log,$(ECO_BENCH_FILES) $(RELEASE_RTL_FILES),$(ECO_BENCH_CHECKS) $(ECO_BENCH_CASES)) || true
 	grep "BENCH FAIL transmit" $(ECO_DIR)/sim_release/tx_host_reset.log | head -5 || true
 	grep -q "BENCH FAIL transmit" $(ECO_DIR)/sim_release/tx_host_reset.log \
 	  || { echo "eco-sim-release: the transmit FIFO's checks did not fire on release 1.3's RTL"; exit 1; }

@@ -38,3 +38,8 @@ drc_tiles_2,1121955,drc,,,,,,,make drc-tiles DRC_TILES_JOBS=12 on so_rel4's GDS 
 so_mut4,9545afd,signoff-partial,,,,,,,signoff --only lock design bench coverage mutants with the model's handling of the last word popped before an adc soft reset commit and the bench's cycle numbering at the simulated core_clk period: mutants 30 of 30 and 18 of 20 (96 and 101); lines 98.81% branches 95.22%; bench 64 s
 so_gs4,9545afd,signoff-partial,,,,,,,signoff --only gatesim on release 1.3's final netlist (so_rel4's build) with the testbench of 9545afd: 24 of 24 items pass; 8 min
 drc_full_3,1121955,drc,,,,,,,make drc-full on so_rel4's GDS beside drc_tiles_2: extra LU and metal parts density wells front end and the whole back end ended by 03:40 with 0 markers but 904 Pad.fR inside the bond pads; extra front end and LU.c not ended after 3 h 0 min and stopped; record runs/signoff_6.rst
+so_elec1,b135825,signoff-partial,,,,,,,signoff --only electrical on release 1.3's layout rebuilt by make with the TDO row narrowed to fog_chip:electrical:capacitance/*: OPEN on the 12 capacitance items and 25 of 37 items passed so slew and fanout are judged
+so_eco1,58aceb5,signoff-partial,0.678,0.000,-0.092,,,,ECO metal-only form (stage 1 D straight from domain_alive): frozen nets_rerouted 3 and no cell changed; structure equiv rtl crossings (19) clocks pass; hold misses on 1 endpoint in shift and capture (-0.041 slow -0.073 typ -0.092 fast) from domain_alive to the synchronizer; record runs/eco_2.rst
+so_ecomut1,a8b5d50,signoff-partial,,,,,,,ECO configuration --only lock design bench coverage mutants on the patched copies: bench 18 of 18 in 63 s; lines 98.81% branches 95.22%; mutants 29 of 30 and 18 of 20 (32 96 101)
+so_frozen4,4de1a0b,signoff-partial,,,,,,,ECO with one delay cell on five fillers' sites: frozen passes with the cell and fillers excepted; cells_added 1 removed 0 moved 0 resized 0 nets_rerouted 4
+so_eco3,4de1a0b,signoff,0.678,0.000,0.091,0,0,1052896,whole ECO configuration on the dev build: 28 passed; open routing and electrical (pending); record error (no row before --record); gatesim 24 of 24; mutants 29 of 30 and 18 of 20; lvs and main drc pass; 36 min on a shared machine; record runs/eco_2.rst
