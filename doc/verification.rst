@@ -314,7 +314,7 @@ A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for
 Results
 -------
 
-Release 1.3's figures come from its release run so_rel4 (commit 1121955) and from runs so_mut3 (commit a66e34d) and so_mut4 (commit 9545afd), which repeat the bench, coverage and mutants on later testbenches of that release with its RTL. The figures that the bench runs print themselves are those of the whole run so_closure1 (commit 575090a). Release 1.4's figures come from the ECO's patched copies of the RTL and bench, and an entry stays empty until a run of those copies has given it.
+Release 1.3's figures come from its release run so_rel4 (commit 1121955) and from runs so_mut3 (commit a66e34d) and so_mut4 (commit 9545afd), which repeat the bench, coverage and mutants on later testbenches of that release with its RTL. The figures that the bench runs print themselves are those of the whole run so_closure1 (commit 575090a). Release 1.4's figures come from its release run so_rel5 (commit 0f21b71) on the ECO's patched copies of the RTL and bench, and from run so_ecomut1 and the project's own runs where named. The bench figures of so_rel5 are those that its sign-off bench printed.
 
 .. list-table::
    :header-rows: 1
@@ -325,59 +325,59 @@ Release 1.3's figures come from its release run so_rel4 (commit 1121955) and fro
      - limit
    * - bench runs
      - 12 of 12 in so_rel4
-     - 12 of 12 in ``make eco-sim``, with both assertion files
+     - 12 of 12 in so_rel5, and in ``make eco-sim`` with both assertion files
      - all
    * - twelve runs in the sign-off bench
      - 63 s in so_rel4 (51 s in so_mut3, 64 s in so_mut4)
-     - 61 to 63 s
+     - 59 s in so_rel5 (61 to 63 s in earlier runs of the patched bench)
      -
    * - ``sample_rate_msps`` (``workload``)
      - 100
-     -
+     - 100
      - 100
    * - ``samples_lost``
      - 0
-     -
+     - 0
      - 0
    * - ``loop_latency_cycles``
      - 13
-     -
+     - 13
      - 24
    * - ``edge_displacement_cycles`` (``coincident``)
      - 25
-     -
+     - 25
      - 26
    * - ``dac_word_delay_max_cycles`` (``min_period``, from the ADC edge)
      - 27.4
-     -
+     - 27.4
      -
    * - ``model_states_peak``
      - 648 (``resets``)
-     -
+     - 81 in so_rel5's sign-off bench
      - 4,000
    * - line coverage
      - 98.81% in so_rel4, so_mut3 and so_mut4 (98.8% in releases 1.1 and 1.2, 98.9% in release 1.0)
-     - passes in so_ecomut1
+     - 98.81% in so_rel5 and so_ecomut1
      - 90%
    * - branch coverage
      - 95.22% in so_rel4, so_mut3 and so_mut4 (95.2% in releases 1.1 and 1.2, 95.4% in release 1.0)
-     - passes in so_ecomut1
+     - 95.22% in so_rel5 and so_ecomut1
      - 90%
    * - mutants caught, all modules
      - 29 of 30 in so_rel4, 30 of 30 in so_mut3 and so_mut4 (28 of 30 in release 1.2, 27 of 30 in release 1.1, 28 of 30 in release 1.0)
-     - 29 of 30 in so_ecomut1 (mutant 32 survives)
+     - 29 of 30 in so_rel5 and so_ecomut1 (mutant 32 survives)
      - 26
    * - mutants caught, control logic
      - 18 of 20 in so_rel4, so_mut3 and so_mut4 (18 of 20 in release 1.2, 15 of 20 in release 1.1, 17 of 20 in release 1.0)
-     - 18 of 20 in so_ecomut1 (mutants 96 and 101 survive)
+     - 18 of 20 in so_rel5 and so_ecomut1 (mutants 96 and 101 survive)
      - 14
    * - transmit FIFO assertion on release 1.3's RTL (``make eco-sim-release``)
      -
-     - fires at 12 of 12 resets
+     - fires at 12 of 12 resets in so_rel5
      - fires
    * - four-state reset check
      - passes on the RTL in so_rel4
-     - passes on the changed netlist (``make eco-reset-x``)
+     - passes on the patched RTL and on the changed netlist (``make eco-reset-x``) in so_rel5
      - pass
 
 Mutants
