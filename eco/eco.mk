@@ -80,7 +80,7 @@ eco-reset-x: $(ECO_DIR)/copies.done
 	status=0; \
 	$(call simulate_four_state,$(ECO_RESET_X_DIR)/reset_x.log,reset_x_tb,$(ECO_RESET_X_DIR)/netlist_views.sv \
 	  $(ECO_DIR)/tb/reset_x_tb.sv $(ECO_RESET_X_NETLIST)) || status=1; \
-	grep -h -i "^axis \|samples of\|error\|BENCH" $(ECO_RESET_X_DIR)/reset_x.log || true; \
+	grep -h -i "^axis \|samples of\|host soft reset\|error\|BENCH" $(ECO_RESET_X_DIR)/reset_x.log || true; \
 	test $$status -eq 0 && test "$$(tail -n 1 $(ECO_RESET_X_DIR)/reset_x.log)" = "BENCH PASS"
 
 # synthesis of the patched RTL, the netlist that the ECO's equivalence check compares the changed layout with
