@@ -265,7 +265,7 @@ The packet check was seen to fail on three copies outside the repository. With `
 
 Zero-delay simulation cannot show the torn handshake at the ports. On release 1.3's RTL the packet check and the model pass at every reset, because at zero delay the flops that load on the handshake all take the same values at each core edge. The assertion below is the test that tells the two RTLs apart.
 
-The changed synchronizer has no reset and is flushed by the core reset's release, which only a four-state simulation shows. ``make eco-reset-x`` runs the four-state reset check on the changed netlist and passes (verification scripts document, section "Checks of release 1.4's ECO").
+The changed synchronizer has no reset and is flushed by the core reset's release, which only a four-state simulation shows. ``make eco-reset-x`` runs the four-state reset check on the changed netlist and passes (verification scripts document, section "Checks of release 1.4's ECO"). Since commit ea5dded, after release 1.4, its bench also writes one host soft reset while rate packets flow, at one phase of ``host_clk``: every output must stay known, the reset may cut only the one packet that started before it, and the link must then answer an ID read and send three whole rate packets. In run rx_host1 on release 1.4's changed netlist (the netlist of so_rel5) the reset cut one packet after 3 symbols, and the ID read and four whole rate packets followed; release 1.3's netlist gives the same at zero delay.
 
 Transmit FIFO assertions
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,7 +377,7 @@ Release 1.3's figures come from its release run so_rel4 (commit 1121955) and fro
      - fires
    * - four-state reset check
      - passes on the RTL in so_rel4
-     - passes on the patched RTL and on the changed netlist (``make eco-reset-x``) in so_rel5
+     - passes on the patched RTL and on the changed netlist (``make eco-reset-x``) in so_rel5; with a host soft reset on the changed netlist in rx_host1
      - pass
 
 Mutants

@@ -142,7 +142,7 @@ The ECO of release 1.4 has three checks of its own in ``eco/eco.mk``, which ``ma
 
 ``eco-sim-release`` passes when the check fails. On release 1.3's RTL the transmit check fires at all 12 resets, while the packet check and the model pass, and the case ends with BENCH PASS. The bench case and the assertions are described in the verification document (sections "Host soft reset in release 1.4" and "Transmit FIFO assertions").
 
-``eco-reset-x`` runs the four-state bench above on a flat gate netlist. The bench patch ``eco/tb_netlist.patch`` names the twelve SRAM arrays by the netlist's instance paths when ``RESET_X_NETLIST`` is defined, because a generate loop cannot build the escaped names of a flat netlist. The target writes a first file that defines it and gives the kit's bond pad an empty module, since the kit has no Verilog model of it. The check shows that the core reset flushes the two flops of the transmit FIFO's synchronizer, which have no reset. It finds unknown values only, not wrong ones, and it never writes a host soft reset.
+``eco-reset-x`` runs the four-state bench above on a flat gate netlist. The bench patch ``eco/tb_netlist.patch`` names the twelve SRAM arrays by the netlist's instance paths when ``RESET_X_NETLIST`` is defined, because a generate loop cannot build the escaped names of a flat netlist. The target writes a first file that defines it and gives the kit's bond pad an empty module, since the kit has no Verilog model of it. The check shows that the core reset flushes the two flops of the transmit FIFO's synchronizer, which have no reset. After the loop updates, the bench copy writes ``SOFT_RESET`` bit 1 while rate packets flow, at one phase of ``host_clk``. A packet that starts before the reset may then end short or with a bad CRC, once, and the log names it; every other packet must be whole. Every output must stay known, and 100 ``host_clk`` cycles after the write the link must answer an ID read and send three whole rate packets within 100 us. The check finds unknown values and a link that does not come back, not wrong packet contents.
 
 Failing inputs
 ~~~~~~~~~~~~~~
@@ -176,6 +176,12 @@ Each input below is a copy outside the repository, except the RTL of release 1.4
    * - ``eco-reset-x``
      - a netlist in which stage 1 of the synchronizer takes its own Q as its D input
      - ``host_tx_valid is x at 401.332 ns``, BENCH FAIL
+   * - ``eco-reset-x``
+     - the changed netlist with 0 at the D input of bit 3 of the host domain's reset pulse count, so that a host soft reset never ends
+     - ``no response for address 00 at 119576.100 ns``, BENCH FAIL
+   * - ``eco-reset-x``
+     - the bench copy with no packet allowed to be cut by the host soft reset
+     - ``packet of 3 symbols at 96457.100 ns``, BENCH FAIL
 
 Scan shift simulation
 ---------------------

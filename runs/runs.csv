@@ -45,3 +45,4 @@ so_frozen4,4de1a0b,signoff-partial,,,,,,,ECO with one delay cell on five fillers
 so_eco3,4de1a0b,signoff,0.678,0.000,0.091,0,0,1052896,whole ECO configuration on the dev build: 28 passed; open routing and electrical (pending); record error (no row before --record); gatesim 24 of 24; mutants 29 of 30 and 18 of 20; lvs and main drc pass; 36 min on a shared machine; record runs/eco_2.rst
 drc_tiles_3,0f21b71,drc,,,,,0,,make drc-tiles (through make eco-check) on the ECO's GDS of the dev build (sha256 62857979...): all 272 extra rules on 49 tiles at 6 jobs PASS with no marker outside the kit's cells; Pad.kR 10368 and Pad.d1R 114 noted inside them; 1 h 41 min on a shared machine
 so_rel5,0f21b71,signoff,0.678,0.000,0.091,0,0,1052896,release 1.4: make signoff SIGNOFF_ARGS=--record on a clean clone beside the project with an empty build folder and HOME; release 1.3's layout rebuilt (DEF 802a06c5...) and the ECO applied; SIGNOFF OPEN fog_chip-eco 28 passed (routing and electrical on their pending rows); cells added 1 nets rerouted 4; every project script passes; GDS 62857979... as in the dev build; 77 min; record runs/signoff_7.rst
+rx_host1,ea5dded,simulation,,,,,,,make eco-reset-x NETLIST=<dev build>/eco/pnr/final.v (sha256 79d9d0fc... as so_rel5): four-state check with one host soft reset written while rate packets flow; one packet cut after 3 symbols then the ID read and 4 whole rate packets; 107 rate packets and 12387 output samples all known; BENCH PASS in 15 s; release 1.3 netlist gives the same; fails on a netlist whose host reset pulse never ends and on a bench that allows no cut

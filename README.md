@@ -69,7 +69,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - Release 1.4 fixes the transmit FIFO's mirror of finding D2 (section "Release 1.4"). Zero-delay simulation cannot show the torn handshake at the ports, so the assertion of `tb/transmit_checks.sv` in the patched bench, bound only in the project's own runs, is the test that tells the two RTLs apart. The sign-off bench runs the host reset sweep without it and passes on both RTLs.
 - The ECO is not metal-only. Its first form missed hold in scan shift and capture by up to 0.092 ns (so_eco1), because the host domain's flops take `core_clk` from an earlier branch of the tree in test mode, so one delay cell stands on the sites of five fillers. The base layers change at that cell.
 - The assertion's command FIFO terms were seen to fail only on inputs that break the design or the interface's rules: with a plain two-flop synchronized view on the command FIFO the pointer and the alive bit arrive together at zero delay, and the bad case needs one extra flop on the alive bit; a pop in the reset's core cycle needs a packet sent against the 48-cycle rule. No legal host sequence reaches either.
-- `make eco-reset-x` finds unknown values only, not wrong ones, and its bench never sends a host soft reset, so the synchronizer's behaviour after a host reset alone rests on the zero-delay bench.
+- `make eco-reset-x` finds unknown values and a link that does not come back, not wrong packet contents. Since commit ea5dded its bench writes one host soft reset while rate packets flow (run rx_host1 on release 1.4's netlist: one packet cut, then whole packets), but at one `host_clk` phase only and at zero delay, so the synchronizer's timing after a host reset rests on the zero-delay bench and the sign-off timing.
 - In the ECO's RTL comparison 73 compare points rest on random cycles: 69 of the loop multiplier's partial-product registers and four bits of the slot sequencer's `period` register, which the comparison with release 1.3's RTL proved. Equivalence with the synthesized patched RTL passed register by register.
 - The sign-off RTL comparison leaves 70 of its compare points (the loop multiplier's `high_partial` and `low_partial` registers) to random cycles. The equivalence checker proves the multiplier alone against its own synthesis register by register (`make prove-multiplier`), and the final netlist against the RTL with registers free, but no register-by-register proof of these points in the chip's netlist exists (`doc/verification.rst`, section "Equivalence").
 - Scan shift power is taken with every scan flop toggling; random scan data give less.
