@@ -23,7 +23,7 @@ int_3,c178ff2,finish,0.37,0.00,0.09,0,0,2855043,scan chains grouped by clock net
 route_10,c178ff2,finish,0.01,0.00,0.11,0,0,2861865,core 597 x 4707 from int_3; die 3020 x 3021 um (9.123 mm2); 54.83% placed 56.13% routed; 1942 hold buffers inserted by the repairs; 31 lockup latches; trunk PASS; final DEF sha256 a92ef3e6...
 so_pre1,c178ff2,signoff,0.492,0.00,0.066,0,0,2861865,whole make signoff from a clean clone beside the project: SIGNOFF OPEN with 27 passed on the TDO pad load and the bond-pad routing row only; layout identical to route_10; project scripts bist-power and sram-power stopped on an internal error of the simulator's compiler with tracing on the gated netlist (fixed in 0a36956) and power-report with its dependents failed behind them; every other script passed
 so_rel2,0a36956,signoff,0.492,0.00,0.066,0,0,2861865,release 1.1 run: whole make signoff SIGNOFF_ARGS=--record from a clean clone beside the project with an empty build folder; SIGNOFF OPEN with 27 passed on the TDO pad load and the bond-pad routing row only; lock compared and passed; layout identical to route_10 (final DEF sha256 a92ef3e6...); every project script passes; workload 55.84 mW and 44.39 mW on the core rails (39.2% under so_base); shift 93.22 mW; BIST 67.06 mW; IR 0.244%; EM worst 0.786; hand-off built; record runs/signoff_4.rst
-drc_full_1,d943417,drc,,,,,,2861865,main and extra DRC rules on so_rel2's GDS (make drc-full commands by hand); main rules 904 Pad.fR markers as in so_rel2 and not counted; density and 90 of 272 extra rules 0 markers; extra front end and LU.c not ended at 3 h 23 min and stopped for the release run, no verdict; GFil.j on every fill device (0.1 um end cap) fixed in the fill script; record runs/drc_full_1.rst
+drc_full_1,d943417,drc,,,,,,2861865,main and extra DRC rules on so_rel2's GDS (make drc-full commands by hand); main rules 904 Pad.fR markers as in so_rel2 and not counted; density and 90 of 272 extra rules 0 markers; extra front end and LU.c not ended at 3 h 23 min and stopped for the release run; no verdict; GFil.j on every fill device (0.1 um end cap) fixed in the fill script; record runs/drc_full_1.rst
 int_4,156bfc5,signoff-partial,0.413,0.00,0.049,0,0,,reset logic by region and planned reset_n and jtag_trst_n routes on release 1.1's RTL; signoff --only slack clocks electrical crossings: slack clocks crossings pass and electrical open on the TDO pad; host synchronizer 484 um and JTAG 783 um from their units; 561 gate delay buffers from slot sequencer gates spread over 1.4 mm; routed 56.20% at the band's edge; record runs/reset_1.rst
 int_5,0e913b6,finish,0.05,0.00,0.11,0,0,,flow's own final figures with the D2 RTL change; domain reset logic moved onto its units' centres (18 to 33 um); spread gates left out of their feeds' aim (487 to 142 gate delay buffers); 412 hold cells at the tree; routed 56.01%; check-floorplan placed and routed pass; final DEF identical to so_rel3
 so_rel3,0e913b6,signoff,0.429,0.00,0.055,0,0,1048050,release 1.2 run: whole make signoff SIGNOFF_ARGS=--record from a clean clone beside the project with an empty build folder and HOME alone on the machine; SIGNOFF OPEN with 27 passed on the TDO pad load and the bond-pad routing row only; lock compared; final DEF identical to int_5 (sha256 19cdd496...); every project script passes; workload 55.22 mW and 43.76 mW on the core rails; shift 93.06 mW; BIST 66.34 mW; IR 0.245%; EM worst 0.688; adc_clk port skew 0.524 ns; mutants 28/30 and 18/20; hand-off built; record runs/signoff_5.rst
