@@ -52,7 +52,7 @@ Closed: design, bench (12 runs of the patched bench), coverage, mutants, gate-le
 Open:
 
 - The TDO pad drives the specification's 10 pF board load plus the 0.25 pF of its own output pin, 10.25 pF, beyond the 10 pF tables of every tristate pad in the kit (`runs/tdo_load_1.rst`). TDO meets its budget at that load with 5.09 ns of setup slack.
-- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d on release 1.2's layout (run so_route2) and in release 1.3's run so_rel4, and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
+- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d on release 1.2's layout (run so_route2), in release 1.3's run so_rel4 and in release 1.4's run so_rel5, and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
 - The sign-off command cannot finish the kit's extra front-end, pad and seal ring rules and LU.c on this die: it runs them flat on one thread, and their time grows far faster than the area (LU.c took 71 s on a 0.6 mm window and 56 min on a 1.5 mm one). On release 1.2's GDS (run drc_full_2) every other part of the whole deck ended with no marker: density, wells, the front-end main rules, LU.a, LU.d, LU.d1 and the 88 extra metal, fill, via and slit rules, and the back-end main rules ran whole in so_rel3. The two parts stood 1 h 55 min without ending and were stopped. They are listed under the project's pending row `drc-full` with a 'tool:' reason, tried again on release 1.3's GDS (run drc_full_3), where every other part ended with no marker beyond the noted Pad.fR and the two stood 3 h without ending. `make drc-tiles` stands in: the kit's 272 extra rules on 49 tiles of the GDS with a 100 um halo. On release 1.2's GDS (drc_tiles_1) it passed with no marker outside the kit's cells, where the recommended rules Pad.kR (10,368, TopVia2 under the bond pads' openings) and Pad.d1R (114, I/O cell Activ 8.1 um from the opening) are noted (`runs/drc_full_2.rst`). On release 1.3's GDS (drc_tiles_2, `runs/signoff_6.rst`) and on release 1.4's (drc_tiles_3, `runs/signoff_7.rst`) it passed again with the same noted counts. The whole deck was not tried again on release 1.4's GDS.
 - Mutants 96 and 101 of the control draw survive, judged unreachable ("Verification", section "Mutants"). Mutant 32 of the patched RTL's whole draw is the one that release 1.2 judged unreachable (the term of axis 0 in the ramp offset selection, read only for the global addresses, where nothing reads it). On release 1.3's RTL the draw proved it equal, and on the patched copies its proof stops at its time limit, so it counts as a survivor.
 
