@@ -166,9 +166,9 @@ signoff-base:
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# The kit's extra DRC rules take over an hour on this die, so every whole run leaves them out. This target
-# runs them once, with the main rules, on the layout already in build/, from a copy of the configuration
-# that turns them on. It rebuilds nothing.
+# The kit's extra DRC rules take over four hours on this die through the sign-off command (4 h 21 min in run
+# drc_full_4), so every whole run leaves them out. This target runs them once, with the main rules, on the layout
+# already in build/, from a copy of the configuration that turns them on. It rebuilds nothing.
 DRC_FULL_DIR = build/drc_full
 
 .PHONY: drc-full
@@ -181,10 +181,10 @@ drc-full:
 	signoff validate $(DRC_FULL_DIR)/$(TOP).toml
 	signoff run $(DRC_FULL_DIR)/$(TOP).toml --only drc -j 4 --out $(DRC_FULL_DIR)/report
 
-# The sign-off command runs the extra front-end and LU.c parts flat on one thread, and their time grows far
-# faster than the area: a 1.5 mm window took 56 minutes where a 0.6 mm one took 71 seconds. This target runs
-# the kit's extra rule deck on the final GDS in 49 tiles with a 100 um halo, eight at a time, and counts each
-# marker in the tile that holds its centre. It stands in for those two parts and rebuilds nothing. The
+# The sign-off command runs the extra front-end and LU.c parts flat on one thread, 4 h 15 min and 3 h 34 min on
+# this die (run drc_full_4). This target runs the kit's extra rule deck on the final GDS in 49 tiles with a 100 um
+# halo, eight at a time, and counts each marker in the tile that holds its centre. It is the quicker check of the
+# same rules and rebuilds nothing. The
 # recommended pad rules Pad.kR and Pad.d1R are reported without failing where their markers lie inside the
 # kit's I/O cells and bond pads, since the bond pad draws TopVia2 under its opening and abuts its I/O cell.
 # DRC_TILES_ARGS=--reports-only reads the reports of the last run again.

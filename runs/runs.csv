@@ -46,3 +46,4 @@ so_eco3,4de1a0b,signoff,0.678,0.000,0.091,0,0,1052896,whole ECO configuration on
 drc_tiles_3,0f21b71,drc,,,,,0,,make drc-tiles (through make eco-check) on the ECO's GDS of the dev build (sha256 62857979...): all 272 extra rules on 49 tiles at 6 jobs PASS with no marker outside the kit's cells; Pad.kR 10368 and Pad.d1R 114 noted inside them; 1 h 41 min on a shared machine
 so_rel5,0f21b71,signoff,0.678,0.000,0.091,0,0,1052896,release 1.4: make signoff SIGNOFF_ARGS=--record on a clean clone beside the project with an empty build folder and HOME; release 1.3's layout rebuilt (DEF 802a06c5...) and the ECO applied; SIGNOFF OPEN fog_chip-eco 28 passed (routing and electrical on their pending rows); cells added 1 nets rerouted 4; every project script passes; GDS 62857979... as in the dev build; 77 min; record runs/signoff_7.rst
 rx_host1,ea5dded,simulation,,,,,,,make eco-reset-x NETLIST=<dev build>/eco/pnr/final.v (sha256 79d9d0fc... as so_rel5): four-state check with one host soft reset written while rate packets flow; one packet cut after 3 symbols then the ID read and 4 whole rate packets; 107 rate packets and 12387 output samples all known; BENCH PASS in 15 s; release 1.3 netlist gives the same; fails on a netlist whose host reset pulse never ends and on a bench that allows no cut
+drc_full_4,304ae8f,drc,,,,,0,,make drc-full CONFIG=signoff/fog_chip_eco.toml with the ECO files on release 1.4 GDS (sha256 62857979... as so_rel5) in the dev build on signoff 1.6d: whole deck with the extra rules (863 rules) PASS in 15673 s; LU.c part 12869 s and extra front end part 15327 s ended for the first time with 0 markers; 904 Pad.fR noted inside the bond pads; pending row drc-full removed; record runs/signoff_7.rst

@@ -90,3 +90,47 @@ The hand-off manifest reads::
     sign-off run /work/rel14/build/signoff/fog_chip-eco, verdict OPEN
     layout /work/rel14/build/eco/pnr/final.def, sha256 b05970861fa059b16e7198b636ef722f046bc70f69f4103e14c76ade08286ea8
     scan shift and memory BIST power /work/rel14/build/eco/power
+
+The whole DRC deck through the sign-off command
+-----------------------------------------------
+
+Run drc_full_4 is ``make drc-full`` with the ECO's configuration and files (``CONFIG=signoff/fog_chip_eco.toml``, ``FINAL_DEF``, ``FINAL_GDS`` and ``SYNTH_NETLIST`` of ``build/eco``, ``DRC_FULL_DIR=build/drc_full_eco``) in the project's own build, on commit 304ae8f, from 14:41 to 19:03 UTC on 2026-12-24, on signoff 1.6d. The GDS is release 1.4's (sha256 62857979..., the same file as so_rel5's). The run had the machine to itself but for a local ``.ci/run`` of 12 minutes and a few four-state simulations of 15 s. Every part of the kit's decks ended, the extra rules included, with no marker but the 904 Pad.fR where the kit's bond pads meet their I/O cells, which the command notes and does not count::
+
+   PASS  drc          3 of 3 items passed, 15673 s
+           note: not counted: 904 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   SIGNOFF PARTIAL fog_chip-eco (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item reads ``ran 863 KLayout rules, density``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time on one thread
+     - markers
+   * - front-end main rules (tiled)
+     - 559 s
+     - 0
+   * - back-end main rules (tiled)
+     - 668 s
+     - 904 Pad.fR, noted
+   * - wells
+     - 756 s
+     - 0
+   * - density
+     - 1,504 s
+     - 0
+   * - extra LU.a, LU.d, LU.d1
+     - 1,103 s, 893 s, 868 s
+     - 0
+   * - extra metal, fill, via and slit rules
+     - 599 s
+     - 0
+   * - extra LU.c and LU.c1
+     - 12,869 s (3 h 34 min)
+     - 0
+   * - extra front end, pads and seal ring
+     - 15,327 s (4 h 15 min)
+     - 0
+
+The two parts that the earlier runs stopped before they ended (drc_full_1 after 3 h 23 min, drc_full_2 after 1 h 55 min, drc_full_3 after 3 h 0 min beside a tiled run of twelve jobs) need 3 h 34 min and 4 h 15 min on this die. LU.c took 3.8 times as long on the whole die as on the 1.5 mm window of release 1.2 (56 min) for 4 times its area, so the reading of the 'tool:' row, that their time grows far faster than the area and that they could not end in hours, was wrong: the earlier runs were stopped too soon. The row ``drc-full`` is removed from ``signoff/pending``. ``make drc-full`` stays out of ``make signoff``, whose whole run it would more than quadruple; ``make drc-tiles`` is the quicker check of the extra rules.

@@ -23,7 +23,7 @@ Figures come from the release run so_rel5: `make signoff SIGNOFF_ARGS=--record` 
 | IR drop | 2% at 1.25 times peak | 0.242% (VDD) at the workload's power against the locked 1.1%; 0.384% at 1.25 times the core-rail peak (memory BIST, 56.76 mW) | met |
 | electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.767 of the limit, on Metal1, at 1.25 times the core-rail peak of the memory BIST (`make check-em`; release 1.3: 0.767; release 1.1: 0.786) | met |
 | clock trunk | twice minimum width through two buffer levels | every segment of the 7 trunk nets at 0.4 um (`make check-trunk`) | met |
-| DRC, LVS | clean | main rules and density clean with seal ring and fill in so_rel5; all 272 extra rules in tiles on the same GDS (sha256 62857979...) gave no marker outside the kit's bond pads and I/O cells (drc_tiles_3); on release 1.2's GDS the sign-off command's extra parts that can end gave no marker (drc_full_2) | met on the main rules; extra rules by the tiled run (Status) |
+| DRC, LVS | clean | main rules and density clean with seal ring and fill in so_rel5; the kit's whole deck with the extra rules through the sign-off command on the same GDS (sha256 62857979...): PASS, 863 rules, no marker but the 904 Pad.fR noted inside the kit's bond pads (drc_full_4, 4 h 21 min); all 272 extra rules in tiles gave no marker outside the kit's bond pads and I/O cells (drc_tiles_3) | met |
 | electrical | slew, capacitance, fanout within limits | slew and fanout met; capacitance only at the TDO pad: 10 pF board load plus its own 0.25 pF pin, against 10 pF tables | open |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% lines, 95.2% branches on the patched RTL; 29 of 30 and 18 of 20 of its draw, survivors 32, 96 and 101 each judged unreachable (release 1.3: 29 and 18; release 1.2: 28 and 18; release 1.1: 27 and 15) | met |
 | memory BIST on the final netlist | passes on all twelve SRAMs | gatesim item `final/test=mbist` passes from three random start states and from all ones | met |
@@ -45,15 +45,14 @@ Release 1.2 (so_rel3) draws 55.22 mW and release 1.3 (so_rel4) 56.20 mW, 44.75 m
 
 ## Status
 
-The design is **not signed off**. The figures below come from the release run so_rel5 on commit 0f21b71 unless another run is named (drc_tiles_3 on the same GDS, sha256 62857979..., built twice with that checksum). `.ci/run` passed on commit cf700ad from a clean clone with an empty `HOME` (11 steps, 12 min beside a DRC run; on 304ae8f 10 min alone), with the ECO configuration's lock, design and bench as its new step. The release run ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock, the frozen start and the ECO's goals included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
+The design is **not signed off**. The figures below come from the release run so_rel5 on commit 0f21b71 unless another run is named (drc_full_4 and drc_tiles_3 on the same GDS, sha256 62857979..., built twice with that checksum). `.ci/run` passed on commit cf700ad from a clean clone with an empty `HOME` (11 steps, 12 min beside a DRC run; on 304ae8f 10 min alone), with the ECO configuration's lock, design and bench as its new step. The release run ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock, the frozen start and the ECO's goals included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
 
-Closed: design, bench (12 runs of the patched bench), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence with the synthesized patched RTL, RTL, crossings (19, the new synchronizer among them), frozen, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. Project scripts, on the changed layout: four-state reset check on the patched RTL and on the changed netlist (`make eco-reset-x`), the ECO's host reset sweep with the transmit FIFO assertions on the patched RTL (`make eco-sim-case`) and on release 1.3's RTL, where they must fire (`make eco-sim-release`), scan shift through all eight chains of the final netlist, floorplan on the placed (54.83%) and routed (56.11%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases.
+Closed: design, bench (12 runs of the patched bench), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence with the synthesized patched RTL, RTL, crossings (19, the new synchronizer among them), frozen, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. The kit's whole DRC deck with the extra rules passed through the sign-off command on the same GDS in run drc_full_4 (`make drc-full`, 4 h 21 min), outside the release run, which leaves the extra rules out for their time; the earlier runs on releases 1.1 to 1.3 had been stopped before its two slowest parts ended, and its 'tool:' row is removed. Project scripts, on the changed layout: four-state reset check on the patched RTL and on the changed netlist (`make eco-reset-x`), the ECO's host reset sweep with the transmit FIFO assertions on the patched RTL (`make eco-sim-case`) and on release 1.3's RTL, where they must fire (`make eco-sim-release`), scan shift through all eight chains of the final netlist, floorplan on the placed (54.83%) and routed (56.11%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases.
 
 Open:
 
 - The TDO pad drives the specification's 10 pF board load plus the 0.25 pF of its own output pin, 10.25 pF, beyond the 10 pF tables of every tristate pad in the kit (`runs/tdo_load_1.rst`). TDO meets its budget at that load with 5.09 ns of setup slack.
 - The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d on release 1.2's layout (run so_route2), in release 1.3's run so_rel4 and in release 1.4's run so_rel5, and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
-- The sign-off command cannot finish the kit's extra front-end, pad and seal ring rules and LU.c on this die: it runs them flat on one thread, and their time grows far faster than the area (LU.c took 71 s on a 0.6 mm window and 56 min on a 1.5 mm one). On release 1.2's GDS (run drc_full_2) every other part of the whole deck ended with no marker: density, wells, the front-end main rules, LU.a, LU.d, LU.d1 and the 88 extra metal, fill, via and slit rules, and the back-end main rules ran whole in so_rel3. The two parts stood 1 h 55 min without ending and were stopped. They are listed under the project's pending row `drc-full` with a 'tool:' reason, tried again on release 1.3's GDS (run drc_full_3), where every other part ended with no marker beyond the noted Pad.fR and the two stood 3 h without ending. `make drc-tiles` stands in: the kit's 272 extra rules on 49 tiles of the GDS with a 100 um halo. On release 1.2's GDS (drc_tiles_1) it passed with no marker outside the kit's cells, where the recommended rules Pad.kR (10,368, TopVia2 under the bond pads' openings) and Pad.d1R (114, I/O cell Activ 8.1 um from the opening) are noted (`runs/drc_full_2.rst`). On release 1.3's GDS (drc_tiles_2, `runs/signoff_6.rst`) and on release 1.4's (drc_tiles_3, `runs/signoff_7.rst`) it passed again with the same noted counts. The whole deck was not tried again on release 1.4's GDS.
 - Mutants 96 and 101 of the control draw survive, judged unreachable ("Verification", section "Mutants"). Mutant 32 of the patched RTL's whole draw is the one that release 1.2 judged unreachable (the term of axis 0 in the ramp offset selection, read only for the global addresses, where nothing reads it). On release 1.3's RTL the draw proved it equal, and on the patched copies its proof stops at its time limit, so it counts as a survivor.
 
 Known weaknesses, found by the power simulations, the tests and reading the results:
@@ -169,7 +168,7 @@ The chip is one flat level, so no flat timing across a hierarchy is needed.
 | `make handoff` | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC of each mode, and the pinout, power, IR drop and electromigration reports into `build/handoff/`, with a manifest of the commit and sign-off run (see `doc/integration.rst`) |
 | `make layout-image` | a picture of the latest layout with the supply grid left out and the units coloured by placement region |
 | `make report-resets` | the `reset_n` and `jtag_trst_n` paths to every reset synchronizer, the host and JTAG reset nets and the adc_clk, host_clk and jtag_tck trees on the final layout |
-| `make drc-full` | the kit's whole DRC deck, the extra rules included, on the built GDS through the sign-off command (two of its parts do not end on this die; not part of `make signoff`) |
+| `make drc-full` | the kit's whole DRC deck, the extra rules included, on the built GDS through the sign-off command (4 h 21 min on this die, run drc_full_4; not part of `make signoff`) |
 | `make drc-tiles` | the kit's 272 extra rules on 49 tiles of the built GDS, twelve at a time in run drc_tiles_2 (eight by default), about 1 h; its failing case `make drc-tiles-bad` is part of `make signoff`; `make eco-check CHECK=drc-tiles` runs it on the ECO's GDS |
 
 The project needs the installed `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the design off), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, Verilator, OpenROAD and KLayout. The synthesis, layout, simulation and equivalence tools and their versions are listed in `tools/README.rst`, which is the only place that names them. `build/` is created by the first run; CI starts from an empty one.
