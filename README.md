@@ -45,7 +45,7 @@ Release 1.2 (so_rel3) draws 55.22 mW and release 1.3 (so_rel4) 56.20 mW, 44.75 m
 
 ## Status
 
-The design is **not signed off**. The figures below come from the release run so_rel5 on commit 0f21b71 unless another run is named (drc_full_4 and drc_tiles_3 on the same GDS, sha256 62857979..., built twice with that checksum). `.ci/run` passed on commit cf700ad from a clean clone with an empty `HOME` (11 steps, 12 min beside a DRC run; on 304ae8f 10 min alone), with the ECO configuration's lock, design and bench as its new step. The release run ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock, the frozen start and the ECO's goals included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
+The design is **not signed off**. The figures below come from the release run so_rel5 on commit 0f21b71 unless another run is named (drc_full_4 and drc_tiles_3 on the same GDS, sha256 62857979..., built twice with that checksum). `.ci/run` passed on commit ba63e59 from a clean clone with an empty `HOME` (11 steps, 11 min; on cf700ad 12 min beside a DRC run), with the ECO configuration's lock, design and bench as its new step. The release run ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock, the frozen start and the ECO's goals included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
 
 Closed: design, bench (12 runs of the patched bench), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence with the synthesized patched RTL, RTL, crossings (19, the new synchronizer among them), frozen, placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. The kit's whole DRC deck with the extra rules passed through the sign-off command on the same GDS in run drc_full_4 (`make drc-full`, 4 h 21 min), outside the release run, which leaves the extra rules out for their time; the earlier runs on releases 1.1 to 1.3 had been stopped before its two slowest parts ended, and its 'tool:' row is removed. Project scripts, on the changed layout: four-state reset check on the patched RTL and on the changed netlist (`make eco-reset-x`), the ECO's host reset sweep with the transmit FIFO assertions on the patched RTL (`make eco-sim-case`) and on release 1.3's RTL, where they must fire (`make eco-sim-release`), scan shift through all eight chains of the final netlist, floorplan on the placed (54.83%) and routed (56.11%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases.
 
