@@ -34,7 +34,10 @@ CORE_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
 SDC_FILES = $(wildcard constraints/*.sdc)
 
 # assertions bound inside the design for the project's own bench runs; the sign-off bench must not reach into dut
-BENCH_CHECKS = tb/capture_checks.sv
+BENCH_CHECKS = tb/capture_checks.sv tb/transmit_checks.sv
+
+# the project's own bench runs beyond the sign-off bench's twelve, run by make sim-cases with every check bound
+SIM_CASES = +test=tx_host_reset
 
 # build folders and the files that other stages take
 STAMPS = build/stamps
@@ -67,9 +70,8 @@ include model/model.mk
 include flow/flow.mk
 include tests/tests.mk
 include tests/power_tests.mk
-include eco/eco.mk
 
-.PHONY: synth sim ci ci-front ci-eco ci-equiv ci-early ci-layout signoff signoff-base handoff clean FORCE
+.PHONY: synth sim sim-cases sim-transmit-bad ci ci-front ci-equiv ci-early ci-layout signoff handoff clean FORCE
 
 # synthesis
 $(eval $(call content_stamp,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
@@ -102,10 +104,41 @@ sim:
 	echo "sim: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# the project's own runs, one simulation each
+sim-cases:
+	mkdir -p $(SIM_DIR)
+	passed=0; failed=0; \
+	for arguments in $(SIM_CASES); do \
+	  name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+	  log=$(SIM_DIR)/$$name.log; \
+	  status=0; $(call simulate,$$log,$(BENCH_CHECKS) $$arguments) || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); echo "PASS $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name ($$log)"; grep "BENCH FAIL" $$log | head -5; \
+	  fi; \
+	done; \
+	echo "sim-cases: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The transmit FIFO of release 1.3, whose core side took the host reset unsynchronized, must fire the transmit
+# checks in the host reset sweep: a copy of the RTL with SYNC_READ_ALIVE at 0 on that FIFO.
+SIM_BAD_DIR = build/sim_transmit_bad
+
+sim-transmit-bad:
+	rm -rf $(SIM_BAD_DIR)
+	mkdir -p $(SIM_BAD_DIR)
+	cp -r rtl $(SIM_BAD_DIR)/
+	patch -p1 -d $(SIM_BAD_DIR) --no-backup-if-mismatch --quiet < tests/cases/transmit_fifo_release_1_3.patch
+	$(call simulate_files,$(SIM_BAD_DIR)/tx_host_reset.log,$(BENCH_FILES) $(addprefix $(SIM_BAD_DIR)/,$(RTL_FILES)),$(BENCH_CHECKS) +test=tx_host_reset) || true
+	grep "BENCH FAIL transmit" $(SIM_BAD_DIR)/tx_host_reset.log | head -5 || true
+	grep -q "BENCH FAIL transmit" $(SIM_BAD_DIR)/tx_host_reset.log \
+	  || { echo "sim-transmit-bad: the transmit FIFO's checks did not fire on release 1.3's transmit FIFO"; exit 1; }
+
 # continuous integration
 FLOORPLAN_CHECK ?= check-floorplan
-PROJECT_CHECKS += $(FLOORPLAN_CHECK) drc-tiles-bad
-CI_STEPS = ci-front ci-eco reset-x synth $(PLACED_DEF) ci-equiv ci-early ci-layout $(FLOORPLAN_CHECK) check-floorplan-bad scan-shift-placed
+PROJECT_CHECKS += $(FLOORPLAN_CHECK) drc-tiles-bad sim-cases sim-transmit-bad
+CI_STEPS = ci-front sim-cases sim-transmit-bad reset-x synth $(PLACED_DEF) ci-equiv ci-early ci-layout $(FLOORPLAN_CHECK) check-floorplan-bad scan-shift-placed
 
 # A step that fails while signoff/pending lists it under its own name (a key without a colon) is open, not failed.
 ci:
@@ -127,9 +160,6 @@ ci:
 ci-front:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-ci-eco: eco-copies
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
-
 ci-equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call prove_equivalence,$(PLACED_NETLIST))
 
@@ -139,23 +169,9 @@ ci-early: $(PLACED_DEF)
 ci-layout: $(PLACED_DEF)
 	signoff run $(CONFIG) --only macros,grid -D layout=$(PLACED_DEF)
 
-# sign-off of release 1.4 from a clean build: release 1.3's layout from the frozen RTL and scripts, the ECO on it,
-# every check of the ECO's configuration, the project's own scripts on the changed layout, and the hand-off from
-# all of them; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# sign-off from a clean build: the layout from the RTL, every check of the configuration, the project's own scripts
+# on the layout, and the hand-off from all of them; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff:
-	$(MAKE) clean
-	$(MAKE) $(FINAL_DEF) $(FINAL_GDS)
-	$(MAKE) eco-copies eco-synth eco-layout eco-gds eco-timing
-	status=0; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS); do \
-	  $(ECO_CHECK_MAKE) $$check || grep -q "^$$check[[:space:]]" signoff/pending || status=1; \
-	done; \
-	$(ECO_CHECK_MAKE) handoff || status=1; \
-	exit $$status
-
-# release 1.3 as it was signed off, with its own configuration
-signoff-base:
 	$(MAKE) clean
 	$(MAKE) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \

@@ -65,6 +65,7 @@ module adc_capture (
     .write_ready      (write_ready),
     .write_data       ({early_sample, rise_capture}),
     .write_side_ready (write_side_ready),
+    .read_alive       (1'b1),
     .read_clk         (clk),
     .read_rst_n       (rst_n),
     .read_valid       (word_valid),

@@ -1,6 +1,9 @@
 module async_fifo #(
   parameter int WIDTH      = 8,
-  parameter int DEPTH_LOG2 = 3
+  parameter int DEPTH_LOG2 = 3,
+  // 1: the write side sees the read domain's reset through read_alive and a two-flop synchronizer on
+  // write_clk, for assertion as well as release, so that write_ready changes only at write_clk edges
+  parameter bit SYNC_READ_ALIVE = 1'b0
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -8,6 +11,7 @@ module async_fifo #(
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_side_ready,
+  input  logic             read_alive,
   input  logic             read_clk,
   input  logic             read_rst_n,
   output logic             read_valid,
@@ -24,10 +28,12 @@ module async_fifo #(
   logic read_alive_w;
   logic write_alive_r;
 
+  // With SYNC_READ_ALIVE the synchronizer has no reset: read_alive is 0 while the read domain is in reset,
+  // and reset_n holds that domain in reset, so the write_clk edges that release the write side flush it.
   sync_cell u_read_reset_sync (
     .clk   (write_clk),
-    .rst_n (read_rst_n),
-    .d     (1'b1),
+    .rst_n (SYNC_READ_ALIVE ? 1'b1 : read_rst_n),
+    .d     (SYNC_READ_ALIVE ? read_alive : 1'b1),
     .q     (read_alive_w)
   );
 

@@ -21,7 +21,8 @@ module clock_reset (
   output logic jtag_rst_n,
   output logic adc_in_reset,
   output logic adc_reset_pending,
-  output logic host_in_reset
+  output logic host_in_reset,
+  output logic host_alive
 );
 
   // test clock selection
@@ -270,6 +271,11 @@ module clock_reset (
     );
 
     assign domain_in_reset[domain] = !alive_core;
+
+    // the host domain's registered reset state, 0 while it is in reset, for the transmit FIFO's synchronizer
+    if (domain == 1) begin : g_alive_out
+      assign host_alive = domain_alive;
+    end
   end
 
 endmodule

@@ -43,6 +43,7 @@ module fog_core
   logic adc_in_reset;
   logic adc_reset_pending;
   logic host_in_reset;
+  logic host_alive;
   logic adc_soft_reset;
   logic host_soft_reset;
 
@@ -69,7 +70,8 @@ module fog_core
     .jtag_rst_n        (jtag_rst_n),
     .adc_in_reset      (adc_in_reset),
     .adc_reset_pending (adc_reset_pending),
-    .host_in_reset     (host_in_reset)
+    .host_in_reset     (host_in_reset),
+    .host_alive        (host_alive)
   );
 
   // capture
@@ -354,6 +356,7 @@ module fog_core
   host_link u_host_link (
     .host_clk        (host_clk_int),
     .host_rst_n      (host_rst_n),
+    .host_alive      (host_alive),
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .host_rx_valid   (host_rx_valid),

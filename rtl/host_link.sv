@@ -1,6 +1,7 @@
 module host_link (
   input  logic        host_clk,
   input  logic        host_rst_n,
+  input  logic        host_alive,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        host_rx_valid,
@@ -172,6 +173,7 @@ module host_link (
     .write_ready      (command_push_ready),
     .write_data       (command_push_word),
     .write_side_ready (unused_command_write_side_ready),
+    .read_alive       (1'b1),
     .read_clk         (clk),
     .read_rst_n       (rst_n),
     .read_valid       (command_valid),
@@ -210,9 +212,11 @@ module host_link (
     end
   end
 
+  // the core side sees a host reset only at core_clk edges, through the synchronizer of host_alive
   async_fifo #(
-    .WIDTH      (9),
-    .DEPTH_LOG2 (3)
+    .WIDTH           (9),
+    .DEPTH_LOG2      (3),
+    .SYNC_READ_ALIVE (1'b1)
   ) u_transmit_fifo (
     .write_clk        (clk),
     .write_rst_n      (rst_n),
@@ -220,6 +224,7 @@ module host_link (
     .write_ready      (tx_push_ready),
     .write_data       ({tx_last, tx_byte}),
     .write_side_ready (tx_write_side_ready),
+    .read_alive       (host_alive),
     .read_clk         (host_clk),
     .read_rst_n       (host_rst_n),
     .read_valid       (tx_pop_valid),

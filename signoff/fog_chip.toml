@@ -151,7 +151,7 @@ reason = "BIST-active status into the TAP's status synchronizer, a level that ch
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_adc_capture.u_fifo.write_gray", "u_core.u_adc_capture.u_fifo.read_gray", "u_core.u_host_link.u_command_fifo.write_gray", "u_core.u_host_link.u_command_fifo.read_gray", "u_core.u_host_link.u_transmit_fifo.write_gray", "u_core.u_host_link.u_transmit_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, of which one bit changes at a time"
+reason = "Gray-coded FIFO pointers, of which one bit changes at a time except where a reset moves a pointer to zero; the side that is not in reset then ignores the synchronized pointer once its peer alive bit falls, and in the transmit FIFO, whose alive bit falls up to two core cycles after the host pointer, a full flag from a mixed pointer can only push bytes that the flush then drops"
 
 [[crossing]]
 scheme = "qualified"
@@ -167,6 +167,12 @@ reason = "soft reset request from the SOFT_RESET commit, one toggle a request, w
 scheme = "synchroniser"
 from = ["u_core.u_clock_reset.g_domain[0].g_served.pulse_served"]
 reason = "request toggle returned by the adc domain when a soft reset pulse ends, a level that changes once a request; the capture unit compares it with its own toggle to end the pop stop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.g_domain[1].domain_alive"]
+to = ["u_core.u_host_link.u_transmit_fifo.u_read_reset_sync.stage1_reg"]
+reason = "reset state of the host domain into the transmit FIFO's core side, a level that falls when a host reset asserts and rises one host_clk edge after it ends; two core_clk flops without reset, flushed by the core reset's release while reset_n holds the level at 0, so that tx_ready changes only at core_clk edges"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -193,7 +199,7 @@ reason = "chip and TAP resets, asserted at once and released by each domain's sy
 scheme = "reset"
 from = ["u_core.u_clock_reset.u_core_reset_sync.stage2_reg", "u_core.u_clock_reset.g_domain[*].u_reset_sync.stage2_reg", "u_core.u_clock_reset.g_domain[*].pulse_active"]
 modes = ["func", "mbist"]
-reason = "a domain reset reaches the far side of each FIFO through the peer reset synchronizer there, whose output falls at once and rises after two far-side edges; no transfer is made as it falls: the ADC FIFO is not popped from the soft reset commit, the command FIFO is empty when a host reset asserts because that reset is requested by the last command in it and the next command is at least 48 host_clk cycles later, and the core side drops transmit bytes while the host side is in reset"
+reason = "a domain reset reaches the far side of the ADC and command FIFOs through the peer reset synchronizer there, whose output falls at once and rises after two far-side edges; no transfer is made as it falls: the ADC FIFO is not popped from the soft reset commit, and the command FIFO is empty when a host reset asserts because that reset is requested by the last command in it and the next command is at least 48 host_clk cycles later. The transmit FIFO's core side takes no raw host reset: it sees the host domain's alive level through a synchronizer of its own"
 
 [[crossing]]
 scheme = "other"

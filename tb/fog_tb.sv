@@ -163,9 +163,21 @@ module fog_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // host_clk can be held low and restarted, so that a run sets its phase against core_clk
+  bit host_clk_hold = 0;
+  bit host_clk_held = 0;
+
   initial begin
     #6.1;
-    forever #10.0 host_clk = ~host_clk;
+    forever begin
+      #10.0;
+      host_clk = ~host_clk;
+      if (!host_clk && host_clk_hold) begin
+        host_clk_held = 1;
+        wait (!host_clk_hold);
+        host_clk_held = 0;
+      end
+    end
   end
 
   // CYCLE_COUNT reads 0 in the cycle that starts at the third rising edge after reset_n rises
@@ -852,7 +864,7 @@ module fog_tb;
   endtask
 
   // While every axis has a packet waiting, rate packets of axes 0, 1 and 2 take turns.
-  task automatic check_rate_turns(input real from_ns, input real to_ns);
+  task automatic check_rate_turns(input real from_ns, input real to_ns, input int minimum = 6);
     int previous = -1;
     int seen = 0;
     for (int i = 0; i < u_host.rate_order.size(); i++) begin
@@ -862,7 +874,7 @@ module fog_tb;
       previous = u_host.rate_order[i];
       seen++;
     end
-    if (seen < 6) fail($sformatf("only %0d rate packets between %0.1f and %0.1f ns", seen, from_ns, to_ns));
+    if (seen < minimum) fail($sformatf("only %0d rate packets between %0.1f and %0.1f ns", seen, from_ns, to_ns));
   endtask
 
   // with the ADC stopped: every axis whose steps reach DECIMATION has sent its packet
@@ -1135,6 +1147,8 @@ module fog_tb;
     write_reg(64 + GEOMETRY, {11'h0, 5'd2, 5'h0, 11'd128});
     check_reg(64 + GEOMETRY);
     write_reg(96 + RAMP_OFFSET, 240);
+    write_reg(32 + RAMP_OFFSET, 100);
+    write_reg(32 + GEOMETRY, {11'h0, 5'd2, 5'h0, 11'd64});
     write_reg(32 + GEOMETRY, {11'h0, 5'd2, 5'h0, 11'd128});
     check_reg(32 + GEOMETRY);
 
@@ -1327,6 +1341,9 @@ module fog_tb;
     #20000;
     quiet();
     check_all_axes();
+
+    // host soft resets at 12 phases while rate packets back up
+    host_reset_phases();
     pass();
   endtask
 
@@ -1986,6 +2003,124 @@ module fog_tb;
     pass();
   endtask
 
+  // host_clk restarted from low, phase / phases of a core period after a core_clk rising edge
+  task automatic restart_host_clk(input int phase, input int phases);
+    host_clk_hold = 1;
+    wait (host_clk_held);
+    @(posedge core_clk);
+    #(period_ns * phase / phases);
+    host_clk_hold = 0;
+  endtask
+
+  // host soft resets while rate packets back up in the transmit FIFO, each at another phase of host_clk against core_clk
+  // A reset nearly always cuts the packet on the lane as it asserts, which the host discards. That packet must end
+  // CUT_FIRST to CUT_LAST host_clk cycles after the write, and every other packet must be whole.
+  localparam int TX_RESET_PHASES = 12;
+  localparam int CUT_FIRST = 6;
+  localparam int CUT_LAST = 10;
+
+  task automatic host_reset_phases();
+    axis_config_t c [3];
+    real resumed_ns;
+    int judged;
+    bit phase_seen [TX_RESET_PHASES];
+    int phases_seen = 0;
+    chip_reset();
+    c[0] = axis_config(64, 1, 1, 2, 3, 10);
+    c[1] = axis_config(32, 3, 1, 2, 0, 7);
+    c[2] = axis_config(32, 2, 1, 2, 5, 9);
+    for (int a = 0; a < 3; a++) begin
+      c[a].decimation = 1;
+      configure_axis(a, c[a]);
+    end
+    write_reg(CONTROL, 7);
+    start_stream();
+    resume_adc();
+    resumed_ns = $realtime;
+    #10000;
+    check_rate_turns(resumed_ns + 3000.0, $realtime);
+    u_host.keep_packets = 1;
+    judged = u_host.lane_packets.size();
+
+    for (int k = 0; k < TX_RESET_PHASES; k++) begin
+      host_request_t r;
+      host_result_t res;
+      longint write_end;
+      int cut = -1;
+      int first = -1;
+      real after_ns;
+
+      // the write, 3 * k cycles later against the lane so that each reset cuts the packet at another symbol
+      while (u_host.host_cycle < u_host.last_end_cycle + 50) @(posedge host_clk);
+      repeat (3 * k) @(posedge host_clk);
+      restart_host_clk(k, TX_RESET_PHASES);
+      r = host_request(HOST_WRITE, SOFT_RESET, 32'h2, 0);
+      r.kind = HOST_AT_CYCLE;
+      r.start_cycle = u_host.host_cycle + 2;
+      host_call(r, res);
+      write_end = u_host.last_end_cycle;
+      scoreboard.host_reset_seen(res.t_end);
+
+      // packets up to the first one that starts after the reset
+      while (first < 0 && u_host.host_cycle < write_end + 200) begin
+        @(posedge host_clk);
+        for (int i = judged; i < u_host.lane_packets.size(); i++) begin
+          if (u_host.lane_packets[i].start_cycle > write_end + CUT_LAST) begin
+            first = i;
+            break;
+          end
+        end
+      end
+      if (first < 0) fail($sformatf("host reset %0d: no packet within 200 host_clk cycles of the write", k));
+      for (int i = judged; i <= first; i++) begin
+        if (u_host.lane_packets[i].whole) continue;
+        if (i == first) fail($sformatf("host reset %0d: the first packet after the reset is cut short (%0d symbols)", k, u_host.lane_packets[i].symbols));
+        if (u_host.lane_packets[i].end_cycle < write_end + CUT_FIRST || u_host.lane_packets[i].end_cycle > write_end + CUT_LAST)
+          fail($sformatf("host reset %0d: a packet of %0d symbols ends %0d host_clk cycles after the write, not as the reset asserts", k,
+                         u_host.lane_packets[i].symbols, u_host.lane_packets[i].end_cycle - write_end));
+        if (cut >= 0) fail($sformatf("host reset %0d: a second packet cut short", k));
+        cut = i;
+      end
+
+      // phase against core_clk of the host_clk edge at which the lane fell
+      if (cut >= 0) begin
+        real edge_ns = u_host.lane_packets[cut].end_ns - 1.0;
+        real phase_ns = edge_ns - cycle0_ns - real'(cycle_at(edge_ns)) * fog_world::core_edge_period_ns;
+        int twelfth = int'($floor(phase_ns / fog_world::core_edge_period_ns * TX_RESET_PHASES)) % TX_RESET_PHASES;
+        if (twelfth < 0) twelfth += TX_RESET_PHASES;
+        if (!phase_seen[twelfth]) phases_seen++;
+        phase_seen[twelfth] = 1;
+        $display("host reset %0d at %0.3f ns after a core_clk edge cuts a packet after %0d symbols, %0d host_clk cycles after the write; the next packet starts at %0d",
+                 k, phase_ns, u_host.lane_packets[cut].symbols, u_host.lane_packets[cut].end_cycle - write_end, u_host.lane_packets[first].start_cycle - write_end);
+      end else begin
+        $display("host reset %0d with the lane idle; the next packet starts %0d host_clk cycles after the write", k, u_host.lane_packets[first].start_cycle - write_end);
+      end
+      judged = first + 1;
+
+      // the response of the write is lost in the reset, and the next command is answered
+      if (u_host.responses.size() != 0) fail($sformatf("host reset %0d: a response 0x%02h reached the host after the write", k, u_host.responses[0].bytes[0]));
+      after_ns = $realtime;
+      check_reg(ID);
+      check_rate_turns(after_ns, $realtime, 2);
+    end
+    $display("FIGURE host_reset_phases %0d", phases_seen);
+    if (phases_seen < 8) fail($sformatf("the resets cut packets at only %0d of %0d phases", phases_seen, TX_RESET_PHASES));
+
+    // Runs of equal steps let a packet after a reset fit several windows of the steps the model holds, so the stream
+    // runs on until the packets settle which steps were lost.
+    #20000;
+    quiet();
+    check_rates_sent();
+    check_reg(RX_ERRORS);
+    for (int i = judged; i < u_host.lane_packets.size(); i++) if (!u_host.lane_packets[i].whole) fail("a packet cut short after the last reset");
+    u_host.keep_packets = 0;
+  endtask
+
+  task automatic run_tx_host_reset();
+    host_reset_phases();
+    pass();
+  endtask
+
   initial begin
     #2;
     case (test)
@@ -2004,6 +2139,7 @@ module fog_tb;
       "geometry": run_geometry();
       "coincident": run_coincident();
       "adc_soft_reset": run_adc_soft_reset();
+      "tx_host_reset": run_tx_host_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end

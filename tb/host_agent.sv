@@ -24,6 +24,18 @@ module host_agent (
   string        problem = "";
   bit           monitor_enable = 0;
 
+  // every packet on the transmit lane, kept for a run that judges cut packets itself
+  typedef struct {
+    longint start_cycle;
+    longint end_cycle;
+    real    end_ns;
+    int     symbols;
+    bit     whole;
+  } lane_packet_t;
+
+  bit           keep_packets = 0;
+  lane_packet_t lane_packets [$];
+
   initial begin
     host_rx_valid = 1'b0;
     host_rx_data = 2'b00;
@@ -42,6 +54,7 @@ module host_agent (
   int           symbol_count = 0;
   bit [7:0]     current = 0;
   real          packet_start = 0;
+  longint       packet_start_cycle = 0;
 
   always @(posedge host_clk) begin
     #1;
@@ -49,7 +62,10 @@ module host_agent (
       symbol_count = 0;
       rx_bytes.delete();
     end else if (host_tx_valid === 1'b1) begin
-      if (symbol_count == 0) packet_start = $realtime;
+      if (symbol_count == 0) begin
+        packet_start = $realtime;
+        packet_start_cycle = host_cycle;
+      end
       current = {current[5:0], host_tx_data};
       symbol_count++;
       if (symbol_count % 4 == 0) rx_bytes.push_back(current);
@@ -62,19 +78,31 @@ module host_agent (
     end
   end
 
+  function automatic void keep_packet(input bit whole);
+    lane_packet_t record;
+    record.start_cycle = packet_start_cycle;
+    record.end_cycle = host_cycle;
+    record.end_ns = $realtime;
+    record.symbols = symbol_count;
+    record.whole = whole;
+    lane_packets.push_back(record);
+  endfunction
+
   function automatic void finish_packet();
     host_packet_t p;
     byte unsigned body [$];
     int expected_length;
     bit tolerated = $realtime < tolerate_until_ns;
     if (symbol_count % 4 != 0 || rx_bytes.size() < 2) begin
-      if (tolerated) broken_packets++;
+      if (keep_packets) keep_packet(0);
+      else if (tolerated) broken_packets++;
       else if (problem == "") problem = $sformatf("packet of %0d symbols at %0.1f ns", symbol_count, packet_start);
       return;
     end
     body = rx_bytes[0:rx_bytes.size() - 2];
     if (crc8(body) != rx_bytes[rx_bytes.size() - 1]) begin
-      if (tolerated) broken_packets++;
+      if (keep_packets) keep_packet(0);
+      else if (tolerated) broken_packets++;
       else if (problem == "") problem = $sformatf("packet with a bad CRC at %0.1f ns (first byte 0x%02h)", packet_start, rx_bytes[0]);
       return;
     end
@@ -85,10 +113,12 @@ module host_agent (
       default: expected_length = -1;
     endcase
     if (expected_length != rx_bytes.size()) begin
-      if (tolerated) broken_packets++;
+      if (keep_packets) keep_packet(0);
+      else if (tolerated) broken_packets++;
       else if (problem == "") problem = $sformatf("packet 0x%02h of %0d bytes at %0.1f ns", rx_bytes[0], rx_bytes.size(), packet_start);
       return;
     end
+    if (keep_packets) keep_packet(1);
     p.bytes = rx_bytes;
     p.start_ns = packet_start;
     p.end_ns = $realtime;

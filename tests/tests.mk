@@ -1,9 +1,9 @@
 SIMS_DIR = build/sims
 RESET_X_RTL ?= rtl
 NETLIST ?= $(FINAL_NETLIST)
-PROJECT_CHECKS += reset-x scan-shift check-pinout check-pinout-bad gate-duty gate-duty-bad
+PROJECT_CHECKS += reset-x reset-x-netlist scan-shift check-pinout check-pinout-bad gate-duty gate-duty-bad
 
-.PHONY: reset-x scan-shift scan-shift-placed check-pinout check-pinout-bad gate-duty gate-duty-bad
+.PHONY: reset-x reset-x-netlist scan-shift scan-shift-placed check-pinout check-pinout-bad gate-duty gate-duty-bad
 
 # four-state run from reset through the first record swap of every axis
 reset-x:
@@ -13,6 +13,20 @@ reset-x:
 	  $(patsubst rtl/%,$(RESET_X_RTL)/%,$(RTL_FILES))) || status=1; \
 	grep -h -i "^axis \|samples of\|error\|BENCH" $(SIMS_DIR)/reset_x/reset_x.log || true; \
 	test $$status -eq 0 && test "$$(tail -n 1 $(SIMS_DIR)/reset_x/reset_x.log)" = "BENCH PASS"
+
+# the same bench on a gate netlist, by default the final layout's, with a host soft reset while rate packets flow
+# The file read first defines RESET_X_NETLIST, so that the bench takes the netlist's names of the SRAM arrays,
+# and gives the kit's bond pad an empty module, since the kit has no Verilog model of it.
+reset-x-netlist:
+	test -f "$(NETLIST)" || { echo "reset-x-netlist: no netlist $(NETLIST)"; exit 1; }
+	mkdir -p $(SIMS_DIR)/reset_x_netlist
+	printf '`timescale 1ns / 1ps\n\n`define RESET_X_NETLIST\n\nmodule bondpad_70x70 (input pad);\nendmodule\n' \
+	  > $(SIMS_DIR)/reset_x_netlist/netlist_views.sv
+	status=0; \
+	$(call simulate_four_state,$(SIMS_DIR)/reset_x_netlist/reset_x.log,reset_x_tb,$(SIMS_DIR)/reset_x_netlist/netlist_views.sv \
+	  tb/reset_x_tb.sv $(NETLIST)) || status=1; \
+	grep -h -i "^axis \|samples of\|host soft reset\|error\|BENCH" $(SIMS_DIR)/reset_x_netlist/reset_x.log || true; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(SIMS_DIR)/reset_x_netlist/reset_x.log)" = "BENCH PASS"
 
 # shift through every chain of a scanned netlist
 scan-shift:
