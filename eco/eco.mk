@@ -1,5 +1,6 @@
-# Release 1.4: a functional ECO on release 1.3's database. rtl/, tb/, flow/ and constraints/ stay those of
-# release 1.3, so that make rebuilds its layout; the patches here are applied to copies in build/eco.
+# Release 1.4's functional ECO on release 1.3's database, with its patches, stage and configuration
+# (eco/fog_chip_eco.toml). The RTL and bench now carry the change and make builds a new layout from them, so the
+# Makefile no longer includes this file; it runs as it did at commit cbea061, where it stood in the build.
 ECO_DIR = build/eco
 ECO_RTL_PATCH = eco/rtl.patch
 ECO_TB_PATCH = eco/tb.patch
@@ -144,7 +145,7 @@ endif
 
 # The project's checks and the hand-off on the changed layout: a make of their own with the ECO's files in place of
 # the release's, in which those files are never remade (-o), because the release's layout rules would name them.
-ECO_CONFIG = signoff/$(TOP)_eco.toml
+ECO_CONFIG = eco/$(TOP)_eco.toml
 ECO_SIGNOFF_DIR = build/signoff/$(TOP)-eco
 ECO_FILES = $(ECO_OUTPUTS) $(ECO_PNR_DIR)/final.gds $(ECO_SYNTH_NETLIST) $(PLACED_DEF) $(PLACED_NETLIST)
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_FILES)) ECO_CHECKS=1 CONFIG=$(ECO_CONFIG) \
