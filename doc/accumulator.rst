@@ -69,7 +69,7 @@ Each record has one of six states. The record of a tag is the axis's filling rec
 
 The period count of a record counts the ``tag_period_end`` samples added to it and saturates at 1,023. The target P is ``periods[axis]`` in the cycle of the record's first sample. At a period end that brings the count to P or more, the record completes if the other record is EMPTY: it goes to DRAIN and the other record fills from the next sample. Otherwise it stays filling, ``overrun`` pulses once, and the test repeats at every later period end. The completion test is registered one cycle ahead of the period end, which is exact because two period ends of one record are at least two cycles apart (N is at least 2).
 
-``record_ready`` rises in cycle t + 4 for a record completed by a tag in cycle t, which is the cycle in which that tag's write is driven. The earliest grant is taken in that cycle, and its first read is at the end of cycle t + 5, after the write.
+``record_ready`` rises in cycle t + 4 for a record completed by a tag in cycle t, which is the cycle in which that tag's write is driven. The demodulator sees it in that cycle and grants in the next, t + 5, so the first read is at the end of cycle t + 6, after the write.
 
 After a core reset, a restart or a BIST run both records are cleared and record 0 fills first. ``axis_ready`` is 1 while the axis has a filling record, no clear of both SRAMs is running and no BIST run is active.
 
@@ -218,7 +218,7 @@ Each counterexample above is a case for the testbench. Expected results are the 
      - three or more samples of one bin without idle cycles (W of 3 or more)
      - every sample added once
    * - earliest grant
-     - demodulator granting in the first cycle ``record_ready`` is 1, record completed by a sample in the last cycle before an idle gap
+     - ``grant_valid`` in the cycle after ``record_ready`` rises, record completed by a sample in the last cycle before an idle gap
      - the last bin of the record holds its last sample
    * - tags around a restart
      - GEOMETRY written while samples of the axis are tagged in the restart cycle and the three cycles after it

@@ -55,7 +55,7 @@ In the flattened netlist the hierarchy separator is a dot, so the cells are foun
 The DAC clock
 ~~~~~~~~~~~~~
 
-Two core-domain registers toggle on every ``core_clk`` edge after the core reset: ``dac_phase_reg`` (reset value 1) and ``dac_divider`` (reset value 0). ``dac_phase`` is ``dac_phase_reg``, so it is 1 in the first core cycle after the core reset and in every second cycle after that. ``dac_clk_int`` is ``core_clk`` passed by the clock gate in the cycles where ``dac_phase`` is 1. It therefore rises at the ``core_clk`` edge that ends each cycle with ``dac_phase`` at 1 and falls half a core period later. ``dac_divider`` rises at the same edges and drives the forwarded clock through its own mux, so ``dac_clk`` is in phase with ``dac_clk_int`` at half duty.
+Two core-domain registers toggle on every ``core_clk`` edge after the core reset: ``dac_phase_reg`` (reset value 1) and ``dac_divider`` (reset value 0). ``dac_phase`` is ``dac_phase_reg``, so it is 1 in the cycle in which the core reset is released and whenever ``CYCLE_COUNT`` is odd. ``dac_clk_int`` is ``core_clk`` passed by the clock gate in the cycles where ``dac_phase`` is 1. It therefore rises at the ``core_clk`` edge that ends each cycle with ``dac_phase`` at 1 and falls half a core period later. ``dac_divider`` rises at the same edges and drives the forwarded clock through its own mux, so ``dac_clk`` is in phase with ``dac_clk_int`` at half duty.
 
 ``dac_clk_int`` is a gated ``core_clk`` rather than the divider output because a clock taken from a register output changes after the registers of the same edge have been updated in simulation. The DAC registers would then take the core value of the same edge, one core cycle earlier than the cells do. Through the clock gate both edges are seen at once, and the DAC registers take the value from before the edge in simulation as in silicon. The generated clock ``dac_clk_int`` is defined on the gate output with ``core_clk`` as master and edges 1, 2 and 5. The forwarded clock is defined on the output of ``u_dac_forward_mux`` as ``core_clk`` divided by 2. While the core domain is in reset ``dac_phase_reg`` holds 1 and ``dac_clk_int`` runs at the core rate, which lets the dac reset synchronizer follow ``reset_n`` as the other domains do.
 

@@ -37,7 +37,7 @@ check      range checks, whether a GEOMETRY write changes the current value, and
 commit     the write is done, the pulses are issued and the response is offered
 =========  ============================================================================================================================================
 
-A read returns the value of its execute cycle, which follows the accept cycle. Reads of unmapped addresses and of ``SOFT_RESET`` return 0. A write is refused with status 0x01 when its address is unmapped or read-only or a named field is out of range. Unnamed bits are ignored, so only the named fields are checked. ``OFFSET`` and ``RAMP_OFFSET`` are checked against the period S of the current geometry, which is kept as a register beside N and W. A ``GEOMETRY`` write checks the current ``RAMP_OFFSET`` against its new S. As the register map states, it does not check ``OFFSET``, so an accepted geometry can leave ``OFFSET`` at S or above.
+A read returns the value of its execute cycle, which follows the accept cycle. Reads of unmapped addresses and of ``SOFT_RESET`` return 0. A write is refused with status 0x01 when its address is unmapped or read-only or a named field is out of range. Unnamed bits are ignored, so only the named fields are checked. ``OFFSET`` and ``RAMP_OFFSET`` are checked against the period S of the current geometry, which is kept as a register beside N and W. A ``GEOMETRY`` write checks the current ``RAMP_OFFSET`` and ``OFFSET`` against its new S.
 
 These outputs are single-cycle pulses issued at commit:
 
@@ -50,7 +50,7 @@ pulse                 cause
 ``host_soft_reset``   SOFT_RESET write with bit 1 set
 ====================  ==============================================================
 
-``CYCLE_COUNT`` starts one cycle after the core reset is released, so it reads 0 in the first functional cycle. ``ERROR_TIME`` takes ``CYCLE_COUNT`` of the cycle in which ``error_valid`` is seen.
+``CYCLE_COUNT`` starts one cycle after the core reset is released, so it reads 0 in the first functional cycle. ``ERROR_TIME`` takes ``CYCLE_COUNT`` of the cycle in which ``error_valid`` is 1.
 
 Output unit
 -----------
@@ -90,7 +90,7 @@ The latency runs from the rising edge of host_clk that takes the last command sy
 condition                                          host_clk cycles
 =================================================  ==================
 idle lane                                          7 to 8
-rate packets on every axis, DECIMATION 1           44 to 84
+rate packets on every axis, DECIMATION 1           44 to 90
 =================================================  ==================
 
 On a busy lane the response waits behind up to two rate packets. One of them is already in the FIFO or on the lane, and the output unit may be pushing the other when the response arrives.

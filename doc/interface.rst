@@ -354,7 +354,7 @@ Axis a (0, 1, 2) has its registers at 0x20 + 0x20 * a plus the offset below.
      - ``ERROR_TIME``
      - RO
      - 0
-     - ``CYCLE_COUNT`` of the cycle in which those errors were registered
+     - ``CYCLE_COUNT`` of the cycle in which ``error_valid`` is 1 for those errors
    * - 0x1B
      - ``ERROR_COUNT``
      - RO
@@ -409,13 +409,16 @@ Requests that meet
      - error requests are issued first; among each kind, round-robin between axes
    * - two word requests of one axis before the first is issued
      - loop issue slot
-     - merged into one update whose flags are the union; cannot happen with S >= 64
+     - merged into one update whose flags are the union; can happen when a bias and a ramp request of one axis are fewer samples apart than the displacement of a DAC word (loop document, section "Displacement of a DAC word")
    * - error update and word update of one axis issued two cycles apart
      - loop state of the axis
      - the second sees every state word written by the first
    * - a configuration write and an update that uses the register
      - coefficient registers
      - an update issued in a later cycle than the write's execution uses the new value (``LANE_SELECT`` is applied in the cycle the errors are registered); which of the two comes first is free
+   * - ``SHIFT`` write and the scaling of a record
+     - demodulator
+     - each lane takes its ``SHIFT`` field in the cycle in which the operands of its last scaling step are registered, three cycles before its product is shifted, lanes 0 to 3 in turn four cycles apart, so a write during the scaling can reach the later lanes of that record only
    * - write of ``GEOMETRY`` during a readout of that axis
      - axis records
      - the readout is stopped without a loop update, both records are cleared and counted in ``INVALID_RECORDS`` if they held samples, and the period count restarts

@@ -199,7 +199,7 @@ Outputs and configuration
 Displacement of a DAC word
 --------------------------
 
-A word request waits for the issue phase, for any error request, and for the word requests of other axes that come first in turn. The worst case is all three axes requesting on one sample while an error request is pending ahead of them and, with one multiplier, an update was issued in the cycle before, which holds the error request back by the issue spacing. The demodulator registers errors at most once in 36 cycles, so no second error request can join them. The table gives the cycles from ``word_request`` to the DAC pads, and from the sample that raised it, which the sequencer turns into ``word_request`` two cycles after the sample is delivered. Samples are counted at 100 MSPS (5 samples in 6 core cycles), rounded up.
+A word request waits for the issue phase, for any error request, and for the word requests of other axes that come first in turn. The worst case is all three axes requesting on one sample while an error request is pending ahead of them and, with one multiplier, an update was issued in the cycle of the word request, which holds the error request back by the issue spacing. That update can be a word of the requesting axis itself, because a request raised in the cycle in which its axis is issued stays pending for the next update. The demodulator registers errors at most once in 36 cycles, so no second error request can join them. The table gives the cycles from ``word_request`` to the DAC pads, and from the sample that raised it, which the sequencer turns into ``word_request`` two cycles after the sample is delivered. Samples are counted at 100 MSPS (5 samples in 6 core cycles), rounded up.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +211,9 @@ A word request waits for the issue phase, for any error request, and for the wor
      - worst case, samples
    * - 1
      - 10 or 11
-     - 24
-     - 26
-     - 22
+     - 25
+     - 27
+     - 23
    * - 2
      - 12 or 13
      - 19
@@ -225,7 +225,7 @@ A word request waits for the issue phase, for any error request, and for the wor
      - 19
      - 16
 
-A bias change or ramp step requested at phase ph reaches the modulator up to that many samples late, in addition to the analog and optical delay that ``OFFSET`` removes. The segment tables must therefore give weight 0 in every lane to each bin that holds a tag phase from x to x + 21, where x is 0, S / 2, R or R + S / 2, the ph of the change, which is where the change lands in tag phase once ``OFFSET`` has removed the analog and optical delay. That is the window of one multiplier, the value that ``fog_chip`` is built with. With two multipliers the window is 18 samples (x to x + 17), and with three it is 16 samples (x to x + 15).
+A bias change or ramp step requested at phase ph reaches the modulator up to that many samples late, in addition to the analog and optical delay that ``OFFSET`` removes. The segment tables must therefore give weight 0 in every lane to each bin that holds a tag phase from x to x + 22, where x is 0, S / 2, R or R + S / 2, the ph of the change, which is where the change lands in tag phase once ``OFFSET`` has removed the analog and optical delay. That is the window of one multiplier, the value that ``fog_chip`` is built with. With two multipliers the window is 18 samples (x to x + 17), and with three it is 16 samples (x to x + 15).
 
 Demodulator
 -----------

@@ -16,7 +16,7 @@ Figures come from the release run so_rel5: `make signoff SIGNOFF_ARGS=--record` 
 | hold, recovery and removal, every mode | 0 violations | hold slack +0.091 ns over all modes and corners, as in release 1.3 (release 1.2: +0.055; release 1.1: +0.066); the ECO's metal-only form missed by 0.092 ns in scan capture (so_eco1) | met |
 | port skew | within the specification's limits | adc_clk 0.026 ns (limit 0.6; release 1.2: 0.524; release 1.1: 0.073), host_clk 0.016 ns (0.6), dac_clk 0.005 ns (0.5), jtag_tck 0.318 ns (1.2; release 1.1: 0.595), core_clk in scan 0.660 ns (1.2; release 1.1: 0.925) | met |
 | sample rate | 100 MSPS, no sample lost | 100 MSPS, 0 lost (bench run test=workload) | met |
-| loop latency | at most 24 core cycles | 13 cycles (test=workload); worst DAC word 25 cycles after its sample under coincident requests, against the bound of 26 | met |
+| loop latency | at most 24 core cycles | 13 cycles (test=workload); worst DAC word 25 cycles after its sample under coincident requests, against the bound of 27 | met |
 | size | about 31,000 cells planned, at most twice | 44,682 cells after synthesis of release 1.3's RTL, with one loop multiplier; the ECO adds one cell to its layout (the sign-off run counts 44,477 in its own synthesis of the patched RTL) | met (limit 62,000) |
 | utilization | square core at 56% | 56.11% routed, as in release 1.3 (release 1.1: 56.13%); core 597 rows by 4707 sites (2259.36 x 2256.66 um); die 3020 x 3021 um (9.123 mm2, goal at most 9.26 mm2) | met |
 | workload power, release 1.1 | core rails at least 25% under release 1.0 | 44.75 mW on the core rails against 72.95 mW, 38.7% less; 56.20 mW in all against 84.41 mW, within 0.01% of release 1.3 (`make check-power-saving`; release 1.1: 55.84 mW, release 1.2: 55.22 mW) | met |
