@@ -2003,6 +2003,93 @@ module fog_tb;
     pass();
   endtask
 
+  // GEOMETRY restarts of axis 0 that take effect lead cycles before the errors of a record whose readout has ended
+  // The errors of one axis come every N * W samples, so the next ones are predicted from ERROR_TIME, and the write is sent
+  // at the host_clk cycle that puts its restart there, timed by a CYCLE_COUNT read as in soft_reset_on_sample.
+  // axis_restart is 1 five cycles after the cycle in which a read that ends at the same host_clk edge executes.
+  localparam int RESTART_LATENCY = 5;
+
+  task automatic restart_before_errors(input int lead, input int bin_count);
+    int base = 32;
+    bit [31:0] geometry = {11'h0, 5'd1, 5'h0, 11'(bin_count)};
+    bit [31:0] invalid_before;
+    bit [31:0] invalid_after;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    bit [31:0] errors_time;
+    bit [31:0] errors_after;
+    real t_end;
+    real t_response;
+    real read_end;
+    real write_end;
+    real record_cycles;
+    real errors_cycle;
+    longint read_cycle;
+    longint start_cycle;
+    longint write_cycle;
+    longint target;
+    host_result_t res;
+
+    read_reg(base + INVALID_RECORDS, invalid_before, t_end, t_response);
+    do begin
+      read_reg(base + ERROR_COUNT, count_before, t_end, t_response);
+      read_reg(base + ERROR_TIME, errors_time, t_end, t_response);
+      read_reg(base + ERROR_COUNT, count_after, t_end, t_response);
+    end while (count_before != count_after || count_before == 0);
+
+    // command latency
+    start_cycle = u_host.host_cycle + 4;
+    if (start_cycle < u_host.last_end_cycle + 52) start_cycle = u_host.last_end_cycle + 52;
+    host_command_at(0, CYCLE_COUNT, 0, start_cycle, res);
+    read_end = res.t_end;
+    read_cycle = longint'(res.value);
+
+    // the first errors that a write can reach, which ends 80 host_clk cycles after the read at the earliest
+    record_cycles = real'(scoreboard.shadow[base + GEOMETRY][10:0] * scoreboard.shadow[base + GEOMETRY][20:16]) * u_adc.half_period_ns / fog_world::core_edge_period_ns;
+    errors_cycle = real'(errors_time);
+    while (errors_cycle - lead < real'(read_cycle) + 80.0 * 20.0 / fog_world::core_edge_period_ns + RESTART_LATENCY + 40.0) errors_cycle += record_cycles;
+    target = longint'(errors_cycle) - lead;
+    write_cycle = start_cycle - 16 + longint'(real'(target - read_cycle - RESTART_LATENCY) * fog_world::core_edge_period_ns / 20.0);
+    write_end = read_end + 20.0 * real'(write_cycle - start_cycle + 16);
+    $display("restart %0d cycles before the errors: aimed at cycle %0d, errors due at cycle %0.0f", lead, target, errors_cycle);
+    scoreboard.write_done(base + GEOMETRY, geometry, write_end, write_end + COMMAND_LATENCY_MAX);
+    host_command_at(1, base + GEOMETRY, geometry, write_cycle, res);
+    if (res.value != 0) fail($sformatf("GEOMETRY write gave status 0x%02h", res.value));
+    if (res.t_end - write_end > 0.5 || res.t_end - write_end < -0.5) fail($sformatf("the GEOMETRY write ended at %0.1f ns, not at %0.1f ns", res.t_end, write_end));
+    pause_adc();
+    wait_ready(3'b001);
+
+    // the record read out is dropped and counted with the filling record
+    read_reg(base + ERROR_TIME, errors_after, t_end, t_response);
+    read_reg(base + INVALID_RECORDS, invalid_after, t_end, t_response);
+    if (real'(errors_after) > errors_cycle - record_cycles / 2.0)
+      fail($sformatf("restart %0d cycles before the errors: the record gave errors at cycle %0d, the restart came too late", lead, errors_after));
+    if (invalid_after - invalid_before != 2)
+      fail($sformatf("restart %0d cycles before the errors of a record read out: INVALID_RECORDS rose by %0d, the dropped record and the filling record make 2", lead, invalid_after - invalid_before));
+    resume_adc();
+    #30000;
+    quiet();
+    check_axis_state(0);
+    resume_adc();
+    #20000;
+  endtask
+
+  task automatic run_restart_after_readout();
+    axis_config_t c = axis_config(1024, 1, 1, 255, 0, 40);
+    chip_reset();
+    configure_axis(0, c);
+    write_reg(CONTROL, 1);
+    start_stream();
+    #30000;
+    restart_before_errors(6, 1000);
+    restart_before_errors(15, 700);
+    restart_before_errors(22, 1024);
+    quiet();
+    check_axis_state(0);
+    check_reg(SAMPLE_COUNT);
+    pass();
+  endtask
+
   // host_clk restarted from low, phase / phases of a core period after a core_clk rising edge
   task automatic restart_host_clk(input int phase, input int phases);
     host_clk_hold = 1;
@@ -2139,6 +2226,7 @@ module fog_tb;
       "geometry": run_geometry();
       "coincident": run_coincident();
       "adc_soft_reset": run_adc_soft_reset();
+      "restart_after_readout": run_restart_after_readout();
       "tx_host_reset": run_tx_host_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
