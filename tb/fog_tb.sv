@@ -2090,6 +2090,76 @@ module fog_tb;
     pass();
   endtask
 
+  // two adc soft resets at the host's normal spacing with adc_clk at 250 kHz
+  // The first commits about 150 core cycles before a rising edge of adc_clk, which takes its toggle into the request
+  // synchronizer, and the second commits before the next edge. SAMPLE_COUNT is read once between the edge before the
+  // first commit and that commit, and must read the same from then until the pulse of the first request has ended.
+  // The model is set for 100 MSPS, so the run is judged at the ports alone.
+  task automatic run_adc_soft_reset_twice();
+    bit [31:0] value;
+    bit [31:0] count_before;
+    real t_end;
+    real t_response;
+    real read_end;
+    real read_ns;
+    real edge_ns;
+    real commit_ns;
+    real write_end;
+    real pulse_end_ns;
+    longint start_cycle;
+    longint write_cycle;
+    host_result_t res;
+    chip_reset();
+    scoreboard.disabled = 1;
+    u_adc.half_period_ns = 2000.0;
+    resume_adc();
+    #20000;
+
+    // command latency, and the adc_clk edge to aim at
+    start_cycle = u_host.host_cycle + 4;
+    if (start_cycle < u_host.last_end_cycle + 52) start_cycle = u_host.last_end_cycle + 52;
+    host_command_at(0, CYCLE_COUNT, 0, start_cycle, res);
+    read_end = res.t_end;
+    read_ns = cycle0_ns + real'(res.value) * fog_world::core_edge_period_ns;
+    edge_ns = u_adc.resumed_ns + 4.0 * u_adc.half_period_ns - u_adc.launch_delay_ns;
+    while (edge_ns < read_end + 4800.0) edge_ns += 2.0 * u_adc.half_period_ns;
+    commit_ns = edge_ns - 150.0 * fog_world::core_edge_period_ns;
+
+    // the count at the commit, read 0.6 us after the edge before it
+    host_command_at(0, SAMPLE_COUNT, 0, start_cycle + longint'((edge_ns - 3400.0 - read_end) / 20.0), res);
+    count_before = res.value;
+
+    // the two writes, the first committing COMMIT_CYCLES_MIN to COMMIT_CYCLES_MAX cycles after a read that ends with it executes
+    write_cycle = start_cycle - 16 + longint'((commit_ns - 3.0 * fog_world::core_edge_period_ns - read_ns) / 20.0);
+    write_end = read_end + 20.0 * real'(write_cycle - start_cycle + 16);
+    host_command_at(1, SOFT_RESET, 32'h1, write_cycle, res);
+    if (res.value != 0) fail($sformatf("first adc soft reset write gave status 0x%02h", res.value));
+    if (res.t_end - write_end > 0.5 || res.t_end - write_end < -0.5) fail($sformatf("the first adc soft reset write ended at %0.1f ns, not at %0.1f ns", res.t_end, write_end));
+    host_command_at(1, SOFT_RESET, 32'h1, u_host.last_end_cycle + 48, res);
+    if (res.value != 0) fail($sformatf("second adc soft reset write gave status 0x%02h", res.value));
+    if (res.t_end > edge_ns + 2.0 * u_adc.half_period_ns - 500.0) fail($sformatf("the second adc soft reset write ended at %0.1f ns, too close to the adc_clk edge at %0.1f ns", res.t_end, edge_ns + 2.0 * u_adc.half_period_ns));
+    $display("first adc soft reset aimed to commit %0.1f ns before the adc_clk edge at %0.1f ns, second write ended %0.1f ns after it; SAMPLE_COUNT %0d",
+             edge_ns - commit_ns, edge_ns, res.t_end - edge_ns, count_before);
+
+    // the edge takes the first toggle into stage 1, the next into stage 2, and the pulse runs for the 16 edges after that
+    pulse_end_ns = edge_ns + 18.0 * 2.0 * u_adc.half_period_ns;
+    while ($realtime < pulse_end_ns - 3000.0) begin
+      read_reg(SAMPLE_COUNT, value, t_end, t_response);
+      if (value != count_before)
+        fail($sformatf("SAMPLE_COUNT reads %0d in a read that ended %0.1f us after the first adc soft reset write, %0d at its commit; the pulse of its request ends %0.1f us after it",
+                       value, (t_end - write_end) / 1000.0, count_before, (pulse_end_ns - write_end) / 1000.0));
+      #2000;
+    end
+
+    // the stream comes back
+    #(edge_ns + 200000.0 - $realtime);
+    read_reg(STATUS, value, t_end, t_response);
+    if (!value[7]) fail($sformatf("STATUS reads 0x%08h 200 us after the adc soft resets, the adc domain is still in reset", value));
+    read_reg(SAMPLE_COUNT, value, t_end, t_response);
+    if (value == count_before) fail("no sample delivered 200 us after the adc soft resets");
+    pass();
+  endtask
+
   // host_clk restarted from low, phase / phases of a core period after a core_clk rising edge
   task automatic restart_host_clk(input int phase, input int phases);
     host_clk_hold = 1;
@@ -2227,6 +2297,7 @@ module fog_tb;
       "coincident": run_coincident();
       "adc_soft_reset": run_adc_soft_reset();
       "restart_after_readout": run_restart_after_readout();
+      "adc_soft_reset_twice": run_adc_soft_reset_twice();
       "tx_host_reset": run_tx_host_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
