@@ -99,7 +99,9 @@ The two register stages after the read registers stand in the channel and at the
 Invalid records and clearing
 ----------------------------
 
-A record is invalid when a stream break, a restart or a BIST run finds it holding samples that were neither read nor already counted. Every invalid record is cleared without a grant and pulses ``invalid_record[axis]`` once. Pulses of one axis are issued one per cycle from a small counter, so a restart that invalidates both records gives two pulses.
+A record is invalid when a stream break, a restart or a BIST run finds it holding samples that were neither read nor already counted. A record that has been read out is also invalid when a restart of its axis comes before its ``error_valid``, because the demodulator then drops it (loop document, section "Demodulator"). Every invalid record pulses ``invalid_record[axis]`` once, and a record that was not read is cleared without a grant. Pulses of one axis are issued one per cycle from a small counter, so a restart that invalidates both records and drops a record read out gives three pulses.
+
+The end of a readout clears the record's held flag, so each axis keeps one more flag, ``awaiting_errors``. It is set when the readout engine takes the last word of a record and cleared by ``error_valid`` with ``error_axis`` of that axis or by ``axis_restart[axis]``. ``axis_restart[axis]`` with the flag set and without ``error_valid`` for the axis in the same cycle counts one invalid record. The restart is taken as it arrives, also during the SRAM hold of a BIST run, because the demodulator drops the record on it there too. A restart in the same cycle as ``error_valid`` counts nothing for that record, whose errors are given, and a restart in the cycle in which the engine reads the last word counts the record through its held flag. Each dropped record is therefore counted exactly once.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +113,7 @@ A record is invalid when a stream break, a restart or a BIST run finds it holdin
      - the filling record if it holds samples (a finished record stays valid)
      - DRAIN, then words 0 to N / 2 - 1 of that record. The other record fills if it is EMPTY, and otherwise the axis is not ready until a record is cleared.
    * - ``axis_restart[axis]``
-     - both records, and a readout of the axis stops with its words in flight dropped
+     - both records, a readout of the axis that stops with its words in flight dropped, and a record read out whose errors have not been given
      - all 512 words of both SRAMs
    * - end of a BIST run (``bist_done``)
      - both records of every axis

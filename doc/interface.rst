@@ -418,7 +418,7 @@ Requests that meet
      - an update issued in a later cycle than the write's execution uses the new value (``LANE_SELECT`` is applied in the cycle the errors are registered); which of the two comes first is free
    * - write of ``GEOMETRY`` during a readout of that axis
      - axis records
-     - the readout is stopped without a loop update, both records are cleared and counted in ``INVALID_RECORDS`` if they held samples, and the period count restarts
+     - the readout is stopped without a loop update, both records are cleared and counted in ``INVALID_RECORDS`` if they held samples, and the period count restarts. A record whose readout has ended but whose errors are not yet registered is dropped without a loop update and is counted in ``INVALID_RECORDS`` too, so every completed record counts in exactly one of ``ERROR_COUNT`` and ``INVALID_RECORDS``
    * - response and rate packet
      - transmit lane
      - the response goes first unless a rate packet is already being sent

@@ -25,6 +25,8 @@ module accumulator
   output logic [31:0]            readout_odd,
   output logic                   readout_last,
   output logic [9:0]             readout_periods,
+  input  logic                   error_valid,
+  input  logic [1:0]             error_axis,
   output logic [AXES-1:0]        overrun,
   output logic [AXES-1:0]        invalid_record,
   input  logic                   mbist_start_request,
@@ -213,6 +215,7 @@ module accumulator
     logic [1:0][8:0]      clear2_address;
     logic [2:0]           pending;
     logic                 overrun_reg;
+    logic                 awaiting_errors;
 
     record_state_t [1:0]  state_next;
     logic [1:0]           invalid_next;
@@ -230,6 +233,7 @@ module accumulator
     logic [1:0]           clear_flush;
     logic [1:0]           invalid_count;
     logic                 overrun_next;
+    logic                 awaiting_errors_next;
 
     logic                 accept;
     logic                 fill_sample;
@@ -239,7 +243,9 @@ module accumulator
     logic [9:0]           count_step;
     logic [9:0]           target_now;
     logic                 reach;
+    logic                 errors_given;
 
+    assign errors_given = error_valid && error_axis == 2'(axis);
     assign restart = axis_restart[axis] && !hold_phase[axis];
     assign fill_sample = tag_valid && (tag_axis == 2'(axis)) && fill_valid && !full_clear && !hold_phase[axis];
     assign accept = fill_sample && !axis_restart[axis];
@@ -278,6 +284,7 @@ module accumulator
       clear_flush = '0;
       invalid_count = '0;
       overrun_next = 1'b0;
+      awaiting_errors_next = awaiting_errors && !errors_given && !axis_restart[axis];
 
       // engines step through the words
       for (int r = 0; r < 2; r++) begin
@@ -287,6 +294,7 @@ module accumulator
             if (state[r] == READING) begin
               state_next[r] = CLEARING;
               held_next[r] = 1'b0;
+              awaiting_errors_next = 1'b1;
             end
           end else begin
             engine_address_next[r] = engine_address[r] + 9'd1;
@@ -402,6 +410,15 @@ module accumulator
         engine_address_next = '0;
         clear_flush = 2'b11;
         overrun_next = 1'b0;
+        if (restart) begin
+          awaiting_errors_next = 1'b0;
+        end
+      end
+
+      // A restart also drops a record that was read out and whose errors are still in the demodulator. It is counted
+      // here, because its readout has cleared its held flag, and the raw restart is taken as the demodulator takes it.
+      if (axis_restart[axis] && awaiting_errors && !errors_given) begin
+        invalid_count = invalid_count + 2'd1;
       end
     end
 
@@ -423,6 +440,7 @@ module accumulator
         engine_address <= '0;
         overrun_reg <= 1'b0;
         reach <= 1'b0;
+        awaiting_errors <= 1'b0;
       end else begin
         state <= state_next;
         invalid <= invalid_next;
@@ -439,6 +457,7 @@ module accumulator
         engine_address <= engine_address_next;
         overrun_reg <= overrun_next;
         reach <= count_step >= target_now;
+        awaiting_errors <= awaiting_errors_next;
       end
     end
 

@@ -174,6 +174,8 @@ module fog_core
   logic [9:0]                   readout_periods;
   logic [AXES-1:0]              overrun;
   logic [AXES-1:0]              invalid_record;
+  logic                         error_valid;
+  logic [1:0]                   error_axis;
   logic                         mbist_start_request;
   logic                         bist_active;
   logic                         bist_go;
@@ -207,6 +209,8 @@ module fog_core
     .readout_odd         (readout_odd),
     .readout_last        (readout_last),
     .readout_periods     (readout_periods),
+    .error_valid         (error_valid),
+    .error_axis          (error_axis),
     .overrun             (overrun),
     .invalid_record      (invalid_record),
     .mbist_start_request (mbist_start_request),
@@ -247,8 +251,6 @@ module fog_core
   assign mbist_status = {sram_fail, band_done, bist_active};
 
   // demodulator
-  logic                       error_valid;
-  logic [1:0]                 error_axis;
   logic [LANES-1:0][23:0]     error_value;
 
   demodulator u_demodulator (

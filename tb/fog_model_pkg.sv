@@ -635,6 +635,17 @@ package fog_model_pkg;
         keep[r] = 0;
         if (record_state[a][r] == R_READ) keep[r] = decide(4 + r, t - record_register_ns[a][r], spawn);
       end
+
+      // a record whose readout has ended loses its errors too, unless they were registered before the restart
+      for (int i = errors[a].size() - 1; i >= 0; i--) begin
+        bit reading = 0;
+        if (errors[a][i].register_ns == 0) continue;
+        for (int r = 0; r < 2; r++) if (record_state[a][r] == R_READ && record_id[a][r] == errors[a][i].record_id) reading = 1;
+        if (reading || decide(6, t - errors[a][i].register_ns, spawn)) continue;
+        invalid_records[a]++;
+        error_delete(a, i);
+        if (demod_free_ns > t) demod_free_ns = t;
+      end
       for (int r = 0; r < 2; r++) begin
         case (record_state[a][r])
           R_FILL: if (record_held[a][r]) invalid_records[a]++;
