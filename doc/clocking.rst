@@ -285,7 +285,7 @@ At the rising edge t + 20 ns ``early_sample`` also takes ``fall_capture``, which
 
 The core side pops a word when ``read_valid`` is 1, no second sample is pending and no adc soft reset is in progress. It presents the earlier sample with ``sample_valid`` in the cycle after the pop and the later sample in the cycle after that, so a word takes two core cycles and the next pop can follow at once. The core can take 60 million words a second against the 50 million that arrive. ``fifo_ready`` is the read side's ``read_side_ready``.
 
-``adc_soft_reset`` stops the pops in its own cycle, the commit cycle, and sets a wait. At the end of each pulse the adc domain copies the request toggle that the pulse served into ``pulse_served``, which ``u_served_sync`` brings back to the core clock. The wait ends when the returned toggle equals ``request_toggle`` and ``adc_in_reset`` is 0, and the pops resume in the cycle after it ends. ``adc_in_reset`` alone would not do, because it is also 1 while the domain holds its ``reset_n`` reset before the request is seen. A new commit during the wait starts it again, and two commits that the domain sees as one restarted pulse end the wait once. The returned toggle is compared for equality, so two commits made while ``adc_clk`` is stopped cancel and leave no wait behind. The write-side reset drops ``write_alive_r`` and so ``read_valid`` at once, not at a core edge, and the wait keeps every pop away from that moment.
+``adc_soft_reset`` stops the pops in its own cycle, the commit cycle, and sets a wait. At the end of each pulse the adc domain copies the request toggle that the pulse served into ``pulse_served``, which ``u_served_sync`` brings back to the core clock. A request is open while the returned toggle differs from ``request_toggle``. A commit while a request is open does not toggle, because a second toggle could cancel one that stage 1 of ``u_request_sync`` has already taken and end the wait before that request's pulse. It sets ``request_again`` instead, which toggles a new request at the first core edge after the open one is returned. The wait ends when no request is open, ``request_again`` is 0 and ``adc_in_reset`` is 0, and the pops resume in the cycle after it ends. ``adc_in_reset`` alone would not do, because it is also 1 while the domain holds its ``reset_n`` reset before the request is seen. Every toggle is therefore held until the domain has served it, two commits give two pulses however slowly ``adc_clk`` runs or whether it runs at all, and the domain never sees a toggle change during its pulse. ``request_again`` is a core register and adds no crossing. The write-side reset drops ``write_alive_r`` and so ``read_valid`` at once, not at a core edge, and the wait keeps every pop away from that moment.
 
 ``stream_break`` is 1 in the commit cycle, and once more in the cycle after ``read_side_ready`` rises, but only if it had already been 1 since the last core reset. The first start after a core reset gives no pulse, because the records are cleared after every core reset anyway. The second pulse of a soft reset comes before the first pop after the flush, when the filling records hold no sample. It changes nothing where the sequencer still keeps the first break, and costs an axis one more discarded period where a period of that axis starts on one of the two samples of the last word popped before the commit (specification, section "Capture").
 

@@ -129,7 +129,7 @@ ADC interface
 
 The ADC drives a new sample after every edge of ``adc_clk``, valid from 4.0 ns after that edge until 1.0 ns after the next one. The chip takes the sample launched at a rising edge on the following falling edge and the one launched at a falling edge on the following rising edge. Samples keep the order in which they were launched. A sample is 12 bits of offset binary (0 to 4095) with its ``adc_overrange`` flag. The core accepts the stream at 100 MSPS without loss. Samples that arrive while the adc or core domain is in reset, or while the capture FIFO reports not ready, are dropped and not counted.
 
-A write that sets ``SOFT_RESET`` bit 0 stops the sample stream in the core cycle in which it takes effect (the commit cycle, given in the specification's section "Capture"). From that cycle no sample reaches the accumulator until the adc domain has ended the 16-cycle reset pulse of the request and left reset (``STATUS`` bit 7 at 1 after the pulse). Samples already in the capture FIFO are dropped with the flush, and samples delivered from the commit cycle on are discarded. The record that each axis is filling at the commit cycle is invalid, gives no loop update and counts in ``INVALID_RECORDS``. Records completed before the commit cycle stay valid and are demodulated as usual. Each axis accepts samples again from its second period start after the stream resumes. With ``adc_clk`` stopped the stream stays stopped until the clock runs and the pulse has ended. This holds also for a write made after ``reset_n`` before ``adc_clk`` has run, while ``STATUS`` bit 7 is still 0 from that reset: the samples of the adc_clk cycles between the release from ``reset_n`` and the pulse are flushed with the pulse and never delivered. Two such writes before ``adc_clk`` runs cancel each other, because the request crosses as a toggle: the domain then makes no pulse and the stream starts when the domain leaves its ``reset_n`` reset.
+A write that sets ``SOFT_RESET`` bit 0 stops the sample stream in the core cycle in which it takes effect (the commit cycle, given in the specification's section "Capture"). From that cycle no sample reaches the accumulator until the adc domain has ended the 16-cycle reset pulse of the request and left reset (``STATUS`` bit 7 at 1 after the pulse). Samples already in the capture FIFO are dropped with the flush, and samples delivered from the commit cycle on are discarded. The record that each axis is filling at the commit cycle is invalid, gives no loop update and counts in ``INVALID_RECORDS``. Records completed before the commit cycle stay valid and are demodulated as usual. Each axis accepts samples again from its second period start after the stream resumes. With ``adc_clk`` stopped the stream stays stopped until the clock runs and the pulse has ended. This holds also for a write made after ``reset_n`` before ``adc_clk`` has run, while ``STATUS`` bit 7 is still 0 from that reset: the samples of the adc_clk cycles between the release from ``reset_n`` and the pulse are flushed with the pulse and never delivered. A write that commits while the request of an earlier write is still open, that is from the earlier commit cycle until two or three core cycles after the earlier pulse has ended, is served by a second pulse. The adc domain starts that pulse three to five ``adc_clk`` cycles after the first has ended, and the stream stays stopped until the second pulse has ended and the domain has left reset. ``STATUS`` bit 7 can read 1 for two or three ``adc_clk`` cycles between the two pulses. Further writes in the same time are served by the same second pulse. This holds also for two writes made before ``adc_clk`` runs after ``reset_n``: the domain makes both pulses once the clock runs. A write that commits later starts a new request at once.
 
 DAC interface
 ~~~~~~~~~~~~~

@@ -77,6 +77,7 @@ The FIFO is flushed by a reset of either side and reports not ready until both s
 An adc soft reset acts on samples in flight as follows. The commit cycle is the core cycle in which the configuration registers' ``adc_soft_reset`` pulse is 1, one cycle after the ``SOFT_RESET`` write leaves the commit stage of the command pipeline.
 
 * No word is popped from the FIFO in the commit cycle or later, so the last pop is in the cycle before it. The pops resume only after the adc domain has ended the 16-cycle pulse of the last request and ``adc_in_reset`` has been seen at 0 after that. The first pop after the flush can come in the cycle after the first one in which both hold. The adc domain returns the request toggle to the core domain through a synchronizer when the pulse ends, so a commit made while the domain still holds its ``reset_n`` reset (``adc_clk`` stopped since ``reset_n``) keeps the pops stopped through the release, the pulse that follows it and the second release.
+* The core keeps at most one request open, from its toggle until the domain has returned it. A commit while a request is open is held and toggles a new request as soon as the open one is returned. Two commits therefore give two pulses, one after the other, whatever the phase of ``adc_clk`` and whether it runs, and the pops stay stopped until the second pulse has ended. Any further commit while a request is open joins the held one.
 * ``stream_break`` is 1 in the commit cycle. Every sample delivered from the commit cycle on is discarded, including the two samples of the last word popped, until each axis has discarded the rest of its current period and one further whole period of delivered samples.
 * The accumulator applies the break three cycles after the commit cycle, when the tags of every sample delivered before it have arrived. Each axis's filling record that holds samples is then marked invalid and cleared without a loop update. Records completed by a sample delivered before the commit cycle stay valid.
 * ``stream_break`` pulses a second time in the cycle after the FIFO reports ready again. That comes before the first pop after the flush, when no filling record holds a sample. The sequencer usually still keeps the first break for its next sample, and the second then changes nothing. Where a period of an axis starts on one of the two samples of the last word popped before the commit, the sequencer has already taken the first break there, takes the second as a break of its own, and that axis discards one more period. The second pulse was kept because it also marks a flush that no commit announced.

@@ -167,6 +167,7 @@ module clock_reset (
     logic       combined_rst_n;
     logic       domain_alive;
     logic       alive_core;
+    logic       request_change;
 
     sync_cell u_reset_sync (
       .clk   (domain_clk[domain]),
@@ -186,7 +187,7 @@ module clock_reset (
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         request_toggle <= 1'b0;
-      end else if (domain_soft_reset[domain]) begin
+      end else if (request_change) begin
         request_toggle <= !request_toggle;
       end
     end
@@ -225,6 +226,8 @@ module clock_reset (
     if (domain == 0) begin : g_served
       logic pulse_served;
       logic served_core;
+      logic request_open;
+      logic request_again;
 
       always_ff @(posedge domain_clk[domain] or negedge base_rst_n) begin
         if (!base_rst_n) begin
@@ -241,7 +244,24 @@ module clock_reset (
         .q     (served_core)
       );
 
-      assign adc_reset_pending = served_core != request_toggle;
+      // A commit while a request is open is kept and toggled only once the pulse has been served. A second toggle
+      // could otherwise cancel one that the domain has already taken and end the wait before that pulse.
+      assign request_open = served_core != request_toggle;
+      assign request_change = !request_open && (domain_soft_reset[domain] || request_again);
+
+      always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          request_again <= 1'b0;
+        end else if (request_open) begin
+          request_again <= request_again || domain_soft_reset[domain];
+        end else begin
+          request_again <= 1'b0;
+        end
+      end
+
+      assign adc_reset_pending = request_open || request_again;
+    end else begin : g_request
+      assign request_change = domain_soft_reset[domain];
     end
 
     // both terms come from flops of this domain, so the release stays synchronous

@@ -64,7 +64,6 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The bench's twelve runs take 51 to 64 s in Verilator (so_mut3, so_rel4, so_mut4; 59 s in so_rel5 with the host reset sweep), against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow.
 - Run `adc_soft_reset` aims four resets at the commit, one of them so that a record ends with the second sample of the last word popped before it, which the chip counts and discards as the reference model now does. The pads show those two samples only through the phase counters, and a reading of the model may take the stream back at any sample of its resume window, the second of a word included, so a count that is a few samples off goes unnoticed. The second stream break, when the FIFO is ready again, costs an axis one more discarded period where a period of that axis starts on one of those two samples. The specification said that it changed nothing and now states this case, which the model follows, but no run places a reset there.
 - The capture assertion `pop_at_reset_fall`, which checks that no FIFO pop meets the adc domain reset, is bound only in `make sim`, because the sign-off bench must not reach inside the design. In the sign-off runs the older wait fails only in the 5 of 12 phases that deliver a word.
-- The returned toggle cannot see a request that is still inside the request synchronizer. If `adc_clk` stops within two of its cycles after one commit, and a second commit cancels the toggle before it runs again, the pop stop ends at once, and the pulse that the first request still makes when the clock runs again can meet a pop. That needs the ADC clock to stop within 40 ns of a commit and two `SOFT_RESET` writes before it restarts. No bench run reaches it.
 - Release 1.4 fixes the transmit FIFO's mirror of finding D2 (section "Release 1.4"). Zero-delay simulation cannot show the torn handshake at the ports, so the assertion of `tb/transmit_checks.sv` in the patched bench, bound only in the project's own runs, is the test that tells the two RTLs apart. The sign-off bench runs the host reset sweep without it and passes on both RTLs.
 - The ECO is not metal-only. Its first form missed hold in scan shift and capture by up to 0.092 ns (so_eco1), because the host domain's flops take `core_clk` from an earlier branch of the tree in test mode, so one delay cell stands on the sites of five fillers. The base layers change at that cell.
 - The assertion's command FIFO terms were seen to fail only on inputs that break the design or the interface's rules: with a plain two-flop synchronized view on the command FIFO the pointer and the alive bit arrive together at zero delay, and the bad case needs one extra flop on the alive bit; a pop in the reset's core cycle needs a packet sent against the 48-cycle rule. No legal host sequence reaches either.
