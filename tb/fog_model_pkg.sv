@@ -631,19 +631,24 @@ package fog_model_pkg;
 
     function void restart_axis(int a, real t, ref fog_world spawn[$]);
       int keep [2];
+      int served = -1;
+      bit drop_served = 0;
       for (int r = 0; r < 2; r++) begin
         keep[r] = 0;
         if (record_state[a][r] == R_READ) keep[r] = decide(4 + r, t - record_register_ns[a][r], spawn);
       end
 
-      // a record whose readout has ended loses its errors too, unless they were registered before the restart
-      for (int i = errors[a].size() - 1; i >= 0; i--) begin
-        bit reading = 0;
-        if (errors[a][i].register_ns == 0) continue;
-        for (int r = 0; r < 2; r++) if (record_state[a][r] == R_READ && record_id[a][r] == errors[a][i].record_id) reading = 1;
-        if (reading || decide(6, t - errors[a][i].register_ns, spawn)) continue;
+      // The record served last loses its errors too once its readout has ended, unless they were registered before
+      // the restart. Every decision is taken before the state changes, since a fork repeats the restart.
+      for (int i = 0; i < errors[a].size(); i++) if (errors[a][i].register_ns > 0) served = i;
+      if (served >= 0) begin
+        drop_served = 1;
+        for (int r = 0; r < 2; r++) if (record_state[a][r] == R_READ && record_id[a][r] == errors[a][served].record_id) drop_served = 0;
+        if (drop_served) drop_served = !decide(6, t - errors[a][served].register_ns, spawn);
+      end
+      if (drop_served) begin
         invalid_records[a]++;
-        error_delete(a, i);
+        error_delete(a, served);
         if (demod_free_ns > t) demod_free_ns = t;
       end
       for (int r = 0; r < 2; r++) begin
