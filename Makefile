@@ -37,7 +37,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 BENCH_CHECKS = tb/capture_checks.sv tb/transmit_checks.sv
 
 # the project's own bench runs beyond the sign-off bench's twelve, run by make sim-cases with every check bound
-SIM_CASES = +test=tx_host_reset
+SIM_CASES = +test=tx_host_reset +test=slot_lowered +test=bias_restart
 
 # build folders and the files that other stages take
 STAMPS = build/stamps

@@ -63,9 +63,11 @@ package fog_model_pkg;
     bit  held;
   } sample_t;
 
+  // level is the bias state that the rule gives from this request's bias change on (1 at ph 0, 0 at ph S / 2), or -1
   typedef struct {
     bit  bias;
     bit  ramp;
+    int  level;
     real feed_ns;
     real delivery_ns;
   } word_request_t;
@@ -253,6 +255,7 @@ package fog_model_pkg;
     static real core_edge_period_ns = 0;
     real now_ns;
     string why;
+    string breach;
 
     function new(real cycle);
       cycle_ns = cycle;
@@ -973,6 +976,7 @@ package fog_model_pkg;
           word_request_t request;
           request.bias = bias;
           request.ramp = ramp;
+          request.level = bias ? int'(ph[a] == 0) : -1;
           request.feed_ns = s.feed_ns;
           request.delivery_ns = delivery_ns;
           word_push(a, request);
@@ -1046,10 +1050,22 @@ package fog_model_pkg;
 
     // loop updates, applied as the pads show them
 
+    function bit bias_after(int a, word_request_t request);
+      return request.bias ? !bias_state[a] : bias_state[a];
+    endfunction
+
     function int word_after_word(int a, word_request_t request);
       bit [31:0] p = request.ramp ? phase[a] + step[a] : phase[a];
-      bit b = request.bias ? !bias_state[a] : bias_state[a];
-      return dac_word(p, b, gain[a], depth[a]);
+      return dac_word(p, bias_after(a, request), gain[a], depth[a]);
+    endfunction
+
+    // b is 1 from the bias change at ph 0 to the one at S / 2 and 0 from there to the next ph 0
+    function bit bias_rule_kept(int a, word_request_t request, int value);
+      bit b = bias_after(a, request);
+      if (request.level < 0 || b == request.level) return 1;
+      breach = $sformatf("DAC word 0x%04h of axis %0d for the bias change at ph %0s, fed at %0.1f ns, has b = %0d (t = p %0s D), where the phase counter gives b = %0d",
+                         value, a, request.level == 1 ? "0" : "S / 2", request.feed_ns, b, b ? "+" : "-", request.level);
+      return 0;
     endfunction
 
     function void error_terms(int a, error_request_t request, output int i_new, output int s_new, output int g_new);
@@ -1092,7 +1108,7 @@ package fog_model_pkg;
         step_push(a, step[a]);
       end
       if (trace_loop) $display("  world %0d axis %0d word update bias %0d ramp %0d fed %0.1f: phase 0x%08h step %0d gain 0x%06h", id, a, request.bias, request.ramp, request.feed_ns, phase[a], step[a], gain[a]);
-      if (request.bias) bias_state[a] = !bias_state[a];
+      bias_state[a] = bias_after(a, request);
       note_word_time(a, request, t);
     endfunction
 
@@ -1122,6 +1138,7 @@ package fog_model_pkg;
       word_request_t request = words[a][0];
       request.bias = words[a][0].bias ^ words[a][1].bias;
       request.ramp = words[a][0].ramp | words[a][1].ramp;
+      request.level = words[a][1].level >= 0 ? words[a][1].level : words[a][0].level;
       return request;
     endfunction
 
@@ -1137,7 +1154,7 @@ package fog_model_pkg;
             phase[a] = phase[a] + step[a];
             step_push(a, step[a]);
           end
-          if (request.bias) bias_state[a] = !bias_state[a];
+          bias_state[a] = bias_after(a, request);
           note_word_time(a, request, t);
         end
       endcase
@@ -1151,6 +1168,7 @@ package fog_model_pkg;
       int expect_error = -1;
       int expect_merged = -1;
       int matching [$];
+      breach = "";
       if (have_error && t < errors[a][0].complete_ns + 0.8 * (bins_n[a] / 2) * cycle_ns) have_error = 0;
       if (have_word && have_error && errors[a][0].register_ns > 0) begin
         real request_ns = words[a][0].feed_ns + SAMPLE_LATENCY_NOMINAL;
@@ -1163,7 +1181,7 @@ package fog_model_pkg;
       if (have_merged && words[a][1].feed_ns - words[a][0].feed_ns > 2 * SCHEDULE_TOLERANCE * cycle_ns) have_merged = 0;
       if (have_word) begin
         expect_word = word_after_word(a, words[a][0]);
-        if (expect_word == value) matching.push_back(0);
+        if (expect_word == value && bias_rule_kept(a, words[a][0], value)) matching.push_back(0);
       end
       if (have_error) begin
         expect_error = word_after_error(a, errors[a][0]);
@@ -1171,7 +1189,11 @@ package fog_model_pkg;
       end
       if (have_merged) begin
         expect_merged = word_after_word(a, merged_request(a));
-        if (expect_merged == value) matching.push_back(2);
+        if (expect_merged == value && bias_rule_kept(a, merged_request(a), value)) matching.push_back(2);
+      end
+      if (matching.size() == 0 && breach != "") begin
+        why = breach;
+        return 0;
       end
       if (matching.size() == 0) begin
         if (words[a].size() > 0) expect_word = word_after_word(a, words[a][0]);
@@ -1271,7 +1293,7 @@ package fog_model_pkg;
         for (int l = 0; l < 4; l++) h = (h ^ error_register[a][l]) * 64'h100_0000_01B3;
         h = (h ^ {integrator[a], step[a]}) * 64'h100_0000_01B3;
         h = (h ^ {phase[a], 7'd0, bias_state[a], gain[a][23:0]}) * 64'h100_0000_01B3;
-        foreach (words[a][i]) h = (h ^ (words[a][i].bias + 2 * words[a][i].ramp + 7)) * 64'h100_0000_01B3;
+        foreach (words[a][i]) h = (h ^ (words[a][i].bias + 2 * words[a][i].ramp + 4 * (words[a][i].level + 1) + 16)) * 64'h100_0000_01B3;
         foreach (errors[a][i]) h = (h ^ errors[a][i].errors[0] ^ (longint'(errors[a][i].errors[1]) << 32)) * 64'h100_0000_01B3;
         foreach (errors[a][i]) h = (h ^ errors[a][i].errors[2] ^ (longint'(errors[a][i].errors[3]) << 32)) * 64'h100_0000_01B3;
         foreach (steps[a][i]) h = (h ^ steps[a][i]) * 64'h100_0000_01B3;
@@ -1533,6 +1555,7 @@ package fog_model_pkg;
         if (trace) foreach (worlds[0].words[o.axis][k]) $display("   request bias %0d ramp %0d fed %0.1f", worlds[0].words[o.axis][k].bias, worlds[0].words[o.axis][k].ramp, worlds[0].words[o.axis][k].feed_ns);
         foreach (worlds[i]) begin
           if (worlds[i].consume_word(o.axis, o.value, o.t, o.cycle, spawn)) kept.push_back(worlds[i]);
+          else if (worlds[i].breach != "") dead.push_front(worlds[i]);
           else dead.push_back(worlds[i]);
         end
         foreach (spawn[i]) kept.push_back(spawn[i]);

@@ -2121,6 +2121,87 @@ module fog_tb;
     pass();
   endtask
 
+  // SLOT_PERIODS of axis 0 lowered from 8 to 2 in the fifth period of a slot of axis 0
+  // The slot has then run more than K periods, so it ends with the period in progress and the switch turns to axis 1
+  // within one period of each axis after the write has taken effect.
+  task automatic run_slot_lowered();
+    axis_config_t c [2];
+    real switched_ns;
+    real write_end_ns;
+    real deadline_ns;
+    chip_reset();
+    c[0] = axis_config(64, 1, 1, 8, 0, 16);
+    c[1] = axis_config(64, 1, 1, 2, 5, 16);
+    for (int a = 0; a < 2; a++) configure_axis(a, c[a]);
+    write_reg(CONTROL, 3);
+    start_stream();
+    #10000;
+
+    // a slot of axis 0 starts SETTLE samples after the switch, its fifth period 4 * S samples later, and the write ends
+    // 29 host_clk cycles after it is started
+    wait (slot_select == 2'd1);
+    wait (slot_select == 2'd0);
+    switched_ns = $realtime;
+    #((8 + 4 * c[0].bin_count) * ADC_PERIOD_NS / 2.0 - 29 * 20.0);
+    write_reg(32 + SLOT_PERIODS, 2);
+    write_end_ns = u_host.last_end_ns;
+    deadline_ns = write_end_ns + COMMAND_LATENCY_MAX + SAMPLE_LATENCY_MAX + (c[0].bin_count + c[1].bin_count) * ADC_PERIOD_NS / 2.0;
+    while (slot_select == 2'd0 && $realtime < deadline_ns) #10;
+    if (slot_select != 2'd1)
+      fail($sformatf("slot_select is %0d %0.0f ns after SLOT_PERIODS of axis 0 went from 8 to 2, written %0.0f ns into its slot; the slot must end with the period in progress",
+                     slot_select, $realtime - write_end_ns, write_end_ns - switched_ns));
+
+    // slots of two periods on axis 0 from here on
+    #20000;
+    quiet();
+    check_all_axes();
+    for (int a = 0; a < 2; a++) expect_records(a, 10);
+    pass();
+  endtask
+
+  // GEOMETRY of axis 0 rewritten between N = 64, W = 2 and N = 128, W = 1 (S = 128 both) while samples run, with the
+  // bias state of every DAC word held to the phase counter by the scoreboard
+  // Each write ends M host_clk cycles after the one before, so its restart lands about 2 * M samples later, at
+  // ph = 2 * M mod S of the old phase. The spacings cover both halves of the period and the first samples after the
+  // bias changes at ph 0 and S / 2 at several phases of core_clk, so that some restarts meet the old bias request
+  // still pending.
+  task automatic run_bias_restart();
+    axis_config_t c = axis_config(64, 2, 1, 1, 0, 16);
+    int spacing [24] = '{160, 161, 224, 225, 288, 289, 352, 353, 416, 417, 128, 129, 192, 193, 256, 257, 320, 321, 136, 150, 170, 180, 140, 200};
+    longint previous_end;
+    chip_reset();
+    configure_axis(0, c);
+    write_reg(CONTROL, 1);
+    start_stream();
+    #10000;
+
+    // The first restart starts the walk. Axis 0 leaves its slots first, so that the restarts drop no readout, which
+    // run geometry covers.
+    write_reg(CONTROL, 0);
+    #3000;
+    write_reg(32 + GEOMETRY, {11'h0, 5'd1, 5'h0, 11'd128});
+    previous_end = u_host.last_end_cycle;
+    foreach (spacing[k]) begin
+      bit [31:0] geometry = k % 2 == 0 ? {11'h0, 5'd2, 5'h0, 11'd64} : {11'h0, 5'd1, 5'h0, 11'd128};
+      while (u_host.host_cycle < previous_end + spacing[k] - 29) @(posedge host_clk);
+      write_reg(32 + GEOMETRY, geometry);
+      if (u_host.last_end_cycle != previous_end + spacing[k])
+        fail($sformatf("restart %0d: the write ended %0d host_clk cycles after the one before, not %0d", k, u_host.last_end_cycle - previous_end, spacing[k]));
+      previous_end = u_host.last_end_cycle;
+    end
+
+    // the rate loop closes again once the records are cleared
+    pause_adc();
+    wait_ready(3'b001);
+    write_reg(CONTROL, 1);
+    resume_adc();
+    #40000;
+    quiet();
+    check_axis_state(0);
+    expect_records(0, 10);
+    pass();
+  endtask
+
   initial begin
     #2;
     case (test)
@@ -2140,6 +2221,8 @@ module fog_tb;
       "coincident": run_coincident();
       "adc_soft_reset": run_adc_soft_reset();
       "tx_host_reset": run_tx_host_reset();
+      "slot_lowered": run_slot_lowered();
+      "bias_restart": run_bias_restart();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
