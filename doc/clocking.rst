@@ -304,7 +304,7 @@ The sequencer processes one delivered sample per cycle in a fixed pipeline, what
 
    * - output
      - cycle
-   * - ``word_request``, ``word_bias``, ``word_ramp``
+   * - ``word_request``, ``word_bias``, ``word_ramp``, ``word_restart``
      - c + 2
    * - ``tag_valid``, ``tag_axis``, ``tag_bin``, ``tag_sample``, ``tag_period_end``
      - c + 3
@@ -330,7 +330,7 @@ The state is one of idle, seek b, settle b and slot b, with the axis b that it c
 3. Slot b ends at once in the same way when b restarts. Seek and settle of a restarting axis continue with its new phase.
 4. In seek b, the sample whose tag phase for b is (S - ``SETTLE``) mod S sets ``slot_select`` to b. With ``SETTLE`` at 0 this sample has tag phase 0 and is the first sample of the slot. Otherwise the state becomes settle b and the sample is discarded.
 5. In settle b, samples are discarded until the sample with tag phase 0 for b, which is the first sample of the slot.
-6. In slot b, the sample at the end of each period of b counts one period. After the K-th, the next sample is processed in seek of the next enabled axis after b, which is b itself when b is the only enabled axis.
+6. In slot b, the sample at the end of each period of b counts one period. At the end of a period that brings the count to K or more, the next sample is processed in seek of the next enabled axis after b, which is b itself when b is the only enabled axis. A ``SLOT_PERIODS`` lowered below the count of the running slot therefore ends the slot at the end of its current period.
 
 Idle discards every sample and holds ``slot_select``, which is 0 after reset. Enabling further axes changes nothing until the next seek chooses its axis. Periods count towards K whether or not their samples were accepted.
 
@@ -346,4 +346,4 @@ Bins are counted, not divided. The bin and in-bin counters of each axis restart 
 Word requests
 ~~~~~~~~~~~~~
 
-Every axis, enabled or not and in its slot or not, raises ``word_request`` for a sample whose ph is 0 or S / 2 (with ``word_bias``) or ``RAMP_OFFSET`` or ``RAMP_OFFSET`` + S / 2 (with ``word_ramp``). Where both fall on one sample they form one request with both flags.
+Every axis, enabled or not and in its slot or not, raises ``word_request`` for a sample whose ph is 0 or S / 2 (with ``word_bias``) or ``RAMP_OFFSET`` or ``RAMP_OFFSET`` + S / 2 (with ``word_ramp``). Where both fall on one sample they form one request with both flags. The request of the first sample after a restart of the axis, which has ph = 0, also carries ``word_restart``.

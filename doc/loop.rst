@@ -6,7 +6,7 @@ The loop datapath runs the rate loop, the serrodyne ramp and the DAC gain loop o
 Loop pipeline
 -------------
 
-An update is either an error update, which applies an axis's two selected errors to its integrator, step and gain and rewrites its current DAC word, or a word update, which advances the ramp phase and toggles the bias state as its flags ask and forms a new word. Both kinds pass through the same stages, so the state of one axis is always changed in issue order.
+An update is either an error update, which applies an axis's two selected errors to its integrator, step and gain and rewrites its current DAC word, or a word update, which advances the ramp phase and toggles or sets the bias state as its flags ask and forms a new word. Both kinds pass through the same stages, so the state of one axis is always changed in issue order.
 
 Each multiplier (``loop_multiplier``) multiplies a 32-bit signed operand by a 24-bit signed one in three stages: the operand registers, the two partial products of the upper and lower 12 multiplier bits, and their sum. It returns bits 55:24 of the product, which is asr(product, 24) for the error products and holds every bit that the rounding of the DAC word needs. A product whose operands are selected in cycle n is used in cycle n + 3.
 
@@ -32,7 +32,7 @@ Requests are held per axis until issued:
      - the later errors replace the earlier ones
    * - word request
      - ``word_request`` for the axis
-     - the bias and ramp flags
+     - the bias, ramp and restart flags
      - the flags are merged (union)
 
 Every pending error request is issued before any word request. Within each kind the axes take turns, starting with the axis after the one issued last in that kind (axis 0 first after reset).

@@ -90,7 +90,7 @@ Each axis a has a phase counter ph that counts every delivered sample, modulo it
 
 The optical switch serves one axis for K whole periods of that axis (a slot) and then moves to the next enabled axis in the order 0, 1, 2, 0. The sequencer runs this for every delivered sample:
 
-1. In the slot of axis a, after the K-th period of the slot ends, it seeks the next enabled axis b.
+1. In the slot of axis a, once K or more periods of the slot have ended, it seeks the next enabled axis b.
 2. While seeking b, at the first sample whose tag phase for b equals (S_b - SETTLE) mod S_b, ``slot_select`` changes to b. With ``SETTLE`` at 0 that sample starts the slot of b at once.
 3. Samples are discarded until the sample whose tag phase for b is 0, which is the first sample of the slot of b.
 
@@ -116,7 +116,7 @@ A record becomes ready for readout four cycles after the last update into it was
 
 The SRAMs have no reset. After every core-domain reset, after each memory BIST run and when an axis restarts, the ``bank_pair`` units write zero to all 512 words of both their SRAMs through port A, which takes 512 cycles. The axis is not ready during that time, and its records start cleared with record 0 filling.
 
-An axis restarts on a write of a new ``GEOMETRY``. A readout of that axis in progress is stopped and its record produces no loop update. Both records are cleared as above, the period counts restart, the phase counter restarts at 0, and samples are accepted from the first period start after the clear.
+An axis restarts on a write of a new ``GEOMETRY``. A readout of that axis in progress is stopped and its record produces no loop update. Both records are cleared as above, the period counts restart, the phase counter restarts at 0, and samples are accepted from the first period start after the clear. The bias state b of the axis then follows the new phase counter as it does after reset, because the word request of the first sample after the restart sets b to 1 (section "Loop datapath").
 
 Demodulator
 -----------
@@ -140,13 +140,13 @@ Products are of a 32-bit signed and a 24-bit signed operand. In the formulas, as
 
    G' = min( max( G + asr(KG * e_g, 24), 0 ), 2^23 - 1 )
 
-and rewrites the axis's current DAC word with p and b unchanged. A word update with flags bias and ramp computes:
+and rewrites the axis's current DAC word with p and b unchanged. A word update with flags bias, ramp and restart computes:
 
    p' = (p + s) mod 2^32 if ramp, else p
 
-   b' = not b if bias, else b
+   b' = 1 if restart, else not b if bias, else b
 
-and forms a new word. The ramp phase wraps at 2π, which is the 2π reset of the serrodyne ramp. The DAC word of either update is
+and forms a new word. The restart flag marks the request of the first sample after a restart of the axis, which has ph = 0, and it stays set when that request is merged with a pending request of the old phase. After a reset and after a restart alike, b is therefore 1 from the bias change at ph = 0 to the one at ph = S / 2 and 0 for the rest of the period. The ramp phase wraps at 2π, which is the 2π reset of the serrodyne ramp. The DAC word of either update is
 
    t = (p' + D) mod 2^32 if b' is 1, else (p' - D) mod 2^32
 

@@ -130,6 +130,7 @@ module fog_core
   logic [AXES-1:0]                     word_request;
   logic [AXES-1:0]                     word_bias;
   logic [AXES-1:0]                     word_ramp;
+  logic [AXES-1:0]                     word_restart;
   logic [AXES-1:0]                     axis_ready;
   logic                                accept_hold;
   logic [1:0]                          slot_select_seq;
@@ -158,7 +159,8 @@ module fog_core
     .tag_period_end (tag_period_end),
     .word_request   (word_request),
     .word_bias      (word_bias),
-    .word_ramp      (word_ramp)
+    .word_ramp      (word_ramp),
+    .word_restart   (word_restart)
   );
 
   // accumulator, readout and memory BIST
@@ -299,6 +301,7 @@ module fog_core
     .word_request     (word_request),
     .word_bias        (word_bias),
     .word_ramp        (word_ramp),
+    .word_restart     (word_restart),
     .kp               (kp),
     .ki               (ki),
     .kg               (kg),

@@ -14,6 +14,7 @@ module loop_datapath
   input  logic [AXES-1:0]        word_request,
   input  logic [AXES-1:0]        word_bias,
   input  logic [AXES-1:0]        word_ramp,
+  input  logic [AXES-1:0]        word_restart,
   input  logic [AXES-1:0][31:0]  kp,
   input  logic [AXES-1:0][31:0]  ki,
   input  logic [AXES-1:0][31:0]  kg,
@@ -103,6 +104,7 @@ module loop_datapath
   logic [AXES-1:0]       word_pending;
   logic [AXES-1:0]       bias_pending;
   logic [AXES-1:0]       ramp_pending;
+  logic [AXES-1:0]       restart_pending;
 
   // issue
   logic            issue_slot;
@@ -121,6 +123,7 @@ module loop_datapath
   logic [WORD_CYCLE:1][1:0]       stage_axis;
   logic [RAMP_CYCLE:1]            stage_bias;
   logic [RAMP_CYCLE:1]            stage_ramp;
+  logic [RAMP_READ_CYCLE:1]       stage_restart;
   logic [RATE_LAST:1][23:0]       stage_rate_error;
   logic [KG_CYCLE:1][23:0]        stage_gain_error;
 
@@ -191,11 +194,14 @@ module loop_datapath
   end
 
   // word requests, merged while pending
+  // The first request after a restart (ph = 0) sets the bias state to 1 instead of toggling it, also when it is merged
+  // with a pending request of the old phase, so that b follows ph as it does after reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_pending <= '0;
       bias_pending <= '0;
       ramp_pending <= '0;
+      restart_pending <= '0;
       word_last <= 2'(AXES - 1);
     end else begin
       for (int axis = 0; axis < AXES; axis++) begin
@@ -203,10 +209,12 @@ module loop_datapath
           word_pending[axis] <= word_request[axis];
           bias_pending[axis] <= word_request[axis] && word_bias[axis];
           ramp_pending[axis] <= word_request[axis] && word_ramp[axis];
+          restart_pending[axis] <= word_request[axis] && word_restart[axis];
         end else if (word_request[axis]) begin
           word_pending[axis] <= 1'b1;
           bias_pending[axis] <= bias_pending[axis] || word_bias[axis];
           ramp_pending[axis] <= ramp_pending[axis] || word_ramp[axis];
+          restart_pending[axis] <= restart_pending[axis] || word_restart[axis];
         end
       end
       if (issue_valid && !issue_error) begin
@@ -223,12 +231,14 @@ module loop_datapath
       stage_axis <= '0;
       stage_bias <= '0;
       stage_ramp <= '0;
+      stage_restart <= '0;
     end else begin
       stage_valid <= {stage_valid[WORD_CYCLE-1:1], issue_valid};
       stage_error <= {stage_error[ERROR_LAST-1:1], issue_error};
       stage_axis <= {stage_axis[WORD_CYCLE-1:1], issue_axis};
       stage_bias <= {stage_bias[RAMP_CYCLE-1:1], issue_valid && !issue_error && |(bias_pending & issue_grant)};
       stage_ramp <= {stage_ramp[RAMP_CYCLE-1:1], issue_valid && !issue_error && |(ramp_pending & issue_grant)};
+      stage_restart <= {stage_restart[RAMP_READ_CYCLE-1:1], issue_valid && !issue_error && |(restart_pending & issue_grant)};
     end
   end
 
@@ -396,10 +406,12 @@ module loop_datapath
   logic [31:0] ramp_increment;
   logic [31:0] ramp_depth;
   logic        ramp_bias;
+  logic        ramp_read_state;
 
   assign ramp_read_axis = stage_axis[RAMP_READ_CYCLE];
   assign ramp_read_advance = stage_valid[RAMP_READ_CYCLE] && stage_ramp[RAMP_READ_CYCLE];
-  assign ramp_read_bias = (ramp_read_axis[1] ? bias_state[2] : (ramp_read_axis[0] ? bias_state[1] : bias_state[0])) ^ stage_bias[RAMP_READ_CYCLE];
+  assign ramp_read_state = (ramp_read_axis[1] ? bias_state[2] : (ramp_read_axis[0] ? bias_state[1] : bias_state[0])) && !stage_restart[RAMP_READ_CYCLE];
+  assign ramp_read_bias = ramp_read_state ^ stage_bias[RAMP_READ_CYCLE];
   assign ramp_read_depth = axis_word(depth, ramp_read_axis);
 
   // where a step stage can write in the read cycle, its value is passed on

@@ -24,7 +24,8 @@ module slot_sequencer
   output logic                        tag_period_end,
   output logic [AXES-1:0]             word_request,
   output logic [AXES-1:0]             word_bias,
-  output logic [AXES-1:0]             word_ramp
+  output logic [AXES-1:0]             word_ramp,
+  output logic [AXES-1:0]             word_restart
 );
 
   localparam logic [1:0] IDLE   = 2'd0;
@@ -181,6 +182,7 @@ module slot_sequencer
       phase <= '0;
       word_bias <= '0;
       word_ramp <= '0;
+      word_restart <= '0;
       mid_start <= '0;
       mid_end <= '0;
       mid_switch <= '0;
@@ -191,6 +193,7 @@ module slot_sequencer
         end
         word_bias[a] <= in_valid && (phase_now[a] == 14'd0 || phase_now[a] == period[a][14:1]);
         word_ramp[a] <= in_valid && (phase_now[a] == ramp_offset[a] || phase_now[a] == ramp_half_target[a]);
+        word_restart[a] <= in_valid && in_restart[a];
         mid_start[a] <= (phase_now[a] == offset[a]);
         mid_end[a] <= next_at_offset[a];
         mid_switch[a] <= (phase_now[a] == switch_target[a]);
@@ -288,9 +291,10 @@ module slot_sequencer
   assign lowest_enabled = next_enabled(2'd2, mid_enable);
 
   // period counts compared per axis, outside the state loop
+  // SLOT_PERIODS can be lowered below the count of the running slot, which then ends with the period in progress.
   for (genvar a = 0; a < AXES; a++) begin : g_slot_compare
     assign single_period[a] = (slot_periods[a] == 8'd1);
-    assign last_period[a] = (slot_count + 8'd1 == slot_periods[a]);
+    assign last_period[a] = ({1'b0, slot_count} + 9'd1 >= {1'b0, slot_periods[a]});
   end
 
   // target disabled or restarted

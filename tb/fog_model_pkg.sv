@@ -63,10 +63,12 @@ package fog_model_pkg;
     bit  held;
   } sample_t;
 
-  // level is the bias state that the rule gives from this request's bias change on (1 at ph 0, 0 at ph S / 2), or -1
+  // level is the bias state that the rule gives from this request's bias change on (1 at ph 0, 0 at ph S / 2), or -1;
+  // restart marks the first request after a restart, which sets the bias state to 1
   typedef struct {
     bit  bias;
     bit  ramp;
+    bit  restart;
     int  level;
     real feed_ns;
     real delivery_ns;
@@ -180,6 +182,7 @@ package fog_model_pkg;
 
     // sequencer
     int ph [AXES];
+    bit restart_first [AXES];
     int slot_state;
     int slot_axis;
     int slot_count;
@@ -326,6 +329,7 @@ package fog_model_pkg;
         lane_select[a] = 4'h4;
         for (int s = 0; s < 8; s++) segment[a][s] = 0;
         ph[a] = 0;
+        restart_first[a] = 0;
         ready[a] = 0;
         accepting[a] = 0;
         skip[a] = 0;
@@ -659,6 +663,7 @@ package fog_model_pkg;
       end
       fill[a] = 0;
       ph[a] = 0;
+      restart_first[a] = 1;
       ready[a] = 0;
       accepting[a] = 0;
       skip[a] = 0;
@@ -976,11 +981,13 @@ package fog_model_pkg;
           word_request_t request;
           request.bias = bias;
           request.ramp = ramp;
+          request.restart = restart_first[a];
           request.level = bias ? int'(ph[a] == 0) : -1;
           request.feed_ns = s.feed_ns;
           request.delivery_ns = delivery_ns;
           word_push(a, request);
         end
+        restart_first[a] = 0;
       end
 
       // period starts count down the restart after a stream break
@@ -1051,6 +1058,7 @@ package fog_model_pkg;
     // loop updates, applied as the pads show them
 
     function bit bias_after(int a, word_request_t request);
+      if (request.restart) return 1;
       return request.bias ? !bias_state[a] : bias_state[a];
     endfunction
 
@@ -1138,6 +1146,7 @@ package fog_model_pkg;
       word_request_t request = words[a][0];
       request.bias = words[a][0].bias ^ words[a][1].bias;
       request.ramp = words[a][0].ramp | words[a][1].ramp;
+      request.restart = words[a][0].restart | words[a][1].restart;
       request.level = words[a][1].level >= 0 ? words[a][1].level : words[a][0].level;
       return request;
     endfunction
@@ -1279,7 +1288,7 @@ package fog_model_pkg;
       h = (h ^ slot_state ^ (slot_axis << 4) ^ (slot_count << 8) ^ (select << 20)) * 64'h100_0000_01B3;
       for (int a = 0; a < AXES; a++) begin
         h = (h ^ geometry[a]) * 64'h100_0000_01B3;
-        h = (h ^ ph[a] ^ (ready[a] << 20) ^ (accepting[a] << 21) ^ (skip[a] << 22) ^ (fill[a] << 26)) * 64'h100_0000_01B3;
+        h = (h ^ ph[a] ^ (restart_first[a] << 19) ^ (ready[a] << 20) ^ (accepting[a] << 21) ^ (skip[a] << 22) ^ (fill[a] << 26)) * 64'h100_0000_01B3;
         h = (h ^ periods_per_record[a] ^ (slot_periods[a] << 12) ^ (longint'(offset[a]) << 20) ^ (longint'(ramp_offset[a]) << 40)) * 64'h100_0000_01B3;
         h = (h ^ {depth[a], kp[a]}) * 64'h100_0000_01B3;
         h = (h ^ {ki[a], kg[a]}) * 64'h100_0000_01B3;
@@ -1293,7 +1302,7 @@ package fog_model_pkg;
         for (int l = 0; l < 4; l++) h = (h ^ error_register[a][l]) * 64'h100_0000_01B3;
         h = (h ^ {integrator[a], step[a]}) * 64'h100_0000_01B3;
         h = (h ^ {phase[a], 7'd0, bias_state[a], gain[a][23:0]}) * 64'h100_0000_01B3;
-        foreach (words[a][i]) h = (h ^ (words[a][i].bias + 2 * words[a][i].ramp + 4 * (words[a][i].level + 1) + 16)) * 64'h100_0000_01B3;
+        foreach (words[a][i]) h = (h ^ (words[a][i].bias + 2 * words[a][i].ramp + 4 * (words[a][i].level + 1) + 16 * words[a][i].restart + 32)) * 64'h100_0000_01B3;
         foreach (errors[a][i]) h = (h ^ errors[a][i].errors[0] ^ (longint'(errors[a][i].errors[1]) << 32)) * 64'h100_0000_01B3;
         foreach (errors[a][i]) h = (h ^ errors[a][i].errors[2] ^ (longint'(errors[a][i].errors[3]) << 32)) * 64'h100_0000_01B3;
         foreach (steps[a][i]) h = (h ^ steps[a][i]) * 64'h100_0000_01B3;
