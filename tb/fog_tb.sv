@@ -773,8 +773,88 @@ module fog_tb;
     if (out[15:0] != 16'h000E) fail($sformatf("%s: MBIST_STATUS through the TAP reads 0x%04h, expected 0x000E", where, out[15:0]));
   endtask
 
+  // INVALID_RECORDS of every axis must keep its value in a BIST run until the clear after band 2
+  task automatic read_invalid_counts(output bit [31:0] counts [3]);
+    real t_end;
+    real t_response;
+    for (int a = 0; a < 3; a++) read_reg(32 * (a + 1) + INVALID_RECORDS, counts[a], t_end, t_response);
+  endtask
+
+  task automatic expect_bist_running(input string where);
+    bit [31:0] value;
+    real t_end;
+    real t_response;
+    read_reg(MBIST_STATUS, value, t_end, t_response);
+    $display("%s: MBIST_STATUS 0x%08h at %0.1f ns", where, value, $realtime);
+    if (!value[0]) fail($sformatf("%s: the BIST run has ended, MBIST_STATUS 0x%08h", where, value));
+  endtask
+
+  // adc soft reset in a BIST run with adc_clk running through the write
+  // The write ends a whole number of 100 ns periods (12 core cycles) after a CYCLE_COUNT read at the same host_clk
+  // phase, so the model takes its commit in the same window of three cycles as in run adc_soft_reset.
+  task automatic bist_reset_running();
+    localparam int WRITES = 30;
+    host_result_t res;
+    longint start_cycle;
+    longint base_cycle;
+    real read_end;
+    real commit_ns;
+    bit [31:0] count_before [3];
+    bit [31:0] count_after [3];
+    read_invalid_counts(count_before);
+    start_cycle = u_host.host_cycle + 4;
+    if (start_cycle < u_host.last_end_cycle + 52) start_cycle = u_host.last_end_cycle + 52;
+    host_command_at(0, CYCLE_COUNT, 0, start_cycle, res);
+    read_end = res.t_end;
+    if (res.value < cycle_at(read_end) || res.value > cycle_at(read_end) + 100) fail($sformatf("CYCLE_COUNT reads %0d at the end of its read at cycle %0d", res.value, cycle_at(read_end)));
+    base_cycle = longint'(res.value) + 12 * WRITES;
+    commit_ns = cycle0_ns + real'(base_cycle) * fog_world::core_edge_period_ns;
+    scoreboard.add_event(EV_ADC_COMMIT, 0, 0, commit_ns + (COMMIT_CYCLES_MIN - 0.5) * period_ns, commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns);
+    scoreboard.add_event(EV_GAP_END, 0, 0, commit_ns + (COMMIT_CYCLES_MIN - 0.5) * period_ns + ADC_RESUME_CYCLES_MIN * ADC_PERIOD_NS,
+                         commit_ns + (COMMIT_CYCLES_MAX + 0.5) * period_ns + ADC_RESUME_CYCLES_MAX * ADC_PERIOD_NS);
+    host_command_at(1, SOFT_RESET, 32'h1, start_cycle + 5 * WRITES - 16, res);
+    if (res.value != 0) fail($sformatf("adc soft reset write in a BIST run gave status 0x%02h", res.value));
+    if (res.t_end - read_end - 100.0 * WRITES > 0.5 || res.t_end - read_end - 100.0 * WRITES < -0.5)
+      fail($sformatf("adc soft reset write in a BIST run ended at %0.1f ns, not at %0.1f ns", res.t_end, read_end + 100.0 * WRITES));
+    #3000;
+    expect_bist_running("adc soft reset with adc_clk running");
+    read_invalid_counts(count_after);
+    for (int a = 0; a < 3; a++) if (count_after[a] != count_before[a])
+      fail($sformatf("INVALID_RECORDS of axis %0d went from %0d to %0d after an adc soft reset in a BIST run", a, count_before[a], count_after[a]));
+  endtask
+
+  // adc soft reset in a BIST run with adc_clk stopped before the write and restarted after its response
+  // The commit stops the pops while the clock is stopped, so the model takes no sample fed after the restart until
+  // the pulse has ended.
+  task automatic bist_reset_stopped();
+    byte unsigned bytes [$];
+    host_result_t res;
+    real t_end;
+    real first_rise_ns;
+    bit [31:0] count_before [3];
+    bit [31:0] count_after [3];
+    read_invalid_counts(count_before);
+    pause_adc();
+    bytes = '{8'h57, 8'(SOFT_RESET), 8'h00, 8'h00, 8'h00, 8'h01};
+    host_raw(bytes, 1, t_end);
+    host_await(8'h77, SOFT_RESET, 8000.0, res);
+    if (!res.ok || res.value != 0) fail("adc soft reset write in a BIST run with adc_clk stopped not answered as done");
+    scoreboard.add_event(EV_GAP_START, 0, 0, res.t_response, res.t_response);
+    #2000;
+    first_rise_ns = $realtime + 2.0 * u_adc.half_period_ns - u_adc.launch_delay_ns;
+    scoreboard.add_event(EV_GAP_END, 0, 0, first_rise_ns + (ADC_RESUME_CYCLES_MIN - 1) * ADC_PERIOD_NS, first_rise_ns + ADC_RESUME_CYCLES_MAX * ADC_PERIOD_NS);
+    resume_adc();
+    #3000;
+    expect_bist_running("adc soft reset with adc_clk stopped");
+    read_invalid_counts(count_after);
+    for (int a = 0; a < 3; a++) if (count_after[a] != count_before[a])
+      fail($sformatf("INVALID_RECORDS of axis %0d went from %0d to %0d after an adc soft reset in a BIST run", a, count_before[a], count_after[a]));
+  endtask
+
   // BIST from the TAP while samples run; the ADC stops once band 2 reports done, before the records come back
-  task automatic mbist_run(input bit trst_mid_run);
+  // With adc_resets set, the run starts in the slot of axis 0, and adc soft resets are written about 20 us (adc_clk
+  // running) and 190 us (adc_clk stopped) after the start, in bands 0 and 2.
+  task automatic mbist_run(input bit trst_mid_run, input bit adc_resets = 0);
     bit [3:0] captured;
     bit [31:0] value;
     real t_end;
@@ -782,8 +862,15 @@ module fog_tb;
     real t_start;
     real started = $realtime;
     bit reset_done = 0;
+    int adc_resets_done = 0;
     bit band_started;
     jtag_call(JTAG_RESET, 0, 0, 0, jtag_scratch);
+
+    // axis 0 completes a record in each of its slots, so its filling record holds samples only inside the slot
+    if (adc_resets) begin
+      wait (slot_select != 2'd0);
+      wait (slot_select == 2'd0);
+    end
     jtag_call(JTAG_IR, 4, IR_MBIST_START, 0, jtag_scratch);
     captured = jtag_scratch[3:0];
     t_start = u_jtag.last_rise_ns;
@@ -804,8 +891,17 @@ module fog_tb;
         jtag_trst_n = 1'b1;
         reset_done = 1;
       end
+      if (adc_resets && adc_resets_done == 0 && $realtime - t_start > 20000.0) begin
+        bist_reset_running();
+        adc_resets_done = 1;
+      end
+      if (adc_resets && adc_resets_done == 1 && $realtime - t_start > 190000.0) begin
+        bist_reset_stopped();
+        adc_resets_done = 2;
+      end
       if ($realtime - started > 600000.0) fail($sformatf("memory BIST not done after 600 us, MBIST_STATUS 0x%08h", value));
     end
+    if (adc_resets && adc_resets_done != 2) fail("the BIST run ended before both adc soft resets were written");
     quiet();
     forever begin
       read_reg(MBIST_STATUS, value, t_end, t_response);
@@ -1367,11 +1463,14 @@ module fog_tb;
     quiet();
     check_all_axes();
     resume_adc();
-    mbist_run(1);
+
+    // the second run with jtag_trst_n and two adc soft resets in it, the model following to the end
+    mbist_run(1, 1);
     resume_adc();
     #15000;
     quiet();
     check_all_axes();
+    check_rates_sent();
     pass();
   endtask
 
