@@ -58,8 +58,8 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - rate packets of axes 0, 1 and 2 in turn while every axis steps faster than the link sends, the first host packet taken after a host reset (at least 19 cycles after the write), stream restart and invalid records after each adc reset, IDCODE from a scan that starts in the first TCK cycle after the TAP reset ends, DAC outputs 0 after ``reset_n``, a read whose first symbol comes at the first edge that the interface allows, records emptied by the clear after ``reset_n`` alone
      - R5, R7
    * - ``mbist``
-     - two BIST runs from the TAP in mid-workload, the first early in the slot of axis 1 (K = 4), the second with ``jtag_trst_n`` during the run, axis 0 with a decimation of 3
-     - BIST pass in both status views over SRAMs that held sums, rate packets whose sums start on ramp steps of either sign, records cleared and counted as invalid, loop state against the model afterwards
+     - two BIST runs from the TAP in mid-workload, the first early in the slot of axis 1 (K = 4), the second in the slot of axis 0 with ``jtag_trst_n`` during the run and two adc soft resets (``adc_clk`` running through the write in band 0, stopped across it in band 2), axis 0 with a decimation of 3
+     - BIST pass in both status views over SRAMs that held sums, rate packets whose sums start on ramp steps of either sign, ``INVALID_RECORDS`` unchanged during the run, records cleared and counted as invalid, every DAC word, rate packet, ``SAMPLE_COUNT`` and the loop state against the model afterwards
      - R6
    * - ``jtag``
      - IDCODE, BYPASS, an unlisted code, SAMPLE/PRELOAD, EXTEST, ``test_mode`` at 1 with an ``ID`` read, ``test_mode`` at 1 while an axis updates its records and while a BIST run goes from port A into port B of band 0, an adc soft reset inside a BIST run while axis 0 fills a record, ``reset_n`` pulses between two ``core_clk`` edges in test mode at 32 positions across the ramp steps, MBIST_START left through Select-DR-Scan, BIST with the chip idle
@@ -419,7 +419,13 @@ The mutants of release 1.1 are drawn from the gated RTL. Its whole sign-off run 
 
 Mutant 3 was taken as unreachable in release 1.1, because the core reset holds for at least two ``core_clk`` edges after ``reset_n`` rises and those edges clear ``step_valid``. In test mode the reset synchronizers are bypassed, so a ``reset_n`` pulse between two edges resets every register at once, and a ``step_valid`` without its reset keeps a ramp advance across it. The output unit then counts a step that no sample after the reset requested. The ``jtag`` run makes such pulses at 32 positions in a row, which cover the 32-cycle step period of the three idle axes, and compares the first rate packet after each pulse with the first one after a reset held over three edges. With every clock on ``core_clk`` the two must agree to within the 1 ns that the check allows.
 
-Mutant 104 shows only in a read of ``INVALID_RECORDS`` during a BIST run, which the interface document now defines (section "Requests that meet"). The ``jtag`` run fills a record of axis 0 for 3 us, starts a BIST run, writes ``SOFT_RESET`` bit 0, and reads the count before the write and 3 us after it, both while band 0 runs. The model stands aside for this sequence, which ends in ``reset_n``. The same reset was also tried inside the second BIST run of ``mbist`` with the model following, once with the ADC running through the write and once with it stopped for the write. Both ended with word requests that the model expected and the DAC did not show, and the cause is not found yet, so that form of the test was not kept.
+Mutant 104 shows only in a read of ``INVALID_RECORDS`` during a BIST run, which the interface document now defines (section "Requests that meet"). The ``jtag`` run fills a record of axis 0 for 3 us, starts a BIST run, writes ``SOFT_RESET`` bit 0, and reads the count before the write and 3 us after it, both while band 0 runs. The model stands aside for this sequence, which ends in ``reset_n``.
+
+The second BIST run of ``mbist`` gives the same reset with the model following to the end. The run starts in the slot of axis 0, while the filling record of axis 0 holds samples, and ``SOFT_RESET`` bit 0 is written twice: in band 0 with ``adc_clk`` running through the write, and in band 2 with ``adc_clk`` stopped before the write and started 2 us after its response. ``INVALID_RECORDS`` of all three axes is read before each write and 3 us after it, and ``MBIST_STATUS`` must still show the run. After the run every DAC word, rate packet, ``INVALID_RECORDS``, ``SAMPLE_COUNT`` and the loop state agree with the model, and the run passes with a ``model_states_peak`` of 404. With mutant 104 applied by hand, the first write ends the run::
+
+   BENCH FAIL mbist: INVALID_RECORDS of axis 0 went from 0 to 1 after an adc soft reset in a BIST run
+
+The write with ``adc_clk`` running ends a whole number of 100 ns periods after a ``CYCLE_COUNT`` read, as in run ``adc_soft_reset``, so the model takes its commit in a window of three cycles. With the clock stopped the commit comes before the restart, and the model takes the stream back 16 to 22 ``adc_clk`` cycles after the first rising edge. No sample is accepted during a BIST run, so readings of the model that differ only in the samples that a reset discarded predict the same DAC words a few samples apart. Only the silence after the ADC stops tells them apart. A reading that counted more samples than the chip then waits for a word request that the DAC never shows, and it is dropped by the 20 us rule of section "Reference model".
 
 No legal input reaches the other three:
 
