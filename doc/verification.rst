@@ -25,10 +25,10 @@ Testbench
      - TAP cycles, IR and DR scans, and the check that ``jtag_tdo`` is driven in every shift
    * - ``tb/capture_checks.sv``
      - assertions on the capture unit's FIFO pops against the adc domain reset, bound into ``adc_capture``
-   * - ``tb/transmit_checks.sv`` (release 1.4)
+   * - ``tb/transmit_checks.sv``
      - assertions on the transmit FIFO's write handshake and the command FIFO's pops against the host domain reset, bound into ``host_link``
 
-``tb/capture_checks.sv`` is not one of the bench files of ``design.json``. ``make sim`` adds it to every run, and the sign-off runs leave it out, because their bench must not reach inside the design. Its assertions print BENCH FAIL, which fails the run in ``make sim`` whatever the last line says. ``tb/transmit_checks.sv`` exists only in the patched copy of the bench that release 1.4 builds in ``build/eco``, and ``make eco-sim`` adds both files to every run in the same way.
+``tb/capture_checks.sv`` and ``tb/transmit_checks.sv`` are not among the bench files of ``design.json``. ``make sim`` and ``make sim-cases`` bind both into every run (``BENCH_CHECKS`` in the Makefile), and the sign-off runs leave them out, because their bench must not reach inside the design. The assertions print BENCH FAIL, which fails the run in make whatever the last line says.
 
 ``core_clk`` runs at the period that the run is given (``+period_ns``, 8.333 ns), ``adc_clk`` and ``host_clk`` at 50 MHz and ``jtag_tck`` at 25 MHz, each with its own phase. While ``test_mode`` is 1 the host agent runs on ``core_clk``, as the host link does. Host commands keep the 48-cycle gap that the interface asks for. Every run starts with a power-on reset and waits for the SRAM clear before it enables an axis.
 
@@ -50,13 +50,13 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - no sample lost, every DAC word, rate packet and state register against the model, latency from ``ERROR_TIME`` to the DAC pads at most 24 cycles
      - R2, R4
    * - ``registers``
-     - reset values, every writable field with the unused bits set, every segment table again with its weight and start bits inverted and then the other loop registers of its axis written, refused values and addresses, a ``GEOMETRY`` write of the same value, ``GEOMETRY`` writes to axes 1 and 0 that their own ``RAMP_OFFSET`` refuses and allows where that of axis 2 would do the opposite, five malformed packets
+     - reset values, every writable field with the unused bits set, every segment table again with its weight and start bits inverted and then the other loop registers of its axis written, refused values and addresses, a ``GEOMETRY`` write of the same value, ``GEOMETRY`` writes to axes 1 and 0 that their own ``RAMP_OFFSET`` refuses and allows where that of axis 2 would do the opposite, a ``GEOMETRY`` write to axis 0 that its own ``RAMP_OFFSET`` refuses, five malformed packets
      - read-back, segments unchanged by the writes to the other registers of their axis, write status, ``RX_ERRORS``, ``CYCLE_COUNT`` against the cycle of execution, no answer to a dropped packet
      - R8
    * - ``resets``
-     - host soft reset, adc soft reset with the ADC clock stopped across the write and with samples running through it, ``jtag_trst_n`` in the middle of a BYPASS shift, ``reset_n`` in mid-traffic, after which both axes keep the ``GEOMETRY`` of reset and so are not restarted, and ``reset_n`` again while both records of axis 1 hold sums because a 1,024-bin record of axis 0 holds the demodulator
-     - rate packets of axes 0, 1 and 2 in turn while every axis steps faster than the link sends, the first host packet taken after a host reset (at least 19 cycles after the write), stream restart and invalid records after each adc reset, IDCODE from a scan that starts in the first TCK cycle after the TAP reset ends, DAC outputs 0 after ``reset_n``, a read whose first symbol comes at the first edge that the interface allows, records emptied by the clear after ``reset_n`` alone
-     - R5, R7
+     - host soft reset, adc soft reset with the ADC clock stopped across the write and with samples running through it, ``jtag_trst_n`` in the middle of a BYPASS shift, ``reset_n`` in mid-traffic, after which both axes keep the ``GEOMETRY`` of reset and so are not restarted, ``reset_n`` again while both records of axis 1 hold sums because a 1,024-bin record of axis 0 holds the demodulator, and twelve host soft resets at 12 phases against ``core_clk`` while rate packets back up
+     - rate packets of axes 0, 1 and 2 in turn while every axis steps faster than the link sends, the first host packet taken after a host reset (at least 19 cycles after the write), stream restart and invalid records after each adc reset, IDCODE from a scan that starts in the first TCK cycle after the TAP reset ends, DAC outputs 0 after ``reset_n``, a read whose first symbol comes at the first edge that the interface allows, records emptied by the clear after ``reset_n`` alone, at most one packet cut by each host reset and the first packet after it whole (section "Host soft reset")
+     - R5, R7, E3
    * - ``mbist``
      - two BIST runs from the TAP in mid-workload, the first early in the slot of axis 1 (K = 4), the second in the slot of axis 0 with ``jtag_trst_n`` during the run and two adc soft resets (``adc_clk`` running through the write in band 0, stopped across it in band 2), axis 0 with a decimation of 3
      - BIST pass in both status views over SRAMs that held sums, rate packets whose sums start on ramp steps of either sign, ``INVALID_RECORDS`` unchanged during the run, records cleared and counted as invalid, every DAC word, rate packet, ``SAMPLE_COUNT`` and the loop state against the model afterwards
@@ -93,8 +93,46 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - the three axes of ``workload`` at 100 MSPS, and four adc soft resets whose commit is timed against one sample: the last sample of a record after the commit, a word that the commit cycle would pop, a record that ends with the second sample of the last word popped before the commit, and the last sample of a record before the commit. Then twelve times ``reset_n`` with ``adc_clk`` stopped, an adc soft reset written while ``STATUS`` bit 7 is 0, and ``adc_clk`` started at one of 12 phases across a core period
      - no sample delivered from the commit cycle on reaches a record that the loop uses, a record that ends with a sample of the last word popped cut, a record that completed before the commit is used, every DAC word, rate packet and state register against the model. After the stopped-clock writes, ``SAMPLE_COUNT`` at 0 while the pulse runs, no sample fed before the pulse ends taken by the model, records, errors, ``INVALID_RECORDS`` and ``SAMPLE_COUNT`` against the model, and no FIFO pop in a core cycle in which ``adc_rst_n`` falls (``capture_checks``)
      - D2
+   * - ``slot_lowered``
+     - axes 0 and 1 with N = 64 and W = 1, ``SLOT_PERIODS`` of 8 and 2, and ``SLOT_PERIODS`` of axis 0 written from 8 to 2 in the fifth period of its slot
+     - ``slot_select`` turns to axis 1 within one period of each axis after the write takes effect, every DAC word and state register against the model, at least 10 records per axis
+     -
+   * - ``bias_restart``
+     - the rate loop of axis 0 closed with S = 128, then 25 ``GEOMETRY`` writes that alternate between N = 64, W = 2 and N = 128, W = 1, 128 to 417 ``host_clk`` cycles apart, so that the restarts fall in both halves of the period and on the first samples after the bias changes at ph 0 and S / 2, some while the bias request of the old phase is pending. Axis 0 is disabled during the restarts, so that no readout is dropped
+     - the bias state of every DAC word against the phase counter (section "Reference model"), every DAC word and the loop state against the model, at least 10 records after the loop closes again
+     -
+   * - ``restart_after_readout``
+     - axis 0 with N = 1,024 and W = 1, and three ``GEOMETRY`` restarts that take effect 6, 15 and 22 cycles before the errors of a record whose readout has ended, aimed from ``ERROR_TIME`` and a ``CYCLE_COUNT`` read
+     - no errors from that record, ``INVALID_RECORDS`` up by 2 at each restart (the dropped record and the filling record), state registers and ``SAMPLE_COUNT`` against the model
+     -
+   * - ``adc_soft_reset_twice``
+     - ``adc_clk`` at 250 kHz, two ``SOFT_RESET`` bit 0 writes 48 ``host_clk`` cycles apart, the first committing about 150 core cycles before a rising edge of ``adc_clk`` and the second before the next rising edge
+     - ``SAMPLE_COUNT`` unchanged from the first commit until the pulse of the first request has ended, ``STATUS`` bit 7 at 1 and samples delivered again 200 us later. The run is judged at the ports alone, because the model is set for 100 MSPS
+     -
 
-The bench patch of release 1.4 changes two runs. ``resets`` ends with twelve host soft resets while rate packets back up (section "Host soft reset in release 1.4"), and ``registers`` also writes a ``GEOMETRY`` to axis 0 that its own ``RAMP_OFFSET`` refuses (section "Mutants"). The sweep also runs alone as ``+test=tx_host_reset``, which is not one of the twelve runs of ``design.json``, because the sign-off bench takes at most twelve.
+The first twelve runs are the sign-off bench of ``design.json``, which takes at most twelve, and ``make sim`` runs them. The last four run in ``make sim-cases`` (``SIM_CASES`` in the Makefile) together with ``tx_host_reset``, which is the host reset sweep at the end of ``resets`` run alone.
+
+Each of the four fails on an RTL that lacks the behaviour it checks. The first failure of each run is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - run
+     - RTL
+     - first failure
+   * - ``slot_lowered``
+     - last period of a slot taken as ``slot_count + 1 == SLOT_PERIODS`` (8 bits), so a lowered ``SLOT_PERIODS`` is met only after the count wraps
+     - ``slot_select is 0 2030 ns after SLOT_PERIODS of axis 0 went from 8 to 2, written 2633 ns into its slot; the slot must end with the period in progress``
+   * - ``bias_restart``
+     - bias state kept through a restart, so the first word request after it toggles b
+     - ``DAC word at 32783.3 ns: DAC word of axis 0 is 0xc000; the model expects 0x4000 from a word request``, the first bias change after the set-up's own restart
+   * - ``restart_after_readout``
+     - a restart between the end of a readout and its errors drops the record without counting it in ``INVALID_RECORDS``
+     - ``restart 6 cycles before the errors of a record read out: INVALID_RECORDS rose by 1, the dropped record and the filling record make 2``
+   * - ``adc_soft_reset_twice``
+     - a second commit toggles the adc soft reset request back while the first is still open, so the pop stop ends before the first pulse
+     - ``SAMPLE_COUNT reads 214 in a read that ended 2.8 us after the first adc soft reset write, 212 at its commit; the pulse of its request ends 73.3 us after it``
 
 Reference model
 ---------------
@@ -104,6 +142,10 @@ The model keeps the chip's state as the specification defines it: configuration,
 Where the specification leaves a latency free (a command's execution time, the moment a soft reset acts, the demodulator's order under contention), the model keeps every reading that the pads have not yet contradicted. An event that takes effect at some time inside a window forks the model at each sample inside it, and a DAC word that more than one pending update could have produced forks it once per match. A reading dies when the pads contradict it, and the run fails when none is left. Silence at the pads counts as well: once the ADC has stood for 20 us (``QUIET_SETTLE_NS``), a reading that still waits for a DAC word or an error update is dropped, provided another reading waits for none. Identical readings are merged. The window widths are constants at the head of the model (``COMMAND_LATENCY_MAX`` of 500 ns, for example), and the peak number of readings is printed as ``model_states_peak``. State registers are compared only while the ADC is stopped and every pending update has reached the DAC.
 
 Expected DAC words follow the update equations of the specification bit for bit. Errors follow the demodulator formula with the lane sums taken from the model's own bin sums, so a lost or double-counted sample shows as a wrong word or a wrong rate packet one record later.
+
+The scoreboard also holds the bias state of every DAC word that answers a bias change to the phase counter, independently of the bias state that each reading of the model carries. The word after the change at ph 0 must have b = 1 (t = p + D), and the word after the change at S / 2 must have b = 0. A reading whose matching word breaks this rule is dropped, and when no reading is left the run reports the rule rather than a value mismatch. The rule therefore also catches a model that goes wrong in the same way as the RTL. With a restart that toggles b in both, every run that restarts an axis while b = 1 fails, ``workload`` for example with::
+
+   BENCH FAIL workload: DAC word at 88071.0 ns: DAC word 0xc000 of axis 0 for the bias change at ph 0, fed at 87933.6 ns, has b = 0 (t = p - D), where the phase counter gives b = 1
 
 Displacement of a DAC word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,10 +276,10 @@ Without ``capture_checks``, as the sign-off command runs the bench, the older RT
 
 The assertion covers the order of events at zero delay. It cannot show how close to a core edge the reset may fall in silicon, which is left to the clock-domain crossing check of the sign-off.
 
-Host soft reset in release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Host soft reset
+~~~~~~~~~~~~~~~
 
-Release 1.4 changes how the transmit FIFO's core side sees a host soft reset (specification, section "RTL freeze"). The fault of release 1.3 needs the FIFO full when the reset asserts, which is its normal state while rate packets are formed faster than the link sends them. The sweep at the end of ``resets`` therefore enables the three axes with N and W of 64 and 1, 32 and 3, and 32 and 2, each with ``DECIMATION`` 1, and checks for 10 us that the packets go to axes 0, 1 and 2 in turn. It then writes ``SOFT_RESET`` bit 1 twelve times. Before write k (k = 0 to 11) the bench holds ``host_clk`` low, waits for a ``core_clk`` rising edge and restarts the clock k twelfths of a core period later, so each reset asserts at another phase against ``core_clk``. Write k starts about 50 + 3k ``host_clk`` cycles after the previous command, so the resets cut the packet on the lane at different symbols.
+The transmit FIFO's core side sees a host soft reset through a two-flop synchronizer of the host domain's alive bit, so ``tx_ready`` and the FIFO's write handshake change only at core edges (clocking document, section "Asynchronous FIFO"). A reset that reached that side between two core edges could make the output unit's byte count, its packet register and ``tx_drop_rest`` disagree on the handshake. That needs the FIFO full when the reset asserts, which is its normal state while rate packets are formed faster than the link sends them. The sweep at the end of ``resets`` therefore enables the three axes with N and W of 64 and 1, 32 and 3, and 32 and 2, each with ``DECIMATION`` 1, and checks for 10 us that the packets go to axes 0, 1 and 2 in turn. It then writes ``SOFT_RESET`` bit 1 twelve times. Before write k (k = 0 to 11) the bench holds ``host_clk`` low, waits for a ``core_clk`` rising edge and restarts the clock k twelfths of a core period later, so each reset asserts at another phase against ``core_clk``. Write k starts about 50 + 3k ``host_clk`` cycles after the previous command, so the resets cut the packet on the lane at different symbols.
 
 While packets back up, a packet holds the lane for 40 of every 41 ``host_clk`` cycles, so a reset nearly always cuts the packet on the lane, which the host discards (interface document, section "Packets, chip to host"). The host agent keeps every packet of the sweep with its start, end and length, and the run judges them after each reset:
 
@@ -257,20 +299,20 @@ While packets back up, a packet holds the lane for 40 of every 41 ``host_clk`` c
    * - the twelve resets
      - packets cut at fewer than 8 of the 12 phases (``FIGURE host_reset_phases``), or a short packet after the last reset
 
-Run alone, the resets cut packets at 11 of the 12 phases on both RTLs, and one reset found the lane idle.
+In ``tx_host_reset`` the resets cut packets at 11 of the 12 phases, and one reset finds the lane idle. Release 1.3's transmit FIFO gives the same (``make sim-transmit-bad``).
 
 The model is told of each reset when the write ends. The packets lost in the reset leave open which ramp steps the next packet of each axis sums, so the model finds that from the packets that follow. Runs of equal steps can fit more than one place, so the stream runs on for 20 us after the last reset until the packets settle it. With the ADC stopped, every axis must then have sent the packets that its ramp steps call for, and ``RX_ERRORS`` is read.
 
 The packet check was seen to fail on three copies outside the repository. With ``tx_drop_rest`` never set, and with the first byte after each reset lost, the run ends with ``the first packet after the reset is cut short``. With the model not told of the resets, the model fails the run.
 
-Zero-delay simulation cannot show the torn handshake at the ports. On release 1.3's RTL the packet check and the model pass at every reset, because at zero delay the flops that load on the handshake all take the same values at each core edge. The assertion below is the test that tells the two RTLs apart.
+Zero-delay simulation cannot show the torn handshake at the ports. With release 1.3's transmit FIFO, whose core side takes the host reset without the synchronizer, the packet check and the model pass at every reset, because at zero delay the flops that load on the handshake all take the same values at each core edge. The assertion of the next section is the test that tells the two apart.
 
-The changed synchronizer has no reset and is flushed by the core reset's release, which only a four-state simulation shows. ``make eco-reset-x`` runs the four-state reset check on the changed netlist and passes (verification scripts document, section "Checks of release 1.4's ECO"). Since commit ea5dded, after release 1.4, its bench also writes one host soft reset while rate packets flow, at one phase of ``host_clk``: every output must stay known, the reset may cut only the one packet that started before it, and the link must then answer an ID read and send three whole rate packets. In run rx_host1 on release 1.4's changed netlist (the netlist of so_rel5) the reset cut one packet after 3 symbols, and the ID read and four whole rate packets followed; release 1.3's netlist gives the same at zero delay.
+The synchronizer has no reset and is flushed by the release of the core reset, which only a four-state simulation shows. The four-state reset check runs on the RTL (``make reset-x``) and on a gate netlist (``make reset-x-netlist``, by default the final layout's), as the verification scripts document describes (section "Four-state post-reset simulation"). Its bench also writes one host soft reset while rate packets flow, at one phase of ``host_clk``. Every output must stay known, the reset may cut only the one packet that started before it, and the link must then answer an ID read and send three whole rate packets. On the RTL, and on the netlist of so_rel5 in run rx_host1, the reset cuts one packet after 3 symbols, and the ID read and four whole rate packets follow.
 
 Transmit FIFO assertions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tb/transmit_checks.sv`` is bound into ``host_link`` and reads its internal signals, so it runs in ``make eco-sim``, ``make eco-sim-case`` and ``make eco-sim-release``, and never in the sign-off bench. Each check prints a line that starts with ``BENCH FAIL transmit``.
+``tb/transmit_checks.sv`` is bound into ``host_link`` and reads its internal signals, so it runs in ``make sim``, ``make sim-cases`` and ``make sim-transmit-bad``, and never in the sign-off bench. Each check prints a line that starts with ``BENCH FAIL transmit``.
 
 .. list-table::
    :header-rows: 1
@@ -284,11 +326,11 @@ Transmit FIFO assertions
    * - command FIFO write pointer
      - a pop after the core side's synchronized write pointer has stepped to a code other than the next Gray code, or has moved at all between a host reset and the flush, with no flush since
 
-The first check is the test of the fix, and it must fire on release 1.3's RTL (design review finding E3). ``make eco-sim-release`` runs the patched bench with ``+test=tx_host_reset`` on that RTL, and the check fires at all 12 resets. The first line is::
+The first check is the test of the synchronized view, and it must fire on release 1.3's transmit FIFO (design review finding E3). ``make sim-transmit-bad`` copies the RTL, applies ``tests/cases/transmit_fifo_release_1_3.patch``, which sets ``SYNC_READ_ALIVE`` of the transmit FIFO to 0, and runs ``tx_host_reset`` on the copy. The target passes when the check fires, and it fires at all 12 resets. The first line is::
 
    BENCH FAIL transmit: the transmit FIFO's write handshake changed at 90779.405 ns, between core_clk edges (the last at 90771.131 ns)
 
-On the RTL of release 1.4 the twelve runs of ``make eco-sim`` pass with both assertion files bound.
+On the RTL every run of ``make sim`` and ``make sim-cases`` passes with both assertion files bound.
 
 The two command FIFO checks cover finding E2. They were seen to fail on two copies outside the repository:
 
@@ -325,7 +367,7 @@ Release 1.3's figures come from its release run so_rel4 (commit 1121955) and fro
      - limit
    * - bench runs
      - 12 of 12 in so_rel4
-     - 12 of 12 in so_rel5, and in ``make eco-sim`` with both assertion files
+     - 12 of 12 in so_rel5, and in ``make sim`` with both assertion files
      - all
    * - twelve runs in the sign-off bench
      - 63 s in so_rel4 (51 s in so_mut3, 64 s in so_mut4)
@@ -371,13 +413,13 @@ Release 1.3's figures come from its release run so_rel4 (commit 1121955) and fro
      - 18 of 20 in so_rel4, so_mut3 and so_mut4 (18 of 20 in release 1.2, 15 of 20 in release 1.1, 17 of 20 in release 1.0)
      - 18 of 20 in so_rel5 and so_ecomut1 (mutants 96 and 101 survive)
      - 14
-   * - transmit FIFO assertion on release 1.3's RTL (``make eco-sim-release``)
+   * - transmit FIFO assertion on release 1.3's RTL (``make sim-transmit-bad``)
      -
      - fires at 12 of 12 resets in so_rel5
      - fires
    * - four-state reset check
      - passes on the RTL in so_rel4
-     - passes on the patched RTL and on the changed netlist (``make eco-reset-x``) in so_rel5; with a host soft reset on the changed netlist in rx_host1
+     - passes on the patched RTL and on the changed netlist (``make reset-x-netlist``) in so_rel5; with a host soft reset on the changed netlist in rx_host1
      - pass
 
 Mutants
@@ -542,5 +584,5 @@ The sign-off RTL comparison of ``so_rel1`` proves 31,582 of its 31,652 compare p
 
 They are proved by the equivalence checker outside the sign-off command, among the project checks that ``make signoff`` runs. ``make prove-multiplier`` synthesizes ``loop_multiplier`` alone at the core clock period, with registers kept under their names and polarity as in the chip's synthesis, and proves that netlist equal to the RTL register by register. In run ``eq_multiplier_1`` all 164 registers were paired and every next state and output proved equal (exit status 0, under a second). Its failing case (``make prove-multiplier-bad``) takes the reference from a multiplier whose lower partial product reads its multiplier bits as signed, and the checker finds the 32 ``low_partial`` registers unequal. The final netlist of ``so_rel1`` was also proved equal to the RTL with the equivalence recipe of CI (exit status 0, 20 s). That proof leaves registers free and compares every output and SRAM pin, so it covers the multiplier's gates as they stand in the chip, as far as any port or SRAM can observe them. A register-by-register proof of the chip's synthesized netlist ended undecided (exit status 2), because some registers of the reference carry generated names that pair with no register of the netlist.
 
-In release 1.4 the sign-off checks take the patched RTL and its synthesis (``make eco-synth``) as their reference. The equivalence and RTL checks passed on the ECO's first, metal-only form of the layout (run so_eco1), which had no delay cell.
+In release 1.4 the sign-off checks take the patched RTL and its synthesis (``make synth``) as their reference. The equivalence and RTL checks passed on the ECO's first, metal-only form of the layout (run so_eco1), which had no delay cell.
 

@@ -1,7 +1,7 @@
 Verification scripts
 ====================
 
-Two simulations of the project stand beside the sign-off command. The four-state post-reset simulation shows that no control output of ``fog_chip`` is unknown once ``reset_n`` has acted, with every register and every SRAM word starting unknown. The scan shift simulation traces the eight scan chains of a scanned netlist and shifts a pattern through each of them. Both are make targets in ``tests/tests.mk`` and are part of ``make signoff``. The command line of the four-state simulator is in the tools folder. Release 1.4 adds three checks of its ECO (section "Checks of release 1.4's ECO").
+The project's own simulations stand beside the sign-off command. The four-state post-reset simulation shows that no control output of ``fog_chip`` is unknown once ``reset_n`` has acted, with every register and every SRAM word starting unknown. The scan shift simulation traces the eight scan chains of a scanned netlist and shifts a pattern through each of them. Both are make targets in ``tests/tests.mk`` and are part of ``make signoff``. The command line of the four-state simulator is in the tools folder. The bench runs beyond the twelve of the sign-off bench, the failing case of the transmit FIFO assertions and the four-state simulation of a gate netlist are described in section "Simulation checks beside the sign-off bench".
 
 .. list-table::
    :header-rows: 1
@@ -12,7 +12,7 @@ Two simulations of the project stand beside the sign-off command. The four-state
      - passes when
    * - ``reset-x``
      - RTL (``RESET_X_RTL=DIR`` takes another copy)
-     - about 1 s for 96 us of chip time
+     - about 2 s
      - the last line of the log is BENCH PASS and the simulator exits 0
    * - ``scan-shift``
      - ``NETLIST=path``, by default the final netlist
@@ -46,6 +46,8 @@ Stimulus
      - IDCODE is read through the TAP, so that ``jtag_tdo`` is driven for 32 cycles.
    * - records
      - ``ERROR_COUNT`` of every axis is polled until each axis has demodulated two records, which puts every axis past its first record swap and its first loop update. ``STEP`` and ``GAIN`` are then read. P = 1 and K = 1 are the reset values.
+   * - host soft reset
+     - ``SOFT_RESET`` bit 1 is written while rate packets flow, at one phase of ``host_clk``, and ``ID`` is read 100 ``host_clk`` cycles after the write.
 
 All segments reset to start bin 0 with zero weights, and the segment that applies to a bin is the highest-numbered one that starts at or below it. ``SEGMENT7`` therefore weights every bin, and the bench gives it non-zero weights on all four lanes. With zero weights an unknown bin sum would never reach the errors or the loop.
 
@@ -66,7 +68,10 @@ Checks
      - X or Z in Shift-DR or Shift-IR, any value but Z in the other states
    * - transmit lane
      - end of every packet
-     - a broken packet or a bad CRC
+     - a broken packet or a bad CRC, except once for a packet that starts before the host soft reset, which the log names
+   * - link after the host soft reset
+     - after the ``ID`` read
+     - fewer than three whole rate packets within 100 us
    * - responses
      - each command
      - a wrong response, a refused write, no response within 20 us, an ``ID`` other than 0x464F4731
@@ -90,9 +95,11 @@ Results
 .. code-block:: text
 
    axis 0: records 4, dac words 265, step 37394, gain 003fefe0
-   axis 1: records 5, dac words 287, step -44412, gain 0040118f
+   axis 1: records 5, dac words 287, step -44767, gain 004011b2
    axis 2: records 5, dac words 307, step -47894, gain 00401560
-   11571 samples of the control outputs, 100 rate packets, all known
+   packet of 3 symbols started at 96397.100 ns cut by the host soft reset
+   host soft reset: 1 packet cut, 4 whole rate packets and the ID read after it
+   12387 samples of the control outputs, 107 rate packets, all known
    BENCH PASS
 
 Failing input
@@ -115,10 +122,10 @@ The first bias change after reset issues a DAC word from the unknown phase:
 
 A run in which the simulator starts registers at 0 fails on the first SRAM check (``sram 0 does not start unknown at 0.100 ns``).
 
-Checks of release 1.4's ECO
----------------------------
+Simulation checks beside the sign-off bench
+-------------------------------------------
 
-The ECO of release 1.4 has three checks of its own in ``eco/eco.mk``, which ``make signoff`` runs after the project's checks. They use the copies of the RTL and bench that make patches in ``build/eco``, and the two simulations of the bench case add ``tb/capture_checks.sv`` and ``tb/transmit_checks.sv`` from the patched bench.
+Three more simulation checks are part of ``make signoff``, and the first two also run in CI. ``sim-cases`` and ``sim-transmit-bad`` are in the Makefile, ``reset-x-netlist`` is in ``tests/tests.mk``. The two bench targets bind ``tb/capture_checks.sv`` and ``tb/transmit_checks.sv`` into every run, as ``make sim`` does.
 
 .. list-table::
    :header-rows: 1
@@ -127,27 +134,27 @@ The ECO of release 1.4 has three checks of its own in ``eco/eco.mk``, which ``ma
      - input
      - run time
      - passes when
-   * - ``eco-sim-case``
-     - the patched RTL and bench, ``+test=tx_host_reset``
-     - 2.2 s in Verilator for 174 us of chip time
-     - the simulator exits 0, the log has a BENCH PASS line and no BENCH FAIL line
-   * - ``eco-sim-release``
-     - the patched bench on release 1.3's RTL in ``rtl/``, ``+test=tx_host_reset``
-     - as ``eco-sim-case``
+   * - ``sim-cases``
+     - the RTL and bench, each run of ``SIM_CASES`` (``tx_host_reset``, ``slot_lowered``, ``bias_restart``, ``restart_after_readout``, ``adc_soft_reset_twice``), or one run with ``SIM_CASES=+test=NAME``
+     - about 14 s for the five
+     - for every run the simulator exits 0, the log has a BENCH PASS line and no BENCH FAIL line
+   * - ``sim-transmit-bad``
+     - a copy of the RTL in ``build/sim_transmit_bad`` with ``tests/cases/transmit_fifo_release_1_3.patch`` applied, ``+test=tx_host_reset``
+     - about 3 s
      - the log has a line that starts with ``BENCH FAIL transmit``
-   * - ``eco-reset-x``
-     - ``NETLIST=path``, by default the netlist of the changed layout (``build/eco/pnr/final.v``)
+   * - ``reset-x-netlist``
+     - ``NETLIST=path``, by default the final netlist (``build/pnr/final.v``)
      - about 15 s
      - as ``reset-x``
 
-``eco-sim-release`` passes when the check fails. On release 1.3's RTL the transmit check fires at all 12 resets, while the packet check and the model pass, and the case ends with BENCH PASS. The bench case and the assertions are described in the verification document (sections "Host soft reset in release 1.4" and "Transmit FIFO assertions").
+``sim-transmit-bad`` passes when the check fails. The patch gives the transmit FIFO release 1.3's immediate view of the host reset (``SYNC_READ_ALIVE`` at 0). On that copy the transmit check fires at all 12 resets, while the packet check and the model pass, and the case ends with BENCH PASS. The runs and the assertions are described in the verification document (sections "Runs", "Host soft reset" and "Transmit FIFO assertions").
 
-``eco-reset-x`` runs the four-state bench above on a flat gate netlist. The bench patch ``eco/tb_netlist.patch`` names the twelve SRAM arrays by the netlist's instance paths when ``RESET_X_NETLIST`` is defined, because a generate loop cannot build the escaped names of a flat netlist. The target writes a first file that defines it and gives the kit's bond pad an empty module, since the kit has no Verilog model of it. The check shows that the core reset flushes the two flops of the transmit FIFO's synchronizer, which have no reset. After the loop updates, the bench copy writes ``SOFT_RESET`` bit 1 while rate packets flow, at one phase of ``host_clk``. A packet that starts before the reset may then end short or with a bad CRC, once, and the log names it; every other packet must be whole. Every output must stay known, and 100 ``host_clk`` cycles after the write the link must answer an ID read and send three whole rate packets within 100 us. The check finds unknown values and a link that does not come back, not wrong packet contents.
+``reset-x-netlist`` runs the four-state bench above on a flat gate netlist. When ``RESET_X_NETLIST`` is defined, ``tb/reset_x_tb.sv`` names the twelve SRAM arrays by the netlist's instance paths, because a generate loop cannot build the escaped names of a flat netlist. The target writes a first file that defines it and gives the kit's bond pad an empty module, since the kit has no Verilog model of it. On a netlist the check shows that the core reset flushes the two flops of the transmit FIFO's synchronizer, which have no reset, and that the link comes back from the host soft reset of the stimulus. It finds unknown values and a link that does not come back, not wrong packet contents.
 
 Failing inputs
 ~~~~~~~~~~~~~~
 
-Each input below is a copy outside the repository, except the RTL of release 1.4 itself.
+Each input below is a copy outside the repository, except the RTL in ``rtl/``. The rows of ``sim-cases`` concern its run ``tx_host_reset``. The failing inputs of its other four runs are given in the verification document (section "Runs").
 
 .. list-table::
    :header-rows: 1
@@ -155,32 +162,32 @@ Each input below is a copy outside the repository, except the RTL of release 1.4
    * - target
      - input
      - result
-   * - ``eco-sim-case``
+   * - ``sim-cases``
      - ``tx_drop_rest`` never set
      - BENCH FAIL, the first packet after the reset is cut short
-   * - ``eco-sim-case``
+   * - ``sim-cases``
      - the first byte after each host reset lost
      - BENCH FAIL, the first packet after the reset is cut short
-   * - ``eco-sim-case``
+   * - ``sim-cases``
      - the model not told of the host resets
      - BENCH FAIL from the model
-   * - ``eco-sim-case``
+   * - ``sim-cases``
      - the command FIFO given the synchronized view of the host reset, with one flop more on its alive bit
      - BENCH FAIL transmit, a command FIFO pop after a jump of its synchronized write pointer, once in 12 resets
-   * - ``eco-sim-case``
+   * - ``sim-cases``
      - a bench that sends a packet one cycle after the ``SOFT_RESET`` write
      - BENCH FAIL transmit, the host reset falls in a core cycle that opened with a command FIFO pop
-   * - ``eco-sim-release``
-     - the RTL of release 1.4 (``RTL_FILES`` set to the patched copy)
+   * - ``sim-transmit-bad``
+     - the RTL in ``rtl/`` without the patch, which has the synchronized view
      - the case passes with no BENCH FAIL line, and the target fails
-   * - ``eco-reset-x``
+   * - ``reset-x-netlist``
      - a netlist in which stage 1 of the synchronizer takes its own Q as its D input
      - ``host_tx_valid is x at 401.332 ns``, BENCH FAIL
-   * - ``eco-reset-x``
-     - the changed netlist with 0 at the D input of bit 3 of the host domain's reset pulse count, so that a host soft reset never ends
+   * - ``reset-x-netlist``
+     - the netlist of so_rel5 with 0 at the D input of bit 3 of the host domain's reset pulse count, so that a host soft reset never ends
      - ``no response for address 00 at 119576.100 ns``, BENCH FAIL
-   * - ``eco-reset-x``
-     - the bench copy with no packet allowed to be cut by the host soft reset
+   * - ``reset-x-netlist``
+     - the bench with no packet allowed to be cut by the host soft reset
      - ``packet of 3 symbols at 96457.100 ns``, BENCH FAIL
 
 Scan shift simulation
