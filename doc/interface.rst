@@ -381,7 +381,7 @@ Axis a (0, 1, 2) has its registers at 0x20 + 0x20 * a plus the offset below.
      - 0
      - bits 15:0 records cleared without a loop update, wraps
 
-A write of ``GEOMETRY`` with a value different from the current one restarts the axis, as the specification describes. A write with the same value is done and changes nothing.
+A write of ``GEOMETRY`` with a value different from the current one restarts the axis, as the specification describes. The bias state then follows the new phase counter as after reset. The word request of the first sample after the restart (ph = 0) sets b to 1, also where it merges with a word request of the old phase, so b is 1 in the first half of each period and 0 in the second. A write with the same value is done and changes nothing.
 
 Requests that meet
 ------------------
