@@ -231,12 +231,12 @@ Asynchronous FIFO
 
 ``async_fifo`` keeps its words in flops written by the write clock, without reset, and Gray-coded pointers of ``DEPTH_LOG2 + 1`` bits, each crossing through one ``sync_cell`` per bit. The read data are a multiplexer of the storage at the read pointer, valid with ``read_valid`` (first-word fall-through). A word moves when valid and ready are both 1.
 
-Each side passes the other side's reset through a ``sync_cell`` clocked by its own clock, whose flops are reset by the other side's reset (the transmit FIFO's core side in release 1.4 differs, see section "Transmit FIFO in release 1.4"). While that synchronizer reads 0 the side reports not ready (``write_ready``, ``read_valid`` and its ``*_side_ready`` at 0), clears its own pointer on every clock edge and takes the other side's pointer as 0. A reset of either side therefore flushes the FIFO, and neither side moves a word until both are out of reset. The other side must see at least one edge of its own clock during the reset, so that its pointer is cleared before the reset side starts again. Every reset in the chip lasts at least two cycles of the slowest clock of its FIFOs (soft resets last 16 domain cycles, and ``reset_n`` resets both sides at once).
+Each side passes the other side's reset through a ``sync_cell`` clocked by its own clock, whose flops are reset by the other side's reset (the transmit FIFO's core side differs, see section "Transmit FIFO"). While that synchronizer reads 0 the side reports not ready (``write_ready``, ``read_valid`` and its ``*_side_ready`` at 0), clears its own pointer on every clock edge and takes the other side's pointer as 0. A reset of either side therefore flushes the FIFO, and neither side moves a word until both are out of reset. The other side must see at least one edge of its own clock during the reset, so that its pointer is cleared before the reset side starts again. Every reset in the chip lasts at least two cycles of the slowest clock of its FIFOs (soft resets last 16 domain cycles, and ``reset_n`` resets both sides at once).
 
-Transmit FIFO in release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Transmit FIFO
+~~~~~~~~~~~~~
 
-Release 1.4, the functional ECO on release 1.3's layout, gives the transmit FIFO's core side a synchronized view of the host domain's reset, so that ``tx_ready`` changes only at core edges. Release 1.3's RTL in ``rtl/`` keeps the immediate view, through which a host-domain reset reaches that side between two core edges. ``read_alive_w``, ``write_ready``, ``tx_discard`` and ``tx_ready`` then follow the reset without a register, while the output unit loads its byte count and packet register on ``tx_valid`` and ``tx_ready``, and the host link loads ``tx_drop_rest`` on ``tx_valid`` and ``tx_discard``. With the FIFO full at that moment some of those flops can take the handshake and others not.
+The transmit FIFO's core side takes a synchronized view of the host domain's reset, so that ``tx_ready`` changes only at core edges. With the immediate view of the other FIFOs, a host-domain reset would reach that side between two core edges. ``read_alive_w``, ``write_ready``, ``tx_discard`` and ``tx_ready`` would then follow the reset without a register, while the output unit loads its byte count and packet register on ``tx_valid`` and ``tx_ready``, and the host link loads ``tx_drop_rest`` on ``tx_valid`` and ``tx_discard``. With the FIFO full at that moment some of those flops could take the handshake and others not.
 
 ``async_fifo`` has the parameter ``SYNC_READ_ALIVE`` and the input ``read_alive``. With the parameter at 1, ``u_read_reset_sync`` takes ``read_alive`` as its data and has no reset, so the write side sees the read domain's reset only at write clock edges, for assertion as well as release. Only the transmit FIFO sets it, with ``read_alive`` driven by ``g_domain[1].domain_alive`` (``host_alive`` at the ports of ``clock_reset`` and ``host_link``). That register is cleared at once by the host domain reset and set at the first ``host_clk`` edge after its release.
 
@@ -254,9 +254,9 @@ Release 1.4, the functional ECO on release 1.3's layout, gives the transmit FIFO
 
 The bytes that the output unit writes in the two or three core cycles before ``read_alive_w`` falls enter the FIFO. From the next core edge the write pointer is held at zero, so they are flushed with the pointers as if dropped, and ``tx_drop_rest`` then drops the rest of the cut packet. The 16-cycle pulse (about 38 core cycles) outlasts the synchronizer, so the core side has cleared its pointer long before the host side leaves reset. The synchronizer has no reset because the core reset tree has no room for its two pins beside the host link without a new cell (design review finding E1). It is flushed at every ``reset_n`` as the table states.
 
-In the changed layout stage 1 takes ``domain_alive`` through one delay cell (``eco_alive_delay``). In the scan modes the host domain's flops run on ``core_clk`` through the test clock mux, from an earlier branch of the tree than the synchronizer, so the path from ``domain_alive`` to stage 1 is an ordinary ``core_clk`` path with a hold check there. Without the cell it missed hold by 0.092 ns at the fast corner (specification, section "RTL freeze"). In the functional modes the path is the crossing of the host reset state, and the cell's delay counts against its bound of one core period (constraints document, section "Crossings").
+In the scan modes the host domain's flops run on ``core_clk`` through the test clock mux, from an earlier branch of the tree than the synchronizer, so the path from ``domain_alive`` to stage 1 is an ordinary ``core_clk`` path with a hold check there. The repair stage after routing puts delay cells before stage 1 where that check needs them (floorplan document, section "Repair after routing"). In the functional modes the path is the crossing of the host reset state, and the cells' delay counts against its bound of one core period (constraints document, section "Crossings").
 
-A read-side reset moves ``read_gray`` to zero, more than one bit at a time. For up to two core cycles before ``read_alive_w`` falls, the write side can compute ``write_full`` from a pointer with some bits old and some new. In release 1.4 ``tx_ready`` is formed from core registers alone, so this can only let the output unit push bytes that the flush then drops.
+A read-side reset moves ``read_gray`` to zero, more than one bit at a time. For up to two core cycles before ``read_alive_w`` falls, the write side can compute ``write_full`` from a pointer with some bits old and some new. ``tx_ready`` is formed from core registers alone, so this can only let the output unit push bytes that the flush then drops.
 
 The synchronized view fits only a FIFO whose core side writes. Where the core side reads, a write pointer that jumped to zero could arrive one edge before the alive bit falls, and the core would pop a stale word and repeat an old command (design review finding E2). The command FIFO therefore keeps the immediate view. It is empty when a host reset asserts, because the interface's rule puts the next command at least 48 ``host_clk`` cycles after the ``SOFT_RESET`` write that requests the reset (interface document, section "Commands, host to chip"). The capture unit's pop stop covers the ADC FIFO's core side (section "Capture").
 

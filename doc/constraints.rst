@@ -164,13 +164,13 @@ Crossings
    * - adc and host reset state for ``STATUS``
      - synchronizer
      - maximum delay of one core period
-   * - host reset state into the transmit FIFO's core side (release 1.4)
+   * - host reset state into the transmit FIFO's core side
      - two-flop synchronizer without reset on ``core_clk``, flushed by the release of the core reset
      - maximum delay of one core period
    * - BIST start from the TAP, BIST status to the TAP
      - toggle and synchronizer, sticky bits and synchronizers
      - maximum delay of one core period
-   * - domain resets to the far side of each FIFO, except the transmit FIFO's core side in release 1.4
+   * - domain resets to the far side of each FIFO, except the transmit FIFO's core side
      - reset synchronizer on the far side
      - maximum delay of one core period
    * - ``reset_n``, ``jtag_trst_n``

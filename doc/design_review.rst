@@ -150,15 +150,15 @@ The plan was reviewed before design work against the requirements alone, by work
    * - E1
      - The ECO as first planned moved both reset pins of the transmit FIFO's peer reset synchronizer from the host reset to the core reset and added no cell. The clock tree stage builds the core reset as a tree by location with at most eight pins a net, and its nets are fixed. Halving the 7,139 reset pins of run cts_1 in the same way gives 893 leaves, 888 of them with eight loads, so the leaf beside the host link would carry ten, above the sign-off fanout limit of 8. The nearest net with room lies about 2 mm away in the north strip.
      - high
-     - The synchronizer has no reset. Its reset pins take the tie-high net that stage 1's D input gives up, and ``reset_n`` holds ``domain_alive`` at 0, so the two core edges that release the core reset flush it. The first sign-off of the ECO (run so_eco1) then showed that the direct path from ``domain_alive`` to stage 1 missed hold in scan shift and capture by up to 0.092 ns, because the host domain's flops run there on an earlier branch of ``core_clk``'s tree. Stage 1 therefore takes the level through one delay cell (``sg13g2_dlygate4sd3_1``) on the sites of five fillers, and the change is no longer metal-only.
-     - the ECO's frozen check (one cell added on the sites of five fillers, every other cell and the top metals kept), the electrical check, and ``make eco-reset-x`` on the changed netlist
+     - The synchronizer has no reset. Its reset pins take the tie-high net that stage 1's D input gives up, and ``reset_n`` holds ``domain_alive`` at 0, so the two core edges that release the core reset flush it. The first sign-off of the ECO (run so_eco1) then showed that the direct path from ``domain_alive`` to stage 1 missed hold in scan shift and capture by up to 0.092 ns, because the host domain's flops run there on an earlier branch of ``core_clk``'s tree. In release 1.4's ECO stage 1 therefore took the level through one delay cell (``sg13g2_dlygate4sd3_1``) on the sites of five fillers. In a layout from the RTL the repair stage after routing puts the delay cells there that the scan-mode hold check asks for.
+     - sign-off hold in scan shift and capture at every corner, and ``make reset-x-netlist`` on the final netlist
    * - E2
      - The same synchronized view on the command FIFO, whose core side reads. Both pointers stand at 6 (Gray 101) and the FIFO is empty. A host reset clears ``write_gray`` to 000. The core's pointer synchronizer and its alive synchronizer take the same two core edges, so a reset that lands in a setup window can bring the pointer one edge before the alive bit. In that cycle ``command_valid`` is 1, and the core pops ``storage[2]``, a command written four entries earlier (a ``GAIN`` write or an earlier ``SOFT_RESET``), and executes it again. In the transmit FIFO the same race only pushes bytes that the flush drops, but it makes the Gray-pointer crossing reason untrue there.
      - medium
      - Only a core side that writes gets the synchronized view. The command FIFO keeps the immediate view, with the interface's rule of 48 ``host_clk`` cycles after a ``SOFT_RESET`` write as its reason, and gets a pop stop like the capture unit's if a legal host sequence reaches it. The Gray-pointer crossing reason states the reset case.
-     - the simulation assertion of ``tb/transmit_checks.sv`` in the ECO's bench patch, which fails on a command FIFO pop after a pointer step of more than one and on any pop in a core cycle in which the host reset asserts
+     - the simulation assertion of ``tb/transmit_checks.sv``, bound in ``make sim`` and ``make sim-cases``, which fails on a command FIFO pop after a pointer step of more than one and on any pop in a core cycle in which the host reset asserts
    * - E3
      - The planned bench check that every packet around a host soft reset is whole. While rate packets back up, a packet holds the lane for 40 of every 41 ``host_clk`` cycles, so a host soft reset nearly always cuts the packet on the lane, which the host discards as the interface document states. The check fails on both RTLs, and zero-delay simulation cannot tell the two apart at the ports.
      - low
      - Each reset may leave one short packet. Every other packet must be whole, correct and in order, and the first packet after the reset whole. The assertion that ``tx_ready`` and the transmit FIFO's write handshake change only at a ``core_clk`` edge or with ``reset_n``, which must fire on release 1.3's RTL, is the test of the fix.
-     - bench case ``test=tx_host_reset`` and the assertion, run on the RTL of release 1.4 (``make eco-sim-case``) and on that of release 1.3 (``make eco-sim-release``)
+     - bench case ``test=tx_host_reset`` and the assertion, on the RTL (``make sim-cases``) and on release 1.3's transmit FIFO, where the assertion must fire (``make sim-transmit-bad``)

@@ -297,9 +297,9 @@ The global route stops the run on any overflow. Setup and hold are repaired on t
 Repair after routing
 --------------------
 
-A last stage of the flow, the ECO stage, changes the routed layout only where the checks after routing call for it, and reroutes only the nets whose pins it changed. It is not the functional ECO of release 1.4, a separate script that changes the transmit FIFO's host reset synchronizer on release 1.3's routed database (specification, section "RTL freeze"). Sign-off's own extraction of the routed layout is read first, since the flow's extraction put hold in the scan modes about 0.2 ns away from sign-off's.
+A last stage of the flow, the ECO stage, changes the routed layout only where the checks after routing call for it, and reroutes only the nets whose pins it changed. Sign-off's own extraction of the routed layout is read first, since the flow's extraction put hold in the scan modes about 0.2 ns away from sign-off's.
 
-In scan test the adc and host domains run on ``core_clk`` through their test muxes, and their trees are not balanced against every branch of the core's, so the crossings between the core and those domains are then paths of one clock with a hold check in each direction, which the functional constraints do not check. A register of a domain can be clocked after the core register that feeds it: in release 1.0's layout the host tree ended about 0.5 ns after the core's taps, and the command FIFO's read pointer missed hold into the host side's synchronizer by 0.289 ns at the slow corner (run so_t1, run record "ECO run 1: scan-mode hold, port skew and pin loads"). It can also be clocked before the core register that it feeds: in release 1.3's layout the clock of the host domain's ``domain_alive`` arrives 0.47 ns before that of the transmit FIFO's synchronizer at the fast corner in the flow's report (1.42 against 1.89 ns), which the functional ECO of release 1.4 meets with a delay cell (run so_eco1, run record "ECO run 2: the transmit FIFO's host reset synchronizer"). A timing session of each corner with the capture-mode constraints lists every data pin under 0.03 ns of hold slack (``build/pnr/scan_hold_fast.txt`` and ``scan_hold_slow.txt``), and the ECO puts ``sg13g2_dlygate4sd3_1`` cells before each of them, one for every 0.25 ns missed at the worse corner. These pins are synchronizer inputs and FIFO pointers, which the functional modes bound to one core period, so the cells cost no functional slack. Slew, capacitance and fanout are then repaired on the extracted wires. Every cell that was there before stays where it is, the new and resized cells are legalized into free sites, and the nets of every cell that changed are routed again.
+In scan test the adc and host domains run on ``core_clk`` through their test muxes, and their trees are not balanced against every branch of the core's, so the crossings between the core and those domains are then paths of one clock with a hold check in each direction, which the functional constraints do not check. A register of a domain can be clocked after the core register that feeds it: in release 1.0's layout the host tree ended about 0.5 ns after the core's taps, and the command FIFO's read pointer missed hold into the host side's synchronizer by 0.289 ns at the slow corner (run so_t1, run record "ECO run 1: scan-mode hold, port skew and pin loads"). It can also be clocked before the core register that it feeds: in release 1.3's layout the clock of the host domain's ``domain_alive`` arrived 0.47 ns before that of the transmit FIFO's synchronizer at the fast corner in the flow's report (1.42 against 1.89 ns, run so_eco1, run record "ECO run 2: the transmit FIFO's host reset synchronizer"). A timing session of each corner with the capture-mode constraints lists every data pin under 0.03 ns of hold slack (``build/pnr/scan_hold_fast.txt`` and ``scan_hold_slow.txt``), and the ECO puts ``sg13g2_dlygate4sd3_1`` cells before each of them, one for every 0.25 ns missed at the worse corner. These pins are synchronizer inputs and FIFO pointers, which the functional modes bound to one core period, so the cells cost no functional slack. Slew, capacitance and fanout are then repaired on the extracted wires. Every cell that was there before stays where it is, the new and resized cells are legalized into free sites, and the nets of every cell that changed are routed again.
 
 Floorplan check
 ---------------

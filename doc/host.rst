@@ -103,12 +103,11 @@ A chip reset clears all three units. The receive lane accepts a packet whose fir
 A host soft reset clears the host domain for 16 host_clk cycles. In the testbench it starts 7 cycles after the edge that takes the last symbol of the SOFT_RESET write, and the receive lane accepts again at the third edge after it ends, 26 cycles after that last symbol. The reset has these effects:
 
 * A command being received is lost and is not counted.
-* The command FIFO is flushed. Commands that the core has not yet taken get no response, and owed errors are lost. Its core side sees the reset at once, also in release 1.4, because the FIFO is empty when the reset asserts (interface document, section "Commands, host to chip"). A synchronized view there could let a write pointer that jumped to zero arrive before the alive bit falls, and the core would pop an old command again.
+* The command FIFO is flushed. Commands that the core has not yet taken get no response, and owed errors are lost. Its core side sees the reset at once, because the FIFO is empty when the reset asserts (interface document, section "Commands, host to chip"). A synchronized view there could let a write pointer that jumped to zero arrive before the alive bit falls, and the core would pop an old command again.
 * ``host_tx_valid`` falls at once. A packet on the lane is cut short, and the host must discard a packet that ends before its length.
-* The transmit FIFO is flushed. In release 1.4 its core side sees the reset through a two-flop synchronizer on core_clk of the host domain's alive level (``g_domain[1].domain_alive``), two or three core edges after the reset asserts, so ``tx_ready``, ``write_ready`` and ``tx_discard`` change only at core edges. The bytes that the output unit writes in those cycles enter the FIFO and are flushed with its pointers, as if dropped. From then until the core side sees the host domain out of reset, it takes every byte that the output unit offers and drops it. ``tx_drop_rest`` also drops the rest of the packet that the reset cut, even after the reset ends, so the first packet after the reset is whole and the reset leaves at most one short packet, the one on the lane.
+* The transmit FIFO is flushed. Its core side sees the reset through a two-flop synchronizer on core_clk of the host domain's alive level (``g_domain[1].domain_alive``), two or three core edges after the reset asserts, so ``tx_ready``, ``write_ready`` and ``tx_discard`` change only at core edges. The bytes that the output unit writes in those cycles enter the FIFO and are flushed with its pointers, as if dropped. From then until the core side sees the host domain out of reset, it takes every byte that the output unit offers and drops it. ``tx_drop_rest`` also drops the rest of the packet that the reset cut, even after the reset ends, so the first packet after the reset is whole and the reset leaves at most one short packet, the one on the lane.
 * The response to the SOFT_RESET write is lost. It reaches the output unit a few core cycles after the pulse, and the host domain stays in reset for about 40 core cycles, which is longer than the packet ahead of the response and the response itself take to drain.
 * Rate packets formed during the reset are lost with it. The counts and sums still accumulating in the output unit are kept, and so is every register of ``config_registers``, ``RX_ERRORS`` included.
 
 Bytes dropped on the core side and bytes flushed with the transmit FIFO never reach the lane, so no transfer is made into the host domain while it is in reset.
 
-The transmit FIFO's core side behaves as above from release 1.4, the functional ECO on release 1.3's layout, whose RTL change is a patch to a copy of ``rtl/``. In release 1.3, whose RTL stays in ``rtl/``, that side saw the reset at once, between two core edges. With the FIFO full, the output unit's byte count and packet register and ``tx_drop_rest`` could then disagree on the handshake, so the cut packet could lose its end or the next packet could start without its first byte (specification, section "RTL freeze").

@@ -209,7 +209,7 @@ Clocks, resets and modes
 
 Each domain has its own reset synchronizer from ``reset_n``: the reset is asserted at once and released on the second rising edge of the domain's clock after ``reset_n`` rises. A soft reset from ``SOFT_RESET`` asserts the adc or host domain reset alone for 16 cycles of that domain's clock and then releases it, and takes effect only while that clock runs, so the host link can never hold itself in reset. Every asynchronous FIFO is flushed by a reset of either side and reports not ready to the other side until both sides are out of reset. No port accepts a transfer while the logic behind it is in reset. ``jtag_trst_n`` resets only the TAP and the boundary register. ``reset_n`` resets them too, so that EXTEST can never stay selected after power-up while ``jtag_tck`` is stopped.
 
-In release 1.4, the functional ECO on release 1.3's layout (section "RTL freeze"), the core side of the transmit FIFO sees a host-domain reset only at core edges. The host domain's registered alive level (``g_domain[1].domain_alive``, 0 while the domain is in reset) passes a two-flop synchronizer without reset on core_clk, for assertion as well as release, and the core side reports not ready from the second or third core edge after the host reset asserts. ``tx_ready`` therefore changes only at core edges. Bytes that the output unit writes in the two or three core cycles before the core side sees the reset enter the FIFO and are flushed with its pointers, as if dropped, and the rest of the packet that the reset cut is dropped as before, so none of them reaches the host domain. While ``reset_n`` is low the host reset holds ``domain_alive`` at 0, so the two core edges that release the core reset flush the synchronizer. The command FIFO keeps the immediate view of the host reset, because it is empty when that reset asserts (interface document, section "Commands, host to chip"), and the capture unit's pop stop covers the ADC FIFO (section "Capture"). Release 1.3's RTL, which stays in ``rtl/``, gives the transmit FIFO's core side the immediate view as well.
+The core side of the transmit FIFO sees a host-domain reset only at core edges. The host domain's registered alive level (``g_domain[1].domain_alive``, 0 while the domain is in reset) passes a two-flop synchronizer without reset on core_clk, for assertion as well as release, and the core side reports not ready from the second or third core edge after the host reset asserts. ``tx_ready`` therefore changes only at core edges. Bytes that the output unit writes in the two or three core cycles before the core side sees the reset enter the FIFO and are flushed with its pointers, as if dropped, and the rest of the packet that the reset cut is dropped as before, so none of them reaches the host domain. While ``reset_n`` is low the host reset holds ``domain_alive`` at 0, so the two core edges that release the core reset flush the synchronizer. The command FIFO keeps the immediate view of the host reset, because it is empty when that reset asserts (interface document, section "Commands, host to chip"), and the capture unit's pop stop covers the ADC FIFO (section "Capture").
 
 .. list-table::
    :header-rows: 1
@@ -336,13 +336,16 @@ Eight balanced chains hold every core, adc, host and DAC register. The scan inpu
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the constraints, the layout scripts and the documents, with the four exceptions below. The last item, release 1.4, leaves ``rtl/`` as it is and changes a patched copy.
+The RTL is frozen at commit 3f11d8f. Later changes are to the testbench, the constraints, the layout scripts and the documents, with the exceptions below.
 
 * Commit 2a75559 holds every SRAM port idle while ``test_mode`` is 1 (section "Scan test" of the test access document), because the SRAMs were accessed at random in scan shift and a ``BIST_EN`` change could meet an access. It adds one gate to each enable and leaves the function and memory BIST unchanged.
 * Commit ad66875 adds the 23 clock gates of release 1.1 to the configuration registers, the demodulator, the loop datapath, the output unit and the memory BIST controllers (section "Clock gating" of the clocking document). In the sign-off power groups of release 1.0 (run so_rel1) the registers drew 43.58 mW of the workload's 76.68 mW, with one clock gate in the chip, although most of them load in few cycles. It changes no port of the chip and no register of the interface. Synthesis adds gates of its own for banks of at least eight register bits that share a load enable.
 * Commits fbcfbf0 and d21bdf0 fix design review finding D2. A reset of a FIFO's write side reached its read side at once, so a core pop in the cycle where an adc soft reset asserted could take a torn sample, and a torn last sample of a record was used by the loop before the stream break marked it. The FIFO storage now has no reset, and the capture unit stops popping at the ``SOFT_RESET`` commit and starts the stream break there (section "Capture"). No port of the chip and no register changes.
 * Commit 401e08e completes the D2 fix. The capture unit's wait ended on ``adc_in_reset`` alone, which is also 1 while the adc domain holds its ``reset_n`` reset. A soft reset written after ``reset_n`` with ``adc_clk`` stopped therefore let the pops resume when the domain was released, in the three ``adc_clk`` cycles before its pulse asserted. The adc domain now returns the request toggle when the pulse ends (``pulse_served``, through ``u_served_sync``), and the wait holds until that toggle matches the request and ``adc_in_reset`` is 0 (section "Capture"). It adds three flops and no port or register.
-* Commit b4f6fdd is release 1.4, a functional ECO on release 1.3's routed database. A host-domain reset reached the core side of the transmit FIFO between core edges, because the host reset cleared the flops of that side's peer reset synchronizer at once. ``tx_ready`` could then change within a core cycle. With the FIFO full, which is its normal state while packets are formed faster than the link sends them, the output unit's byte count and packet register and the host link's ``tx_drop_rest`` could disagree on the handshake, so the cut packet could lose its end or the next packet could start without its first byte. The synchronizer now takes ``g_domain[1].domain_alive`` as its data and has no reset (section "Clocks, resets and modes", design review findings E1 to E3). The change is a patch (``eco/rtl.patch``) that make applies to a copy of the RTL, so ``rtl/`` stays that of release 1.3 and make still rebuilds its layout. On that layout the ECO connects stage 1's D input to ``domain_alive`` through one new delay cell, moves the reset pins of both flops from the host reset to the tie-high net that stage 1 gives up, and reroutes four nets (the tie, the leaf net of the host reset, ``domain_alive`` and the new ``eco_alive_delayed``). The delay cell is there for hold in the scan modes. In scan shift and capture the host domain's flops take ``core_clk`` through the test clock mux from an earlier branch of the tree than the synchronizer (clock arrival 1.42 ns against 1.89 ns at the fast corner), and the direct path, which has no cell to add delay, missed hold by 0.041, 0.073 and 0.092 ns at the slow, typical and fast corners (run so_eco1). The release flow puts the same kind of delay cell before data pins that miss hold in scan capture (floorplan document, section "Repair after routing"). The cell (``eco_alive_delay``, ``sg13g2_dlygate4sd3_1``) stands on the sites of five fillers, 31.8 um from stage 1. They are the nearest run of fillers that the cell fits exactly and that lies under no Metal1 or Metal2 wire or via, because a trial 11.5 um away, under a wire of a ``core_clk`` leaf net, made the router reroute that clock net. The change is therefore not metal-only. The base layers change at that one cell, and no other cell is added, removed, moved or resized. In run so_frozen4 the sign-off frozen check passes with those counts and four nets rerouted, and every other net keeps its wiring. The flow's own timing of the changed layout gives +0.088 ns of hold in scan capture at the fast corner, as on release 1.3's layout. No port of the chip and no register changes.
+* Commit b4f6fdd fixes the transmit FIFO's host reset crossing. A host-domain reset reached the core side of the transmit FIFO between core edges, because the host reset cleared the flops of that side's peer reset synchronizer at once. ``tx_ready`` could then change within a core cycle. With the FIFO full, which is its normal state while packets are formed faster than the link sends them, the output unit's byte count and packet register and the host link's ``tx_drop_rest`` could disagree on the handshake, so the cut packet could lose its end or the next packet could start without its first byte. The synchronizer now takes ``g_domain[1].domain_alive`` as its data and has no reset (section "Clocks, resets and modes", design review findings E1 to E3). Release 1.4 made this change as an ECO on release 1.3's routed database, with one delay cell for hold in the scan modes (runs so_eco1 and so_rel5). Commit ec19daf takes it into ``rtl/``, and release 1.5 lays it out from the RTL. No port of the chip and no register changes.
+* Commit 0fdc031 ends a slot when its period count reaches ``SLOT_PERIODS`` or more (section "Slot sequencer"). The count was compared for equality, so a write that lowered ``SLOT_PERIODS`` below the count of the running slot kept the switch on that axis until the 8-bit count wrapped, 253 periods later. The same commit makes the first word request after a restart set the bias state to 1 instead of toggling it (sequencer output ``word_restart``, held in the loop with the other request flags). A restart in the first half of a period otherwise left the bias inverted against the phase counter, which reverses the sign of the rate error and turns the rate loop into positive feedback.
+* Commit d83cea9 counts in ``INVALID_RECORDS`` a record that a restart drops after its readout and before its errors (flag ``awaiting_errors`` of each axis in the accumulator). The readout had cleared its held flag, so it was counted nowhere.
+* Commit c923a52 keeps an adc soft reset request open until the adc domain returns it (``request_again`` in ``clock_reset``). A second commit before the domain had acted on the first toggle cancelled it, so the pop stop ended before the first request's pulse, and words were popped within a few cycles of the write-side reset. A commit while a request is open now makes one more pulse after it (section "Capture").
 
 The outline follows from the routed area of the design, as the floorplan document derives it. Release 1.1 takes it from the clock-gated design as the final layout scripts route it (run int_3).
 
