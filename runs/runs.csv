@@ -47,3 +47,7 @@ drc_tiles_3,0f21b71,drc,,,,,0,,make drc-tiles (through make eco-check) on the EC
 so_rel5,0f21b71,signoff,0.678,0.000,0.091,0,0,1052896,release 1.4: make signoff SIGNOFF_ARGS=--record on a clean clone beside the project with an empty build folder and HOME; release 1.3's layout rebuilt (DEF 802a06c5...) and the ECO applied; SIGNOFF OPEN fog_chip-eco 28 passed (routing and electrical on their pending rows); cells added 1 nets rerouted 4; every project script passes; GDS 62857979... as in the dev build; 77 min; record runs/signoff_7.rst
 rx_host1,ea5dded,simulation,,,,,,,make eco-reset-x NETLIST=<dev build>/eco/pnr/final.v (sha256 79d9d0fc... as so_rel5): four-state check with one host soft reset written while rate packets flow; one packet cut after 3 symbols then the ID read and 4 whole rate packets; 107 rate packets and 12387 output samples all known; BENCH PASS in 15 s; release 1.3 netlist gives the same; fails on a netlist whose host reset pulse never ends and on a bench that allows no cut
 drc_full_4,304ae8f,drc,,,,,0,,make drc-full CONFIG=signoff/fog_chip_eco.toml with the ECO files on release 1.4 GDS (sha256 62857979... as so_rel5) in the dev build on signoff 1.6d: whole deck with the extra rules (863 rules) PASS in 15673 s; LU.c part 12869 s and extra front end part 15327 s ended for the first time with 0 markers; 904 Pad.fR noted inside the bond pads; pending row drc-full removed; record runs/signoff_7.rst
+trial_1,ec19daf,signoff-partial,,,,0,,,make signoff on a clone outside the project folder (lock not compared) of the first commit with release 1.4's transmit FIFO change in rtl/; core_clk +0.79/+0.11 ns at global route; 131 delay cells for scan capture hold (2 at the transmit FIFO synchronizer); bench coverage crossings equiv antenna grid placement parasitics corners slack 84 of 84 pass and electrical open; stopped in gatesim and mutants; record runs/signoff_8.rst
+sim_repairs1,ec19daf,simulation,,,,,,,runs slot_lowered bias_restart restart_after_readout adc_soft_reset_twice each fail on the RTL of ec19daf and pass on 4117a2e; the new bias check of the scoreboard fails 11 of the 12 sign-off runs and tx_host_reset on ec19daf; make sim 12 of 12 and make sim-cases 5 of 5 on 4117a2e; record runs/signoff_8.rst
+so_mut5,4117a2e,signoff-partial,,,,,,,signoff run --only lock design bench coverage mutants on the repaired RTL: all pass; coverage 98.71 and 95.13; mutants 30 of 30 and 18 of 20 (96 and 101 survive); bench 59 s
+so_rel6,ddbcffe,signoff,0.649,0.000,0.055,0,0,1052513,release 1.5: make signoff SIGNOFF_ARGS=--record on a clean clone beside the project with an empty build folder and HOME; layout from the repaired RTL; SIGNOFF OPEN fog_chip 27 passed (routing and electrical on their pending rows); power 54.82 mW; IR 0.234%; EM 0.589; every project script passes; DEF faf88144... GDS fed043e0...; 86 min; record runs/signoff_8.rst
