@@ -351,27 +351,31 @@ The assertions cover the order of events at zero delay. How close to a core edge
 Watchdog and time limits
 ------------------------
 
-A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us. The test for mutant 32 of release 1.2 adds 8.8 us to ``registers``, and the twelve runs then simulate 5.95 ms together and took 109 s in the sign-off bench of so_mut2, on a machine shared with other runs. The twelve resets written before ``adc_clk`` runs add 462 us to ``adc_soft_reset``, about 38 us each, most of it host commands. That run then simulates 1.02 ms and took 8.7 s in Verilator, and the twelve runs simulate 6.42 ms and took 54 s in a sign-off bench run of the design and bench checks alone. The test for mutant 33 of release 1.3 adds 37.9 us to ``registers`` (422.5 to 460.4 us, 2.93 to 3.20 s in Verilator), and the twelve runs then simulate 6.46 ms and took 51 s in a sign-off bench run of the design and bench checks. The reset aimed at the last word popped before the commit adds 115 us to ``adc_soft_reset`` (1.023 to 1.138 ms, 8.6 to 9.5 s of processor time in Verilator), and the twelve runs then simulate 6.58 ms and took 63 s in a sign-off bench run of the design and bench checks. In release 1.4 the host reset sweep at the end of ``resets`` simulates 174 us when it runs alone (``+test=tx_host_reset``, 2.2 s in Verilator), and the ``GEOMETRY`` write that axis 0's own ``RAMP_OFFSET`` refuses adds 3.16 us to ``registers`` (460.396 to 463.556 us). The twelve runs of the patched bench took 61 to 63 s in the sign-off bench.
+A watchdog ends every run with BENCH FAIL after 3 ms of simulated time (2 ms for ``workload``). Waits inside a run have limits of their own: 80 us for the chip to become quiet after the ADC stops, 40 us for an axis to become ready, 8 us for a host response and 600 us for a BIST run. The eleven runs of release 1.1's bench simulate 5.39 ms together and took 70.4 s in the sign-off bench of ``so_mut``, against the 40 s that the sign-off command asks for, so the bench is over that time. The tests added for the survivors of release 1.1 lengthen ``registers``, ``jtag`` and ``overrun`` by 303 us of simulated time in all (5.08 ms and 70.0 s in so_rel2), most of it the 340 us of samples that one packet of 1,024 steps needs. ``adc_soft_reset`` adds a twelfth run of 561 us. The test for mutant 32 of release 1.2 adds 8.8 us to ``registers``, and the twelve runs then simulate 5.95 ms together and took 109 s in the sign-off bench of so_mut2, on a machine shared with other runs. The twelve resets written before ``adc_clk`` runs add 462 us to ``adc_soft_reset``, about 38 us each, most of it host commands. That run then simulates 1.02 ms and took 8.7 s in Verilator, and the twelve runs simulate 6.42 ms and took 54 s in a sign-off bench run of the design and bench checks alone. The test for mutant 33 of release 1.3 adds 37.9 us to ``registers`` (422.5 to 460.4 us, 2.93 to 3.20 s in Verilator), and the twelve runs then simulate 6.46 ms and took 51 s in a sign-off bench run of the design and bench checks. The reset aimed at the last word popped before the commit adds 115 us to ``adc_soft_reset`` (1.023 to 1.138 ms, 8.6 to 9.5 s of processor time in Verilator), and the twelve runs then simulate 6.58 ms and took 63 s in a sign-off bench run of the design and bench checks. In release 1.4 the host reset sweep at the end of ``resets`` simulates 174 us when it runs alone (``+test=tx_host_reset``, 2.2 s in Verilator), and the ``GEOMETRY`` write that axis 0's own ``RAMP_OFFSET`` refuses adds 3.16 us to ``registers`` (460.396 to 463.556 us). The twelve runs of the patched bench took 61 to 63 s in the sign-off bench. In release 1.5 the second BIST run of ``mbist`` with its two adc soft resets lengthens that run from 765 to 790 us, and the twelve runs took 59 s in so_mut5 and 82 s in the release run so_rel6. The five runs of ``make sim-cases`` took 14 s together.
 
 Results
 -------
 
-Release 1.3's figures come from its release run so_rel4 (commit 1121955) and from runs so_mut3 (commit a66e34d) and so_mut4 (commit 9545afd), which repeat the bench, coverage and mutants on later testbenches of that release with its RTL. The figures that the bench runs print themselves are those of the whole run so_closure1 (commit 575090a). Release 1.4's figures come from its release run so_rel5 (commit 0f21b71) on the ECO's patched copies of the RTL and bench, and from run so_ecomut1 and the project's own runs where named. The bench figures of so_rel5 are those that its sign-off bench printed.
+Release 1.5's figures come from its release run so_rel6 (commit ddbcffe) and from run so_mut5 (commit 4117a2e), which ran the bench, coverage and mutants on the same RTL and bench, and from the project's own runs where named. Release 1.4's figures come from its release run so_rel5 (commit 0f21b71) on the ECO's patched copies of the RTL and bench, which commit ec19daf folds into ``rtl/`` and ``tb/``. The bench figures are those that the sign-off bench printed.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.3
      - release 1.4
+     - release 1.5
      - limit
    * - bench runs
-     - 12 of 12 in so_rel4
-     - 12 of 12 in so_rel5, and in ``make sim`` with both assertion files
+     - 12 of 12 in so_rel5
+     - 12 of 12 in so_rel6, and in ``make sim`` with both assertion files bound
+     - all
+   * - the project's own runs (``make sim-cases``)
+     - ``tx_host_reset`` passes
+     - 5 of 5 in so_rel6; each run of a repair fails on the RTL of commit ec19daf
      - all
    * - twelve runs in the sign-off bench
-     - 63 s in so_rel4 (51 s in so_mut3, 64 s in so_mut4)
-     - 59 s in so_rel5 (61 to 63 s in earlier runs of the patched bench)
+     - 59 s in so_rel5
+     - 82 s in so_rel6 (59 s in so_mut5)
      -
    * - ``sample_rate_msps`` (``workload``)
      - 100
@@ -388,39 +392,41 @@ Release 1.3's figures come from its release run so_rel4 (commit 1121955) and fro
    * - ``edge_displacement_cycles`` (``coincident``)
      - 25
      - 25
-     - 26
+     - 26 in the bench, 27 in the loop document
    * - ``dac_word_delay_max_cycles`` (``min_period``, from the ADC edge)
      - 27.4
      - 27.4
      -
    * - ``model_states_peak``
-     - 648 (``resets``)
      - 81 in so_rel5's sign-off bench
+     - 81 in so_rel6's sign-off bench (404 in ``mbist``, 694 in ``resets``)
      - 4,000
    * - line coverage
-     - 98.81% in so_rel4, so_mut3 and so_mut4 (98.8% in releases 1.1 and 1.2, 98.9% in release 1.0)
-     - 98.81% in so_rel5 and so_ecomut1
+     - 98.81% in so_rel5
+     - 98.71% in so_rel6 and so_mut5
      - 90%
    * - branch coverage
-     - 95.22% in so_rel4, so_mut3 and so_mut4 (95.2% in releases 1.1 and 1.2, 95.4% in release 1.0)
-     - 95.22% in so_rel5 and so_ecomut1
+     - 95.22% in so_rel5
+     - 95.13% in so_rel6 and so_mut5
      - 90%
    * - mutants caught, all modules
-     - 29 of 30 in so_rel4, 30 of 30 in so_mut3 and so_mut4 (28 of 30 in release 1.2, 27 of 30 in release 1.1, 28 of 30 in release 1.0)
-     - 29 of 30 in so_rel5 and so_ecomut1 (mutant 32 survives)
+     - 29 of 30 in so_rel5 (mutant 32 survives)
+     - 30 of 30 in so_rel6 and so_mut5
      - 26
    * - mutants caught, control logic
-     - 18 of 20 in so_rel4, so_mut3 and so_mut4 (18 of 20 in release 1.2, 15 of 20 in release 1.1, 17 of 20 in release 1.0)
-     - 18 of 20 in so_rel5 and so_ecomut1 (mutants 96 and 101 survive)
+     - 18 of 20 in so_rel5 (mutants 96 and 101 survive)
+     - 18 of 20 in so_rel6 and so_mut5 (mutants 96 and 101 survive)
      - 14
-   * - transmit FIFO assertion on release 1.3's RTL (``make sim-transmit-bad``)
-     -
+   * - transmit FIFO assertion on release 1.3's transmit FIFO (``make sim-transmit-bad``)
      - fires at 12 of 12 resets in so_rel5
+     - fires at 12 of 12 resets in so_rel6
      - fires
    * - four-state reset check
-     - passes on the RTL in so_rel4
-     - passes on the patched RTL and on the changed netlist (``make reset-x-netlist``) in so_rel5; with a host soft reset on the changed netlist in rx_host1
+     - passes on the patched RTL and on the changed netlist in so_rel5; with a host soft reset on the changed netlist in rx_host1
+     - passes on the RTL and on the final netlist with a host soft reset (``make reset-x-netlist``) in so_rel6: one packet cut after 3 symbols, then the ID read and four whole rate packets
      - pass
+
+Release 1.3 (so_rel4) gave the figures of release 1.4 except the bench time (63 s) and ``model_states_peak`` (648 in ``resets``). Releases 1.0 to 1.2 had 98.8 to 98.9% of lines, 95.2 to 95.4% of branches, 27 or 28 of 30 mutants and 15 to 18 of 20 control mutants.
 
 Mutants
 ~~~~~~~
@@ -567,7 +573,7 @@ With the whole condition stuck at 1, so that the start bits load as well, the sa
 
 The draw on the patched copies of release 1.4 (run so_ecomut1) left mutant 32 of the whole draw and mutants 96 and 101 of the control draw, which survived release 1.3 as well, and coverage passed. Mutant 32 is the same mutant as release 1.2's, the term of axis 0 stuck at 1 in the condition that loads ``selected_ramp_offset``, which reaches only ``request_axis`` 3 and is never read there. On release 1.3's RTL the draw proved it equivalent in 3.3 s. On the patched copies its proof reached the draw's limit of 22 s, so it counts as a survivor again, with the reason given above.
 
-The neighbouring fault, the term of axis 0 read as 0, passed every run. The ``GEOMETRY`` check of axis 0 then ignores its own ramp offset, and no run wrote axis 0 a ``GEOMETRY`` that its own ``RAMP_OFFSET`` refuses. The patched ``registers`` run now sets ``RAMP_OFFSET`` of axis 0 to 100 and writes a ``GEOMETRY`` with N = 64 and W = 2 (S = 128) to axis 0, which must be refused. The following write to axis 0 with S = 256 is still allowed by the 100, so the checks above keep their meaning. With the fault, the new write ends the run::
+The neighbouring fault, the term of axis 0 read as 0, passed every run. The ``GEOMETRY`` check of axis 0 then ignores its own ramp offset, and no run wrote axis 0 a ``GEOMETRY`` that its own ``RAMP_OFFSET`` refuses. The ``registers`` run now sets ``RAMP_OFFSET`` of axis 0 to 100 and writes a ``GEOMETRY`` with N = 64 and W = 2 (S = 128) to axis 0, which must be refused. The following write to axis 0 with S = 256 is still allowed by the 100, so the checks above keep their meaning. With the fault, the new write ends the run::
 
    BENCH FAIL registers: write of 0x00020040 to 0x20 gave status 0x00, the interface gives 0x01
 
@@ -577,6 +583,8 @@ The mutants drawn in the gates' own enables (the reset term of a sample gate, in
 
 A mutant counts as equivalent only when its proof finishes. In ``so_closure1`` the proofs of two mutants finished (a register of ``bank_pair`` without reset, and a condition of ``config_registers``), and the proof of the overrun test above stopped undecided, so two mutants of the whole draw and three of the control draw survive. In the whole run ``so_full4``, made while another sign-off run shared the machine, one more proof did not finish (25 of 30 with the bench of that time). With 28 of 30 caught, the count now stands two above the limit of 26. The gate-level runs, the memory BIST on the final netlist among them, passed in ``so_closure1`` (gatesim, 22 of 22 items).
 
+The draw on the RTL of release 1.5, with the four repairs, moved again. The bench caught 30 of 30 mutants of the whole draw, with four more proved equivalent, and 18 of 20 of the control draw, in run so_mut5 and in the release run so_rel6. Mutants 96 and 101 of the control draw survive with the same changes as in the table above, and no mutant of the whole draw survives.
+
 Equivalence
 -----------
 
@@ -584,5 +592,5 @@ The sign-off RTL comparison of ``so_rel1`` proves 31,582 of its 31,652 compare p
 
 They are proved by the equivalence checker outside the sign-off command, among the project checks that ``make signoff`` runs. ``make prove-multiplier`` synthesizes ``loop_multiplier`` alone at the core clock period, with registers kept under their names and polarity as in the chip's synthesis, and proves that netlist equal to the RTL register by register. In run ``eq_multiplier_1`` all 164 registers were paired and every next state and output proved equal (exit status 0, under a second). Its failing case (``make prove-multiplier-bad``) takes the reference from a multiplier whose lower partial product reads its multiplier bits as signed, and the checker finds the 32 ``low_partial`` registers unequal. The final netlist of ``so_rel1`` was also proved equal to the RTL with the equivalence recipe of CI (exit status 0, 20 s). That proof leaves registers free and compares every output and SRAM pin, so it covers the multiplier's gates as they stand in the chip, as far as any port or SRAM can observe them. A register-by-register proof of the chip's synthesized netlist ended undecided (exit status 2), because some registers of the reference carry generated names that pair with no register of the netlist.
 
-In release 1.4 the sign-off checks take the patched RTL and its synthesis (``make synth``) as their reference. The equivalence and RTL checks passed on the ECO's first, metal-only form of the layout (run so_eco1), which had no delay cell.
+In release 1.5 (so_rel6) the RTL comparison leaves 74 of its 31,727 compare points to random cycles, the multiplier's partial-product registers among them, and the equivalence of the final netlist with the synthesized RTL passes.
 
