@@ -222,7 +222,7 @@ What each reset does
    * - adc soft reset
      - the capture registers and the write side of the capture FIFO for 16 ``adc_clk`` cycles. The core side pops nothing from the commit cycle until the domain has returned the request toggle at the end of the pulse and ``adc_in_reset`` is 0, and ``stream_break`` pulses in the commit cycle, so every axis discards the rest of its current period and one more and the filling records are invalid. The FIFO is flushed and reads nothing until both sides are ready again. The phase counters keep counting delivered samples, so the sample index continues across the gap without the dropped samples.
    * - host soft reset
-     - the host lanes and the host sides of both host FIFOs for 16 ``host_clk`` cycles. Queued responses and rate packets are lost. The core side of the host link and the decimation sums are kept. In release 1.4 the transmit FIFO's core side sees the reset two or three core edges after it asserts, and the bytes written in between are flushed.
+     - the host lanes and the host sides of both host FIFOs for 16 ``host_clk`` cycles. Queued responses and rate packets are lost. The core side of the host link and the decimation sums are kept. The transmit FIFO's core side sees the reset two or three core edges after it asserts, and the bytes written in between are flushed.
    * - ``jtag_trst_n``
      - the TAP and the boundary register only.
 
