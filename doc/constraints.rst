@@ -177,7 +177,7 @@ Crossings
      - asynchronous assertion, release through each domain's synchronizer
      - maximum delay of one core period from the port
 
-Each bound is a ``set_max_delay`` of 8.333 ns with ``-ignore_clock_latency`` between the core clocks and each of ``adc_clk``, ``host_clk`` and ``jtag_tck``, in both directions, together with a ``set_false_path -hold``. In the scan modes only ``core_clk`` remains, so there is no crossing. The path from ``domain_alive`` to the first flop of the transmit FIFO's host reset synchronizer is then an ordinary ``core_clk`` path with a hold check, which release 1.4 meets with one delay cell in the layout (clocking document, section "Transmit FIFO in release 1.4"). Release 1.4 keeps the constraint files of release 1.3, because its one new crossing runs from a ``host_clk`` register to a ``core_clk`` register, which the existing bound between those clocks covers. No crossing has a false path for setup or a clock group, so every crossing keeps its bound. Signals between ``adc_clk`` or ``host_clk`` and ``jtag_tck`` (the boundary register samples the pads and the host registers) are timed with the normal relationship between the clocks.
+Each bound is a ``set_max_delay`` of 8.333 ns with ``-ignore_clock_latency`` between the core clocks and each of ``adc_clk``, ``host_clk`` and ``jtag_tck``, in both directions, together with a ``set_false_path -hold``. In the scan modes only ``core_clk`` remains, so there is no crossing. The path from ``domain_alive`` to the first flop of the transmit FIFO's host reset synchronizer is then an ordinary ``core_clk`` path with a hold check, which the repair stage after routing meets with delay cells where needed (clocking document, section "Transmit FIFO"). That crossing runs from a ``host_clk`` register to a ``core_clk`` register, which the existing bound between those clocks covers, so it needs no constraint of its own. No crossing has a false path for setup or a clock group, so every crossing keeps its bound. Signals between ``adc_clk`` or ``host_clk`` and ``jtag_tck`` (the boundary register samples the pads and the host registers) are timed with the normal relationship between the clocks.
 
 Exceptions
 ----------

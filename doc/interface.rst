@@ -186,7 +186,7 @@ The transmitter sends one packet at a time with one idle cycle between packets. 
 
 A rate packet of an axis carries ``count``, the number of ramp steps it covers, and ``sum``, the signed sum of the ramp step values of those steps (the step value in force when each step advanced the phase, see the specification). A packet is formed when ``count`` reaches ``DECIMATION``. If the previous packet of that axis has not been sent yet, the steps keep adding to the pending packet, whose ``count`` then exceeds ``DECIMATION``. No step is lost and no step is counted twice, except the steps of rate packets lost in a host soft reset. ``count`` saturates at 65,535 and ``sum`` wraps modulo 2^48.
 
-A host soft reset drops ``host_tx_valid`` at once, so a packet on the transmit lane ends short, and the host must discard a packet that ends before the length of its type. Each reset leaves at most that one short packet. Responses and rate packets waiting in the transmit FIFO are lost, and so are the packets that the chip forms while the reset lasts. Every other packet is whole, correct and in order, and the first packet after the reset is whole. In release 1.4 the core side of the transmit FIFO sees the reset two or three core cycles after it asserts. The bytes that the chip writes into the FIFO in those cycles are flushed with it, and the rest of the packet that the reset cut is dropped, so they change nothing at the pins. In release 1.3 the core side saw the reset between two core edges, and with the FIFO full the first packet after the reset could start without its first byte (specification, section "RTL freeze").
+A host soft reset drops ``host_tx_valid`` at once, so a packet on the transmit lane ends short, and the host must discard a packet that ends before the length of its type. Each reset leaves at most that one short packet. Responses and rate packets waiting in the transmit FIFO are lost, and so are the packets that the chip forms while the reset lasts. Every other packet is whole, correct and in order, and the first packet after the reset is whole. The core side of the transmit FIFO sees the reset two or three core cycles after it asserts. The bytes that the chip writes into the FIFO in those cycles are flushed with it, and the rest of the packet that the reset cut is dropped, so they change nothing at the pins. In release 1.3 the core side saw the reset between two core edges, and with the FIFO full the first packet after the reset could start without its first byte (specification, section "RTL freeze").
 
 Register map
 ------------
