@@ -132,3 +132,15 @@ Adc soft resets in a second BIST run
 Run ``mbist`` writes ``SOFT_RESET`` = 1 twice in its second BIST run with the model following to the end, in band 0 with ``adc_clk`` running through the write and in band 2 with ``adc_clk`` stopped across it. When this form was first tried the model ended with word requests that the DAC did not show. No sample is accepted during a BIST run, so after the reset the model keeps readings that differ only in how many samples were discarded, and they predict the same DAC words a few samples apart until the ADC stops. At the quiet wait after the run 44 readings were left with 22 sample counts, and the four with the highest counts each waited for a word request of axis 0 that the chip, which had delivered fewer samples, never made. The quiet wait then asked every reading to be idle. The model now drops a reading that still waits 20 us after the ADC stops if another waits for none (commit fe5e3bf, made for run ``adc_soft_reset``), and the run passes (commit c21dca2). The cause was in the model, and no RTL changed.
 
 With the model's drop rule disabled the run fails with ``chip not quiet 80 us after the ADC stopped: 2/1/0 word requests and 0/0/0 error updates not seen at the DAC``, and with mutant 104 applied by hand with ``INVALID_RECORDS of axis 0 went from 0 to 1 after an adc soft reset in a BIST run``. The run now simulates 790 us in place of 765 us, and its model readings peak at 404 in place of 81.
+
+Tiled run of the extra DRC rules drc_tiles_4
+--------------------------------------------
+
+``make drc-tiles`` ran on so_rel6's GDS in its clone, eight tiles at a time, from 11:14 to 12:43 UTC, for 13 minutes of it beside a local ``.ci/run``::
+
+    drc_tiles: 272 rules in the deck
+    drc_tiles: Pad.d1R: 114 markers noted, each wholly inside kit cells
+    drc_tiles: Pad.kR: 10368 markers noted, each wholly inside kit cells
+    drc_tiles: PASS, no marker on any rule
+
+The slowest tiles were those over the SRAM bands, up to 1,535 s. The sign-off command's run of the whole deck with the extra rules (``make drc-full``) was not repeated on this GDS, since it took 4 h 21 min on release 1.4's.
