@@ -205,7 +205,7 @@ Each domain has a two-flop ``sync_cell`` whose flops are reset by the source and
 Soft resets
 ~~~~~~~~~~~
 
-``adc_soft_reset`` and ``host_soft_reset`` are single core-cycle pulses from the ``SOFT_RESET`` register. Each one toggles a core-domain register, and the toggle crosses into its domain through a ``sync_cell``. The domain sees the change two or three domain cycles after the core pulse and, at the next edge, sets its pulse register for exactly 16 domain clock cycles, after which the hardware releases it. A new request during a pulse restarts the count. The domain reset is the synchronized ``reset_n`` AND the inverted pulse register, both flops of the domain clock, so the reset is asserted and released on domain clock edges. The pulse logic itself is reset only by the synchronized ``reset_n``.
+``adc_soft_reset`` and ``host_soft_reset`` are single core-cycle pulses from the ``SOFT_RESET`` register. Each request toggles a core-domain register, and the toggle crosses into its domain through a ``sync_cell``. The domain sees the change two or three domain cycles after the core pulse and, at the next edge, sets its pulse register for exactly 16 domain clock cycles, after which the hardware releases it. In the host domain a new request during a pulse restarts the count. In the adc domain no new request reaches the domain during a pulse: the core holds a request made while an earlier one is open and toggles it only once the domain has returned the earlier one at the end of its pulse, so it is served by a second pulse that starts three to five ``adc_clk`` cycles after the first has ended (section "Capture"). The domain reset is the synchronized ``reset_n`` AND the inverted pulse register, both flops of the domain clock, so the reset is asserted and released on domain clock edges. The pulse logic itself is reset only by the synchronized ``reset_n``.
 
 ``adc_in_reset`` and ``host_in_reset`` are core-domain views for ``STATUS``. A domain register that is cleared by the domain reset and set at the first domain edge after its release crosses through a ``sync_cell`` into the core domain. The view rises two or three core cycles after the domain reset is asserted and falls within one domain cycle plus three core cycles of its release. Both read 1 while the core domain is in reset. The host domain's register (``g_domain[1].domain_alive``) also feeds the transmit FIFO's peer reset synchronizer (section "Transmit FIFO").
 
