@@ -144,3 +144,8 @@ Tiled run of the extra DRC rules drc_tiles_4
     drc_tiles: PASS, no marker on any rule
 
 The slowest tiles were those over the SRAM bands, up to 1,535 s. The sign-off command's run of the whole deck with the extra rules (``make drc-full``) was not repeated on this GDS, since it took 4 h 21 min on release 1.4's.
+
+Repeat run so_rel7
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran again on a clean clone of commit 3c58208 beside the project, with an empty build folder and an empty ``HOME``, on a fresh machine with nothing else running, from 13:37 to 14:52 UTC (75 min), exit 0. Commit 3c58208 differs from ddbcffe in documents, run records and the README only. The final DEF (sha256 faf88144...) and GDS (fed043e0...) are the same as so_rel6's, ``--record`` left ``runs/signoff.csv`` unchanged, and the hand-off ``MANIFEST`` names the commit as clean. The verdict is the same, SIGNOFF OPEN fog_chip with 27 checks passed and the lock compared, open only on the two rows of ``signoff/pending``. The routing row was tried again on signoff 1.6d, and the command gave the same reading of the 52 bond pads on TopMetal2 (``fail top_layer: 52 nets above Metal5: adc_clk on TopMetal2 at 105.000 1385.000 um, ...``). Every project script passed with its failing cases. The bench's twelve runs took 68 s, against 82 s in so_rel6 with the same bench, so the bench time depends on the machine's load.

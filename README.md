@@ -51,7 +51,7 @@ Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with t
 Open:
 
 - The TDO pad drives the specification's 10 pF board load plus the 0.25 pF of its own output pin, 10.25 pF, beyond the 10 pF tables of every tristate pad in the kit (`runs/tdo_load_1.rst`). TDO meets its budget at that load with 5.09 ns of setup slack.
-- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d in runs so_route2, so_rel4, so_rel5 and so_rel6, and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
+- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d in runs so_route2, so_rel4, so_rel5, so_rel6 and so_rel7, and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
 - Mutants 96 and 101 of the control draw survive, judged unreachable ("Verification", section "Mutants").
 
 Known weaknesses, found by the power simulations, the tests and reading the results:
@@ -60,7 +60,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The scan capture loads 768 flops from SRAM outputs that hold the last read data; a pattern generator must mask them. No scan patterns or fault coverage are part of the hand-off.
 - The workload's SRAM accesses are given to the sign-off power analysis as one figure per macro, the mean of the twelve (0.644 mW). The axis 2 SRAMs draw about 0.95 mW above the sign-off figure and the axis 1 SRAMs about 0.39 to 0.46 mW, so the drop computed near axis 2 is slightly low and near axis 1 slightly high.
 - Four clock gates whose registers spread far (slot sequencer registers that all three axes read) are left out of their feeds' delay aim, so their registers arrive up to 0.5 ns after the rest of their feed ("Floorplan", section "Clock tree"). The core_clk register skew is 0.552 ns at the slow corner in so_rel6.
-- The bench's twelve runs take 82 s in so_rel6 (59 s in so_rel5), against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow. The second BIST run of `mbist` with its two adc soft resets and the bias check of every DAC word added the difference.
+- The bench's twelve runs take 82 s in so_rel6 and 68 s in so_rel7 (59 s in so_rel5), against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow. The second BIST run of `mbist` with its two adc soft resets and the bias check of every DAC word added the difference.
 - The runs of the four repairs stand in `make sim-cases`, outside the sign-off bench, which takes at most twelve runs. The sign-off coverage therefore lists the count of a record dropped after its readout (`rtl/accumulator.sv`, line 420) and the demodulator's return to idle on a restart during scaling (`rtl/demodulator.sv`, line 437) as not covered, and the sign-off mutant draw cannot see a fault there. The slot and bias repairs are also reached by the sign-off runs, through the bias check of every DAC word after a set-up restart.
 - `adc_soft_reset_twice` is judged at the ports with the reference model switched off, and it checks that no sample is delivered only until the first request's pulse has ended. That the stream stays stopped through the second pulse was seen in the run's log (until 191.6 us), not checked.
 - `restart_after_readout` aims its restarts with a latency from command to restart that was measured once (5 cycles). An aim that lands before the readout ends also counts two records and passes, so a late aim is caught and an early one is not.
