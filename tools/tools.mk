@@ -88,3 +88,7 @@ prove-multiplier-bad:
 	fi
 	grep "Verdict" $(MULTIPLIER_EQUIV_DIR)/eqcheck.out
 	grep -q "exit 1)" $(MULTIPLIER_EQUIV_DIR)/eqcheck.out
+
+# a unit bench with a top of its own: $(call simulate_unit,LOG,TOP,FILES,PLUSARGS)
+simulate_unit = poppy sim -nospecify --cache $(SIM_DIR)/cache_$(2) --seed 1 $(addprefix -v ,$(SIM_MODELS)) \
+  --top $(2) $(3) $(4) > $(1) 2>&1
