@@ -135,10 +135,41 @@ sim-transmit-bad:
 	grep -q "BENCH FAIL transmit" $(SIM_BAD_DIR)/tx_host_reset.log \
 	  || { echo "sim-transmit-bad: the transmit FIFO's checks did not fire on release 1.3's transmit FIFO"; exit 1; }
 
+# Unit bench of the memory BIST drain (tb/bist_drain_tb.sv): the accumulator and the three BIST controllers, with a
+# readout, a clear or a stream break placed against the start of a run. It checks the drain and run lengths, the
+# bands' results and the SRAM wrapper's assertions around each BIST_EN edge.
+BIST_DRAIN_LOG = $(SIM_DIR)/bist_drain.log
+
+bist-drain:
+	mkdir -p $(SIM_DIR)
+	status=0; $(call simulate_unit,$(BIST_DRAIN_LOG),bist_drain_tb,tb/bist_drain_tb.sv $(RTL_FILES),) || status=$$?; \
+	grep "^DRAIN\|BENCH" $(BIST_DRAIN_LOG); \
+	if [ $$status -eq 0 ] && grep -qx "BENCH PASS bist_drain" $(BIST_DRAIN_LOG) && ! grep -q "BENCH FAIL" $(BIST_DRAIN_LOG); then \
+	  echo "bist-drain: passed"; \
+	else \
+	  echo "bist-drain: failed ($(BIST_DRAIN_LOG))"; exit 1; \
+	fi
+
+# The SRAM hold released in the first cycle of the run, as mutant 96 of the sign-off draw does: a restart in the
+# drain's last cycle must then fire the SRAM wrapper's assertion at the rise of band 0's BIST_EN.
+BIST_DRAIN_BAD_DIR = build/sim_bist_drain_bad
+
+bist-drain-bad:
+	rm -rf $(BIST_DRAIN_BAD_DIR)
+	mkdir -p $(BIST_DRAIN_BAD_DIR)
+	cp -r rtl $(BIST_DRAIN_BAD_DIR)/
+	patch -p1 -d $(BIST_DRAIN_BAD_DIR) --no-backup-if-mismatch --quiet < tests/cases/accumulator_memory_hold_early.patch
+	status=0; $(call simulate_unit,$(BIST_DRAIN_BAD_DIR)/restart_last.log,bist_drain_tb,tb/bist_drain_tb.sv $(addprefix $(BIST_DRAIN_BAD_DIR)/,$(RTL_FILES)),+case=restart_last) || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "u_sram.bist_enable_edge_idle" $(BIST_DRAIN_BAD_DIR)/restart_last.log; then \
+	  echo "bist-drain-bad: the SRAM wrapper's BIST_EN assertion fired with the SRAM hold released early"; \
+	else \
+	  echo "bist-drain-bad: no BIST_EN assertion fired with the SRAM hold released early ($(BIST_DRAIN_BAD_DIR)/restart_last.log)"; exit 1; \
+	fi
+
 # continuous integration
 FLOORPLAN_CHECK ?= check-floorplan
-PROJECT_CHECKS += $(FLOORPLAN_CHECK) drc-tiles-bad sim-cases sim-transmit-bad
-CI_STEPS = ci-front sim-cases sim-transmit-bad reset-x synth $(PLACED_DEF) ci-equiv ci-early ci-layout $(FLOORPLAN_CHECK) check-floorplan-bad scan-shift-placed
+PROJECT_CHECKS += $(FLOORPLAN_CHECK) drc-tiles-bad sim-cases sim-transmit-bad bist-drain bist-drain-bad
+CI_STEPS = ci-front sim-cases sim-transmit-bad bist-drain bist-drain-bad reset-x synth $(PLACED_DEF) ci-equiv ci-early ci-layout $(FLOORPLAN_CHECK) check-floorplan-bad scan-shift-placed
 
 # A step that fails while signoff/pending lists it under its own name (a key without a colon) is open, not failed.
 ci:
