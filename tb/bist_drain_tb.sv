@@ -305,6 +305,21 @@ module bist_drain_tb;
         pulse_break();
         finish_case(name, 1024 / 2 + 12, 1);
       end
+      // a stream break committed 300 cycles into a drain that a 1,024-bin readout holds open, with the filling
+      // record of axis 0 holding samples: the drain then waits for the record's clear, N / 2 + 10 cycles after the
+      // break is applied
+      "break_during": begin
+        reset_all(1024);
+        fill_axis0(1024, 1);
+        fill_axis0(100, 0);
+        wait (record_ready[0]);
+        raise_request();
+        cycles(START_LATENCY);
+        pulse_grant();
+        cycles(299);
+        pulse_break();
+        finish_case(name, 303 + 1024 / 2 + 10, 1);
+      end
       // a stream break committed in the drain's first cycle is applied in its last cycle: the drain is not
       // lengthened, and the record's clear runs in the hold and the run with the functional enables held low
       "break_last": begin
@@ -328,8 +343,8 @@ module bist_drain_tb;
     endcase
   endtask
 
-  string cases [9] = '{"idle", "readout_running", "readout_first", "restart_before", "restart_first",
-                       "restart_again", "break_before", "break_last", "restart_last"};
+  string cases [10] = '{"idle", "readout_running", "readout_first", "restart_before", "restart_first",
+                        "restart_again", "break_before", "break_during", "break_last", "restart_last"};
 
   initial begin
     string only;
