@@ -151,7 +151,7 @@ Memory BIST entry and exit
      - 0
      - when every axis has a filling record again, ``accept_hold`` falls
 
-The four-cycle quiet window covers a grant that the demodulator registers from a ``record_ready`` seen in the cycle before the start. A grant is never taken during hold or run. ``sram_512x32`` asserts the macro rule that no access (functional or BIST MEN on either port) occurs in the cycle before a change of BIST_EN, in the cycle with the new value, or in the cycle after it.
+The four-cycle quiet window covers a grant that the demodulator registers from a ``record_ready`` seen in the cycle before the start. A grant is never taken during hold or run. A restart or a stream break that reaches the accumulator in the last cycle of the drain is still taken, because ``hold_phase`` rises a cycle later. Its clear then runs through the hold into the run, and only ``memory_hold`` keeps its port A writes from the SRAMs; the clear after the run supersedes it. "Test access", section "Memory BIST", gives the drain's length. ``sram_512x32`` asserts the macro rule that no access (functional or BIST MEN on either port) occurs in the cycle before a change of BIST_EN, in the cycle with the new value, or in the cycle after it.
 
 Model checks
 ------------

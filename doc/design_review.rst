@@ -41,7 +41,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - BIST started from the TAP at a random cycle broke the macro's idle-cycle rule around ``BIST_EN``, and ``jtag_trst_n`` could stop a run.
      - medium
      - BIST entry and exit sequence with drained pipelines, functional enables low and idle cycles around each ``BIST_EN`` edge; a started run completes; records are cleared and invalid afterwards.
-     - assertion in ``sram_512x32``; bench run ``test=mbist``
+     - assertion in ``sram_512x32``; bench run ``test=mbist``; the drain bench ``make bist-drain`` with readouts, restarts and stream breaks against the start
    * - R7
      - A host soft reset held by a register blocked the packet that would clear it, and an adc reset left a record that fed a false rate error.
      - medium

@@ -291,7 +291,7 @@ The memory BIST runs March C- on both ports of all twelve SRAMs, band by band, a
 
 1. Reset the TAP (``jtag_trst_n`` low, or five rising edges of ``jtag_tck`` with ``jtag_tms`` at 1).
 2. Shift MBIST_START (1000) into the instruction register and enter Run-Test/Idle, which starts the run.
-3. Wait about 31,250 cycles of ``core_clk`` (260 us at 120 MHz): 30,735 for the three bands, 512 for clearing the SRAMs and a few for draining the sample pipeline first.
+3. Wait about 31,256 cycles of ``core_clk`` (261 us at 120 MHz), or up to 31,776 (265 us) when a readout or a clear is in progress at the start: 30,735 for the three bands, 517 for the hold cycle before them and the clearing of the SRAMs after them, and the drain before them, 4 cycles or up to 524 ("Test access", section "Memory BIST"). A ``GEOMETRY`` change or a stream break during the drain delays the run further.
 4. Shift MBIST_STATUS (1001) into the instruction register and read the 16 bits of the data register, bit 0 first, until bit 0 (running) reads 0.
 5. The run has passed when the register reads 0x000E: bits 3:1 (band done) all 1 and bits 15:4 (fail) all 0. Fail bit 4 + s belongs to SRAM s, with s = 4 x axis + 2 x record + parity.
 

@@ -324,7 +324,7 @@ The boundary register has 45 cells. Cell 0 is next to ``jtag_tdo`` and is shifte
    * - 29 to 44
      - ``dac_data[0]`` to ``dac_data[15]``
 
-A BIST run starts when MBIST_START is in the instruction register and the TAP enters Run-Test/Idle. In the core, sample acceptance stops for every axis, the update pipeline and any readout drain, and the functional memory enables are held low. The bands then run one after another. For each band the BIST enable of its four SRAMs rises with no access in the cycle before or after the edge, March C- runs on port A and then on port B of all four SRAMs in parallel, and the enable falls with one idle cycle on each side. After band 2 every SRAM is cleared, every record that held samples counts as invalid, and acceptance restarts as after a reset. Each macro's functional and BIST clock pins share one clock net. A run takes 3 bands times 2 ports times 10 * 512 accesses, 30,720 core cycles (0.26 ms) plus the clearing.
+A BIST run starts when MBIST_START is in the instruction register and the TAP enters Run-Test/Idle. In the core, sample acceptance stops for every axis, the update pipeline and any readout drain, and the functional memory enables are held low. The bands then run one after another. For each band the BIST enable of its four SRAMs rises with no access in the cycle before or after the edge, March C- runs on port A and then on port B of all four SRAMs in parallel, and the enable falls with one idle cycle on each side. After band 2 every SRAM is cleared, every record that held samples counts as invalid, and acceptance restarts as after a reset. Each macro's functional and BIST clock pins share one clock net. The bands take 30,735 core cycles (0.26 ms): 3 bands times 2 ports times 10 * 512 accesses, 30,720, and 5 cycles without access per band. The drain before them and 512 cycles of clearing after them add to that ("Test access", section "Memory BIST").
 
 March C- uses solid backgrounds: write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and write 0 down; read 0.
 

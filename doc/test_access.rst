@@ -278,7 +278,7 @@ One band takes the cycles below, counted from the cycle in which its start pulse
      - 0
      - none, finish pulse (start of the next band), band done set at its end
 
-The next band's cycle 0 is this band's cycle 10,245, so the three bands take 3 * 10,245 = 30,735 cycles from ``bist_go`` to the end of band 2, or 256.1 us at 120 MHz. The clearing of all twelve SRAMs afterwards adds 512 cycles, and the drain before ``bist_go`` a few more. Only one port of four SRAMs is active in any cycle.
+The next band's cycle 0 is this band's cycle 10,245, so the three bands take 3 * 10,245 = 30,735 cycles from ``bist_go`` to the end of band 2, or 256.1 us at 120 MHz. The clearing of all twelve SRAMs afterwards adds 512 cycles. The drain before ``bist_go`` takes 4 cycles, but it lets a readout or a clear in progress at the start finish first ("Accumulator", section "Memory BIST entry and exit"): up to N / 2 + 7 cycles for a readout, 519 for a restart's clear and N / 2 + 12 for the clear after a stream break committed just before the start, so at most 524 cycles (N = 1,024). A restart or a stream break that the accumulator applies in the drain before its last cycle starts a clear that the drain waits for as well: the drain then ends 519 cycles after the restart, or N / 2 + 10 cycles after the break is applied, so each new ``GEOMETRY`` value written during the drain delays the run again. ``bist_active`` stays 1 for the drain and 31,252 cycles more, 31,256 cycles in all, or up to 31,776 with a readout or clear in progress at the start. The unit bench of the drain gives these lengths ("Verification scripts", section "Memory BIST drain"). Only one port of four SRAMs is active in any cycle.
 
 Each controller takes ``core_clk`` through its own clock gate (``u_run_gate``), which opens on the band's start pulse and closes when the controller returns to idle. Only the running band's controller is therefore clocked. The gates of the functional units follow their own enables, so the idle units stay gated through the run.
 

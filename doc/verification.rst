@@ -431,7 +431,7 @@ Release 1.3 (so_rel4) gave the figures of release 1.4 except the bench time (63 
 Mutants
 ~~~~~~~
 
-The mutants of release 1.1 are drawn from the gated RTL. Its whole sign-off run (so_rel2) left eight survivors, three of the whole draw and five of the control draw, and each now has a test that catches it or a reason that no legal input reaches it. Each test was first run on the sign-off draw's own mutated design in the simulator, with that mutant alone switched on, and the sign-off run ``so_mut`` repeats the whole draw. Five are caught there, and mutants 1, 96 and 101 survive.
+The mutants of release 1.1 are drawn from the gated RTL. Its whole sign-off run (so_rel2) left eight survivors, three of the whole draw and five of the control draw, and each now has a test that catches it or a reason that no legal input reaches it, except mutant 96, which a legal input reaches without changing a port (below). Each test was first run on the sign-off draw's own mutated design in the simulator, with that mutant alone switched on, and the sign-off run ``so_mut`` repeats the whole draw. Five are caught there, and mutants 1, 96 and 101 survive.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +460,7 @@ The mutants of release 1.1 are drawn from the gated RTL. Its whole sign-off run 
      - no legal input reaches it
    * - 96, control
      - ``memory_hold`` released in the first cycle of a BIST run instead of at ``bist_done``
-     - no legal input reaches it
+     - a restart in the drain's last cycle reaches it, and no port shows it; the SRAM wrapper's assertion does (``make bist-drain-bad``)
    * - 101, control
      - ``scale_count`` of the demodulator without its reset
      - no legal input reaches it
@@ -475,10 +475,10 @@ The second BIST run of ``mbist`` gives the same reset with the model following t
 
 The write with ``adc_clk`` running ends a whole number of 100 ns periods after a ``CYCLE_COUNT`` read, as in run ``adc_soft_reset``, so the model takes its commit in a window of three cycles. With the clock stopped the commit comes before the restart, and the model takes the stream back 16 to 22 ``adc_clk`` cycles after the first rising edge. No sample is accepted during a BIST run, so readings of the model that differ only in the samples that a reset discarded predict the same DAC words a few samples apart. Only the silence after the ADC stops tells them apart. A reading that counted more samples than the chip then waits for a word request that the DAC never shows, and it is dropped by the 20 us rule of section "Reference model".
 
-No legal input reaches the other three:
+No legal input reaches two of the other three, and the third changes no port:
 
 - Mutant 1. An axis has at most one FILLING record. A record becomes FILLING only where ``fill`` moves to it: at a swap, where the finished record goes to DRAIN, at a stream break, where the broken record goes to DRAIN, and where a cleared record is taken because the axis has no filling record. When a record completes, the other one is therefore never FILLING, and reading FILLING as EMPTY changes nothing. The proof stops undecided, so the mutant counts as a survivor. Every run passes with it, ``overrun`` among them, where records complete while the other record waits for the demodulator, is read and is cleared.
-- Mutant 96. ``memory_hold`` gates only the functional SRAM enables. The drain before a run waits for four cycles with no tag, no update in flight, no engine active and no record in DRAIN, and from then on ``hold_phase`` blocks sample updates, readout grants, restarts and stream breaks, so no functional enable can rise between the first cycle of the run and ``bist_done``. The runs tried are BIST from mid-workload early in a slot and with ``jtag_trst_n`` in mid-run (``mbist``), in test mode from port A into port B, with the chip idle, and with an adc soft reset in band 0 (``jtag``).
+- Mutant 96. ``memory_hold`` gates only the functional SRAM enables. The drain before a run waits for four cycles with no tag, no update in flight, no engine active and no record in DRAIN, and from the cycle after the last of them ``hold_phase`` blocks sample updates, readout grants, restarts and stream breaks. A restart or a stream break taken in that last cycle still starts a clear that runs into the run (runs ``restart_last`` and ``break_last`` of the drain bench, "Verification scripts", section "Memory BIST drain"), so a legal input reaches the mutant: a ``GEOMETRY`` change whose restart falls in that cycle, or an adc soft reset committed three cycles before it. No port shows it. The clear's port A writes reach band 0's SRAMs only while their BIST_EN is 1, when the macro takes its BIST pins and ignores the functional ones, and the SRAMs of bands 1 and 2 before their own March C- writes every word. The SRAM wrapper's assertion on the idle cycle at a BIST_EN edge fires on it when the restart is on axis 0 (``make bist-drain-bad``), but the mutant runs leave assertions out, and no sign-off run is aimed at that cycle. The runs tried are BIST from mid-workload early in a slot and with ``jtag_trst_n`` in mid-run (``mbist``), in test mode from port A into port B, with the chip idle, and with an adc soft reset in band 0 (``jtag``).
 - Mutant 101. ``scale_count`` is written 0 in the edge in which the demodulator enters its scaling state, and every term that reads it is qualified by that state, which a reset returns to idle. ``reset_n`` in mid-traffic and during a 1,024-bin readout (``resets``) and a ``GEOMETRY`` write during a readout (``geometry``) leave no trace of it.
 
 The RTL change of release 1.2 in the capture unit moves the draw. In the release run so_rel3 the bench caught 28 of 30 mutants of the whole draw and 18 of 20 of the control draw. Mutants 96 and 101 above survived again, with two new ones of the whole draw. No input reaches mutant 32, and no legal input reaches mutant 14. Run ``so_mut2`` checks bench, coverage and mutants alone on the testbench of commit 95d7594 and catches 28 of 30 and 18 of 20, as so_rel3 did, with mutants 14, 32, 96 and 101 surviving.

@@ -1,7 +1,7 @@
 Verification scripts
 ====================
 
-The project's own simulations stand beside the sign-off command. The four-state post-reset simulation shows that no control output of ``fog_chip`` is unknown once ``reset_n`` has acted, with every register and every SRAM word starting unknown. The scan shift simulation traces the eight scan chains of a scanned netlist and shifts a pattern through each of them. Both are make targets in ``tests/tests.mk`` and are part of ``make signoff``. The command line of the four-state simulator is in the tools folder. The bench runs beyond the twelve of the sign-off bench, the failing case of the transmit FIFO assertions and the four-state simulation of a gate netlist are described in section "Simulation checks beside the sign-off bench".
+The project's own simulations stand beside the sign-off command. The four-state post-reset simulation shows that no control output of ``fog_chip`` is unknown once ``reset_n`` has acted, with every register and every SRAM word starting unknown. The scan shift simulation traces the eight scan chains of a scanned netlist and shifts a pattern through each of them. Both are make targets in ``tests/tests.mk`` and are part of ``make signoff``. The command line of the four-state simulator is in the tools folder. The bench runs beyond the twelve of the sign-off bench, the failing case of the transmit FIFO assertions and the four-state simulation of a gate netlist are described in section "Simulation checks beside the sign-off bench", and the unit bench of the memory BIST drain in section "Memory BIST drain".
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +189,64 @@ Each input below is a copy outside the repository, except the RTL in ``rtl/``. T
    * - ``reset-x-netlist``
      - the bench with no packet allowed to be cut by the host soft reset
      - ``packet of 3 symbols at 96457.100 ns``, BENCH FAIL
+
+Memory BIST drain
+-----------------
+
+``make bist-drain`` simulates ``tb/bist_drain_tb.sv``, a unit bench of the accumulator and the three BIST controllers wired as in ``fog_core``, and runs in CI and in ``make signoff``. It drives the accumulator's inputs directly (tags, grants, restarts, stream breaks and the BIST start request) and judges only its outputs: the drain lasts from the rise of ``bist_active`` to the ``bist_go`` pulse. Each case starts from a core reset and the clear after it, with every axis at N = 1,024 unless the table says otherwise, and runs the BIST to its end. A case passes when the drain and ``bist_active`` last as the table gives, ``bist_active`` rises 4 cycles after the start request, every band ends done with no fail bit, every axis is ready again, and ``invalid_record`` counts the records given. The SRAM wrapper's assertions on the idle cycles around each BIST_EN edge are live. The ten cases take about 6 s in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - against the start
+     - drain, cycles
+   * - ``idle``
+     - nothing in progress
+     - 4
+   * - ``readout_running``
+     - N = 512, a readout granted 42 cycles before the drain's first cycle
+     - 221
+   * - ``readout_first``
+     - a readout granted in the drain's first cycle, from a ``record_ready`` seen before the start
+     - 519 (N / 2 + 7)
+   * - ``restart_before``
+     - a restart in the cycle before the drain's first cycle
+     - 518
+   * - ``restart_first``
+     - a restart in the drain's first cycle
+     - 519
+   * - ``restart_again``
+     - restarts in the drain's first cycle and 300 cycles later
+     - 819
+   * - ``break_before``
+     - a stream break committed in the cycle before the drain's first cycle, with the filling record of axis 0 holding samples (one record invalid)
+     - 524 (N / 2 + 12)
+   * - ``break_during``
+     - as ``readout_first`` with the filling record holding samples, and a stream break committed 300 cycles into the drain (one record invalid)
+     - 825 (303 + N / 2 + 10)
+   * - ``break_last``
+     - a stream break committed in the drain's first cycle, applied in its last (one record invalid)
+     - 4
+   * - ``restart_last``
+     - a restart in the drain's last cycle
+     - 4
+
+In every case ``bist_active`` stays 1 for the drain and 31,252 cycles more. In ``break_last`` and ``restart_last`` the clear runs through the hold into the run, and only the SRAM hold keeps its port A writes from the SRAMs.
+
+Failing inputs, each a copy of the RTL outside the repository except the patch of the last row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - a drain of three quiet cycles instead of four (``quiet_count`` compared with 2)
+     - BENCH FAIL in every case, each drain one cycle short, and ``break_before`` 3 cycles, since its break is then applied in the drain's last cycle
+   * - the SRAM hold released in the first cycle of the run, as mutant 96 of the sign-off draw (``tests/cases/accumulator_memory_hold_early.patch``, run by ``make bist-drain-bad`` on ``restart_last``)
+     - the SRAM wrapper's assertions ``bist_enable_edge_idle`` and ``bist_enable_edge_idle_after`` fire on the four SRAMs of axis 0 at the rise of band 0's BIST_EN, and the simulator exits 1; the bands still pass, since the macro ignores its functional pins while BIST_EN is 1
+
+``make bist-drain-bad`` passes when the assertion fires. With the patch, ``break_last`` fires nothing: the clear after a stream break starts three cycles later and writes only while BIST_EN is 1.
 
 Scan shift simulation
 ---------------------

@@ -25,7 +25,7 @@ Figures come from the release run so_rel6: `make signoff SIGNOFF_ARGS=--record` 
 | clock trunk | twice minimum width through two buffer levels | every segment of the 7 trunk nets at 0.4 um (`make check-trunk`) | met |
 | DRC, LVS | clean | main rules and density clean with seal ring and fill, LVS clean (so_rel6); all 272 extra rules in tiles on the same GDS (sha256 fed043e0...) gave no marker outside the kit's bond pads and I/O cells (drc_tiles_4); the whole deck through the sign-off command passed on release 1.4's GDS (drc_full_4) and was not repeated on this one | met |
 | electrical | slew, capacitance, fanout within limits | slew and fanout met; capacitance only at the TDO pad: 10 pF board load plus its own 0.25 pF pin, against 10 pF tables | open |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 95.1% branches; 30 of 30 and 18 of 20, survivors 96 and 101 judged unreachable (release 1.4: 29 and 18) | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 95.1% branches; 30 of 30 and 18 of 20, survivors 96 (reached only in the last drain cycle of a BIST run, no port shows it) and 101 (unreachable) (release 1.4: 29 and 18) | met |
 | memory BIST on the final netlist | passes on all twelve SRAMs | gatesim item `final/test=mbist` passes from three random start states and from all ones | met |
 
 Workload power at the typical corner by group, release 1.0's layout (so_base) against release 1.1's (so_rel2), in mW:
@@ -46,13 +46,13 @@ Release 1.2 (so_rel3) draws 55.22 mW, releases 1.3 and 1.4 (so_rel4, so_rel5) 56
 
 The design is **not signed off**. The figures below come from the release run so_rel6 on commit ddbcffe unless another run is named. `.ci/run` passed on commit 84c75db, the last commit but this README line, from a clean clone with an empty `HOME` (12 steps, 9 min), and earlier on ad707dc (10 min) and 07c814a (13 min beside the tiled DRC run). The release run was repeated on commit 3c58208 as so_rel7, with the same DEF, GDS, figures and verdict. The release run ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
 
-Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings (19), placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. The kit's 272 extra rules ran in 49 tiles on so_rel6's GDS (sha256 fed043e0..., run drc_tiles_4, `make drc-tiles`, 1 h 29 min): PASS, no marker outside the kit's bond pads and I/O cells. The whole deck with the extra rules through the sign-off command (`make drc-full`, 4 h 21 min in run drc_full_4 on release 1.4's GDS) was not run on release 1.5's GDS, for its time. Project scripts, on the final layout: the project's own bench runs beyond the sign-off bench (`make sim-cases`: the host reset sweep and the runs of the four repairs), the transmit FIFO assertions on release 1.3's transmit FIFO, where they must fire (`make sim-transmit-bad`), the four-state reset check on the RTL and on the final netlist with a host soft reset (`make reset-x-netlist`), scan shift through all eight chains of the final netlist, floorplan on the placed (54.82%) and routed (56.10%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases.
+Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings (19), placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. The kit's 272 extra rules ran in 49 tiles on so_rel6's GDS (sha256 fed043e0..., run drc_tiles_4, `make drc-tiles`, 1 h 29 min): PASS, no marker outside the kit's bond pads and I/O cells. The whole deck with the extra rules through the sign-off command (`make drc-full`, 4 h 21 min in run drc_full_4 on release 1.4's GDS) was not run on release 1.5's GDS, for its time. Project scripts, on the final layout: the project's own bench runs beyond the sign-off bench (`make sim-cases`: the host reset sweep and the runs of the four repairs), the transmit FIFO assertions on release 1.3's transmit FIFO, where they must fire (`make sim-transmit-bad`), the four-state reset check on the RTL and on the final netlist with a host soft reset (`make reset-x-netlist`), scan shift through all eight chains of the final netlist, floorplan on the placed (54.82%) and routed (56.10%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases. The unit bench of the memory BIST drain and its failing case (`make bist-drain`, `make bist-drain-bad`) came after the release run: they run in CI and in `make signoff`, and no release run has run them yet.
 
 Open:
 
 - The TDO pad drives the specification's 10 pF board load plus the 0.25 pF of its own output pin, 10.25 pF, beyond the 10 pF tables of every tristate pad in the kit (`runs/tdo_load_1.rst`). TDO meets its budget at that load with 5.09 ns of setup slack.
 - The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d in runs so_route2, so_rel4, so_rel5, so_rel6 and so_rel7, and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
-- Mutants 96 and 101 of the control draw survive, judged unreachable ("Verification", section "Mutants").
+- Mutants 96 and 101 of the control draw survive ("Verification", section "Mutants"). No legal input reaches 101. A restart or a stream break taken in the last cycle of the memory BIST drain reaches 96, but no port shows it: the clear that it starts writes band 0's SRAMs only while their BIST_EN is 1, when the macro ignores its functional pins. The SRAM wrapper's assertion on the idle cycles at a BIST_EN edge fires on it in the drain bench (`make bist-drain-bad`), and the mutant runs leave assertions out. No sign-off bench run aims a restart at that cycle.
 
 Known weaknesses, found by the power simulations, the tests and reading the results:
 
@@ -69,6 +69,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The bench checks the displacement of a DAC word against 26 cycles and zeroes the segment tables' bins for tag phases x to x + 21 (`DISPLACEMENT_CYCLES` and `DISPLACEMENT_SAMPLES` of the model), where the loop document now gives 27 cycles and x to x + 22 for one multiplier. The coincident run measures 25, so the run passes, but a case that reaches 26 or 27 would fail the bench while it meets the document.
 - The reference model merges two pending bias requests of one axis by exclusive-or and the RTL by or. Two bias requests of one axis come at least S / 2 samples apart, more than the displacement, except at a restart, where the restart's flag decides b in both.
 - Run `adc_soft_reset` aims four resets at the commit, one of them so that a record ends with the second sample of the last word popped before it, which the chip counts and discards as the reference model does. The pads show those two samples only through the phase counters, and a reading of the model may take the stream back at any sample of its resume window, the second of a word included, so a count that is a few samples off goes unnoticed. The second stream break, when the FIFO is ready again, costs an axis one more discarded period where a period of that axis starts on one of those two samples. The specification states this case, which the model follows, but no run places a reset there.
+- The drain bench (`make bist-drain`) drives the accumulator's inputs directly and places each readout, restart and stream break on a chosen cycle; the drain lengths of the documents come from it. At the chip's ports they were not measured by the project, and a `GEOMETRY` write during the drain, which delays the run by up to 519 cycles each time, is run only there.
 - The capture assertion `pop_at_reset_fall` and the transmit FIFO assertions are bound only in the project's own runs, because the sign-off bench must not reach inside the design. Zero-delay simulation cannot show the torn handshake of release 1.3's transmit FIFO at the ports, so the sign-off bench's host reset sweep passes on both transmit FIFOs, and the assertion tells them apart (`make sim-transmit-bad`).
 - The transmit FIFO assertion's command FIFO terms were seen to fail only on inputs that break the design or the interface's rules: with a plain two-flop synchronized view on the command FIFO the pointer and the alive bit arrive together at zero delay, and the bad case needs one extra flop on the alive bit; a pop in the reset's core cycle needs a packet sent against the 48-cycle rule. No legal host sequence reaches either.
 - `make reset-x-netlist` finds unknown values and a link that does not come back, not wrong packet contents. Its host soft reset is written at one `host_clk` phase and at zero delay, so the synchronizer's timing after a host reset rests on the zero-delay bench and the sign-off timing.
@@ -177,9 +178,10 @@ The chip is one flat level, so no flat timing across a hierarchy is needed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: sign-off of the lock, design, testbench, coverage and mutants, the project's own bench runs and the failing case of the transmit FIFO assertions, the four-state reset check, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off of the constraints on the placed DEF, the macro and grid checks, the floorplan check and its failing cases, and the scan shift simulation on the placed netlist |
+| `make ci` | the CI test command: sign-off of the lock, design, testbench, coverage and mutants, the project's own bench runs and the failing case of the transmit FIFO assertions, the memory BIST drain bench and its failing case, the four-state reset check, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off of the constraints on the placed DEF, the macro and grid checks, the floorplan check and its failing cases, and the scan shift simulation on the placed netlist |
 | `make sim` | every run of the sign-off testbench in the four-state simulator, with the capture and transmit FIFO assertions bound |
 | `make sim-cases`, `make sim-transmit-bad` | the project's own runs beyond the sign-off bench's twelve (the host reset sweep and the runs of the four RTL repairs of release 1.5), and the host reset sweep on release 1.3's transmit FIFO, where the assertions must fire |
+| `make bist-drain`, `make bist-drain-bad` | the unit bench of the memory BIST drain: drain and run lengths with a readout, a restart's clear or a stream break against the start; and the same bench with the SRAM hold released at the start of the run, where the SRAM wrapper's BIST_EN assertion must fire |
 | `make model` | the Murphi models of the record protocol and the bin-update pipeline (needs the Debian package `rumur`; not in CI) |
 | `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make gds` | the flow stage by stage into `build/`; a stage is redone when the content of its inputs changes |
 | `make signoff` | a clean rebuild to GDS, `signoff run signoff/fog_chip.toml`, the project's own checks on the final layout and the hand-off |
