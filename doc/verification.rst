@@ -87,7 +87,7 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - S3
    * - ``coincident``
      - word requests of all three axes on one sample, with error requests placed just ahead of them
-     - every word at the pads at most 26 cycles after its sample, zero weight on every bin a displaced edge can reach, rate packets against the model
+     - every word at the pads at most 27 cycles after its sample, zero weight on every bin a displaced edge can reach, rate packets against the model
      - S1
    * - ``adc_soft_reset``
      - the three axes of ``workload`` at 100 MSPS, and four adc soft resets whose commit is timed against one sample: the last sample of a record after the commit, a word that the commit cycle would pop, a record that ends with the second sample of the last word popped before the commit, and the last sample of a record before the commit. Then twelve times ``reset_n`` with ``adc_clk`` stopped, an adc soft reset written while ``STATUS`` bit 7 is 0, and ``adc_clk`` started at one of 12 phases across a core period
@@ -154,7 +154,7 @@ Run ``coincident`` gives axis 0 N = 64 and W = 2, axis 1 N = 128 and W = 1, and 
 
 The displacement is measured from the cycle in which the requesting sample is delivered to the first cycle in which its word is on the DAC pads. The pads are read by the DAC monitor one core cycle after the launch edge. The delivery cycle is not visible at the pins, so the model derives it from the capture timing of the clocking document: the word is written at the ``adc_clk`` rising edge after its second sample is taken, its pointer passes two core edges, it is popped at the next edge unless the second sample of the previous word is still being delivered, and its two samples follow in consecutive cycles. Over one whole run this derivation matched the sequencer's word requests on every one of the 1,096 requests.
 
-The model derives the bins that a displaced edge can reach from the loop document's rule, tag phases x to x + 21 after each change at x = 0, S / 2, R and R + S / 2 (one multiplier). Note that x is taken as the change's ph, which is its tag phase when ``OFFSET`` equals the analog and optical delay. The run writes segment tables that give zero weight on exactly those bins, and the model checks every lane of the table in force at the end of the run.
+The model derives the bins that a displaced edge can reach from the loop document's rule, tag phases x to x + 22 after each change at x = 0, S / 2, R and R + S / 2 (one multiplier). Note that x is taken as the change's ph, which is its tag phase when ``OFFSET`` equals the analog and optical delay. The run writes segment tables that give zero weight on exactly those bins, and the model checks every lane of the table in force at the end of the run.
 
 ADC soft reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,7 +392,7 @@ Release 1.5's figures come from its release run so_rel6 (commit ddbcffe) and fro
    * - ``edge_displacement_cycles`` (``coincident``)
      - 25
      - 25
-     - 26 in the bench, 27 in the loop document
+     - 27, the loop document's bound
    * - ``dac_word_delay_max_cycles`` (``min_period``, from the ADC edge)
      - 27.4
      - 27.4

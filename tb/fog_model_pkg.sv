@@ -29,8 +29,8 @@ package fog_model_pkg;
   localparam int  ADC_RESUME_CYCLES_MAX = 22;
 
   // DAC word displacement with the one loop multiplier that the chip is built with
-  localparam int  DISPLACEMENT_CYCLES = 26;
-  localparam int  DISPLACEMENT_SAMPLES = 22;
+  localparam int  DISPLACEMENT_CYCLES = 27;
+  localparam int  DISPLACEMENT_SAMPLES = 23;
   localparam real MONITOR_DELAY_NS = 0.1;
   localparam int  WORLD_LIMIT = 4000;
 
