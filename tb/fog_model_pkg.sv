@@ -1160,7 +1160,7 @@ package fog_model_pkg;
     // two word requests of one axis not yet issued are merged into one update with the union of their flags
     function word_request_t merged_request(int a);
       word_request_t request = words[a][0];
-      request.bias = words[a][0].bias ^ words[a][1].bias;
+      request.bias = words[a][0].bias | words[a][1].bias;
       request.ramp = words[a][0].ramp | words[a][1].ramp;
       request.restart = words[a][0].restart | words[a][1].restart;
       request.level = words[a][1].level >= 0 ? words[a][1].level : words[a][0].level;

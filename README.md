@@ -66,7 +66,6 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - `restart_after_readout` aims its restarts with a latency from command to restart that was measured once (5 cycles). An aim that lands before the readout ends also counts two records and passes, so a late aim is caught and an early one is not.
 - `slot_lowered` lowers `SLOT_PERIODS` at one point (the fifth period of a slot of 8). Raising it, or lowering it to exactly the running count, is not run.
 - Run `mbist` catches mutant 104 only because its second BIST run starts inside the slot of axis 0, which the deterministic timing of the simulation fixes. Started elsewhere, the mutant passes.
-- The reference model merges two pending bias requests of one axis by exclusive-or and the RTL by or. Two bias requests of one axis come at least S / 2 samples apart, more than the displacement, except at a restart, where the restart's flag decides b in both.
 - Run `adc_soft_reset` aims four resets at the commit, one of them so that a record ends with the second sample of the last word popped before it, which the chip counts and discards as the reference model does. The pads show those two samples only through the phase counters, and a reading of the model may take the stream back at any sample of its resume window, the second of a word included, so a count that is a few samples off goes unnoticed. The second stream break, when the FIFO is ready again, costs an axis one more discarded period where a period of that axis starts on one of those two samples. The specification states this case, which the model follows, but no run places a reset there.
 - The drain bench (`make bist-drain`) drives the accumulator's inputs directly and places each readout, restart and stream break on a chosen cycle; the drain lengths of the documents come from it. At the chip's ports they were not measured by the project, and a `GEOMETRY` write during the drain, which delays the run by up to 519 cycles each time, is run only there.
 - The capture assertion `pop_at_reset_fall` and the transmit FIFO assertions are bound only in the project's own runs, because the sign-off bench must not reach inside the design. Zero-delay simulation cannot show the torn handshake of release 1.3's transmit FIFO at the ports, so the sign-off bench's host reset sweep passes on both transmit FIFOs, and the assertion tells them apart (`make sim-transmit-bad`).
