@@ -149,3 +149,13 @@ Repeat run so_rel7
 ------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran again on a clean clone of commit 3c58208 beside the project, with an empty build folder and an empty ``HOME``, on a fresh machine with nothing else running, from 13:37 to 14:52 UTC (75 min), exit 0. Commit 3c58208 differs from ddbcffe in documents, run records and the README only. The final DEF (sha256 faf88144...) and GDS (fed043e0...) are the same as so_rel6's, ``--record`` left ``runs/signoff.csv`` unchanged, and the hand-off ``MANIFEST`` names the commit as clean. The verdict is the same, SIGNOFF OPEN fog_chip with 27 checks passed and the lock compared, open only on the two rows of ``signoff/pending``. The routing row was tried again on signoff 1.6d, and the command gave the same reading of the 52 bond pads on TopMetal2 (``fail top_layer: 52 nets above Metal5: adc_clk on TopMetal2 at 105.000 1385.000 um, ...``). Every project script passed with its failing cases. The bench's twelve runs took 68 s, against 82 s in so_rel6 with the same bench, so the bench time depends on the machine's load.
+
+Run so_rel8
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit e884a5a beside the project, with an empty build folder and an empty ``HOME``, from 17:21 to 18:35 UTC (74 min), exit 0, beside a CI run and a bench, coverage and mutants run for its first 30 minutes. Commit e884a5a adds the unit bench of the memory BIST drain (``make bist-drain`` and ``make bist-drain-bad``, now among the project scripts of ``make signoff``) and the documents of the drain's length; the RTL, constraints and flow are release 1.5's. The final DEF (sha256 faf88144...) and GDS (fed043e0...) are the same as so_rel6's, ``--record`` left ``runs/signoff.csv`` unchanged, and the hand-off ``MANIFEST`` names the commit as clean. The verdict is the same, SIGNOFF OPEN fog_chip with 27 checks passed and the lock compared, open only on the two rows of ``signoff/pending``; the routing row gave the same reading of the 52 bond pads on TopMetal2. Every project script passed with its failing cases, the two new ones included::
+
+    bist-drain: passed
+    bist-drain-bad: the SRAM wrapper's BIST_EN assertion fired with the SRAM hold released early
+
+The bench's twelve runs took 72 s on the loaded machine (``note: the runs took 72 s in all``).
