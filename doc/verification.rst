@@ -107,12 +107,12 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      -
    * - ``adc_soft_reset_twice``
      - ``adc_clk`` at 250 kHz, two ``SOFT_RESET`` bit 0 writes 48 ``host_clk`` cycles apart, the first committing about 150 core cycles before a rising edge of ``adc_clk`` and the second before the next rising edge
-     - ``SAMPLE_COUNT`` unchanged from the first commit until the pulse of the first request has ended, ``STATUS`` bit 7 at 1 and samples delivered again 200 us later. The run is judged at the ports alone, because the model is set for 100 MSPS
+     - ``SAMPLE_COUNT`` unchanged from the first commit until the pulse of the second request has ended at the earliest (19 ``adc_clk`` cycles after the first pulse), ``STATUS`` bit 7 at 1 and samples delivered again 200 us later. The run is judged at the ports alone, because the model is set for 100 MSPS
      -
 
 The first twelve runs are the sign-off bench of ``design.json``, which takes at most twelve, and ``make sim`` runs them. The last four run in ``make sim-cases`` (``SIM_CASES`` in the Makefile) together with ``tx_host_reset``, which is the host reset sweep at the end of ``resets`` run alone.
 
-Each of the four fails on an RTL that lacks the behaviour it checks. The first failure of each run is:
+Each of the four fails on an RTL that lacks the behaviour it checks, and ``adc_soft_reset_twice`` also on one that drops the second request. The first failure of each run is:
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +133,9 @@ Each of the four fails on an RTL that lacks the behaviour it checks. The first f
    * - ``adc_soft_reset_twice``
      - a second commit toggles the adc soft reset request back while the first is still open, so the pop stop ends before the first pulse
      - ``SAMPLE_COUNT reads 214 in a read that ended 2.8 us after the first adc soft reset write, 212 at its commit; the pulse of its request ends 73.3 us after it``
+   * - ``adc_soft_reset_twice``
+     - a request made during a pulse dropped instead of held (``request_again`` never set), so the stream resumes after the first pulse
+     - ``SAMPLE_COUNT reads 214 in a read that ended 83.7 us after the first adc soft reset write, 212 at its commit; the pulse of the second request ends at the earliest 149.3 us after that write``
 
 Reference model
 ---------------

@@ -2192,7 +2192,7 @@ module fog_tb;
   // two adc soft resets at the host's normal spacing with adc_clk at 250 kHz
   // The first commits about 150 core cycles before a rising edge of adc_clk, which takes its toggle into the request
   // synchronizer, and the second commits before the next edge. SAMPLE_COUNT is read once between the edge before the
-  // first commit and that commit, and must read the same from then until the pulse of the first request has ended.
+  // first commit and that commit, and must read the same from then until the pulse of the second request has ended.
   // The model is set for 100 MSPS, so the run is judged at the ports alone.
   task automatic run_adc_soft_reset_twice();
     bit [31:0] value;
@@ -2205,6 +2205,7 @@ module fog_tb;
     real commit_ns;
     real write_end;
     real pulse_end_ns;
+    real second_end_ns;
     longint start_cycle;
     longint write_cycle;
     host_result_t res;
@@ -2247,6 +2248,16 @@ module fog_tb;
       if (value != count_before)
         fail($sformatf("SAMPLE_COUNT reads %0d in a read that ended %0.1f us after the first adc soft reset write, %0d at its commit; the pulse of its request ends %0.1f us after it",
                        value, (t_end - write_end) / 1000.0, count_before, (pulse_end_ns - write_end) / 1000.0));
+      #2000;
+    end
+
+    // the second request is held until the first returns, and its pulse starts 3 to 5 edges after the first ends
+    second_end_ns = pulse_end_ns + 19.0 * 2.0 * u_adc.half_period_ns;
+    while ($realtime < second_end_ns - 3000.0) begin
+      read_reg(SAMPLE_COUNT, value, t_end, t_response);
+      if (value != count_before)
+        fail($sformatf("SAMPLE_COUNT reads %0d in a read that ended %0.1f us after the first adc soft reset write, %0d at its commit; the pulse of the second request ends at the earliest %0.1f us after that write",
+                       value, (t_end - write_end) / 1000.0, count_before, (second_end_ns - write_end) / 1000.0));
       #2000;
     end
 
