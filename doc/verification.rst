@@ -94,8 +94,8 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - no sample delivered from the commit cycle on reaches a record that the loop uses, a record that ends with a sample of the last word popped cut, a record that completed before the commit is used, every DAC word, rate packet and state register against the model. After the stopped-clock writes, ``SAMPLE_COUNT`` at 0 while the pulse runs, no sample fed before the pulse ends taken by the model, records, errors, ``INVALID_RECORDS`` and ``SAMPLE_COUNT`` against the model, and no FIFO pop in a core cycle in which ``adc_rst_n`` falls (``capture_checks``)
      - D2
    * - ``slot_lowered``
-     - axes 0 and 1 with N = 64 and W = 1, ``SLOT_PERIODS`` of 8 and 2, and ``SLOT_PERIODS`` of axis 0 written from 8 to 2 in the fifth period of its slot
-     - ``slot_select`` turns to axis 1 within one period of each axis after the write takes effect, every DAC word and state register against the model, at least 10 records per axis
+     - axes 0 and 1 with N = 64 and W = 1, ``SLOT_PERIODS`` of 8 and 2, and ``SLOT_PERIODS`` of axis 0 written from 8 to 2 in the fifth period of a slot, from 2 to 8 in the second period of the next, and from 8 to 4, the number of periods that have ended, in the fifth period of the one after
+     - ``slot_select`` turns to axis 1 within one period of each axis after each lowering takes effect, the raised slot holds axis 0 for seven periods and ends within one period of each axis after the eighth, every DAC word and state register against the model, at least 10 records per axis
      -
    * - ``bias_restart``
      - the rate loop of axis 0 closed with S = 128, then 25 ``GEOMETRY`` writes that alternate between N = 64, W = 2 and N = 128, W = 1, 128 to 417 ``host_clk`` cycles apart, so that the restarts fall in both halves of the period and on the first samples after the bias changes at ph 0 and S / 2, some while the bias request of the old phase is pending. Axis 0 is disabled during the restarts, so that no readout is dropped
@@ -112,7 +112,7 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
 
 The first twelve runs are the sign-off bench of ``design.json``, which takes at most twelve, and ``make sim`` runs them. The last four run in ``make sim-cases`` (``SIM_CASES`` in the Makefile) together with ``tx_host_reset``, which is the host reset sweep at the end of ``resets`` run alone.
 
-Each of the four fails on an RTL that lacks the behaviour it checks, and ``adc_soft_reset_twice`` also on one that drops the second request. The first failure of each run is:
+Each of the four fails on an RTL that lacks the behaviour it checks, ``slot_lowered`` also on one that takes a raise only from the next slot, and ``adc_soft_reset_twice`` also on one that drops the second request. The first failure of each run is below. On the equality RTL, a copy of ``slot_lowered`` without its first write fails the same way at the write from 8 to 4 (``... went from 8 to 4, written 2633 ns into its slot ...``).
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +124,9 @@ Each of the four fails on an RTL that lacks the behaviour it checks, and ``adc_s
    * - ``slot_lowered``
      - last period of a slot taken as ``slot_count + 1 == SLOT_PERIODS`` (8 bits), so a lowered ``SLOT_PERIODS`` is met only after the count wraps
      - ``slot_select is 0 2030 ns after SLOT_PERIODS of axis 0 went from 8 to 2, written 2633 ns into its slot; the slot must end with the period in progress``
+   * - ``slot_lowered``
+     - a raise of ``SLOT_PERIODS`` taken only from the next slot (the running slot compared with the smaller of the values at its start and now)
+     - ``slot_select is 1 2414 ns into a slot of axis 0 whose SLOT_PERIODS went from 2 to 8, written 794 ns into it; the slot must last eight periods``
    * - ``bias_restart``
      - bias state kept through a restart, so the first word request after it toggles b
      - ``DAC word at 32783.3 ns: DAC word of axis 0 is 0xc000; the model expects 0x4000 from a word request``, the first bias change after the set-up's own restart

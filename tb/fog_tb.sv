@@ -2418,7 +2418,36 @@ module fog_tb;
       fail($sformatf("slot_select is %0d %0.0f ns after SLOT_PERIODS of axis 0 went from 8 to 2, written %0.0f ns into its slot; the slot must end with the period in progress",
                      slot_select, $realtime - write_end_ns, write_end_ns - switched_ns));
 
-    // slots of two periods on axis 0 from here on
+    // raised from 2 to 8 in the second period of a slot, which then runs for eight periods
+    wait (slot_select == 2'd0);
+    switched_ns = $realtime;
+    #((8 + c[0].bin_count + 8) * ADC_PERIOD_NS / 2.0 - 29 * 20.0);
+    write_reg(32 + SLOT_PERIODS, 8);
+    write_end_ns = u_host.last_end_ns;
+    deadline_ns = switched_ns + (8 + 7 * c[0].bin_count) * ADC_PERIOD_NS / 2.0;
+    while (slot_select == 2'd0 && $realtime < deadline_ns) #10;
+    if (slot_select != 2'd0)
+      fail($sformatf("slot_select is %0d %0.0f ns into a slot of axis 0 whose SLOT_PERIODS went from 2 to 8, written %0.0f ns into it; the slot must last eight periods",
+                     slot_select, $realtime - switched_ns, write_end_ns - switched_ns));
+    deadline_ns = switched_ns + SAMPLE_LATENCY_MAX + (8 + 8 * c[0].bin_count + c[1].bin_count) * ADC_PERIOD_NS / 2.0;
+    while (slot_select == 2'd0 && $realtime < deadline_ns) #10;
+    if (slot_select != 2'd1)
+      fail($sformatf("slot_select is %0d %0.0f ns into a slot of axis 0 whose SLOT_PERIODS went from 2 to 8; the slot must end after eight periods",
+                     slot_select, $realtime - switched_ns));
+
+    // lowered from 8 to the four periods that have ended, in the fifth period of a slot
+    wait (slot_select == 2'd0);
+    switched_ns = $realtime;
+    #((8 + 4 * c[0].bin_count) * ADC_PERIOD_NS / 2.0 - 29 * 20.0);
+    write_reg(32 + SLOT_PERIODS, 4);
+    write_end_ns = u_host.last_end_ns;
+    deadline_ns = write_end_ns + COMMAND_LATENCY_MAX + SAMPLE_LATENCY_MAX + (c[0].bin_count + c[1].bin_count) * ADC_PERIOD_NS / 2.0;
+    while (slot_select == 2'd0 && $realtime < deadline_ns) #10;
+    if (slot_select != 2'd1)
+      fail($sformatf("slot_select is %0d %0.0f ns after SLOT_PERIODS of axis 0 went from 8 to 4, written %0.0f ns into its slot; the slot must end with the period in progress",
+                     slot_select, $realtime - write_end_ns, write_end_ns - switched_ns));
+
+    // slots of four periods on axis 0 from here on
     #20000;
     quiet();
     check_all_axes();

@@ -64,7 +64,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The runs of the four repairs stand in `make sim-cases`, outside the sign-off bench, which takes at most twelve runs. The sign-off coverage therefore lists the count of a record dropped after its readout (`rtl/accumulator.sv`, line 420) and the demodulator's return to idle on a restart during scaling (`rtl/demodulator.sv`, line 437) as not covered, and the sign-off mutant draw cannot see a fault there. The slot and bias repairs are also reached by the sign-off runs, through the bias check of every DAC word after a set-up restart.
 - `adc_soft_reset_twice` is judged at the ports with the reference model switched off. It checks that no sample is delivered until the second request's pulse can have ended at the earliest and that samples come back 200 us later, not when the second pulse starts or ends within its window of 3 to 5 `adc_clk` cycles.
 - `restart_after_readout` aims its restarts with a latency from command to restart that was measured once (5 cycles). An aim that lands before the readout ends also counts two records and passes, so a late aim is caught and an early one is not.
-- `slot_lowered` lowers `SLOT_PERIODS` at one point (the fifth period of a slot of 8). Raising it, or lowering it to exactly the running count, is not run.
+- `slot_lowered` changes `SLOT_PERIODS` at three points, each aimed at one period of a slot (lowered below and to the number of periods that have ended, raised in the second period). A write within a few samples of a period end is not run.
 - Run `mbist` catches mutant 104 only because its second BIST run starts inside the slot of axis 0, which the deterministic timing of the simulation fixes. Started elsewhere, the mutant passes.
 - Run `adc_soft_reset` aims four resets at the commit, one of them so that a record ends with the second sample of the last word popped before it, which the chip counts and discards as the reference model does. The pads show those two samples only through the phase counters, and a reading of the model may take the stream back at any sample of its resume window, the second of a word included, so a count that is a few samples off goes unnoticed. The second stream break, when the FIFO is ready again, costs an axis one more discarded period where a period of that axis starts on one of those two samples. The specification states this case, which the model follows, but no run places a reset there.
 - The drain bench (`make bist-drain`) drives the accumulator's inputs directly and places each readout, restart and stream break on a chosen cycle; the drain lengths of the documents come from it. At the chip's ports they were not measured by the project, and a `GEOMETRY` write during the drain, which delays the run by up to 519 cycles each time, is run only there.
