@@ -1841,6 +1841,17 @@ module fog_tb;
     quiet();
     check_axis_state(0);
     check_reg(SAMPLE_COUNT);
+
+    // restarts between the end of a readout and its errors, as in run restart_after_readout
+    write_reg(32 + SLOT_PERIODS, 255);
+    resume_adc();
+    #30000;
+    restart_before_errors(6, 1000);
+    restart_before_errors(15, 700);
+    restart_before_errors(22, 1024);
+    quiet();
+    check_axis_state(0);
+    check_reg(SAMPLE_COUNT);
     pass();
   endtask
 
