@@ -82,8 +82,8 @@ A run passes when its last line is BENCH PASS. Each run prints its figures as ``
      - error and word updates of one axis issued close together see each other's state, loop latency at most 24 cycles
      - R3
    * - ``geometry``
-     - ``GEOMETRY`` written during a readout and while samples fill a record
-     - the readout is dropped without a loop update, ``INVALID_RECORDS``, restart of the phase counter and of the period count
+     - ``GEOMETRY`` written during a readout and while samples fill a record, then the three restarts of ``restart_after_readout`` (below), 6, 15 and 22 cycles before the errors of a record whose readout has ended
+     - the readout is dropped without a loop update, ``INVALID_RECORDS``, restart of the phase counter and of the period count; for the three restarts, the checks of ``restart_after_readout``
      - S3
    * - ``coincident``
      - word requests of all three axes on one sample, with error requests placed just ahead of them

@@ -61,7 +61,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The workload's SRAM accesses are given to the sign-off power analysis as one figure per macro, the mean of the twelve (0.644 mW). The axis 2 SRAMs draw about 0.95 mW above the sign-off figure and the axis 1 SRAMs about 0.39 to 0.46 mW, so the drop computed near axis 2 is slightly low and near axis 1 slightly high.
 - Four clock gates whose registers spread far (slot sequencer registers that all three axes read) are left out of their feeds' delay aim, so their registers arrive up to 0.5 ns after the rest of their feed ("Floorplan", section "Clock tree"). The core_clk register skew is 0.552 ns at the slow corner in so_rel6.
 - The bench's twelve runs take 82 s in so_rel6 and 68 s in so_rel7 (59 s in so_rel5), against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow. The second BIST run of `mbist` with its two adc soft resets and the bias check of every DAC word added the difference.
-- The runs of the four repairs stand in `make sim-cases`, outside the sign-off bench, which takes at most twelve runs. The sign-off coverage therefore lists the count of a record dropped after its readout (`rtl/accumulator.sv`, line 420) and the demodulator's return to idle on a restart during scaling (`rtl/demodulator.sv`, line 437) as not covered, and the sign-off mutant draw cannot see a fault there. The slot and bias repairs are also reached by the sign-off runs, through the bias check of every DAC word after a set-up restart.
+- The runs of the four repairs stand in `make sim-cases`, outside the sign-off bench, which takes at most twelve runs. Run `geometry` of the sign-off bench repeats the restarts of `restart_after_readout`, so the sign-off coverage and mutant draw reach the count of a record dropped after its readout and the demodulator's return to idle on a restart during scaling. The slot and bias repairs are reached by the sign-off runs only through the bias check of every DAC word after a set-up restart, and the held second adc soft reset request only in `adc_soft_reset_twice`.
 - `adc_soft_reset_twice` is judged at the ports with the reference model switched off. It checks that no sample is delivered until the second request's pulse can have ended at the earliest and that samples come back 200 us later, not when the second pulse starts or ends within its window of 3 to 5 `adc_clk` cycles.
 - `restart_after_readout` aims its restarts with a latency from command to restart that was measured once (5 cycles). An aim that lands before the readout ends also counts two records and passes, so a late aim is caught and an early one is not.
 - `slot_lowered` changes `SLOT_PERIODS` at three points, each aimed at one period of a slot (lowered below and to the number of periods that have ended, raised in the second period). A write within a few samples of a period end is not run.
