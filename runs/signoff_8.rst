@@ -159,3 +159,8 @@ Run so_rel8
     bist-drain-bad: the SRAM wrapper's BIST_EN assertion fired with the SRAM hold released early
 
 The bench's twelve runs took 72 s on the loaded machine (``note: the runs took 72 s in all``).
+
+Run so_rel9
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` started at 18:22 UTC on a clean clone of commit 4ac2c09, whose bench holds a DAC word's displacement to the loop document's 27 cycles and whose model merges two word requests' bias flags by union. The make was stopped at 18:57, while the sign-off command ran its DRC and LVS, because later commits changed the bench again; the command itself ran to its end. Its verdict is SIGNOFF OPEN fog_chip with 27 checks passed, open only on the two pending rows, with the bench, coverage, mutants and the gate-level runs on both netlists (24 of 24) passing on the new bench, and the same DEF (faf88144...) and GDS (fed043e0...). The project scripts and the hand-off did not run, so so_rel9 is no release run.
