@@ -164,3 +164,40 @@ Run so_rel9
 -----------
 
 ``make signoff SIGNOFF_ARGS=--record`` started at 18:22 UTC on a clean clone of commit 4ac2c09, whose bench holds a DAC word's displacement to the loop document's 27 cycles and whose model merges two word requests' bias flags by union. The make was stopped at 18:57, while the sign-off command ran its DRC and LVS, because later commits changed the bench again; the command itself ran to its end. Its verdict is SIGNOFF OPEN fog_chip with 27 checks passed, open only on the two pending rows, with the bench, coverage, mutants and the gate-level runs on both netlists (24 of 24) passing on the new bench, and the same DEF (faf88144...) and GDS (fed043e0...). The project scripts and the hand-off did not run, so so_rel9 is no release run.
+
+Run so_rel10
+------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit a6b9070 beside the project, with an empty build folder and an empty ``HOME``, from 19:00 to 20:12 UTC (71 min), exit 0, beside a CI run for its first ten minutes and a run of the kit's whole DRC deck throughout. Commit a6b9070 has release 1.5's RTL, constraints and flow, and a later bench: the displacement bound of the loop document (27 cycles, tag phases x to x + 22), the union of the bias flags in the model's merged word requests, and run ``geometry`` carrying the three restarts of ``restart_after_readout``. The project's own runs ``slot_lowered`` and ``adc_soft_reset_twice`` check more, and the memory BIST drain bench is among the project scripts. The final DEF (faf88144...) and GDS (fed043e0...) are the same as so_rel6's, ``--record`` left ``runs/signoff.csv`` unchanged, and the hand-off ``MANIFEST`` names the commit as clean.
+
+The verdict is SIGNOFF OPEN fog_chip, 27 checks passed, open only on the two pending rows, with the same reading of the bond pads for the routing row::
+
+    fail top_layer: 52 nets above Metal5: adc_clk on TopMetal2 at 105.000 1385.000 um, ...
+    SIGNOFF OPEN fog_chip (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - so_rel6 (ddbcffe)
+     - so_rel10 (a6b9070)
+   * - line coverage
+     - 98.71%
+     - 98.94%
+   * - branch coverage
+     - 95.13%
+     - 95.39%
+   * - mutants, all modules and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20 (96 and 101 survive)
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+   * - bench time, twelve runs
+     - 82 s
+     - 72 s, beside other runs
+   * - setup, hold, power
+     - +0.649 ns, +0.055 ns, 54.82 mW
+     - the same
+
+Lines ``rtl/accumulator.sv`` 420 and ``rtl/demodulator.sv`` 437, outside the sign-off coverage until now, are reached by run ``geometry``. Every project script passed with its failing cases (``sim-cases: 5 passed, 0 failed``, ``bist-drain: passed``).
