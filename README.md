@@ -25,7 +25,7 @@ Figures come from the release run so_rel6: `make signoff SIGNOFF_ARGS=--record` 
 | clock trunk | twice minimum width through two buffer levels | every segment of the 7 trunk nets at 0.4 um (`make check-trunk`) | met |
 | DRC, LVS | clean | main rules and density clean with seal ring and fill, LVS clean (so_rel6); all 272 extra rules in tiles on the same GDS (sha256 fed043e0...) gave no marker outside the kit's bond pads and I/O cells (drc_tiles_4); the whole deck through the sign-off command passed on release 1.4's GDS (drc_full_4) and was not repeated on this one | met |
 | electrical | slew, capacitance, fanout within limits | slew and fanout met; capacitance only at the TDO pad: 10 pF board load plus its own 0.25 pF pin, against 10 pF tables | open |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 95.1% branches; 30 of 30 and 18 of 20, survivors 96 (reached only in the last drain cycle of a BIST run, no port shows it) and 101 (unreachable) (release 1.4: 29 and 18) | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 95.1% branches (so_rel10, with the later bench: 98.9% and 95.4%); 30 of 30 and 18 of 20, survivors 96 (reached only in the last drain cycle of a BIST run, no port shows it) and 101 (unreachable) (release 1.4: 29 and 18) | met |
 | memory BIST on the final netlist | passes on all twelve SRAMs | gatesim item `final/test=mbist` passes from three random start states and from all ones | met |
 
 Workload power at the typical corner by group, release 1.0's layout (so_base) against release 1.1's (so_rel2), in mW:
@@ -44,14 +44,14 @@ Release 1.2 (so_rel3) draws 55.22 mW, releases 1.3 and 1.4 (so_rel4, so_rel5) 56
 
 ## Status
 
-The design is **not signed off**. The figures below come from the release run so_rel6 on commit ddbcffe unless another run is named. `.ci/run` passed on commit 84c75db, the last commit but this README line, from a clean clone with an empty `HOME` (12 steps, 9 min), and earlier on ad707dc (10 min) and 07c814a (13 min beside the tiled DRC run). The release run was repeated on commit 3c58208 as so_rel7, with the same DEF, GDS, figures and verdict. The release run ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
+The design is **not signed off**. The figures below come from the release run so_rel6 on commit ddbcffe unless another run is named. Commit a6b9070 keeps release 1.5's RTL, constraints and flow and changes the bench, the project's own runs and scripts, and the documents; its release run so_rel10 rebuilt the same DEF and GDS with the same timing, power and verdict, and the bench, coverage and mutant figures of that bench (section "Release 1.5"). `.ci/run` passed on commit a6b9070 from a clean clone with an empty `HOME` (14 steps, 10 min), and earlier on e884a5a (10 min) and 84c75db (9 min); the later commits change run records, the pending list's run names and the README only. The release run was also repeated on commits 3c58208 (so_rel7) and e884a5a (so_rel8), with the same DEF, GDS, figures and verdict. The release run ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
 
-Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings (19), placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. The kit's 272 extra rules ran in 49 tiles on so_rel6's GDS (sha256 fed043e0..., run drc_tiles_4, `make drc-tiles`, 1 h 29 min): PASS, no marker outside the kit's bond pads and I/O cells. The whole deck with the extra rules through the sign-off command (`make drc-full`, 4 h 21 min in run drc_full_4 on release 1.4's GDS) was not run on release 1.5's GDS, for its time. Project scripts, on the final layout: the project's own bench runs beyond the sign-off bench (`make sim-cases`: the host reset sweep and the runs of the four repairs), the transmit FIFO assertions on release 1.3's transmit FIFO, where they must fire (`make sim-transmit-bad`), the four-state reset check on the RTL and on the final netlist with a host soft reset (`make reset-x-netlist`), scan shift through all eight chains of the final netlist, floorplan on the placed (54.82%) and routed (56.10%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases. The unit bench of the memory BIST drain and its failing case (`make bist-drain`, `make bist-drain-bad`) came after the release run: they run in CI and in `make signoff`, and no release run has run them yet.
+Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings (19), placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. The kit's 272 extra rules ran in 49 tiles on so_rel6's GDS (sha256 fed043e0..., run drc_tiles_4, `make drc-tiles`, 1 h 29 min): PASS, no marker outside the kit's bond pads and I/O cells. The whole deck with the extra rules through the sign-off command (`make drc-full`, 4 h 21 min in run drc_full_4 on release 1.4's GDS) was not run on release 1.5's GDS, for its time. Project scripts, on the final layout: the project's own bench runs beyond the sign-off bench (`make sim-cases`: the host reset sweep and the runs of the four repairs), the transmit FIFO assertions on release 1.3's transmit FIFO, where they must fire (`make sim-transmit-bad`), the four-state reset check on the RTL and on the final netlist with a host soft reset (`make reset-x-netlist`), scan shift through all eight chains of the final netlist, floorplan on the placed (54.82%) and routed (56.10%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases. The unit bench of the memory BIST drain and its failing case (`make bist-drain`, `make bist-drain-bad`) came after release 1.5's run: they run in CI and in `make signoff`, and passed in so_rel8 and so_rel10.
 
 Open:
 
 - The TDO pad drives the specification's 10 pF board load plus the 0.25 pF of its own output pin, 10.25 pF, beyond the 10 pF tables of every tristate pad in the kit (`runs/tdo_load_1.rst`). TDO meets its budget at that load with 5.09 ns of setup slack.
-- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d in runs so_route2, so_rel4, so_rel5, so_rel6 and so_rel7, and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
+- The sign-off routing check counts the bond pads of the 52 signal pads as signal wires above Metal5. This is a fault of the command, tried again on signoff 1.6d in runs so_route2, so_rel4, so_rel5, so_rel6, so_rel7, so_rel8, so_rel9 and so_rel10, and listed with a 'tool:' reason; `make check-floorplan-routed` stands in and finds no signal wire above Metal5.
 - Mutants 96 and 101 of the control draw survive ("Verification", section "Mutants"). No legal input reaches 101. A restart or a stream break taken in the last cycle of the memory BIST drain reaches 96, but no port shows it: the clear that it starts writes band 0's SRAMs only while their BIST_EN is 1, when the macro ignores its functional pins. The SRAM wrapper's assertion on the idle cycles at a BIST_EN edge fires on it in the drain bench (`make bist-drain-bad`), and the mutant runs leave assertions out. No sign-off bench run aims a restart at that cycle.
 
 Known weaknesses, found by the power simulations, the tests and reading the results:
@@ -60,7 +60,7 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The scan capture loads 768 flops from SRAM outputs that hold the last read data; a pattern generator must mask them. No scan patterns or fault coverage are part of the hand-off.
 - The workload's SRAM accesses are given to the sign-off power analysis as one figure per macro, the mean of the twelve (0.644 mW). The axis 2 SRAMs draw about 0.95 mW above the sign-off figure and the axis 1 SRAMs about 0.39 to 0.46 mW, so the drop computed near axis 2 is slightly low and near axis 1 slightly high.
 - Four clock gates whose registers spread far (slot sequencer registers that all three axes read) are left out of their feeds' delay aim, so their registers arrive up to 0.5 ns after the rest of their feed ("Floorplan", section "Clock tree"). The core_clk register skew is 0.552 ns at the slow corner in so_rel6.
-- The bench's twelve runs take 82 s in so_rel6 and 68 s in so_rel7 (59 s in so_rel5), against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow. The second BIST run of `mbist` with its two adc soft resets and the bias check of every DAC word added the difference.
+- The bench's twelve runs take 82 s in so_rel6, 68 s in so_rel7 and 72 s in so_rel10 with the later bench (59 s in so_rel5), against the 40 s that the sign-off command asks for, which makes its gate-level and mutant runs slow. The second BIST run of `mbist` with its two adc soft resets and the bias check of every DAC word added the difference.
 - The runs of the four repairs stand in `make sim-cases`, outside the sign-off bench, which takes at most twelve runs. Run `geometry` of the sign-off bench repeats the restarts of `restart_after_readout`, so the sign-off coverage and mutant draw reach the count of a record dropped after its readout and the demodulator's return to idle on a restart during scaling. The slot and bias repairs are reached by the sign-off runs only through the bias check of every DAC word after a set-up restart, and the held second adc soft reset request only in `adc_soft_reset_twice`.
 - `adc_soft_reset_twice` is judged at the ports with the reference model switched off. It checks that no sample is delivered until the second request's pulse can have ended at the earliest and that samples come back 200 us later, not when the second pulse starts or ends within its window of 3 to 5 `adc_clk` cycles.
 - `restart_after_readout` aims its restarts with a latency from command to restart that was measured once (5 cycles). An aim that lands before the readout ends also counts two records and passes, so a late aim is caught and an early one is not.
@@ -92,6 +92,8 @@ Release 1.5 is the run so_rel6 on commit ddbcffe. It is rebuilt with `git checko
 | project scripts | all pass, with every failing case; scan shift 93.48 mW, memory BIST 66.30 mW, IR drop 0.234% (0.373% at 1.25 times the core-rail peak of 55.73 mW), electromigration worst 0.589, trunk 7 nets, core rails 40.1% under release 1.0 |
 | extra DRC rules | all 272 in tiles on its GDS (drc_tiles_4): PASS, no marker outside the kit's cells; Pad.kR 10,368 and Pad.d1R 114 noted inside them; the sign-off command's run of the whole deck (`make drc-full`) was not repeated on this GDS |
 | hand-off (`build/handoff/`) | as in release 1.1, with `MANIFEST` naming commit ddbcffe and run so_rel6 |
+
+The release run so_rel10 on commit a6b9070 rebuilt the same layout (DEF faf88144..., GDS fed043e0...) with the later bench: the displacement bound of the loop document, the union of the bias flags in the model's merged word requests, and run `geometry` carrying the restarts of `restart_after_readout`. Its coverage is 98.94% of lines and 95.39% of branches, mutants 30 of 30 and 18 of 20, gate-level runs 24 of 24, the verdict SIGNOFF OPEN on the same two rows, and every project script passed, the memory BIST drain bench included (`runs/signoff_8.rst`, section "Run so_rel10").
 
 ## Release 1.4
 
