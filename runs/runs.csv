@@ -59,3 +59,4 @@ so_rel8,e884a5a,signoff,0.649,0.000,0.055,0,0,1052513,release 1.5's run on the c
 so_mut8,6ac29f8,signoff-partial,,,,,,,signoff run --only lock design bench coverage mutants (make ci-front) with run geometry carrying the three restarts of restart_after_readout: all pass; coverage 98.94 and 95.39 (rtl/accumulator.sv:420 and rtl/demodulator.sv:437 now reached); mutants 30 of 30 and 18 of 20 (96 and 101 survive); bench 74 s beside a DRC run and a sign-off run
 so_rel9,4ac2c09,signoff,0.649,0.000,0.055,0,0,1052513,make signoff SIGNOFF_ARGS=--record on a clean clone; make stopped at 35 min in the sign-off command's DRC and LVS because the bench changed again; the command ran to its end: SIGNOFF OPEN fog_chip 27 passed (routing and electrical on their pending rows); gatesim 24 of 24 on the bench with the 27-cycle displacement bound; same DEF and GDS; project scripts and hand-off not run; record runs/signoff_8.rst
 so_rel10,a6b9070,signoff,0.649,0.000,0.055,0,0,1052513,release 1.5's layout with the later bench (displacement bound 27 cycles; model bias union; geometry with the restarts of restart_after_readout) and project scripts: make signoff SIGNOFF_ARGS=--record on a clean clone beside the project with an empty build folder and HOME; DEF faf88144... and GDS fed043e0... equal to so_rel6's; runs/signoff.csv unchanged by --record; SIGNOFF OPEN fog_chip 27 passed (routing 'tool:' row and electrical on their pending rows); coverage 98.94 and 95.39; mutants 30 of 30 and 18 of 20; gatesim 24 of 24; every project script passes; bench 72 s beside other runs; 71 min; record runs/signoff_8.rst
+drc_full_5,e884a5a,drc,,,,,0,,make drc-full in so_rel8's clone on release 1.5's GDS (sha256 fed043e0...) on signoff 1.6d: whole deck with the extra rules PASS in 12297 s; 904 Pad.fR noted inside the bond pads; beside two release runs and two CI runs; record runs/signoff_8.rst

@@ -201,3 +201,13 @@ The verdict is SIGNOFF OPEN fog_chip, 27 checks passed, open only on the two pen
      - the same
 
 Lines ``rtl/accumulator.sv`` 420 and ``rtl/demodulator.sv`` 437, outside the sign-off coverage until now, are reached by run ``geometry``. Every project script passed with its failing cases (``sim-cases: 5 passed, 0 failed``, ``bist-drain: passed``).
+
+Run drc_full_5
+--------------
+
+``make drc-full`` ran in so_rel8's clone (commit e884a5a) on its GDS, which is release 1.5's (sha256 fed043e0...), on signoff 1.6d with four jobs, from 18:40 to 22:05 UTC, beside the release runs so_rel9 and so_rel10 and two CI runs. Every part of the whole deck with the extra rules ended, the extra front end last::
+
+    PASS  drc          3 of 3 items passed, 12297 s
+            note: not counted: 904 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The sign-off command's own run of the extra rules therefore passes on release 1.5's GDS, as drc_full_4 did on release 1.4's, and the tiled run drc_tiles_4 agrees with it.

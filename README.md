@@ -23,7 +23,7 @@ Figures come from the release run so_rel6: `make signoff SIGNOFF_ARGS=--record` 
 | IR drop | 2% at 1.25 times peak | 0.234% (VDD) at the workload's power against the locked 1.1%; 0.373% at 1.25 times the core-rail peak (memory BIST, 55.73 mW) | met |
 | electromigration | 70% of half the LEF figure at 1.25 times peak | worst 0.589 of the limit, on Metal1, at 1.25 times the core-rail peak (`make check-em`; release 1.4: 0.767) | met |
 | clock trunk | twice minimum width through two buffer levels | every segment of the 7 trunk nets at 0.4 um (`make check-trunk`) | met |
-| DRC, LVS | clean | main rules and density clean with seal ring and fill, LVS clean (so_rel6); all 272 extra rules in tiles on the same GDS (sha256 fed043e0...) gave no marker outside the kit's bond pads and I/O cells (drc_tiles_4); the whole deck through the sign-off command passed on release 1.4's GDS (drc_full_4) and was not repeated on this one | met |
+| DRC, LVS | clean | main rules and density clean with seal ring and fill, LVS clean (so_rel6); all 272 extra rules in tiles on the same GDS (sha256 fed043e0...) gave no marker outside the kit's bond pads and I/O cells (drc_tiles_4); the whole deck with the extra rules through the sign-off command passed on the same GDS (drc_full_5, 3 h 25 min) | met |
 | electrical | slew, capacitance, fanout within limits | slew and fanout met; capacitance only at the TDO pad: 10 pF board load plus its own 0.25 pF pin, against 10 pF tables | open |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% lines, 95.1% branches (so_rel10, with the later bench: 98.9% and 95.4%); 30 of 30 and 18 of 20, survivors 96 (reached only in the last drain cycle of a BIST run, no port shows it) and 101 (unreachable) (release 1.4: 29 and 18) | met |
 | memory BIST on the final netlist | passes on all twelve SRAMs | gatesim item `final/test=mbist` passes from three random start states and from all ones | met |
@@ -46,7 +46,7 @@ Release 1.2 (so_rel3) draws 55.22 mW, releases 1.3 and 1.4 (so_rel4, so_rel5) 56
 
 The design is **not signed off**. The figures below come from the release run so_rel6 on commit ddbcffe unless another run is named. Commit a6b9070 keeps release 1.5's RTL, constraints and flow and changes the bench, the project's own runs and scripts, and the documents; its release run so_rel10 rebuilt the same DEF and GDS with the same timing, power and verdict, and the bench, coverage and mutant figures of that bench (section "Release 1.5"). `.ci/run` passed on commit 67f7fc3, after which only the README changed, from a clean clone with an empty `HOME` (14 steps, 10 min), and earlier on a6b9070 (10 min), e884a5a (10 min) and 84c75db (9 min). The release run was also repeated on commits 3c58208 (so_rel7) and e884a5a (so_rel8), with the same DEF, GDS, figures and verdict. The release run ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
 
-Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings (19), placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. The kit's 272 extra rules ran in 49 tiles on so_rel6's GDS (sha256 fed043e0..., run drc_tiles_4, `make drc-tiles`, 1 h 29 min): PASS, no marker outside the kit's bond pads and I/O cells. The whole deck with the extra rules through the sign-off command (`make drc-full`, 4 h 21 min in run drc_full_4 on release 1.4's GDS) was not run to its end on release 1.5's GDS, for its time: run drc_full_5 on that GDS started at 18:36 UTC on commit e884a5a's clone and had not ended when this README line was written. Project scripts, on the final layout: the project's own bench runs beyond the sign-off bench (`make sim-cases`: the host reset sweep and the runs of the four repairs), the transmit FIFO assertions on release 1.3's transmit FIFO, where they must fire (`make sim-transmit-bad`), the four-state reset check on the RTL and on the final netlist with a host soft reset (`make reset-x-netlist`), scan shift through all eight chains of the final netlist, floorplan on the placed (54.82%) and routed (56.10%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases. The unit bench of the memory BIST drain and its failing case (`make bist-drain`, `make bist-drain-bad`) came after release 1.5's run: they run in CI and in `make signoff`, and passed in so_rel8 and so_rel10.
+Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings (19), placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. The kit's 272 extra rules ran in 49 tiles on so_rel6's GDS (sha256 fed043e0..., run drc_tiles_4, `make drc-tiles`, 1 h 29 min): PASS, no marker outside the kit's bond pads and I/O cells. The whole deck with the extra rules through the sign-off command (`make drc-full`, 4 h 21 min in run drc_full_4 on release 1.4's GDS) passed on release 1.5's GDS in run drc_full_5 (3 h 25 min, in so_rel8's clone of commit e884a5a): `PASS  drc  3 of 3 items passed, 12297 s`, with only the 904 Pad.fR markers inside the kit's bond pads noted and not counted. Project scripts, on the final layout: the project's own bench runs beyond the sign-off bench (`make sim-cases`: the host reset sweep and the runs of the four repairs), the transmit FIFO assertions on release 1.3's transmit FIFO, where they must fire (`make sim-transmit-bad`), the four-state reset check on the RTL and on the final netlist with a host soft reset (`make reset-x-netlist`), scan shift through all eight chains of the final netlist, floorplan on the placed (54.82%) and routed (56.10%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases. The unit bench of the memory BIST drain and its failing case (`make bist-drain`, `make bist-drain-bad`) came after release 1.5's run: they run in CI and in `make signoff`, and passed in so_rel8 and so_rel10.
 
 Open:
 
@@ -72,7 +72,6 @@ Known weaknesses, found by the power simulations, the tests and reading the resu
 - The transmit FIFO assertion's command FIFO terms were seen to fail only on inputs that break the design or the interface's rules: with a plain two-flop synchronized view on the command FIFO the pointer and the alive bit arrive together at zero delay, and the bad case needs one extra flop on the alive bit; a pop in the reset's core cycle needs a packet sent against the 48-cycle rule. No legal host sequence reaches either.
 - `make reset-x-netlist` finds unknown values and a link that does not come back, not wrong packet contents. Its host soft reset is written at one `host_clk` phase and at zero delay, so the synchronizer's timing after a host reset rests on the zero-delay bench and the sign-off timing.
 - The sign-off RTL comparison leaves 74 of its 31,727 compare points (the loop multiplier's `high_partial` and `low_partial` registers among them) to random cycles. The equivalence checker proves the multiplier alone against its own synthesis register by register (`make prove-multiplier`), and the final netlist against the RTL with registers free, but no register-by-register proof of these points in the chip's netlist exists (`doc/verification.rst`, section "Equivalence").
-- The sign-off command's run of the kit's whole DRC deck with the extra rules (`make drc-full`, 4 h 21 min) was not repeated on release 1.5's GDS. The tiled run of the same 272 rules (drc_tiles_4) stands in for it, and it can miss a rule that reaches across more than its 100 um halo ("Verification scripts", section "Tiled run of the kit's extra DRC rules").
 - Scan shift power is taken with every scan flop toggling; random scan data give less (58.68 against 93.48 mW in so_rel6).
 - The test for mutant 105 needs 1,024 ramp steps on axis 0 and gets 1,062, and the test for mutant 3 compares packet times within 1 ns, which holds because every clock runs on `core_clk` in test mode.
 - The forwarding test runs the ADC clock at 33.3 MHz, inside the interface's 50 MHz maximum, to place bin updates exactly three cycles apart.
@@ -90,7 +89,7 @@ Release 1.5 is the run so_rel6 on commit ddbcffe. It is rebuilt with `git checko
 | timing | setup +0.649 ns, hold +0.055 ns; the repair stage after routing placed the delay cells that scan capture hold needed, one of them before the transmit FIFO's host alive synchronizer |
 | power | workload 54.82 mW, core rails 43.67 mW |
 | project scripts | all pass, with every failing case; scan shift 93.48 mW, memory BIST 66.30 mW, IR drop 0.234% (0.373% at 1.25 times the core-rail peak of 55.73 mW), electromigration worst 0.589, trunk 7 nets, core rails 40.1% under release 1.0 |
-| extra DRC rules | all 272 in tiles on its GDS (drc_tiles_4): PASS, no marker outside the kit's cells; Pad.kR 10,368 and Pad.d1R 114 noted inside them; the sign-off command's run of the whole deck (`make drc-full`) was not repeated on this GDS |
+| extra DRC rules | all 272 in tiles on its GDS (drc_tiles_4): PASS, no marker outside the kit's cells; Pad.kR 10,368 and Pad.d1R 114 noted inside them; the sign-off command's run of the whole deck (`make drc-full`, run drc_full_5, 3 h 25 min): PASS, 904 Pad.fR noted inside the bond pads |
 | hand-off (`build/handoff/`) | as in release 1.1, with `MANIFEST` naming commit ddbcffe and run so_rel6 |
 
 The release run so_rel10 on commit a6b9070 rebuilt the same layout (DEF faf88144..., GDS fed043e0...) with the later bench: the displacement bound of the loop document, the union of the bias flags in the model's merged word requests, and run `geometry` carrying the restarts of `restart_after_readout`. Its coverage is 98.94% of lines and 95.39% of branches, mutants 30 of 30 and 18 of 20, gate-level runs 24 of 24, the verdict SIGNOFF OPEN on the same two rows, and every project script passed, the memory BIST drain bench included (`runs/signoff_8.rst`, section "Run so_rel10").
@@ -191,7 +190,7 @@ The chip is one flat level, so no flat timing across a hierarchy is needed.
 | `make handoff` | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC of each mode, and the pinout, power, IR drop and electromigration reports into `build/handoff/`, with a manifest of the commit and sign-off run (see `doc/integration.rst`) |
 | `make layout-image` | a picture of the latest layout with the supply grid left out and the units coloured by placement region |
 | `make report-resets` | the `reset_n` and `jtag_trst_n` paths to every reset synchronizer, the host and JTAG reset nets and the adc_clk, host_clk and jtag_tck trees on the final layout |
-| `make drc-full` | the kit's whole DRC deck, the extra rules included, on the built GDS through the sign-off command (4 h 21 min on this die, run drc_full_4; not part of `make signoff`) |
+| `make drc-full` | the kit's whole DRC deck, the extra rules included, on the built GDS through the sign-off command (3 h 25 min on release 1.5's GDS, run drc_full_5; not part of `make signoff`) |
 | `make drc-tiles` | the kit's 272 extra rules on 49 tiles of the built GDS, twelve at a time in run drc_tiles_2 (eight by default), about 1 h; its failing case `make drc-tiles-bad` is part of `make signoff` |
 
 The project needs the installed `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the design off), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, Verilator, OpenROAD and KLayout. The synthesis, layout, simulation and equivalence tools and their versions are listed in `tools/README.rst`, which is the only place that names them. `build/` is created by the first run; CI starts from an empty one.
