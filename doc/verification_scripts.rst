@@ -341,7 +341,7 @@ Failing input
 Tiled run of the kit's extra DRC rules
 --------------------------------------
 
-The sign-off command runs the kit's extra rule set flat on one thread when ``extra_rules`` is on (``make drc-full``). Two of its parts, the front-end, pad and seal ring rules and the latch-up rule LU.c, take 4 h 15 min and 3 h 34 min on this die (run drc_full_4 on release 1.4's GDS, the whole check 4 h 21 min), because rules that merge touching shapes (the abutted well ties of LU.c, the enclosures of the front-end part) build polygons as long as the rows. Runs on releases 1.1 to 1.3 were stopped before those parts ended, and were read as parts that could not end; drc_full_4 shows that they end and pass. The tiled run below checks the same extra rules in under two hours.
+The sign-off command runs the kit's extra rule set flat on one thread when ``extra_rules`` is on (``make drc-full``). Two of its parts, the front-end, pad and seal ring rules and the latch-up rule LU.c, take 4 h 15 min and 3 h 34 min on this die (run drc_full_4 on release 1.4's GDS, the whole check 4 h 21 min), because rules that merge touching shapes (the abutted well ties of LU.c, the enclosures of the front-end part) build polygons as long as the rows. Runs on releases 1.1 to 1.3 were stopped before those parts ended, and were read as parts that could not end; drc_full_4 shows that they end and pass, and drc_full_5 passed on release 1.5's GDS in 3 h 25 min with four jobs. The tiled run below checks the same extra rules in under two hours.
 
 ``make drc-tiles`` runs ``tests/drc_tiles.py``, which cuts the final GDS into 7 by 7 tiles, each with a halo of 100 um, and runs the kit's whole extra rule deck (``sg13g2_maximal.drc``, 272 rules, recommended rules on) flat on each, eight at a time. A marker counts in the tile that holds the centre of its box, and markers in a halo are dropped, since shapes cut at a window's edge break width, area and enclosure rules there. The halo exceeds the deck's largest reach, 75 um (the pad opening size of Pad.a). The recommended pad rules Pad.kR (TopVia2 under a pad opening) and Pad.d1R (pad opening to Activ, 11.2 um) are reported without failing where every edge of a marker lies inside the kit's I/O cells and bond pads: the bond pad draws TopVia2 under its opening, and its I/O cell's Activ starts 8.1 um from the opening. The run fails on any other marker, on a tile whose run does not end or whose log lacks the deck's closing line, on a report that cannot be read, and on a marker whose geometry the script does not read. ``DRC_TILES_ARGS=--reports-only`` reads the reports of the last run again.
 
