@@ -44,7 +44,7 @@ Release 1.2 (so_rel3) draws 55.22 mW, releases 1.3 and 1.4 (so_rel4, so_rel5) 56
 
 ## Status
 
-The design is **not signed off**. The figures below come from the release run so_rel6 on commit ddbcffe unless another run is named. Commit a6b9070 keeps release 1.5's RTL, constraints and flow and changes the bench, the project's own runs and scripts, and the documents; its release run so_rel10 rebuilt the same DEF and GDS with the same timing, power and verdict, and the bench, coverage and mutant figures of that bench (section "Release 1.5"). `.ci/run` passed on commit 67f7fc3, after which only the README changed, from a clean clone with an empty `HOME` (14 steps, 10 min), and earlier on a6b9070 (10 min), e884a5a (10 min) and 84c75db (9 min). The release run was also repeated on commits 3c58208 (so_rel7) and e884a5a (so_rel8), with the same DEF, GDS, figures and verdict. The release run ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
+The design is **not signed off**. The figures below come from the release run so_rel6 on commit ddbcffe unless another run is named. Commit a6b9070 keeps release 1.5's RTL, constraints and flow and changes the bench, the project's own runs and scripts, and the documents; its release run so_rel10 rebuilt the same DEF and GDS with the same timing, power and verdict, and the bench, coverage and mutant figures of that bench (section "Release 1.5"). `.ci/run` passed on commit 67f7fc3, after which only the README, run records and one document changed, from a clean clone with an empty `HOME` (14 steps, 10 min), and earlier on a6b9070 (10 min), e884a5a (10 min) and 84c75db (9 min). The release run was also repeated on commits 3c58208 (so_rel7) and e884a5a (so_rel8), with the same DEF, GDS, figures and verdict. The release run ended SIGNOFF OPEN: every check of the command passed or had nothing to judge, the lock included, except the two open items below, which stand in `signoff/pending`, and every project script passed with its failing cases, and the hand-off was built.
 
 Closed: design, bench (12 runs), coverage, mutants, gate-level simulation with the memory BIST on the final netlist, size, structure, equivalence, RTL, crossings (19), placement, antennas, power grid, parasitics, corners, exceptions, constraints, SDC, slack and clocks in every mode, macros, power and IR drop, DRC (main rules and density) with the seal ring and fill, LVS and goals. The kit's 272 extra rules ran in 49 tiles on so_rel6's GDS (sha256 fed043e0..., run drc_tiles_4, `make drc-tiles`, 1 h 29 min): PASS, no marker outside the kit's bond pads and I/O cells. The whole deck with the extra rules through the sign-off command (`make drc-full`, 4 h 21 min in run drc_full_4 on release 1.4's GDS) passed on release 1.5's GDS in run drc_full_5 (3 h 25 min, in so_rel8's clone of commit e884a5a): `PASS  drc  3 of 3 items passed, 12297 s`, with only the 904 Pad.fR markers inside the kit's bond pads noted and not counted. Project scripts, on the final layout: the project's own bench runs beyond the sign-off bench (`make sim-cases`: the host reset sweep and the runs of the four repairs), the transmit FIFO assertions on release 1.3's transmit FIFO, where they must fire (`make sim-transmit-bad`), the four-state reset check on the RTL and on the final netlist with a host soft reset (`make reset-x-netlist`), scan shift through all eight chains of the final netlist, floorplan on the placed (54.82%) and routed (56.10%) layout with the reset synchronizer rule and its failing cases, pinout and its failing case, the clock gates' open fraction in the workload, scan shift power (no SRAM access with `test_mode` at 1), memory BIST power, the workload's SRAM access power against `power.macro_mw`, the power report, IR drop and electromigration at 1.25 times the core-rail peak, the power saving against release 1.0, the clock trunk, the clock skew report with gated and ungated registers, the reset path report, and the register-by-register proof of the loop multiplier, each with its failing cases. The unit bench of the memory BIST drain and its failing case (`make bist-drain`, `make bist-drain-bad`) came after release 1.5's run: they run in CI and in `make signoff`, and passed in so_rel8 and so_rel10.
 
